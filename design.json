@@ -1,0 +1,48 @@
+{
+  "top": "lsu",
+  "files": [
+    "rtl/lsu_ecc_pkg.sv",
+    "rtl/lsu_ecc_enc.sv",
+    "rtl/lsu_ecc_dec.sv",
+    "rtl/lsu_sram_256x48.sv",
+    "rtl/lsu_sram_64x64.sv",
+    "rtl/lsu_clock_gate.sv",
+    "rtl/lsu_sync.sv",
+    "rtl/lsu_reset_sync.sv",
+    "rtl/lsu_store_buffer.sv",
+    "rtl/lsu_data_array.sv",
+    "rtl/lsu_tag_array.sv",
+    "rtl/lsu_tcm.sv",
+    "rtl/lsu_pipe.sv",
+    "rtl/lsu_lockstep.sv",
+    "rtl/lsu_shadow_resp.sv",
+    "rtl/lsu_miss.sv",
+    "rtl/lsu_axi_master.sv",
+    "rtl/lsu_bg_check.sv",
+    "rtl/lsu_apb_regs.sv",
+    "rtl/lsu_fault.sv",
+    "rtl/lsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "prst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lsu_tb",
+    "files": ["tb/lsu_tb.sv"],
+    "inc": ["tb", "model"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lsu_ref_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_load_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Quick Error Detection Tests with Fast Runtimes for Effective Post-Silicon Validation and Debug, Section 2.4"]}
+}
