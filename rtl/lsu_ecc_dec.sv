@@ -32,7 +32,7 @@ module lsu_ecc_dec #(
   for (genvar column = 0; column < DATA_BITS; column++) begin : g_flip
     logic [CHECK_BITS-1:0] pattern;
     for (genvar row = 0; row < CHECK_BITS; row++) begin : g_row
-      assign pattern[row] = ROWS[row][column];
+      assign pattern[row] = ROWS[row * 64 + column];
     end
     assign flip[column] = (syndrome == pattern);
   end

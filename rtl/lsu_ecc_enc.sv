@@ -11,7 +11,7 @@ module lsu_ecc_enc #(
   localparam lsu_ecc_pkg::hsiao_matrix_t ROWS = lsu_ecc_pkg::hsiao_rows(DATA_BITS, CHECK_BITS);
 
   for (genvar row = 0; row < CHECK_BITS; row++) begin : g_check
-    assign check[row] = ^(data & ROWS[row][DATA_BITS-1:0]);
+    assign check[row] = ^(data & ROWS[row * 64 +: DATA_BITS]);
   end
 
 endmodule

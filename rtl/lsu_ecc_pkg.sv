@@ -2,7 +2,8 @@
 
 package lsu_ecc_pkg;
 
-  typedef logic [7:0][63:0] hsiao_matrix_t;
+  // Row j of the matrix sits in bits 64j+63:64j
+  typedef logic [511:0] hsiao_matrix_t;
 
   // Data bit i takes the i-th column of weight 3 in increasing numeric
   // order, then of weight 5 once those run out. Row j lists the data bits
@@ -21,7 +22,7 @@ package lsu_ecc_pkg;
         end
         if (ones == weight && column < data_bits) begin
           for (int row = 0; row < check_bits; row++) begin
-            rows[row][column] = 1'((value >> row) & 1);
+            rows[row * 64 + column] = 1'((value >> row) & 1);
           end
           column = column + 1;
         end

@@ -16,6 +16,10 @@ module lsu_sram_256x48 (
   assign macro_din = {9'b0, write_data};
   assign read_data = macro_dout[38:0];
 
+  // spare columns of the macro
+  logic unused_dout;
+  assign unused_dout = ^macro_dout[47:39];
+
   // Every write stores a whole word, so the bit mask stays high. BIST is
   // unused because this MCU tests memory through the functional port, and
   // A_DLY is tied high as the datasheet asks.

@@ -18,6 +18,10 @@ module lsu_sram_64x64 (
   assign macro_din = {8'b0, write_data};
   assign read_data = macro_dout[55:0];
 
+  // spare columns of the macro
+  logic unused_dout;
+  assign unused_dout = ^macro_dout[63:56];
+
   // Per-way bit mask, so that a tag write never rewrites the other way
   assign macro_mask = {8'b0, {28{write_way[1]}}, {28{write_way[0]}}};
 

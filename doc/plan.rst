@@ -1,0 +1,628 @@
+Celandine LSU: specification
+============================
+
+The Celandine LSU is the data-side load-store unit of a safety MCU whose two
+RV32 cores run in delayed lockstep. We execute the main core's loads and
+stores against an 8 KB four-way write-through data cache and a 4 KB data
+TCM. The shadow core issues the same requests exactly two cycles later; we
+only compare them with the main core's and hand the shadow the main core's
+responses, delayed by the same two cycles. A held-store buffer keeps every
+store until its shadow copy has compared equal, an AXI4 master does line
+fills and write-throughs, a background checker looks for latent memory
+faults, and APB registers on their own clock give counters, error capture
+and error injection.
+
+The block is IHP SG13G2, ``clk`` at 133.33 MHz (7.5 ns), 14 SRAMs, and is
+implemented flat as one level, ``lsu``. What is visible at the ports and
+registers, with every number that verification needs, is in
+``interface.rst``. This page explains how the block works and why.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - ``lsu``
+     - ports, reset synchronizers and instances
+   * - ``lsu_pipe``
+     - stages A, M, D and R, arbitration of every SRAM port, replay queue,
+       ``m_req_ready``
+   * - ``lsu_store_buffer``
+     - held-store entries with their age matrix: allocation, forwarding,
+       check marking, drain register, write-through selection, release
+   * - ``lsu_lockstep``
+     - two-cycle delay of the main request, comparison, ``s_req_ready``
+   * - ``lsu_data_array``
+     - eight data SRAMs, write encoding, capture registers, eight decoders,
+       way select
+   * - ``lsu_tag_array``
+     - two tag SRAMs, write encoding, capture registers, four decoders,
+       compare, pseudo-LRU flops
+   * - ``lsu_tcm``
+     - four TCM SRAMs, write encoding, capture registers, two decoders
+   * - ``lsu_shadow_resp``
+     - delay of the response and its check bits, checks at both ends
+   * - ``lsu_miss``
+     - stopped requests: tag invalidation, line fill, reset sweep
+   * - ``lsu_axi_master``
+     - AXI4 write-through and fill channels
+   * - ``lsu_bg_check``
+     - background checker
+   * - ``lsu_apb_regs``
+     - APB interface on ``pclk``, register file on ``clk``, handshake
+       between them, ``irq``
+   * - ``lsu_fault``
+     - fault output flops
+   * - ``lsu_ecc_enc``, ``lsu_ecc_dec``
+     - Hsiao SEC-DED, (39,32) and (28,22)
+   * - wrappers
+     - ``lsu_sram_256x48``, ``lsu_sram_64x64``, ``lsu_clock_gate``,
+       ``lsu_sync``, ``lsu_reset_sync``; kit cells appear only inside them
+
+The sizing parameter is ``STORE_ENTRIES`` (default 8, legal 6 to 12). The
+TCM window is set by ``TCM_BASE``.
+
+Pipeline
+--------
+
+A request is accepted at edge 0 and flows through four stages. The pipeline
+never stalls: a request that cannot finish is stopped in D and the ones
+behind it are replayed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - stage
+     - cycle
+     - work
+   * - A
+     - 0 to 1
+     - The request register is loaded at edge 0 straight from the port (or
+       from the replay queue). In this cycle the arbitration chooses, for
+       each of the 14 SRAMs, one of: the miss unit's writes (sweep, tag
+       invalidation, fill beat, new tag), the request's reads, the drain
+       register's write, the background checker's write-back or read. The
+       SRAMs sample at edge 1.
+   * - M
+     - 1 to 2
+     - SRAM clock to output. The request's doubleword address is compared
+       with every held store older than it, the youngest matching byte is
+       chosen per lane, and the bytes and their strobes are registered at
+       edge 2.
+   * - D
+     - 2 to 3
+     - Capture registers beside each SRAM (loaded at edge 2) feed the
+       decoders: 8 data words, 4 tag fields, or 2 TCM words. Tags are
+       compared, the hit way selects its data, the held bytes are merged
+       in, and every decision is taken: respond, stop, record the store's
+       pass, count errors. The response's 14 check bits are encoded here.
+   * - R
+     - 3 to 4
+     - The response register drives ``m_rsp_*``; the core samples it at
+       edge 4. Its check bits are tested in the same cycle.
+   * - S1, S2
+     - 4 to 6
+     - Two delay stages for the shadow; the check bits are tested again at
+       the end.
+
+Back to back hits give one response per cycle. A request in A only ever
+moves on, so the A-stage flops drive the SRAM pins through the arbitration
+logic alone, which is what the A budget in the timing table assumes.
+
+Stop and replay. A cache request that stops in D at edge 3 does not
+respond (except a store that only invalidates, see below). The stop is
+registered, and in the next cycle the requests then in D, M and A (accepted
+at edges 1, 2 and 3) are squashed and moved at edge 4 into the three-entry
+replay queue, in order. ``m_req_ready`` is loaded low at edge 3, so no
+fourth request can follow. The stopped request itself is held by the miss
+unit. Once the miss unit is done, the stopped request (when it must be
+repeated) and then the queue are reissued into A, one per cycle, and
+``m_req_ready`` is set again at the edge of the last reissue. Reissues never
+leave a gap, so a request that stops again always finds the queue empty.
+
+Example: a load X misses at edge 3, with Y, Z and W accepted at edges 1, 2
+and 3. Y, Z and W move to the queue at edge 4. The miss unit fetches the
+line and X is answered from the first fill beat. Then Y, Z and W are
+reissued at three consecutive edges, and a new request can be accepted at
+the edge after the reissue of W.
+
+Held stores
+-----------
+
+A store takes an entry at the edge that accepts it: doubleword address,
+strobes, data and a TCM flag. Every entry also has these state bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bit
+     - set when
+   * - checked
+     - the shadow copy has been compared (three cycles after acceptance)
+   * - passed
+     - the store's own pass through D has been recorded
+   * - written
+     - its array or TCM write is done, or the pass found nothing to write
+   * - sent
+     - ``AWVALID`` and ``WVALID`` have been raised for its write-through
+   * - answered
+     - its B response has arrived
+
+An N by N age matrix orders the entries: when entry j is allocated every
+other entry becomes older than j. This gives the youngest matching byte for
+forwarding and the oldest entry for drain, write-through and B matching,
+and still allows entries to be freed in any order.
+
+Forwarding. A request's set of older entries is the valid vector at its
+acceptance, and bits are cleared as entries are freed while the request
+waits in A, M, D, the replay queue or the miss unit. An entry cannot be
+freed and reallocated without first clearing the bit, so a younger store
+reusing the entry is never seen. The match in M uses these bits, and the
+matched bytes are registered at edge 2, so a drain or release after M
+cannot change the result.
+
+Pass through D. A store reads the tags, and reads data only for a word
+that its strobes cover in part. In D it records the hit way (or the TCM)
+and which words it will write, and fills the bytes it does not cover with
+the merged word: the older held bytes where there are any, else the
+corrected SRAM bytes. Its own bytes stay in the entry, so forwarding to
+younger loads is unaffected. A word that the store covers fully is written
+without reading, so clearing the TCM with word stores never meets power-up
+contents. Software must write every TCM word with whole-word stores before
+reading it, since the TCM is not initialized by hardware.
+
+Drain. The drain register holds the oldest entry that is not yet written,
+once it is checked and passed. In any cycle in which none of its target
+SRAMs is read by the request in A and no fill beat is being written, it writes
+the words that the store touches, with fresh check bits, into the hit way
+(or the TCM half), and the next entry moves in. Drains are in age order,
+so two stores to one word reach the SRAM in program order and the younger
+one's merged word already holds the older one's bytes.
+
+Write-through. The AXI master takes the oldest cacheable entry that is
+checked, passed and not sent. AW and W are raised together. B responses
+come back in order and mark the oldest sent entry. A store is not sent
+before its pass, so no write-through of a store younger than a missing
+load can reach memory before that load's fill.
+
+Release. An entry is freed when it is checked, passed, written, and either
+a TCM store or answered.
+
+Word use. An access acts on, counts and reports an ECC error of a word only
+if it takes at least one byte of that word from the SRAM. For a load the
+bytes taken are those under ``m_req_be`` that no older held store supplies.
+For a store they are the bytes of a partly covered word that neither its
+own strobes nor an older held store supply. A load of a TCM word held
+entirely in the buffer therefore succeeds whatever the SRAM holds, and a
+byte store onto such a word is merged from held bytes and is not lost.
+
+Lockstep
+--------
+
+The main request is sampled every cycle into a three-stage delay line
+(valid, address, we, be, wdata, and for an accepted store its entry
+number). The shadow request is registered at edge t+2, compared with the
+main request of edge t, and the result marks the store checked at edge
+t+3 and sets the sticky mismatch flag. ``s_req_ready`` is ``m_req_ready``
+through two flops.
+
+After the first mismatch nothing more is written. The drain register is
+emptied, the arbitration blocks drain writes, and no new write-through
+starts. Every entry that is checked and passed and has not started a
+write-through is freed at once. An entry whose write-through has started
+completes its AW, W and B transfers and is freed at its B response, so the
+response still matches the right entry and ``AWVALID`` and ``WVALID`` are
+never withdrawn. A store accepted later is freed once it is checked and
+has had its pass, so an entry is never reused while a pass might still be
+recorded into it. Stores in the replay queue keep their entries until
+their reissued pass. Write-throughs that were never sent count as
+complete for the fill rule, so a load miss cannot wait for ever.
+
+Misses and errors
+-----------------
+
+The cache is blocking and write-through, with no allocation on a store
+miss. D stops a cache request in three cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - kind
+     - cause
+     - miss unit action
+   * - repeat
+     - an uncorrectable tag field in any way, first pass
+     - write the failing ways invalid (all-zero field, good check bits) in
+       one cycle, then reissue the request ahead of the queue
+   * - fill
+     - a load that misses, or a load whose hit way has an uncorrectable
+       used word, or a repeated load that still sees an uncorrectable tag
+       and no hit
+     - wait, invalidate the victim, fetch, answer, validate (below)
+   * - invalidate
+     - a store whose hit way has an uncorrectable used word
+     - write the hit way invalid; the store has already responded and is
+       written through only
+   
+The victim is the hit way when its used word is uncorrectable, else the
+lowest way whose tag is still uncorrectable, else the lowest invalid way,
+else the pseudo-LRU way. The hit way goes first because it holds the line,
+so a line never becomes valid in two ways. The second pass of a repeated
+request treats a still-failing way as a miss, which bounds the repeat to
+one and keeps a hard fault from looping.
+
+Fill. The miss unit waits until every store older than the load has been
+freed and no write-through is waiting for its B response. It writes the
+victim's tag invalid, issues a 4-beat wrapping read with the missing
+doubleword first, and writes each beat into the victim way (both words,
+fresh check bits) in the cycle after it arrives. The first beat also goes
+to the response register, as data or as an error. After the fourth beat
+the new tag is written, valid, only if every beat was OKAY and ``RLAST``
+came on the fourth beat. The pseudo-LRU state then points away from the
+victim. Older stores have drained, so the first beat needs no merging, and
+younger stores are replayed after the fill and hit the new line.
+
+TCM errors cannot be recovered: an uncorrectable used word gives
+``m_rsp_err`` and ``fault_uncorrectable``, and a partial store over it
+writes nothing.
+
+Response check bits
+-------------------
+
+The 14 check bits of a response are encoded in D from the word that is
+loaded into the response register, and travel with it through R, S1 and
+S2. The check at R compares freshly encoded bits with the carried ones,
+and so does the check at S2. An upset in R therefore shows at both checks,
+an upset in the delay line only at S2, and neither can reach both cores as
+the same undetected wrong value.
+
+Background checker
+------------------
+
+The checker follows the PLC-H controller of "Quick Error Detection Tests
+with Fast Runtimes for Effective Post-Silicon Validation and Debug",
+Section 2.4, with its three criteria mapped onto this block:
+
+- it reads only in a cycle in which no request is in A and neither the
+  miss unit, the sweep nor a cache drain uses the SRAMs (criterion 1);
+- it reads only after BG_CONTROL.INTERVAL requests have been accepted
+  since its last read (criterion 2);
+- it never reads a row whose set has a held store that has not yet been
+  compared with the shadow (criterion 3, the lockstep copy playing the
+  part of the duplicated variable).
+
+One read is in flight at a time, so the checker reads at most once every
+three cycles. Each read takes one data row (256 rows, stepping through them in order)
+in all eight data SRAMs and its tag row in both tag SRAMs, and goes
+through M and D like a request. Tag fields are judged in every way, data
+words only in ways whose tag is valid. An uncorrectable field or word
+marks its way for invalidation. The lowest way with only correctable
+errors is written back corrected (its tag field, its words, or both).
+Both happen in one later idle cycle. The pending write-back is dropped if
+any other write reaches the set after the read, and the next pass over
+the row finds the error again.
+
+Reset sweep
+-----------
+
+While ``rst_n`` holds the ``clk`` side in reset and for 64 cycles after
+it, the miss unit writes every tag row with both fields of both tag SRAMs
+all zero, which is an invalid field with correct check bits (the Hsiao
+check bits of zero data are zero). ``m_req_ready`` rises as the last row
+is written. The data SRAMs and the TCM are not touched.
+
+Memories and word formats
+-------------------------
+
+All 14 SRAMs are IHP single-port macros behind wrappers, with BIST ports
+tied off and ``A_DLY`` tied high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - instances
+     - macro
+     - organization
+   * - ``u_data_w{0..3}_{even,odd}``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - row = ``addr[10:3]``; even SRAM holds word 0 (``addr[2]`` = 0),
+       odd SRAM word 1; ``A_BM`` all ones
+   * - ``u_tag_w01``, ``u_tag_w23``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - row = set ``addr[10:5]``; way 0 (or 2) in bits 27:0, way 1 (or 3)
+       in bits 55:28; ``A_BM`` per way field
+   * - ``u_tcm_h{0,1}_{even,odd}``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - half = ``addr[11]``, row = ``addr[10:3]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - layout
+   * - data and TCM word (39 of 48 bits)
+     - ``{check[6:0], data[31:0]}`` in bits 38:0
+   * - tag field (28 bits)
+     - ``{check[5:0], valid, address[31:11]}``; an invalid field is all zero
+   * - response
+     - ``{check[13:7], check[6:0]}`` for words 1 and 0 of the doubleword
+
+Hsiao SEC-DED. Data bit i has as its column the i-th value, in increasing
+numeric order, among the CHECK_BITS-bit values of weight 3, then of weight
+5 once those run out. Check bit j is the XOR of the data bits whose
+column has bit j set. For (39,32) the 35 weight-3 columns of 7 bits are
+enough. For (28,22) the 20 weight-3 columns of 6 bits are followed by the
+first two weight-5 columns. A syndrome equal to a data column is a
+corrected data bit, a syndrome of weight 1 is a corrected check bit, and
+any other nonzero syndrome is uncorrectable. For example, data bit 0 of a
+data word has column 0000111, so it is covered by check bits 0, 1 and 2.
+
+Registers and the clock crossing
+--------------------------------
+
+The counters, status, capture, injection and BG_CONTROL live on the
+``clk`` side, where their events arrive at up to one per cycle. The APB
+side keeps only the APB state machine, PARAM, IRQ_ENABLE and ``irq``.
+A transfer to a ``clk``-side register is a four-phase handshake: the APB
+side registers the payload (write, offset, data) at the setup phase and
+raises a request level; the ``clk`` side sees it through ``lsu_sync``,
+performs the access, loads a held read-data register and raises an
+acknowledge level; the APB side sees that through ``lsu_sync``, completes
+the transfer with the held data and drops the request, and the
+acknowledge drops in turn. Payload and read data are stable whenever the
+other side samples them, so they cross without synchronizers and are
+bounded by set_max_delay of one ``clk`` period.
+
+Independent resets are handled by an alive level on the ``clk`` side. It
+resets low, rises only once the request has been seen low after the
+synchronizer has refilled (three edges after the release), and is
+synchronized to ``pclk``. The APB side starts a handshake only while alive
+is seen high and the acknowledge is seen low, and ends an open transfer
+with ``apb_pslverr`` when alive is seen low. After its own reset the APB
+side waits three ``pclk`` edges before it trusts either synchronized
+level, because a synchronizer's reset value says nothing about the other
+side. A ``clk`` reset in the middle
+of a transfer therefore ends it with an error, and a stale acknowledge can
+never complete a later transfer. STATUS is also synchronized bit by bit to
+``pclk`` (each bit is an independent level) to drive ``irq``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 7.5 ns, shared with the chip's octal-SPI flash interface
+     - everything but the APB side
+   * - ``pclk``
+     - 20 ns, asynchronous to ``clk``
+     - APB state machine, PARAM, IRQ_ENABLE, ``irq``
+
+Two modes, one SDC each: ``func``, and ``shift`` with both clocks at 40 ns
+from the same pins, ``scan_en`` = 1 and ``test_mode`` = 1. Both are timed at
+the slow corner (1.08 V, 125 C) and the fast corner with 5% OCV, setup
+uncertainty 0.2 ns and hold uncertainty 0.05 ns. The clock crossings are
+the two ``lsu_sync`` levels, the status bits and the two held buses named
+above.
+
+Each reset is asserted asynchronously and released by ``lsu_reset_sync``
+after two edges of its own clock, or passed straight through in
+``test_mode``. Every flop that holds control state has an asynchronous
+reset; data registers whose contents are qualified by a valid bit do not
+(IHP flops all have the pin, so it is tied off there). The minimum lengths
+in the interface table come from what each reset must clear:
+
+- ``rst_n`` clears every ``clk`` flop asynchronously, so it needs only the
+  two-edge release and margin for the reset tree: 4 ``clk`` cycles. It
+  needs no ``pclk`` edge, because the alive level keeps the APB side safe
+  however short the reset is.
+- ``prst_n`` drops the request level at once. The ``clk`` side needs up to
+  3 edges to see it and one more to drop its acknowledge, 30 ns in all,
+  and the APB side must not leave reset before that or it could read the
+  old acknowledge. Three ``pclk`` cycles (60 ns) cover it with margin,
+  with ``clk`` running.
+
+Scan. Every flop becomes a scan flop in the flow. There are eight chains,
+``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 on ``clk`` and chain 7
+on ``pclk``, stitched by location, none ending on a synchronizer's first
+stage. In the RTL ``scan_out`` is tied low and ``scan_in`` is unused until
+the flow stitches the chains. ``scan_en`` is the test enable of every
+clock gate, and ``test_mode`` bypasses both reset synchronizers so that
+the reset pins are controlled from the port.
+
+Clock gating. ``lsu_clock_gate`` (``sg13g2_slgcp_1``) gates the payload of
+each held-store entry (enabled at allocation and at its pass), each SRAM's
+capture register (enabled the cycle after a read), the fill-beat register,
+the pseudo-LRU flops (eight gates of eight sets each), the ``clk``-side
+configuration and read-data registers, and the APB payload and
+IRQ_ENABLE registers. There are 34 gates at 8 entries.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - path
+     - budget at the slow corner
+   * - SRAM to capture flop
+     - 7.5 - 0.2 uncertainty - 5.35 x 1.05 (clock to output with OCV) -
+       0.32 scan flop setup leaves about 1.3 ns of wire and skew before the
+       early SRAM clock, so there is no logic before capture
+   * - capture flop to response register (D)
+     - about 4.5 ns of decode, compare, way select, merge and check-bit
+       encode, plus up to 2 mm of wire (channel 3 to the north third),
+       against 7.3 ns
+   * - A-stage flop to SRAM pin
+     - 7.3 ns less up to 0.85 ns of SRAM setup, for the TCM decode,
+       conflict check, arbitration mux and write encoder
+   * - main and shadow inputs
+     - 7.5 - 3.4 - 0.2 = 3.9 ns to the first flop
+   * - AXI
+     - 7.5 - 2.7 - 0.2 = 4.6 ns in and out
+   * - fault outputs
+     - 7.5 - 4.1 - 0.2 = 3.2 ns from the east-edge flops
+
+Inputs go to flops through at most a little logic: the A register's
+mux between the port and the replay queue, the held-store allocation, the
+TCM page compare for the entry's flag, and the free-entry test that loads
+``m_req_ready``. The longest path into ``m_req_ready`` is the D-stage stop
+decision, which we accept because it lets ``m_req_ready`` stay a flop.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the frozen netlist, with scan
+flops and before repair and clock tree, over the core area less the macro
+footprints (951,177 um2). At 47% and the planning estimate of 0.52 mm2 of
+cells, the core is 0.951 + 0.52 / 0.47 = 2.06 mm2.
+
+The height is set by the macro stack. From north to south the rows and
+channels are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - row
+     - orientation
+     - below it
+   * - data way 0, flush with the north edge
+     - R0, pins south
+     - channel 1, at least 75 um: capture and decode of ways 0 and 1
+   * - data way 1
+     - MX, pins north
+     - 8 um, back to back
+   * - tag ways 0/1, west aligned
+     - R0
+     - tag channel, at least 55 um: tag decode and compare
+   * - tag ways 2/3, west aligned
+     - MX
+     - 8 um
+   * - data way 2
+     - R0
+     - channel 2, at least 75 um: ways 2 and 3
+   * - data way 3
+     - MX
+     - 8 um
+   * - TCM half 0
+     - R0
+     - channel 3, at least 75 um: TCM
+   * - TCM half 1, flush with the south edge
+     - MX
+     - 
+
+Six rows of 256x48 macros (118.78 um) and two of 64x64 (64.36 um) are
+841.4 um. Three 75 um channels, the 55 um tag channel and three 8 um gaps
+add 304 um, so the stack is 1146 um and the core height at least 1150 um.
+Each SRAM's pin edge faces its channel, so its 39 used outputs land on
+capture flops within about 50 um.
+
+Even-word SRAMs form the western column and odd-word SRAMs the eastern
+one, 596.48 um each with a 40 um channel between, so the macro field is
+1233 um wide. It starts 340 um from the west edge. The west band holds the
+request and response registers, lockstep checker, held-store buffer,
+merge and AXI master, next to their pins. Corrected words flow west along
+the channels. The east band and the area east of the tag macros hold the
+APB side, background checker and fault flops. At the estimate the width is
+2.06 mm2 / 1150 um = 1789 um (1.56:1), leaving an east band of
+1789 - 340 - 1233 = 216 um. The ratio must stay between 1.5 and 1.7; if the
+measured area makes 1.6:1 taller than the stack, 1.6:1 is used. The
+outline is fixed at RTL freeze from the measured area, and the first
+global route must show that the channels route.
+
+Note that the area of this RTL is below the planning estimate. A trial
+synthesis (Yosys ``synth`` and ``abc`` mapped to the slow library, SRAMs as
+black boxes, no scan) gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STORE_ENTRIES``
+     - cells
+     - flops
+     - cell area (um2)
+   * - 6
+     - 17,531
+     - 3,452
+     - 318,273
+   * - 8
+     - 19,292
+     - 3,718
+     - 347,093
+   * - 12
+     - 23,489
+     - 4,284
+     - 407,909
+
+The cell counts include the 14 SRAM instances and the clock gates. One
+entry costs about 1,000 cells, twice the planning figure, mostly in the
+forwarding select and the drain and write-through multiplexers. With the
+3,718 flops of 8 entries turned into scan flops (63.5 instead of 49.0 um2
+each) the area at 8 entries is about 0.40 mm2. At 47% and a
+1150 um height this gives a width of 1569 um (1.36:1), below the 1.5
+floor. The outline rules therefore conflict at this area, and the
+resolution (a lower utilization at 1.5:1, which is 1725 um and 39%, or a
+wider east band) has to be decided at freeze from the flow's own
+synthesis, which maps with a different script.
+
+Pins. West pins, on Metal3 at about 1.9 um pitch, follow the order of the
+abutting core pair, north to south: main request then response, shadow
+request then response, AXI AW, W, B, AR and R, each bus most significant
+bit first. APB, ``irq`` and the fault outputs are on the east edge. Every
+north pin (clocks, resets, test) lies over the west band, west of
+x = 340 um, so it stays within the western 85% of both revisions and can
+be reached past the top macro row, which blocks the north edge from
+x = 340 um eastward. The south edge has no pins.
+
+Revision B removes a full-height strip from the east edge, wide enough to
+take the same netlist from 47% to 54%: at the estimate,
+0.52 mm2 x (1 / 0.47 - 1 / 0.54) / 1150 um = 125 um, 7% of the width. West
+and north pins keep their positions and east pins keep their order on the
+new edge. The floorplan, pin and grid scripts take the die width as a
+variable and the east band absorbs the cut. It must keep at least 40 um;
+otherwise the west band or the column gap is narrowed in both revisions
+before freeze. No cell, macro, halo or route lies in the strip.
+
+Power grid
+----------
+
+The grid is Metal1 rails along the standard-cell rows, Metal5 straps, and
+TopMetal1 straps that are the block's supply pins. TopMetal2 belongs to
+the chip and is not used. The Metal5 straps cross the macros and connect
+to their Metal4 supply pins. Because everything that crosses a macro runs
+on Metal5, the straps may take at most a sixth of the Metal5 tracks over
+the macros. Signals stay on Metal1 to Metal5. Static IR drop must stay
+within 3% per rail.
+
+Clock plan
+----------
+
+The ``clk`` tree starts at the north edge of the west band, where the pin
+is. The 14 SRAM clock pins form a branch of their own, scheduled a few
+hundred ps ahead of the register leaves. That early clock gives the SRAM
+read path its 1.3 ns of slack at the capture flops and eases the SRAM
+input hold times (DIN up to 1.1 ns and ADDR up to 1.4 ns at the slow
+corner), because the A-stage flops launch after the SRAM has sampled.
+Leaf clusters are at most 8 sinks, the kit's fanout limit. ``pclk`` enters over the west band and is carried east along
+channel 1 to the APB side.
+
+Model-checking results
+----------------------
+
+This section will hold the results of the Murphi models of the held-store
+and replay protocols in murphi/, with the decisions they led to and the
+parts they leave out.

@@ -1,0 +1,732 @@
+// Request pipeline: A (request register and arbitration of the SRAM ports),
+// M (SRAM read, held-store match), D (correction, tag compare, merge and
+// every decision) and R (response register with its check bits). The
+// pipeline never stalls. A cache request that cannot finish in D stops
+// there, the three requests behind it are cancelled into the replay queue
+// one cycle later, and they are reissued in order once the miss unit is
+// done, so m_req_ready can stay a flop.
+
+module lsu_pipe #(
+  parameter int          ENTRIES  = 8,
+  parameter logic [31:0] TCM_BASE = 32'h2000_0000,
+  localparam int IW = $clog2(ENTRIES)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // main core request
+  input  logic               m_req_valid,
+  input  logic [31:3]        m_req_addr,
+  input  logic               m_req_we,
+  input  logic [7:0]         m_req_be,
+  output logic               m_req_ready,
+  output logic               accept,
+  output logic               accept_tcm,
+
+  // response register
+  output logic               rsp_valid,
+  output logic               rsp_err,
+  output logic [63:0]        rsp_data,
+  output logic [13:0]        rsp_check,
+
+  // held-store buffer
+  input  logic [IW-1:0]      sb_alloc_id,
+  input  logic [ENTRIES-1:0] sb_valid,
+  input  logic [ENTRIES-1:0] sb_free,
+  input  logic               sb_space_next,
+  output logic [31:3]        sb_match_address,
+  output logic [ENTRIES-1:0] sb_match_older,
+  input  logic [63:0]        sb_match_data,
+  input  logic [7:0]         sb_match_strobe,
+  output logic               sb_pass_valid,
+  output logic [IW-1:0]      sb_pass_id,
+  output logic [1:0]         sb_pass_way,
+  output logic [1:0]         sb_pass_words,
+  output logic [63:0]        sb_pass_data,
+  input  logic               sb_drain_valid,
+  input  logic [11:3]        sb_drain_address,
+  input  logic               sb_drain_tcm,
+  input  logic [1:0]         sb_drain_way,
+  input  logic [1:0]         sb_drain_words,
+  input  logic [63:0]        sb_drain_data,
+  output logic               sb_drain_done,
+  input  logic               mismatch,
+
+  // miss unit
+  input  logic               sweep_active,
+  input  logic               sweep_last,
+  input  logic               miss_busy,
+  input  logic               miss_tag_write,
+  input  logic [3:0]         miss_tag_ways,
+  input  logic [5:0]         miss_tag_set,
+  input  logic [21:0]        miss_tag_value,
+  input  logic [3:0]         miss_tag_value_ways,
+  input  logic               miss_data_write,
+  input  logic [1:0]         miss_data_way,
+  input  logic [7:0]         miss_data_row,
+  input  logic [63:0]        miss_data,
+  input  logic [31:3]        miss_x_address,
+  input  logic               miss_x_we,
+  input  logic [7:0]         miss_x_be,
+  input  logic [IW-1:0]      miss_x_id,
+  input  logic [ENTRIES-1:0] miss_x_older,
+  input  logic               fill_rsp_valid,
+  input  logic               fill_rsp_err,
+  input  logic [63:0]        fill_rsp_data,
+  input  logic               miss_plru_touch,
+  input  logic [5:0]         miss_plru_set,
+  input  logic [1:0]         miss_plru_way,
+  output logic               stop,
+  output logic [1:0]         stop_kind,
+  output logic [1:0]         stop_victim,
+  output logic [3:0]         stop_ways,
+  output logic [31:3]        stop_address,
+  output logic               stop_we,
+  output logic [7:0]         stop_be,
+  output logic [IW-1:0]      stop_id,
+  output logic [ENTRIES-1:0] stop_older,
+
+  // background checker
+  input  logic               bg_read_req,
+  input  logic [7:0]         bg_read_row,
+  output logic               bg_read_grant,
+  input  logic               bg_wb_req,
+  input  logic [7:0]         bg_wb_row,
+  input  logic [3:0]         bg_wb_tag_ways,
+  input  logic [21:0]        bg_wb_tag_value,
+  input  logic [3:0]         bg_wb_tag_value_ways,
+  input  logic [1:0]         bg_wb_way,
+  input  logic [1:0]         bg_wb_words,
+  input  logic [63:0]        bg_wb_data,
+  output logic               bg_wb_grant,
+  output logic               bg_pass,
+  input  logic [1:0]         bg_way,
+  output logic               data_write_seen,
+  output logic [5:0]         data_write_set,
+  output logic               tag_write_seen,
+  output logic [5:0]         tag_write_set,
+
+  // data array
+  output logic [7:0]         data_read,
+  output logic [7:0]         data_write,
+  output logic [1:0][7:0]    data_row,
+  output logic [1:0][31:0]   data_wdata,
+  output logic [1:0]         data_select_way,
+  input  logic [63:0]        data_word,
+  input  logic [7:0]         data_single,
+  input  logic [7:0]         data_double,
+
+  // tag array
+  output logic               tag_read,
+  output logic [3:0]         tag_write,
+  output logic [5:0]         tag_set,
+  output logic [21:0]        tag_value,
+  output logic [3:0]         tag_value_ways,
+  output logic [31:11]       tag_compare,
+  input  logic [3:0]         tag_hit,
+  input  logic [3:0]         tag_single,
+  input  logic [3:0]         tag_double,
+  input  logic [3:0]         tag_valid,
+  output logic [5:0]         plru_set,
+  input  logic [1:0]         plru_victim,
+  output logic               plru_touch,
+  output logic [5:0]         plru_touch_set,
+  output logic [1:0]         plru_touch_way,
+
+  // TCM
+  output logic [3:0]         tcm_read,
+  output logic [3:0]         tcm_write,
+  output logic [3:0][7:0]    tcm_row,
+  output logic [1:0][31:0]   tcm_wdata,
+  output logic               tcm_half,
+  input  logic [63:0]        tcm_word,
+  input  logic [1:0]         tcm_single,
+  input  logic [1:0]         tcm_double,
+
+  // response register injection
+  input  logic               inject_response,
+  input  logic [77:0]        inject_mask,
+  output logic               inject_response_used,
+
+  // error events, one cycle each
+  output logic               event_corrected,
+  output logic               event_recovered,
+  output logic               event_uncorrectable,
+  output logic [31:3]        event_address,
+  output logic               event_tcm
+);
+
+  localparam logic [1:0] KIND_RETRY = 2'd0;
+  localparam logic [1:0] KIND_FILL  = 2'd1;
+  localparam logic [1:0] KIND_INVAL = 2'd2;
+
+  function automatic logic is_tcm(input logic [31:12] page);
+    return page == TCM_BASE[31:12];
+  endfunction
+
+  // lowest set way of four, where way 3 needs no test
+  function automatic logic [1:0] lowest(input logic [2:0] ways);
+    if (ways[0]) begin
+      return 2'd0;
+    end
+    if (ways[1]) begin
+      return 2'd1;
+    end
+    if (ways[2]) begin
+      return 2'd2;
+    end
+    return 2'd3;
+  endfunction
+
+  // stop state
+  logic stop_cancel;
+  logic hold;
+  logic x_pending;
+
+  // A register
+  logic               a_valid;
+  logic [31:3]        a_address;
+  logic               a_we;
+  logic [7:0]         a_be;
+  logic [IW-1:0]      a_id;
+  logic [ENTRIES-1:0] a_older;
+  logic               a_retried;
+
+  // M register
+  logic               m_valid;
+  logic               m_bg;
+  logic [31:3]        m_address;
+  logic               m_we;
+  logic [7:0]         m_be;
+  logic [IW-1:0]      m_id;
+  logic [ENTRIES-1:0] m_older;
+  logic               m_retried;
+
+  // D register
+  logic               d_valid;
+  logic               d_bg;
+  logic [31:3]        d_address;
+  logic               d_we;
+  logic [7:0]         d_be;
+  logic [IW-1:0]      d_id;
+  logic [ENTRIES-1:0] d_older;
+  logic               d_retried;
+  logic [63:0]        d_held_data;
+  logic [7:0]         d_held_strobe;
+
+  // replay queue
+  logic [2:0]                    q_valid;
+  logic [2:0][31:3]              q_address;
+  logic [2:0]                    q_we;
+  logic [2:0][7:0]               q_be;
+  logic [2:0][IW-1:0]            q_id;
+  logic [2:0][ENTRIES-1:0]       q_older;
+  logic [2:0]                    q_retried;
+
+  // ---------------------------------------------------------------------
+  // acceptance and reissue
+
+  logic       issue_allowed;
+  logic       issue_x;
+  logic       issue_queue;
+  logic [1:0] queue_head;
+  logic [2:0] queue_pop;
+  logic       issue_last;
+  logic       hold_next;
+
+  assign accept = m_req_valid && m_req_ready;
+  assign accept_tcm = is_tcm(m_req_addr[31:12]);
+
+  always_comb begin
+    queue_head = 2'd2;
+    if (q_valid[1]) begin
+      queue_head = 2'd1;
+    end
+    if (q_valid[0]) begin
+      queue_head = 2'd0;
+    end
+  end
+
+  assign issue_allowed = hold && !miss_busy && !stop_cancel;
+  assign issue_x = issue_allowed && x_pending;
+  assign issue_queue = issue_allowed && !x_pending && (|q_valid);
+  assign queue_pop = issue_queue ? (3'b001 << queue_head) : 3'b000;
+
+  // The reissue that empties the queue also lets new requests in.
+  assign issue_last = issue_allowed && ((issue_x && !(|q_valid)) || (!x_pending && !(|(q_valid & ~queue_pop))));
+  assign hold_next = stop || (hold && !issue_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_req_ready <= 1'b0;
+      hold <= 1'b0;
+      stop_cancel <= 1'b0;
+      x_pending <= 1'b0;
+    end else begin
+      m_req_ready <= !(sweep_active && !sweep_last) && !hold_next && sb_space_next;
+      hold <= hold_next;
+      stop_cancel <= stop;
+      if (stop) begin
+        x_pending <= (stop_kind == KIND_RETRY);
+      end else if (issue_x) begin
+        x_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= accept || issue_x || issue_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      a_address <= m_req_addr;
+      a_we <= m_req_we;
+      a_be <= m_req_be;
+      a_id <= sb_alloc_id;
+      a_older <= sb_valid & ~sb_free;
+      a_retried <= 1'b0;
+    end else if (issue_x) begin
+      a_address <= miss_x_address;
+      a_we <= miss_x_we;
+      a_be <= miss_x_be;
+      a_id <= miss_x_id;
+      a_older <= miss_x_older & ~sb_free;
+      a_retried <= 1'b1;
+    end else if (issue_queue) begin
+      a_address <= q_address[queue_head];
+      a_we <= q_we[queue_head];
+      a_be <= q_be[queue_head];
+      a_id <= q_id[queue_head];
+      a_older <= q_older[queue_head] & ~sb_free;
+      a_retried <= q_retried[queue_head];
+    end
+  end
+
+  // replay queue: D, M and A of the cycle after a stop, in that order
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_valid <= '0;
+    end else if (stop_cancel) begin
+      q_valid <= {a_valid, m_valid, d_valid};
+    end else begin
+      q_valid <= q_valid & ~queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop_cancel) begin
+      q_address <= {a_address, m_address, d_address};
+      q_we <= {a_we, m_we, d_we};
+      q_be <= {a_be, m_be, d_be};
+      q_id <= {a_id, m_id, d_id};
+      q_older <= {a_older & ~sb_free, m_older & ~sb_free, d_older & ~sb_free};
+      q_retried <= {a_retried, m_retried, d_retried};
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        q_older[i] <= q_older[i] & ~sb_free;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // A stage: SRAM use of the request and arbitration of every port
+
+  logic       a_request;
+  logic       a_tcm;
+  logic [1:0] a_partial;
+  logic [1:0] a_word_read;
+  logic [7:0] a_data_read;
+  logic [3:0] a_tcm_read;
+
+  assign a_request = a_valid && !stop_cancel;
+  assign a_tcm = is_tcm(a_address[31:12]);
+
+  for (genvar w = 0; w < 2; w++) begin : g_a_word
+    assign a_partial[w] = (a_be[4*w +: 4] != 4'h0) && (a_be[4*w +: 4] != 4'hF);
+    assign a_word_read[w] = !a_we || a_partial[w];
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_a_data
+    assign a_data_read[i] = a_request && !a_tcm && a_word_read[i % 2];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_a_tcm
+    assign a_tcm_read[i] = a_request && a_tcm && (a_address[11] == 1'(i / 2)) && a_word_read[i % 2];
+  end
+
+  // miss unit writes
+  logic [7:0] miss_data_sram;
+
+  for (genvar i = 0; i < 8; i++) begin : g_miss_data
+    assign miss_data_sram[i] = miss_data_write && (miss_data_way == 2'(i / 2));
+  end
+
+  // drain: the store's words into one way (or TCM half) when those SRAMs are free
+  logic [7:0] drain_data_sram;
+  logic [3:0] drain_tcm_sram;
+  logic       drain_data_clear;
+  logic       drain_tcm_clear;
+  logic       drain_cache;
+  logic       drain_tcm;
+
+  for (genvar i = 0; i < 8; i++) begin : g_drain_data
+    assign drain_data_sram[i] = !sb_drain_tcm && (sb_drain_way == 2'(i / 2)) && sb_drain_words[i % 2];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_drain_tcm
+    assign drain_tcm_sram[i] = sb_drain_tcm && (sb_drain_address[11] == 1'(i / 2)) && sb_drain_words[i % 2];
+  end
+
+  // A fill beat drives both word rows, so a drain never shares a cycle with it.
+  assign drain_data_clear = !miss_data_write && !(|(drain_data_sram & a_data_read));
+  assign drain_tcm_clear = !(|(drain_tcm_sram & a_tcm_read));
+  assign drain_cache = sb_drain_valid && !mismatch && !sb_drain_tcm && drain_data_clear;
+  assign drain_tcm = sb_drain_valid && !mismatch && sb_drain_tcm && drain_tcm_clear;
+  assign sb_drain_done = drain_cache || drain_tcm;
+
+  // background checker takes only cycles with no other use of the cache SRAMs
+  logic cache_idle;
+
+  assign cache_idle = !a_request && !sweep_active && !miss_tag_write && !miss_data_write && !drain_cache;
+  assign bg_wb_grant = bg_wb_req && cache_idle;
+  assign bg_read_grant = bg_read_req && cache_idle && !bg_wb_req;
+
+  logic [7:0] bg_wb_data_sram;
+
+  for (genvar i = 0; i < 8; i++) begin : g_bg_data
+    assign bg_wb_data_sram[i] = bg_wb_grant && (bg_wb_way == 2'(i / 2)) && bg_wb_words[i % 2];
+  end
+
+  // data SRAM controls
+  assign data_write = miss_data_sram | (drain_cache ? drain_data_sram : 8'h00) | bg_wb_data_sram;
+  assign data_read = (a_data_read & ~miss_data_sram) | {8{bg_read_grant}};
+
+  for (genvar w = 0; w < 2; w++) begin : g_data_port
+    always_comb begin
+      if (miss_data_write) begin
+        data_row[w] = miss_data_row;
+        data_wdata[w] = miss_data[32*w +: 32];
+      end else if (drain_cache && sb_drain_words[w]) begin
+        data_row[w] = sb_drain_address[10:3];
+        data_wdata[w] = sb_drain_data[32*w +: 32];
+      end else if (bg_wb_grant) begin
+        data_row[w] = bg_wb_row;
+        data_wdata[w] = bg_wb_data[32*w +: 32];
+      end else if (bg_read_grant) begin
+        data_row[w] = bg_read_row;
+        data_wdata[w] = bg_wb_data[32*w +: 32];
+      end else begin
+        data_row[w] = a_address[10:3];
+        data_wdata[w] = sb_drain_data[32*w +: 32];
+      end
+    end
+  end
+
+  // tag SRAM controls, with the sweep on the miss unit's write port
+  assign tag_read = (a_request && !a_tcm && !miss_tag_write) || bg_read_grant;
+
+  always_comb begin
+    if (miss_tag_write) begin
+      tag_write = miss_tag_ways;
+      tag_set = miss_tag_set;
+      tag_value = miss_tag_value;
+      tag_value_ways = miss_tag_value_ways;
+    end else if (bg_wb_grant) begin
+      tag_write = bg_wb_tag_ways;
+      tag_set = bg_wb_row[7:2];
+      tag_value = bg_wb_tag_value;
+      tag_value_ways = bg_wb_tag_value_ways;
+    end else if (bg_read_grant) begin
+      tag_write = 4'h0;
+      tag_set = bg_read_row[7:2];
+      tag_value = bg_wb_tag_value;
+      tag_value_ways = bg_wb_tag_value_ways;
+    end else begin
+      tag_write = 4'h0;
+      tag_set = a_address[10:5];
+      tag_value = miss_tag_value;
+      tag_value_ways = miss_tag_value_ways;
+    end
+  end
+
+  // TCM controls
+  assign tcm_read = a_tcm_read;
+  assign tcm_write = drain_tcm ? drain_tcm_sram : 4'h0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_tcm_row
+    assign tcm_row[i] = a_tcm_read[i] ? a_address[10:3] : sb_drain_address[10:3];
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_tcm_data
+    assign tcm_wdata[w] = sb_drain_data[32*w +: 32];
+  end
+
+  // writes that make a pending background write-back stale
+  assign data_write_seen = miss_data_write || drain_cache;
+  assign data_write_set = miss_data_write ? miss_data_row[7:2] : sb_drain_address[10:5];
+  assign tag_write_seen = miss_tag_write;
+  assign tag_write_set = miss_tag_set;
+
+  // ---------------------------------------------------------------------
+  // M stage
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+      m_bg <= 1'b0;
+    end else begin
+      m_valid <= a_request;
+      m_bg <= bg_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bg_read_grant) begin
+      m_address <= {21'h0, bg_read_row};
+      m_we <= 1'b0;
+      m_be <= 8'h00;
+    end else begin
+      m_address <= a_address;
+      m_we <= a_we;
+      m_be <= a_be;
+    end
+    m_id <= a_id;
+    m_older <= a_older & ~sb_free;
+    m_retried <= a_retried;
+  end
+
+  assign sb_match_address = m_address;
+  assign sb_match_older = m_older;
+
+  // ---------------------------------------------------------------------
+  // D stage
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_bg <= 1'b0;
+    end else begin
+      d_valid <= m_valid && !stop_cancel;
+      d_bg <= m_bg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_address <= m_address;
+    d_we <= m_we;
+    d_be <= m_be;
+    d_id <= m_id;
+    d_older <= m_older & ~sb_free;
+    d_retried <= m_retried;
+    d_held_data <= sb_match_data;
+    d_held_strobe <= m_valid ? sb_match_strobe : 8'h00;
+  end
+
+  logic       d_request;
+  logic       d_tcm;
+  logic       d_cache;
+  logic [1:0] touched;
+  logic [1:0] used;
+
+  assign d_request = d_valid && !stop_cancel;
+  assign d_tcm = is_tcm(d_address[31:12]);
+  assign d_cache = d_request && !d_tcm;
+
+  // A word is used when the access takes at least one byte of it from the SRAM.
+  for (genvar w = 0; w < 2; w++) begin : g_use
+    logic [3:0] own;
+    logic [3:0] held;
+    logic       partial;
+    assign own = d_be[4*w +: 4];
+    assign held = d_held_strobe[4*w +: 4];
+    assign partial = (own != 4'h0) && (own != 4'hF);
+    assign touched[w] = (own != 4'h0);
+    assign used[w] = d_we ? (partial && (|(~own & ~held))) : (|(own & ~held));
+  end
+
+  // cache outcome
+  logic       tag_bad;
+  logic       hit;
+  logic [1:0] hit_way;
+  logic [1:0] hit_single;
+  logic [1:0] hit_double;
+  logic       data_bad;
+  logic       data_fixed;
+  logic       retry;
+  logic       fill;
+  logic       invalidate;
+  logic [3:0] invalid_ways;
+  logic [1:0] victim;
+
+  assign tag_bad = |tag_double;
+  assign hit = |tag_hit;
+  assign hit_way = lowest(tag_hit[2:0]);
+  assign hit_single = {data_single[2*hit_way + 1], data_single[2*hit_way]};
+  assign hit_double = {data_double[2*hit_way + 1], data_double[2*hit_way]};
+  assign data_bad = hit && (|(hit_double & used));
+  assign data_fixed = hit && (|(hit_single & used));
+
+  assign retry = d_cache && tag_bad && !d_retried;
+  assign fill = d_cache && !retry && !d_we && (!hit || data_bad);
+  assign invalidate = d_cache && !retry && d_we && data_bad;
+  assign invalid_ways = ~tag_valid & ~tag_double;
+
+  // A hit way with a bad word holds the line, so it goes before a failing tag.
+  always_comb begin
+    if (data_bad) begin
+      victim = hit_way;
+    end else if (tag_bad) begin
+      victim = lowest(tag_double[2:0]);
+    end else if (|invalid_ways) begin
+      victim = lowest(invalid_ways[2:0]);
+    end else begin
+      victim = plru_victim;
+    end
+  end
+
+  assign stop = retry || fill || invalidate;
+  assign stop_victim = victim;
+  assign stop_ways = retry ? tag_double : (4'b0001 << victim);
+  assign stop_address = d_address;
+  assign stop_we = d_we;
+  assign stop_be = d_be;
+  assign stop_id = d_id;
+  assign stop_older = d_older & ~sb_free;
+
+  always_comb begin
+    if (retry) begin
+      stop_kind = KIND_RETRY;
+    end else if (fill) begin
+      stop_kind = KIND_FILL;
+    end else begin
+      stop_kind = KIND_INVAL;
+    end
+  end
+
+  // TCM outcome
+  logic tcm_bad;
+  logic tcm_fixed;
+
+  assign tcm_bad = |(tcm_double & used);
+  assign tcm_fixed = |(tcm_single & used);
+
+  // merge of the held bytes into the corrected word
+  logic [63:0] sram_word;
+  logic [63:0] merged;
+
+  assign sram_word = d_tcm ? tcm_word : data_word;
+
+  for (genvar b = 0; b < 8; b++) begin : g_merge
+    assign merged[8*b +: 8] = d_held_strobe[b] ? d_held_data[8*b +: 8] : sram_word[8*b +: 8];
+  end
+
+  // the store's own pass
+  logic store_write;
+
+  assign store_write = d_tcm ? !tcm_bad : (hit && !data_bad);
+  assign sb_pass_valid = d_request && d_we && !retry;
+  assign sb_pass_id = d_id;
+  assign sb_pass_way = hit_way;
+  assign sb_pass_words = store_write ? touched : 2'b00;
+  assign sb_pass_data = merged;
+
+  assign data_select_way = d_bg ? bg_way : hit_way;
+  assign tag_compare = d_address[31:11];
+  assign tcm_half = d_address[11];
+  assign plru_set = d_address[10:5];
+  assign bg_pass = d_bg;
+
+  // replacement state: fill completion first, else a hit that finishes
+  always_comb begin
+    if (miss_plru_touch) begin
+      plru_touch = 1'b1;
+      plru_touch_set = miss_plru_set;
+      plru_touch_way = miss_plru_way;
+    end else begin
+      plru_touch = d_cache && hit && !stop;
+      plru_touch_set = d_address[10:5];
+      plru_touch_way = hit_way;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // R stage: response with check bits encoded from the merged word
+
+  logic        respond;
+  logic        respond_err;
+  logic [63:0] respond_data;
+  logic        r_load;
+  logic        r_err;
+  logic [63:0] r_data;
+  logic [13:0] r_check;
+
+  assign respond = d_request && !retry && !fill;
+  assign respond_err = d_tcm && tcm_bad;
+  assign respond_data = (d_we || respond_err) ? 64'h0 : merged;
+
+  assign r_load = respond || fill_rsp_valid;
+  assign r_err = fill_rsp_valid ? fill_rsp_err : respond_err;
+  assign r_data = fill_rsp_valid ? fill_rsp_data : respond_data;
+
+  lsu_ecc_enc #(
+    .DATA_BITS  (32),
+    .CHECK_BITS (7)
+  ) u_response_enc_low (
+    .data  (r_data[31:0]),
+    .check (r_check[6:0])
+  );
+
+  lsu_ecc_enc #(
+    .DATA_BITS  (32),
+    .CHECK_BITS (7)
+  ) u_response_enc_high (
+    .data  (r_data[63:32]),
+    .check (r_check[13:7])
+  );
+
+  assign inject_response_used = inject_response && r_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_err <= 1'b0;
+      rsp_data <= '0;
+      rsp_check <= '0;
+    end else begin
+      rsp_valid <= r_load;
+      if (r_load) begin
+        rsp_err <= r_err;
+        if (inject_response) begin
+          {rsp_check, rsp_data} <= {r_check, r_data} ^ inject_mask;
+        end else begin
+          {rsp_check, rsp_data} <= {r_check, r_data};
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // error events
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_corrected <= 1'b0;
+      event_recovered <= 1'b0;
+      event_uncorrectable <= 1'b0;
+      event_address <= '0;
+      event_tcm <= 1'b0;
+    end else begin
+      event_corrected <= (d_cache && ((|tag_single) || data_fixed)) || (d_request && d_tcm && tcm_fixed);
+      event_recovered <= d_cache && (tag_bad || data_bad);
+      event_uncorrectable <= d_request && d_tcm && tcm_bad;
+      event_address <= d_address;
+      event_tcm <= d_tcm;
+    end
+  end
+
+endmodule
