@@ -6,8 +6,70 @@ synth = "build/flow/main/results/ihp-sg13g2/lsu/base/1_2_yosys.v"
 odb = "build/flow/main/results/ihp-sg13g2/lsu/base/6_final.odb"
 gds = "build/flow/main/results/ihp-sg13g2/lsu/base/6_final.gds"
 
+# modes, the first is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's own views, as the flow reads them. The platform's copies of the
+# Liberty give the read outputs a maximum capacitance of 6.4e-14 pF.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones at the floorplan and the chains are stitched after placement, so the scan ports take part only in the layout"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "prst_n"]
+modes = ["func"]
+reason = "resets from outside the block, each asserted asynchronously and released through its lsu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "prst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets on the shift clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request"]
+reason = "APB request level into the clk side through u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.alive", "u_apb_regs.acknowledge"]
+reason = "clk-side alive and acknowledge back to the APB side through u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.corrected_seen", "u_apb_regs.recovered_seen", "u_apb_regs.write_error_seen", "u_apb_regs.fill_error_seen", "u_apb_regs.bg_error_seen", "u_apb_regs.capture_valid", "u_apb_regs.inject_target", "u_fault.fault_lockstep", "u_fault.fault_uncorrectable"]
+reason = "status flags, each a level held until cleared, into the APB side through u_status_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.payload_write", "u_apb_regs.payload_index", "u_apb_regs.payload_data"]
+reason = "APB payload, held from the request until the acknowledge returns, read on clk only once u_request_sync has passed the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_hold"]
+reason = "read data held on the clk side, taken into apb_prdata only once u_acknowledge_sync has passed the acknowledge"

@@ -1,0 +1,84 @@
+# Celandine LSU on IHP SG13G2, for OpenROAD-flow-scripts
+
+FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = lsu
+export DESIGN_NICKNAME = lsu
+export PLATFORM = ihp-sg13g2
+export STORE_ENTRIES ?= 12
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/lsu*.sv))
+export VERILOG_TOP_PARAMS = STORE_ENTRIES $(STORE_ENTRIES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM views from the kit, slow and fast from the first run. The platform's
+# copies of these Liberty files give the read outputs a maximum capacitance of
+# 6.4e-14 pF (a unit slip), which stops repair_design, so the kit's own files
+# are used throughout.
+SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+# The default ABC script gives slow logic on this kit, and its buffers are
+# redone by repair anyway, so map with the area script and drop them.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# The outline follows the macro stack and 47% utilization of the cell area.
+# CELL_AREA_UM2 is the estimate until the RTL is frozen, and revision B sets
+# CORE_WIDTH instead.
+export CELL_AREA_UM2 ?= 520000
+export CORE_WIDTH ?=
+OUTLINE := $(shell CELL_AREA_UM2=$(CELL_AREA_UM2) CORE_WIDTH=$(CORE_WIDTH) tclsh $(FLOW_DIR)/outline.tcl $(SRAM_DIR)/lef)
+export DIE_AREA = $(wordlist 2,5,$(OUTLINE))
+export CORE_AREA = $(wordlist 7,10,$(OUTLINE))
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# The pin script runs as the footprint hook, so that the flow leaves the pins
+# where it put them. The platform would then load its pad cells too.
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_HALO_UM = 4
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+# Placement is not timing driven, the mode in which scan replacement on this
+# kit has worked.
+export PLACE_DENSITY ?= 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+
+# clock tree
+# The kit's fanout limit of 8 binds the tree too. Timing is repaired in the
+# hook, after the SDC is read again against the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export LSU_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# finishing
+# Fill without decap cells, which break rule M1.b of the kit's deck
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,89 @@
+# Flow targets, run from the project root, one folder a run under build/flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_RUN ?= main
+NUM_CORES ?= 8
+FLOW_CPUS ?= 0-7
+FLOW_RUN_DIR = build/flow/$(FLOW_RUN)
+FLOW_RESULTS = $(FLOW_RUN_DIR)/results/ihp-sg13g2/lsu/base
+FLOW_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_RUN_DIR) NUM_CORES=$(NUM_CORES)
+FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-checks check-floorplan \
+  flow-early flow-ci flow-cases flow-picture flow-report flow-paths
+
+flow-synth:
+	$(FLOW_ORFS) synth
+
+flow-floorplan:
+	$(FLOW_ORFS) floorplan
+
+flow-place:
+	$(FLOW_ORFS) place
+
+flow-cts:
+	$(FLOW_ORFS) cts
+
+flow-grt:
+	$(FLOW_ORFS) $(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb
+
+# any other target of the flow, such as orfs-clean_place
+orfs-%:
+	$(FLOW_ORFS) $*
+
+# unconstrained endpoints, unmatched constraints, illegal macros, open supplies
+CHECK_ODB ?= $(CURDIR)/$(FLOW_RESULTS)/3_place.odb
+CHECK_SDC ?= $(CURDIR)/constraints/func.sdc
+flow-checks:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) CHECK_EDIT=$(CHECK_EDIT)
+
+# floorplan and scan targets on the placed design
+check-floorplan:
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_EDIT=$(CHECK_EDIT) CORE_WIDTH=$(CORE_WIDTH) \
+	  $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+flow-early:
+	signoff run signoff/lsu.toml --early $(FLOW_RESULTS)/3_place.odb --out build/flow/signoff-early
+
+# the CI path: synthesis to detailed placement, then the checks
+flow-ci: flow-place
+	$(MAKE) -f flow/flow.mk flow-checks check-floorplan flow-early
+
+# Each bad input must fail the check it is written for
+define expect_fail
+	@if $(1) > build/flow/case-$(2).log 2>&1; then echo "case $(2): passed, but must fail"; exit 1; fi
+	@grep -q "FAIL $(3)" build/flow/case-$(2).log || { echo "case $(2): no FAIL $(3)"; exit 1; }
+	@echo "case $(2): fails $(3) as it must"
+endef
+
+flow-cases:
+	$(call expect_fail,$(MAKE) -f flow/flow.mk flow-checks CHECK_SDC=$(CURDIR)/tests/cases/sdc_unmatched.sdc,sdc_unmatched,constraints)
+	$(call expect_fail,$(MAKE) -f flow/flow.mk flow-checks CHECK_SDC=$(CURDIR)/tests/cases/sdc_unconstrained.sdc,sdc_unconstrained,endpoints)
+	$(call expect_fail,$(MAKE) -f flow/flow.mk flow-checks CHECK_EDIT=$(CURDIR)/tests/cases/macro_overlap.tcl,macro_overlap,macros)
+	$(call expect_fail,$(MAKE) -f flow/flow.mk flow-checks CHECK_EDIT=$(CURDIR)/tests/cases/supply_open.tcl,supply_open,supplies)
+	$(call expect_fail,$(MAKE) -f flow/flow.mk check-floorplan CHECK_EDIT=$(CURDIR)/tests/cases/floorplan_spoiled.tcl,floorplan_spoiled,macros)
+	@grep -q "FAIL pins" build/flow/case-floorplan_spoiled.log && grep -q "FAIL keepouts" build/flow/case-floorplan_spoiled.log \
+	  || { echo "case floorplan_spoiled: pins or keep-outs passed"; exit 1; }
+
+# layout and congestion pictures of a stage, for the run records
+PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+flow-picture:
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=$(CURDIR)/$(PICTURE_ODB) PICTURE_DIR=$(CURDIR)/$(FLOW_RUN_DIR)
+
+# worst endpoints by register group, for the run records
+flow-paths:
+	mkdir -p $(REPORT_OUT)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=paths \
+	  REPORT_ODB=$(CURDIR)/$(REPORT_ODB) REPORT_OUT=$(CURDIR)/$(REPORT_OUT)
+
+# figures and worst paths of a stage, for the run table
+REPORT_ODB ?= $(FLOW_RESULTS)/3_place.odb
+REPORT_OUT ?= $(FLOW_RUN_DIR)/report-$(basename $(notdir $(REPORT_ODB)))
+flow-report:
+	mkdir -p $(REPORT_OUT)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=report \
+	  REPORT_ODB=$(CURDIR)/$(REPORT_ODB) REPORT_OUT=$(CURDIR)/$(REPORT_OUT)
+	cat $(REPORT_OUT)/figures.txt

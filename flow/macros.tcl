@@ -1,0 +1,40 @@
+# SRAM rows from the north edge, even words west and odd words east
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+lassign $::plan(site) site_width row_height
+
+# Height above the minimum stack goes to the channels in equal parts
+set heights {}
+foreach row $::plan(rows) {
+  set master [[ord::get_db] findMaster [lindex $row 0]]
+  dict set heights [lindex $row 0] [expr {[$master getHeight] / double($dbu)}]
+}
+lassign [plan_stack $heights] stack channels
+set extra [expr {floor(($core_ury - $core_lly - $stack) / $channels * 200) / 200.0}]
+
+set field_x [expr {$core_llx + [plan_snap $::plan(west_band) $site_width]}]
+set top $core_ury
+foreach row $::plan(rows) {
+  lassign $row master orient space
+  set height [dict get $heights $master]
+  set y [expr {$top - $height}]
+  set x $field_x
+  foreach stem [lrange $row 3 end] {
+    set inst [plan_find_macro $block $master $stem]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    utl::info FLW 902 "$stem: [$inst getName] at $x $y $orient"
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set x [expr {$x + $width + $::plan(column_gap)}]
+  }
+  set top [expr {$y - $space}]
+  if {$space > 8} { set top [expr {$top - $extra}] }
+}
+

@@ -1,0 +1,58 @@
+# Die and core outline from the macro stack and the cell area, as "die X0 Y0 X1 Y1 core X0 Y0 X1 Y1"
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set lef_dir [lindex $argv 0]
+set sizes {}
+foreach row $::plan(rows) {
+  set master [lindex $row 0]
+  set lef [open [file join $lef_dir $master.lef]]
+  regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [read $lef] -> width height
+  close $lef
+  dict set sizes $master [list $width $height]
+}
+set heights [dict map {master size} $sizes { lindex $size 1 }]
+lassign [plan_stack $heights] stack channels
+lassign $::plan(site) site_width row_height
+
+set field_width 0.0
+foreach row $::plan(rows) {
+  set width [expr {[llength [lrange $row 3 end]] * [lindex [dict get $sizes [lindex $row 0]] 0]}]
+  if {[llength [lrange $row 3 end]] > 1} { set width [expr {$width + $::plan(column_gap)}] }
+  set field_width [expr {max($field_width, $width)}]
+}
+
+set macro_area 0.0
+foreach row $::plan(rows) {
+  lassign [dict get $sizes [lindex $row 0]] width height
+  set macro_area [expr {$macro_area + [llength [lrange $row 3 end]] * $width * $height}]
+}
+
+# Height from the stack, or 1.6:1 once the area makes that taller
+set core_area [expr {$macro_area + $env(CELL_AREA_UM2) / $::plan(utilization)}]
+set height [expr {max($::plan(min_core_height), $stack, sqrt($core_area / $::plan(tall_ratio)))}]
+set height [plan_snap_up $height $row_height]
+
+if {[info exists env(CORE_WIDTH)] && $env(CORE_WIDTH) ne ""} {
+  set width [plan_snap $env(CORE_WIDTH) $site_width]
+} else {
+  set width [plan_snap_up [expr {$core_area / $height}] $site_width]
+  lassign $::plan(ratio_range) low high
+  set ratio [expr {$width / $height}]
+  if {$ratio < $low || $ratio > $high} {
+    puts stderr "outline: core [format "%.2f x %.2f" $width $height] um has a ratio of [format %.3f $ratio], outside $low to $high"
+    exit 1
+  }
+}
+
+set east_band [expr {$width - [plan_snap $::plan(west_band) $site_width] - $field_width}]
+if {$east_band < $::plan(min_east_band)} {
+  puts stderr "outline: east band of [format %.2f $east_band] um, under $::plan(min_east_band) um"
+  exit 1
+}
+
+lassign $::plan(margin) margin_x margin_y
+set die_x [expr {$width + 2 * $margin_x}]
+set die_y [expr {$height + 2 * $margin_y}]
+puts [format "die 0 0 %.2f %.2f core %.2f %.2f %.2f %.2f" $die_x $die_y \
+  $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]

@@ -1,0 +1,77 @@
+# Floorplan rules, shared by the outline, macro, pin and check scripts
+
+set ::plan(utilization) 0.47
+set ::plan(narrow_utilization) 0.54
+set ::plan(min_core_height) 1150.0
+set ::plan(tall_ratio) 1.6
+set ::plan(ratio_range) {1.5 1.7}
+set ::plan(min_east_band) 40.0
+set ::plan(margin) {10.08 11.34}
+set ::plan(site) {0.48 3.78}
+set ::plan(west_band) 340.0
+set ::plan(column_gap) 40.0
+set ::plan(pin_pitch_tracks) 4.5
+
+# Macro rows from north to south: master, orientation, space to the next row
+# (a channel, or 8 um back to back), and the wrappers from west to east
+set ::plan(rows) {
+  {RM_IHPSG13_1P_256x48_c2_bm_bist R0 75 u_data_w0_even u_data_w0_odd}
+  {RM_IHPSG13_1P_256x48_c2_bm_bist MX 8  u_data_w1_even u_data_w1_odd}
+  {RM_IHPSG13_1P_64x64_c2_bm_bist  R0 55 u_tag_w01}
+  {RM_IHPSG13_1P_64x64_c2_bm_bist  MX 8  u_tag_w23}
+  {RM_IHPSG13_1P_256x48_c2_bm_bist R0 75 u_data_w2_even u_data_w2_odd}
+  {RM_IHPSG13_1P_256x48_c2_bm_bist MX 8  u_data_w3_even u_data_w3_odd}
+  {RM_IHPSG13_1P_256x48_c2_bm_bist R0 75 u_tcm_h0_even u_tcm_h0_odd}
+  {RM_IHPSG13_1P_256x48_c2_bm_bist MX 0  u_tcm_h1_even u_tcm_h1_odd}
+}
+
+proc plan_snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc plan_snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# Macro stack height and the number of channels that share any extra height
+proc plan_stack {heights} {
+  set total 0.0
+  set channels 0
+  foreach row $::plan(rows) {
+    lassign $row master orient space
+    set total [expr {$total + [dict get $heights $master] + $space}]
+    if {$space > 8} { incr channels }
+  }
+  return [list $total $channels]
+}
+
+# Port bits of an order file, buses expanded from the first index given
+proc plan_read_order {file} {
+  set names {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $line -> base first last]} {
+      set step [expr {$first >= $last ? -1 : 1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend names "$base\[$bit\]" }
+    } else {
+      lappend names $line
+    }
+  }
+  close $channel
+  return $names
+}
+
+# The one SRAM of a master whose path holds the wrapper's name
+proc plan_find_macro {block master stem} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[regexp "(^|\[./\])${stem}(\[./\]|$)" [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master in $stem, found [llength $found]"
+  }
+  return [lindex $found 0]
+}

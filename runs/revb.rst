@@ -1,0 +1,39 @@
+Run revb: revision B outline from the same scripts
+===================================================
+
+Run revb took the placed netlist of run ci (the RTL as it stood then, at
+``STORE_ENTRIES = 12``) through the floorplan alone, with the width set::
+
+   make -f flow/flow.mk flow-floorplan FLOW_RUN=revb CORE_WIDTH=1664
+
+The outline, macro, pin and grid scripts read the die from the database, so
+nothing else changed. The SRAM rows, the west and north pins and the grid
+stayed where they are in revision A, and the 85 east pins moved onto the new
+east edge in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A (run ci)
+     - revision B (run revb)
+   * - core (um)
+     - 1785.12 x 1152.90
+     - 1664.16 x 1152.90
+   * - east band (um)
+     - 212.32
+     - 91.36
+   * - utilization of the same netlist
+     - 47.8%
+     - 54.7%
+   * - ratio
+     - 1.548
+     - 1.443
+
+The floorplan check passed on it except for the keep-outs, which it judges
+on a placed database: at the floorplan the tie cells still stand where the
+tie repair put them, beside the SRAM pins.
+
+The ratio of revision B falls under the 1.5 that the floorplan rules give
+for revision A. The check applies only the height rule once the width is set.
+Not run: placement and routing of revision B.

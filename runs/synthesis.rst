@@ -1,0 +1,61 @@
+Synthesis at 6, 8 and 12 held-store entries
+===========================================
+
+Runs syn6, syn8 and syn12 synthesized the first complete RTL of ``lsu`` with
+the flow's own settings (flat, ``ABC_AREA = 1``, slow-corner Liberty, SRAMs
+as black boxes) and ``STORE_ENTRIES`` set on the command line::
+
+   make -f flow/flow.mk flow-synth FLOW_RUN=syn12 STORE_ENTRIES=12
+
+The counts are read from ``synth_stat.txt`` of each run. Logic cells leave
+out the 14 SRAMs, the ABC buffers (which the floorplan step removes) and the
+tie cells. Area is the standard-cell area without those buffers, before scan
+replacement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - STORE_ENTRIES
+     - all cells
+     - ABC buffers
+     - logic cells
+     - flops
+     - clock gates
+     - area (um2)
+   * - syn6
+     - 6
+     - 23,055
+     - 2,610
+     - 20,429
+     - 3,448
+     - 32
+     - 329,131
+   * - syn8
+     - 8
+     - 25,152
+     - 3,085
+     - 22,051
+     - 3,714
+     - 34
+     - 355,330
+   * - syn12
+     - 12
+     - 34,985
+     - 7,757
+     - 27,212
+     - 4,280
+     - 38
+     - 424,587
+
+Each entry costs about 1,300 logic cells and 140 flops. Twelve entries come
+nearest the planned 30,000 cells, so the flow defaults to
+``STORE_ENTRIES = 12``.
+
+After scan replacement and tie insertion at the floorplan (run r1), the same
+netlist has 32,439 instances, of which 5,443 are ties: 3,069 hold the reset
+pins of flops that have no reset in the RTL (every scan flop of the kit has
+one), the rest tie SRAM inputs. Its cell area is 524,418 um2, so the outline
+derived from the estimate of 520,000 um2 gives 47.4% utilization.
+
+Not checked here: timing, which the placement runs report.

@@ -1,0 +1,296 @@
+# Floorplan and scan targets on a placed lsu database (PLACED_ODB, FLOORPLAN_ODB, CHECK_EDIT)
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/plan.tcl
+
+set failures {}
+proc check {name ok message} {
+  if {$ok} {
+    puts "PASS $name: $message"
+  } else {
+    puts "FAIL $name: $message"
+    lappend ::failures $name
+  }
+}
+
+proc microns {block value} {
+  return [expr {$value / double([$block getDbUnitsPerMicron])}]
+}
+
+# flow settings
+set settings {}
+set channel [open $root/flow/config.mk]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> key value]} { dict set settings $key [string trim $value] }
+}
+close $channel
+proc setting {key} {
+  return [expr {[dict exists $::settings $key] ? [dict get $::settings $key] : ""}]
+}
+
+check layers [expr {[setting MIN_ROUTING_LAYER] eq "Metal2" && [setting MAX_ROUTING_LAYER] eq "Metal5"}] \
+  "signal layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER] in the flow settings"
+check scan [string match *scan.tcl [setting POST_FLOORPLAN_TCL]] \
+  "scan replacement hook [setting POST_FLOORPLAN_TCL]"
+
+# utilization of the netlist with scan flops, before repair and the tree,
+# read from the floorplan's own database
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+set block [[$floorplan_db getChip] getBlock]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : [setting CORE_WIDTH]}]
+set target [expr {100 * ($core_width eq "" ? $::plan(utilization) : $::plan(narrow_utilization))}]
+check utilization [expr {abs($utilization - $target) <= 1.0}] \
+  [format "%.1f%% of the core less the SRAMs (%.0f um2 of cells), target %.0f%% within 1 point" \
+    $utilization $cell_area $target]
+
+# placed database, spoiled first by CHECK_EDIT for the bad-input case
+read_db $::env(PLACED_ODB)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_llx [microns $block [$core xMin]]
+set core_lly [microns $block [$core yMin]]
+set core_ury [microns $block [$core yMax]]
+set die_width [microns $block [$die dx]]
+set height [microns $block [$core dy]]
+set width [microns $block [$core dx]]
+set ratio [expr {$width / $height}]
+lassign $::plan(ratio_range) low high
+# Revision B sets the width, and only the height rule then applies
+if {$core_width eq ""} {
+  check outline [expr {$height >= $::plan(min_core_height) && $ratio >= $low && $ratio <= $high}] \
+    [format "core %.2f x %.2f um, ratio %.3f" $width $height $ratio]
+} else {
+  check outline [expr {$height >= $::plan(min_core_height)}] \
+    [format "core %.2f x %.2f um at the set width, ratio %.3f" $width $height $ratio]
+}
+
+# macro rows, orientation and spacing
+set tolerance 0.01
+set field_x [expr {$core_llx + [plan_snap $::plan(west_band) [lindex $::plan(site) 0]]}]
+set previous_bottom $core_ury
+set previous_space {}
+set halo [setting MACRO_HALO_UM]
+set macro_boxes {}
+set row_index 0
+foreach row $::plan(rows) {
+  lassign $row master orient space
+  set x $field_x
+  set row_top {}
+  foreach stem [lrange $row 3 end] {
+    if {[catch {plan_find_macro $block $master $stem} inst]} {
+      check macros 0 $inst
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    lappend macro_boxes $box
+    check macros [expr {[$inst getOrient] eq $orient}] "$stem is [$inst getOrient], planned $orient"
+    check macros [expr {abs([microns $block [$box xMin]] - $x) <= $tolerance}] \
+      [format "%s starts at x = %.2f um, planned %.2f" $stem [microns $block [$box xMin]] $x]
+    set top [microns $block [$box yMax]]
+    if {$row_top eq ""} { set row_top $top }
+    check macros [expr {abs($top - $row_top) <= $tolerance}] "$stem lines up with its row"
+    set x [expr {[microns $block [$box xMax]] + $::plan(column_gap)}]
+    set bottom [microns $block [$box yMin]]
+  }
+  if {$row_top eq ""} continue
+  set gap [expr {$previous_bottom - $row_top}]
+  if {$row_index == 0} {
+    check macros [expr {abs($gap) <= $tolerance}] [format "first row flush with the north edge (%.2f um)" $gap]
+  } elseif {$previous_space == 8} {
+    check macros [expr {abs($gap - 8) <= $tolerance}] [format "row %d back to back at %.2f um" $row_index $gap]
+  } else {
+    check macros [expr {$gap >= $previous_space - $tolerance}] \
+      [format "channel above row %d is %.2f um, at least %d" $row_index $gap $previous_space]
+  }
+  set previous_bottom $bottom
+  set previous_space $space
+  incr row_index
+}
+check macros [expr {abs($previous_bottom - $core_lly) <= $tolerance}] \
+  [format "last row flush with the south edge (%.2f um)" [expr {$previous_bottom - $core_lly}]]
+set field_east [tcl::mathfunc::max {*}[lmap box $macro_boxes { $box xMax }]]
+set east_band [microns $block [expr {[$core xMax] - $field_east}]]
+check macros [expr {$east_band >= $::plan(min_east_band)}] [format "east band %.2f um" $east_band]
+
+# keep-outs: no cell within a halo, no row under one
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set cell [$inst getBBox]
+  foreach box $macro_boxes {
+    set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    if {[$cell xMin] < [$box xMax] + $margin && [$box xMin] - $margin < [$cell xMax] &&
+        [$cell yMin] < [$box yMax] + $margin && [$box yMin] - $margin < [$cell yMax]} {
+      incr intruders
+      if {$intruders <= 5} { puts "  [$inst getName] lies within $halo um of an SRAM" }
+    }
+  }
+}
+check keepouts [expr {$intruders == 0}] "$intruders cells within the $halo um SRAM halos"
+set covered 0
+foreach row [$block getRows] {
+  set area [$row getBBox]
+  foreach box $macro_boxes {
+    if {[$area xMin] < [$box xMax] && [$box xMin] < [$area xMax] && [$area yMin] < [$box yMax] && [$box yMin] < [$area yMax]} {
+      incr covered
+    }
+  }
+}
+check keepouts [expr {$covered == 0}] "$covered rows under an SRAM"
+
+# pins: sides, order, layer and pitch
+set sides [dict create \
+  west [plan_read_order $root/flow/pins/west.order] \
+  east [plan_read_order $root/flow/pins/east.order] \
+  north [plan_read_order $root/flow/pins/north.order]]
+set placed {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set x [microns $block [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns $block [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set side other
+  if {[$box xMin] == [$die xMin]} { set side west }
+  if {[$box xMax] == [$die xMax]} { set side east }
+  if {[$box yMax] == [$die yMax]} { set side north }
+  if {[$box yMin] == [$die yMin]} { set side south }
+  dict set placed [$bterm getName] [list $side $x $y [[$box getTechLayer] getName]]
+}
+set expected_layers {west Metal3 east Metal3 north Metal4}
+dict for {side names} $sides {
+  set wrong {}
+  set previous {}
+  set steps {}
+  foreach name $names {
+    if {![dict exists $placed $name]} {
+      lappend wrong "$name missing"
+      continue
+    }
+    lassign [dict get $placed $name] found x y layer
+    if {$found ne $side} { lappend wrong "$name on the $found side" }
+    if {$layer ne [dict get $expected_layers $side]} { lappend wrong "$name on $layer" }
+    set position [expr {$side eq "north" ? $x : -$y}]
+    if {$previous ne ""} {
+      if {$position <= $previous} { lappend wrong "$name out of order" }
+      lappend steps [expr {$position - $previous}]
+    }
+    set previous $position
+    if {$side eq "north" && ($x >= $field_x || $x > 0.85 * $die_width)} {
+      lappend wrong [format "%s at x = %.2f um, east of the west band" $name $x]
+    }
+  }
+  check pins [expr {![llength $wrong]}] "[llength $names] $side pins in order [lrange $wrong 0 4]"
+  if {$side ne "north" && [llength $steps]} {
+    set mean [expr {([tcl::mathop::+ {*}$steps]) / [llength $steps]}]
+    check pins [expr {$mean >= 1.8 && $mean <= 2.0 && [tcl::mathfunc::min {*}$steps] >= 1.68 - $tolerance}] \
+      [format "%s pitch %.3f um on average, %.2f at least" $side $mean [tcl::mathfunc::min {*}$steps]]
+  }
+}
+set ordered [concat {*}[dict values $sides]]
+set stray {}
+dict for {name where} $placed {
+  if {$name ni $ordered} { lappend stray "$name ([lindex $where 0])" }
+}
+check pins [expr {![llength $stray]}] "[llength $stray] pins in no order file, none on the south edge [lrange $stray 0 4]"
+
+# routing layers: no signal wire above Metal5, nothing on TopMetal2, supply pins on TopMetal1
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} { lappend high [$net getName] }
+  }
+}
+check layers [expr {![llength $high]}] "[llength [lsort -unique $high]] signal nets above Metal5"
+set top_shapes 0
+set supply_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} { incr top_shapes }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] { lappend supply_pins "[$net getName]:[[$box getTechLayer] getName]" }
+    }
+  }
+}
+check layers [expr {$top_shapes == 0}] "$top_shapes grid shapes on TopMetal2"
+check layers [expr {[llength $supply_pins] && [lsort -unique [lmap pin $supply_pins { lindex [split $pin :] 1 }]] eq "TopMetal1"}] \
+  "supply pins on [lsort -unique $supply_pins]"
+
+# Metal5 stripes take at most a sixth of the tracks over each SRAM
+set metal5 [$tech findLayer Metal5]
+set pitch [microns $block [$metal5 getPitch]]
+set spacing [microns $block [$metal5 getSpacing]]
+set wire_width [microns $block [$metal5 getWidth]]
+set worst 0.0
+foreach box $macro_boxes {
+  set bottom [microns $block [$box yMin]]
+  set top [microns $block [$box yMax]]
+  set tracks [expr {int(floor(($top - $bottom) / $pitch))}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal5"} continue
+        if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
+        set low [expr {[microns $block [$shape yMin]] - $spacing - $wire_width / 2}]
+        set high [expr {[microns $block [$shape yMax]] + $spacing + $wire_width / 2}]
+        for {set track [expr {int(ceil($low / $pitch))}]} {$track * $pitch < $high} {incr track} {
+          if {$track * $pitch > $bottom && $track * $pitch < $top} { dict set blocked $track 1 }
+        }
+      }
+    }
+  }
+  set worst [expr {max($worst, [dict size $blocked] / double($tracks))}]
+}
+check grid [expr {$worst > 0 && $worst <= 1.0 / 6}] [format "Metal5 stripes block %.1f%% of the tracks over the worst SRAM" [expr {100 * $worst}]]
+
+# scan replacement: every flop a scan flop, every clock gate with a test enable
+set plain {}
+set scan 0
+set gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} { incr scan }
+  if {[string match sg13g2_df* $master]} { lappend plain [$inst getName] }
+  if {[string match sg13g2_*lgcp* $master]} { lappend gates $master }
+}
+check scan [expr {$scan > 0 && ![llength $plain]}] "$scan scan flops, [llength $plain] plain [lrange $plain 0 4]"
+check scan [expr {[llength $gates] && [lsort -unique $gates] eq "sg13g2_slgcp_1"}] \
+  "[llength $gates] clock gates of [lsort -unique $gates]"
+
+if {[llength $failures]} {
+  puts "FLOORPLAN CHECK FAIL: [lsort -unique $failures]"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -1,0 +1,21 @@
+# Bad input for the floorplan check: a data SRAM turned to face away from its
+# channel, a west pin moved to the south edge and a cell pushed under a halo
+set block [ord::get_db_block]
+set macro [plan_find_macro $block RM_IHPSG13_1P_256x48_c2_bm_bist u_data_w1_even]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setPlacementStatus FIRM
+
+set pin [lindex [[$block findBTerm m_req_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 100000 0 100200 800
+
+set edge [[$macro getBBox] xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+    $inst setLocation [expr {$edge - 1000}] [[$macro getBBox] yMin]
+    break
+  }
+}
