@@ -32,7 +32,7 @@
   "more_resets": [{"port": "prst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "lsu_tb",
-    "files": ["tb/lsu_tb.sv"],
+    "files": ["model/lsu_ref_pkg.sv", "tb/lsu_tb.sv"],
     "inc": ["tb", "model"],
     "data": [],
     "seconds": 40,

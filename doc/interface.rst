@@ -87,7 +87,8 @@ which are tied. ``N`` is the parameter ``STORE_ENTRIES``.
      - 64
      - out
      - clk
-     - load data; zero for stores and error responses
+     - load data; zero for stores and error responses; undefined while
+       ``m_rsp_valid`` is low
    * - ``m_rsp_err``
      - 1
      - out
@@ -248,6 +249,11 @@ loads) differs. Fields are not compared when ``m_req_valid`` was low.
 Every mismatching cycle counts once in LOCKSTEP_COUNT, and
 ``fault_lockstep`` is high from edge t+4 until ``rst_n``.
 
+When ``rst_n`` is sampled high at edge 0, the first main request compared
+is the one sampled at edge 2, and the shadow requests sampled at edges 2
+and 3 are not compared, because the main requests that they repeat were
+presented while the ``clk`` side was still in reset.
+
 After the first mismatch:
 
 - a store whose own comparison failed is never written, in the array, the
@@ -360,8 +366,9 @@ outcome is as follows.
      - The value is taken at one ``clk`` edge between the setup phase and
        the completion of the transfer.
    * - injection against writes
-     - An armed injection goes into the first write of its target that is
-       driven after the ``clk`` edge at which the arming takes effect.
+     - An armed injection goes into the first write of its target that the
+       SRAM samples two or more ``clk`` edges after the edge at which the
+       arming takes effect.
 
 Errors and faults
 -----------------
@@ -683,12 +690,13 @@ CORRECTED_COUNT, RECOVERED_COUNT, UNCORRECTABLE_COUNT, BG_CORRECTED_COUNT
 or BG_UNCORRECTABLE_COUNT while no capture is held.
 
 Background cadence. The checker has one read in flight at a time. A read
-granted in idle cycle c is judged in cycle c+2. If it found an error its
-write-back waits for an idle cycle from c+3 on, and the next read can be
-granted from the cycle after the write-back; otherwise the next read can be
-granted from cycle c+3. So with INTERVAL 0 and no traffic there is one read
-every 3 cycles (4 with a write-back). Requests accepted meanwhile count
-toward the next interval, and the count restarts at each grant.
+that uses the SRAMs in idle cycle c (no request accepted at edge c) is
+judged in cycle c+2. If it found an error its write-back waits for an
+idle cycle from c+4 on, and the next read can use the SRAMs from the cycle
+after the write-back; otherwise the next read can use them from cycle
+c+4. So with INTERVAL 0 and no traffic there is one read every 4 cycles
+(5 with a write-back). Requests accepted after edge c count toward the
+next interval.
 
 ``irq`` is the OR of STATUS bits whose IRQ_ENABLE bit is set, taken
 through a two-flop synchronizer into ``pclk`` and registered. It follows
@@ -740,6 +748,9 @@ progress either takes effect whole or not at all, and the APB master must
 be reset with ``prst_n``. A transfer to a ``clk``-side register that starts
 in the first 3 ``pclk`` cycles after the release waits (``apb_pready``
 low) until the synchronizers have refilled, and then completes normally.
+A transfer whose setup phase comes in the two ``pclk`` cycles in which the
+reset synchronizer still holds the APB side is taken up in its access
+phase and completes normally too.
 
 No port takes a transfer while the logic behind it is in reset:
 ``m_req_ready`` and ``s_req_ready`` are low, and so are ``m_rsp_valid``,

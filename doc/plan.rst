@@ -33,17 +33,19 @@ Units
        ``m_req_ready``
    * - ``lsu_store_buffer``
      - held-store entries with their age matrix: allocation, forwarding,
-       check marking, drain register, write-through selection, release
+       check marking, the head that feeds the drain and the write-through,
+       release
    * - ``lsu_lockstep``
      - two-cycle delay of the main request, comparison, ``s_req_ready``
    * - ``lsu_data_array``
-     - eight data SRAMs, write encoding, capture registers, eight decoders,
-       way select
+     - eight data SRAMs, write encoding, SRAM pin registers, capture
+       registers, eight decoders, way select
    * - ``lsu_tag_array``
-     - two tag SRAMs, write encoding, capture registers, four decoders,
-       compare, pseudo-LRU flops
+     - two tag SRAMs, write encoding, SRAM pin registers, capture
+       registers, four decoders, compare, pseudo-LRU flops
    * - ``lsu_tcm``
-     - four TCM SRAMs, write encoding, capture registers, two decoders
+     - four TCM SRAMs, write encoding, SRAM pin registers, capture
+       registers, two decoders
    * - ``lsu_shadow_resp``
      - delay of the response and its check bits, checks at both ends
    * - ``lsu_miss``
@@ -83,11 +85,13 @@ behind it are replayed.
    * - A
      - 0 to 1
      - The request register is loaded at edge 0 straight from the port (or
-       from the replay queue). In this cycle the arbitration chooses, for
-       each of the 14 SRAMs, one of: the miss unit's writes (sweep, tag
-       invalidation, fill beat, new tag), the request's reads, the drain
-       register's write, the background checker's write-back or read. The
-       SRAMs sample at edge 1.
+       from the replay queue), and so are the SRAM pin registers beside the
+       arrays. Their contents are chosen in the cycle before edge 0: for
+       each of the 14 SRAMs, one of the miss unit's writes (sweep, tag
+       invalidation, fill beat, new tag), the request's reads, the head
+       store's drain, the background checker's write-back or read. Every
+       SRAM pin is driven from these registers, and the SRAMs sample at
+       edge 1.
    * - M
      - 1 to 2
      - SRAM clock to output. The request's doubleword address is compared
@@ -97,10 +101,13 @@ behind it are replayed.
    * - D
      - 2 to 3
      - Capture registers beside each SRAM (loaded at edge 2) feed the
-       decoders: 8 data words, 4 tag fields, or 2 TCM words. Tags are
-       compared, the hit way selects its data, the held bytes are merged
-       in, and every decision is taken: respond, stop, record the store's
-       pass, count errors. The response's 14 check bits are encoded here.
+       decoders: 8 data words, 4 tag fields, or 2 TCM words. Each stored
+       tag field is compared with the expected field, encoded in M, while
+       the decoders report its errors. The hit way selects its data, the
+       held bytes are merged in, and every decision is taken: respond,
+       stop, record the store's pass, count errors. The response's 14 check
+       bits are built here, in parallel with the merge (see Response check
+       bits).
    * - R
      - 3 to 4
      - The response register drives ``m_rsp_*``; the core samples it at
@@ -110,9 +117,21 @@ behind it are replayed.
      - Two delay stages for the shadow; the check bits are tested again at
        the end.
 
-Back to back hits give one response per cycle. A request in A only ever
-moves on, so the A-stage flops drive the SRAM pins through the arbitration
-logic alone, which is what the A budget in the timing table assumes.
+Back to back hits give one response per cycle.
+
+SRAM ports. The miss unit, the held-store head and the background checker
+present their next accesses from flops, so the choice among them is made
+early in the cycle before A. Only three things in that cycle depend on the
+port: whether a request is taken, which SRAMs it reads, and whether the
+head store's drain must wait because the request reads an SRAM that the
+drain would write. Write words are selected, encoded and given any armed
+injection in the same cycle, and loaded into the pin registers with the
+addresses and enables. So no logic lies between a pin register and its
+SRAM, and the cycle before A holds the input budget of the request ports
+instead. Other sources therefore reach an SRAM one cycle after their own
+decision: a fill beat taken at edge n is written at edge n+2, and the new
+tag after the last beat one edge after the last data write, so the order
+of a fill and the replay behind it is unchanged.
 
 Stop and replay. A cache request that stops in D at edge 3 does not
 respond (except a store that only invalidates, see below). The stop is
@@ -135,7 +154,11 @@ Held stores
 -----------
 
 A store takes an entry at the edge that accepts it: doubleword address,
-strobes, data and a TCM flag. Every entry also has these state bits.
+strobes, data and a TCM flag. The entry it takes is chosen a cycle ahead
+and held as a one-hot register, so the write enable of an entry is the
+request, ``m_req_we`` and that register, and ``m_req_ready`` depends on
+the request only through the test whether another entry is left. Every
+entry also has these state bits.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +169,8 @@ strobes, data and a TCM flag. Every entry also has these state bits.
    * - checked
      - the shadow copy has been compared (three cycles after acceptance)
    * - passed
-     - the store's own pass through D has been recorded
+     - the store's own pass through D has been recorded (the cycle after its
+       D stage)
    * - written
      - its array or TCM write is done, or the pass found nothing to write
    * - sent
@@ -156,8 +180,8 @@ strobes, data and a TCM flag. Every entry also has these state bits.
 
 An N by N age matrix orders the entries: when entry j is allocated every
 other entry becomes older than j. This gives the youngest matching byte for
-forwarding and the oldest entry for drain, write-through and B matching,
-and still allows entries to be freed in any order.
+forwarding and the oldest entry for the head and for B matching, and still
+allows entries to be freed in any order.
 
 Forwarding. A request's set of older entries is the valid vector at its
 acceptance, and bits are cleared as entries are freed while the request
@@ -168,28 +192,48 @@ matched bytes are registered at edge 2, so a drain or release after M
 cannot change the result.
 
 Pass through D. A store reads the tags, and reads data only for a word
-that its strobes cover in part. In D it records the hit way (or the TCM)
-and which words it will write, and fills the bytes it does not cover with
-the merged word: the older held bytes where there are any, else the
-corrected SRAM bytes. Its own bytes stay in the entry, so forwarding to
-younger loads is unaffected. A word that the store covers fully is written
-without reading, so clearing the TCM with word stores never meets power-up
-contents. Software must write every TCM word with whole-word stores before
+that its strobes cover in part. In D it finds the hit way (or the TCM),
+which words it will write, and the merged word: the older held bytes where
+there are any, else the corrected SRAM bytes. These are registered at the
+end of D and recorded in the entry a cycle later, where the merged bytes
+fill only the lanes that the store does not cover. Forwarding reads only
+the lanes under an entry's strobes, which hold the store's own bytes from
+its acceptance on, so a younger load sees the same bytes before and after
+the pass is recorded. The drain waits for the record, which comes a cycle
+after the shadow check at the earliest. A word that the store covers fully
+is written without reading, so clearing the TCM with word stores never
+meets power-up contents. Software must write every TCM word with whole-word stores before
 reading it, since the TCM is not initialized by hardware.
 
-Drain. The drain register holds the oldest entry that is not yet written,
-once it is checked and passed. In any cycle in which none of its target
-SRAMs is read by the request in A and no fill beat is being written, it writes
-the words that the store touches, with fresh check bits, into the hit way
-(or the TCM half), and the next entry moves in. Drains are in age order,
-so two stores to one word reach the SRAM in program order and the younger
-one's merged word already holds the older one's bytes.
+Head. The head is the oldest entry that still has an array write or a
+write-through to do. One select of its payload feeds both the drain and
+the AXI master, so that drains and write-throughs go out in age order and
+no entry needs a second multiplexer. Two registers hold the head of the
+last cycle and the oldest entry behind it, each with what it is ready for
+in this cycle. The head is the first while it still has something to do,
+else the second, so the head and its readiness are one multiplexer from
+flops although the drain and the AXI handshake decide late in the cycle.
+Only the head changes its own state and new entries are the youngest, so
+the entry behind the head can go stale only by leaving the buffer, which
+costs a cycle and never the order.
 
-Write-through. The AXI master takes the oldest cacheable entry that is
-checked, passed and not sent. AW and W are raised together. B responses
+Drain. Once the head is checked and passed and has its array write to do,
+it drains at any edge at which the request taken at the same edge reads
+none of the SRAMs it writes and no fill beat is written. It writes the
+words that the store touches, with fresh check bits, into the hit way (or
+the TCM half). Drains are in age order, so two stores to one word reach
+the SRAM in program order and the younger one's merged word already holds
+the older one's bytes.
+
+Write-through. The AXI master takes the head once it is checked and passed
+and, if cacheable, not yet sent. AW and W are raised together. B responses
 come back in order and mark the oldest sent entry. A store is not sent
 before its pass, so no write-through of a store younger than a missing
-load can reach memory before that load's fill.
+load can reach memory before that load's fill. Because both go from the
+head, the next store's drain waits until the head's write-through has been
+taken, and the next write-through until the head's drain is done. A stream
+of stores therefore drains at the rate of the slower of the two, one per
+cycle when AXI takes a write in every cycle and no load needs the SRAMs.
 
 Release. An entry is freed when it is checked, passed, written, and either
 a TCM store or answered.
@@ -212,8 +256,16 @@ main request of edge t, and the result marks the store checked at edge
 t+3 and sets the sticky mismatch flag. ``s_req_ready`` is ``m_req_ready``
 through two flops.
 
-After the first mismatch nothing more is written. The drain register is
-emptied, the arbitration blocks drain writes, and no new write-through
+The cores may present requests while the ``clk`` side is still held by
+its reset synchronizer, and the shadow repeats them two cycles later. The
+delay line cannot have sampled those main requests, so each stage carries
+a flag that it holds a sample taken out of reset, and a stage without it
+is not compared. With ``rst_n`` sampled high at edge 0, the first main
+request compared is the one of edge 2, and the shadow requests of edges 2
+and 3 are not compared.
+
+After the first mismatch nothing more is written. The head is no longer
+drained, the arbitration blocks drain writes, and no new write-through
 starts. Every entry that is checked and passed and has not started a
 write-through is freed at once. An entry whose write-through has started
 completes its AW, W and B transfers and is freed at its B response, so the
@@ -258,11 +310,22 @@ so a line never becomes valid in two ways. The second pass of a repeated
 request treats a still-failing way as a miss, which bounds the repeat to
 one and keeps a hard fault from looping.
 
+Tag compare. A way hits when its stored 28-bit field differs in at most
+one bit from the field that the request expects, ``{check, 1, address
+[31:11]}`` encoded in M. The tag code has a distance of four, so this is
+the same as a match after correction: one flipped bit still hits, two
+flipped bits never match another valid field and are reported by the
+decoder, and an invalid field (all zero) is at least four bits away. The
+decoders run beside the compare and give the error kinds, the valid bits
+for the victim choice and the corrected fields for the background checker.
+When more than one way hits, the lowest one is used.
+
 Fill. The miss unit waits until every store older than the load has been
 freed and no write-through is waiting for its B response. It writes the
 victim's tag invalid, issues a 4-beat wrapping read with the missing
 doubleword first, and writes each beat into the victim way (both words,
-fresh check bits) in the cycle after it arrives. The first beat also goes
+fresh check bits) at the second edge after the edge that takes it. The
+first beat also goes
 to the response register, as data or as an error. After the fourth beat
 the new tag is written, valid, only if every beat was OKAY and ``RLAST``
 came on the fourth beat. The pseudo-LRU state then points away from the
@@ -276,10 +339,21 @@ writes nothing.
 Response check bits
 -------------------
 
-The 14 check bits of a response are encoded in D from the word that is
-loaded into the response register, and travel with it through R, S1 and
-S2. The check at R compares freshly encoded bits with the carried ones,
-and so does the check at S2. An upset in R therefore shows at both checks,
+The 14 check bits of a response are made in D for the word that is loaded
+into the response register, and travel with it through R, S1 and S2. The
+check at R compares freshly encoded bits with the carried ones, and so
+does the check at S2.
+
+Hsiao check bits are XOR-linear in the data bytes, so D builds them per
+byte instead of encoding the merged word. For each SRAM word and each byte
+lane that no held store replaces, the part of the raw captured byte is
+taken, and the syndrome is added when the corrected bit lies in one of
+those bytes. The held bytes add their own parts. The way select and the
+byte select that form the merged word pick these parts in parallel. For
+example, a load of word 0 with bytes 1 and 2 held and a corrected error in
+bit 3 gets the parts of raw bytes 0 and 3 plus the syndrome (bit 3 lies in
+byte 0), and the parts of the two held bytes, which XOR to the check bits
+of the merged word. A fill response is encoded from the beat. An upset in R therefore shows at both checks,
 an upset in the delay line only at S2, and neither can reach both cores as
 the same undetected wrong value.
 
@@ -298,8 +372,9 @@ Section 2.4, with its three criteria mapped onto this block:
   compared with the shadow (criterion 3, the lockstep copy playing the
   part of the duplicated variable).
 
-One read is in flight at a time, so the checker reads at most once every
-three cycles. Each read takes one data row (256 rows, stepping through them in order)
+One read is in flight at a time, and its grant is decided in the cycle
+before its SRAM access, so the checker reads at most once every four
+cycles. Each read takes one data row (256 rows, stepping through them in order)
 in all eight data SRAMs and its tag row in both tag SRAMs, and goes
 through M and D like a request. Tag fields are judged in every way, data
 words only in ways whose tag is valid. An uncorrectable field or word
@@ -443,11 +518,14 @@ clock gate, and ``test_mode`` bypasses both reset synchronizers so that
 the reset pins are controlled from the port.
 
 Clock gating. ``lsu_clock_gate`` (``sg13g2_slgcp_1``) gates the payload of
-each held-store entry (enabled at allocation and at its pass), each SRAM's
-capture register (enabled the cycle after a read), the fill-beat register,
-the pseudo-LRU flops (eight gates of eight sets each), the ``clk``-side
-configuration and read-data registers, and the APB payload and
-IRQ_ENABLE registers. There are 34 gates at 8 entries.
+each held-store entry (one gate for address, strobes and TCM flag,
+enabled at allocation, and one for each of the eight data bytes, enabled
+at allocation and, for a byte the store does not cover, when its pass is
+recorded), each SRAM's capture register (enabled the cycle after a read),
+the fill-beat register, the pseudo-LRU flops (eight gates of eight sets
+each), the ``clk``-side configuration and read-data registers, and the
+APB payload and IRQ_ENABLE registers. A byte gate replaces a multiplexer
+per data bit in every entry. There are 26 + 9N gates, 98 at 8 entries.
 
 Timing budget
 -------------
@@ -464,11 +542,14 @@ Timing budget
        early SRAM clock, so there is no logic before capture
    * - capture flop to response register (D)
      - about 4.5 ns of decode, compare, way select, merge and check-bit
-       encode, plus up to 2 mm of wire (channel 3 to the north third),
+       parts, plus up to 2 mm of wire (channel 3 to the north third),
        against 7.3 ns
-   * - A-stage flop to SRAM pin
-     - 7.3 ns less up to 0.85 ns of SRAM setup, for the TCM decode,
-       conflict check, arbitration mux and write encoder
+   * - SRAM pin register to SRAM pin
+     - 7.3 ns less up to 0.85 ns of SRAM setup, for wire only
+   * - flops to SRAM pin registers
+     - 7.3 ns for the choice among the miss unit, drain and background
+       checker, the write multiplexer, the injection and the check-bit
+       encoder
    * - main and shadow inputs
      - 7.5 - 3.4 - 0.2 = 3.9 ns to the first flop
    * - AXI
@@ -477,10 +558,14 @@ Timing budget
      - 7.5 - 4.1 - 0.2 = 3.2 ns from the east-edge flops
 
 Inputs go to flops through at most a little logic: the A register's
-mux between the port and the replay queue, the held-store allocation, the
-TCM page compare for the entry's flag, and the free-entry test that loads
-``m_req_ready``. The longest path into ``m_req_ready`` is the D-stage stop
-decision, which we accept because it lets ``m_req_ready`` stay a flop.
+mux between the port and the replay queue, and the TCM page compare. The
+write enable of a held-store entry is the request and a registered
+one-hot, and ``m_req_ready`` sees the request only in the test whether
+another entry is left. The deepest input paths end at the SRAM pin
+registers: the TCM page compare and the word-read test of the request,
+then its read enables and rows, and the drain's clash test. The longest
+path into ``m_req_ready`` is the D-stage stop decision, which we accept
+because it lets ``m_req_ready`` stay a flop.
 
 Floorplan
 ---------
@@ -545,8 +630,8 @@ outline is fixed at RTL freeze from the measured area, and the first
 global route must show that the channels route.
 
 Note that the area of this RTL is below the planning estimate. A trial
-synthesis (Yosys ``synth`` and ``abc`` mapped to the slow library, SRAMs as
-black boxes, no scan) gives these figures.
+synthesis (Yosys ``synth -flatten``, ``abc -D 7500`` mapped to the slow
+library, SRAMs as black boxes, no scan) gives these figures.
 
 .. list-table::
    :header-rows: 1
@@ -556,28 +641,29 @@ black boxes, no scan) gives these figures.
      - flops
      - cell area (um2)
    * - 6
-     - 17,531
-     - 3,452
-     - 318,273
+     - 17,299
+     - 3,865
+     - 340,878
    * - 8
-     - 19,292
-     - 3,718
-     - 347,093
+     - 18,614
+     - 4,135
+     - 365,208
    * - 12
-     - 23,489
-     - 4,284
-     - 407,909
+     - 21,436
+     - 4,711
+     - 417,900
 
 The cell counts include the 14 SRAM instances and the clock gates. One
-entry costs about 1,000 cells, twice the planning figure, mostly in the
-forwarding select and the drain and write-through multiplexers. With the
-3,718 flops of 8 entries turned into scan flops (63.5 instead of 49.0 um2
-each) the area at 8 entries is about 0.40 mm2. At 47% and a
-1150 um height this gives a width of 1569 um (1.36:1), below the 1.5
-floor. The outline rules therefore conflict at this area, and the
-resolution (a lower utilization at 1.5:1, which is 1725 um and 39%, or a
-wider east band) has to be decided at freeze from the flow's own
-synthesis, which maps with a different script.
+entry costs about 690 cells (12,800 um2), against 450 planned, mostly in
+the forwarding select, its 106 payload flops and the head select. The SRAM
+pin registers and the registered pass add about 420 flops that do not
+depend on the entries. With the 4,135 flops of 8 entries turned into scan
+flops (63.5 instead of 49.0 um2 each) the area at 8 entries is about
+0.43 mm2. At 47% and a 1150 um height this gives a width of 1614 um
+(1.40:1), below the 1.5 floor. The outline rules therefore conflict at
+this area, and the resolution (a lower utilization at 1.5:1, which is
+1725 um and 41%, or a wider east band) has to be decided at freeze from
+the flow's own synthesis, which maps with a different script.
 
 Pins. West pins, on Metal3 at about 1.9 um pitch, follow the order of the
 abutting core pair, north to south: main request then response, shadow

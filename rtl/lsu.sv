@@ -212,11 +212,12 @@ module lsu #(
   logic [63:0]        bg_wb_data;
   logic               bg_wb_grant;
   logic               bg_pass;
-  logic [1:0]         bg_way;
+  logic [3:0]         bg_select;
   logic               data_write_seen;
   logic [5:0]         data_write_set;
   logic               tag_write_seen;
   logic [5:0]         tag_write_set;
+  logic               bg_count;
   logic               bg_corrected;
   logic               bg_uncorrectable;
   logic               bg_read;
@@ -227,12 +228,17 @@ module lsu #(
   logic [7:0]         data_write;
   logic [1:0][7:0]    data_row;
   logic [1:0][31:0]   data_wdata;
-  logic [1:0]         data_select_way;
+  logic [1:0]         data_wdata_words;
+  logic [3:0]         data_select;
+  logic [7:0]         held_lanes;
   logic [63:0]        data_word;
+  logic [13:0]        data_check;
+  logic [63:0]        bg_word;
   logic [7:0]         data_single;
   logic [7:0]         data_double;
   logic               tag_read;
   logic [3:0]         tag_write;
+  logic [3:0]         tag_source_ways;
   logic [5:0]         tag_set;
   logic [21:0]        tag_value;
   logic [3:0]         tag_value_ways;
@@ -251,8 +257,9 @@ module lsu #(
   logic [3:0]         tcm_write;
   logic [3:0][7:0]    tcm_row;
   logic [1:0][31:0]   tcm_wdata;
-  logic               tcm_half;
+  logic [1:0]         tcm_wdata_words;
   logic [63:0]        tcm_word;
+  logic [13:0]        tcm_check;
   logic [1:0]         tcm_single;
   logic [1:0]         tcm_double;
 
@@ -318,7 +325,6 @@ module lsu #(
     .sb_drain_words       (sb_drain_words),
     .sb_drain_data        (sb_drain_data),
     .sb_drain_done        (sb_drain_done),
-    .mismatch             (mismatch),
     .sweep_active         (sweep_active),
     .sweep_last           (sweep_last),
     .miss_busy            (miss_busy),
@@ -364,21 +370,21 @@ module lsu #(
     .bg_wb_data           (bg_wb_data),
     .bg_wb_grant          (bg_wb_grant),
     .bg_pass              (bg_pass),
-    .bg_way               (bg_way),
-    .data_write_seen      (data_write_seen),
-    .data_write_set       (data_write_set),
-    .tag_write_seen       (tag_write_seen),
-    .tag_write_set        (tag_write_set),
+    .bg_count             (bg_count),
     .data_read            (data_read),
     .data_write           (data_write),
     .data_row             (data_row),
     .data_wdata           (data_wdata),
-    .data_select_way      (data_select_way),
+    .data_wdata_words     (data_wdata_words),
+    .data_select          (data_select),
+    .held_lanes           (held_lanes),
     .data_word            (data_word),
+    .data_check           (data_check),
     .data_single          (data_single),
     .data_double          (data_double),
     .tag_read             (tag_read),
     .tag_write            (tag_write),
+    .tag_source_ways      (tag_source_ways),
     .tag_set              (tag_set),
     .tag_value            (tag_value),
     .tag_value_ways       (tag_value_ways),
@@ -396,8 +402,9 @@ module lsu #(
     .tcm_write            (tcm_write),
     .tcm_row              (tcm_row),
     .tcm_wdata            (tcm_wdata),
-    .tcm_half             (tcm_half),
+    .tcm_wdata_words      (tcm_wdata_words),
     .tcm_word             (tcm_word),
+    .tcm_check            (tcm_check),
     .tcm_single           (tcm_single),
     .tcm_double           (tcm_double),
     .inject_response      (inject_response),
@@ -484,57 +491,69 @@ module lsu #(
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .scan_en     (scan_en),
-    .read        (data_read),
-    .write       (data_write),
-    .row         (data_row),
-    .wdata       (data_wdata),
+    .read_next   (data_read),
+    .write_next  (data_write),
+    .row_next    (data_row),
+    .wdata_next  (data_wdata),
+    .wdata_words (data_wdata_words),
     .inject      (inject_data),
     .inject_mask (inject_word_mask),
     .inject_used (inject_data_used),
-    .select_way  (data_select_way),
+    .write_seen  (data_write_seen),
+    .write_set   (data_write_set),
+    .select      (data_select),
+    .held        (held_lanes),
     .word        (data_word),
+    .check       (data_check),
     .single      (data_single),
-    .double      (data_double)
+    .double      (data_double),
+    .bg_select   (bg_select),
+    .bg_word     (bg_word)
   );
 
   lsu_tag_array u_tag_array (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .scan_en        (scan_en),
-    .read           (tag_read),
-    .write          (tag_write),
-    .set            (tag_set),
-    .value          (tag_value),
-    .value_ways     (tag_value_ways),
-    .inject         (inject_tag),
-    .inject_mask    (inject_tag_mask),
-    .inject_used    (inject_tag_used),
-    .compare        (tag_compare),
-    .hit            (tag_hit),
-    .single         (tag_single),
-    .double         (tag_double),
-    .valid          (tag_valid),
-    .fields         (tag_fields),
-    .plru_set       (plru_set),
-    .plru_victim    (plru_victim),
-    .plru_touch     (plru_touch),
-    .plru_touch_set (plru_touch_set),
-    .plru_touch_way (plru_touch_way)
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .read_next       (tag_read),
+    .write_next      (tag_write),
+    .source_ways     (tag_source_ways),
+    .set_next        (tag_set),
+    .value_next      (tag_value),
+    .value_ways_next (tag_value_ways),
+    .inject          (inject_tag),
+    .inject_mask     (inject_tag_mask),
+    .inject_used     (inject_tag_used),
+    .write_seen      (tag_write_seen),
+    .write_set       (tag_write_set),
+    .compare_next    (tag_compare),
+    .hit             (tag_hit),
+    .single          (tag_single),
+    .double          (tag_double),
+    .valid           (tag_valid),
+    .fields          (tag_fields),
+    .plru_set        (plru_set),
+    .plru_victim     (plru_victim),
+    .plru_touch      (plru_touch),
+    .plru_touch_set  (plru_touch_set),
+    .plru_touch_way  (plru_touch_way)
   );
 
   lsu_tcm u_tcm (
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .scan_en     (scan_en),
-    .read        (tcm_read),
-    .write       (tcm_write),
-    .row         (tcm_row),
-    .wdata       (tcm_wdata),
+    .read_next   (tcm_read),
+    .write_next  (tcm_write),
+    .row_next    (tcm_row),
+    .wdata_next  (tcm_wdata),
+    .wdata_words (tcm_wdata_words),
     .inject      (inject_tcm),
     .inject_mask (inject_word_mask),
     .inject_used (inject_tcm_used),
-    .half        (tcm_half),
+    .held        (held_lanes),
     .word        (tcm_word),
+    .check       (tcm_check),
     .single      (tcm_single),
     .double      (tcm_double)
   );
@@ -655,7 +674,7 @@ module lsu #(
     .rst_n               (clk_rst_n),
     .enable              (bg_enable),
     .interval            (bg_interval),
-    .accept              (accept),
+    .accept              (bg_count),
     .read_req            (bg_read_req),
     .read_row            (bg_read_row),
     .read_grant          (bg_read_grant),
@@ -677,8 +696,8 @@ module lsu #(
     .tag_fields          (tag_fields),
     .data_single         (data_single),
     .data_double         (data_double),
-    .data_word           (data_word),
-    .way                 (bg_way),
+    .data_word           (bg_word),
+    .way_select          (bg_select),
     .data_write_seen     (data_write_seen),
     .data_write_set      (data_write_set),
     .tag_write_seen      (tag_write_seen),

@@ -112,7 +112,10 @@ module lsu_apb_regs #(
   logic       settled;
 
   assign settled = (refill == 2'd3);
-  assign setup = apb_psel && !apb_penable && (pstate == P_IDLE);
+  // A setup phase that came while the reset synchronizer still held this
+  // side is taken from its access phase, which keeps the same address and
+  // data, so that a transfer right after prst_n is not lost.
+  assign setup = apb_psel && (!apb_penable || !apb_pready) && (pstate == P_IDLE);
   assign index = apb_paddr;
   assign local_register = (index == PARAM) || (index == IRQ_ENABLE);
   assign remote_register = (index >= STATUS && index <= ERROR_INFO) || (index >= COUNT_FIRST && index <= COUNT_LAST);
@@ -349,9 +352,17 @@ module lsu_apb_regs #(
     end
   end
 
+  // The use of an injection is registered before it clears the target, and
+  // the target is masked in between, so that it is taken exactly once.
   logic inject_consumed;
 
-  assign inject_consumed = inject_data_used || inject_tag_used || inject_tcm_used || inject_response_used || inject_delay_used;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_consumed <= 1'b0;
+    end else begin
+      inject_consumed <= inject_data_used || inject_tag_used || inject_tcm_used || inject_response_used || inject_delay_used;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,11 +374,11 @@ module lsu_apb_regs #(
     end
   end
 
-  assign inject_data = (inject_target == 3'd1);
-  assign inject_tag = (inject_target == 3'd2);
-  assign inject_tcm = (inject_target == 3'd3);
-  assign inject_response = (inject_target == 3'd4);
-  assign inject_delay = (inject_target == 3'd5);
+  assign inject_data = (inject_target == 3'd1) && !inject_consumed;
+  assign inject_tag = (inject_target == 3'd2) && !inject_consumed;
+  assign inject_tcm = (inject_target == 3'd3) && !inject_consumed;
+  assign inject_response = (inject_target == 3'd4) && !inject_consumed;
+  assign inject_delay = (inject_target == 3'd5) && !inject_consumed;
 
   logic [38:0] first_mask;
   logic [38:0] second_mask;

@@ -43,7 +43,7 @@ module lsu_bg_check (
   input  logic [7:0]       data_single,
   input  logic [7:0]       data_double,
   input  logic [63:0]      data_word,
-  output logic [1:0]       way,
+  output logic [3:0]       way_select,
 
   // writes that make the read stale
   input  logic             data_write_seen,
@@ -80,10 +80,12 @@ module lsu_bg_check (
   assign touched = (data_write_seen && (data_write_set == watched_set)) || (tag_write_seen && (tag_write_set == watched_set));
 
   // judgment of the row
-  logic [3:0] line_valid;
-  logic [3:0] uncorrectable;
-  logic [3:0] correctable;
-  logic [1:0] fix_word;
+  logic [3:0]  line_valid;
+  logic [3:0]  uncorrectable;
+  logic [3:0]  correctable;
+  logic [1:0]  fix_word;
+  logic [21:0] fix_tag;
+  logic [1:0]  fix_way;
 
   for (genvar w = 0; w < 4; w++) begin : g_judge
     logic data_bad;
@@ -95,16 +97,22 @@ module lsu_bg_check (
     assign correctable[w] = !uncorrectable[w] && (tag_single[w] || data_fixed);
   end
 
+  // the lowest correctable way, one-hot, all zero when there is none
+  assign way_select[0] = correctable[0];
+  assign way_select[1] = correctable[1] && !correctable[0];
+  assign way_select[2] = correctable[2] && !(|correctable[1:0]);
+  assign way_select[3] = correctable[3] && !(|correctable[2:0]);
+
   always_comb begin
-    way = 2'd3;
-    for (int w = 3; w >= 0; w--) begin
-      if (correctable[w]) begin
-        way = 2'(w);
-      end
+    fix_word = '0;
+    fix_tag = '0;
+    fix_way = '0;
+    for (int w = 0; w < 4; w++) begin
+      fix_word = fix_word | ({2{way_select[w] && line_valid[w]}} & data_single[2*w +: 2]);
+      fix_tag = fix_tag | ({22{way_select[w]}} & tag_fields[w]);
+      fix_way = fix_way | ({2{way_select[w]}} & 2'(w));
     end
   end
-
-  assign fix_word = line_valid[way] ? {data_single[2*way + 1], data_single[2*way]} : 2'b00;
 
   // sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,7 +122,9 @@ module lsu_bg_check (
       read_row <= '0;
       stale <= 1'b0;
     end else begin
-      if (read_grant) begin
+      // The count restarts a cycle after the grant, from its registered
+      // copy, because the grant itself is decided late from the port.
+      if (event_read) begin
         count <= '0;
       end else if (accept && !due) begin
         count <= count + 16'd1;
@@ -156,11 +166,11 @@ module lsu_bg_check (
   always_ff @(posedge clk) begin
     if (state == FLIGHT && pass) begin
       wb_row <= read_row;
-      wb_tag_ways <= uncorrectable | ((|correctable && tag_single[way]) ? (4'b0001 << way) : 4'h0);
-      wb_tag_value <= tag_fields[way];
-      wb_tag_value_ways <= (|correctable && tag_single[way]) ? (4'b0001 << way) : 4'h0;
-      wb_way <= way;
-      wb_words <= (|correctable) ? fix_word : 2'b00;
+      wb_tag_ways <= uncorrectable | (way_select & tag_single);
+      wb_tag_value <= fix_tag;
+      wb_tag_value_ways <= way_select & tag_single;
+      wb_way <= fix_way;
+      wb_words <= fix_word;
       wb_data <= data_word;
     end
   end

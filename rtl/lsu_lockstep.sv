@@ -36,8 +36,11 @@ module lsu_lockstep #(
 
   localparam int FIELDS = 32 + 1 + 8 + 64;
 
-  // main request delay line
+  // main request delay line. The core may present requests while this side
+  // is still in reset, and the shadow repeats them, so a stage compares only
+  // once it holds a sample taken out of reset.
   logic [2:0]             main_valid;
+  logic [2:0]             main_sampled;
   logic [2:0][FIELDS-1:0] main_fields;
   logic [2:0]             main_store;
   logic [2:0][IW-1:0]     main_id;
@@ -45,9 +48,11 @@ module lsu_lockstep #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_valid <= '0;
+      main_sampled <= '0;
       main_store <= '0;
     end else begin
       main_valid <= {main_valid[1:0], m_req_valid};
+      main_sampled <= {main_sampled[1:0], 1'b1};
       main_store <= {main_store[1:0], store_accept};
     end
   end
@@ -76,7 +81,7 @@ module lsu_lockstep #(
   // comparison
   logic differ;
 
-  assign differ = (main_valid[2] != shadow_valid) || (main_valid[2] && (main_fields[2] != shadow_fields));
+  assign differ = main_sampled[2] && ((main_valid[2] != shadow_valid) || (main_valid[2] && (main_fields[2] != shadow_fields)));
   assign check_valid = main_store[2];
   assign check_id = main_id[2];
 

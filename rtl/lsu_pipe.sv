@@ -1,10 +1,12 @@
-// Request pipeline: A (request register and arbitration of the SRAM ports),
-// M (SRAM read, held-store match), D (correction, tag compare, merge and
-// every decision) and R (response register with its check bits). The
-// pipeline never stalls. A cache request that cannot finish in D stops
-// there, the three requests behind it are cancelled into the replay queue
-// one cycle later, and they are reissued in order once the miss unit is
-// done, so m_req_ready can stay a flop.
+// Request pipeline: A (request register, SRAM pins), M (SRAM read,
+// held-store match), D (correction, tag compare, merge and every decision)
+// and R (response register with its check bits). The use of every SRAM is
+// decided in the cycle before A from the port, the replay queue and the
+// flops of the other sources, and is loaded into the pin flops of the
+// arrays at the edge that loads A. The pipeline never stalls: a cache
+// request that cannot finish in D stops there, the three requests behind it
+// are cancelled into the replay queue one cycle later, and they are reissued
+// in order once the miss unit is done, so m_req_ready can stay a flop.
 
 module lsu_pipe #(
   parameter int          ENTRIES  = 8,
@@ -50,7 +52,6 @@ module lsu_pipe #(
   input  logic [1:0]         sb_drain_words,
   input  logic [63:0]        sb_drain_data,
   output logic               sb_drain_done,
-  input  logic               mismatch,
 
   // miss unit
   input  logic               sweep_active,
@@ -100,25 +101,25 @@ module lsu_pipe #(
   input  logic [63:0]        bg_wb_data,
   output logic               bg_wb_grant,
   output logic               bg_pass,
-  input  logic [1:0]         bg_way,
-  output logic               data_write_seen,
-  output logic [5:0]         data_write_set,
-  output logic               tag_write_seen,
-  output logic [5:0]         tag_write_set,
+  output logic               bg_count,
 
-  // data array
+  // data array: accesses at the next edge, then D
   output logic [7:0]         data_read,
   output logic [7:0]         data_write,
   output logic [1:0][7:0]    data_row,
   output logic [1:0][31:0]   data_wdata,
-  output logic [1:0]         data_select_way,
+  output logic [1:0]         data_wdata_words,
+  output logic [3:0]         data_select,
+  output logic [7:0]         held_lanes,
   input  logic [63:0]        data_word,
+  input  logic [13:0]        data_check,
   input  logic [7:0]         data_single,
   input  logic [7:0]         data_double,
 
-  // tag array
+  // tag array: accesses at the next edge, M and D
   output logic               tag_read,
   output logic [3:0]         tag_write,
+  output logic [3:0]         tag_source_ways,
   output logic [5:0]         tag_set,
   output logic [21:0]        tag_value,
   output logic [3:0]         tag_value_ways,
@@ -133,13 +134,14 @@ module lsu_pipe #(
   output logic [5:0]         plru_touch_set,
   output logic [1:0]         plru_touch_way,
 
-  // TCM
+  // TCM: accesses at the next edge, then D
   output logic [3:0]         tcm_read,
   output logic [3:0]         tcm_write,
   output logic [3:0][7:0]    tcm_row,
   output logic [1:0][31:0]   tcm_wdata,
-  output logic               tcm_half,
+  output logic [1:0]         tcm_wdata_words,
   input  logic [63:0]        tcm_word,
+  input  logic [13:0]        tcm_check,
   input  logic [1:0]         tcm_single,
   input  logic [1:0]         tcm_double,
 
@@ -160,6 +162,8 @@ module lsu_pipe #(
   localparam logic [1:0] KIND_FILL  = 2'd1;
   localparam logic [1:0] KIND_INVAL = 2'd2;
 
+  localparam lsu_ecc_pkg::hsiao_matrix_t ROWS = lsu_ecc_pkg::hsiao_rows(32, 7);
+
   function automatic logic is_tcm(input logic [31:12] page);
     return page == TCM_BASE[31:12];
   endfunction
@@ -178,6 +182,15 @@ module lsu_pipe #(
     return 2'd3;
   endfunction
 
+  // words that an access reads: all for a load, partly covered ones for a store
+  function automatic logic [1:0] words_read(input logic we, input logic [7:0] be);
+    logic [1:0] result;
+    for (int w = 0; w < 2; w++) begin
+      result[w] = !we || ((be[4*w +: 4] != 4'h0) && (be[4*w +: 4] != 4'hF));
+    end
+    return result;
+  endfunction
+
   // stop state
   logic stop_cancel;
   logic hold;
@@ -185,6 +198,8 @@ module lsu_pipe #(
 
   // A register
   logic               a_valid;
+  logic               a_new;
+  logic               a_bg;
   logic [31:3]        a_address;
   logic               a_we;
   logic [7:0]         a_be;
@@ -214,8 +229,10 @@ module lsu_pipe #(
   logic [63:0]        d_held_data;
   logic [7:0]         d_held_strobe;
 
-  // replay queue
+  // replay queue, with the TCM flag and the words read of each request
   logic [2:0]                    q_valid;
+  logic [2:0]                    q_tcm;
+  logic [2:0][1:0]               q_words;
   logic [2:0][31:3]              q_address;
   logic [2:0]                    q_we;
   logic [2:0][7:0]               q_be;
@@ -229,6 +246,7 @@ module lsu_pipe #(
   logic       issue_allowed;
   logic       issue_x;
   logic       issue_queue;
+  logic       issuing;
   logic [1:0] queue_head;
   logic [2:0] queue_pop;
   logic       issue_last;
@@ -250,6 +268,7 @@ module lsu_pipe #(
   assign issue_allowed = hold && !miss_busy && !stop_cancel;
   assign issue_x = issue_allowed && x_pending;
   assign issue_queue = issue_allowed && !x_pending && (|q_valid);
+  assign issuing = issue_x || issue_queue;
   assign queue_pop = issue_queue ? (3'b001 << queue_head) : 3'b000;
 
   // The reissue that empties the queue also lets new requests in.
@@ -274,37 +293,79 @@ module lsu_pipe #(
     end
   end
 
+  // reissue source, all from flops; a stopped request is always cacheable
+  logic [31:3]        replay_address;
+  logic               replay_we;
+  logic [7:0]         replay_be;
+  logic [IW-1:0]      replay_id;
+  logic [ENTRIES-1:0] replay_older;
+  logic               replay_retried;
+  logic               replay_tcm;
+  logic [1:0]         replay_words;
+
+  always_comb begin
+    if (x_pending) begin
+      replay_address = miss_x_address;
+      replay_we = miss_x_we;
+      replay_be = miss_x_be;
+      replay_id = miss_x_id;
+      replay_older = miss_x_older;
+      replay_retried = 1'b1;
+      replay_tcm = 1'b0;
+      replay_words = words_read(miss_x_we, miss_x_be);
+    end else begin
+      replay_address = q_address[queue_head];
+      replay_we = q_we[queue_head];
+      replay_be = q_be[queue_head];
+      replay_id = q_id[queue_head];
+      replay_older = q_older[queue_head];
+      replay_retried = q_retried[queue_head];
+      replay_tcm = q_tcm[queue_head];
+      replay_words = q_words[queue_head];
+    end
+  end
+
+  // The request that A takes at the next edge. A reissue and an acceptance
+  // never meet, because m_req_ready is low while the pipeline holds, so the
+  // two sides are worked out apart and joined last by a select from flops.
+  logic        request;
+  logic [31:3] request_address;
+  logic        request_we;
+  logic [7:0]  request_be;
+  logic        request_cache;
+  logic        request_tcm;
+  logic [1:0]  request_words;
+  logic [1:0]  port_words;
+
+  assign port_words = words_read(m_req_we, m_req_be);
+
+  assign request = accept || issuing;
+  assign request_address = issuing ? replay_address : m_req_addr;
+  assign request_we = issuing ? replay_we : m_req_we;
+  assign request_be = issuing ? replay_be : m_req_be;
+  assign request_cache = issuing ? !replay_tcm : (accept && !accept_tcm);
+  assign request_tcm = issuing ? replay_tcm : (accept && accept_tcm);
+  assign request_words = issuing ? replay_words : port_words;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
+      a_new <= 1'b0;
+      a_bg <= 1'b0;
     end else begin
-      a_valid <= accept || issue_x || issue_queue;
+      a_valid <= request;
+      a_new <= accept;
+      a_bg <= bg_read_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      a_address <= m_req_addr;
-      a_we <= m_req_we;
-      a_be <= m_req_be;
-      a_id <= sb_alloc_id;
-      a_older <= sb_valid & ~sb_free;
-      a_retried <= 1'b0;
-    end else if (issue_x) begin
-      a_address <= miss_x_address;
-      a_we <= miss_x_we;
-      a_be <= miss_x_be;
-      a_id <= miss_x_id;
-      a_older <= miss_x_older & ~sb_free;
-      a_retried <= 1'b1;
-    end else if (issue_queue) begin
-      a_address <= q_address[queue_head];
-      a_we <= q_we[queue_head];
-      a_be <= q_be[queue_head];
-      a_id <= q_id[queue_head];
-      a_older <= q_older[queue_head] & ~sb_free;
-      a_retried <= q_retried[queue_head];
-    end
+    a_address <= request_address;
+    a_we <= request_we;
+    a_be <= request_be;
+    a_id <= issuing ? replay_id : sb_alloc_id;
+    a_older <= (issuing ? replay_older : sb_valid) & ~sb_free;
+    a_retried <= issuing && replay_retried;
   end
 
   // replay queue: D, M and A of the cycle after a stop, in that order
@@ -326,6 +387,8 @@ module lsu_pipe #(
       q_id <= {a_id, m_id, d_id};
       q_older <= {a_older & ~sb_free, m_older & ~sb_free, d_older & ~sb_free};
       q_retried <= {a_retried, m_retried, d_retried};
+      q_tcm <= {is_tcm(a_address[31:12]), is_tcm(m_address[31:12]), is_tcm(d_address[31:12])};
+      q_words <= {words_read(a_we, a_be), words_read(m_we, m_be), words_read(d_we, d_be)};
     end else begin
       for (int i = 0; i < 3; i++) begin
         q_older[i] <= q_older[i] & ~sb_free;
@@ -334,65 +397,52 @@ module lsu_pipe #(
   end
 
   // ---------------------------------------------------------------------
-  // A stage: SRAM use of the request and arbitration of every port
+  // SRAM use at the next edge, loaded into the pin flops with A
 
-  logic       a_request;
-  logic       a_tcm;
-  logic [1:0] a_partial;
-  logic [1:0] a_word_read;
-  logic [7:0] a_data_read;
-  logic [3:0] a_tcm_read;
+  // fill beats, from the miss unit's flops
+  logic [7:0] fill_data_sram;
 
-  assign a_request = a_valid && !stop_cancel;
-  assign a_tcm = is_tcm(a_address[31:12]);
-
-  for (genvar w = 0; w < 2; w++) begin : g_a_word
-    assign a_partial[w] = (a_be[4*w +: 4] != 4'h0) && (a_be[4*w +: 4] != 4'hF);
-    assign a_word_read[w] = !a_we || a_partial[w];
+  for (genvar i = 0; i < 8; i++) begin : g_fill_data
+    assign fill_data_sram[i] = miss_data_write && (miss_data_way == 2'(i / 2));
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_a_data
-    assign a_data_read[i] = a_request && !a_tcm && a_word_read[i % 2];
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_a_tcm
-    assign a_tcm_read[i] = a_request && a_tcm && (a_address[11] == 1'(i / 2)) && a_word_read[i % 2];
-  end
-
-  // miss unit writes
-  logic [7:0] miss_data_sram;
-
-  for (genvar i = 0; i < 8; i++) begin : g_miss_data
-    assign miss_data_sram[i] = miss_data_write && (miss_data_way == 2'(i / 2));
-  end
-
-  // drain: the store's words into one way (or TCM half) when those SRAMs are free
-  logic [7:0] drain_data_sram;
-  logic [3:0] drain_tcm_sram;
-  logic       drain_data_clear;
-  logic       drain_tcm_clear;
+  // The head store drains unless the request reads one of the SRAMs it
+  // writes. Only this test and the request's own reads depend on the port.
+  logic       drain_cache_ready;
+  logic       drain_tcm_ready;
+  logic       drain_cache_clash;
+  logic       drain_tcm_clash;
   logic       drain_cache;
   logic       drain_tcm;
+  logic [7:0] drain_data_sram;
+  logic [3:0] drain_tcm_sram;
+
+  assign drain_cache_ready = sb_drain_valid && !sb_drain_tcm && !miss_data_write;
+  assign drain_tcm_ready = sb_drain_valid && sb_drain_tcm;
+  assign drain_cache_clash = issuing ? (!replay_tcm && (|(replay_words & sb_drain_words)))
+                                     : (accept && !accept_tcm && (|(port_words & sb_drain_words)));
+  assign drain_tcm_clash = issuing ? (replay_tcm && (replay_address[11] == sb_drain_address[11]) && (|(replay_words & sb_drain_words)))
+                                   : (accept && accept_tcm && (m_req_addr[11] == sb_drain_address[11]) && (|(port_words & sb_drain_words)));
+  assign drain_cache = drain_cache_ready && !drain_cache_clash;
+  assign drain_tcm = drain_tcm_ready && !drain_tcm_clash;
+  assign sb_drain_done = drain_cache || drain_tcm;
 
   for (genvar i = 0; i < 8; i++) begin : g_drain_data
-    assign drain_data_sram[i] = !sb_drain_tcm && (sb_drain_way == 2'(i / 2)) && sb_drain_words[i % 2];
+    assign drain_data_sram[i] = drain_cache && (sb_drain_way == 2'(i / 2)) && sb_drain_words[i % 2];
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_drain_tcm
-    assign drain_tcm_sram[i] = sb_drain_tcm && (sb_drain_address[11] == 1'(i / 2)) && sb_drain_words[i % 2];
+    assign drain_tcm_sram[i] = drain_tcm && (sb_drain_address[11] == 1'(i / 2)) && sb_drain_words[i % 2];
   end
 
-  // A fill beat drives both word rows, so a drain never shares a cycle with it.
-  assign drain_data_clear = !miss_data_write && !(|(drain_data_sram & a_data_read));
-  assign drain_tcm_clear = !(|(drain_tcm_sram & a_tcm_read));
-  assign drain_cache = sb_drain_valid && !mismatch && !sb_drain_tcm && drain_data_clear;
-  assign drain_tcm = sb_drain_valid && !mismatch && sb_drain_tcm && drain_tcm_clear;
-  assign sb_drain_done = drain_cache || drain_tcm;
-
-  // background checker takes only cycles with no other use of the cache SRAMs
+  // The background checker takes only cycles with no request and no other
+  // use of the cache SRAMs. A cache drain that is ready would take an idle
+  // cycle itself, so it blocks the checker from its flops alone.
   logic cache_idle;
+  logic cache_busy;
 
-  assign cache_idle = !a_request && !sweep_active && !miss_tag_write && !miss_data_write && !drain_cache;
+  assign cache_busy = sweep_active || miss_tag_write || miss_data_write || drain_cache_ready;
+  assign cache_idle = !request && !cache_busy;
   assign bg_wb_grant = bg_wb_req && cache_idle;
   assign bg_read_grant = bg_read_req && cache_idle && !bg_wb_req;
 
@@ -402,78 +452,84 @@ module lsu_pipe #(
     assign bg_wb_data_sram[i] = bg_wb_grant && (bg_wb_way == 2'(i / 2)) && bg_wb_words[i % 2];
   end
 
-  // data SRAM controls
-  assign data_write = miss_data_sram | (drain_cache ? drain_data_sram : 8'h00) | bg_wb_data_sram;
-  assign data_read = (a_data_read & ~miss_data_sram) | {8{bg_read_grant}};
+  // data SRAMs; rows and write words are chosen from flops, except that a
+  // word the request reads takes the request's row
+  logic [7:0] other_row;
 
-  for (genvar w = 0; w < 2; w++) begin : g_data_port
-    always_comb begin
-      if (miss_data_write) begin
-        data_row[w] = miss_data_row;
-        data_wdata[w] = miss_data[32*w +: 32];
-      end else if (drain_cache && sb_drain_words[w]) begin
-        data_row[w] = sb_drain_address[10:3];
-        data_wdata[w] = sb_drain_data[32*w +: 32];
-      end else if (bg_wb_grant) begin
-        data_row[w] = bg_wb_row;
-        data_wdata[w] = bg_wb_data[32*w +: 32];
-      end else if (bg_read_grant) begin
-        data_row[w] = bg_read_row;
-        data_wdata[w] = bg_wb_data[32*w +: 32];
-      end else begin
-        data_row[w] = a_address[10:3];
-        data_wdata[w] = sb_drain_data[32*w +: 32];
-      end
+  for (genvar i = 0; i < 8; i++) begin : g_data_read
+    assign data_read[i] = (request_cache && request_words[i % 2]) || bg_read_grant;
+  end
+
+  assign data_write = fill_data_sram | drain_data_sram | bg_wb_data_sram;
+
+  always_comb begin
+    if (miss_data_write) begin
+      other_row = miss_data_row;
+    end else if (drain_cache_ready) begin
+      other_row = sb_drain_address[10:3];
+    end else if (bg_wb_req) begin
+      other_row = bg_wb_row;
+    end else begin
+      other_row = bg_read_row;
     end
   end
 
-  // tag SRAM controls, with the sweep on the miss unit's write port
-  assign tag_read = (a_request && !a_tcm && !miss_tag_write) || bg_read_grant;
+  for (genvar w = 0; w < 2; w++) begin : g_data_port
+    assign data_row[w] = (request_cache && request_words[w]) ? request_address[10:3] : other_row;
+  end
+
+  always_comb begin
+    if (miss_data_write) begin
+      data_wdata = miss_data;
+      data_wdata_words = 2'b11;
+    end else if (drain_cache_ready) begin
+      data_wdata = sb_drain_data;
+      data_wdata_words = sb_drain_words;
+    end else begin
+      data_wdata = bg_wb_data;
+      data_wdata_words = bg_wb_words;
+    end
+  end
+
+  // tag SRAMs, with the sweep on the miss unit's write port; the miss unit
+  // writes only while no request is issued
+  logic [5:0] other_set;
+
+  assign tag_read = request_cache || bg_read_grant;
+  assign tag_source_ways = miss_tag_write ? miss_tag_ways : bg_wb_tag_ways;
 
   always_comb begin
     if (miss_tag_write) begin
       tag_write = miss_tag_ways;
-      tag_set = miss_tag_set;
       tag_value = miss_tag_value;
       tag_value_ways = miss_tag_value_ways;
-    end else if (bg_wb_grant) begin
-      tag_write = bg_wb_tag_ways;
-      tag_set = bg_wb_row[7:2];
-      tag_value = bg_wb_tag_value;
-      tag_value_ways = bg_wb_tag_value_ways;
-    end else if (bg_read_grant) begin
-      tag_write = 4'h0;
-      tag_set = bg_read_row[7:2];
-      tag_value = bg_wb_tag_value;
-      tag_value_ways = bg_wb_tag_value_ways;
+      other_set = miss_tag_set;
     end else begin
-      tag_write = 4'h0;
-      tag_set = a_address[10:5];
-      tag_value = miss_tag_value;
-      tag_value_ways = miss_tag_value_ways;
+      tag_write = bg_wb_grant ? bg_wb_tag_ways : 4'h0;
+      tag_value = bg_wb_tag_value;
+      tag_value_ways = bg_wb_tag_value_ways;
+      other_set = bg_wb_req ? bg_wb_row[7:2] : bg_read_row[7:2];
     end
   end
 
-  // TCM controls
-  assign tcm_read = a_tcm_read;
-  assign tcm_write = drain_tcm ? drain_tcm_sram : 4'h0;
+  assign tag_set = request_cache ? request_address[10:5] : other_set;
 
-  for (genvar i = 0; i < 4; i++) begin : g_tcm_row
-    assign tcm_row[i] = a_tcm_read[i] ? a_address[10:3] : sb_drain_address[10:3];
+  // TCM SRAMs
+  for (genvar i = 0; i < 4; i++) begin : g_tcm_port
+    assign tcm_read[i] = request_tcm && (request_address[11] == 1'(i / 2)) && request_words[i % 2];
+    assign tcm_row[i] = tcm_read[i] ? request_address[10:3] : sb_drain_address[10:3];
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_tcm_data
-    assign tcm_wdata[w] = sb_drain_data[32*w +: 32];
-  end
-
-  // writes that make a pending background write-back stale
-  assign data_write_seen = miss_data_write || drain_cache;
-  assign data_write_set = miss_data_write ? miss_data_row[7:2] : sb_drain_address[10:5];
-  assign tag_write_seen = miss_tag_write;
-  assign tag_write_set = miss_tag_set;
+  assign tcm_write = drain_tcm_sram;
+  assign tcm_wdata = sb_drain_data;
+  assign tcm_wdata_words = sb_drain_words;
 
   // ---------------------------------------------------------------------
   // M stage
+
+  logic a_request;
+
+  assign a_request = a_valid && !stop_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -481,12 +537,12 @@ module lsu_pipe #(
       m_bg <= 1'b0;
     end else begin
       m_valid <= a_request;
-      m_bg <= bg_read_grant;
+      m_bg <= a_bg;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bg_read_grant) begin
+    if (a_bg) begin
       m_address <= {21'h0, bg_read_row};
       m_we <= 1'b0;
       m_be <= 8'h00;
@@ -502,6 +558,7 @@ module lsu_pipe #(
 
   assign sb_match_address = m_address;
   assign sb_match_older = m_older;
+  assign tag_compare = m_address[31:11];
 
   // ---------------------------------------------------------------------
   // D stage
@@ -549,9 +606,10 @@ module lsu_pipe #(
     assign used[w] = d_we ? (partial && (|(~own & ~held))) : (|(own & ~held));
   end
 
-  // cache outcome
+  // cache outcome; hit_select is one-hot, the lowest hitting way
   logic       tag_bad;
   logic       hit;
+  logic [3:0] hit_select;
   logic [1:0] hit_way;
   logic [1:0] hit_single;
   logic [1:0] hit_double;
@@ -559,21 +617,31 @@ module lsu_pipe #(
   logic       data_fixed;
   logic       retry;
   logic       fill;
-  logic       invalidate;
   logic [3:0] invalid_ways;
   logic [1:0] victim;
 
   assign tag_bad = |tag_double;
   assign hit = |tag_hit;
+  assign hit_select[0] = tag_hit[0];
+  assign hit_select[1] = tag_hit[1] && !tag_hit[0];
+  assign hit_select[2] = tag_hit[2] && !(|tag_hit[1:0]);
+  assign hit_select[3] = tag_hit[3] && !(|tag_hit[2:0]);
   assign hit_way = lowest(tag_hit[2:0]);
-  assign hit_single = {data_single[2*hit_way + 1], data_single[2*hit_way]};
-  assign hit_double = {data_double[2*hit_way + 1], data_double[2*hit_way]};
-  assign data_bad = hit && (|(hit_double & used));
-  assign data_fixed = hit && (|(hit_single & used));
+
+  always_comb begin
+    hit_single = '0;
+    hit_double = '0;
+    for (int w = 0; w < 4; w++) begin
+      hit_single = hit_single | ({2{hit_select[w]}} & data_single[2*w +: 2]);
+      hit_double = hit_double | ({2{hit_select[w]}} & data_double[2*w +: 2]);
+    end
+  end
+
+  assign data_bad = |(hit_double & used);
+  assign data_fixed = |(hit_single & used);
 
   assign retry = d_cache && tag_bad && !d_retried;
   assign fill = d_cache && !retry && !d_we && (!hit || data_bad);
-  assign invalidate = d_cache && !retry && d_we && data_bad;
   assign invalid_ways = ~tag_valid & ~tag_double;
 
   // A hit way with a bad word holds the line, so it goes before a failing tag.
@@ -589,7 +657,9 @@ module lsu_pipe #(
     end
   end
 
-  assign stop = retry || fill || invalidate;
+  // stop: a failing tag on the first pass, a load without a good hit, or a
+  // store over an uncorrectable word
+  assign stop = d_cache && ((tag_bad && !d_retried) || (!d_we && !hit) || data_bad);
   assign stop_victim = victim;
   assign stop_ways = retry ? tag_double : (4'b0001 << victim);
   assign stop_address = d_address;
@@ -615,15 +685,34 @@ module lsu_pipe #(
   assign tcm_bad = |(tcm_double & used);
   assign tcm_fixed = |(tcm_single & used);
 
-  // merge of the held bytes into the corrected word
-  logic [63:0] sram_word;
-  logic [63:0] merged;
+  // merge of the held bytes into the corrected word, with the check bits
+  // of the held bytes added to those of the SRAM bytes around them
+  logic [63:0]       sram_word;
+  logic [13:0]       sram_check;
+  logic [63:0]       merged;
+  logic [1:0][6:0]   held_check;
+  logic [13:0]       merged_check;
 
+  assign data_select = hit_select;
+  assign held_lanes = d_held_strobe;
   assign sram_word = d_tcm ? tcm_word : data_word;
+  assign sram_check = d_tcm ? tcm_check : data_check;
 
   for (genvar b = 0; b < 8; b++) begin : g_merge
     assign merged[8*b +: 8] = d_held_strobe[b] ? d_held_data[8*b +: 8] : sram_word[8*b +: 8];
   end
+
+  always_comb begin
+    held_check = '0;
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 0; r < 7; r++) begin
+        held_check[b / 4][r] = held_check[b / 4][r]
+                             ^ (d_held_strobe[b] & (^(d_held_data[8*b +: 8] & ROWS[r * 64 + 8 * (b % 4) +: 8])));
+      end
+    end
+  end
+
+  assign merged_check = sram_check ^ {held_check[1], held_check[0]};
 
   // the store's own pass
   logic store_write;
@@ -635,11 +724,9 @@ module lsu_pipe #(
   assign sb_pass_words = store_write ? touched : 2'b00;
   assign sb_pass_data = merged;
 
-  assign data_select_way = d_bg ? bg_way : hit_way;
-  assign tag_compare = d_address[31:11];
-  assign tcm_half = d_address[11];
   assign plru_set = d_address[10:5];
   assign bg_pass = d_bg;
+  assign bg_count = a_new;
 
   // replacement state: fill completion first, else a hit that finishes
   always_comb begin
@@ -655,42 +742,57 @@ module lsu_pipe #(
   end
 
   // ---------------------------------------------------------------------
-  // R stage: response with check bits encoded from the merged word
+  // R stage: response with its check bits
 
   logic        respond;
   logic        respond_err;
-  logic [63:0] respond_data;
+  logic        respond_zero;
   logic        r_load;
   logic        r_err;
   logic [63:0] r_data;
   logic [13:0] r_check;
+  logic [13:0] fill_check;
 
   assign respond = d_request && !retry && !fill;
   assign respond_err = d_tcm && tcm_bad;
-  assign respond_data = (d_we || respond_err) ? 64'h0 : merged;
+  assign respond_zero = d_we || respond_err;
+
+  lsu_ecc_enc #(
+    .DATA_BITS  (32),
+    .CHECK_BITS (7)
+  ) u_fill_enc_low (
+    .data  (fill_rsp_data[31:0]),
+    .check (fill_check[6:0])
+  );
+
+  lsu_ecc_enc #(
+    .DATA_BITS  (32),
+    .CHECK_BITS (7)
+  ) u_fill_enc_high (
+    .data  (fill_rsp_data[63:32]),
+    .check (fill_check[13:7])
+  );
 
   assign r_load = respond || fill_rsp_valid;
   assign r_err = fill_rsp_valid ? fill_rsp_err : respond_err;
-  assign r_data = fill_rsp_valid ? fill_rsp_data : respond_data;
 
-  lsu_ecc_enc #(
-    .DATA_BITS  (32),
-    .CHECK_BITS (7)
-  ) u_response_enc_low (
-    .data  (r_data[31:0]),
-    .check (r_check[6:0])
-  );
-
-  lsu_ecc_enc #(
-    .DATA_BITS  (32),
-    .CHECK_BITS (7)
-  ) u_response_enc_high (
-    .data  (r_data[63:32]),
-    .check (r_check[13:7])
-  );
+  always_comb begin
+    if (fill_rsp_valid) begin
+      r_data = fill_rsp_data;
+      r_check = fill_check;
+    end else if (respond_zero) begin
+      r_data = '0;
+      r_check = '0;
+    end else begin
+      r_data = merged;
+      r_check = merged_check;
+    end
+  end
 
   assign inject_response_used = inject_response && r_load;
 
+  // Data and check bits are loaded in every cycle, so that the late
+  // decision to respond drives only the valid and error flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
@@ -699,13 +801,11 @@ module lsu_pipe #(
       rsp_check <= '0;
     end else begin
       rsp_valid <= r_load;
-      if (r_load) begin
-        rsp_err <= r_err;
-        if (inject_response) begin
-          {rsp_check, rsp_data} <= {r_check, r_data} ^ inject_mask;
-        end else begin
-          {rsp_check, rsp_data} <= {r_check, r_data};
-        end
+      rsp_err <= r_load && r_err;
+      if (inject_response) begin
+        {rsp_check, rsp_data} <= {r_check, r_data} ^ inject_mask;
+      end else begin
+        {rsp_check, rsp_data} <= {r_check, r_data};
       end
     end
   end

@@ -1,9 +1,10 @@
 // Held-store buffer. Every accepted store takes an entry at the edge that
-// accepts it and stays there until the shadow copy has compared equal and
-// the store has been written to the array (or TCM) and, if cacheable, has
-// its AXI write response. An age matrix orders the entries, so forwarding
-// picks the youngest older byte and drains and write-throughs go oldest
-// first, while entries can still be freed in any order after a mismatch.
+// accepts it and keeps it until the shadow copy has compared equal, the
+// store is written to the array or TCM and, if cacheable, its AXI write has
+// its response. An age matrix orders the entries, so forwarding picks the
+// youngest older byte. One head pointer, the oldest entry with a write still
+// to do, selects the payload for both the array drain and the AXI
+// write-through, and the entry for the next store is chosen a cycle ahead.
 
 module lsu_store_buffer #(
   parameter int ENTRIES = 8,
@@ -42,7 +43,7 @@ module lsu_store_buffer #(
   input  logic [IW-1:0]      check_id,
   input  logic               mismatch,
 
-  // array and TCM drain, driven from the drain register
+  // array and TCM drain of the head entry
   output logic               drain_valid,
   output logic [11:3]        drain_address,
   output logic               drain_tcm,
@@ -51,7 +52,7 @@ module lsu_store_buffer #(
   output logic [63:0]        drain_data,
   input  logic               drain_done,
 
-  // AXI write-through
+  // AXI write-through of the head entry
   output logic               through_valid,
   output logic [31:3]        through_address,
   output logic [63:0]        through_data,
@@ -64,6 +65,28 @@ module lsu_store_buffer #(
   input  logic [5:0]         probe_set,
   output logic               probe_blocked
 );
+
+  // lowest set bit, one-hot
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] candidates);
+    logic [ENTRIES-1:0] result;
+    result = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (candidates[i]) begin
+        result = '0;
+        result[i] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [IW-1:0] index(input logic [ENTRIES-1:0] onehot);
+    logic [IW-1:0] result;
+    result = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result = result | ({IW{onehot[i]}} & IW'(i));
+    end
+    return result;
+  endfunction
 
   // entry state
   logic [ENTRIES-1:0] valid;
@@ -86,33 +109,70 @@ module lsu_store_buffer #(
   logic [1:0]         way [ENTRIES];
   logic [1:0]         words [ENTRIES];
 
+  function automatic logic [ENTRIES-1:0] oldest(input logic [ENTRIES-1:0] candidates);
+    logic [ENTRIES-1:0] result;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result[i] = candidates[i] && !(|(candidates & older_than[i]));
+    end
+    return result;
+  endfunction
+
+  // allocation: the entry for the next store is chosen a cycle ahead, so
+  // that a store's write enable is the request and a flop
+  logic [ENTRIES-1:0] slot;
+  logic [ENTRIES-1:0] available;
   logic [ENTRIES-1:0] alloc_onehot;
-  logic [ENTRIES-1:0] pass_onehot;
-  logic [ENTRIES-1:0] check_onehot;
-  logic [ENTRIES-1:0] drain_onehot;
-  logic [ENTRIES-1:0] through_onehot;
-  logic [ENTRIES-1:0] answer_onehot;
+  logic [ENTRIES-1:0] slot_after_alloc;
+  logic [ENTRIES-1:0] slot_without_alloc;
 
-  logic [IW-1:0] drain_id;
+  assign available = ~valid | entry_free;
+  assign alloc_onehot = {ENTRIES{alloc}} & slot;
+  assign slot_after_alloc = lowest(available & ~slot);
+  assign slot_without_alloc = lowest(available);
+  assign space_next = (|(available & ~slot)) || ((|(available & slot)) && !alloc);
+  assign entry_valid = valid;
 
-  // allocation picks the lowest free entry
-  always_comb begin
-    alloc_id = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        alloc_id = IW'(i);
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= ENTRIES'(1);
+      alloc_id <= '0;
+    end else if (alloc) begin
+      slot <= slot_after_alloc;
+      alloc_id <= index(slot_after_alloc);
+    end else begin
+      slot <= slot_without_alloc;
+      alloc_id <= index(slot_without_alloc);
     end
   end
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_decode
-    assign alloc_onehot[i] = alloc && (alloc_id == IW'(i));
-    assign pass_onehot[i] = pass_valid && (pass_id == IW'(i));
-    assign check_onehot[i] = check_valid && (check_id == IW'(i));
+  // pass result, registered at the end of D and recorded a cycle later
+  logic               pass_q;
+  logic [IW-1:0]      pass_id_q;
+  logic [1:0]         pass_way_q;
+  logic [1:0]         pass_words_q;
+  logic [63:0]        pass_data_q;
+  logic [ENTRIES-1:0] pass_onehot;
+  logic [ENTRIES-1:0] check_onehot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_q <= 1'b0;
+    end else begin
+      pass_q <= pass_valid;
+    end
   end
 
-  assign entry_valid = valid;
-  assign space_next = ~&((valid & ~entry_free) | alloc_onehot);
+  always_ff @(posedge clk) begin
+    pass_id_q <= pass_id;
+    pass_way_q <= pass_way;
+    pass_words_q <= pass_words;
+    pass_data_q <= pass_data;
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_decode
+    assign pass_onehot[i] = pass_q && (pass_id_q == IW'(i));
+    assign check_onehot[i] = check_valid && (check_id == IW'(i));
+  end
 
   // release
   // After a mismatch nothing more is written, but a write-through that has
@@ -154,93 +214,105 @@ module lsu_store_buffer #(
     assign match_strobe[b] = |candidate;
   end
 
-  // oldest entry of each set that is ordered: drain, write-through, response
-  logic [ENTRIES-1:0] drain_waiting;
-  logic [ENTRIES-1:0] through_waiting;
-  logic [ENTRIES-1:0] answer_waiting;
-  logic [ENTRIES-1:0] drain_oldest;
-  logic [ENTRIES-1:0] through_oldest;
-  logic [ENTRIES-1:0] answer_oldest;
+  // head: the oldest entry with an array write or a write-through still to
+  // do. Both go out in age order from this one pointer, so that drains and
+  // write-throughs stay in acceptance order. Registers hold the head of the
+  // last cycle and the oldest entry behind it, each with what it is ready
+  // for in this cycle, and the head is the first while it has something
+  // left, else the second. So the head and its readiness are one mux from
+  // flops, and the head can move on in every cycle although the drain and
+  // the write-through decide late in the cycle. Only the head changes its
+  // own state and new entries are the youngest, so the entry behind the head
+  // can go stale only by leaving, which costs a cycle and no order.
+  logic [ENTRIES-1:0] last_head;
+  logic [ENTRIES-1:0] behind_head;
+  logic               last_live;
+  logic               last_drain;
+  logic               last_send;
+  logic               behind_drain;
+  logic               behind_send;
+  logic [ENTRIES-1:0] head;
+  logic [ENTRIES-1:0] pending;
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_oldest
-    assign drain_oldest[i] = drain_waiting[i] && ~|(drain_waiting & older_than[i]);
-    assign through_oldest[i] = through_waiting[i] && ~|(through_waiting & older_than[i]);
-    assign answer_oldest[i] = answer_waiting[i] && ~|(answer_waiting & older_than[i]);
-  end
+  assign head = last_live ? last_head : behind_head;
+  assign drain_valid = !mismatch && (last_live ? last_drain : behind_drain);
+  assign through_valid = !mismatch && (last_live ? last_send : behind_send);
 
-  // drain: in order, so the oldest entry not yet written must be ready
-  logic [ENTRIES-1:0] drain_next;
-  logic               drain_load;
+  // entry state at the next edge, apart from the head's own drain and send
+  logic [ENTRIES-1:0] stay_next;
+  logic [ENTRIES-1:0] ready_next;
+  logic [ENTRIES-1:0] write_next;
+  logic [ENTRIES-1:0] send_next;
+  logic [ENTRIES-1:0] behind_next;
 
-  assign drain_waiting = valid & ~written & ~(drain_valid ? drain_onehot : '0);
-  assign drain_next = drain_oldest & checked & passed;
-  assign drain_load = !mismatch && (|drain_next) && (!drain_valid || drain_done);
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_drain_decode
-    assign drain_onehot[i] = (drain_id == IW'(i));
-  end
+  assign pending = valid & (~written | (~tcm & ~sent));
+  assign stay_next = valid & ~entry_free;
+  assign ready_next = (checked | check_onehot) & (passed | pass_onehot) & stay_next;
+  assign write_next = ~written & ~(pass_onehot & {ENTRIES{pass_words_q == 2'b00}});
+  assign send_next = ~tcm & ~sent;
+  assign behind_next = oldest(pending & ~head);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_valid <= 1'b0;
-      drain_id <= '0;
+      last_head <= '0;
+      behind_head <= '0;
+      last_live <= 1'b0;
+      last_drain <= 1'b0;
+      last_send <= 1'b0;
+      behind_drain <= 1'b0;
+      behind_send <= 1'b0;
     end else begin
-      if (mismatch) begin
-        drain_valid <= 1'b0;
-      end else if (drain_load) begin
-        drain_valid <= 1'b1;
-      end else if (drain_done) begin
-        drain_valid <= 1'b0;
-      end
-
-      if (drain_load) begin
-        for (int i = 0; i < ENTRIES; i++) begin
-          if (drain_next[i]) begin
-            drain_id <= IW'(i);
-          end
-        end
-      end
+      last_head <= head;
+      behind_head <= behind_next;
+      last_live <= (|(head & stay_next & write_next) && !drain_done) || (|(head & stay_next & send_next) && !through_taken);
+      last_drain <= |(head & ready_next & write_next) && !drain_done;
+      last_send <= |(head & ready_next & send_next) && !through_taken;
+      behind_drain <= |(behind_next & ready_next & write_next);
+      behind_send <= |(behind_next & ready_next & send_next);
     end
   end
 
-  // drain register payload
-  always_ff @(posedge clk) begin
-    if (drain_load) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (drain_next[i]) begin
-          drain_address <= address[i][11:3];
-          drain_tcm <= tcm[i];
-          drain_way <= way[i];
-          drain_words <= words[i];
-          drain_data <= data[i];
-        end
-      end
-    end
-  end
-
-  // write-through: oldest cacheable entry not yet sent
-  logic [ENTRIES-1:0] through_next;
-
-  assign through_waiting = valid & ~tcm & ~sent;
-  assign through_next = through_oldest & checked & passed;
-  assign through_valid = !mismatch && (|through_next);
-  assign through_onehot = through_taken ? through_next : '0;
+  // head payload, one select for the drain and the write-through
+  logic [31:3] head_address;
+  logic [7:0]  head_strobe;
+  logic [63:0] head_data;
+  logic        head_tcm;
+  logic [1:0]  head_way;
+  logic [1:0]  head_words;
 
   always_comb begin
-    through_address = '0;
-    through_data = '0;
-    through_strobe = '0;
+    head_address = '0;
+    head_strobe = '0;
+    head_data = '0;
+    head_tcm = 1'b0;
+    head_way = '0;
+    head_words = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      through_address = through_address | ({29{through_next[i]}} & address[i]);
-      through_data = through_data | ({64{through_next[i]}} & data[i]);
-      through_strobe = through_strobe | ({8{through_next[i]}} & strobe[i]);
+      head_address = head_address | ({29{head[i]}} & address[i]);
+      head_strobe = head_strobe | ({8{head[i]}} & strobe[i]);
+      head_data = head_data | ({64{head[i]}} & data[i]);
+      head_tcm = head_tcm | (head[i] & tcm[i]);
+      head_way = head_way | ({2{head[i]}} & way[i]);
+      head_words = head_words | ({2{head[i]}} & words[i]);
     end
   end
 
+  assign drain_address = head_address[11:3];
+  assign drain_tcm = head_tcm;
+  assign drain_way = head_way;
+  assign drain_words = head_words;
+  assign drain_data = head_data;
+  assign through_address = head_address;
+  assign through_data = head_data;
+  assign through_strobe = head_strobe;
+
   // write responses come back in the order the writes were sent
+  logic [ENTRIES-1:0] answer_waiting;
+  logic [ENTRIES-1:0] answer_onehot;
+
   assign answer_waiting = valid & sent & ~answered;
-  assign answer_onehot = response_done ? answer_oldest : '0;
-  assign through_pending = |(valid & sent & ~answered);
+  assign answer_onehot = response_done ? oldest(answer_waiting) : '0;
+  assign through_pending = |answer_waiting;
 
   // background checker stays off a set with a store not yet compared
   logic [ENTRIES-1:0] probe_match;
@@ -251,7 +323,9 @@ module lsu_store_buffer #(
 
   assign probe_blocked = |probe_match;
 
-  // entry state
+  // entry state. Allocation clears an entry and every other event sets one
+  // bit later in its life, so the terms never meet and are simply ORed,
+  // which keeps the late drain and AXI decisions one gate from the flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
@@ -261,36 +335,13 @@ module lsu_store_buffer #(
       sent <= '0;
       answered <= '0;
     end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (alloc_onehot[i]) begin
-          valid[i] <= 1'b1;
-          checked[i] <= 1'b0;
-          passed[i] <= 1'b0;
-          written[i] <= 1'b0;
-          sent[i] <= 1'b0;
-          answered[i] <= 1'b0;
-        end else begin
-          if (entry_free[i]) begin
-            valid[i] <= 1'b0;
-          end
-          if (check_onehot[i]) begin
-            checked[i] <= 1'b1;
-          end
-          if (pass_onehot[i]) begin
-            passed[i] <= 1'b1;
-            written[i] <= (pass_words == 2'b00);
-          end
-          if (drain_valid && drain_done && drain_onehot[i]) begin
-            written[i] <= 1'b1;
-          end
-          if (through_onehot[i]) begin
-            sent[i] <= 1'b1;
-          end
-          if (answer_onehot[i]) begin
-            answered[i] <= 1'b1;
-          end
-        end
-      end
+      valid <= alloc_onehot | (valid & ~entry_free);
+      checked <= (checked & ~alloc_onehot) | check_onehot;
+      passed <= (passed & ~alloc_onehot) | pass_onehot;
+      written <= (written & ~alloc_onehot) | (pass_onehot & {ENTRIES{pass_words_q == 2'b00}})
+               | ({ENTRIES{drain_done}} & head);
+      sent <= (sent & ~alloc_onehot) | ({ENTRIES{through_taken}} & head);
+      answered <= (answered & ~alloc_onehot) | answer_onehot;
     end
   end
 
@@ -318,10 +369,12 @@ module lsu_store_buffer #(
     end
   end
 
-  // payload: loaded at allocation, then the bytes the store does not cover
-  // take the merged word from its pass through D
+  // payload: address, strobes and TCM flag at allocation. Each data byte
+  // has a clock gate of its own, so that it takes the store's byte at
+  // allocation and, where the store does not cover it, the merged byte of
+  // the pass, through one mux.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_payload
-    logic        gated_clk;
+    logic        alloc_clk;
     logic [31:3] entry_address;
     logic [7:0]  entry_strobe;
     logic [63:0] entry_data;
@@ -329,29 +382,42 @@ module lsu_store_buffer #(
     logic [1:0]  entry_way;
     logic [1:0]  entry_words;
 
-    lsu_clock_gate u_gate (
+    lsu_clock_gate u_alloc_gate (
       .clk         (clk),
-      .enable      (alloc_onehot[i] | pass_onehot[i]),
+      .enable      (alloc_onehot[i]),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (alloc_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (alloc_onehot[i]) begin
-        entry_address <= alloc_address;
-        entry_strobe <= alloc_strobe;
-        entry_data <= alloc_data;
-        entry_tcm <= alloc_tcm;
-        entry_way <= '0;
-        entry_words <= '0;
-      end else if (pass_onehot[i]) begin
-        entry_way <= pass_way;
-        entry_words <= pass_words;
-        for (int b = 0; b < 8; b++) begin
-          if (!entry_strobe[b]) begin
-            entry_data[8*b +: 8] <= pass_data[8*b +: 8];
-          end
-        end
+    always_ff @(posedge alloc_clk) begin
+      entry_address <= alloc_address;
+      entry_strobe <= alloc_strobe;
+      entry_tcm <= alloc_tcm;
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_lane
+      logic       lane_clk;
+      logic [7:0] lane_data;
+
+      lsu_clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (alloc_onehot[i] | (pass_onehot[i] & !entry_strobe[b])),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        lane_data <= pass_onehot[i] ? pass_data_q[8*b +: 8] : alloc_data[8*b +: 8];
+      end
+
+      assign entry_data[8*b +: 8] = lane_data;
+    end
+
+    // way and words matter only once the pass is recorded
+    always_ff @(posedge clk) begin
+      if (pass_onehot[i]) begin
+        entry_way <= pass_way_q;
+        entry_words <= pass_words_q;
       end
     end
 

@@ -1,27 +1,36 @@
 // Tag array: two SRAMs of two ways each, one 28-bit field per way
 // ({check[5:0], valid, address[31:11]}), written per way through the bit
-// mask. Fields are corrected and compared in D. The pseudo-LRU state of
-// the 64 sets lives here in flops.
+// mask. Every macro pin is driven from a flop loaded a cycle ahead. In D a
+// way hits when its stored field is within one bit of the expected field,
+// which is encoded in M, while the decoders report the errors in parallel.
+// The pseudo-LRU state of the 64 sets lives here in flops.
 
 module lsu_tag_array (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // A stage
-  input  logic             read,
-  input  logic [3:0]       write,
-  input  logic [5:0]       set,
-  input  logic [21:0]      value,
-  input  logic [3:0]       value_ways,
+  // accesses at the next edge
+  input  logic             read_next,
+  input  logic [3:0]       write_next,
+  input  logic [3:0]       source_ways,
+  input  logic [5:0]       set_next,
+  input  logic [21:0]      value_next,
+  input  logic [3:0]       value_ways_next,
 
   // error injection into the next write
   input  logic             inject,
   input  logic [27:0]      inject_mask,
   output logic             inject_used,
 
+  // write at the SRAMs this cycle, for the background checker
+  output logic             write_seen,
+  output logic [5:0]       write_set,
+
+  // M stage: the address that the request compares in D
+  input  logic [31:11]     compare_next,
+
   // D stage
-  input  logic [31:11]     compare,
   output logic [3:0]       hit,
   output logic [3:0]       single,
   output logic [3:0]       double,
@@ -36,37 +45,102 @@ module lsu_tag_array (
   input  logic [1:0]       plru_touch_way
 );
 
-  // write fields: the value or an invalid field, whose check bits are zero
+  // Stored field within one bit of the expected codeword. The code has a
+  // distance of four, so this equals a match after correction.
+  function automatic logic within_one(input logic [27:0] difference);
+    logic [6:0] any_set;
+    logic [6:0] two_set;
+    logic       pair;
+    for (int g = 0; g < 7; g++) begin
+      logic [3:0] group;
+      group = difference[4*g +: 4];
+      any_set[g] = |group;
+      two_set[g] = (group[0] & group[1]) | (group[0] & group[2]) | (group[0] & group[3])
+                 | (group[1] & group[2]) | (group[1] & group[3]) | (group[2] & group[3]);
+    end
+    pair = 1'b0;
+    for (int g = 0; g < 7; g++) begin
+      for (int h = g + 1; h < 7; h++) begin
+        pair = pair | (any_set[g] & any_set[h]);
+      end
+    end
+    return !pair && !(|two_set);
+  endfunction
+
+  // write fields: the value or an invalid field, whose check bits are zero.
+  // The injection goes into the lowest way that the write source names, so
+  // that it does not wait for the decision to write.
   logic [5:0]       value_check;
   logic [27:0]      encoded;
   logic [3:0]       inject_way;
-  logic [3:0][27:0] field_in;
+  logic [3:0][27:0] field_next;
 
   lsu_ecc_enc #(
     .DATA_BITS  (22),
     .CHECK_BITS (6)
   ) u_enc (
-    .data  (value),
+    .data  (value_next),
     .check (value_check)
   );
 
-  assign encoded = {value_check, value};
-  assign inject_used = inject && (|write);
+  assign encoded = {value_check, value_next};
 
   always_comb begin
     inject_way = 4'h0;
     for (int i = 3; i >= 0; i--) begin
-      if (write[i]) begin
+      if (source_ways[i]) begin
         inject_way = 4'b0001 << i;
       end
     end
   end
 
+  // the injection rides with the fields until a write takes it
+  logic inject_armed;
+  logic inject_loaded;
+
+  assign inject_armed = inject && !inject_used;
+
   for (genvar i = 0; i < 4; i++) begin : g_field
     logic [27:0] base;
-    assign base = value_ways[i] ? encoded : 28'h0;
-    assign field_in[i] = base ^ ((inject && inject_way[i]) ? inject_mask : 28'h0);
+    assign base = value_ways_next[i] ? encoded : 28'h0;
+    assign field_next[i] = base ^ ((inject_armed && inject_way[i]) ? inject_mask : 28'h0);
   end
+
+  // pin flops
+  logic [1:0]       enable_q;
+  logic [1:0]       write_q;
+  logic [1:0]       read_q;
+  logic [3:0]       way_q;
+  logic [5:0]       set_q;
+  logic [3:0][27:0] din_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+      write_q <= '0;
+      read_q <= '0;
+      way_q <= '0;
+      inject_loaded <= 1'b0;
+    end else begin
+      inject_loaded <= inject_armed && (|source_ways);
+      enable_q[0] <= read_next || write_next[0] || write_next[1];
+      enable_q[1] <= read_next || write_next[2] || write_next[3];
+      write_q[0] <= write_next[0] || write_next[1];
+      write_q[1] <= write_next[2] || write_next[3];
+      read_q[0] <= read_next && !(write_next[0] || write_next[1]);
+      read_q[1] <= read_next && !(write_next[2] || write_next[3]);
+      way_q <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_q <= set_next;
+    din_q <= field_next;
+  end
+
+  assign inject_used = inject_loaded && (|write_q);
+  assign write_seen = |write_q;
+  assign write_set = set_q;
 
   // SRAMs and capture registers
   logic        captured;
@@ -80,7 +154,7 @@ module lsu_tag_array (
     if (!rst_n) begin
       captured <= 1'b0;
     end else begin
-      captured <= read && !(|write);
+      captured <= |read_q;
     end
   end
 
@@ -98,27 +172,43 @@ module lsu_tag_array (
 
   lsu_sram_64x64 u_tag_w01 (
     .clk        (clk),
-    .select     (read | write[0] | write[1]),
-    .write      (write[0] | write[1]),
-    .read       (read & ~(write[0] | write[1])),
-    .address    (set),
-    .write_data ({field_in[1], field_in[0]}),
-    .write_way  (write[1:0]),
+    .select     (enable_q[0]),
+    .write      (write_q[0]),
+    .read       (read_q[0]),
+    .address    (set_q),
+    .write_data ({din_q[1], din_q[0]}),
+    .write_way  (way_q[1:0]),
     .read_data  (read_w01)
   );
 
   lsu_sram_64x64 u_tag_w23 (
     .clk        (clk),
-    .select     (read | write[2] | write[3]),
-    .write      (write[2] | write[3]),
-    .read       (read & ~(write[2] | write[3])),
-    .address    (set),
-    .write_data ({field_in[3], field_in[2]}),
-    .write_way  (write[3:2]),
+    .select     (enable_q[1]),
+    .write      (write_q[1]),
+    .read       (read_q[1]),
+    .address    (set_q),
+    .write_data ({din_q[3], din_q[2]}),
+    .write_way  (way_q[3:2]),
     .read_data  (read_w23)
   );
 
-  // D stage: correct and compare every way
+  // expected field of the request, encoded in M
+  logic [5:0]  expected_check;
+  logic [27:0] expected;
+
+  lsu_ecc_enc #(
+    .DATA_BITS  (22),
+    .CHECK_BITS (6)
+  ) u_expected_enc (
+    .data  ({1'b1, compare_next}),
+    .check (expected_check)
+  );
+
+  always_ff @(posedge clk) begin
+    expected <= {expected_check, 1'b1, compare_next};
+  end
+
+  // D stage: compare every way, decode every way
   logic [3:0][27:0] field_out;
 
   assign field_out = {capture_w23[55:28], capture_w23[27:0], capture_w01[55:28], capture_w01[27:0]};
@@ -136,14 +226,51 @@ module lsu_tag_array (
     );
 
     assign valid[i] = fields[i][21];
-    assign hit[i] = fields[i][21] && (fields[i][20:0] == compare) && !double[i];
+    assign hit[i] = within_one(field_out[i] ^ expected);
   end
 
-  // pseudo-LRU tree per set: bit 0 picks the pair, bit 1 ways 0/1, bit 2 ways 2/3
+  // pseudo-LRU tree per set: bit 0 picks the pair, bit 1 ways 0/1, bit 2
+  // ways 2/3. A touch is registered first and written a cycle later, and a
+  // read of the same set in that cycle sees it through the bypass.
+  logic       touch_q;
+  logic [5:0] touch_set_q;
+  logic [1:0] touch_way_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touch_q <= 1'b0;
+    end else begin
+      touch_q <= plru_touch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    touch_set_q <= plru_touch_set;
+    touch_way_q <= plru_touch_way;
+  end
+
+  function automatic logic [2:0] touched(input logic [2:0] tree, input logic [1:0] way);
+    logic [2:0] result;
+    result = tree;
+    result[0] = !way[1];
+    if (way[1]) begin
+      result[2] = !way[0];
+    end else begin
+      result[1] = !way[0];
+    end
+    return result;
+  endfunction
+
   logic [63:0][2:0] plru;
   logic [2:0]       plru_bits;
 
-  assign plru_bits = plru[plru_set];
+  always_comb begin
+    plru_bits = plru[plru_set];
+    if (touch_q && touch_set_q == plru_set) begin
+      plru_bits = touched(plru_bits, touch_way_q);
+    end
+  end
+
   assign plru_victim = plru_bits[0] ? {1'b1, plru_bits[2]} : {1'b0, plru_bits[1]};
 
   for (genvar g = 0; g < 8; g++) begin : g_plru_group
@@ -151,7 +278,7 @@ module lsu_tag_array (
 
     lsu_clock_gate u_plru_gate (
       .clk         (clk),
-      .enable      (plru_touch && (plru_touch_set[5:3] == 3'(g))),
+      .enable      (touch_q && (touch_set_q[5:3] == 3'(g))),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
@@ -162,13 +289,8 @@ module lsu_tag_array (
       always_ff @(posedge group_clk or negedge rst_n) begin
         if (!rst_n) begin
           tree <= 3'b000;
-        end else if (plru_touch && (plru_touch_set[2:0] == 3'(s))) begin
-          tree[0] <= !plru_touch_way[1];
-          if (plru_touch_way[1]) begin
-            tree[2] <= !plru_touch_way[0];
-          end else begin
-            tree[1] <= !plru_touch_way[0];
-          end
+        end else if (touch_q && (touch_set_q[2:0] == 3'(s))) begin
+          tree <= touched(tree, touch_way_q);
         end
       end
 

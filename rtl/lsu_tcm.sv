@@ -1,16 +1,20 @@
 // Data TCM: two halves (address bit 11) of even and odd words with seven
-// check bits each. Only the half that was read is corrected in D.
+// check bits each. Every macro pin is driven from a flop loaded a cycle
+// ahead, as in the data array. In D the words of both halves are corrected
+// and the half that was read is selected, with check bits built per byte
+// like the data array's.
 
 module lsu_tcm (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // A stage: SRAM index is 2 * half + word
-  input  logic [3:0]       read,
-  input  logic [3:0]       write,
-  input  logic [3:0][7:0]  row,
-  input  logic [1:0][31:0] wdata,
+  // accesses at the next edge: SRAM index is 2 * half + word
+  input  logic [3:0]       read_next,
+  input  logic [3:0]       write_next,
+  input  logic [3:0][7:0]  row_next,
+  input  logic [1:0][31:0] wdata_next,
+  input  logic [1:0]       wdata_words,
 
   // error injection into the next write
   input  logic             inject,
@@ -18,52 +22,85 @@ module lsu_tcm (
   output logic             inject_used,
 
   // D stage
-  input  logic             half,
+  input  logic [7:0]       held,
   output logic [63:0]      word,
+  output logic [13:0]      check,
   output logic [1:0]       single,
   output logic [1:0]       double
 );
 
-  // write encoding, injection into the first SRAM written
-  logic [1:0][6:0]  check;
-  logic [3:0]       inject_sram;
-  logic [3:0][38:0] stored;
+  localparam lsu_ecc_pkg::hsiao_matrix_t ROWS = lsu_ecc_pkg::hsiao_rows(32, 7);
+
+  // write words: a drain writes one half, even word first for the injection
+  logic [1:0][6:0]  write_check;
+  logic [1:0][38:0] stored_next;
+  logic [1:0]       inject_word;
 
   for (genvar w = 0; w < 2; w++) begin : g_encode
     lsu_ecc_enc #(
       .DATA_BITS  (32),
       .CHECK_BITS (7)
     ) u_enc (
-      .data  (wdata[w]),
-      .check (check[w])
+      .data  (wdata_next[w]),
+      .check (write_check[w])
     );
   end
 
-  always_comb begin
-    inject_sram = 4'h0;
-    for (int i = 3; i >= 0; i--) begin
-      if (write[i]) begin
-        inject_sram = 4'b0001 << i;
-      end
+  // The injection rides with the word into the pin flops in every cycle
+  // until a write takes it, which the pin flops then show.
+  logic inject_armed;
+  logic inject_loaded;
+
+  assign inject_armed = inject && !inject_used;
+  assign inject_word[0] = inject_armed && wdata_words[0];
+  assign inject_word[1] = inject_armed && wdata_words[1] && !wdata_words[0];
+
+  for (genvar w = 0; w < 2; w++) begin : g_stored
+    assign stored_next[w] = {write_check[w], wdata_next[w]} ^ (inject_word[w] ? inject_mask : 39'h0);
+  end
+
+  // pin flops
+  logic [3:0]       enable_q;
+  logic [3:0]       write_q;
+  logic [3:0]       read_q;
+  logic [3:0][7:0]  row_q;
+  logic [1:0][38:0] din_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+      write_q <= '0;
+      read_q <= '0;
+      inject_loaded <= 1'b0;
+    end else begin
+      inject_loaded <= |inject_word;
+      enable_q <= read_next | write_next;
+      write_q <= write_next;
+      read_q <= read_next & ~write_next;
     end
   end
 
-  assign inject_used = inject && (|write);
-
-  for (genvar i = 0; i < 4; i++) begin : g_stored
-    assign stored[i] = {check[i % 2], wdata[i % 2]} ^ ((inject && inject_sram[i]) ? inject_mask : 39'h0);
+  always_ff @(posedge clk) begin
+    row_q <= row_next;
+    din_q <= stored_next;
   end
 
-  // SRAMs and capture registers
+  assign inject_used = inject_loaded && (|write_q);
+
+  // SRAMs and capture registers; the half that was read selects each D
+  // stage word, from flops of their own beside the captures
   logic [3:0]       captured;
+  logic [1:0]       half;
   logic [3:0][38:0] read_data;
   logic [3:0][38:0] capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= '0;
+      half <= '0;
     end else begin
-      captured <= read & ~write;
+      captured <= read_q;
+      half <= captured[3:2];
     end
   end
 
@@ -87,61 +124,100 @@ module lsu_tcm (
 
   lsu_sram_256x48 u_tcm_h0_even (
     .clk        (clk),
-    .select     (read[0] | write[0]),
-    .write      (write[0]),
-    .read       (read[0] & ~write[0]),
-    .address    (row[0]),
-    .write_data (stored[0]),
+    .select     (enable_q[0]),
+    .write      (write_q[0]),
+    .read       (read_q[0]),
+    .address    (row_q[0]),
+    .write_data (din_q[0]),
     .read_data  (read_data[0])
   );
 
   lsu_sram_256x48 u_tcm_h0_odd (
     .clk        (clk),
-    .select     (read[1] | write[1]),
-    .write      (write[1]),
-    .read       (read[1] & ~write[1]),
-    .address    (row[1]),
-    .write_data (stored[1]),
+    .select     (enable_q[1]),
+    .write      (write_q[1]),
+    .read       (read_q[1]),
+    .address    (row_q[1]),
+    .write_data (din_q[1]),
     .read_data  (read_data[1])
   );
 
   lsu_sram_256x48 u_tcm_h1_even (
     .clk        (clk),
-    .select     (read[2] | write[2]),
-    .write      (write[2]),
-    .read       (read[2] & ~write[2]),
-    .address    (row[2]),
-    .write_data (stored[2]),
+    .select     (enable_q[2]),
+    .write      (write_q[2]),
+    .read       (read_q[2]),
+    .address    (row_q[2]),
+    .write_data (din_q[0]),
     .read_data  (read_data[2])
   );
 
   lsu_sram_256x48 u_tcm_h1_odd (
     .clk        (clk),
-    .select     (read[3] | write[3]),
-    .write      (write[3]),
-    .read       (read[3] & ~write[3]),
-    .address    (row[3]),
-    .write_data (stored[3]),
+    .select     (enable_q[3]),
+    .write      (write_q[3]),
+    .read       (read_q[3]),
+    .address    (row_q[3]),
+    .write_data (din_q[1]),
     .read_data  (read_data[3])
   );
 
-  // D stage
-  logic [1:0][38:0] selected;
+  // D stage: both halves are corrected, so that the half select from flops
+  // comes after the decoders and off the path from the captures
+  logic [3:0][31:0] corrected;
+  logic [3:0]       single_sram;
+  logic [3:0]       double_sram;
+  logic [3:0][6:0]  open_check;
 
-  assign selected[0] = half ? capture[2] : capture[0];
-  assign selected[1] = half ? capture[3] : capture[1];
+  for (genvar i = 0; i < 4; i++) begin : g_decode
+    logic [31:0]     raw;
+    logic [31:0]     flip;
+    logic [31:0]     open_bits;
+    logic [3:0][6:0] part;
+    logic [6:0]      syndrome;
+    logic [6:0]      open_part;
 
-  for (genvar w = 0; w < 2; w++) begin : g_decode
+    assign raw = capture[i][31:0];
+
     lsu_ecc_dec #(
       .DATA_BITS  (32),
       .CHECK_BITS (7)
     ) u_dec (
-      .data         (selected[w][31:0]),
-      .check        (selected[w][38:32]),
-      .corrected    (word[32*w +: 32]),
-      .single_error (single[w]),
-      .double_error (double[w])
+      .data         (raw),
+      .check        (capture[i][38:32]),
+      .corrected    (corrected[i]),
+      .single_error (single_sram[i]),
+      .double_error (double_sram[i])
     );
+
+    // check bits of the bytes that no held store replaces
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      for (genvar r = 0; r < 7; r++) begin : g_row
+        assign part[b][r] = ^(raw[8*b +: 8] & ROWS[r * 64 + 8 * b +: 8]);
+      end
+      assign open_bits[8*b +: 8] = {8{!held[4 * (i % 2) + b]}};
+    end
+
+    assign syndrome = part[0] ^ part[1] ^ part[2] ^ part[3] ^ capture[i][38:32];
+    assign flip = corrected[i] ^ raw;
+
+    always_comb begin
+      open_part = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (!held[4 * (i % 2) + b]) begin
+          open_part = open_part ^ part[b];
+        end
+      end
+    end
+
+    assign open_check[i] = open_part ^ ((|(flip & open_bits)) ? syndrome : 7'h0);
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_select
+    assign word[32*w +: 32] = half[w] ? corrected[2 + w] : corrected[w];
+    assign check[7*w +: 7] = half[w] ? open_check[2 + w] : open_check[w];
+    assign single[w] = half[w] ? single_sram[2 + w] : single_sram[w];
+    assign double[w] = half[w] ? double_sram[2 + w] : double_sram[w];
   end
 
 endmodule
