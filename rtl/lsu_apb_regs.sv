@@ -299,10 +299,11 @@ module lsu_apb_regs #(
   logic       bg_error_seen;
   logic       capture_valid;
   logic [2:0] inject_target;
+  logic       inject_armed;
   logic       inject_pending;
   logic [4:0] clear_status;
 
-  assign inject_pending = (inject_target != 3'd0) && (inject_target <= 3'd5);
+  assign inject_armed = (inject_target != 3'd0) && (inject_target <= 3'd5);
   assign status = {inject_pending, capture_valid, bg_error_seen, fill_error_seen, write_error_seen, fault_lockstep, fault_uncorrectable, recovered_seen, corrected_seen};
   assign clear_status = (op_write && payload_index == STATUS) ? {payload_data[6:4], payload_data[1:0]} : 5'h0;
 
@@ -313,7 +314,10 @@ module lsu_apb_regs #(
       write_error_seen <= 1'b0;
       fill_error_seen <= 1'b0;
       bg_error_seen <= 1'b0;
+      inject_pending <= 1'b0;
     end else begin
+      // Registered, because every status bit feeds a synchronizer
+      inject_pending <= inject_armed;
       corrected_seen <= event_corrected || (corrected_seen && !clear_status[0]);
       recovered_seen <= event_recovered || (recovered_seen && !clear_status[1]);
       write_error_seen <= write_error || (write_error_seen && !clear_status[2]);
