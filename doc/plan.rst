@@ -709,6 +709,332 @@ channel 1 to the APB side.
 Model-checking results
 ----------------------
 
-This section will hold the results of the Murphi models of the held-store
-and replay protocols in murphi/, with the decisions they led to and the
-parts they leave out.
+The ordering and replay rules of the held stores are model-checked with two Murphi
+models in ``murphi/``. ``lsu_messages.m`` treats every request, shadow check result,
+drain, AXI transfer and background-checker action as one atomic message, and lets them
+arrive in any order. ``lsu_pipeline.m`` steps stages A, M and D one clock cycle per rule,
+with the held-store buffer, the replay queue, the miss handler, the write-through and the
+background checker as tables of registers. Both check their rules with assertions in the
+step that would break them and with invariants over the whole state. ``murphi/run``
+(``make model``) generates each verifier with rumur 2025.02.02, compiles it with
+``cc -O2 -mcx16`` and runs it on two threads. It fails on any error, on a run longer than
+five minutes and on output it cannot read. It runs outside CI.
+
+Results
+~~~~~~~
+
+The figures are from one run of ``murphi/run`` on the files of this change (logs in
+``build/murphi/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``messages_cache``
+     - 2 entries, 2 requests in flight, 1 set of 2 ways, 1 line, 2 words or tags in error
+     - 4,136,979
+     - 152 s
+     - no error, liveness holds
+   * - ``messages_tcm``
+     - as above with the TCM doubleword, no upsets after power-up
+     - 3,749,841
+     - 133 s
+     - no error, liveness holds
+   * - ``pipeline``
+     - 2 entries, 3 replay entries, 1 set of 1 way, 2 lines, 1 word or tag in error
+     - 1,934,279
+     - 55 s
+     - no error, no deadlock
+
+Each time includes the liveness proof, which takes about two thirds of it in the message
+instances.
+
+The message model
+~~~~~~~~~~~~~~~~~
+
+A request enters with its entry and age, gets its shadow check result in request order
+before its D pass, and leaves in request order. The D pass looks up the tags, merges the
+youngest older held byte of each byte over the SRAM word, and either answers, records the
+store's way and merged words, or opens a miss. Drains, write-throughs (AW and W, then B),
+the fill (AR, critical beat, second beat) and the background checker's read and
+write-back then interleave freely with new requests and with upsets of tags and words.
+Every message is checked against the state that receives it, so a B, an R beat or a check
+result that no state waits for is an error.
+
+It checks ownership (an entry is freed once, only after its array write and B, or at a
+mismatch, and never before an older entry of its doubleword), data (every byte a load
+returns is the youngest value in program order, the cache holds no stale word once fills
+and drains are done, memory holds every store, no line is valid in two ways), order (the
+fill waits for every older store and every write-through, no write is started after a
+mismatch, a started write-through completes), and deadlock (from every state all requests
+can be answered and all entries freed, also after a mismatch).
+
+It leaves out the following:
+
+* more lines than ways, so the pseudo-LRU victim among valid ways is never used
+* AW and W as separate handshakes (the slave takes both at once) and SLVERR on a B
+* upsets while a request or a fill is open, and upsets of the TCM after power-up
+* data in bytes other than byte 0 (the other bytes carry only their words' check bits)
+* stores other than byte 0, byte 1, word 0 or word 1, and loads other than the
+  doubleword or byte 0
+* reset in mid-traffic (only the sweep after power-up)
+* the shadow response path and the APB registers
+
+The pipeline model
+~~~~~~~~~~~~~~~~~~
+
+Each rule firing is one cycle with its inputs: a request or an upset, whether the oldest
+checked store may drain, the AXI slave's action and whether the background checker may
+read. A store is written into the buffer at its acceptance edge, is checked two edges
+later, reads the SRAM at the A-to-M edge and has its matched bytes registered at the
+M-to-D edge. A stop at D cancels the requests in M and A and the one accepted at the same
+edge into the replay queue. The miss handler then waits for the older stores and the
+write-throughs, writes the victim's tag invalid, takes two beats, writes the tag and
+replays. The drain uses any cycle in which the A stage reads no data SRAM, so every drain
+position between a younger request's M and D is reached. The background checker reads in
+an idle cycle, judges two cycles later and writes back in a later idle cycle.
+
+It checks the load data and the store's merged word against program order (R7), the
+dropping of a stale background write-back (R2), the fill order, that no accepted request
+is lost, that no line is stale once fills and drains are done, and that memory holds every
+store. Rumur's deadlock check covers the states in which nothing can move.
+
+It leaves out the following:
+
+* a second way (the message model covers victims and lines in two ways)
+* stores to the second line, a second data word, data in byte 1
+* a lockstep mismatch (the message model covers it)
+* the TCM
+* a liveness proof, which took about 160 s on its own, so a count of unanswered requests
+  stands in for it
+* background reads of rows without an error, which change nothing
+* responses after D: R, S1 and S2 only delay what D produced
+
+With two entries the ready rule holds every request while both entries are held, so a
+request never matches two entries in this model. The youngest-byte select over two
+entries is covered by the message model, which accepts loads while the buffer is full.
+
+Rules for the RTL
+~~~~~~~~~~~~~~~~~
+
+The architecture leaves the following open. The models fix them, and the RTL must follow
+them.
+
+1. A request's shadow check result, two edges after acceptance, always comes before its
+   D pass records anything. Both models rely on this order.
+2. An entry is freed in the cycle its last write is done (array write and B, or the D
+   pass of a store that writes nothing), but never while an older entry of the same
+   doubleword is held. A store that is written through only (a store miss, or a line
+   dropped for an uncorrectable word) can finish before an older store to the same bytes
+   has drained, and forwarding would then return the older byte.
+3. Drains are made in age order, and so are write-through starts. A write-through starts
+   once the store is checked and its D pass is done, independently of its array write.
+   With one AXI ID the B responses return in that order.
+4. An age taken at acceptance must not include an entry freed at the same edge, because
+   a younger store can take that entry at the next edge.
+5. After a lockstep mismatch a store's D pass records nothing in the buffer. Its entry
+   was retired at its check result and can be reallocated at the very edge of the record.
+6. An entry kept after a mismatch for its started write-through completes AW, W and B but
+   makes no array write, and is freed at its B. Until ``rst_n`` the array may then lack a
+   store that memory holds, which the sweep clears.
+7. For the fill rule a write-through is open from the cycle AWVALID or WVALID is asserted
+   until its B, not only while B is owed.
+8. A missing load is answered from the critical beat, with ``m_rsp_err`` if that beat is
+   not OKAY. An error on a later beat only prevents the allocation.
+9. A load that misses is filled even when older held stores supply every byte it reads.
+10. A load acts on a word's ECC result only if it selects a byte of that word that no older
+    held store supplies. A word the load selects no byte of is not judged.
+11. After an uncorrectable tag, the failing request waits in the miss handler and is
+    reissued ahead of the three replay entries, for loads and stores alike. Any way of the
+    set counts, an invalid one too.
+12. A cache store whose partly covered word is uncorrectable stops at D like a miss. The
+    line's tag is written invalid in the next cycle, the store is answered without error
+    and written through only, and the requests behind it are replayed.
+13. A held store's bytes are forwarded until its entry is freed, also when it failed on an
+    uncorrectable TCM word. A load accepted while such a store is held may return its byte
+    or ``m_rsp_err``. Later loads of its bytes get ``m_rsp_err`` until a whole-word store.
+14. The background checker's pending write-back or invalidation is dropped by any write to
+    its row (fill, drain, sweep, and the miss handler's invalidations). A write counts from
+    the edge of the read, two cycles before the action is decided, not from the edge at
+    which it is decided.
+15. A tag invalidation during a fill (by the background checker, after an upset of the
+    victim's tag) writes the tag only. The beats already written and the fill's final tag
+    write stand.
+16. ``m_req_ready`` is low in the cycle after a stop at D, while the miss handler is busy
+    or replay entries remain, and whenever no entry will be free after the current edge.
+
+Broken variants
+~~~~~~~~~~~~~~~
+
+``murphi/run --broken`` checks 41 variants, each with one rule broken by a constant or by
+an edit of a copy under ``build/murphi/broken/``, on one thread so that each finds the same
+counterexample every time. Each fails on the check below, so every assertion, invariant
+and the liveness property has been seen to fail once. The shipped models pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule broken
+     - Model
+     - Check that fails
+   * - held stores not retired after a mismatch (R1)
+     - messages
+     - liveness, and rumur's deadlock check
+   * - started write-through dropped at a mismatch (rule 3)
+     - messages
+     - started write-through abandoned; B with no write-through waiting
+   * - entry freed at AW and W, before B
+     - both
+     - entry freed before its writes were done; B with no write-through waiting
+   * - entries freed out of age order (rule 2 above)
+     - both
+     - entry freed before an older store; load returned a stale byte
+   * - retired entry not told to its request
+     - messages
+     - entry freed twice
+   * - check result applied twice
+     - messages
+     - check result for an entry that does not wait for one
+   * - D pass records into a retired entry
+     - messages
+     - D pass recorded into an entry that is no longer its own
+   * - fill without waiting for drains and B
+     - both
+     - fill issued before every older store drained; no stale line
+   * - uncorrectable tag taken as a miss into its way (rule 2)
+     - messages
+     - no stale line
+   * - victim not the failing way (R4)
+     - messages
+     - a line is valid in one way at most
+   * - tag written after a failed beat (R6)
+     - messages
+     - no stale line
+   * - ECC acted on for words fully covered by held bytes (rule 1)
+     - messages
+     - uncorrectable word acted on (cache); uncorrectable word reported (TCM)
+   * - loads judge covered words (rule 1)
+     - messages
+     - load error on bytes whose values are known
+   * - stores read untouched words (R5)
+     - messages
+     - uncorrectable word reported
+   * - background write-back not dropped (R2)
+     - both
+     - write-back made an invalidated way valid again; no stale line
+   * - no tag sweep after reset
+     - messages
+     - a line is valid in one way at most
+   * - oldest held byte forwarded
+     - messages
+     - load returned a stale byte
+   * - drain or write-through after a mismatch
+     - messages
+     - array written after a lockstep mismatch; write-through started after a lockstep
+       mismatch
+   * - fill ended at the critical beat; missing load answered at D
+     - both
+     - R beat with no fill waiting; critical beat with no load waiting
+   * - no write-through
+     - both
+     - memory holds every store
+   * - match at D instead of registered at the end of M (R7)
+     - pipeline
+     - load returned a stale byte from the array
+   * - match over all valid entries instead of older ones (R7)
+     - pipeline
+     - load returned a stale byte from the held stores
+   * - age taken at acceptance keeps an entry freed at that edge
+     - pipeline
+     - load returned a stale byte from the held stores
+   * - store merge without the registered held bytes
+     - pipeline
+     - store merged a stale byte
+   * - request accepted at the stopping edge not replayed
+     - pipeline
+     - every accepted request is in a stage, the replay queue or the miss handler
+   * - two replay entries
+     - pipeline
+     - replay queue overflow
+
+Counterexamples for the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample below was found by a model, either on a shipped rule while the
+models were written or on a broken variant. Each is a directed test of the testbench.
+Lines A and B share one set, and "cached" means A was filled by an earlier load.
+
+1. Free order. Cached A with a double-bit error in word 1. A byte store S0 to byte 0 hits
+   and waits for its drain while back-to-back loads of another set keep the data SRAMs
+   busy. The background checker reads A's row, finds word 1 uncorrectable and invalidates
+   A. A byte store S1 of a new value to byte 0 misses and is written through only, and its
+   B arrives before S0's drain. A load of A must return S1's byte, and S1's entry must not
+   be freed before S0's. The models reached the same state through a byte store whose
+   partly covered word was uncorrectable, which also invalidates A.
+2. Age at a freeing edge. A byte store S0 (value 0) to uncached A, written through only. A
+   load L1 of A two cycles later misses. A load L2 of A is accepted at the edge at which
+   S0's B arrives and S0's entry is freed, and L1's miss cancels L2 into the replay queue.
+   The first request after the fill is a byte store S1 (value 1) to the same byte, which
+   takes S0's old entry. L2 must return 0.
+3. Drain after a mismatch. A byte store S to cached A, with its drain held back by
+   back-to-back loads of another set until its write-through has started. A later request
+   mismatches. AW, W and B of S must complete, S must make no array write, and its entry
+   must be freed at the B.
+4. Failing TCM store. A double-bit error in a TCM word, a byte store S to it (``m_rsp_err``,
+   ``fault_uncorrectable``, nothing written) and a load of the same byte one cycle later
+   (S's byte or ``m_rsp_err``). A load of the byte a few cycles later must get
+   ``m_rsp_err``.
+5. Tag upset during a fill. A load miss of A into an invalid way, with a double-bit error
+   injected into the write that invalidates the victim's tag, and the background checker
+   reading the row between the beats. A load of A after the fill must hit with memory's
+   data.
+6. Lockstep mismatch (R1). A byte store to A, then a load of A whose shadow copy differs,
+   then a load that misses and more stores. Every request is answered, nothing is written
+   on AXI or into the arrays after the mismatch, and every entry is freed.
+7. Started write-through (rule 3). Two byte stores to uncached A on consecutive cycles,
+   with AWREADY and WREADY low when the first one's AWVALID and WVALID rise, and the second
+   store's shadow copy different. AW, W and B of the first store complete, no AW is sent
+   for the second, and later requests are answered.
+8. Fill order. A byte store to uncached A and a load of A in the next cycle, with the slave
+   holding AWREADY, WREADY and B for several cycles. No AR may appear before the store's B,
+   the load returns the new byte, and a second load hits with it.
+9. Uncorrectable tag in another way (rule 2). Cached A and a double-bit error in the tag of
+   an invalid way of the set, then a byte store to A. That way is written invalid, the
+   lookup repeated, the store hits A's way and drains there, and a later load returns the
+   new byte with no fill.
+10. Data error in a hit way (R4). Cached A with a double-bit error in word 0, then a load of
+    A. A is refilled into the same way and no other way of the set holds A.
+11. Fill errors (R6). A load miss of A with SLVERR on all beats, then on each beat alone.
+    ``m_rsp_err`` comes only when the critical beat failed, the tag stays invalid, and the
+    next load of A misses again.
+12. Covered words (rule 1). A fill of A with a double-bit error injected into word 0, a word
+    store to word 0 and a byte store to one byte of it on the next cycle. Neither acts on
+    the error, both drain, and a load returns the stored bytes without a refill. The same
+    in the TCM: no ``m_rsp_err``, and a byte load of the word right after the word store
+    returns its byte without ``m_rsp_err``.
+13. Untouched words (R5). A TCM doubleword with double-bit errors in both words, then a
+    word store to word 0. No ``m_rsp_err`` and no ``fault_uncorrectable``.
+14. Stale write-back after a drain (R2). The background checker on, cached A with a
+    single-bit error in word 0, and a byte store to A. The checker reads the row after the
+    store's D pass and before its drain. Its write-back is dropped, and a load of A returns
+    the store's byte.
+15. Stale write-back after a fill (R2). A single-bit error in A's tag, the checker reading
+    A's row, then a load miss of B filled into A's way. The tag write-back is dropped, B
+    hits with B's data, and A misses.
+16. Held byte freed between M and D (R7). A byte store S to cached A, and a load of A three
+    cycles later, with S's B returned so that S drains and is freed at the end of the
+    load's M cycle. The load returns S's byte.
+17. Merge of an older held byte (R7). Byte stores to byte 0 and byte 1 of one word of
+    cached A on consecutive cycles, with the drain forced into each cycle between them.
+    The word holds both bytes.
+18. Younger store in the buffer. A load of uncached A and, on the next cycle, a byte store
+    to A. The load returns the old byte.
+19. Replay of the accepted request. Two loads of uncached A, the second accepted at the
+    edge at which the first misses. Both are answered, in order.
+20. Record after a mismatch. A store whose shadow copy differs, and a store accepted so
+    that it takes the first one's freed entry at the edge of the first one's D record. A
+    bench assertion on the buffer: the first store's pass writes nothing into the entry.
