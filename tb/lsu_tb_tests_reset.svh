@@ -1,0 +1,310 @@
+// Reset tests: each reset alone in mid-traffic, both together, at their minimum length, and in
+// every cycle of an APB transfer to the clk side
+
+localparam int RST_MIN_CLK = 4;
+localparam int PRST_MIN_PCLK = 3;
+localparam int FIRST_ACCEPT = 67;
+
+longint release_cycle;
+logic prev_rst_sample;
+longint first_accept_after_reset;
+bit watch_first_accept;
+
+always @(posedge clk) begin
+  if (rst_n && !prev_rst_sample)
+    release_cycle = cycle;
+  prev_rst_sample = rst_n;
+  if (watch_first_accept && rst_n && m_req_valid && m_req_ready) begin
+    first_accept_after_reset = cycle;
+    watch_first_accept = 0;
+  end
+end
+
+// the cores are held in reset with rst_n and present a request in the first cycle after it
+task automatic request_at_release();
+  req_queue.delete();
+  gap_left = 0;
+  issue(load(line_addr(25, 2)));
+  watch_first_accept = 1;
+  first_accept_after_reset = -1;
+endtask
+
+task automatic expect_first_accept(string where);
+  longint start;
+  start = cycle;
+  while (first_accept_after_reset < 0 && cycle - start < 400)
+    @(posedge clk);
+  if (first_accept_after_reset - release_cycle != FIRST_ACCEPT)
+    fail($sformatf("%s: first request after rst_n accepted %0d edges after release, expected %0d", where,
+                   first_accept_after_reset - release_cycle, FIRST_ACCEPT));
+endtask
+
+// rst_n low for a number of clk edges, asserted and released away from the edges
+task automatic pulse_rst_n(int unsigned edges);
+  #(period_ns * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+  rst_n = 1'b0;
+  model.clk_reset();
+  clear_fault_counts();
+  lockstep_cycles = 0;
+  first_corrupt_cycle = -1;
+  repeat (edges) @(posedge clk);
+  request_at_release();
+  #(period_ns * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+  rst_n = 1'b1;
+endtask
+
+task automatic pulse_prst_n(int unsigned edges);
+  #(3.0 + real'(rng.below(14000)) / 1000.0);
+  prst_n = 1'b0;
+  repeat (edges) @(posedge pclk);
+  #(3.0 + real'(rng.below(14000)) / 1000.0);
+  prst_n = 1'b1;
+endtask
+
+// TCM bytes of stores dropped by a reset are rewritten before they are read again
+task automatic tcm_rewrite(int unsigned words);
+  for (int unsigned i = 0; i < words; i++)
+    model.tcm_forget(tcm_addr(i));
+  tcm_clear(0, words);
+  wait_quiet();
+endtask
+
+task automatic queue_traffic(int unsigned count, int unsigned tcm_words);
+  for (int unsigned i = 0; i < count; i++) begin
+    logic [31:0] addr;
+    if (rng.chance(25))
+      addr = tcm_addr(rng.below(tcm_words));
+    else
+      addr = line_addr(rng.below(6), rng.below(4), rng.below(4));
+    if (rng.chance(40))
+      issue(store(addr, rng.next64(), random_be(1), rng.chance(80) ? 0 : rng.below(3)));
+    else
+      issue(load(addr, rng.chance(80) ? 0 : rng.below(3), random_be(0)));
+  end
+endtask
+
+// rst_n alone, in the middle of traffic, at the minimum length and longer
+task automatic reset_clk_mid_traffic();
+  logic [31:0] data;
+  for (int unsigned round = 0; round < 6; round++) begin
+    int unsigned length;
+    length = round == 0 ? RST_MIN_CLK : RST_MIN_CLK + rng.below(24);
+    sequence_start($sformatf("reset_clk_mid_traffic length %0d", length));
+    tcm_rewrite(32);
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0030);
+    apb_write(REG_BG_CONTROL, 32'h0003_0001);
+    axi_random();
+    queue_traffic(400, 32);
+    clk_cycles(40 + rng.below(300));
+    fork
+      pulse_rst_n(length);
+      begin
+        // a clk-side register read while the clk side is in reset fails
+        if (length >= 12) begin
+          clk_cycles(2);
+          apb_read(REG_BG_CONTROL, data, 1);
+        end
+      end
+    join
+    expect_first_accept("reset_clk_mid_traffic");
+    wait_quiet();
+    apb_expect(REG_IRQ_ENABLE, 32'h30, 32'hFFFF_FFFF, "IRQ_ENABLE kept over rst_n");
+    apb_expect(REG_BG_CONTROL, 32'h0, 32'hFFFF_FFFF, "BG_CONTROL after rst_n");
+    expect_counters("reset_clk_mid_traffic");
+    check_faults("reset_clk_mid_traffic");
+    if (irq !== 1'b0)
+      fail("irq high after rst_n cleared STATUS");
+  end
+endtask
+
+// prst_n alone: the clk side carries on and keeps its registers
+task automatic reset_apb_mid_traffic();
+  logic [31:0] data;
+  axi_error_plan plan;
+  for (int unsigned round = 0; round < 4; round++) begin
+    int unsigned length;
+    length = round == 0 ? PRST_MIN_PCLK : PRST_MIN_PCLK + rng.below(8);
+    sequence_start($sformatf("reset_apb_mid_traffic length %0d", length));
+    tcm_rewrite(32);
+    plan.number = axi_writes;
+    plan.beat = 0;
+    plan.resp = 2'b10;
+    axi_write_errors.push_back(plan);
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0010);
+    apb_write(REG_BG_CONTROL, 32'h0007_0000);
+    issue(store(line_addr(26, 3), rng.next64(), 8'hFF));
+    wait_quiet();
+    wait_irq(1, "write error before prst_n");
+    queue_traffic(300, 32);
+    clk_cycles(20 + rng.below(100));
+    fork
+      apb_read(REG_STATUS, data, 2);
+      begin
+        @(posedge pclk);
+        pulse_prst_n(length);
+      end
+    join
+    @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("irq high after prst_n");
+    apb_expect(REG_BG_CONTROL, 32'h0007_0000, 32'hFFFF_FFFF, "BG_CONTROL kept over prst_n, first access");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after prst_n");
+    apb_expect(REG_STATUS, 32'h10, 32'h10, "STATUS.WRITE_ERROR kept over prst_n");
+    wait_quiet();
+    expect_counters("reset_apb_mid_traffic");
+    apb_write(REG_STATUS, 32'h10);
+    apb_write(REG_BG_CONTROL, 32'h0);
+  end
+endtask
+
+// both at their minimum length from the middle of traffic and an APB transfer
+task automatic reset_both_minimum();
+  logic [31:0] data;
+  for (int unsigned round = 0; round < 4; round++) begin
+    sequence_start("reset_both_minimum");
+    tcm_rewrite(32);
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0001);
+    axi_random();
+    queue_traffic(300, 32);
+    clk_cycles(30 + rng.below(200));
+    fork
+      apb_write(REG_BG_CONTROL, 32'h0009_0001, 2);
+      begin
+        clk_cycles(rng.below(12));
+        fork
+          pulse_rst_n(RST_MIN_CLK);
+          pulse_prst_n(PRST_MIN_PCLK);
+        join
+      end
+    join
+    expect_first_accept("reset_both_minimum");
+    wait_quiet();
+    @(posedge pclk);
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after both resets");
+    apb_expect(REG_BG_CONTROL, 32'h0, 32'hFFFF_FFFF, "BG_CONTROL after both resets");
+    expect_counters("reset_both_minimum");
+    check_faults("reset_both_minimum");
+  end
+endtask
+
+// the sweep leaves every set empty, so lines cached before rst_n are fetched again
+task automatic sweep_empties_cache();
+  int unsigned reads;
+  sequence_start("sweep_empties_cache");
+  axi_fast();
+  for (int unsigned set = 0; set < 64; set++)
+    issue(load(line_addr(27 + set % 2, set, set % 4)));
+  wait_quiet();
+  pulse_rst_n(RST_MIN_CLK);
+  expect_first_accept("sweep_empties_cache");
+  wait_quiet();
+  reads = axi_reads;
+  for (int unsigned set = 0; set < 64; set++)
+    issue(load(line_addr(27 + set % 2, set, (set + 1) % 4)));
+  wait_quiet();
+  if (axi_reads - reads != 64)
+    fail($sformatf("sweep_empties_cache: %0d of 64 lines hit after rst_n", 64 - (axi_reads - reads)));
+endtask
+
+// an APB access in the first pclk cycle after prst_n ends
+task automatic access_after_prst_n();
+  logic [31:0] data;
+  sequence_start("access_after_prst_n");
+  for (int unsigned round = 0; round < 40; round++) begin
+    if (round % 4 == 3) begin
+      pulse_rst_n(RST_MIN_CLK);
+      expect_first_accept("access_after_prst_n");
+      wait_quiet(4);
+    end
+    apb_write(REG_BG_CONTROL, {16'(round + 4), 16'h0000});
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0003);
+    clk_cycles(rng.below(3));
+    #(real'(rng.below(7500)) / 1000.0);
+    @(posedge pclk);
+    #(drive_delay);
+    prst_n = 1'b0;
+    repeat (PRST_MIN_PCLK + round % 3) @(posedge pclk);
+    #(drive_delay);
+    prst_n = 1'b1;
+    if (round % 2 == 0)
+      apb_read(REG_BG_CONTROL, data);
+    else
+      apb_read(REG_PARAM, data);
+    if (round % 2 == 0 && data != {16'(round + 4), 16'h0000})
+      fail($sformatf("first APB read after prst_n returned %h", data));
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after prst_n");
+  end
+  apb_write(REG_BG_CONTROL, 32'h0);
+endtask
+
+task automatic test_reset();
+  reset_clk_mid_traffic();
+  sweep_empties_cache();
+  reset_both_minimum();
+  tcm_rewrite(32);
+  sequence_start("traffic_after_resets");
+  axi_random();
+  random_traffic(400, 32, 4, 6);
+endtask
+
+task automatic test_reset_apb();
+  access_after_prst_n();
+  reset_apb_mid_traffic();
+  tcm_rewrite(32);
+  sequence_start("traffic_after_resets");
+  axi_random();
+  random_traffic(400, 32, 4, 6);
+endtask
+
+//--------------------------------------------------------------------------------------------------
+// a reset in each cycle of an APB write to a clk-side register
+
+task automatic reset_during_transfer(int unsigned kind, int unsigned offset);
+  logic [31:0] value;
+  logic [31:0] old;
+  logic [31:0] data;
+  old = 32'h0001_0000;
+  value = {16'(offset + 2), 16'h0000};
+  apb_write(REG_BG_CONTROL, old);
+  fork
+    apb_write(REG_BG_CONTROL, value, 2);
+    begin
+      @(posedge pclk);
+      clk_cycles(offset);
+      case (kind)
+        0: pulse_rst_n(RST_MIN_CLK);
+        1: pulse_prst_n(PRST_MIN_PCLK);
+        default: begin
+          fork
+            pulse_rst_n(RST_MIN_CLK);
+            pulse_prst_n(PRST_MIN_PCLK);
+          join
+        end
+      endcase
+    end
+  join
+  if (kind != 1)
+    wait_ready();
+  repeat (2) @(posedge pclk);
+  apb_read(REG_BG_CONTROL, data);
+  if (kind == 1 ? (data != old && data != value) : data != 32'h0)
+    fail($sformatf("BG_CONTROL %h after %s at offset %0d of a write of %h over %h", data,
+                   kind == 0 ? "rst_n" : kind == 1 ? "prst_n" : "both resets", offset, value, old));
+  apb_write(REG_BG_CONTROL, value ^ 32'h00FF_0000);
+  apb_expect(REG_BG_CONTROL, value ^ 32'h00FF_0000, 32'hFFFF_FFFF, "BG_CONTROL after the reset");
+  inject(TARGET_DATA, 0, 3, 0, 0);
+  apb_expect(REG_INJECT, 32'h8000_0000, 32'h8000_0000, "INJECT armed after the reset");
+  apb_write(REG_INJECT, 32'h0);
+  apb_write(REG_BG_CONTROL, 32'h0);
+endtask
+
+task automatic test_reset_cdc();
+  sequence_start("reset_during_apb_transfer");
+  for (int unsigned kind = 0; kind < 3; kind++)
+    for (int unsigned offset = 0; offset < 36; offset++)
+      reset_during_transfer(kind, offset);
+  sequence_start("traffic_after_resets");
+  tcm_rewrite(16);
+  axi_random();
+  random_traffic(300, 16, 4, 6);
+endtask
