@@ -39,9 +39,10 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 # The outline follows the macro stack and 47% utilization of the cell area.
-# CELL_AREA_UM2 is the estimate until the RTL is frozen, and revision B sets
+# CELL_AREA_UM2 is the area of the netlist with scan flops at the floorplan
+# (run q1, STORE_ENTRIES = 12) until the RTL is frozen, and revision B sets
 # CORE_WIDTH instead.
-export CELL_AREA_UM2 ?= 520000
+export CELL_AREA_UM2 ?= 544835
 export CORE_WIDTH ?=
 OUTLINE := $(shell CELL_AREA_UM2=$(CELL_AREA_UM2) CORE_WIDTH=$(CORE_WIDTH) tclsh $(FLOW_DIR)/outline.tcl $(SRAM_DIR)/lef)
 export DIE_AREA = $(wordlist 2,5,$(OUTLINE))
@@ -63,7 +64,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # kit has worked.
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
+# Setup is repaired on the legal placement. The bound on the passes keeps the
+# step to a few minutes while the RTL is still far from the clock.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_REPAIR_PASSES ?= 100
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too. Timing is repaired in the

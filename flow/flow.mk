@@ -64,8 +64,9 @@ flow-cases:
 	$(call expect_fail,$(MAKE) -f flow/flow.mk flow-checks CHECK_EDIT=$(CURDIR)/tests/cases/macro_overlap.tcl,macro_overlap,macros)
 	$(call expect_fail,$(MAKE) -f flow/flow.mk flow-checks CHECK_EDIT=$(CURDIR)/tests/cases/supply_open.tcl,supply_open,supplies)
 	$(call expect_fail,$(MAKE) -f flow/flow.mk check-floorplan CHECK_EDIT=$(CURDIR)/tests/cases/floorplan_spoiled.tcl,floorplan_spoiled,macros)
-	@grep -q "FAIL pins" build/flow/case-floorplan_spoiled.log && grep -q "FAIL keepouts" build/flow/case-floorplan_spoiled.log \
-	  || { echo "case floorplan_spoiled: pins or keep-outs passed"; exit 1; }
+	@for check in pins keepouts blockages capture; do \
+	  grep -q "FAIL $$check" build/flow/case-floorplan_spoiled.log || { echo "case floorplan_spoiled: $$check passed"; exit 1; }; \
+	done
 
 # layout and congestion pictures of a stage, for the run records
 PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb

@@ -45,10 +45,15 @@ if {[info exists env(CORE_WIDTH)] && $env(CORE_WIDTH) ne ""} {
   }
 }
 
-set east_band [expr {$width - [plan_snap $::plan(west_band) $site_width] - $field_width}]
-if {$east_band < $::plan(min_east_band)} {
-  puts stderr "outline: east band of [format %.2f $east_band] um, under $::plan(min_east_band) um"
-  exit 1
+# The east band must keep its minimum in revision B too, whose width brings
+# the same cells to the narrow utilization
+set narrow_width [plan_snap_up [expr {($macro_area + $env(CELL_AREA_UM2) / $::plan(narrow_utilization)) / $height}] $site_width]
+foreach {revision core_width} [list "" $width "revision B " [expr {min($width, $narrow_width)}]] {
+  set east_band [expr {$core_width - [plan_snap $::plan(west_band) $site_width] - $field_width}]
+  if {$east_band < $::plan(min_east_band)} {
+    puts stderr "outline: ${revision}east band of [format %.2f $east_band] um, under $::plan(min_east_band) um"
+    exit 1
+  }
 }
 
 lassign $::plan(margin) margin_x margin_y

@@ -24,13 +24,13 @@ proc save_pictures {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 520 $::picture_stem.layout.png
+  save_image -width 360 $::picture_stem.layout.png
   if {$::picture_routed} {
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible false
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
-    save_image -width 480 $::picture_stem.congestion.png
+    save_image -width 340 $::picture_stem.congestion.png
   }
 }
 

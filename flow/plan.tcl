@@ -8,9 +8,19 @@ set ::plan(ratio_range) {1.5 1.7}
 set ::plan(min_east_band) 40.0
 set ::plan(margin) {10.08 11.34}
 set ::plan(site) {0.48 3.78}
-set ::plan(west_band) 340.0
+# The west band takes width from the east band, which still keeps its
+# minimum after the revision B cut (flow/outline.tcl checks both outlines).
+set ::plan(west_band) 420.0
 set ::plan(column_gap) 40.0
 set ::plan(pin_pitch_tracks) 4.5
+
+# Placement keep-outs. Each channel is open at the full density over its
+# western part, where the west band's logic may spill, and elsewhere takes a
+# partial blockage that leaves room for the capture and decode of its SRAMs.
+# Back-to-back gaps and the column gap beside the SRAMs take no cells.
+set ::plan(channel_open) 0.3
+set ::plan(channel_density) 70
+set ::plan(capture_distance) 50.0
 
 # Macro rows from north to south: master, orientation, space to the next row
 # (a channel, or 8 um back to back), and the wrappers from west to east

@@ -8,3 +8,11 @@ h1p,lsu STORE_ENTRIES=12 hierarchical with placement regions,global placement (f
 r6,lsu STORE_ENTRIES=6,trial route of the placement,20429,-15.399,-14959.665,-0.474,11769,,444138,37.4,r1.rst
 ci,lsu STORE_ENTRIES=12 (later RTL),detailed placement and checks (CI path),27502,-17.263,-26099.312,-0.360,,,580731,47.8,
 revb,lsu STORE_ENTRIES=12 (netlist of run ci) at CORE_WIDTH=1664,floorplan,27502,,,,,,,54.7,revb.rst
+p0,lsu STORE_ENTRIES=12 (netlist of run ci),trial route of the placement,27502,-17.263,-26099.312,-0.360,65645,,580731,47.8,p1.rst
+p1,lsu STORE_ENTRIES=12 (netlist of run ci) with keep-outs and capture flops,trial route of the placement,27502,-19.232,-27428.509,-0.347,43103,,576950,47.8,p1.rst
+p2,as p1 at PLACE_DENSITY=0.70,trial route of the placement,27502,-20.794,-26094.304,-0.445,58024,,575343,47.8,p1.rst
+p3,as p1 with a west band of 386.4 um,trial route of the placement,27502,-22.160,-27569.394,-0.366,46690,,575323,47.8,p1.rst
+c1,as p1 with layer adjustments and setup repair at placement,CI path and trial route of the placement,27502,-11.112,-19118.958,-0.303,30581,,580784,47.8,c1.rst
+p4,as c1 with the western half of each channel open,trial route of the placement,27502,-10.970,-19346.765,-0.491,32036,,582357,47.8,p1.rst
+p5,as p4 at PLACE_DENSITY=0.65,trial route of the placement,27502,-9.702,-13963.070,-0.315,37191,,582734,47.8,p1.rst
+p6,as c1 with the cells that join two channels moved to the west band after global placement,trial route of the placement,27502,-16.82,-29822.75,,194864,,,47.8,p1.rst

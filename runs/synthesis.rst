@@ -59,3 +59,64 @@ one), the rest tie SRAM inputs. Its cell area is 524,418 um2, so the outline
 derived from the estimate of 520,000 um2 gives 47.4% utilization.
 
 Not checked here: timing, which the placement runs report.
+
+Synthesis of the restructured RTL at 6, 8, 10 and 12 entries
+=============================================================
+
+Runs n6, n8, n10 and n12 synthesized the restructured RTL (SRAM pins from flops,
+a parallel D stage, a registered head select) with the same settings::
+
+   make -f flow/flow.mk flow-synth FLOW_RUN=n12 STORE_ENTRIES=12
+
+Cells and area are counted as above, from ``synth_stat.txt``: all cells less
+the 14 SRAMs, the ABC buffers and the tie cells, and their area before scan
+replacement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - STORE_ENTRIES
+     - all cells
+     - ABC buffers
+     - logic cells
+     - flops
+     - clock gates
+     - area (um2)
+   * - n6
+     - 6
+     - 22,620
+     - 2,201
+     - 20,403
+     - 3,866
+     - 80
+     - 351,537
+   * - n8
+     - 8
+     - 24,159
+     - 2,344
+     - 21,799
+     - 4,136
+     - 98
+     - 374,069
+   * - n10
+     - 10
+     - 26,014
+     - 2,629
+     - 23,369
+     - 4,426
+     - 116
+     - 401,376
+   * - n12
+     - 12
+     - 32,667
+     - 7,303
+     - 25,348
+     - 4,712
+     - 134
+     - 434,503
+
+An entry now costs about 820 logic cells, 140 flops and 9 clock gates, against
+1,300 cells before. The range of 6 to 12 entries spans 20,400 to 25,300 logic
+cells, so twelve entries remain nearest the planned 30,000 and the flow keeps
+``STORE_ENTRIES = 12``.

@@ -159,6 +159,97 @@ foreach row [$block getRows] {
 }
 check keepouts [expr {$covered == 0}] "$covered rows under an SRAM"
 
+# blockages: a hard one over every back-to-back gap and column gap beside the
+# SRAMs with no cell in it, a partial one over each channel's eastern part
+set hard {}
+set partial {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+    lappend partial [list {*}$edges [$blockage getMaxDensity]]
+  } else {
+    lappend hard $edges
+  }
+}
+proc covered_by {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$left <= $x0 && $bottom <= $y0 && $right >= $x1 && $top >= $y1} { return 1 }
+  }
+  return 0
+}
+set missing {}
+set above {}
+foreach row $::plan(rows) {
+  lassign $row master orient space
+  if {[catch {lmap stem [lrange $row 3 end] { [plan_find_macro $block $master $stem] getBBox }} boxes]} continue
+  set west [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set low [[lindex $boxes 0] yMin]
+  set high [[lindex $boxes 0] yMax]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    if {![covered_by $hard [$left xMax] $low [$right xMin] $high]} {
+      lappend missing [format "column gap at y = %.2f um" [microns $block $low]]
+    }
+  }
+  if {$above ne ""} {
+    lassign $above above_space above_west above_east above_low
+    set left [expr {max($west, $above_west)}]
+    set right [expr {min($east, $above_east)}]
+    if {$above_space <= 8} {
+      if {![covered_by $hard $left $high $right $above_low]} {
+        lappend missing [format "back-to-back gap at y = %.2f um" [microns $block $high]]
+      }
+    } else {
+      set open [expr {$left + round($::plan(channel_open) * ($right - $left))}]
+      set density [lsearch -all -inline -exact -real -index 4 $partial $::plan(channel_density)]
+      if {![covered_by $density $open $high $right $above_low]} {
+        lappend missing [format "channel at y = %.2f um without a %s%% partial blockage" [microns $block $high] $::plan(channel_density)]
+      }
+    }
+  }
+  set above [list $space $west $east $low]
+}
+check blockages [expr {![llength $missing]}] "[llength $hard] hard and [llength $partial] partial blockages [lrange $missing 0 4]"
+set blocked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set cell [$inst getBBox]
+  foreach box $hard {
+    lassign $box left bottom right top
+    if {[$cell xMin] < $right && $left < [$cell xMax] && [$cell yMin] < $top && $bottom < [$cell yMax]} {
+      incr blocked
+      if {$blocked <= 5} { puts "  [$inst getName] lies in a hard blockage" }
+    }
+  }
+}
+check blockages [expr {$blocked == 0}] "$blocked cells in hard blockages"
+
+# capture: every flop fed straight from an SRAM output lies within reach of the pin
+set flops 0
+set far {}
+set worst 0.0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set others [lsearch -all -inline -not -exact [$net getITerms] $pin]
+    if {[llength $others] != 1 || [llength [$net getBTerms]]} continue
+    set other [lindex $others 0]
+    if {[[$other getInst] findITerm CLK] eq "NULL" || [[$other getMTerm] getName] ne "D"} continue
+    incr flops
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$other getAvgXY] found flop_x flop_y
+    set distance [microns $block [expr {abs($pin_x - $flop_x) + abs($pin_y - $flop_y)}]]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $::plan(capture_distance)} { lappend far [format "%s %.1f um" [[$other getInst] getName] $distance] }
+  }
+}
+check capture [expr {$flops > 0 && ![llength $far]}] \
+  [format "%d capture flops, %.1f um from their SRAM pin at most, %d beyond %.0f um %s" $flops $worst [llength $far] $::plan(capture_distance) [lrange $far 0 2]]
+
 # pins: sides, order, layer and pitch
 set sides [dict create \
   west [plan_read_order $root/flow/pins/west.order] \

@@ -1,5 +1,6 @@
 # Bad input for the floorplan check: a data SRAM turned to face away from its
-# channel, a west pin moved to the south edge and a cell pushed under a halo
+# channel, a west pin moved to the south edge, a cell pushed under a halo, a
+# keep-out removed and a capture flop moved away from its SRAM
 set block [ord::get_db_block]
 set macro [plan_find_macro $block RM_IHPSG13_1P_256x48_c2_bm_bist u_data_w1_even]
 $macro setPlacementStatus PLACED
@@ -19,3 +20,14 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# column gap beside data way 0 left open, capture flop 100 um along the channel
+set sram [plan_find_macro $block RM_IHPSG13_1P_256x48_c2_bm_bist u_data_w0_even]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] xMin] == [[$sram getBBox] xMax] && [[$blockage getBBox] yMin] == [[$sram getBBox] yMin]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set flop [[lindex [lsearch -all -inline -not -exact [[[$sram findITerm {A_DOUT[0]}] getNet] getITerms] [$sram findITerm {A_DOUT[0]}]] 0] getInst]
+lassign [$flop getLocation] x y
+$flop setLocation [expr {$x + 100000}] $y

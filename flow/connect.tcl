@@ -1,2 +1,0 @@
-# Supply pins of the cells that repair and the tree added
-global_connect
