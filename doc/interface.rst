@@ -346,6 +346,13 @@ outcome is as follows.
        store to the filled line hits it and writes it.
    * - store miss
      - No allocation. The store is written through only.
+   * - load after a failing TCM store
+     - A TCM store that gets ``m_rsp_err`` writes nothing, but its entry
+       stays held until every older store has been written, and its bytes
+       are forwarded until then. A load of those bytes accepted meanwhile
+       may return them or ``m_rsp_err``: that order is free. A later load
+       that takes a byte of the word from the SRAM gets ``m_rsp_err`` until
+       the word is written whole.
    * - background read against store and fill
      - Not visible to the cores. The checker never reads a row whose set
        (``addr[10:5]``) has a held store not yet compared with the shadow,

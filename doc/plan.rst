@@ -38,11 +38,12 @@ Units
    * - ``lsu_lockstep``
      - two-cycle delay of the main request, comparison, ``s_req_ready``
    * - ``lsu_data_array``
-     - eight data SRAMs, write encoding, SRAM pin registers, capture
-       registers, eight decoders, way select
+     - eight data SRAMs, write encoding, SRAM pin registers for each
+       channel, capture registers, eight decoders, way select within each
+       channel
    * - ``lsu_tag_array``
      - two tag SRAMs, write encoding, SRAM pin registers, capture
-       registers, four decoders, compare, pseudo-LRU flops
+       registers, four decoders, compare, hit way select, pseudo-LRU flops
    * - ``lsu_tcm``
      - four TCM SRAMs, write encoding, SRAM pin registers, capture
        registers, two decoders
@@ -103,11 +104,12 @@ behind it are replayed.
      - Capture registers beside each SRAM (loaded at edge 2) feed the
        decoders: 8 data words, 4 tag fields, or 2 TCM words. Each stored
        tag field is compared with the expected field, encoded in M, while
-       the decoders report its errors. The hit way selects its data, the
-       held bytes are merged in, and every decision is taken: respond,
-       stop, record the store's pass, count errors. The response's 14 check
-       bits are built here, in parallel with the merge (see Response check
-       bits).
+       the decoders report its errors. The lowest hitting way selects its
+       data inside each data channel, the results of channels 1, 2 and 3
+       are joined in the west band, the held bytes are merged in, and every
+       decision is taken: respond, stop, record the store's pass, count
+       errors. The response's 14 check bits are built here, in parallel
+       with the merge (see Response check bits).
    * - R
      - 3 to 4
      - The response register drives ``m_rsp_*``; the core samples it at
@@ -128,7 +130,11 @@ drain would write. Write words are selected, encoded and given any armed
 injection in the same cycle, and loaded into the pin registers with the
 addresses and enables. So no logic lies between a pin register and its
 SRAM, and the cycle before A holds the input budget of the request ports
-instead. Other sources therefore reach an SRAM one cycle after their own
+instead. Every pin register drives SRAMs of one channel only. The data
+rows and write words have one register set for ways 0 and 1 (channel 1)
+and one for ways 2 and 3 (channel 2), and the write flags that the
+background checker and the injection need come from registers of their
+own. Other sources therefore reach an SRAM one cycle after their own
 decision: a fill beat taken at edge n is written at edge n+2, and the new
 tag after the last beat one edge after the last data write, so the order
 of a fill and the replay behind it is unchanged.
@@ -172,7 +178,8 @@ entry also has these state bits.
      - the store's own pass through D has been recorded (the cycle after its
        D stage)
    * - written
-     - its array or TCM write is done, or the pass found nothing to write
+     - its array or TCM write is done; for a cache store, also when the
+       pass found nothing to write
    * - sent
      - ``AWVALID`` and ``WVALID`` have been raised for its write-through
    * - answered
@@ -236,7 +243,14 @@ of stores therefore drains at the rate of the slower of the two, one per
 cycle when AXI takes a write in every cycle and no load needs the SRAMs.
 
 Release. An entry is freed when it is checked, passed, written, and either
-a TCM store or answered.
+a TCM store or answered. Entries of one doubleword are therefore freed in
+age order. A cache store leaves at its B response at the earliest, and
+write-throughs go out from the head in age order and are answered in that
+order, so a cache store never leaves before an older one. A TCM store that
+found nothing to write (one that failed on an uncorrectable word) still
+waits for its turn as head and takes an empty drain there, so it never
+leaves before an older TCM store either. A load accepted in that time may
+still be given its bytes.
 
 Word use. An access acts on, counts and reports an ECC error of a word only
 if it takes at least one byte of that word from the SRAM. For a load the
@@ -621,7 +635,19 @@ one, 596.48 um each with a 40 um channel between, so the macro field is
 1233 um wide. It starts 340 um from the west edge. The west band holds the
 request and response registers, lockstep checker, held-store buffer,
 merge and AXI master, next to their pins. Corrected words flow west along
-the channels. The east band and the area east of the tag macros hold the
+the channels.
+
+Since no vertical wire crosses an SRAM row, a net between two channels has
+to turn through the west band, so the RTL gives each channel results of
+its own. Channels 1 and 2 each select the hit way among their two ways
+(word, check bits, error flags), channel 3 selects the TCM half, and each
+gives zero when it does not hold the word. The three results are ORed in
+the west band and merged there with the held bytes. Only the four hit
+selects (from the tag channel) and the four way selects of the background
+checker enter a data channel from outside the west band. The held lanes of
+the request in D and the data pin registers are repeated for each channel.
+Registers that repeat another's value carry the ``keep`` attribute, so
+that synthesis does not merge them back into one. The east band and the area east of the tag macros hold the
 APB side, background checker and fault flops. At the estimate the width is
 2.06 mm2 / 1150 um = 1789 um (1.56:1), leaving an east band of
 1789 - 340 - 1233 = 216 um. The ratio must stay between 1.5 and 1.7; if the
@@ -1038,3 +1064,49 @@ Lines A and B share one set, and "cached" means A was filled by an earlier load.
 20. Record after a mismatch. A store whose shadow copy differs, and a store accepted so
     that it takes the first one's freed entry at the edge of the first one's D record. A
     bench assertion on the buffer: the first store's pass writes nothing into the entry.
+
+Assertions in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL keeps three of the rules in a stricter form. Drains and write-throughs go out
+from one head (rule 3), so a write-through also waits for the drain of the store ahead of
+it. A store's entry is freed only after its own pass has been recorded, after a mismatch
+too (rule 5), so the record always lands in the store's own entry and can never reach a
+younger store that took it. A TCM store that writes nothing is freed at its turn as head
+(rule 2), which puts all TCM entries in age order.
+
+The rules that the testbench cannot see from the ports are checked by assertions in the
+RTL, which the testbench build runs (Verilator ``--assert``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - assertion
+     - module
+     - checks
+   * - ``free_in_order``
+     - ``lsu_store_buffer``
+     - an entry freed as done leaves no older entry of its doubleword held (rule 2);
+       retirement after a mismatch is left out
+   * - ``free_after_record``
+     - ``lsu_store_buffer``
+     - an entry is freed only after its own pass is recorded (counterexample 20)
+   * - ``record_into_own``
+     - ``lsu_store_buffer``
+     - a pass is recorded only into an entry that is held, checked and not yet recorded
+       (rule 1, counterexample 20)
+   * - ``older_in_a``, ``older_in_m``, ``older_in_d``, ``older_in_queue``, ``older_in_miss``
+     - ``lsu_pipe``
+     - every set of older entries, from acceptance to D, the replay queue and the miss
+       unit, names held entries only, so an entry freed at an edge is out of every set
+       taken at that edge (rule 4)
+
+Each assertion was seen to fail on a copy of the RTL with its rule broken: the age of a
+request keeping an entry freed at that edge (in A, M, D, the replay queue and the miss
+unit, one copy each), an entry retired at its check result before its record, a store's
+pass recorded on its first pass after an uncorrectable tag as well as on its repeat, and
+a failing TCM store freed at its pass. The last two need a byte store that meets an
+uncorrectable tag in another way of its set, and a failing TCM store behind a held store
+to its doubleword. The testbench's own runs reach neither case yet, so there these two
+assertions watch only the ordinary traffic.

@@ -213,6 +213,8 @@ module lsu #(
   logic               bg_wb_grant;
   logic               bg_pass;
   logic [3:0]         bg_select;
+  logic [1:0][63:0]   bg_word;
+  logic [1:0][1:0]    bg_fixed;
   logic               data_write_seen;
   logic [5:0]         data_write_set;
   logic               tag_write_seen;
@@ -229,13 +231,13 @@ module lsu #(
   logic [1:0][7:0]    data_row;
   logic [1:0][31:0]   data_wdata;
   logic [1:0]         data_wdata_words;
-  logic [3:0]         data_select;
   logic [7:0]         held_lanes;
-  logic [63:0]        data_word;
-  logic [13:0]        data_check;
-  logic [63:0]        bg_word;
-  logic [7:0]         data_single;
-  logic [7:0]         data_double;
+  logic [1:0][63:0]   data_word;
+  logic [1:0][13:0]   data_check;
+  logic [1:0][1:0]    data_single;
+  logic [1:0][1:0]    data_double;
+  logic [3:0]         way_single;
+  logic [3:0]         way_double;
   logic               tag_read;
   logic [3:0]         tag_write;
   logic [3:0]         tag_source_ways;
@@ -243,7 +245,7 @@ module lsu #(
   logic [21:0]        tag_value;
   logic [3:0]         tag_value_ways;
   logic [31:11]       tag_compare;
-  logic [3:0]         tag_hit;
+  logic [3:0]         tag_select;
   logic [3:0]         tag_single;
   logic [3:0]         tag_double;
   logic [3:0]         tag_valid;
@@ -376,7 +378,6 @@ module lsu #(
     .data_row             (data_row),
     .data_wdata           (data_wdata),
     .data_wdata_words     (data_wdata_words),
-    .data_select          (data_select),
     .held_lanes           (held_lanes),
     .data_word            (data_word),
     .data_check           (data_check),
@@ -389,7 +390,7 @@ module lsu #(
     .tag_value            (tag_value),
     .tag_value_ways       (tag_value_ways),
     .tag_compare          (tag_compare),
-    .tag_hit              (tag_hit),
+    .tag_select           (tag_select),
     .tag_single           (tag_single),
     .tag_double           (tag_double),
     .tag_valid            (tag_valid),
@@ -501,14 +502,17 @@ module lsu #(
     .inject_used (inject_data_used),
     .write_seen  (data_write_seen),
     .write_set   (data_write_set),
-    .select      (data_select),
-    .held        (held_lanes),
+    .held_next   (held_lanes),
+    .select      (tag_select),
     .word        (data_word),
     .check       (data_check),
     .single      (data_single),
     .double      (data_double),
+    .way_single  (way_single),
+    .way_double  (way_double),
     .bg_select   (bg_select),
-    .bg_word     (bg_word)
+    .bg_word     (bg_word),
+    .bg_fixed    (bg_fixed)
   );
 
   lsu_tag_array u_tag_array (
@@ -527,7 +531,7 @@ module lsu #(
     .write_seen      (tag_write_seen),
     .write_set       (tag_write_set),
     .compare_next    (tag_compare),
-    .hit             (tag_hit),
+    .select          (tag_select),
     .single          (tag_single),
     .double          (tag_double),
     .valid           (tag_valid),
@@ -551,7 +555,7 @@ module lsu #(
     .inject      (inject_tcm),
     .inject_mask (inject_word_mask),
     .inject_used (inject_tcm_used),
-    .held        (held_lanes),
+    .held_next   (held_lanes),
     .word        (tcm_word),
     .check       (tcm_check),
     .single      (tcm_single),
@@ -694,10 +698,11 @@ module lsu #(
     .tag_double          (tag_double),
     .tag_valid           (tag_valid),
     .tag_fields          (tag_fields),
-    .data_single         (data_single),
-    .data_double         (data_double),
+    .data_single         (way_single),
+    .data_double         (way_double),
+    .data_select         (bg_select),
     .data_word           (bg_word),
-    .way_select          (bg_select),
+    .data_fixed          (bg_fixed),
     .data_write_seen     (data_write_seen),
     .data_write_set      (data_write_set),
     .tag_write_seen      (tag_write_seen),

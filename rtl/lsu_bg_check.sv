@@ -40,10 +40,11 @@ module lsu_bg_check (
   input  logic [3:0]       tag_double,
   input  logic [3:0]       tag_valid,
   input  logic [3:0][21:0] tag_fields,
-  input  logic [7:0]       data_single,
-  input  logic [7:0]       data_double,
-  input  logic [63:0]      data_word,
-  output logic [3:0]       way_select,
+  input  logic [3:0]       data_single,
+  input  logic [3:0]       data_double,
+  output logic [3:0]       data_select,
+  input  logic [1:0][63:0] data_word,
+  input  logic [1:0][1:0]  data_fixed,
 
   // writes that make the read stale
   input  logic             data_write_seen,
@@ -79,22 +80,23 @@ module lsu_bg_check (
   assign watched_set = (state == WRITE_BACK) ? wb_row[7:2] : read_row[7:2];
   assign touched = (data_write_seen && (data_write_set == watched_set)) || (tag_write_seen && (tag_write_set == watched_set));
 
-  // judgment of the row
+  // judgment of the row, from the error flags of each way
   logic [3:0]  line_valid;
   logic [3:0]  uncorrectable;
   logic [3:0]  correctable;
+  logic [3:0]  way_select;
   logic [1:0]  fix_word;
   logic [21:0] fix_tag;
   logic [1:0]  fix_way;
 
   for (genvar w = 0; w < 4; w++) begin : g_judge
     logic data_bad;
-    logic data_fixed;
+    logic data_corrected;
     assign line_valid[w] = !tag_double[w] && tag_valid[w];
-    assign data_bad = line_valid[w] && (data_double[2*w] || data_double[2*w + 1]);
-    assign data_fixed = line_valid[w] && (data_single[2*w] || data_single[2*w + 1]);
+    assign data_bad = line_valid[w] && data_double[w];
+    assign data_corrected = line_valid[w] && data_single[w];
     assign uncorrectable[w] = tag_double[w] || data_bad;
-    assign correctable[w] = !uncorrectable[w] && (tag_single[w] || data_fixed);
+    assign correctable[w] = !uncorrectable[w] && (tag_single[w] || data_corrected);
   end
 
   // the lowest correctable way, one-hot, all zero when there is none
@@ -103,12 +105,16 @@ module lsu_bg_check (
   assign way_select[2] = correctable[2] && !(|correctable[1:0]);
   assign way_select[3] = correctable[3] && !(|correctable[2:0]);
 
+  // The data channels select the words of that way themselves, and their
+  // two results are joined here. Words count only where the line is valid,
+  // which is known early and applied last.
+  assign data_select = way_select;
+  assign fix_word = (data_fixed[0] | data_fixed[1]) & {2{|(way_select & line_valid)}};
+
   always_comb begin
-    fix_word = '0;
     fix_tag = '0;
     fix_way = '0;
     for (int w = 0; w < 4; w++) begin
-      fix_word = fix_word | ({2{way_select[w] && line_valid[w]}} & data_single[2*w +: 2]);
       fix_tag = fix_tag | ({22{way_select[w]}} & tag_fields[w]);
       fix_way = fix_way | ({2{way_select[w]}} & 2'(w));
     end
@@ -171,7 +177,7 @@ module lsu_bg_check (
       wb_tag_value_ways <= way_select & tag_single;
       wb_way <= fix_way;
       wb_words <= fix_word;
-      wb_data <= data_word;
+      wb_data <= data_word[0] | data_word[1];
     end
   end
 

@@ -1,10 +1,9 @@
 // Data array: four ways of even and odd 32-bit words, each stored with its
-// seven check bits. The pipeline decides every access a cycle ahead, so each
-// macro pin is driven straight from a flop here, and write words are encoded
-// and take their injection before those flops. In D all eight captured words
-// are corrected at once, the hit way is selected, and the check bits of its
-// word are built from per-byte parts, leaving out the byte lanes that held
-// stores replace.
+// seven check bits. Ways 0 and 1 face channel 1 and ways 2 and 3 channel 2,
+// so every SRAM input comes from pin flops of its own channel and the D stage
+// gives one result per channel: the word of the hit way, its check bits built
+// from per-byte parts, and its error flags. The pipeline combines the two
+// results with the TCM's in the west band.
 
 module lsu_data_array (
   input  logic             clk,
@@ -27,17 +26,22 @@ module lsu_data_array (
   output logic             write_seen,
   output logic [5:0]       write_set,
 
-  // D stage
+  // held lanes of the request in M
+  input  logic [7:0]       held_next,
+
+  // D stage, one result per channel: index 0 for ways 0 and 1, 1 for ways 2 and 3
   input  logic [3:0]       select,
-  input  logic [7:0]       held,
-  output logic [63:0]      word,
-  output logic [13:0]      check,
-  output logic [7:0]       single,
-  output logic [7:0]       double,
+  output logic [1:0][63:0] word,
+  output logic [1:0][13:0] check,
+  output logic [1:0][1:0]  single,
+  output logic [1:0][1:0]  double,
 
   // background checker, D stage
+  output logic [3:0]       way_single,
+  output logic [3:0]       way_double,
   input  logic [3:0]       bg_select,
-  output logic [63:0]      bg_word
+  output logic [1:0][63:0] bg_word,
+  output logic [1:0][1:0]  bg_fixed
 );
 
   localparam lsu_ecc_pkg::hsiao_matrix_t ROWS = lsu_ecc_pkg::hsiao_rows(32, 7);
@@ -70,35 +74,58 @@ module lsu_data_array (
     assign stored_next[w] = {write_check[w], wdata_next[w]} ^ (inject_word[w] ? inject_mask : 39'h0);
   end
 
-  // pin flops
-  logic [7:0]       enable_q;
-  logic [7:0]       write_q;
-  logic [7:0]       read_q;
-  logic [1:0][7:0]  row_q;
-  logic [1:0][38:0] din_q;
+  // pin flops of each SRAM
+  logic [7:0] enable_q;
+  logic [7:0] write_q;
+  logic [7:0] read_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= '0;
       write_q <= '0;
       read_q <= '0;
-      inject_loaded <= 1'b0;
     end else begin
-      inject_loaded <= |inject_word;
       enable_q <= read_next | write_next;
       write_q <= write_next;
       read_q <= read_next & ~write_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    row_q <= row_next;
-    din_q <= stored_next;
+  // Rows and write words have one flop set per channel, so that no flop
+  // drives SRAMs on both sides of the tag rows. The copies hold equal
+  // values and are kept apart through synthesis.
+  logic [1:0][1:0][7:0]  row_q;
+  logic [1:0][1:0][38:0] din_q;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pin
+    (* keep *)
+    always_ff @(posedge clk) begin
+      row_q[p] <= row_next;
+      din_q[p] <= stored_next;
+    end
   end
 
-  assign inject_used = inject_loaded && (|write_q);
-  assign write_seen = |write_q;
-  assign write_set = (|(write_q & 8'h55)) ? row_q[0][7:2] : row_q[1][7:2];
+  // write flags of their own for the checker and the injection, so that
+  // the pin flops drive SRAM pins alone
+  logic [5:0] write_set_next;
+
+  assign write_set_next = (|(write_next & 8'h55)) ? row_next[0][7:2] : row_next[1][7:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_seen <= 1'b0;
+      inject_loaded <= 1'b0;
+    end else begin
+      write_seen <= |write_next;
+      inject_loaded <= |inject_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_set <= write_set_next;
+  end
+
+  assign inject_used = inject_loaded && write_seen;
 
   // SRAMs and capture registers
   logic [7:0]       captured;
@@ -136,8 +163,8 @@ module lsu_data_array (
     .select     (enable_q[0]),
     .write      (write_q[0]),
     .read       (read_q[0]),
-    .address    (row_q[0]),
-    .write_data (din_q[0]),
+    .address    (row_q[0][0]),
+    .write_data (din_q[0][0]),
     .read_data  (read_data[0])
   );
 
@@ -146,8 +173,8 @@ module lsu_data_array (
     .select     (enable_q[1]),
     .write      (write_q[1]),
     .read       (read_q[1]),
-    .address    (row_q[1]),
-    .write_data (din_q[1]),
+    .address    (row_q[0][1]),
+    .write_data (din_q[0][1]),
     .read_data  (read_data[1])
   );
 
@@ -156,8 +183,8 @@ module lsu_data_array (
     .select     (enable_q[2]),
     .write      (write_q[2]),
     .read       (read_q[2]),
-    .address    (row_q[0]),
-    .write_data (din_q[0]),
+    .address    (row_q[0][0]),
+    .write_data (din_q[0][0]),
     .read_data  (read_data[2])
   );
 
@@ -166,8 +193,8 @@ module lsu_data_array (
     .select     (enable_q[3]),
     .write      (write_q[3]),
     .read       (read_q[3]),
-    .address    (row_q[1]),
-    .write_data (din_q[1]),
+    .address    (row_q[0][1]),
+    .write_data (din_q[0][1]),
     .read_data  (read_data[3])
   );
 
@@ -176,8 +203,8 @@ module lsu_data_array (
     .select     (enable_q[4]),
     .write      (write_q[4]),
     .read       (read_q[4]),
-    .address    (row_q[0]),
-    .write_data (din_q[0]),
+    .address    (row_q[1][0]),
+    .write_data (din_q[1][0]),
     .read_data  (read_data[4])
   );
 
@@ -186,8 +213,8 @@ module lsu_data_array (
     .select     (enable_q[5]),
     .write      (write_q[5]),
     .read       (read_q[5]),
-    .address    (row_q[1]),
-    .write_data (din_q[1]),
+    .address    (row_q[1][1]),
+    .write_data (din_q[1][1]),
     .read_data  (read_data[5])
   );
 
@@ -196,8 +223,8 @@ module lsu_data_array (
     .select     (enable_q[6]),
     .write      (write_q[6]),
     .read       (read_q[6]),
-    .address    (row_q[0]),
-    .write_data (din_q[0]),
+    .address    (row_q[1][0]),
+    .write_data (din_q[1][0]),
     .read_data  (read_data[6])
   );
 
@@ -206,16 +233,29 @@ module lsu_data_array (
     .select     (enable_q[7]),
     .write      (write_q[7]),
     .read       (read_q[7]),
-    .address    (row_q[1]),
-    .write_data (din_q[1]),
+    .address    (row_q[1][1]),
+    .write_data (din_q[1][1]),
     .read_data  (read_data[7])
   );
+
+  // held lanes, one flop set per channel
+  logic [1:0][7:0] held_q;
+
+  for (genvar p = 0; p < 2; p++) begin : g_held
+    (* keep *)
+    always_ff @(posedge clk) begin
+      held_q[p] <= held_next;
+    end
+  end
 
   // D stage: correct all eight words
   logic [7:0][31:0] corrected;
   logic [7:0][6:0]  open_check;
+  logic [7:0]       sram_single;
+  logic [7:0]       sram_double;
 
   for (genvar i = 0; i < 8; i++) begin : g_decode
+    logic [7:0]      held;
     logic [31:0]     raw;
     logic [31:0]     flip;
     logic [31:0]     open_bits;
@@ -223,6 +263,7 @@ module lsu_data_array (
     logic [6:0]      syndrome;
     logic [6:0]      open_part;
 
+    assign held = held_q[i / 4];
     assign raw = capture[i][31:0];
 
     lsu_ecc_dec #(
@@ -232,8 +273,8 @@ module lsu_data_array (
       .data         (raw),
       .check        (capture[i][38:32]),
       .corrected    (corrected[i]),
-      .single_error (single[i]),
-      .double_error (double[i])
+      .single_error (sram_single[i]),
+      .double_error (sram_double[i])
     );
 
     // Check bits are XOR-linear in the bytes, so the bytes that reach the
@@ -261,21 +302,27 @@ module lsu_data_array (
     assign open_check[i] = open_part ^ ((|(flip & open_bits)) ? syndrome : 7'h0);
   end
 
-  // way select of the word and its check bits
-  always_comb begin
-    word = '0;
-    check = '0;
-    for (int w = 0; w < 4; w++) begin
-      word = word | ({64{select[w]}} & {corrected[2*w + 1], corrected[2*w]});
-      check = check | ({14{select[w]}} & {open_check[2*w + 1], open_check[2*w]});
-    end
+  // errors of each way, for the checker's judgment
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    assign way_single[w] = sram_single[2*w] || sram_single[2*w + 1];
+    assign way_double[w] = sram_double[2*w] || sram_double[2*w + 1];
   end
 
-  always_comb begin
-    bg_word = '0;
-    for (int w = 0; w < 4; w++) begin
-      bg_word = bg_word | ({64{bg_select[w]}} & {corrected[2*w + 1], corrected[2*w]});
-    end
+  // way select within each channel
+  for (genvar p = 0; p < 2; p++) begin : g_channel
+    localparam int LOW = 2 * p;
+    localparam int HIGH = 2 * p + 1;
+
+    assign word[p] = ({64{select[LOW]}} & {corrected[2*LOW + 1], corrected[2*LOW]})
+                   | ({64{select[HIGH]}} & {corrected[2*HIGH + 1], corrected[2*HIGH]});
+    assign check[p] = ({14{select[LOW]}} & {open_check[2*LOW + 1], open_check[2*LOW]})
+                    | ({14{select[HIGH]}} & {open_check[2*HIGH + 1], open_check[2*HIGH]});
+    assign single[p] = ({2{select[LOW]}} & sram_single[2*LOW +: 2]) | ({2{select[HIGH]}} & sram_single[2*HIGH +: 2]);
+    assign double[p] = ({2{select[LOW]}} & sram_double[2*LOW +: 2]) | ({2{select[HIGH]}} & sram_double[2*HIGH +: 2]);
+
+    assign bg_word[p] = ({64{bg_select[LOW]}} & {corrected[2*LOW + 1], corrected[2*LOW]})
+                      | ({64{bg_select[HIGH]}} & {corrected[2*HIGH + 1], corrected[2*HIGH]});
+    assign bg_fixed[p] = ({2{bg_select[LOW]}} & sram_single[2*LOW +: 2]) | ({2{bg_select[HIGH]}} & sram_single[2*HIGH +: 2]);
   end
 
 endmodule

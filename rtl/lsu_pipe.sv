@@ -103,18 +103,19 @@ module lsu_pipe #(
   output logic               bg_pass,
   output logic               bg_count,
 
-  // data array: accesses at the next edge, then D
+  // held lanes of the request in M, for the check bits in D
+  output logic [7:0]         held_lanes,
+
+  // data array: accesses at the next edge, then one result per channel in D
   output logic [7:0]         data_read,
   output logic [7:0]         data_write,
   output logic [1:0][7:0]    data_row,
   output logic [1:0][31:0]   data_wdata,
   output logic [1:0]         data_wdata_words,
-  output logic [3:0]         data_select,
-  output logic [7:0]         held_lanes,
-  input  logic [63:0]        data_word,
-  input  logic [13:0]        data_check,
-  input  logic [7:0]         data_single,
-  input  logic [7:0]         data_double,
+  input  logic [1:0][63:0]   data_word,
+  input  logic [1:0][13:0]   data_check,
+  input  logic [1:0][1:0]    data_single,
+  input  logic [1:0][1:0]    data_double,
 
   // tag array: accesses at the next edge, M and D
   output logic               tag_read,
@@ -124,7 +125,7 @@ module lsu_pipe #(
   output logic [21:0]        tag_value,
   output logic [3:0]         tag_value_ways,
   output logic [31:11]       tag_compare,
-  input  logic [3:0]         tag_hit,
+  input  logic [3:0]         tag_select,
   input  logic [3:0]         tag_single,
   input  logic [3:0]         tag_double,
   input  logic [3:0]         tag_valid,
@@ -581,7 +582,15 @@ module lsu_pipe #(
     d_older <= m_older & ~sb_free;
     d_retried <= m_retried;
     d_held_data <= sb_match_data;
-    d_held_strobe <= m_valid ? sb_match_strobe : 8'h00;
+  end
+
+  // The data array and the TCM keep copies of the held lanes in their own
+  // channels, and this set serves the west band alone.
+  assign held_lanes = m_valid ? sb_match_strobe : 8'h00;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    d_held_strobe <= held_lanes;
   end
 
   logic       d_request;
@@ -606,10 +615,9 @@ module lsu_pipe #(
     assign used[w] = d_we ? (partial && (|(~own & ~held))) : (|(own & ~held));
   end
 
-  // cache outcome; hit_select is one-hot, the lowest hitting way
+  // cache outcome; the tag select is one-hot, the lowest hitting way
   logic       tag_bad;
   logic       hit;
-  logic [3:0] hit_select;
   logic [1:0] hit_way;
   logic [1:0] hit_single;
   logic [1:0] hit_double;
@@ -621,21 +629,10 @@ module lsu_pipe #(
   logic [1:0] victim;
 
   assign tag_bad = |tag_double;
-  assign hit = |tag_hit;
-  assign hit_select[0] = tag_hit[0];
-  assign hit_select[1] = tag_hit[1] && !tag_hit[0];
-  assign hit_select[2] = tag_hit[2] && !(|tag_hit[1:0]);
-  assign hit_select[3] = tag_hit[3] && !(|tag_hit[2:0]);
-  assign hit_way = lowest(tag_hit[2:0]);
-
-  always_comb begin
-    hit_single = '0;
-    hit_double = '0;
-    for (int w = 0; w < 4; w++) begin
-      hit_single = hit_single | ({2{hit_select[w]}} & data_single[2*w +: 2]);
-      hit_double = hit_double | ({2{hit_select[w]}} & data_double[2*w +: 2]);
-    end
-  end
+  assign hit = |tag_select;
+  assign hit_way = {tag_select[2] || tag_select[3], tag_select[1] || tag_select[3]};
+  assign hit_single = data_single[0] | data_single[1];
+  assign hit_double = data_double[0] | data_double[1];
 
   assign data_bad = |(hit_double & used);
   assign data_fixed = |(hit_single & used);
@@ -686,17 +683,16 @@ module lsu_pipe #(
   assign tcm_fixed = |(tcm_single & used);
 
   // merge of the held bytes into the corrected word, with the check bits
-  // of the held bytes added to those of the SRAM bytes around them
+  // of the held bytes added to those of the SRAM bytes around them. Each
+  // channel gives zero unless it holds the word, so the three are ORed here.
   logic [63:0]       sram_word;
   logic [13:0]       sram_check;
   logic [63:0]       merged;
   logic [1:0][6:0]   held_check;
   logic [13:0]       merged_check;
 
-  assign data_select = hit_select;
-  assign held_lanes = d_held_strobe;
-  assign sram_word = d_tcm ? tcm_word : data_word;
-  assign sram_check = d_tcm ? tcm_check : data_check;
+  assign sram_word = data_word[0] | data_word[1] | tcm_word;
+  assign sram_check = data_check[0] | data_check[1] | tcm_check;
 
   for (genvar b = 0; b < 8; b++) begin : g_merge
     assign merged[8*b +: 8] = d_held_strobe[b] ? d_held_data[8*b +: 8] : sram_word[8*b +: 8];
@@ -827,6 +823,22 @@ module lsu_pipe #(
       event_address <= d_address;
       event_tcm <= d_tcm;
     end
+  end
+
+  // ---------------------------------------------------------------------
+  // assertions
+
+  // Every set of older entries names held entries only. An entry freed at
+  // an edge leaves every set at that same edge, the age taken by a request
+  // accepted there included, so a store that takes the entry later is never
+  // seen as older.
+  older_in_a: assert property (@(posedge clk) a_valid |-> (a_older & ~sb_valid) == '0);
+  older_in_m: assert property (@(posedge clk) m_valid |-> (m_older & ~sb_valid) == '0);
+  older_in_d: assert property (@(posedge clk) d_valid |-> (d_older & ~sb_valid) == '0);
+  older_in_miss: assert property (@(posedge clk) (miss_busy || x_pending) |-> (miss_x_older & ~sb_valid) == '0);
+
+  for (genvar i = 0; i < 3; i++) begin : g_older_queue
+    older_in_queue: assert property (@(posedge clk) q_valid[i] |-> (q_older[i] & ~sb_valid) == '0);
   end
 
 endmodule

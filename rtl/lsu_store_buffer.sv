@@ -5,6 +5,7 @@
 // youngest older byte. One head pointer, the oldest entry with a write still
 // to do, selects the payload for both the array drain and the AXI
 // write-through, and the entry for the next store is chosen a cycle ahead.
+// Entries of one doubleword are therefore freed in age order.
 
 module lsu_store_buffer #(
   parameter int ENTRIES = 8,
@@ -245,10 +246,18 @@ module lsu_store_buffer #(
   logic [ENTRIES-1:0] send_next;
   logic [ENTRIES-1:0] behind_next;
 
+  // A cache store whose pass found nothing to write is written at its
+  // record, since it is freed only at its B, which comes in age order. A TCM
+  // store with nothing to write (one that failed on an uncorrectable word)
+  // still takes its turn as head with an empty drain, so that it is never
+  // freed while an older store to its doubleword is held.
+  logic [ENTRIES-1:0] nothing_written;
+
+  assign nothing_written = pass_onehot & ~tcm & {ENTRIES{pass_words_q == 2'b00}};
   assign pending = valid & (~written | (~tcm & ~sent));
   assign stay_next = valid & ~entry_free;
   assign ready_next = (checked | check_onehot) & (passed | pass_onehot) & stay_next;
-  assign write_next = ~written & ~(pass_onehot & {ENTRIES{pass_words_q == 2'b00}});
+  assign write_next = ~written & ~nothing_written;
   assign send_next = ~tcm & ~sent;
   assign behind_next = oldest(pending & ~head);
 
@@ -338,8 +347,7 @@ module lsu_store_buffer #(
       valid <= alloc_onehot | (valid & ~entry_free);
       checked <= (checked & ~alloc_onehot) | check_onehot;
       passed <= (passed & ~alloc_onehot) | pass_onehot;
-      written <= (written & ~alloc_onehot) | (pass_onehot & {ENTRIES{pass_words_q == 2'b00}})
-               | ({ENTRIES{drain_done}} & head);
+      written <= (written & ~alloc_onehot) | nothing_written | ({ENTRIES{drain_done}} & head);
       sent <= (sent & ~alloc_onehot) | ({ENTRIES{through_taken}} & head);
       answered <= (answered & ~alloc_onehot) | answer_onehot;
     end
@@ -428,5 +436,29 @@ module lsu_store_buffer #(
     assign way[i] = entry_way;
     assign words[i] = entry_words;
   end
+
+  // ---------------------------------------------------------------------
+  // assertions
+
+  // An entry freed as done leaves no older entry of its doubleword held,
+  // or forwarding would return the older store's bytes. Retirement after a
+  // mismatch is not held to this order.
+  logic [ENTRIES-1:0] older_same_held [ENTRIES];
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_free_order
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_other
+      assign older_same_held[i][j] = valid[j] && !entry_free[j] && older_than[i][j] && (address[j] == address[i]);
+    end
+
+    free_in_order: assert property (@(posedge clk) entry_free[i] && !mismatch |-> older_same_held[i] == '0);
+
+    // An entry is freed only after its own pass is recorded, so that a late
+    // record never lands in an entry that a younger store has taken.
+    free_after_record: assert property (@(posedge clk) entry_free[i] |-> passed[i]);
+  end
+
+  // A pass is recorded only into the store's own entry: held, compared
+  // with the shadow already, and not recorded before.
+  record_into_own: assert property (@(posedge clk) pass_q |-> valid[pass_id_q] && checked[pass_id_q] && !passed[pass_id_q]);
 
 endmodule

@@ -1,9 +1,11 @@
 // Tag array: two SRAMs of two ways each, one 28-bit field per way
 // ({check[5:0], valid, address[31:11]}), written per way through the bit
-// mask. Every macro pin is driven from a flop loaded a cycle ahead. In D a
-// way hits when its stored field is within one bit of the expected field,
-// which is encoded in M, while the decoders report the errors in parallel.
-// The pseudo-LRU state of the 64 sets lives here in flops.
+// mask. Both SRAMs face the tag channel and every macro pin is driven from a
+// flop loaded a cycle ahead. In D a way hits when its stored field is within
+// one bit of the expected field, which is encoded in M, while the decoders
+// report the errors in parallel. The lowest hitting way is sent to the data
+// channels as one select per way. The pseudo-LRU state of the 64 sets lives
+// here in flops.
 
 module lsu_tag_array (
   input  logic             clk,
@@ -30,8 +32,8 @@ module lsu_tag_array (
   // M stage: the address that the request compares in D
   input  logic [31:11]     compare_next,
 
-  // D stage
-  output logic [3:0]       hit,
+  // D stage: the lowest hitting way of a cache access, one-hot
+  output logic [3:0]       select,
   output logic [3:0]       single,
   output logic [3:0]       double,
   output logic [3:0]       valid,
@@ -138,12 +140,26 @@ module lsu_tag_array (
     din_q <= field_next;
   end
 
-  assign inject_used = inject_loaded && (|write_q);
-  assign write_seen = |write_q;
-  assign write_set = set_q;
+  // write flags of their own for the checker and the injection, so that
+  // the pin flops drive SRAM pins alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_seen <= 1'b0;
+    end else begin
+      write_seen <= |write_next;
+    end
+  end
 
-  // SRAMs and capture registers
+  always_ff @(posedge clk) begin
+    write_set <= set_next;
+  end
+
+  assign inject_used = inject_loaded && write_seen;
+
+  // SRAMs and capture registers; present marks a D stage whose fields
+  // were read, so that no select leaves the tag channel for a TCM access
   logic        captured;
+  logic        present;
   logic [55:0] read_w01;
   logic [55:0] read_w23;
   logic [55:0] capture_w01;
@@ -153,8 +169,10 @@ module lsu_tag_array (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= 1'b0;
+      present <= 1'b0;
     end else begin
       captured <= |read_q;
+      present <= captured;
     end
   end
 
@@ -210,6 +228,7 @@ module lsu_tag_array (
 
   // D stage: compare every way, decode every way
   logic [3:0][27:0] field_out;
+  logic [3:0]       hit;
 
   assign field_out = {capture_w23[55:28], capture_w23[27:0], capture_w01[55:28], capture_w01[27:0]};
 
@@ -228,6 +247,11 @@ module lsu_tag_array (
     assign valid[i] = fields[i][21];
     assign hit[i] = within_one(field_out[i] ^ expected);
   end
+
+  assign select[0] = present && hit[0];
+  assign select[1] = present && hit[1] && !hit[0];
+  assign select[2] = present && hit[2] && !(|hit[1:0]);
+  assign select[3] = present && hit[3] && !(|hit[2:0]);
 
   // pseudo-LRU tree per set: bit 0 picks the pair, bit 1 ways 0/1, bit 2
   // ways 2/3. A touch is registered first and written a cycle later, and a

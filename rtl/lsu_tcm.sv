@@ -1,8 +1,9 @@
 // Data TCM: two halves (address bit 11) of even and odd words with seven
-// check bits each. Every macro pin is driven from a flop loaded a cycle
-// ahead, as in the data array. In D the words of both halves are corrected
-// and the half that was read is selected, with check bits built per byte
-// like the data array's.
+// check bits each, all four SRAMs facing channel 3. Every macro pin is driven
+// from a flop loaded a cycle ahead, as in the data array. In D the words of
+// both halves are corrected and the half that was read is selected, with
+// check bits built per byte like the data array's, and a word that was not
+// read gives zero, so that the pipeline can OR it with the cache's results.
 
 module lsu_tcm (
   input  logic             clk,
@@ -21,8 +22,10 @@ module lsu_tcm (
   input  logic [38:0]      inject_mask,
   output logic             inject_used,
 
+  // held lanes of the request in M
+  input  logic [7:0]       held_next,
+
   // D stage
-  input  logic [7:0]       held,
   output logic [63:0]      word,
   output logic [13:0]      check,
   output logic [1:0]       single,
@@ -85,22 +88,33 @@ module lsu_tcm (
     din_q <= stored_next;
   end
 
-  assign inject_used = inject_loaded && (|write_q);
+  // a write flag of its own, so that the pin flops drive SRAM pins alone
+  logic write_seen;
 
-  // SRAMs and capture registers; the half that was read selects each D
-  // stage word, from flops of their own beside the captures
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_seen <= 1'b0;
+    end else begin
+      write_seen <= |write_next;
+    end
+  end
+
+  assign inject_used = inject_loaded && write_seen;
+
+  // SRAMs and capture registers; the SRAMs read for the request in D
+  // select its words, from flops of their own beside the captures
   logic [3:0]       captured;
-  logic [1:0]       half;
+  logic [3:0]       present;
   logic [3:0][38:0] read_data;
   logic [3:0][38:0] capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= '0;
-      half <= '0;
+      present <= '0;
     end else begin
       captured <= read_q;
-      half <= captured[3:2];
+      present <= captured;
     end
   end
 
@@ -162,6 +176,14 @@ module lsu_tcm (
     .read_data  (read_data[3])
   );
 
+  // held lanes, a flop set of this channel's own
+  logic [7:0] held;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    held <= held_next;
+  end
+
   // D stage: both halves are corrected, so that the half select from flops
   // comes after the decoders and off the path from the captures
   logic [3:0][31:0] corrected;
@@ -214,10 +236,10 @@ module lsu_tcm (
   end
 
   for (genvar w = 0; w < 2; w++) begin : g_select
-    assign word[32*w +: 32] = half[w] ? corrected[2 + w] : corrected[w];
-    assign check[7*w +: 7] = half[w] ? open_check[2 + w] : open_check[w];
-    assign single[w] = half[w] ? single_sram[2 + w] : single_sram[w];
-    assign double[w] = half[w] ? double_sram[2 + w] : double_sram[w];
+    assign word[32*w +: 32] = ({32{present[w]}} & corrected[w]) | ({32{present[2 + w]}} & corrected[2 + w]);
+    assign check[7*w +: 7] = ({7{present[w]}} & open_check[w]) | ({7{present[2 + w]}} & open_check[2 + w]);
+    assign single[w] = (present[w] && single_sram[w]) || (present[2 + w] && single_sram[2 + w]);
+    assign double[w] = (present[w] && double_sram[w]) || (present[2 + w] && double_sram[2 + w]);
   end
 
 endmodule
