@@ -30,4 +30,4 @@ sweep:
 	scripts/store_entries_sweep.sh --entries "6 12"
 
 # the test command of CI
-ci: bench flow-ci flow-cases
+ci: bench mutants flow-ci flow-cases

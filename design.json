@@ -25,24 +25,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "prst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "prst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lsu_tb",
-    "files": ["model/lsu_ref_pkg.sv", "tb/lsu_tb.sv"],
-    "inc": ["tb", "model"],
+    "files": [
+      "model/lsu_ref_pkg.sv",
+      "tb/lsu_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=lockstep",
+      "+test=axi_errors",
+      "+test=ecc",
+      "+test=tcm",
+      "+test=apb",
+      "+test=bgcheck",
+      "+test=reset",
+      "+test=reset_cdc"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lsu_ref_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_load_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Quick Error Detection Tests with Fast Runtimes for Effective Post-Silicon Validation and Debug, Section 2.4"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_load_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Quick Error Detection Tests with Fast Runtimes for Effective Post-Silicon Validation and Debug, Section 2.4"
+    ]
+  }
 }

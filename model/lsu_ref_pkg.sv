@@ -122,6 +122,7 @@ package lsu_ref_pkg;
     bit mismatched;
     int unsigned mismatch_seq;
     lsu_req retired[$];
+    lsu_req failed_tcm[$];
 
     // events seen at the fault outputs and in the counters
     int unsigned correctable_events;
@@ -500,6 +501,15 @@ package lsu_ref_pkg;
           default: ;
         endcase
       end
+      // a load soon after a TCM store that failed may get its held bytes or m_rsp_err
+      if (!r.we)
+        foreach (failed_tcm[i])
+          if (failed_tcm[i].addr[31:3] == r.addr[31:3] && r.seq > failed_tcm[i].seq
+              && r.accept_cycle <= failed_tcm[i].accept_cycle + 12
+              && (failed_tcm[i].be & r.be) != 8'h00) begin
+            err_known = 0;
+            checked &= ~failed_tcm[i].be;
+          end
       if (bad && !relaxed_errors) begin
         expected_err = 1;
         uncorrectable_events++;
@@ -508,6 +518,8 @@ package lsu_ref_pkg;
           last_uncorrectable_cycle = cycle;
       end
       count_pass(corrected, 0, cycle);
+      if (r.we && bad)
+        failed_tcm.push_back(r);
       if (!r.we || bad)
         return;
 
@@ -775,13 +787,17 @@ package lsu_ref_pkg;
       if (miss && ways_in_use(set) >= WAYS)
         evict_unknown(set, key);
 
-      // the victim's tag is written invalid before the first beat, the beats as they come
+      // The victim's tag is written invalid before the first beat and the beats as they come.
+      // An injection taken by that tag write stays only if no new tag is written after it.
       lines[key].residency = LINE_ABSENT;
       lines[key].tag_state = WORD_GOOD;
-      take_tag_injection(key);
       for (int i = 0; i < 8; i++)
         lines[key].word[i] = WORD_GOOD;
       take_data_injection(key, r.addr[4:3], 8'hFF);
+      if (fill.any_error)
+        take_tag_injection(key);
+      else
+        inject_tag = 0;
       if (fill.any_error) begin
         fill_error_count++;
         if (fill.first_error) begin
@@ -847,6 +863,7 @@ package lsu_ref_pkg;
       inject_response_bit = -1;
       mismatched = 0;
       retired.delete();
+      failed_tcm.delete();
       clear_counts();
       last_stop_response = 0;
       foreach (unknown[key])

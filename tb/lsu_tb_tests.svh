@@ -380,9 +380,10 @@ endtask
 `include "lsu_tb_tests_ecc.svh"
 `include "lsu_tb_tests_apb.svh"
 `include "lsu_tb_tests_reset.svh"
+`include "lsu_tb_tests_cases.svh"
 
 task automatic run_test();
-  if (test_name == "reset" || test_name == "reset_apb" || test_name == "reset_cdc") begin
+  if (test_name == "reset" || test_name == "reset_cdc") begin
     rst_n = 1'b0;
     prst_n = 1'b0;
     clk_cycles(2);
@@ -405,7 +406,7 @@ task automatic run_test();
     "apb": test_apb();
     "bgcheck": test_bgcheck();
     "reset": test_reset();
-    "reset_apb": test_reset_apb();
+    "cases": test_cases();
     "reset_cdc": test_reset_cdc();
     default: fail($sformatf("unknown test %s", test_name));
   endcase

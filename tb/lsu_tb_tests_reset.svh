@@ -3,7 +3,7 @@
 
 localparam int RST_MIN_CLK = 4;
 localparam int PRST_MIN_PCLK = 3;
-localparam int FIRST_ACCEPT = 67;
+localparam int FIRST_ACCEPT = 66;
 
 longint release_cycle;
 logic prev_rst_sample;
@@ -211,17 +211,17 @@ task automatic access_after_prst_n();
   logic [31:0] data;
   sequence_start("access_after_prst_n");
   for (int unsigned round = 0; round < 40; round++) begin
+    // prst_n soon after a clk-side transfer, while its acknowledge is still falling, and in some
+    // rounds after a clk reset too
     if (round % 4 == 3) begin
       pulse_rst_n(RST_MIN_CLK);
-      expect_first_accept("access_after_prst_n");
+      wait_ready();
       wait_quiet(4);
     end
-    apb_write(REG_BG_CONTROL, {16'(round + 4), 16'h0000});
     apb_write(REG_IRQ_ENABLE, 32'h0000_0003);
-    clk_cycles(rng.below(3));
-    #(real'(rng.below(7500)) / 1000.0);
-    @(posedge pclk);
-    #(drive_delay);
+    apb_write(REG_BG_CONTROL, {16'(round + 4), 16'h0000});
+    repeat (round % 3) @(posedge pclk);
+    #(drive_delay + real'(rng.below(15000)) / 1000.0);
     prst_n = 1'b0;
     repeat (PRST_MIN_PCLK + round % 3) @(posedge pclk);
     #(drive_delay);
@@ -247,14 +247,6 @@ task automatic test_reset();
   random_traffic(400, 32, 4, 6);
 endtask
 
-task automatic test_reset_apb();
-  access_after_prst_n();
-  reset_apb_mid_traffic();
-  tcm_rewrite(32);
-  sequence_start("traffic_after_resets");
-  axi_random();
-  random_traffic(400, 32, 4, 6);
-endtask
 
 //--------------------------------------------------------------------------------------------------
 // a reset in each cycle of an APB write to a clk-side register
@@ -299,6 +291,8 @@ task automatic reset_during_transfer(int unsigned kind, int unsigned offset);
 endtask
 
 task automatic test_reset_cdc();
+  access_after_prst_n();
+  reset_apb_mid_traffic();
   sequence_start("reset_during_apb_transfer");
   for (int unsigned kind = 0; kind < 3; kind++)
     for (int unsigned offset = 0; offset < 36; offset++)

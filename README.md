@@ -1,0 +1,86 @@
+# Celandine LSU
+
+The Celandine LSU is the data-side load-store unit of an automotive safety
+MCU whose two RV32 cores run in delayed lockstep. It executes the main core's
+loads and stores against an 8 KB four-way write-through data cache and a 4 KB
+data TCM, both with SEC-DED on every 32-bit word, holds every store until the
+shadow core's copy two cycles later has compared equal, fills and writes
+through over an AXI4 master, checks the memories in idle cycles, and reports
+errors to the safety manager and over APB. It is implemented flat, as one
+level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
+
+![Floorplan of run q6: the 14 SRAM rows, the west band on the left with the core and AXI pins, APB and fault pins on the east edge, clock, reset and scan pins on the north edge over the west band](runs/q6_floorplan.png)
+
+## Status
+
+Not signed off. The RTL, testbench, models, constraints and the flow through
+placement are complete; placed timing and global route do not meet their
+targets yet, and no run has gone past global route. The figures below come
+from commit d38b3e6 (RTL of that commit, run q6 for the layout, the
+`workload` run of the bench for throughput). The RTL since then (commit
+36de26e) groups the SRAM-side logic by channel and has not been placed in a
+recorded run.
+
+| target | limit | measured | state |
+|---|---|---|---|
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -4.89 ns, TNS -4,408 ns (run q6) | open: D stage, held-store match and background write-back paths need RTL changes (`runs/rtl_paths.rst`) |
+| global route of the designed floorplan | no overflow in the channels | 10,457 overflows in a trial route, 1,700 of them in the channels (run q6) | open |
+| hold at the fast corner | no negative slack | -0.755 ns before the clock tree (run q6) | not judged: no tree built yet |
+| load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s (`FIGURE load_gbps`) | met |
+| cells at first synthesis | about 30,000 | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,348 after the timing restructure (run n12) | `STORE_ENTRIES = 12`, nearest 30,000 |
+| outline | about 1.6:1, 47% utilization at RTL freeze | 1830.72 x 1152.90 um core (1.588:1) from the measured 544,835 um2 | trial outline; RTL not frozen |
+| pin sides, SRAM rows and orientations, routing layers, scan flops | as the floorplan plan | all held by `scripts/check_floorplan.tcl` | met at placement |
+| constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass | met before routing |
+| testbench | every run passes | 10 of 10 runs pass | met |
+| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control bar met | open, listed in `signoff/pending` |
+| static IR drop | 3% per rail | not run | open |
+| DRC, LVS, antennas | clean | not run | open |
+
+The Murphi models pass (`make model`, run outside CI), and each of their 41
+broken variants fails its check.
+
+## Using the repository
+
+The project needs the installed tools of this machine: Yosys with
+`read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
+Icarus Verilog, the IHP SG13G2 kit in `$PDK_ROOT`, and `signoff`, the
+sign-off command, which judges everything the project builds. Debian's
+`rumur` runs the Murphi models. Only SIGNOFF PASS from `signoff` is a
+sign-off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench` and `--only mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, and each flow check on its bad input |
+| `make bench` | the testbench runs through `signoff` |
+| `make mutants`, `make coverage` | the sign-off tool's mutant and coverage checks |
+| `make model` | the Murphi models (outside CI, about six minutes) |
+| `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
+| `make flow-place`, `make flow-grt` | the flow to placement or global route, in `build/flow/main` |
+
+`build/` holds every generated file and may be a link to a cache folder.
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `lsu` |
+| `model/`, `tb/` | reference model and self-checking top-level testbench |
+| `murphi/` | Murphi models of the held-store protocol and the pipeline |
+| `constraints/` | one SDC for each mode, `func` and `shift` |
+| `flow/` | ORFS configuration, floorplan, pin, grid, scan and repair hooks, pin order files |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the specification's limits, pending items |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review |
+| `runs/` | run table, run records, pictures |
+
+## Known gaps
+
+- The bench has no directed run yet for several of the Murphi models'
+  counterexamples (doc/plan.rst, "Counterexamples for the testbench"), among
+  them counterexample 9 with a store and a failing TCM store behind a held
+  store to the same doubleword. The RTL asserts the free order and the
+  record of a store's pass, which those cases would exercise.
+- An error injected into a TCM word between the passes of two partial stores
+  is overwritten cleanly by the older store's drain, so later loads get that
+  store's value without an error, where the models' rule 13 expects an error
+  until a whole-word store.
+- `make sweep` (the workload at 6 and 12 entries) has no recorded run yet.
+- Coverage has not been measured.
