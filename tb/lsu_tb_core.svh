@@ -301,7 +301,7 @@ always @(posedge clk) begin
     fail($sformatf("no response for 4000 cycles with %0d requests open", model.outstanding()));
 end
 
-// request helpers for the tests
+// request builders for the tests
 function automatic lsu_req load(logic [31:0] addr, int unsigned gap = 0, logic [7:0] be = 8'hFF);
   lsu_req r;
   r = '{default: 0};

@@ -1,4 +1,4 @@
-// APB register map and register-level helpers, included in lsu_tb
+// APB register map and register-level tasks, included in lsu_tb
 
 localparam logic [11:0] REG_PARAM = 12'h000;
 localparam logic [11:0] REG_IRQ_ENABLE = 12'h004;
