@@ -89,7 +89,7 @@ bench prints at the start of each sequence.
      - serious
      - Check bits are encoded in D from the merged word, registered in R, and
        checked at R's output and at S2.
-     - ``ecc``: response-register and delay-line injection
+     - ``ecc``: ``response_flips``
    * - R9
      - Each store read the data SRAMs in its own pass and drained in another
        cycle, so load throughput in a mixed stream fell with fewer entries.
@@ -140,7 +140,7 @@ bench prints at the start of each sequence.
      - On an uncorrectable tag error the failing way is written invalid and
        the lookup is repeated. A fill starts only if a load then misses in
        every way.
-     - ``ecc``: tag double error with the line valid in another way
+     - ``ecc``: ``tag_error_invalid_way`` with a double-bit error
    * - S3
      - A lockstep mismatch while a checked store's write-through waited for
        ``axi_wready`` withdrew the started AXI write, which breaks the
