@@ -126,8 +126,9 @@ p5 include it. WNS is at the slow corner on the placed database.
 
 More rounds of the router did not lower the overflow, so it is set by the
 placement. A denser west band (p2), a wider one (p3) or wider channel mouths
-(p4, p5) gave no gain within the spread of these runs. Run c1 is the
-configuration the flow keeps.
+(p4, p5) gave no gain within the spread of these runs, and the flow kept the
+configuration of run c1. With the smaller restructured RTL a wider west band
+did pay (runs q1 to q6).
 
 .. list-table::
    :header-rows: 1

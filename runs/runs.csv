@@ -16,3 +16,20 @@ c1,as p1 with layer adjustments and setup repair at placement,CI path and trial 
 p4,as c1 with the western half of each channel open,trial route of the placement,27502,-10.970,-19346.765,-0.491,32036,,582357,47.8,p1.rst
 p5,as p4 at PLACE_DENSITY=0.65,trial route of the placement,27502,-9.702,-13963.070,-0.315,37191,,582734,47.8,p1.rst
 p6,as c1 with the cells that join two channels moved to the west band after global placement,trial route of the placement,27502,-16.82,-29822.75,,194864,,,47.8,p1.rst
+n6,lsu STORE_ENTRIES=6 (restructured RTL),synthesis,20403,,,,,,,,synthesis.rst
+n8,lsu STORE_ENTRIES=8 (restructured RTL),synthesis,21799,,,,,,,,synthesis.rst
+n10,lsu STORE_ENTRIES=10 (restructured RTL),synthesis,23369,,,,,,,,synthesis.rst
+n12,lsu STORE_ENTRIES=12 (restructured RTL),synthesis,25348,,,,,,,,synthesis.rst
+q1,lsu STORE_ENTRIES=12 (netlist of run n12) on the outline of the estimate,CI path (floorplan check failed on utilization),25348,-4.10,-4764.82,,,,,49.2,q6.rst
+q2,as q1 on the outline of the measured area with a west band of 340 um,trial route of the placement,25348,-5.50,-2285.23,,29683,,,47.0,q6.rst
+q3,as q2 with a west band of 420 um,trial route of the placement,25348,-4.886,-4408.257,-0.755,10457,,601103,47.0,q6.rst
+q4,as q3 with a partial blockage east of the tag rows,trial route of the placement,25348,-5.38,-8799.50,,9428,,,47.0,q6.rst
+q5,as q3 with the SRAM input flops at the west band's edge,CI path and trial route of the placement,25348,-4.82,-5726.70,,16755,,,47.0,q6.rst
+q6,as q3 (flow as committed),CI path and trial route of the placement,25348,-4.886,-4408.257,-0.755,10457,,601103,47.0,q6.rst
+q6g,as q6,global route after the clock tree (stopped in its tenth pass; round 20),25348,,,,21217,,,47.0,q6.rst
+m6,lsu STORE_ENTRIES=6 (RTL grouped by channel),synthesis,20495,,,,,,,,synthesis.rst
+m8,lsu STORE_ENTRIES=8 (RTL grouped by channel),synthesis,21643,,,,,,,,synthesis.rst
+m10,lsu STORE_ENTRIES=10 (RTL grouped by channel),synthesis,24090,,,,,,,,synthesis.rst
+m12,lsu STORE_ENTRIES=12 (RTL grouped by channel),synthesis,25054,,,,,,,,synthesis.rst
+q7,lsu STORE_ENTRIES=12 (netlist of run m12) with the flow as committed,CI path and trial route of the placement,25054,-6.582,-4410.673,-0.758,11202,,597270,47.3,q6.rst
+q8,as q7 with the SRAM input flops at the west band's edge,trial route of the placement,25054,-5.26,-6798.27,,25246,,,47.3,q6.rst

@@ -120,3 +120,58 @@ An entry now costs about 820 logic cells, 140 flops and 9 clock gates, against
 1,300 cells before. The range of 6 to 12 entries spans 20,400 to 25,300 logic
 cells, so twelve entries remain nearest the planned 30,000 and the flow keeps
 ``STORE_ENTRIES = 12``.
+
+Synthesis of the RTL grouped by channel
+=======================================
+
+The RTL was then changed to give each channel its own SRAM input registers
+and its own hit-way word, which the pipeline ORs in the west band. Runs m6,
+m8, m10 and m12 synthesized it with the same settings and are counted the same
+way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - STORE_ENTRIES
+     - all cells
+     - ABC buffers
+     - logic cells
+     - flops
+     - clock gates
+     - area (um2)
+   * - m6
+     - 6
+     - 22,663
+     - 2,152
+     - 20,495
+     - 3,996
+     - 80
+     - 356,456
+   * - m8
+     - 8
+     - 23,971
+     - 2,312
+     - 21,643
+     - 4,266
+     - 98
+     - 379,361
+   * - m10
+     - 10
+     - 26,740
+     - 2,634
+     - 24,090
+     - 4,556
+     - 116
+     - 411,989
+   * - m12
+     - 12
+     - 32,410
+     - 7,340
+     - 25,054
+     - 4,842
+     - 134
+     - 435,289
+
+The repeated registers add 130 flops at every size. Twelve entries remain
+nearest the planned 30,000 logic cells, so ``STORE_ENTRIES`` stays 12.

@@ -61,7 +61,7 @@ reason = "clk-side alive and acknowledge back to the APB side through u_acknowle
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.corrected_seen", "u_apb_regs.recovered_seen", "u_apb_regs.write_error_seen", "u_apb_regs.fill_error_seen", "u_apb_regs.bg_error_seen", "u_apb_regs.capture_valid", "u_apb_regs.inject_target", "u_fault.fault_lockstep", "u_fault.fault_uncorrectable"]
+from = ["u_apb_regs.corrected_seen", "u_apb_regs.recovered_seen", "u_apb_regs.write_error_seen", "u_apb_regs.fill_error_seen", "u_apb_regs.bg_error_seen", "u_apb_regs.capture_valid", "u_apb_regs.inject_pending", "u_fault.fault_lockstep", "u_fault.fault_uncorrectable"]
 reason = "status flags, each a level held until cleared, into the APB side through u_status_sync"
 
 [[crossing]]

@@ -9,7 +9,7 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Floorplan of run q6: the 14 SRAM rows, the west band on the left with the core and AXI pins, APB and fault pins on the east edge, clock, reset and scan pins on the north edge over the west band](runs/q6_floorplan.png)
+![Placement density of run q7 (current RTL): the 14 SRAM rows in dark red, the west band with the core and AXI pins on the left, APB and fault pins on the east edge, clock, reset and scan pins on the north edge over the west band](runs/q7_layout.png)
 
 ## Status
 
@@ -17,9 +17,9 @@ Not signed off. The RTL, testbench, models, constraints and the flow through
 placement are complete; placed timing and global route do not meet their
 targets yet, and no run has gone past global route. The figures below come
 from commit d38b3e6 (RTL of that commit, run q6 for the layout, the
-`workload` run of the bench for throughput). The RTL since then (commit
-36de26e) groups the SRAM-side logic by channel and has not been placed in a
-recorded run.
+`workload` run of the bench for throughput). Run q7 placed the RTL of commit 36de26e, which
+groups the SRAM-side logic by channel: -6.58 ns WNS, -4,411 ns TNS and 11,202
+trial-route overflows, about 1,000 of them in the channels.
 
 | target | limit | measured | state |
 |---|---|---|---|
