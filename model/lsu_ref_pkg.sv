@@ -130,6 +130,7 @@ package lsu_ref_pkg;
     int unsigned corrected_count;
     int unsigned recovered_count;
     int unsigned uncorrectable_count;
+    int unsigned uncorrectable_slack;
     int unsigned fill_error_count;
     int unsigned write_error_count;
     longint last_correctable_cycle;
@@ -183,6 +184,7 @@ package lsu_ref_pkg;
       corrected_count = 0;
       recovered_count = 0;
       uncorrectable_count = 0;
+      uncorrectable_slack = 0;
       fill_error_count = 0;
       write_error_count = 0;
       last_correctable_cycle = -1;
@@ -476,6 +478,7 @@ package lsu_ref_pkg;
       bit used[2];
       bit corrected;
       bit bad;
+      bit window;
       expected = image_read(r.addr);
       checked = r.be & ~unknown_bytes(r.addr) & ~retired_bytes(r);
       expected_err = 0;
@@ -502,15 +505,19 @@ package lsu_ref_pkg;
         endcase
       end
       // a load soon after a TCM store that failed may get its held bytes or m_rsp_err
+      window = 0;
       if (!r.we)
         foreach (failed_tcm[i])
           if (failed_tcm[i].addr[31:3] == r.addr[31:3] && r.seq > failed_tcm[i].seq
               && r.accept_cycle <= failed_tcm[i].accept_cycle + 12
               && (failed_tcm[i].be & r.be) != 8'h00) begin
             err_known = 0;
+            window = 1;
             checked &= ~failed_tcm[i].be;
           end
-      if (bad && !relaxed_errors) begin
+      if (bad && window) begin
+        uncorrectable_slack++;
+      end else if (bad && !relaxed_errors) begin
         expected_err = 1;
         uncorrectable_events++;
         uncorrectable_count++;

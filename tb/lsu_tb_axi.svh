@@ -24,6 +24,7 @@ int unsigned axi_reads;
 int unsigned axi_writes;
 int unsigned axi_writes_done;
 int unsigned axi_aw_count;
+int unsigned axi_aw_starts;
 longint axi_last_ar_cycle;
 longint axi_last_aw_cycle;
 logic [31:0] axi_read_log[$];
@@ -149,6 +150,9 @@ always @(posedge clk) begin
       else if (axi_wdata !== prev_wdata || axi_wstrb !== prev_wstrb || axi_wlast !== prev_wlast)
         fail("AXI W payload changed while waiting for wready");
     end
+
+    if (axi_awvalid && !(prev_awvalid && !prev_awready))
+      axi_aw_starts++;
 
     // AWVALID and WVALID rise together for each write-through
     if ((axi_awvalid && !(prev_awvalid && !prev_awready)) != (axi_wvalid && !(prev_wvalid && !prev_wready)))

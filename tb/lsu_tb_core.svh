@@ -116,6 +116,7 @@ function automatic void bench_init();
   axi_writes = 0;
   axi_writes_done = 0;
   axi_aw_count = 0;
+  axi_aw_starts = 0;
   axi_beat = 0;
   axi_read_log.delete();
   axi_fills.delete();

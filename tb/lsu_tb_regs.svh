@@ -77,9 +77,13 @@ endtask
 
 // counters against the model
 task automatic expect_counters(string where);
+  logic [31:0] data;
   apb_expect(REG_CORRECTED_COUNT, model.corrected_count, 32'hFFFF_FFFF, {where, ": CORRECTED_COUNT"});
   apb_expect(REG_RECOVERED_COUNT, model.recovered_count, 32'hFFFF_FFFF, {where, ": RECOVERED_COUNT"});
-  apb_expect(REG_UNCORRECTABLE_COUNT, model.uncorrectable_count, 32'hFFFF_FFFF, {where, ": UNCORRECTABLE_COUNT"});
+  apb_read(REG_UNCORRECTABLE_COUNT, data);
+  if (data < model.uncorrectable_count || data > model.uncorrectable_count + model.uncorrectable_slack)
+    fail($sformatf("%s: UNCORRECTABLE_COUNT %0d, expected %0d to %0d", where, data, model.uncorrectable_count,
+                   model.uncorrectable_count + model.uncorrectable_slack));
   apb_expect(REG_FILL_ERROR_COUNT, model.fill_error_count, 32'hFFFF_FFFF, {where, ": FILL_ERROR_COUNT"});
   apb_expect(REG_WRITE_ERROR_COUNT, model.write_error_count, 32'hFFFF_FFFF, {where, ": WRITE_ERROR_COUNT"});
   apb_expect(REG_LOCKSTEP_COUNT, lockstep_cycles, 32'hFFFF_FFFF, {where, ": LOCKSTEP_COUNT"});
@@ -100,6 +104,7 @@ task automatic clear_counters();
   model.corrected_count = 0;
   model.recovered_count = 0;
   model.uncorrectable_count = 0;
+  model.uncorrectable_slack = 0;
   model.fill_error_count = 0;
   model.write_error_count = 0;
   lockstep_cycles = 0;

@@ -115,6 +115,8 @@ endtask
 task automatic case_mismatch_sequences();
   lsu_req bad;
   logic [31:0] a;
+  int unsigned writes;
+  bit reached;
   sequence_start("case_06_mismatch_on_load");
   fresh_start();
   a = line_addr(45, 13);
@@ -132,23 +134,37 @@ task automatic case_mismatch_sequences();
   wait_quiet();
   check_faults("case_06_mismatch_on_load");
 
+  // the first store's write-through must have started when the second one mismatches, so the
+  // gap between them is swept until it has
   sequence_start("case_07_started_write_through");
-  fresh_start();
-  a = line_addr(47, 16);
-  axi_aw_ready_pct = 0;
-  axi_w_ready_pct = 0;
-  issue(store(a, rng.next64(), 8'h01));
-  bad = store(a, rng.next64(), 8'h02);
-  bad.corrupt = 4;
-  issue(bad);
-  clk_cycles(30);
-  axi_fast();
-  issue(load(a));
-  issue(load(line_addr(48, 17)));
-  wait_quiet();
-  if (axi_writes != 1)
-    fail($sformatf("case_07: %0d write-throughs, expected only the first store's", axi_writes));
-  check_faults("case_07_started_write_through");
+  reached = 0;
+  for (int unsigned gap = 0; gap < 6; gap++) begin
+    int unsigned starts;
+    fresh_start();
+    a = line_addr(47, 16 + gap);
+    axi_aw_ready_pct = 0;
+    axi_w_ready_pct = 0;
+    writes = axi_writes;
+    starts = axi_aw_starts;
+    issue(store(a, rng.next64(), 8'h01));
+    bad = store(a, rng.next64(), 8'h02, gap);
+    bad.corrupt = 4;
+    issue(bad);
+    clk_cycles(30);
+    starts = axi_aw_starts - starts;
+    axi_fast();
+    issue(load(a));
+    issue(load(line_addr(48, 17 + gap)));
+    wait_quiet();
+    if (starts > 1 || axi_writes - writes != starts)
+      fail($sformatf("case_07 gap %0d: %0d write-throughs started, %0d completed, expected the first store's only",
+                     gap, starts, axi_writes - writes));
+    if (starts == 1)
+      reached = 1;
+    check_faults("case_07_started_write_through");
+  end
+  if (!reached)
+    fail("case_07: no gap left the first store's write-through started at the mismatch");
   fresh_start();
 endtask
 
