@@ -59,18 +59,21 @@
       "model"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random",
-      "+test=lockstep",
-      "+test=axi_errors",
-      "+test=ecc",
-      "+test=tcm",
-      "+test=apb",
-      "+test=bgcheck",
-      "+test=reset",
-      "+test=reset_cdc"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=lockstep +seed=3",
+      "+test=axi_errors +seed=4",
+      "+test=ecc +seed=5",
+      "+test=tcm +seed=6",
+      "+test=apb +seed=7",
+      "+test=bgcheck +seed=8",
+      "+test=reset +seed=9",
+      "+test=reset_cdc +seed=10",
+      "+test=cases +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
