@@ -31,7 +31,7 @@ trial-route overflows, about 1,000 of them in the channels.
 | outline | about 1.6:1, 47% utilization at RTL freeze | 1830.72 x 1152.90 um core (1.588:1) from the measured 544,835 um2 | trial outline; RTL not frozen |
 | pin sides, SRAM rows and orientations, routing layers, scan flops | as the floorplan plan | all held by `scripts/check_floorplan.tcl` | met at placement |
 | constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass | met before routing |
-| testbench | every run passes | 10 of 10 runs pass | met |
+| testbench | every run passes | 12 of 12 runs pass, including the model-checking counterexamples | met |
 | mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control bar met | open, listed in `signoff/pending` |
 | static IR drop | 3% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
