@@ -73,11 +73,9 @@ sign-off.
 
 ## Known gaps
 
-- The bench has no directed run yet for several of the Murphi models'
-  counterexamples (doc/plan.rst, "Counterexamples for the testbench"), among
-  them counterexample 9 with a store and a failing TCM store behind a held
-  store to the same doubleword. The RTL asserts the free order and the
-  record of a store's pass, which those cases would exercise.
+- The `cases` run of the bench drives the Murphi models' counterexamples 1 to
+  9, 11, 12 and 15 to 19. Counterexamples 10, 13 and 14 rest on the bench's
+  other runs (R4, R5, R2), and 20 on assertions in the RTL.
 - An error injected into a TCM word between the passes of two partial stores
   is overwritten cleanly by the older store's drain, so later loads get that
   store's value without an error, where the models' rule 13 expects an error
