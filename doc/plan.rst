@@ -632,10 +632,14 @@ capture flops within about 50 um.
 
 Even-word SRAMs form the western column and odd-word SRAMs the eastern
 one, 596.48 um each with a 40 um channel between, so the macro field is
-1233 um wide. It starts 340 um from the west edge. The west band holds the
-request and response registers, lockstep checker, held-store buffer,
-merge and AXI master, next to their pins. Corrected words flow west along
-the channels.
+1233 um wide. It starts 420 um from the west edge of the core. The west
+band holds the request and response registers, lockstep checker,
+held-store buffer, merge and AXI master, next to their pins. Corrected
+words flow west along the channels. The first floorplan gave the west band
+340 um. On the measured outline that band overflowed at the trial global
+route (29,683 overflows in run q2 against 10,457 at 420 um in run q3,
+``runs/q6.rst``), because its 286,000 um2 of cells did not fit and spilled
+into the channels.
 
 Since no vertical wire crosses an SRAM row, a net between two channels has
 to turn through the west band, so the RTL gives each channel results of
@@ -647,49 +651,21 @@ selects (from the tag channel) and the four way selects of the background
 checker enter a data channel from outside the west band. The held lanes of
 the request in D and the data pin registers are repeated for each channel.
 Registers that repeat another's value carry the ``keep`` attribute, so
-that synthesis does not merge them back into one. The east band and the area east of the tag macros hold the
-APB side, background checker and fault flops. At the estimate the width is
-2.06 mm2 / 1150 um = 1789 um (1.56:1), leaving an east band of
-1789 - 340 - 1233 = 216 um. The ratio must stay between 1.5 and 1.7; if the
-measured area makes 1.6:1 taller than the stack, 1.6:1 is used. The
-outline is fixed at RTL freeze from the measured area, and the first
-global route must show that the channels route.
+that synthesis does not merge them back into one. The east band and the
+area east of the tag macros hold the APB side, background checker and
+fault flops.
 
-Note that the area of this RTL is below the planning estimate. A trial
-synthesis (Yosys ``synth -flatten``, ``abc -D 7500`` mapped to the slow
-library, SRAMs as black boxes, no scan) gives these figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``STORE_ENTRIES``
-     - cells
-     - flops
-     - cell area (um2)
-   * - 6
-     - 17,299
-     - 3,865
-     - 340,878
-   * - 8
-     - 18,614
-     - 4,135
-     - 365,208
-   * - 12
-     - 21,436
-     - 4,711
-     - 417,900
-
-The cell counts include the 14 SRAM instances and the clock gates. One
-entry costs about 690 cells (12,800 um2), against 450 planned, mostly in
-the forwarding select, its 106 payload flops and the head select. The SRAM
-pin registers and the registered pass add about 420 flops that do not
-depend on the entries. With the 4,135 flops of 8 entries turned into scan
-flops (63.5 instead of 49.0 um2 each) the area at 8 entries is about
-0.43 mm2. At 47% and a 1150 um height this gives a width of 1614 um
-(1.40:1), below the 1.5 floor. The outline rules therefore conflict at
-this area, and the resolution (a lower utilization at 1.5:1, which is
-1725 um and 41%, or a wider east band) has to be decided at freeze from
-the flow's own synthesis, which maps with a different script.
+The outline follows from the cell area. The flow's netlist at
+``STORE_ENTRIES = 12``, with scan flops and before repair, measured
+544,835 um2 at the floorplan (run q1). At 47% that needs
+0.951 + 0.545 / 0.47 = 2.11 mm2 of core, which at the stack's 1152.90 um
+(rounded up to the row grid) is 1830.72 um wide, a ratio of 1.588:1. The
+macro field then ends at x = 1663.04 um and leaves an east band of
+177.8 um. ``flow/outline.tcl`` derives these figures from the macros'
+LEF and ``CELL_AREA_UM2``, and the outline is fixed again at RTL freeze
+from the frozen netlist's area. The ratio must stay between 1.5 and 1.7;
+if the measured area makes 1.6:1 taller than the stack, 1.6:1 is used.
+The first global route must show that the channels route.
 
 Pins. West pins, on Metal3 at about 1.9 um pitch, follow the order of the
 abutting core pair, north to south: main request then response, shadow
@@ -698,11 +674,12 @@ bit first. APB, ``irq`` and the fault outputs are on the east edge. Every
 north pin (clocks, resets, test) lies over the west band, west of
 x = 340 um, so it stays within the western 85% of both revisions and can
 be reached past the top macro row, which blocks the north edge from
-x = 340 um eastward. The south edge has no pins.
+x = 430 um eastward. The south edge has no pins.
 
 Revision B removes a full-height strip from the east edge, wide enough to
-take the same netlist from 47% to 54%: at the estimate,
-0.52 mm2 x (1 / 0.47 - 1 / 0.54) / 1150 um = 125 um, 7% of the width. West
+take the same netlist from 47% to 54%. At the measured 544,835 um2 that is
+0.545 mm2 x (1 / 0.47 - 1 / 0.54) / 1152.90 um = 130.1 um, 7% of the width,
+so the revision B core is 1700.64 um wide and its east band 47.7 um. West
 and north pins keep their positions and east pins keep their order on the
 new edge. The floorplan, pin and grid scripts take the die width as a
 variable and the east band absorbs the cut. It must keep at least 40 um;

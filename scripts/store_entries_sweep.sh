@@ -64,14 +64,15 @@ for n in $entries; do
   for f in $rtl_files; do
     copied="$copied $copy/rtl/$(basename "$f")"
   done
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+  verilator --binary --timing -j 2 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
     --top-module "$bench_top" $bench_inc -Mdir "$copy/obj" -o sim \
     $models $cells $copied $bench_files > "$copy/build.log" 2>&1 || {
       echo "store_entries_sweep: build failed at $n entries, see $copy/build.log" >&2
       exit 1
     }
   "$copy/obj/sim" +test=workload +period_ns=7.5 > "$copy/run.log" 2>&1 || true
-  if [ "$(tail -n 1 "$copy/run.log")" != "BENCH PASS" ]; then
+  # Verilator prints its own report after the bench's last line
+  if ! grep -qx "BENCH PASS" "$copy/run.log" || grep -q "BENCH FAIL" "$copy/run.log"; then
     echo "store_entries_sweep: workload failed at $n entries:" >&2
     grep -m 5 "BENCH FAIL" "$copy/run.log" >&2 || tail -n 5 "$copy/run.log" >&2
     exit 1
