@@ -5,7 +5,7 @@ SHELL := /bin/bash
 SIGNOFF := signoff run signoff/lsu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage model sweep
+.PHONY: all ci bench mutants coverage model sweep scan-sim reset-sim
 
 all: ci
 
@@ -29,5 +29,30 @@ model:
 sweep:
 	scripts/store_entries_sweep.sh --entries "6 12"
 
+# Scan shift through every chain of a flow netlist (the placed one unless
+# SCAN_NETLIST names another), after a copy with chain 3 opened has failed
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+SCAN_SIM_DIR = build/scan-sim/$(FLOW_RUN)
+scan-sim: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_SIM_DIR)
+	@if scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)/broken --break 3 > $(SCAN_SIM_DIR)/broken.log 2>&1; then \
+	  echo "scan-sim: chain 3 opened, but the shift passed"; exit 1; fi
+	@grep -q "SCAN SHIFT FAIL chain 3:" $(SCAN_SIM_DIR)/broken.log && [ $$(grep -c "SCAN SHIFT FAIL chain" $(SCAN_SIM_DIR)/broken.log) = 1 ] || \
+	  { echo "scan-sim: chain 3 opened, but not seen on chain 3 alone"; exit 1; }
+	@echo "scan-sim: chain 3 opened fails as it must"
+	scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)/shift
+
+# No control output unknown after both resets, after a copy of the RTL with
+# one reset removed has failed
+reset-sim:
+	mkdir -p build/reset-sim
+	@if scripts/reset_sim.sh build/reset-sim/dropped --drop-reset > build/reset-sim/dropped.log 2>&1; then \
+	  echo "reset-sim: a reset removed, but the simulation passed"; exit 1; fi
+	@grep -q "RESET SIM FAIL fault_uncorrectable:" build/reset-sim/dropped.log || \
+	  { echo "reset-sim: a reset removed, but fault_uncorrectable not seen"; exit 1; }
+	@echo "reset-sim: fault_uncorrectable without reset fails as it must"
+	scripts/reset_sim.sh build/reset-sim/design
+
 # the test command of CI
-ci: bench mutants flow-ci flow-cases
+ci: bench mutants flow-ci flow-cases scan-sim reset-sim

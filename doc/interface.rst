@@ -15,9 +15,10 @@ a "word" is one of its two 32-bit halves (word 0 holds bytes 0 to 3).
 Ports
 -----
 
-Every output comes from a flop, except ``scan_out`` and the constant AXI
-attributes (``LEN``, ``SIZE``, ``BURST``, ``CACHE``, ``PROT``, ``WLAST``),
-which are tied. ``N`` is the parameter ``STORE_ENTRIES``.
+Every output comes from a flop, except the constant AXI attributes
+(``LEN``, ``SIZE``, ``BURST``, ``CACHE``, ``PROT``, ``WLAST``), which are
+tied. ``scan_out`` is tied low in the RTL and comes from the last flop of
+its chain, through a buffer, in the layout. ``N`` is the parameter ``STORE_ENTRIES``.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,7 @@ which are tied. ``N`` is the parameter ``STORE_ENTRIES``.
      - 8, 8
      - in, out
      - 
-     - scan chains 0 to 6 on ``clk``, 7 on ``pclk``; ``scan_out`` is low in the RTL
+     - scan chains 0 to 6 on ``clk``, 7 on ``pclk``, stitched after placement; ``scan_out`` is low in the RTL
 
 AXI4 pins: ``axi_awaddr[31:0]``, ``axi_awlen[7:0]``, ``axi_awsize[2:0]``,
 ``axi_awburst[1:0]``, ``axi_awcache[3:0]``, ``axi_awprot[2:0]``,

@@ -523,13 +523,47 @@ in the interface table come from what each reset must clear:
   old acknowledge. Three ``pclk`` cycles (60 ns) cover it with margin,
   with ``clk`` running.
 
-Scan. Every flop becomes a scan flop in the flow. There are eight chains,
-``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 on ``clk`` and chain 7
-on ``pclk``, stitched by location, none ending on a synchronizer's first
-stage. In the RTL ``scan_out`` is tied low and ``scan_in`` is unused until
-the flow stitches the chains. ``scan_en`` is the test enable of every
-clock gate, and ``test_mode`` bypasses both reset synchronizers so that
-the reset pins are controlled from the port.
+Scan. Every flop becomes a scan flop at the floorplan, and the chains are
+stitched by location after global placement. There are eight chains, each
+from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk``
+flops and chain 7 the ``pclk`` flops, so no chain changes clock and no
+lockup latch is needed. The ``clk`` flops are split into seven groups of
+equal count by cutting their placement area in proportion, and each group
+is chained in a serpentine through bands along its longer side. A
+synchronizer's first stage never ends a chain, because ``scan_out`` would
+then carry a value that may be metastable in functional use. In the RTL
+``scan_out`` is tied low and ``scan_in`` is unused. The stitch replaces
+each tie cell with a buffer from the last flop of its chain and writes the
+chain order next to the placed database (``scan_chains.txt``). ``scan_en``
+is the test enable of every clock gate, and ``test_mode`` bypasses both
+reset synchronizers so that the reset pins are controlled from the port.
+
+Run s1 (``STORE_ENTRIES`` = 12) gave these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 3, 5
+     - ``clk``
+     - 675
+   * - 4, 6
+     - ``clk``
+     - 676
+   * - 7
+     - ``pclk``
+     - 115
+
+The chains are checked twice. The floorplan check of CI traces each chain
+from its port through buffers to its ``scan_out`` and fails on a flop of
+another clock, a flop on no chain, ``clk`` chains that differ by more than
+one flop, or a chain that ends on a first stage. ``make scan-sim`` shifts
+128 random bits through every chain of the placed netlist in Icarus, with
+``test_mode`` and ``scan_en`` high and the cells modeled from their
+Liberty functions, and compares each bit at ``scan_out`` after its chain's
+length. An unknown bit fails like a wrong one.
 
 Clock gating. ``lsu_clock_gate`` (``sg13g2_slgcp_1``) gates the payload of
 each held-store entry (one gate for address, strobes and TCM flag,

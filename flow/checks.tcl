@@ -36,25 +36,16 @@ foreach query $queries {
 }
 foreach miss $::misses { fail constraints "matches nothing: $miss" }
 
-# endpoints. The scan data inputs stay open until the chains are stitched and
-# are counted apart, not judged.
+# endpoints
 set report [file join $::env(LOG_DIR) checks_unconstrained.txt]
 check_setup -verbose -unconstrained_endpoints > $report
 set channel [open $report]
-set open_scan 0
 foreach line [split [read $channel] "\n"] {
   set pin [string trim $line]
   if {$pin eq "" || [string match "Warning:*" $pin]} continue
-  set sta_pin [sta::find_pin $pin]
-  set iterm [expr {$sta_pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $sta_pin]}]
-  if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SCD" && [$iterm getNet] eq "NULL"} {
-    incr open_scan
-    continue
-  }
   fail endpoints "unconstrained endpoint $pin"
 }
 close $channel
-puts "note: $open_scan scan data inputs wait for the chains and are not judged"
 
 # macros: fixed, inside the core, on the manufacturing grid, apart
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]

@@ -67,6 +67,14 @@ flow-cases:
 	@for check in pins keepouts blockages capture; do \
 	  grep -q "FAIL $$check" build/flow/case-floorplan_spoiled.log || { echo "case floorplan_spoiled: $$check passed"; exit 1; }; \
 	done
+	$(call expect_fail,$(MAKE) -f flow/flow.mk check-floorplan CHECK_EDIT=$(CURDIR)/tests/cases/chains_spoiled.tcl,chains_spoiled,chains)
+	@for item in 'chain 3 on clk' "on 'clk'" 'synchronizer first stage' 'on none' 'clk chains of'; do \
+	  grep -q "FAIL chains: .*$$item" build/flow/case-chains_spoiled.log || { echo "case chains_spoiled: $$item passed"; exit 1; }; \
+	done
+
+# netlist of the placed design, for the scan shift simulation
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(FLOW_OPENROAD) flow/netlist.tcl
 
 # layout and congestion pictures of a stage, for the run records
 PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb

@@ -85,3 +85,33 @@ proc plan_find_macro {block master stem} {
   }
   return [lindex $found 0]
 }
+
+# Scan chains: the clock port of each chain by index, and the synchronizer
+# first stages that must not drive scan_out
+set ::plan(chain_clocks) {clk clk clk clk clk clk clk pclk}
+set ::plan(first_stage) {*.stage1[$\[]*}
+
+# Clock port that reaches a clock pin through clock gates and buffers, or
+# an empty string for any other path
+proc plan_clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}

@@ -14,3 +14,5 @@ utl::info FLW 953 "$released held flops released"
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { $blockage setSoft }
 }
+
+source [file join [file dirname [info script]] stitch.tcl]

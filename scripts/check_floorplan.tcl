@@ -380,6 +380,81 @@ check scan [expr {$scan > 0 && ![llength $plain]}] "$scan scan flops, [llength $
 check scan [expr {[llength $gates] && [lsort -unique $gates] eq "sg13g2_slgcp_1"}] \
   "[llength $gates] clock gates of [lsort -unique $gates]"
 
+# scan chains: each from its scan_in to its scan_out, through buffers only,
+# on one clock, balanced, and never ending on a synchronizer's first stage
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend loads $iterm
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} { lappend loads {*}[scan_loads $output] }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend loads $bterm }
+  }
+  return $loads
+}
+set on_chain {}
+set lengths {}
+set index -1
+foreach clock $::plan(chain_clocks) {
+  incr index
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set last {}
+  set wrong {}
+  while 1 {
+    set loads [scan_loads $net]
+    set ports [lsearch -all -inline -glob $loads *dbBTerm]
+    set pins [lsearch -all -inline -glob $loads *dbITerm]
+    if {[llength $ports] + [llength $pins] != 1} {
+      lappend wrong "[llength $pins] scan inputs and [llength $ports] ports follow flop $length"
+      break
+    }
+    if {[llength $ports]} {
+      set end [[lindex $ports 0] getName]
+      if {$end ne "scan_out\[$index\]"} { lappend wrong "ends on $end" }
+      break
+    }
+    set inst [[lindex $pins 0] getInst]
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend wrong "reaches [$inst getName] of chain [dict get $on_chain [$inst getName]] again"
+      break
+    }
+    dict set on_chain [$inst getName] $index
+    set flop_clock [plan_clock_port [$inst findITerm CLK]]
+    if {$flop_clock ne $clock} { lappend wrong "[$inst getName] on '$flop_clock'" }
+    set last [$inst getName]
+    incr length
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend wrong "$last drives no net"
+      break
+    }
+  }
+  if {$last ne "" && [string match $::plan(first_stage) $last]} {
+    lappend wrong "ends on the synchronizer first stage $last"
+  }
+  check chains [expr {$length > 0 && ![llength $wrong]}] \
+    "chain $index on $clock, $length flops from scan_in\[$index\] [lrange $wrong 0 2]"
+  dict lappend lengths $clock $length
+}
+set missing {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $on_chain [$inst getName]]} { lappend missing [$inst getName] }
+}
+check chains [expr {![llength $missing]}] "[dict size $on_chain] flops on chains, [llength $missing] on none [lrange $missing 0 2]"
+dict for {clock counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  check chains [expr {$spread <= 1}] "$clock chains of $counts flops, a spread of $spread"
+}
+
 if {[llength $failures]} {
   puts "FLOORPLAN CHECK FAIL: [lsort -unique $failures]"
   exit 1

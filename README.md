@@ -29,7 +29,8 @@ trial-route overflows, about 1,000 of them in the channels.
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s (`FIGURE load_gbps`) | met |
 | cells at first synthesis | about 30,000 | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,348 after the timing restructure (run n12) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze | 1830.72 x 1152.90 um core (1.588:1) from the measured 544,835 um2 | trial outline; RTL not frozen |
-| pin sides, SRAM rows and orientations, routing layers, scan flops | as the floorplan plan | all held by `scripts/check_floorplan.tcl` | met at placement |
+| pin sides, SRAM rows and orientations, routing layers, scan flops and chains | as the floorplan plan | all held by `scripts/check_floorplan.tcl` | met at placement |
+| scan shift and reset | every chain shifts, no control output unknown after reset | 128 bits through each of the eight chains of run s1's placed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`) | met at placement |
 | constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass | met before routing |
 | testbench | every run passes | 12 of 12 runs pass, including the model-checking counterexamples | met |
 | mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control bar met | open, listed in `signoff/pending` |
@@ -50,12 +51,14 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: `signoff run --only lock,design,bench` and `--only mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, and each flow check on its bad input |
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench` and `--only mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, each flow check on its bad input, and the scan and reset simulations |
 | `make bench` | the testbench runs through `signoff` |
 | `make mutants`, `make coverage` | the sign-off tool's mutant and coverage checks |
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
 | `make flow-place`, `make flow-grt` | the flow to placement or global route, in `build/flow/main` |
+| `make scan-sim` | shifts a pattern through the eight scan chains of the placed netlist (`SCAN_NETLIST` names another), after a copy with one chain opened has failed |
+| `make reset-sim` | four-state simulation of the RTL in which no control output may be unknown after both resets, after a copy with one reset removed has failed |
 
 `build/` holds every generated file and may be a link to a cache folder.
 
@@ -81,4 +84,10 @@ sign-off.
   store's value without an error, where the models' rule 13 expects an error
   until a whole-word store.
 - `make sweep` (the workload at 6 and 12 entries) has no recorded run yet.
+- `make reset-sim` runs Icarus on a copy of the RTL without its concurrent
+  assertions and with `held_check` of `lsu_pipe` flattened to 14 bits,
+  because Icarus 13 parses neither. The copy fails when either edit no
+  longer applies.
+- The scan chains add about 108 mm of wire (run s1), and no route has been
+  run with them yet.
 - Coverage has not been measured.
