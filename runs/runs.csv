@@ -34,3 +34,4 @@ m12,lsu STORE_ENTRIES=12 (RTL grouped by channel),synthesis,25054,,,,,,,,synthes
 q7,lsu STORE_ENTRIES=12 (netlist of run m12) with the flow as committed,CI path and trial route of the placement,25054,-6.582,-4410.673,-0.758,11202,,597270,47.3,q6.rst
 q8,as q7 with the SRAM input flops at the west band's edge,trial route of the placement,25054,-5.26,-6798.27,,25246,,,47.3,q6.rst
 s1,lsu STORE_ENTRIES=12 (netlist of run m12) with the scan chains stitched,CI path and both simulations,25054,-6.546,-4378.920,-0.713,,,597908,47.3,s1.rst
+f2,lsu STORE_ENTRIES=12 (netlist of run m12) with channel fences in global placement,trial route of the placement,25054,-9.179,-9104.892,-0.758,72889,,592512,47.3,f2.rst
