@@ -37,3 +37,17 @@ tie repair put them, beside the SRAM pins.
 The ratio of revision B falls under the 1.5 that the floorplan rules give
 for revision A. The check applies only the height rule once the width is set.
 Not run: placement and routing of revision B.
+
+Run revb2: the width of the measured outline
+--------------------------------------------
+
+Once the outline followed the measured 544,835 um2 and a west band of
+420 um, revision B is 1700.64 um wide (``doc/plan.rst``, Floorplan). Run
+revb2 took the netlist of run q7 through the floorplan at that width::
+
+   make -f flow/flow.mk flow-floorplan FLOW_RUN=revb2 CORE_WIDTH=1700.64
+
+The die is 1720.80 x 1175.58 um, the SRAM rows stand where they stand in
+revision A (the field from x = 430.08 um to 1663.04 um), and the east band is
+47.7 um, above the 40 um that ``flow/outline.tcl`` requires. Placement and
+routing of revision B were not run.
