@@ -83,7 +83,6 @@ sign-off.
   is overwritten cleanly by the older store's drain, so later loads get that
   store's value without an error, where the models' rule 13 expects an error
   until a whole-word store.
-- `make sweep` (the workload at 6 and 12 entries) has no recorded run yet.
 - `make reset-sim` runs Icarus on a copy of the RTL without its concurrent
   assertions and with `held_check` of `lsu_pipe` flattened to 14 bits,
   because Icarus 13 parses neither. The copy fails when either edit no
