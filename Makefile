@@ -55,4 +55,4 @@ reset-sim:
 	scripts/reset_sim.sh build/reset-sim/design
 
 # the test command of CI
-ci: bench mutants flow-ci flow-cases scan-sim reset-sim
+ci: bench mutants coverage flow-ci flow-cases scan-sim reset-sim

@@ -393,6 +393,38 @@ task automatic bg_fill_other_way();
   clear_fault_counts();
 endtask
 
+// Write-backs under load traffic with one idle cycle in five: each read takes an idle cycle and
+// its write-back must wait for the next one, past the requests between them.
+task automatic bg_write_back_under_traffic();
+  sequence_start("bg_write_back_under_traffic");
+  for (int unsigned set = 0; set < 16; set++)
+    for (int unsigned t = 0; t < 4; t++)
+      issue(load(line_addr(56 + t, set)));
+  wait_quiet();
+  for (int unsigned k = 0; k < 8; k++) begin
+    inject(TARGET_DATA, 0, 3 * k + 1);
+    issue(store(line_addr(56 + k % 4, 2 * k, k % 4), rng.next64(), k % 2 ? 8'hF0 : 8'h0F));
+    wait_quiet(2);
+  end
+  exact_events = 0;
+  bg_enable(0);
+  for (int unsigned i = 0; i < 2400; i++)
+    issue(load(line_addr(56 + rng.below(4), rng.below(16), rng.below(4)), i % 5 == 0 ? 2 : 0));
+  wait_quiet();
+  clk_cycles(1200);
+  bg_disable();
+  clk_cycles(8);
+  model.background_sweep();
+  clear_counters();
+  clear_fault_counts();
+  exact_events = 1;
+  for (int unsigned i = 0; i < 64; i++)
+    issue(load(line_addr(56 + i % 4, i / 4, i % 4)));
+  wait_quiet();
+  check_faults("bg_write_back_under_traffic");
+  expect_counters("bg_write_back_under_traffic");
+endtask
+
 // counters saturate
 task automatic bg_count_saturates();
   sequence_start("bg_count_saturates");
@@ -412,5 +444,6 @@ task automatic test_bgcheck();
   fresh_start();
   bg_write_back_race();
   bg_fill_other_way();
+  bg_write_back_under_traffic();
   bg_count_saturates();
 endtask

@@ -332,6 +332,213 @@ task automatic response_flips();
   fresh_start();
 endtask
 
+// single-bit errors at every position of every data SRAM, each corrected by a load
+task automatic data_single_every_bit();
+  sequence_start("data_single_every_bit");
+  for (int unsigned way = 0; way < 4; way++)
+    issue(load(line_addr(36 + way, 44)));
+  wait_quiet();
+  for (int unsigned position = 0; position < 39; position++)
+    for (int unsigned sram = 0; sram < 8; sram++) begin
+      logic [31:0] addr;
+      logic [7:0] word_be;
+      addr = line_addr(36 + sram / 2, 44, (position + sram) % 4);
+      word_be = sram % 2 ? 8'hF0 : 8'h0F;
+      inject(TARGET_DATA, 0, position);
+      issue(store(addr, rng.next64(), word_be));
+      wait_quiet(2);
+      issue(load(addr, 0, position % 2 ? word_be : 8'hFF));
+      wait_quiet(2);
+    end
+  check_faults("data_single_every_bit");
+  expect_counters("data_single_every_bit");
+endtask
+
+// a double-bit error in each data SRAM refills the line into its own way
+task automatic data_double_every_sram();
+  int unsigned reads;
+  sequence_start("data_double_every_sram");
+  for (int unsigned sram = 0; sram < 8; sram++) begin
+    logic [31:0] addr;
+    logic [7:0] word_be;
+    addr = line_addr(36 + sram / 2, 44, (sram + 1) % 4);
+    word_be = sram % 2 ? 8'hF0 : 8'h0F;
+    if (sram < 4)
+      inject(TARGET_DATA, 1, 5 * sram, 32 + sram);
+    else
+      inject(TARGET_DATA, 1, 3 * sram, 3 * sram + 1);
+    issue(store(addr, rng.next64(), word_be));
+    wait_quiet(2);
+    reads = axi_reads;
+    issue(load(addr, 0, word_be));
+    wait_quiet(2);
+    if (axi_reads != reads + 1)
+      fail($sformatf("data_double_every_sram: %0d fills for a double-bit error in SRAM %0d, expected 1",
+                     axi_reads - reads, sram));
+    reads = axi_reads;
+    for (int unsigned way = 0; way < 4; way++)
+      issue(load(line_addr(36 + way, 44, sram % 4)));
+    wait_quiet(2);
+    if (axi_reads != reads)
+      fail($sformatf("data_double_every_sram: the refill after SRAM %0d lost another way of the set", sram));
+  end
+  check_faults("data_double_every_sram");
+  expect_counters("data_double_every_sram");
+endtask
+
+// Errors under held bytes: a byte store over the corrected byte or beside it, and a load while the
+// store is held. The pass counts depend on drain timing, so only the data, the response check
+// bits and the absence of uncorrectable events are judged.
+task automatic data_single_held_lanes();
+  sequence_start("data_single_held_lanes");
+  exact_events = 0;
+  for (int unsigned sram = 0; sram < 8; sram++)
+    for (int unsigned lane = 0; lane < 8; lane++) begin
+      logic [31:0] addr;
+      logic [7:0] word_be;
+      int unsigned error_lane;
+      addr = line_addr(36 + sram / 2, 44, lane % 4);
+      word_be = sram % 2 ? 8'hF0 : 8'h0F;
+      error_lane = lane / 2;
+      inject(TARGET_DATA, 0, 8 * error_lane + lane);
+      issue(store(addr, rng.next64(), word_be));
+      wait_quiet(2);
+      issue(store(addr, rng.next64(), 8'h01 << (4 * (sram % 2) + (error_lane + lane % 2) % 4)));
+      issue(load(addr, 0, word_be));
+      issue(load(addr, 1));
+      wait_quiet(2);
+    end
+  if (uncorrectable_rises != 0)
+    fail("data_single_held_lanes: fault_uncorrectable raised");
+  clear_counters();
+  clear_fault_counts();
+  exact_events = 1;
+endtask
+
+// single-bit errors at every position of the tag field, in every way; each line still hits
+task automatic tag_single_every_bit();
+  sequence_start("tag_single_every_bit");
+  for (int unsigned position = 0; position < 28; position++) begin
+    int unsigned reads;
+    for (int unsigned way = 0; way < 4; way++) begin
+      logic [31:0] line;
+      longint start;
+      line = line_addr(40 + way, position);
+      axi_next_fill_wait = 80;
+      reads = axi_reads;
+      issue(load(line));
+      start = cycle;
+      while (axi_reads == reads && cycle - start < 100)
+        @(posedge clk);
+      clk_cycles(4);
+      inject(TARGET_TAG, 0, position, 0, 0);
+      wait_quiet(2);
+      expect_inject_used("tag_single_every_bit");
+      model.set_tag_state(line, WORD_SINGLE);
+    end
+    reads = axi_reads;
+    for (int unsigned way = 0; way < 4; way++)
+      issue(load(line_addr(40 + way, position, way)));
+    wait_quiet(2);
+    if (axi_reads != reads)
+      fail($sformatf("tag_single_every_bit: a single-bit error at tag position %0d caused %0d fills", position,
+                     axi_reads - reads));
+  end
+  check_faults("tag_single_every_bit");
+  expect_counters("tag_single_every_bit");
+endtask
+
+// single-bit errors at every position of every TCM SRAM, each corrected by a load
+task automatic tcm_single_every_bit();
+  sequence_start("tcm_single_every_bit");
+  for (int unsigned position = 0; position < 39; position++)
+    for (int unsigned sram = 0; sram < 4; sram++) begin
+      logic [31:0] addr;
+      logic [7:0] word_be;
+      addr = tcm_addr(256 * (sram / 2) + 130 + position);
+      word_be = sram % 2 ? 8'hF0 : 8'h0F;
+      inject(TARGET_TCM, 0, position);
+      issue(store(addr, rng.next64(), word_be));
+      wait_quiet(2);
+      issue(load(addr, 0, word_be));
+      wait_quiet(2);
+    end
+  check_faults("tcm_single_every_bit");
+  expect_counters("tcm_single_every_bit");
+endtask
+
+// TCM errors under held bytes, as data_single_held_lanes
+task automatic tcm_single_held_lanes();
+  sequence_start("tcm_single_held_lanes");
+  exact_events = 0;
+  for (int unsigned sram = 0; sram < 4; sram++)
+    for (int unsigned lane = 0; lane < 8; lane++) begin
+      logic [31:0] addr;
+      logic [7:0] word_be;
+      int unsigned error_lane;
+      addr = tcm_addr(256 * (sram / 2) + 170 + lane);
+      word_be = sram % 2 ? 8'hF0 : 8'h0F;
+      error_lane = lane / 2;
+      issue(store(addr, rng.next64(), 8'hFF));
+      wait_quiet(2);
+      inject(TARGET_TCM, 0, 8 * error_lane + lane);
+      issue(store(addr, rng.next64(), word_be));
+      wait_quiet(2);
+      issue(store(addr, rng.next64(), 8'h01 << (4 * (sram % 2) + (error_lane + lane % 2) % 4)));
+      issue(load(addr, 0, word_be));
+      issue(load(addr, 1));
+      wait_quiet(2);
+    end
+  if (uncorrectable_rises != 0)
+    fail("tcm_single_held_lanes: fault_uncorrectable raised");
+  clear_counters();
+  clear_fault_counts();
+  exact_events = 1;
+endtask
+
+// A load repeated after an uncorrectable tag in another way keeps its own strobes: the repeat
+// judges only the words that they use, so a double-bit error in the other word is ignored and
+// one in a used word refills the line.
+task automatic tag_retry_used_words();
+  sequence_start("tag_retry_used_words");
+  release_capture();
+  for (int unsigned variant = 0; variant < 4; variant++) begin
+    axi_error_plan plan;
+    logic [31:0] line;
+    logic [7:0] load_be;
+    int unsigned error_word;
+    int unsigned reads;
+    int unsigned set;
+    set = 50 + variant;
+    line = line_addr(46, set);
+    load_be = variant[0] ? 8'hF0 : 8'h0F;
+    error_word = variant[1];
+    issue(load(line));
+    wait_quiet();
+    inject(TARGET_DATA, 1, 7 + variant, 21);
+    issue(store(line + 8, rng.next64(), error_word ? 8'hF0 : 8'h0F));
+    wait_quiet();
+    inject(TARGET_TAG, 1, 1 + variant, 12);
+    plan.number = axi_reads;
+    plan.beat = 3;
+    plan.resp = 2'b10;
+    axi_read_errors.push_back(plan);
+    issue(load(line_addr(47, set)));
+    wait_quiet();
+    expect_inject_used("tag_retry_used_words");
+    reads = axi_reads;
+    issue(load(line + 8, 0, load_be));
+    wait_quiet();
+    if (axi_reads - reads != (variant[0] == variant[1] ? 1 : 0))
+      fail($sformatf("tag_retry_used_words: strobes %h with a double-bit error in word %0d gave %0d fills",
+                     load_be, error_word, axi_reads - reads));
+    issue(load(line + 8));
+    wait_quiet();
+  end
+  check_faults("tag_retry_used_words");
+  expect_counters("tag_retry_used_words");
+endtask
+
 task automatic test_ecc();
   axi_random();
   clear_counters();
@@ -346,6 +553,12 @@ task automatic test_ecc();
   tag_single_valid_line();
   fresh_start();
   response_flips();
+  data_single_every_bit();
+  data_double_every_sram();
+  data_single_held_lanes();
+  tag_retry_used_words();
+  fresh_start();
+  tag_single_every_bit();
 endtask
 
 task automatic test_tcm();
@@ -358,6 +571,8 @@ task automatic test_tcm();
   tcm_errors();
   tcm_clear_from_bad_words();
   tcm_store_then_use();
+  tcm_single_every_bit();
+  tcm_single_held_lanes();
   sequence_start("tcm_random");
   tcm_clear(0, 128);
   random_traffic(1500, 128, 2, 3);

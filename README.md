@@ -33,7 +33,8 @@ trial-route overflows, about 1,000 of them in the channels.
 | scan shift and reset | every chain shifts, no control output unknown after reset | 128 bits through each of the eight chains of run s1's placed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`) | met at placement |
 | constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass | met before routing |
 | testbench | every run passes | 12 of 12 runs pass, including the model-checking counterexamples | met |
-| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control bar met | open, listed in `signoff/pending` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`make mutants`) | met |
+| coverage | 90% of lines and of branches | 99.36% of lines, 98.78% of branches (`make coverage`) | met |
 | static IR drop | 3% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
@@ -51,7 +52,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: `signoff run --only lock,design,bench` and `--only mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, each flow check on its bad input, and the scan and reset simulations |
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`, the flow through placement with its checks, `signoff run --early` on the placed database, each flow check on its bad input, and the scan and reset simulations |
 | `make bench` | the testbench runs through `signoff` |
 | `make mutants`, `make coverage` | the sign-off tool's mutant and coverage checks |
 | `make model` | the Murphi models (outside CI, about six minutes) |
@@ -89,4 +90,17 @@ sign-off.
   longer applies.
 - The scan chains add about 108 mm of wire (run s1), and no route has been
   run with them yet.
-- Coverage has not been measured.
+- Mutant 1 (a bit of the saturation constant of the recovered-error
+  counter) survives: saturation takes 65,535 recovered errors, about
+  2.6 million cycles, beyond the bench's time. Mutant 10 (the clock pin of
+  one pseudo-LRU clock gate inverted) survives too. The flops then take the
+  same update half a cycle early, which should change no output, but the
+  mutant check's proof did not settle it.
+- The reference model applies a partial store when the store responds. A
+  load accepted while that store is held reads the old word with its
+  correctable error, so the model predicts too few correctable events for
+  that case. The two held-lane error sequences therefore judge the data, the
+  response check bits and the absence of uncorrectable events, not the
+  counters.
+- The pseudo-LRU order is not specified at the ports, so the bench does not
+  check it.
