@@ -83,6 +83,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 
 # finishing
 # Fill without decap cells, which break rule M1.b of the kit's deck

@@ -36,3 +36,4 @@ q8,as q7 with the SRAM input flops at the west band's edge,trial route of the pl
 s1,lsu STORE_ENTRIES=12 (netlist of run m12) with the scan chains stitched,CI path and both simulations,25054,-6.546,-4378.920,-0.713,,,597908,47.3,s1.rst
 f2,lsu STORE_ENTRIES=12 (netlist of run m12) with channel fences in global placement,trial route of the placement,25054,-9.179,-9104.892,-0.758,72889,,592512,47.3,f2.rst
 revb2,lsu STORE_ENTRIES=12 (netlist of run m12) at CORE_WIDTH=1700.64,floorplan,25054,,,,,,,54.0,revb.rst
+g1,lsu STORE_ENTRIES=12 (placement of run q7) routed with TopMetal1 closing the layer range,trial route of the placement,25054,,,,2199,,597270,47.3,g1.rst
