@@ -95,10 +95,10 @@ behind it are replayed.
        edge 1.
    * - M
      - 1 to 2
-     - SRAM clock to output. The request's doubleword address is compared
-       with every held store older than it, the youngest matching byte is
-       chosen per lane, and the bytes and their strobes are registered at
-       edge 2.
+     - SRAM clock to output. The youngest held store older than the request
+       that matches each byte lane was chosen in A and registered at edge 1,
+       so M only reads those bytes, and they are registered with their
+       strobes at edge 2. The tag set's pseudo-LRU tree is read here too.
    * - D
      - 2 to 3
      - Capture registers beside each SRAM (loaded at edge 2) feed the
@@ -194,9 +194,13 @@ Forwarding. A request's set of older entries is the valid vector at its
 acceptance, and bits are cleared as entries are freed while the request
 waits in A, M, D, the replay queue or the miss unit. An entry cannot be
 freed and reallocated without first clearing the bit, so a younger store
-reusing the entry is never seen. The match in M uses these bits, and the
-matched bytes are registered at edge 2, so a drain or release after M
-cannot change the result.
+reusing the entry is never seen. The match uses these bits in A: the
+request's address is compared with the entries of its set, less any entry
+freed at edge 1, and the youngest matching entry of each byte lane is
+registered at edge 1. An entry of the set keeps its address, its strobes
+and the bytes under them until it is freed, so M reads the same bytes that
+a match in M would choose. The bytes are registered at edge 2, so a drain
+or release after M cannot change the result.
 
 Pass through D. A store reads the tags, and reads data only for a word
 that its strobes cover in part. In D it finds the hit way (or the TCM),
@@ -679,13 +683,17 @@ Since no vertical wire crosses an SRAM row, a net between two channels has
 to turn through the west band, so the RTL gives each channel results of
 its own. Channels 1 and 2 each select the hit way among their two ways
 (word, check bits, error flags), channel 3 selects the TCM half, and each
-gives zero when it does not hold the word. The three results are ORed in
-the west band and merged there with the held bytes. Only the four hit
-selects (from the tag channel) and the four way selects of the background
-checker enter a data channel from outside the west band. The held lanes of
-the request in D and the data pin registers are repeated for each channel.
+gives zero in a byte lane that it does not hold or that a held store
+replaces. The three results and the held bytes are then simply ORed in the
+west band, and the error flags cover only the words that the request uses.
+Only the four hit selects (from the tag channel) and the four way selects
+of the background checker enter a data channel from outside the west band.
+The held lanes and used words of the request in D and the data pin
+registers are repeated for each channel.
 Registers that repeat another's value carry the ``keep`` attribute, so
-that synthesis does not merge them back into one. The east band and the
+that synthesis does not merge them back into one, and so do the channels'
+results, so that it does not fold the OR of the west band into gates of
+one channel. The east band and the
 area east of the tag macros hold the APB side, background checker and
 fault flops.
 

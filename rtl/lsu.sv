@@ -232,6 +232,7 @@ module lsu #(
   logic [1:0][31:0]   data_wdata;
   logic [1:0]         data_wdata_words;
   logic [7:0]         held_lanes;
+  logic [1:0]         used_words;
   logic [1:0][63:0]   data_word;
   logic [1:0][13:0]   data_check;
   logic [1:0][1:0]    data_single;
@@ -246,6 +247,7 @@ module lsu #(
   logic [3:0]         tag_value_ways;
   logic [31:11]       tag_compare;
   logic [3:0]         tag_select;
+  logic               tag_hit;
   logic [3:0]         tag_single;
   logic [3:0]         tag_double;
   logic [3:0]         tag_valid;
@@ -379,6 +381,7 @@ module lsu #(
     .data_wdata           (data_wdata),
     .data_wdata_words     (data_wdata_words),
     .held_lanes           (held_lanes),
+    .used_words           (used_words),
     .data_word            (data_word),
     .data_check           (data_check),
     .data_single          (data_single),
@@ -391,6 +394,7 @@ module lsu #(
     .tag_value_ways       (tag_value_ways),
     .tag_compare          (tag_compare),
     .tag_select           (tag_select),
+    .tag_hit              (tag_hit),
     .tag_single           (tag_single),
     .tag_double           (tag_double),
     .tag_valid            (tag_valid),
@@ -503,6 +507,7 @@ module lsu #(
     .write_seen  (data_write_seen),
     .write_set   (data_write_set),
     .held_next   (held_lanes),
+    .used_next   (used_words),
     .select      (tag_select),
     .word        (data_word),
     .check       (data_check),
@@ -532,6 +537,7 @@ module lsu #(
     .write_set       (tag_write_set),
     .compare_next    (tag_compare),
     .select          (tag_select),
+    .hit_any         (tag_hit),
     .single          (tag_single),
     .double          (tag_double),
     .valid           (tag_valid),
@@ -556,6 +562,7 @@ module lsu #(
     .inject_mask (inject_word_mask),
     .inject_used (inject_tcm_used),
     .held_next   (held_lanes),
+    .used_next   (used_words),
     .word        (tcm_word),
     .check       (tcm_check),
     .single      (tcm_single),

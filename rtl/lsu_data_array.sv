@@ -1,9 +1,10 @@
 // Data array: four ways of even and odd 32-bit words, each stored with its
 // seven check bits. Ways 0 and 1 face channel 1 and ways 2 and 3 channel 2,
 // so every SRAM input comes from pin flops of its own channel and the D stage
-// gives one result per channel: the word of the hit way, its check bits built
-// from per-byte parts, and its error flags. The pipeline combines the two
-// results with the TCM's in the west band.
+// gives one result per channel: the word of the hit way in the lanes that no
+// held store replaces, its check bits built from per-byte parts, and its
+// error flags. The pipeline combines the two results with the TCM's and the
+// held bytes in the west band.
 
 module lsu_data_array (
   input  logic             clk,
@@ -26,14 +27,22 @@ module lsu_data_array (
   output logic             write_seen,
   output logic [5:0]       write_set,
 
-  // held lanes of the request in M
+  // held lanes and used words of the request in M
   input  logic [7:0]       held_next,
+  input  logic [1:0]       used_next,
 
-  // D stage, one result per channel: index 0 for ways 0 and 1, 1 for ways 2 and 3
+  // D stage, one result per channel: index 0 for ways 0 and 1, 1 for ways 2
+  // and 3, with the errors of the used words of the hit way. The results
+  // are kept as nets, so that synthesis cannot fold the pipeline's OR of
+  // the channels into gates of one channel.
   input  logic [3:0]       select,
+  (* keep *)
   output logic [1:0][63:0] word,
+  (* keep *)
   output logic [1:0][13:0] check,
+  (* keep *)
   output logic [1:0][1:0]  single,
+  (* keep *)
   output logic [1:0][1:0]  double,
 
   // background checker, D stage
@@ -45,6 +54,7 @@ module lsu_data_array (
 );
 
   localparam lsu_ecc_pkg::hsiao_matrix_t ROWS = lsu_ecc_pkg::hsiao_rows(32, 7);
+  localparam logic [127:0] CORRECTABLE = lsu_ecc_pkg::correctable(ROWS);
 
   // write words: the even word takes the injection when both are written
   logic [1:0][6:0]  write_check;
@@ -238,13 +248,16 @@ module lsu_data_array (
     .read_data  (read_data[7])
   );
 
-  // held lanes, one flop set per channel
-  logic [1:0][7:0] held_q;
+  // lanes that no held store replaces and words whose errors count, one
+  // flop set per channel
+  logic [1:0][7:0] open_q;
+  logic [1:0][1:0] used_q;
 
-  for (genvar p = 0; p < 2; p++) begin : g_held
+  for (genvar p = 0; p < 2; p++) begin : g_open
     (* keep *)
     always_ff @(posedge clk) begin
-      held_q[p] <= held_next;
+      open_q[p] <= ~held_next;
+      used_q[p] <= used_next;
     end
   end
 
@@ -255,51 +268,61 @@ module lsu_data_array (
   logic [7:0]       sram_double;
 
   for (genvar i = 0; i < 8; i++) begin : g_decode
-    logic [7:0]      held;
+    logic [3:0]      open;
     logic [31:0]     raw;
-    logic [31:0]     flip;
-    logic [31:0]     open_bits;
+    logic [6:0]      stored;
     logic [3:0][6:0] part;
     logic [6:0]      syndrome;
+    logic [31:0]     flip;
+    logic [3:0]      fixed;
+    logic            open_fixed;
     logic [6:0]      open_part;
 
-    assign held = held_q[i / 4];
+    assign open = open_q[i / 4][4 * (i % 2) +: 4];
     assign raw = capture[i][31:0];
+    assign stored = capture[i][38:32];
 
-    lsu_ecc_dec #(
-      .DATA_BITS  (32),
-      .CHECK_BITS (7)
-    ) u_dec (
-      .data         (raw),
-      .check        (capture[i][38:32]),
-      .corrected    (corrected[i]),
-      .single_error (sram_single[i]),
-      .double_error (sram_double[i])
-    );
-
-    // Check bits are XOR-linear in the bytes, so the bytes that reach the
-    // response are summed from the raw parts, plus the syndrome when the
-    // corrected bit lies in one of them.
+    // parts of the check bits per raw byte, and the syndrome from them
     for (genvar b = 0; b < 4; b++) begin : g_byte
       for (genvar r = 0; r < 7; r++) begin : g_row
         assign part[b][r] = ^(raw[8*b +: 8] & ROWS[r * 64 + 8 * b +: 8]);
       end
-      assign open_bits[8*b +: 8] = {8{!held[4 * (i % 2) + b]}};
     end
 
-    assign syndrome = part[0] ^ part[1] ^ part[2] ^ part[3] ^ capture[i][38:32];
-    assign flip = corrected[i] ^ raw;
+    assign syndrome = (part[0] ^ part[1]) ^ (part[2] ^ part[3]) ^ stored;
+
+    // correction and error flags
+    for (genvar k = 0; k < 32; k++) begin : g_flip
+      assign flip[k] = (syndrome == lsu_ecc_pkg::column(ROWS, k));
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_fixed
+      assign fixed[b] = |flip[8*b +: 8];
+    end
+
+    assign corrected[i] = raw ^ flip;
+
+    // The flags look the syndrome up instead of ORing the flips, so that
+    // they are built beside the syndrome and not from gates spread along
+    // the word.
+    assign sram_single[i] = CORRECTABLE[syndrome];
+    assign sram_double[i] = (syndrome != '0) && !sram_single[i];
+
+    // Check bits are XOR-linear in the bytes, so the bytes that reach the
+    // response are summed from the raw parts, plus the syndrome when the
+    // corrected bit lies in one of them.
+    assign open_fixed = |(fixed & open);
 
     always_comb begin
       open_part = '0;
       for (int b = 0; b < 4; b++) begin
-        if (!held[4 * (i % 2) + b]) begin
+        if (open[b]) begin
           open_part = open_part ^ part[b];
         end
       end
     end
 
-    assign open_check[i] = open_part ^ ((|(flip & open_bits)) ? syndrome : 7'h0);
+    assign open_check[i] = open_part ^ (open_fixed ? syndrome : 7'h0);
   end
 
   // errors of each way, for the checker's judgment
@@ -313,12 +336,31 @@ module lsu_data_array (
     localparam int LOW = 2 * p;
     localparam int HIGH = 2 * p + 1;
 
-    assign word[p] = ({64{select[LOW]}} & {corrected[2*LOW + 1], corrected[2*LOW]})
-                   | ({64{select[HIGH]}} & {corrected[2*HIGH + 1], corrected[2*HIGH]});
-    assign check[p] = ({14{select[LOW]}} & {open_check[2*LOW + 1], open_check[2*LOW]})
-                    | ({14{select[HIGH]}} & {open_check[2*HIGH + 1], open_check[2*HIGH]});
-    assign single[p] = ({2{select[LOW]}} & sram_single[2*LOW +: 2]) | ({2{select[HIGH]}} & sram_single[2*HIGH +: 2]);
-    assign double[p] = ({2{select[LOW]}} & sram_double[2*LOW +: 2]) | ({2{select[HIGH]}} & sram_double[2*HIGH +: 2]);
+    // The hit selects arrive late, so each is joined with the open flag of
+    // every byte lane first (and with that of any lane for the check bits
+    // of a word, which are zero when no lane is open), and the joined
+    // selects are kept apart. Each then drives eight bits, not 78.
+    for (genvar b = 0; b < 8; b++) begin : g_lane
+      (* keep *) logic pick_low;
+      (* keep *) logic pick_high;
+
+      assign pick_low = select[LOW] && open_q[p][b];
+      assign pick_high = select[HIGH] && open_q[p][b];
+      assign word[p][8*b +: 8] = ({8{pick_low}} & corrected[2*LOW + b / 4][8*(b % 4) +: 8])
+                               | ({8{pick_high}} & corrected[2*HIGH + b / 4][8*(b % 4) +: 8]);
+    end
+
+    for (genvar w = 0; w < 2; w++) begin : g_check
+      (* keep *) logic pick_low;
+      (* keep *) logic pick_high;
+
+      assign pick_low = select[LOW] && (|open_q[p][4*w +: 4]);
+      assign pick_high = select[HIGH] && (|open_q[p][4*w +: 4]);
+      assign check[p][7*w +: 7] = ({7{pick_low}} & open_check[2*LOW + w]) | ({7{pick_high}} & open_check[2*HIGH + w]);
+    end
+
+    assign single[p] = used_q[p] & (({2{select[LOW]}} & sram_single[2*LOW +: 2]) | ({2{select[HIGH]}} & sram_single[2*HIGH +: 2]));
+    assign double[p] = used_q[p] & (({2{select[LOW]}} & sram_double[2*LOW +: 2]) | ({2{select[HIGH]}} & sram_double[2*HIGH +: 2]));
 
     assign bg_word[p] = ({64{bg_select[LOW]}} & {corrected[2*LOW + 1], corrected[2*LOW]})
                       | ({64{bg_select[HIGH]}} & {corrected[2*HIGH + 1], corrected[2*HIGH]});

@@ -31,4 +31,27 @@ package lsu_ecc_pkg;
     return rows;
   endfunction
 
+  // column of a data bit, as the syndrome of an error in that bit
+  function automatic logic [6:0] column(input hsiao_matrix_t rows, input int bit_index);
+    logic [6:0] result;
+    for (int row = 0; row < 7; row++) begin
+      result[row] = rows[row * 64 + bit_index];
+    end
+    return result;
+  endfunction
+
+  // syndromes of one corrected error, (39,32) code: a data column or a
+  // single check bit
+  function automatic logic [127:0] correctable(input hsiao_matrix_t rows);
+    logic [127:0] result;
+    result = '0;
+    for (int row = 0; row < 7; row++) begin
+      result[1 << row] = 1'b1;
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      result[column(rows, bit_index)] = 1'b1;
+    end
+    return result;
+  endfunction
+
 endpackage

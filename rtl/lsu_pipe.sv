@@ -1,8 +1,8 @@
-// Request pipeline: A (request register, SRAM pins), M (SRAM read,
-// held-store match), D (correction, tag compare, merge and every decision)
-// and R (response register with its check bits). The use of every SRAM is
-// decided in the cycle before A from the port, the replay queue and the
-// flops of the other sources, and is loaded into the pin flops of the
+// Request pipeline: A (request register, SRAM pins, held-store match),
+// M (SRAM read, held bytes), D (correction, tag compare, merge and every
+// decision) and R (response register with its check bits). The use of every
+// SRAM is decided in the cycle before A from the port, the replay queue and
+// the flops of the other sources, and is loaded into the pin flops of the
 // arrays at the edge that loads A. The pipeline never stalls: a cache
 // request that cannot finish in D stops there, the three requests behind it
 // are cancelled into the replay queue one cycle later, and they are reissued
@@ -103,8 +103,10 @@ module lsu_pipe #(
   output logic               bg_pass,
   output logic               bg_count,
 
-  // held lanes of the request in M, for the check bits in D
+  // held lanes of the request in M, for the check bits in D, and the words
+  // whose errors count, judged in D
   output logic [7:0]         held_lanes,
+  output logic [1:0]         used_words,
 
   // data array: accesses at the next edge, then one result per channel in D
   output logic [7:0]         data_read,
@@ -126,6 +128,7 @@ module lsu_pipe #(
   output logic [3:0]         tag_value_ways,
   output logic [31:11]       tag_compare,
   input  logic [3:0]         tag_select,
+  input  logic               tag_hit,
   input  logic [3:0]         tag_single,
   input  logic [3:0]         tag_double,
   input  logic [3:0]         tag_valid,
@@ -225,6 +228,7 @@ module lsu_pipe #(
   logic               d_we;
   logic [7:0]         d_be;
   logic [IW-1:0]      d_id;
+  logic               d_tcm;
   logic [ENTRIES-1:0] d_older;
   logic               d_retried;
   logic [63:0]        d_held_data;
@@ -388,7 +392,7 @@ module lsu_pipe #(
       q_id <= {a_id, m_id, d_id};
       q_older <= {a_older & ~sb_free, m_older & ~sb_free, d_older & ~sb_free};
       q_retried <= {a_retried, m_retried, d_retried};
-      q_tcm <= {is_tcm(a_address[31:12]), is_tcm(m_address[31:12]), is_tcm(d_address[31:12])};
+      q_tcm <= {is_tcm(a_address[31:12]), is_tcm(m_address[31:12]), d_tcm};
       q_words <= {words_read(a_we, a_be), words_read(m_we, m_be), words_read(d_we, d_be)};
     end else begin
       for (int i = 0; i < 3; i++) begin
@@ -525,6 +529,10 @@ module lsu_pipe #(
   assign tcm_wdata = sb_drain_data;
   assign tcm_wdata_words = sb_drain_words;
 
+  // held-store match, chosen in A and read out in M
+  assign sb_match_address = a_address;
+  assign sb_match_older = a_older;
+
   // ---------------------------------------------------------------------
   // M stage
 
@@ -557,8 +565,6 @@ module lsu_pipe #(
     m_retried <= a_retried;
   end
 
-  assign sb_match_address = m_address;
-  assign sb_match_older = m_older;
   assign tag_compare = m_address[31:11];
 
   // ---------------------------------------------------------------------
@@ -576,6 +582,7 @@ module lsu_pipe #(
 
   always_ff @(posedge clk) begin
     d_address <= m_address;
+    d_tcm <= is_tcm(m_address[31:12]);
     d_we <= m_we;
     d_be <= m_be;
     d_id <= m_id;
@@ -588,39 +595,40 @@ module lsu_pipe #(
   // channels, and this set serves the west band alone.
   assign held_lanes = m_valid ? sb_match_strobe : 8'h00;
 
+  // A word is used when the access takes at least one byte of it from the
+  // SRAM. The channels register this with their captures and judge the
+  // errors of used words only.
+  for (genvar w = 0; w < 2; w++) begin : g_use
+    logic [3:0] own;
+    logic [3:0] held;
+    logic       partial;
+    assign own = m_be[4*w +: 4];
+    assign held = held_lanes[4*w +: 4];
+    assign partial = (own != 4'h0) && (own != 4'hF);
+    assign used_words[w] = m_we ? (partial && (|(~own & ~held))) : (|(own & ~held));
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     d_held_strobe <= held_lanes;
   end
 
   logic       d_request;
-  logic       d_tcm;
   logic       d_cache;
   logic [1:0] touched;
-  logic [1:0] used;
 
   assign d_request = d_valid && !stop_cancel;
-  assign d_tcm = is_tcm(d_address[31:12]);
   assign d_cache = d_request && !d_tcm;
 
-  // A word is used when the access takes at least one byte of it from the SRAM.
-  for (genvar w = 0; w < 2; w++) begin : g_use
-    logic [3:0] own;
-    logic [3:0] held;
-    logic       partial;
-    assign own = d_be[4*w +: 4];
-    assign held = d_held_strobe[4*w +: 4];
-    assign partial = (own != 4'h0) && (own != 4'hF);
-    assign touched[w] = (own != 4'h0);
-    assign used[w] = d_we ? (partial && (|(~own & ~held))) : (|(own & ~held));
+  for (genvar w = 0; w < 2; w++) begin : g_touch
+    assign touched[w] = (d_be[4*w +: 4] != 4'h0);
   end
 
-  // cache outcome; the tag select is one-hot, the lowest hitting way
+  // cache outcome; the tag select is one-hot, the lowest hitting way, and
+  // the channels report errors of the used words of that way only
   logic       tag_bad;
   logic       hit;
   logic [1:0] hit_way;
-  logic [1:0] hit_single;
-  logic [1:0] hit_double;
   logic       data_bad;
   logic       data_fixed;
   logic       retry;
@@ -629,13 +637,10 @@ module lsu_pipe #(
   logic [1:0] victim;
 
   assign tag_bad = |tag_double;
-  assign hit = |tag_select;
+  assign hit = tag_hit;
   assign hit_way = {tag_select[2] || tag_select[3], tag_select[1] || tag_select[3]};
-  assign hit_single = data_single[0] | data_single[1];
-  assign hit_double = data_double[0] | data_double[1];
-
-  assign data_bad = |(hit_double & used);
-  assign data_fixed = |(hit_single & used);
+  assign data_bad = |(data_double[0] | data_double[1]);
+  assign data_fixed = |(data_single[0] | data_single[1]);
 
   assign retry = d_cache && tag_bad && !d_retried;
   assign fill = d_cache && !retry && !d_we && (!hit || data_bad);
@@ -679,24 +684,25 @@ module lsu_pipe #(
   logic tcm_bad;
   logic tcm_fixed;
 
-  assign tcm_bad = |(tcm_double & used);
-  assign tcm_fixed = |(tcm_single & used);
+  assign tcm_bad = |tcm_double;
+  assign tcm_fixed = |tcm_single;
 
   // merge of the held bytes into the corrected word, with the check bits
   // of the held bytes added to those of the SRAM bytes around them. Each
-  // channel gives zero unless it holds the word, so the three are ORed here.
-  logic [63:0]       sram_word;
-  logic [13:0]       sram_check;
-  logic [63:0]       merged;
+  // channel gives zero outside its word and in the held lanes, so the three
+  // results and the held bytes are simply ORed here.
+  logic [63:0]       held_bytes;
   logic [1:0][6:0]   held_check;
-  logic [13:0]       merged_check;
 
-  assign sram_word = data_word[0] | data_word[1] | tcm_word;
-  assign sram_check = data_check[0] | data_check[1] | tcm_check;
-
-  for (genvar b = 0; b < 8; b++) begin : g_merge
-    assign merged[8*b +: 8] = d_held_strobe[b] ? d_held_data[8*b +: 8] : sram_word[8*b +: 8];
+  for (genvar b = 0; b < 8; b++) begin : g_held
+    assign held_bytes[8*b +: 8] = d_held_strobe[b] ? d_held_data[8*b +: 8] : 8'h00;
   end
+
+  logic [63:0]       merged;
+  logic [13:0]       sram_check;
+
+  assign merged = data_word[0] | data_word[1] | tcm_word | held_bytes;
+  assign sram_check = data_check[0] | data_check[1] | tcm_check;
 
   always_comb begin
     held_check = '0;
@@ -708,8 +714,6 @@ module lsu_pipe #(
     end
   end
 
-  assign merged_check = sram_check ^ {held_check[1], held_check[0]};
-
   // the store's own pass
   logic store_write;
 
@@ -720,7 +724,7 @@ module lsu_pipe #(
   assign sb_pass_words = store_write ? touched : 2'b00;
   assign sb_pass_data = merged;
 
-  assign plru_set = d_address[10:5];
+  assign plru_set = m_address[10:5];
   assign bg_pass = d_bg;
   assign bg_count = a_new;
 
@@ -742,16 +746,19 @@ module lsu_pipe #(
 
   logic        respond;
   logic        respond_err;
-  logic        respond_zero;
   logic        r_load;
   logic        r_err;
-  logic [63:0] r_data;
-  logic [13:0] r_check;
   logic [13:0] fill_check;
+  logic [77:0] inject_bits;
+  logic [77:0] early_bits;
+  logic [77:0] other_bits;
 
   assign respond = d_request && !retry && !fill;
-  assign respond_err = d_tcm && tcm_bad;
-  assign respond_zero = d_we || respond_err;
+
+  // The TCM judges only words that it read for the request in D, so an
+  // uncorrectable word there is always a TCM access, and the late error
+  // needs no address term on its way to the response select.
+  assign respond_err = tcm_bad;
 
   lsu_ecc_enc #(
     .DATA_BITS  (32),
@@ -771,21 +778,41 @@ module lsu_pipe #(
 
   assign r_load = respond || fill_rsp_valid;
   assign r_err = fill_rsp_valid ? fill_rsp_err : respond_err;
+  assign inject_response_used = inject_response && r_load;
 
-  always_comb begin
-    if (fill_rsp_valid) begin
-      r_data = fill_rsp_data;
-      r_check = fill_check;
-    end else if (respond_zero) begin
-      r_data = '0;
-      r_check = '0;
-    end else begin
-      r_data = merged;
-      r_check = merged_check;
+  // The register takes the merged word unless a fill beat answers or the
+  // response is zero (a store or an uncorrectable TCM word). Everything but
+  // the channels' results is known early in the cycle, so the held check
+  // bits and the injection are added ahead and the late words pass an OR, an
+  // XOR and a select.
+  //
+  // The select is late too, after the TCM's error flags, so it is built once
+  // per byte lane and once per check word, each from a store flag of its own
+  // (kept apart through synthesis). A single select would drive all 78 bits.
+  assign inject_bits = inject_response ? inject_mask : 78'h0;
+  assign early_bits = inject_bits ^ {held_check[1], held_check[0], 64'h0};
+  assign other_bits = inject_bits ^ (fill_rsp_valid ? {fill_check, fill_rsp_data} : 78'h0);
+
+  logic [9:0]            lane_we;
+  (* keep *) logic [9:0] lane_merge;
+
+  for (genvar l = 0; l < 10; l++) begin : g_lane_we
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_we[l] <= m_we;
     end
   end
 
-  assign inject_response_used = inject_response && r_load;
+  assign lane_merge = ~({10{fill_rsp_valid}} | lane_we | {10{respond_err}});
+
+  logic [77:0] merge_bits;
+
+  for (genvar b = 0; b < 8; b++) begin : g_merge_lane
+    assign merge_bits[8*b +: 8] = {8{lane_merge[b]}};
+  end
+
+  assign merge_bits[70:64] = {7{lane_merge[8]}};
+  assign merge_bits[77:71] = {7{lane_merge[9]}};
 
   // Data and check bits are loaded in every cycle, so that the late
   // decision to respond drives only the valid and error flops.
@@ -798,11 +825,7 @@ module lsu_pipe #(
     end else begin
       rsp_valid <= r_load;
       rsp_err <= r_load && r_err;
-      if (inject_response) begin
-        {rsp_check, rsp_data} <= {r_check, r_data} ^ inject_mask;
-      end else begin
-        {rsp_check, rsp_data} <= {r_check, r_data};
-      end
+      {rsp_check, rsp_data} <= (merge_bits & ({sram_check, merged} ^ early_bits)) | (~merge_bits & other_bits);
     end
   end
 

@@ -26,7 +26,7 @@ module lsu_store_buffer #(
   output logic [ENTRIES-1:0] entry_free,
   output logic               space_next,
 
-  // forwarding to the request in M
+  // forwarding: the request in A, its bytes in M
   input  logic [31:3]        match_address,
   input  logic [ENTRIES-1:0] match_older,
   output logic [63:0]        match_data,
@@ -187,11 +187,18 @@ module lsu_store_buffer #(
     assign entry_free[i] = valid[i] && checked[i] && passed[i] && (normal_done || retired);
   end
 
-  // forwarding: youngest matching byte among the entries older than the request
+  // Forwarding. The request's address and older set arrive in A, where the
+  // youngest matching entry of each byte is chosen and registered, so that
+  // M only reads the bytes. An entry of the set stays held, with its
+  // address, strobes and the bytes under them, until M is over, unless it
+  // is freed at the A-to-M edge, which the set drops here. So the result is
+  // the one a match in M would give.
   logic [ENTRIES-1:0] match_entry;
+  logic [ENTRIES-1:0] match_youngest [8];
+  logic [7:0]         match_found;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
-    assign match_entry[i] = valid[i] && match_older[i] && (address[i] == match_address);
+    assign match_entry[i] = valid[i] && match_older[i] && !entry_free[i] && (address[i] == match_address);
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_byte
@@ -204,16 +211,22 @@ module lsu_store_buffer #(
       assign youngest[i] = candidate[i] && ~|(candidate & older[i]);
     end
 
+    always_ff @(posedge clk) begin
+      match_youngest[b] <= youngest;
+      match_found[b] <= |candidate;
+    end
+
     always_comb begin
       byte_value = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        byte_value = byte_value | ({8{youngest[i]}} & data[i][8*b +: 8]);
+        byte_value = byte_value | ({8{match_youngest[b][i]}} & data[i][8*b +: 8]);
       end
     end
 
     assign match_data[8*b +: 8] = byte_value;
-    assign match_strobe[b] = |candidate;
   end
+
+  assign match_strobe = match_found;
 
   // head: the oldest entry with an array write or a write-through still to
   // do. Both go out in age order from this one pointer, so that drains and

@@ -32,14 +32,18 @@ module lsu_tag_array (
   // M stage: the address that the request compares in D
   input  logic [31:11]     compare_next,
 
-  // D stage: the lowest hitting way of a cache access, one-hot
+  // D stage: the lowest hitting way of a cache access, one-hot, and whether
+  // any way hits, kept as nets that leave the tag channel
+  (* keep *)
   output logic [3:0]       select,
+  (* keep *)
+  output logic             hit_any,
   output logic [3:0]       single,
   output logic [3:0]       double,
   output logic [3:0]       valid,
   output logic [3:0][21:0] fields,
 
-  // pseudo-LRU
+  // pseudo-LRU: the set of the request in M, its victim in D
   input  logic [5:0]       plru_set,
   output logic [1:0]       plru_victim,
   input  logic             plru_touch,
@@ -248,6 +252,7 @@ module lsu_tag_array (
     assign hit[i] = within_one(field_out[i] ^ expected);
   end
 
+  assign hit_any = present && (|hit);
   assign select[0] = present && hit[0];
   assign select[1] = present && hit[1] && !hit[0];
   assign select[2] = present && hit[2] && !(|hit[1:0]);
@@ -255,7 +260,10 @@ module lsu_tag_array (
 
   // pseudo-LRU tree per set: bit 0 picks the pair, bit 1 ways 0/1, bit 2
   // ways 2/3. A touch is registered first and written a cycle later, and a
-  // read of the same set in that cycle sees it through the bypass.
+  // read of the same set in that cycle sees it through the bypass. The tree
+  // of the request's set is read in M, with the touch written at the M-to-D
+  // edge already applied, and the touch pending in D is applied to it there,
+  // so that D sees the same tree as a read in D would.
   logic       touch_q;
   logic [5:0] touch_set_q;
   logic [1:0] touch_way_q;
@@ -286,11 +294,26 @@ module lsu_tag_array (
   endfunction
 
   logic [63:0][2:0] plru;
+  logic [2:0]       plru_read;
+  logic [2:0]       plru_read_q;
+  logic [5:0]       plru_set_q;
   logic [2:0]       plru_bits;
 
   always_comb begin
-    plru_bits = plru[plru_set];
+    plru_read = plru[plru_set];
     if (touch_q && touch_set_q == plru_set) begin
+      plru_read = touched(plru_read, touch_way_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    plru_read_q <= plru_read;
+    plru_set_q <= plru_set;
+  end
+
+  always_comb begin
+    plru_bits = plru_read_q;
+    if (touch_q && touch_set_q == plru_set_q) begin
       plru_bits = touched(plru_bits, touch_way_q);
     end
   end

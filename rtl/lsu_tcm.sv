@@ -2,8 +2,9 @@
 // check bits each, all four SRAMs facing channel 3. Every macro pin is driven
 // from a flop loaded a cycle ahead, as in the data array. In D the words of
 // both halves are corrected and the half that was read is selected, with
-// check bits built per byte like the data array's, and a word that was not
-// read gives zero, so that the pipeline can OR it with the cache's results.
+// check bits built per byte like the data array's. A lane gives zero where
+// its word was not read or a held store replaces it, so that the pipeline
+// can OR it with the cache's results and the held bytes.
 
 module lsu_tcm (
   input  logic             clk,
@@ -22,17 +23,24 @@ module lsu_tcm (
   input  logic [38:0]      inject_mask,
   output logic             inject_used,
 
-  // held lanes of the request in M
+  // held lanes and used words of the request in M
   input  logic [7:0]       held_next,
+  input  logic [1:0]       used_next,
 
-  // D stage
+  // D stage, with the errors of the used words, kept as nets like the
+  // data array's results
+  (* keep *)
   output logic [63:0]      word,
+  (* keep *)
   output logic [13:0]      check,
+  (* keep *)
   output logic [1:0]       single,
+  (* keep *)
   output logic [1:0]       double
 );
 
   localparam lsu_ecc_pkg::hsiao_matrix_t ROWS = lsu_ecc_pkg::hsiao_rows(32, 7);
+  localparam logic [127:0] CORRECTABLE = lsu_ecc_pkg::correctable(ROWS);
 
   // write words: a drain writes one half, even word first for the injection
   logic [1:0][6:0]  write_check;
@@ -101,20 +109,16 @@ module lsu_tcm (
 
   assign inject_used = inject_loaded && write_seen;
 
-  // SRAMs and capture registers; the SRAMs read for the request in D
-  // select its words, from flops of their own beside the captures
+  // SRAMs and capture registers
   logic [3:0]       captured;
-  logic [3:0]       present;
   logic [3:0][38:0] read_data;
   logic [3:0][38:0] capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= '0;
-      present <= '0;
     end else begin
       captured <= read_q;
-      present <= captured;
     end
   end
 
@@ -176,16 +180,29 @@ module lsu_tcm (
     .read_data  (read_data[3])
   );
 
-  // held lanes, a flop set of this channel's own
-  logic [7:0] held;
+  // Byte lanes that reach the pipeline: SRAM i was read for the request in
+  // D and no held store replaces the byte. These flops of the channel's own
+  // take the place of the half select and of the held-lane merge, so that a
+  // word of this channel is zero in every lane it does not give. Errors
+  // count only in the used words that were read.
+  logic [3:0][3:0] lane;
+  logic [3:0]      judged;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    held <= held_next;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane <= '0;
+      judged <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        for (int b = 0; b < 4; b++) begin
+          lane[i][b] <= captured[i] && !held_next[4 * (i % 2) + b];
+        end
+        judged[i] <= captured[i] && used_next[i % 2];
+      end
+    end
   end
 
-  // D stage: both halves are corrected, so that the half select from flops
-  // comes after the decoders and off the path from the captures
+  // D stage: both halves are decoded and the lanes pick the result
   logic [3:0][31:0] corrected;
   logic [3:0]       single_sram;
   logic [3:0]       double_sram;
@@ -193,53 +210,66 @@ module lsu_tcm (
 
   for (genvar i = 0; i < 4; i++) begin : g_decode
     logic [31:0]     raw;
-    logic [31:0]     flip;
-    logic [31:0]     open_bits;
+    logic [6:0]      stored;
     logic [3:0][6:0] part;
     logic [6:0]      syndrome;
+    logic [31:0]     flip;
+    logic [3:0]      fixed;
+    logic            open_fixed;
     logic [6:0]      open_part;
 
     assign raw = capture[i][31:0];
+    assign stored = capture[i][38:32];
 
-    lsu_ecc_dec #(
-      .DATA_BITS  (32),
-      .CHECK_BITS (7)
-    ) u_dec (
-      .data         (raw),
-      .check        (capture[i][38:32]),
-      .corrected    (corrected[i]),
-      .single_error (single_sram[i]),
-      .double_error (double_sram[i])
-    );
-
-    // check bits of the bytes that no held store replaces
+    // parts of the check bits per raw byte, and the syndrome from them
     for (genvar b = 0; b < 4; b++) begin : g_byte
       for (genvar r = 0; r < 7; r++) begin : g_row
         assign part[b][r] = ^(raw[8*b +: 8] & ROWS[r * 64 + 8 * b +: 8]);
       end
-      assign open_bits[8*b +: 8] = {8{!held[4 * (i % 2) + b]}};
     end
 
-    assign syndrome = part[0] ^ part[1] ^ part[2] ^ part[3] ^ capture[i][38:32];
-    assign flip = corrected[i] ^ raw;
+    assign syndrome = (part[0] ^ part[1]) ^ (part[2] ^ part[3]) ^ stored;
+
+    // correction and error flags
+    for (genvar k = 0; k < 32; k++) begin : g_flip
+      assign flip[k] = (syndrome == lsu_ecc_pkg::column(ROWS, k));
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_fixed
+      assign fixed[b] = |flip[8*b +: 8];
+    end
+
+    assign corrected[i] = raw ^ flip;
+
+    // The flags look the syndrome up instead of ORing the flips, so that
+    // they are built beside the syndrome and not from gates spread along
+    // the word.
+    assign single_sram[i] = CORRECTABLE[syndrome];
+    assign double_sram[i] = (syndrome != '0) && !single_sram[i];
+
+    // Check bits of the lanes given: the raw parts, plus the syndrome when
+    // the corrected bit lies in one of those lanes.
+    assign open_fixed = |(fixed & lane[i]);
 
     always_comb begin
       open_part = '0;
       for (int b = 0; b < 4; b++) begin
-        if (!held[4 * (i % 2) + b]) begin
+        if (lane[i][b]) begin
           open_part = open_part ^ part[b];
         end
       end
     end
 
-    assign open_check[i] = open_part ^ ((|(flip & open_bits)) ? syndrome : 7'h0);
+    assign open_check[i] = open_part ^ (open_fixed ? syndrome : 7'h0);
   end
 
   for (genvar w = 0; w < 2; w++) begin : g_select
-    assign word[32*w +: 32] = ({32{present[w]}} & corrected[w]) | ({32{present[2 + w]}} & corrected[2 + w]);
-    assign check[7*w +: 7] = ({7{present[w]}} & open_check[w]) | ({7{present[2 + w]}} & open_check[2 + w]);
-    assign single[w] = (present[w] && single_sram[w]) || (present[2 + w] && single_sram[2 + w]);
-    assign double[w] = (present[w] && double_sram[w]) || (present[2 + w] && double_sram[2 + w]);
+    for (genvar b = 0; b < 4; b++) begin : g_lane
+      assign word[32*w + 8*b +: 8] = ({8{lane[w][b]}} & corrected[w][8*b +: 8]) | ({8{lane[2 + w][b]}} & corrected[2 + w][8*b +: 8]);
+    end
+    assign check[7*w +: 7] = open_check[w] | open_check[2 + w];
+    assign single[w] = (judged[w] && single_sram[w]) || (judged[2 + w] && single_sram[2 + w]);
+    assign double[w] = (judged[w] && double_sram[w]) || (judged[2 + w] && double_sram[2 + w]);
   end
 
 endmodule

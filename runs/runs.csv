@@ -37,3 +37,14 @@ s1,lsu STORE_ENTRIES=12 (netlist of run m12) with the scan chains stitched,CI pa
 f2,lsu STORE_ENTRIES=12 (netlist of run m12) with channel fences in global placement,trial route of the placement,25054,-9.179,-9104.892,-0.758,72889,,592512,47.3,f2.rst
 revb2,lsu STORE_ENTRIES=12 (netlist of run m12) at CORE_WIDTH=1700.64,floorplan,25054,,,,,,,54.0,revb.rst
 g1,lsu STORE_ENTRIES=12 (placement of run q7) routed with TopMetal1 closing the layer range,trial route of the placement,25054,,,,2199,,597270,47.3,g1.rst
+d0,lsu STORE_ENTRIES=12 (RTL of run m12) placed again,detailed placement with setup repair,25054,-6.582,-4410.673,-0.758,,,597270,,rtl_paths.rst
+d1,as d0 with the held-store match in A and the channels zeroing held lanes,detailed placement with setup repair,26432,-6.516,-3802.397,-0.757,,,616546,,rtl_paths.rst
+d2,as d1 with errors judged on used words in the channels,detailed placement with setup repair,26520,-4.685,-2150.189,-0.755,,,627430,,rtl_paths.rst
+d3,as d2 with the channel results kept as nets,detailed placement with setup repair,26625,-3.913,-3761.947,-0.753,,,623268,,rtl_paths.rst
+d4,as d3 with the error flags from a syndrome table,detailed placement with setup repair,25874,-5.100,-4288.789,-0.754,,,612893,,rtl_paths.rst
+d5,as d4 with the channels joined in a chain (dropped),detailed placement with setup repair,26406,-4.770,-3746.971,-0.754,,,617500,,rtl_paths.rst
+d6,as d4 with the late selects split per byte lane,detailed placement with setup repair,25932,-5.364,-6010.197,-0.755,,,608827,,rtl_paths.rst
+d7,as d6 with the TCM error without the address term (read-side RTL as it stands),detailed placement with setup repair,25952,-4.727,-5182.741,-0.752,,,609473,,rtl_paths.rst
+d7b,as d7 without the split selects,detailed placement with setup repair,25978,-6.501,-6250.623,-0.755,,,610134,,rtl_paths.rst
+d8,as d7 with a copy of the injection mask in the pipeline (dropped),detailed placement with setup repair,26631,-5.344,-6047.602,-0.755,,,621207,,rtl_paths.rst
+d9,as d7 with the error flags ORed from the flips,detailed placement with setup repair,26642,-5.186,-2732.884,-0.755,,,617582,,rtl_paths.rst
