@@ -65,10 +65,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
-# Setup is repaired on the legal placement. The bound on the passes keeps the
-# step to a few minutes while the RTL is still far from the clock.
+# Setup is repaired on the legal placement. At 100 passes repair stopped at
+# -6.7 ns, at 3000 it reached -0.94 ns before legalization (run p7), in about
+# six minutes on four threads.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export PLACE_REPAIR_PASSES ?= 100
+export PLACE_REPAIR_PASSES ?= 3000
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too. Timing is repaired in the

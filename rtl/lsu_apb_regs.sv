@@ -339,6 +339,17 @@ module lsu_apb_regs #(
     .gated_clk   (config_clk)
   );
 
+  // The word mask is decoded as INJECT is written, so that the SRAM write
+  // words in the channels take it straight from flops. Its reset value is
+  // the decode of the reset bit numbers.
+  logic [38:0] first_mask;
+  logic [38:0] second_mask;
+
+  for (genvar i = 0; i < 39; i++) begin : g_word_mask
+    assign first_mask[i] = (payload_data[14:8] == 7'(i));
+    assign second_mask[i] = payload_data[3] && (payload_data[22:16] == 7'(i));
+  end
+
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       bg_enable <= 1'b0;
@@ -346,6 +357,7 @@ module lsu_apb_regs #(
       inject_double <= 1'b0;
       first_bit <= '0;
       second_bit <= '0;
+      inject_word_mask <= 39'h1;
     end else if (payload_index == BG_CONTROL) begin
       bg_enable <= payload_data[0];
       bg_interval <= payload_data[31:16];
@@ -353,50 +365,55 @@ module lsu_apb_regs #(
       inject_double <= payload_data[3];
       first_bit <= payload_data[14:8];
       second_bit <= payload_data[22:16];
+      inject_word_mask <= first_mask | second_mask;
     end
   end
 
   // The use of an injection is registered before it clears the target, and
-  // the target is masked in between, so that it is taken exactly once.
-  logic inject_consumed;
+  // the target is masked in between, so that it is taken exactly once. Each
+  // target's flag is a flop of its own, loaded with the value that the
+  // target and the use give after the edge, so that the arrays in the
+  // channels take it straight from a flop.
+  logic       inject_consumed;
+  logic       consumed_next;
+  logic [2:0] target_next;
+
+  assign consumed_next = inject_data_used || inject_tag_used || inject_tcm_used || inject_response_used || inject_delay_used;
+
+  always_comb begin
+    if (op_write && payload_index == INJECT) begin
+      target_next = payload_data[2:0];
+    end else if (inject_consumed) begin
+      target_next = 3'd0;
+    end else begin
+      target_next = inject_target;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_consumed <= 1'b0;
+      inject_target <= 3'd0;
+      inject_data <= 1'b0;
+      inject_tag <= 1'b0;
+      inject_tcm <= 1'b0;
+      inject_response <= 1'b0;
+      inject_delay <= 1'b0;
     end else begin
-      inject_consumed <= inject_data_used || inject_tag_used || inject_tcm_used || inject_response_used || inject_delay_used;
+      inject_consumed <= consumed_next;
+      inject_target <= target_next;
+      inject_data <= (target_next == 3'd1) && !consumed_next;
+      inject_tag <= (target_next == 3'd2) && !consumed_next;
+      inject_tcm <= (target_next == 3'd3) && !consumed_next;
+      inject_response <= (target_next == 3'd4) && !consumed_next;
+      inject_delay <= (target_next == 3'd5) && !consumed_next;
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inject_target <= 3'd0;
-    end else if (op_write && payload_index == INJECT) begin
-      inject_target <= payload_data[2:0];
-    end else if (inject_consumed) begin
-      inject_target <= 3'd0;
-    end
-  end
-
-  assign inject_data = (inject_target == 3'd1) && !inject_consumed;
-  assign inject_tag = (inject_target == 3'd2) && !inject_consumed;
-  assign inject_tcm = (inject_target == 3'd3) && !inject_consumed;
-  assign inject_response = (inject_target == 3'd4) && !inject_consumed;
-  assign inject_delay = (inject_target == 3'd5) && !inject_consumed;
-
-  logic [38:0] first_mask;
-  logic [38:0] second_mask;
 
   for (genvar i = 0; i < 78; i++) begin : g_response_mask
     assign inject_response_mask[i] = (first_bit == 7'(i));
   end
 
-  for (genvar i = 0; i < 39; i++) begin : g_word_mask
-    assign first_mask[i] = (first_bit == 7'(i));
-    assign second_mask[i] = inject_double && (second_bit == 7'(i));
-  end
-
-  assign inject_word_mask = first_mask | second_mask;
   assign inject_tag_mask = inject_word_mask[27:0];
 
   // error capture: access first, then the background checker, then the

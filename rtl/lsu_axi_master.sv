@@ -82,16 +82,10 @@ module lsu_axi_master (
     if (!rst_n) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
-      axi_awaddr <= '0;
-      axi_wdata <= '0;
-      axi_wstrb <= '0;
     end else begin
       if (through_taken) begin
         axi_awvalid <= 1'b1;
         axi_wvalid <= 1'b1;
-        axi_awaddr <= {through_address, 3'b000};
-        axi_wdata <= through_data;
-        axi_wstrb <= through_strobe;
       end else begin
         if (axi_awready) begin
           axi_awvalid <= 1'b0;
@@ -100,6 +94,30 @@ module lsu_axi_master (
           axi_wvalid <= 1'b0;
         end
       end
+    end
+  end
+
+  // Address, data and strobes load through a clock gate, so that the
+  // readies, which arrive late from the west edge, drive one gate enable
+  // instead of a hundred flop enables.
+  logic through_clk;
+
+  lsu_clock_gate u_through_gate (
+    .clk         (clk),
+    .enable      (through_taken),
+    .test_enable (scan_en),
+    .gated_clk   (through_clk)
+  );
+
+  always_ff @(posedge through_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_awaddr <= '0;
+      axi_wdata <= '0;
+      axi_wstrb <= '0;
+    end else begin
+      axi_awaddr <= {through_address, 3'b000};
+      axi_wdata <= through_data;
+      axi_wstrb <= through_strobe;
     end
   end
 
