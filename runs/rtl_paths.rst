@@ -327,3 +327,63 @@ Not run: the clock tree, global route and any timing after placement,
 mutants and coverage, and a placement of each change on its own. The
 bench was run through ``signoff run signoff/lsu.toml --only
 lock,design,bench`` after every change.
+
+Write side and the repair bound, runs w1 to w6 and p7
+=====================================================
+
+The write-side groups of run q7 (``axi_wready``, the injection mask, the
+fill beat and the held-store head into ``din_q``, and the background
+write-back) were worked on in parallel on the RTL of run m12, placed as runs
+w1 to w6 (-5.71 ns to -4.64 ns). Two self-contained changes were taken:
+
+- The APB registers decode the injection word mask into 39 flops when
+  INJECT is written, and each target's armed flag is a flop of its own, so
+  the channels take both straight from flops. The mask group
+  (-4.95 ns in q7) met in every run after w1.
+- The AXI master loads its write address, data and strobes through a clock
+  gate, so that the readies drive one gate enable instead of about 100 flop
+  enables. The ``axi_wready`` group (-3.36 ns) met in every run after w1.
+
+The rest of that work was not taken. It registered the check bits of every
+write source, moved the drain to a registered copy of the head, read a row
+with a correctable error a second time, and so changed the store drain rate
+(one store every three cycles instead of one a cycle) and the background
+cadence. Those are changes of the architecture, which would need a review
+of their own, and their groups improved by only 1 to 3 ns in placements
+whose unchanged paths moved by up to 2 ns from run to run.
+
+The larger gain came from the flow. Setup repair at placement was bounded to
+100 passes, and in run d7 it stopped with the worst path still at the
+bound. The repair after the clock tree of run g2, with no such bound, took
+the RTL of run m12 from -7.05 ns to -1.95 ns. Run p7 placed the read-side
+RTL of run d7 again with 3000 passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair passes
+     - WNS after repair (ns)
+     - WNS placed (ns)
+     - TNS placed (ns)
+     - cell area (um2)
+   * - d7
+     - 100
+     -
+     - -4.73
+     - -5,183
+     -
+   * - p7
+     - 3000
+     - -0.94
+     - -2.13
+     - -364
+     - 625,872
+
+The repair took six minutes on four threads. The 1.2 ns lost after it come
+from taking out chains of rebuffer cells and from legalization. The worst
+groups of p7 are the request inputs into the SRAM pin registers
+(``m_req_be`` into ``u_data_array.write_seen``, -2.13 ns, 15 cells) and
+the captures into the response (-0.99 ns, 25 cells), into the background
+write-back (-0.95 ns) and into ``rsp_data`` (-0.84 ns). ``flow/config.mk``
+now sets 3000 passes.
