@@ -40,9 +40,9 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan
 # The outline follows the macro stack and 47% utilization of the cell area.
 # CELL_AREA_UM2 is the area of the netlist with scan flops at the floorplan
-# (run q1, STORE_ENTRIES = 12) until the RTL is frozen, and revision B sets
+# (run p8, STORE_ENTRIES = 12) until the RTL is frozen, and revision B sets
 # CORE_WIDTH instead.
-export CELL_AREA_UM2 ?= 544835
+export CELL_AREA_UM2 ?= 562591
 export CORE_WIDTH ?=
 OUTLINE := $(shell CELL_AREA_UM2=$(CELL_AREA_UM2) CORE_WIDTH=$(CORE_WIDTH) tclsh $(FLOW_DIR)/outline.tcl $(SRAM_DIR)/lef)
 export DIE_AREA = $(wordlist 2,5,$(OUTLINE))

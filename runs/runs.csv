@@ -49,3 +49,4 @@ d7b,as d7 without the split selects,detailed placement with setup repair,25978,-
 d8,as d7 with a copy of the injection mask in the pipeline (dropped),detailed placement with setup repair,26631,-5.344,-6047.602,-0.755,,,621207,,rtl_paths.rst
 d9,as d7 with the error flags ORed from the flips,detailed placement with setup repair,26642,-5.186,-2732.884,-0.755,,,617582,,rtl_paths.rst
 p7,lsu STORE_ENTRIES=12 (read-side RTL of run d7) with 3000 repair passes at placement,detailed placement with setup repair,25952,-2.126,-363.593,-0.717,,,625872,,rtl_paths.rst
+p9,lsu STORE_ENTRIES=12 (RTL of commit 08a6e26) on the outline of the measured 562591 um2,CI path with the floorplan checks,25952,-1.791,-2449.810,-0.719,,,616370,47.0,rtl_paths.rst
