@@ -5,7 +5,7 @@ SHELL := /bin/bash
 SIGNOFF := signoff run signoff/lsu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage model sweep scan-sim reset-sim
+.PHONY: all ci bench mutants coverage model sweep signoff signoff-build scan-sim reset-sim
 
 all: ci
 
@@ -56,3 +56,22 @@ reset-sim:
 
 # the test command of CI
 ci: bench mutants coverage flow-ci flow-cases scan-sim reset-sim
+
+# Full sign-off, outside CI. The flow run that the configuration reads is
+# rebuilt from synthesis to GDS in a fresh folder, then the sign-off command
+# and the project's own scripts all run, and the target fails if any failed.
+SIGNOFF_RUN ?= main
+SIGNOFF_RESULTS = build/flow/$(SIGNOFF_RUN)/results/ihp-sg13g2/lsu/base
+
+signoff-build:
+	rm -rf build/flow/$(SIGNOFF_RUN) build/signoff/full
+	$(MAKE) -f flow/flow.mk flow-final FLOW_RUN=$(SIGNOFF_RUN)
+
+signoff: signoff-build
+	@status=0; \
+	$(SIGNOFF) -D run=$(SIGNOFF_RUN) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) -f flow/flow.mk clock-groups FLOW_RUN=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) -f flow/flow.mk check-floorplan FLOW_RUN=$(SIGNOFF_RUN) FLOORPLAN_CHECK_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) scan-sim FLOW_RUN=$(SIGNOFF_RUN) SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	exit $$status

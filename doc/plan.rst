@@ -739,17 +739,70 @@ on Metal5, the straps may take at most a sixth of the Metal5 tracks over
 the macros. Signals stay on Metal1 to Metal5. Static IR drop must stay
 within 3% per rail.
 
+The chip feeds the block from its own TopMetal2 grid, whose pitch is not
+known yet. For the drop analysis we take it to cross each full-height
+TopMetal1 strap at a sixth, a half and five sixths of its length, and feed
+the block at those points only, not along the whole strap.
+
 Clock plan
 ----------
 
 The ``clk`` tree starts at the north edge of the west band, where the pin
-is. The 14 SRAM clock pins form a branch of their own, scheduled a few
-hundred ps ahead of the register leaves. That early clock gives the SRAM
-read path its 1.3 ns of slack at the capture flops and eases the SRAM
-input hold times (DIN up to 1.1 ns and ADDR up to 1.4 ns at the slow
-corner), because the A-stage flops launch after the SRAM has sampled.
-Leaf clusters are at most 8 sinks, the kit's fanout limit. ``pclk`` enters over the west band and is carried east along
+is. The tree builder balances the registers and clock gates, with leaf
+clusters of at most 8 sinks (the kit's fanout limit) and a buffer at least
+every 100 um. ``pclk`` enters over the west band and is carried east along
 channel 1 to the APB side.
+
+The 14 SRAM clock pins form a branch of their own, which leads the mean
+arrival at the register leaves by 1.1 ns at the slow corner. The branch
+leaves the ``clk`` pin through its own root buffer, runs down the west edge
+of the macro field and has one leaf buffer in each channel, between the
+clock pins of the SRAMs that face it. Delay cells ahead of its root set the
+lead.
+
+The lead is set by the SRAM input hold. At the slow corner the kit's SRAM
+view asks for up to 1.10 ns of hold on ``A_DIN`` and ``A_BM`` and 1.0 ns on
+``A_ADDR``, at the slews of this tree (0.1 to 0.2 ns on the clock, 0.03 to
+0.06 ns on the data). An A-stage flop (``sg13g2_sdfrbpq_1``) changes its
+output 0.30 ns after its clock at the least. With the hold uncertainty of
+0.05 ns and the 5% early derate on that clock-to-output, the SRAM must be
+clocked 1.10 + 0.05 - 0.29 = 0.86 ns before the flop. The two branches share
+nothing but the pin, so the 5% derates apply to all of their latency, about
+1.6 ns on the SRAM branch and 2.7 ns on the register leaves, which adds
+0.08 + 0.13 = 0.21 ns. That gives 1.07 ns, rounded to 1.1 ns. With that lead
+the SRAM inputs need little or no hold repair, and the flow's hold repair
+takes what is left.
+
+The same lead also serves the read path and stays clear of the hold check
+at the capture flops. At the slow corner it adds to the 1.3 ns left between
+the SRAM outputs and the capture flops. The lead shrinks with the tree's
+delay at the fast corner, to 0.6 ns in run b1, where the SRAM's least clock
+to output is 1.85 ns (1.76 ns with the early derate). The capture flops
+then keep about 1 ns of hold margin.
+
+The delay cells are chosen with placement parasitics. On the routed
+database of run b1 the lead came out at 0.96 ns at the slow corner, so it
+must be set again once the routing closes.
+
+.. list-table:: SRAM branch lead in run b1 (placement parasitics)
+   :header-rows: 1
+
+   * - corner
+     - register leaves (ns)
+     - SRAM clock pins (ns)
+     - lead (ns)
+   * - slow
+     - 2.69
+     - 1.56
+     - 1.14
+   * - typical
+     - 1.87
+     - 1.09
+     - 0.78
+   * - fast
+     - 1.40
+     - 0.81
+     - 0.60
 
 Model-checking results
 ----------------------

@@ -72,19 +72,45 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_PASSES ?= 3000
 
 # clock tree
-# The kit's fanout limit of 8 binds the tree too. Timing is repaired in the
-# hook, after the SDC is read again against the built tree.
+# The kit's fanout limit of 8 binds the tree too. The SRAM clock pins leave
+# the tree and get their own branch after it, led by SRAM_CLOCK_LEAD (ns, slow
+# corner) as the specification derives it. Timing is repaired in the hook,
+# after the SDC is read again against the built tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock.tcl
+export SRAM_CLOCK_LEAD ?= 1.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Setup repair here reaches the worst tenth of the failing endpoints, which
+# bounds it to minutes while the RTL is far from the clock. Hold is
+# repaired in full.
+export CTS_REPAIR_TNS_PERCENT ?= 10
 export LSU_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
-# routing
+# global route
+# The route must end even while the channels overflow, so that every stage
+# after it runs, and its overflow is read from the log. Past ten rounds the
+# overflow grew again (run b1). On the overflowing route the reroute after
+# one antenna round at this stage had not ended after eight minutes, so
+# antennas are repaired after detailed routing only, and repair with routing
+# parasitics, which is slow at this miss, is left out until the RTL closes.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_ANTENNA_REPAIR ?= 1
+export SKIP_INCREMENTAL_REPAIR ?= 1
+
+# detailed route
+# While the global route overflows, each round of the router takes about 20
+# minutes on four threads. The bound stops it after round 3, the fourth,
+# about 85 minutes in (run b1). One antenna round follows, which reroutes
+# the block once more.
+export DETAILED_ROUTE_END_ITERATION ?= 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 
 # finishing
 # Fill without decap cells, which break rule M1.b of the kit's deck

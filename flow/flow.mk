@@ -10,8 +10,8 @@ FLOW_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_RUN_DIR) NUM_CORES=$(NUM_CORES)
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-checks check-floorplan \
-  flow-early flow-ci flow-cases flow-picture flow-report flow-paths
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks check-floorplan \
+  flow-early flow-ci flow-cases flow-picture flow-report flow-paths clock-groups clock-cases
 
 flow-synth:
 	$(FLOW_ORFS) synth
@@ -28,7 +28,18 @@ flow-cts:
 flow-grt:
 	$(FLOW_ORFS) $(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb
 
-# any other target of the flow, such as orfs-clean_place
+# detailed route, antenna repair and fill cells
+flow-route:
+	$(FLOW_ORFS) route
+
+# final report, netlist and GDS
+flow-final:
+	$(FLOW_ORFS) finish
+
+# Any other target of the flow. A stage that changed is rerun from the saved
+# database before it with its do- target, for example orfs-do-cts,
+# orfs-do-5_1_grt, orfs-do-route or orfs-do-finish, since the stage targets
+# above remake everything whose inputs are newer.
 orfs-%:
 	$(FLOW_ORFS) $*
 
@@ -40,8 +51,9 @@ flow-checks:
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) CHECK_EDIT=$(CHECK_EDIT)
 
 # floorplan and scan targets on the placed design
+FLOORPLAN_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 check-floorplan:
-	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_EDIT=$(CHECK_EDIT) CORE_WIDTH=$(CORE_WIDTH) \
+	PLACED_ODB=$(FLOORPLAN_CHECK_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_EDIT=$(CHECK_EDIT) CORE_WIDTH=$(CORE_WIDTH) \
 	  $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 flow-early:
@@ -75,6 +87,16 @@ flow-cases:
 # netlist of the placed design, for the scan shift simulation
 $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 	NETLIST_ODB=$< NETLIST_OUT=$@ $(FLOW_OPENROAD) flow/netlist.tcl
+
+# insertion delay and skew of the clock groups at every corner
+CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_REPORT ?= $(FLOW_RUN_DIR)/clock_groups.txt
+clock-groups:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups CORNERS="slow typ fast" \
+	  CLOCK_ODB=$(CURDIR)/$(CLOCK_ODB) CLOCK_SDC=$(CURDIR)/constraints/func.sdc CLOCK_REPORT=$(CURDIR)/$(CLOCK_REPORT) CLOCK_EDIT=$(CLOCK_EDIT)
+
+clock-cases:
+	$(call expect_fail,$(MAKE) -f flow/flow.mk clock-groups CLOCK_EDIT=$(CURDIR)/tests/cases/sram_clock_open.tcl CLOCK_REPORT=build/flow/case-sram_clock_open.txt,sram_clock_open,arrival)
 
 # layout and congestion pictures of a stage, for the run records
 PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb

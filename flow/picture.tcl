@@ -24,14 +24,20 @@ proc save_pictures {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  # Cells are too small to draw at this size, so their density stands in
+  # Cells are too small to draw at this size, so their density stands in.
+  # A routed database shows its wires instead.
   gui::set_display_controls "Instances/StdCells/*" visible false
-  gui::set_heatmap Placement GridX 25
-  gui::set_heatmap Placement GridY 25
-  gui::set_heatmap Placement ShowLegend 1
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  save_image -width 440 $::picture_stem.layout.png
-  gui::set_display_controls "Heat Maps/Placement Density" visible false
+  if {[regexp {/6_} $::env(PICTURE_ODB)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    save_image -width 440 $::picture_stem.layout.png
+  } else {
+    gui::set_heatmap Placement GridX 25
+    gui::set_heatmap Placement GridY 25
+    gui::set_heatmap Placement ShowLegend 1
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    save_image -width 440 $::picture_stem.layout.png
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+  }
   if {$::picture_routed} {
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible false

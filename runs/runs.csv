@@ -50,3 +50,6 @@ d8,as d7 with a copy of the injection mask in the pipeline (dropped),detailed pl
 d9,as d7 with the error flags ORed from the flips,detailed placement with setup repair,26642,-5.186,-2732.884,-0.755,,,617582,,rtl_paths.rst
 p7,lsu STORE_ENTRIES=12 (read-side RTL of run d7) with 3000 repair passes at placement,detailed placement with setup repair,25952,-2.126,-363.593,-0.717,,,625872,,rtl_paths.rst
 p9,lsu STORE_ENTRIES=12 (RTL of commit 08a6e26) on the outline of the measured 562591 um2,CI path with the floorplan checks,25952,-1.791,-2449.810,-0.719,,,616370,47.0,rtl_paths.rst
+b1c,as q7 with the SRAM clock branch (flow of run b1),clock tree with setup repair of the worst 10% and hold repair,25054,-3.296,-2112.002,-0.024,,,693774,59.8,b1.rst
+b1g,as b1c,global route of 30 rounds (stopped in the incremental route after it),25054,,,,39351,,,59.8,b1.rst
+b1,as b1c,detailed route of 4 rounds without antenna repair and then fill and the final report and GDS,25054,-10.24,-5825.55,,27241,34670,,59.8,b1.rst

@@ -235,7 +235,11 @@ foreach macro [$block getInsts] {
   foreach pin [$macro getITerms] {
     set net [$pin getNet]
     if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set others [lsearch -all -inline -not -exact [$net getITerms] $pin]
+    # antenna diodes from global routing on aside
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $pin && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { lappend others $iterm }
+    }
     if {[llength $others] != 1 || [llength [$net getBTerms]]} continue
     set other [lindex $others 0]
     if {[[$other getInst] findITerm CLK] eq "NULL" || [[$other getMTerm] getName] ne "D"} continue
@@ -308,13 +312,15 @@ check pins [expr {![llength $stray]}] "[llength $stray] pins in no order file, n
 
 # routing layers: no signal wire above Metal5, nothing on TopMetal2, supply pins on TopMetal1
 set high {}
+set decoder [odb::dbWireDecoder]
+set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} { lappend high [$net getName] }
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in $paths && [[$decoder getLayer] getName] in {TopMetal1 TopMetal2}} { lappend high [$net getName] }
   }
 }
 check layers [expr {![llength $high]}] "[llength [lsort -unique $high]] signal nets above Metal5"

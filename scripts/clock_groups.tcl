@@ -1,0 +1,133 @@
+# Insertion delay and skew of the clock groups at every corner (CLOCK_ODB, CLOCK_SDC, CLOCK_EDIT, CLOCK_REPORT)
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $root/flow/clock_arrival.tcl
+read_db $::env(CLOCK_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# bad-input cases spoil the database first
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+  source $::env(CLOCK_EDIT)
+}
+
+set failures {}
+proc fail {section message} {
+  lappend ::failures $section
+  puts "FAIL $section: $message"
+}
+
+# Routed wires are extracted with one set of rules for every corner, a
+# placed database is estimated
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# corners: slow and fast must be loaded, typical is reported when it is
+set corners {}
+set loaded [sta::scenes]
+foreach corner {slow typ fast} {
+  if {$corner in $loaded} {
+    lappend corners $corner
+  } elseif {$corner ne "typ"} {
+    fail corners "corner $corner is not loaded (loaded: $loaded)"
+  }
+}
+
+# groups, clock gates aside
+set sram_pins {}
+set register_pins {}
+set pclk_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match *lgcp* [[$inst getMaster] getName]]} continue
+  set clocks [clock_pin_clocks $pin]
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $pin
+  } elseif {"clk" in $clocks} {
+    lappend register_pins $pin
+  } elseif {"pclk" in $clocks} {
+    lappend pclk_pins $pin
+  }
+}
+
+# Port registers: flops whose data input is timed from a port, or whose
+# output is timed to one. The scan enable, test mode and resets reach every
+# flop through other pins and are left out.
+set port_instances {}
+set control {clk pclk rst_n prst_n test_mode scan_en}
+set data_inputs [lmap port [all_inputs] { expr {[get_name $port] in $control ? [continue] : $port} }]
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[string match */D [get_full_name $pin]]} { dict set port_instances [get_name [$pin instance]] 1 }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {![$pin is_top_level_port]} { dict set port_instances [get_name [$pin instance]] 1 }
+}
+set port_pins [lmap pin $register_pins {
+  expr {[dict exists $port_instances [get_name [$pin instance]]] ? $pin : [continue]}
+}]
+
+set groups [list \
+  "SRAM clock pins" clk $sram_pins \
+  "register leaves" clk $register_pins \
+  "port registers" clk $port_pins \
+  "pclk registers" pclk $pclk_pins]
+
+set report [open $::env(CLOCK_REPORT) w]
+set header [format "%-18s %-6s %5s %9s %9s %9s %9s" group corner pins mean_ns min_ns max_ns skew_ns]
+puts $header
+puts $report $header
+set means {}
+foreach {name clock pins} $groups {
+  if {![llength $pins]} {
+    fail groups "no $name found"
+    continue
+  }
+  foreach corner $corners {
+    if {[catch { lmap pin $pins { clock_pin_arrival $pin $corner } } arrivals]} {
+      fail arrival "$name at $corner: $arrivals"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    dict set means $name $corner $mean
+    set line [format "%-18s %-6s %5d %9.3f %9.3f %9.3f %9.3f" $name $corner [llength $pins] $mean $low $high [expr {$high - $low}]]
+    puts $line
+    puts $report $line
+  }
+}
+
+# lead of the SRAM branch over the register leaves
+foreach corner $corners {
+  if {![dict exists $means "SRAM clock pins" $corner] || ![dict exists $means "register leaves" $corner]} continue
+  set line [format "SRAM lead at %s: %.3f ns" $corner \
+    [expr {[dict get $means "register leaves" $corner] - [dict get $means "SRAM clock pins" $corner]}]]
+  puts $line
+  puts $report $line
+}
+close $report
+
+if {[llength $failures]} {
+  puts "CLOCK GROUPS FAIL: [lsort -unique $failures]"
+  exit 1
+}
+puts "CLOCK GROUPS PASS"
