@@ -53,3 +53,4 @@ p9,lsu STORE_ENTRIES=12 (RTL of commit 08a6e26) on the outline of the measured 5
 b1c,as q7 with the SRAM clock branch (flow of run b1),clock tree with setup repair of the worst 10% and hold repair,25054,-3.296,-2112.002,-0.024,,,693774,59.8,b1.rst
 b1g,as b1c,global route of 30 rounds (stopped in the incremental route after it),25054,,,,39351,,,59.8,b1.rst
 b1,as b1c,detailed route of 4 rounds without antenna repair and then fill and the final report and GDS,25054,-10.24,-5825.55,,27241,34670,,59.8,b1.rst
+g2,lsu STORE_ENTRIES=12 (netlist of run m12) with chains and the layer range of g1,detailed route (stopped in round 4),25054,-1.954,-1057.2,,15701,54918,,47.3,g2.rst
