@@ -692,7 +692,7 @@ module lsu_pipe #(
   // channel gives zero outside its word and in the held lanes, so the three
   // results and the held bytes are simply ORed here.
   logic [63:0]       held_bytes;
-  logic [1:0][6:0]   held_check;
+  logic [13:0]       held_check;
 
   for (genvar b = 0; b < 8; b++) begin : g_held
     assign held_bytes[8*b +: 8] = d_held_strobe[b] ? d_held_data[8*b +: 8] : 8'h00;
@@ -708,8 +708,8 @@ module lsu_pipe #(
     held_check = '0;
     for (int b = 0; b < 8; b++) begin
       for (int r = 0; r < 7; r++) begin
-        held_check[b / 4][r] = held_check[b / 4][r]
-                             ^ (d_held_strobe[b] & (^(d_held_data[8*b +: 8] & ROWS[r * 64 + 8 * (b % 4) +: 8])));
+        held_check[7 * (b / 4) + r] = held_check[7 * (b / 4) + r]
+                                    ^ (d_held_strobe[b] & (^(d_held_data[8*b +: 8] & ROWS[r * 64 + 8 * (b % 4) +: 8])));
       end
     end
   end
@@ -790,7 +790,7 @@ module lsu_pipe #(
   // per byte lane and once per check word, each from a store flag of its own
   // (kept apart through synthesis). A single select would drive all 78 bits.
   assign inject_bits = inject_response ? inject_mask : 78'h0;
-  assign early_bits = inject_bits ^ {held_check[1], held_check[0], 64'h0};
+  assign early_bits = inject_bits ^ {held_check, 64'h0};
   assign other_bits = inject_bits ^ (fill_rsp_valid ? {fill_check, fill_rsp_data} : 78'h0);
 
   logic [9:0]            lane_we;

@@ -194,9 +194,7 @@ module lsu_tcm (
       judged <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        for (int b = 0; b < 4; b++) begin
-          lane[i][b] <= captured[i] && !held_next[4 * (i % 2) + b];
-        end
+        lane[i] <= {4{captured[i]}} & ~held_next[4 * (i % 2) +: 4];
         judged[i] <= captured[i] && used_next[i % 2];
       end
     end

@@ -318,7 +318,7 @@ placement, macros, grid, power (98.8 mW), ir (8.5 mV, 0.70%, fed at the
 147 points of ``[power]``), parasitics, corners, sdc, exceptions and goals
 (``bench_load_gbps`` 1.0667).
 
-Not run: the project's scan shift and four-state reset simulations (not in
-the repository yet, so ``make scan-sim`` and ``make reset-sim`` fail), the
+Not run: the project's scan shift and four-state reset simulations (they
+joined the repository with run s1, whose chains this netlist lacks), the
 stricter antenna deck of the closing notes, and ``make signoff`` itself,
 which rebuilds from synthesis in ``build/flow/main``.

@@ -20,10 +20,7 @@ for file in design.json "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
 done
 
 # RTL copy
-# Icarus 13 parses no concurrent assertion, and cannot index the outer
-# dimension of the packed held_check array with a loop variable. The copy
-# drops the assertions and flattens held_check into 14 bits, and each edit
-# must be found.
+# Icarus 13 parses no concurrent assertion, so the copy drops them.
 rm -rf "$out/rtl"
 mkdir -p "$out/rtl"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
@@ -38,15 +35,6 @@ for file in $files; do
   fi
   copies+=("$copy")
 done
-
-pipe=$out/rtl/lsu_pipe.sv
-sed -i -e 's/logic \[1:0\]\[6:0\]   held_check;/logic [13:0]       held_check;/' \
-       -e 's/held_check\[b \/ 4\]\[r\]/held_check[7 * (b \/ 4) + r]/g' \
-       -e 's/{held_check\[1\], held_check\[0\]}/held_check/' "$pipe"
-(( $(grep -o 'held_check\[7 \* (b / 4) + r\]' "$pipe" | wc -l) == 2 )) &&
-  grep -q 'logic \[13:0\]       held_check;' "$pipe" &&
-  grep -q 'merged_check = sram_check ^ held_check;' "$pipe" ||
-  fail "held_check in rtl/lsu_pipe.sv no longer has the form that the copy edits"
 
 # bad input: fault_uncorrectable without its reset
 if [[ $drop == --drop-reset ]]; then

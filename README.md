@@ -9,34 +9,36 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Placement density of run q7 (current RTL): the 14 SRAM rows in dark red, the west band with the core and AXI pins on the left, APB and fault pins on the east edge, clock, reset and scan pins on the north edge over the west band](runs/q7_layout.png)
+![Routed layout of run b1: the 14 SRAM rows with Metal5 over them, the west band and the channels full of wiring, pins on the west, east and north edges](runs/b1_layout.png)
 
 ## Status
 
-Not signed off. The RTL, testbench, models, constraints and the flow through
-placement are complete; placed timing and global route do not meet their
-targets yet, and no run has gone past global route. The figures below come
-from commit d38b3e6 (RTL of that commit, run q6 for the layout, the
-`workload` run of the bench for throughput). Run q7 placed the RTL of commit 36de26e, which
-groups the SRAM-side logic by channel: -6.58 ns WNS, -4,411 ns TNS and 11,202
-trial-route overflows, about 1,000 of them in the channels.
+Not signed off. The RTL, testbench, models and constraints are complete and
+the flow runs from synthesis to GDS, but placed timing misses its target and
+the route overflows over the SRAM rows, so the routed layout is far from
+clean. The RTL is not frozen. Figures name the run that made them. The RTL of
+commit 08a6e26 is the current one (runs p9 and the function checks); run b1
+routed the older RTL of commit 36de26e (run q7's netlist) and is the only
+layout that has been through `signoff run` in full.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -4.89 ns, TNS -4,408 ns (run q6) | open: D stage, held-store match and background write-back paths need RTL changes (`runs/rtl_paths.rst`) |
-| global route of the designed floorplan | no overflow in the channels | 10,457 overflows in a trial route, 1,700 of them in the channels (run q6) | open |
-| hold at the fast corner | no negative slack | -0.755 ns before the clock tree (run q6) | not judged: no tree built yet |
-| load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s (`FIGURE load_gbps`) | met |
-| cells at first synthesis | about 30,000 | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,348 after the timing restructure (run n12) | `STORE_ENTRIES = 12`, nearest 30,000 |
-| outline | about 1.6:1, 47% utilization at RTL freeze | 1830.72 x 1152.90 um core (1.588:1) from the measured 544,835 um2 | trial outline; RTL not frozen |
-| pin sides, SRAM rows and orientations, routing layers, scan flops and chains | as the floorplan plan | all held by `scripts/check_floorplan.tcl` | met at placement |
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -1.79 ns, TNS -2,450 ns (run p9) | open: captures into the response and the request inputs into the SRAM pin registers (`runs/rtl_paths.rst`) |
+| global route of the designed floorplan | no overflow in the channels | trial route of a placement 2,199 overflows, 162 in the channels (run g1); after the clock tree 15,701, mostly vertical over the SRAM rows (run g2) | open (`runs/g1.rst`, `runs/g2.rst`) |
+| setup, routed, every corner | no negative slack | -12.32 ns slow, -4.22 typical, -1.06 fast (run b1, `signoff run`) | open |
+| hold, routed | no negative slack | +0.147 ns slow, +0.081 typical, +0.029 fast (run b1) | met on b1 |
+| DRC, LVS, antennas | clean | 3,837 DRC markers, 145 LVS shorts, 145 antenna nets (run b1) | open: overflowing route |
+| static IR drop | 3% per rail | 0.70% (8.5 mV) from the workload's 98.8 mW (run b1) | met on b1 |
+| load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
+| cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,952 now (run p8) | `STORE_ENTRIES = 12`, nearest 30,000 |
+| outline | about 1.6:1, 47% utilization at RTL freeze | 1851.36 x 1160.46 um core (1.595:1) from the measured 562,591 um2, 47.0% (run p9) | trial outline; RTL not frozen |
+| pin sides, SRAM rows and orientations, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` (run p9; on the routed database of run b1) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | 128 bits through each of the eight chains of run s1's placed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`) | met at placement |
-| constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass | met before routing |
-| testbench | every run passes | 12 of 12 runs pass, including the model-checking counterexamples | met |
+| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 1.14 ns after the tree, 0.96 ns routed (run b1) | open on the routed layout |
+| constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass (run p9) | met before routing |
+| testbench | every run passes | 12 of 12 runs | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`make mutants`) | met |
-| coverage | 90% of lines and of branches | 99.36% of lines, 98.78% of branches (`make coverage`) | met |
-| static IR drop | 3% per rail | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| coverage | 90% of lines and of branches | 99.37% of lines, 98.79% of branches (`make coverage`) | met |
 
 The Murphi models pass (`make model`, run outside CI), and each of their 41
 broken variants fails its check.
@@ -57,7 +59,8 @@ sign-off.
 | `make mutants`, `make coverage` | the sign-off tool's mutant and coverage checks |
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
-| `make flow-place`, `make flow-grt` | the flow to placement or global route, in `build/flow/main` |
+| `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | the flow to each stage, in `build/flow/main` (`FLOW_RUN` names another folder) |
+| `make signoff` | rebuilds `build/flow/main` from synthesis to GDS, then runs `signoff run signoff/lsu.toml` in full, the clock group report, the floorplan check on the final database and both simulations; fails if any fails |
 | `make scan-sim` | shifts a pattern through the eight scan chains of the placed netlist (`SCAN_NETLIST` names another), after a copy with one chain opened has failed |
 | `make reset-sim` | four-state simulation of the RTL in which no control output may be unknown after both resets, after a copy with one reset removed has failed |
 
@@ -85,11 +88,14 @@ sign-off.
   store's value without an error, where the models' rule 13 expects an error
   until a whole-word store.
 - `make reset-sim` runs Icarus on a copy of the RTL without its concurrent
-  assertions and with `held_check` of `lsu_pipe` flattened to 14 bits,
-  because Icarus 13 parses neither. The copy fails when either edit no
-  longer applies.
-- The scan chains add about 108 mm of wire (run s1), and no route has been
-  run with them yet.
+  assertions, which Icarus 13 does not parse.
+- The scan chains add about 108 mm of wire (run s1). Run g2 routed with
+  them, and only 17 of the nets that cross the SRAM rows do so for a scan
+  input alone.
+- The floorplan check's layer item was rewritten to read routed wires and
+  passes on run b1, but no bad input has been run against the new form.
+- The SRAM clock lead is set from placement parasitics and came out at
+  0.96 ns on the routed layout of run b1, under the 1.1 ns of the Clock plan.
 - Mutant 1 (a bit of the saturation constant of the recovered-error
   counter) survives: saturation takes 65,535 recovered errors, about
   2.6 million cycles, beyond the bench's time. Mutant 10 (the clock pin of
