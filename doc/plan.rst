@@ -699,14 +699,14 @@ fault flops.
 
 The outline follows from the cell area. The flow's netlist at
 ``STORE_ENTRIES = 12``, with scan flops and before repair, measured
-544,835 um2 at the floorplan (run q1). At 47% that needs
-0.951 + 0.545 / 0.47 = 2.11 mm2 of core, which at the stack's 1152.90 um
-(rounded up to the row grid) is 1830.72 um wide, a ratio of 1.588:1. The
-macro field then ends at x = 1663.04 um and leaves an east band of
-177.8 um. ``flow/outline.tcl`` derives these figures from the macros'
+562,591 um2 at the floorplan (run p8). At 47% that needs
+0.951 + 0.563 / 0.47 = 2.15 mm2 of core. At the stack's 1152.90 um that
+would be 1.61:1, so the 1.6:1 rule sets the core to 1851.36 x 1160.46 um
+(1.595:1 on the row grid). The macro field keeps its place against the
+north and west edges and ends at x = 1663.04 um, which leaves an east band
+of 198.4 um. ``flow/outline.tcl`` derives these figures from the macros'
 LEF and ``CELL_AREA_UM2``, and the outline is fixed again at RTL freeze
-from the frozen netlist's area. The ratio must stay between 1.5 and 1.7;
-if the measured area makes 1.6:1 taller than the stack, 1.6:1 is used.
+from the frozen netlist's area. The ratio must stay between 1.5 and 1.7.
 The first global route must show that the channels route.
 
 Pins. West pins, on Metal3 at about 1.9 um pitch, follow the order of the
@@ -719,9 +719,10 @@ be reached past the top macro row, which blocks the north edge from
 x = 430 um eastward. The south edge has no pins.
 
 Revision B removes a full-height strip from the east edge, wide enough to
-take the same netlist from 47% to 54%. At the measured 544,835 um2 that is
-0.545 mm2 x (1 / 0.47 - 1 / 0.54) / 1152.90 um = 130.1 um, 7% of the width,
-so the revision B core is 1700.64 um wide and its east band 47.7 um. West
+take the same netlist from 47% to 54%. At the measured 562,591 um2 that is
+0.563 mm2 x (1 / 0.47 - 1 / 0.54) / 1160.46 um = 133.7 um, 7% of the width,
+so the revision B core is about 1717.7 um wide and its east band 64.7 um.
+Run revb2 checked the scripts at the earlier width of 1700.64 um. West
 and north pins keep their positions and east pins keep their order on the
 new edge. The floorplan, pin and grid scripts take the die width as a
 variable and the east band absorbs the cut. It must keep at least 40 um;
