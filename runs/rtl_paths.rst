@@ -387,3 +387,54 @@ groups of p7 are the request inputs into the SRAM pin registers
 the captures into the response (-0.99 ns, 25 cells), into the background
 write-back (-0.95 ns) and into ``rsp_data`` (-0.84 ns). ``flow/config.mk``
 now sets 3000 passes.
+
+Request inputs into the SRAM pin registers, runs i1 to i3 (not taken)
+=====================================================================
+
+In run p7 the port paths into the pin registers went through the drain
+clash, the drain and write-back enables and an OR of all eight write
+enables before they reached ``u_data_array.write_seen`` (15 cells,
+-2.13 ns). A rework of the arbitration before A formed the request's part
+once as kept nets (a request, the cache words and TCM SRAMs it reads, the
+clash with each drain) and every other term from flops first, so that each
+enable became one AND-OR of a flop term with a port net. It relied on two
+claims held by new assertions: a write never meets a read of the request in
+one SRAM, and the write flag comes with its set from the other sources'
+row. The assertions passed the twelve bench runs in a bench built by hand
+with ``--assert`` (the sign-off bench builds without it), and none was seen
+to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (worst slack, ns)
+     - p7
+     - i3
+   * - ``m_req_be`` into ``u_data_array.write_seen``, ``write_set``, ``read_q``
+     - -2.13, -2.09, -1.68
+     - met
+   * - ``m_req_be`` into ``u_data_array.enable_q``, ``write_q``
+     - -1.87, -1.61
+     - -0.45, -0.40
+   * - ``m_req_addr`` into ``u_data_array.row_q``, ``u_tcm.row_q``
+     - -0.79, -0.75
+     - -1.00, -0.79
+   * - ``m_req_addr`` into ``u_store_buffer.last_live``, ``written``
+     - -0.86, -0.72
+     - -1.05, -0.99
+   * - ``m_req_valid`` into the age matrix and lane gates
+     - -0.64, -0.68
+     - -0.88, -0.87
+   * - whole design, WNS and TNS
+     - -2.13, -364
+     - -2.59, -666
+
+Run i3 (25,757 logic cells) met the port groups that it aimed at, but the
+whole design got worse. Its worst path, ``u_store_buffer.last_live`` into
+``u_tcm.din_q``, was not touched, and paths from ``scan_en`` with no logic
+moved from -0.58 ns to -0.97 ns between the two runs, so differences under
+about 1 ns between single placements are noise. Since one placement did not
+show a gain and the new assertions had not been seen to fail, the rework
+was not taken into this RTL. It is the next step for the port groups,
+together with the held-store allocation fan-out and the drain clash into
+``last_live`` and ``written``, which stay open.
