@@ -55,3 +55,4 @@ b1g,as b1c,global route of 30 rounds (stopped in the incremental route after it)
 b1,as b1c,detailed route of 4 rounds without antenna repair and then fill and the final report and GDS,25054,-10.24,-5825.55,,27241,34670,,59.8,b1.rst
 g2,lsu STORE_ENTRIES=12 (netlist of run m12) with chains and the layer range of g1,detailed route (stopped in round 4),25054,-1.954,-1057.2,,15701,54918,,47.3,g2.rst
 i3,lsu STORE_ENTRIES=12 (RTL of p7 with the request arbitration reworked; not taken),detailed placement with setup repair,25757,-2.59,-666,,,,,,rtl_paths.rst
+main,lsu STORE_ENTRIES=12 (commit 36cf51e) by make signoff,GDS and full sign-off (SIGNOFF FAIL),25898,-9.599,,-0.283,7286,1413,728001,47.0,main.rst

@@ -9,32 +9,33 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Routed layout of run b1: the 14 SRAM rows with Metal5 over them, the west band and the channels full of wiring, pins on the west, east and north edges](runs/b1_layout.png)
+![Routed layout of run main: Metal5 over the whole SRAM field, the west band and the channels wired on the lower layers, pins on the west, east and north edges](runs/main_layout.png)
 
 ## Status
 
 Not signed off. The RTL, testbench, models and constraints are complete and
-the flow runs from synthesis to GDS, but placed timing misses its target and
-the route overflows over the SRAM rows, so the routed layout is far from
-clean. The RTL is not frozen. Figures name the run that made them. The RTL of
-commit 08a6e26 is the current one (runs p9 and the function checks); run b1
-routed the older RTL of commit 36de26e (run q7's netlist) and is the only
-layout that has been through `signoff run` in full.
+`make signoff` runs from synthesis to GDS and the full sign-off, but placed
+timing misses its target and the route overflows over the SRAM rows, so the
+routed layout is far from clean. The RTL is not frozen. Figures name the run
+that made them. Run main is `make signoff` on commit 36cf51e (RTL of commit
+08a6e26, SIGNOFF FAIL, `runs/main.rst`); run p9 placed the same RTL on the
+CI path. Commit c774097 only rewrote two RTL statements for Icarus. Every
+failing check stands in `signoff/pending` with its figure.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -1.79 ns, TNS -2,450 ns (run p9) | open: captures into the response and the request inputs into the SRAM pin registers (`runs/rtl_paths.rst`) |
-| global route of the designed floorplan | no overflow in the channels | trial route of a placement 2,199 overflows, 162 in the channels (run g1); after the clock tree 15,701, mostly vertical over the SRAM rows (run g2) | open (`runs/g1.rst`, `runs/g2.rst`) |
-| setup, routed, every corner | no negative slack | -12.32 ns slow, -4.22 typical, -1.06 fast (run b1, `signoff run`) | open |
-| hold, routed | no negative slack | +0.147 ns slow, +0.081 typical, +0.029 fast (run b1) | met on b1 |
-| DRC, LVS, antennas | clean | 3,837 DRC markers, 145 LVS shorts, 145 antenna nets (run b1) | open: overflowing route |
-| static IR drop | 3% per rail | 0.70% (8.5 mV) from the workload's 98.8 mW (run b1) | met on b1 |
+| global route of the designed floorplan | no overflow in the channels | trial route of a placement 2,199 overflows, 162 in the channels (run g1); after the clock tree 7,286, mostly vertical over the SRAM rows (run main) | open (`runs/g1.rst`, `runs/main.rst`) |
+| setup, routed, func | no negative slack | -9.60 ns slow, -2.47 typical, +0.11 fast (run main) | open |
+| hold, routed | no negative slack | -0.28 ns slow, -0.36 typical and fast, all on `scan_in[7]` into the pclk reset synchronizer (run main) | open |
+| DRC, LVS, antennas | clean | 1,413 DRC markers, 124 LVS shorts, 9 antenna nets (run main) | open: overflowing route |
+| static IR drop | 3% per rail | 0.55% (6.6 mV) at the workload's 90.2 mW (run main) | met on run main |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,952 now (run p8) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze | 1851.36 x 1160.46 um core (1.595:1) from the measured 562,591 um2, 47.0% (run p9) | trial outline; RTL not frozen |
-| pin sides, SRAM rows and orientations, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` (run p9; on the routed database of run b1) | met |
-| scan shift and reset | every chain shifts, no control output unknown after reset | 128 bits through each of the eight chains of run s1's placed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`) | met at placement |
-| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 1.14 ns after the tree, 0.96 ns routed (run b1) | open on the routed layout |
+| pin sides, SRAM rows and orientations, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` (run p9, and on the routed database of run main) | met |
+| scan shift and reset | every chain shifts, no control output unknown after reset | 128 bits through each of the eight chains of the routed netlist of run main (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, commit c774097) | met |
+| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 1.22 ns after the tree, 1.04 ns routed (run main) | open on the routed layout |
 | constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass (run p9) | met before routing |
 | testbench | every run passes | 12 of 12 runs | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`make mutants`) | met |
@@ -93,9 +94,18 @@ sign-off.
   them, and only 17 of the nets that cross the SRAM rows do so for a scan
   input alone.
 - The floorplan check's layer item was rewritten to read routed wires and
-  passes on run b1, but no bad input has been run against the new form.
+  passes on runs b1 and main, but no bad input has been run against the new form.
 - The SRAM clock lead is set from placement parasitics and came out at
-  0.96 ns on the routed layout of run b1, under the 1.1 ns of the Clock plan.
+  1.04 ns on the routed layout of run main, under the 1.1 ns of the Clock
+  plan.
+- Chain 7 begins at the pclk reset synchronizer's first stage, and the hold
+  misses of run main are all on `scan_in[7]` into it.
+- The sign-off tool's `rtl` comparison finds 1,700 registers and
+  `axi_bready` different between the RTL and the routed netlist of run
+  main, while its equivalence check passes. This has not been diagnosed.
+- The SRAM row in this stack blocks every vertical layer, and the nets whose
+  cells sit in two channels overflow over it. No run has removed that
+  overflow (runs f2, g1, g2, main).
 - Mutant 1 (a bit of the saturation constant of the recovered-error
   counter) survives: saturation takes 65,535 recovered errors, about
   2.6 million cycles, beyond the bench's time. Mutant 10 (the clock pin of
