@@ -68,7 +68,7 @@ The verdict::
    * - rtl
      - 1,700 of 4,721 registers and ``axi_bready`` differ between the RTL and the netlist in the tool's comparison, while equiv passes; not diagnosed
    * - record
-     - no ``runs/signoff.csv`` yet
+     - no ``runs/signoff.csv`` yet; a second full run with ``--record`` on the same layout wrote it, with the same verdict and figures
 
 Passed: lock, design, size, placement, grid, crossings, parasitics,
 corners, equiv, coverage, constrained, exceptions, sdc, bench, macros,
