@@ -804,7 +804,7 @@ Numbers for verification
    * - throughput of back-to-back hits
      - one response per cycle, 1.0667 GB/s
    * - held-store entries
-     - N = ``STORE_ENTRIES``, 6 to 12, default 8
+     - N = ``STORE_ENTRIES``, 6 to 12, default 12
    * - replay depth
      - 3 requests behind a stopped request
    * - lockstep fault

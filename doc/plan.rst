@@ -66,7 +66,7 @@ Units
      - ``lsu_sram_256x48``, ``lsu_sram_64x64``, ``lsu_clock_gate``,
        ``lsu_sync``, ``lsu_reset_sync``; kit cells appear only inside them
 
-The sizing parameter is ``STORE_ENTRIES`` (default 8, legal 6 to 12). The
+The sizing parameter is ``STORE_ENTRIES`` (default 12, legal 6 to 12). The
 TCM window is set by ``TCM_BASE``.
 
 Pipeline

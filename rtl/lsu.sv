@@ -1,7 +1,7 @@
 // Celandine LSU: delayed-lockstep load-store unit with ECC data cache and TCM
 
 module lsu #(
-  parameter int          STORE_ENTRIES = 8,
+  parameter int          STORE_ENTRIES = 12,
   parameter logic [31:0] TCM_BASE      = 32'h2000_0000
 ) (
   // clocks, resets and test

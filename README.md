@@ -100,9 +100,6 @@ sign-off.
   plan.
 - Chain 7 begins at the pclk reset synchronizer's first stage, and the hold
   misses of run main are all on `scan_in[7]` into it.
-- The sign-off tool's `rtl` comparison finds 1,700 registers and
-  `axi_bready` different between the RTL and the routed netlist of run
-  main, while its equivalence check passes. This has not been diagnosed.
 - The SRAM row in this stack blocks every vertical layer, and the nets whose
   cells sit in two channels overflow over it. No run has removed that
   overflow (runs f2, g1, g2, main).
