@@ -527,6 +527,16 @@ in the interface table come from what each reset must clear:
   old acknowledge. Three ``pclk`` cycles (60 ns) cover it with margin,
   with ``clk`` running.
 
+The release must reach every flop of its domain within one cycle
+(recovery). Repair at placement builds each reset net from the smallest
+buffers that meet the kit's slew limit, and on the routed layout of run
+main that left the ``clk`` release 2.4 ns late. After the clock tree every
+buffer below a synchronizer's test-mode multiplexer is therefore sized up
+until its slew is within 0.3 ns at the slow corner. In shift mode the reset
+ports are tester data with a removal check at the synchronizer's own two
+flops, which the port drives directly, so each of those reset pins takes a
+delay cell.
+
 Scan. Every flop becomes a scan flop at the floorplan, and the chains are
 stitched by location after global placement. There are eight chains, each
 from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk``
@@ -535,12 +545,17 @@ lockup latch is needed. The ``clk`` flops are split into seven groups of
 equal count by cutting their placement area in proportion, and each group
 is chained in a serpentine through bands along its longer side. A
 synchronizer's first stage never ends a chain, because ``scan_out`` would
-then carry a value that may be metastable in functional use. In the RTL
-``scan_out`` is tied low and ``scan_in`` is unused. The stitch replaces
-each tie cell with a buffer from the last flop of its chain and writes the
-chain order next to the placed database (``scan_chains.txt``). ``scan_en``
-is the test enable of every clock gate, and ``test_mode`` bypasses both
-reset synchronizers so that the reset pins are controlled from the port.
+then carry a value that may be metastable in functional use. Nor does one
+begin a chain, where ``scan_in`` would reach the synchronizer's input
+straight from the port (run main began chain 7 on the ``pclk`` reset
+synchronizer and missed hold there). In the RTL ``scan_out`` is tied low
+and ``scan_in`` is unused. The stitch puts a delay cell after each
+``scan_in`` port, which serves as its port buffer and gives the hold check
+from the tester margin that the route cannot take away. It replaces each
+tie cell with a buffer from the last flop of its chain and writes the chain
+order next to the placed database (``scan_chains.txt``). ``scan_en`` is
+the test enable of every clock gate, and ``test_mode`` bypasses both reset
+synchronizers so that the reset pins are controlled from the port.
 
 Run s1 (``STORE_ENTRIES`` = 12) gave these chains:
 
@@ -563,8 +578,9 @@ Run s1 (``STORE_ENTRIES`` = 12) gave these chains:
 The chains are checked twice. The floorplan check of CI traces each chain
 from its port through buffers to its ``scan_out`` and fails on a flop of
 another clock, a flop on no chain, ``clk`` chains that differ by more than
-one flop, or a chain that ends on a first stage. ``make scan-sim`` shifts
-128 random bits through every chain of the placed netlist in Icarus, with
+one flop, or a chain that begins or ends on a first stage. ``make
+scan-sim`` shifts 128 random bits through every chain of the placed netlist
+in Icarus, with
 ``test_mode`` and ``scan_en`` high and the cells modeled from their
 Liberty functions, and compares each bit at ``scan_out`` after its chain's
 length. An unknown bit fails like a wrong one.
@@ -697,17 +713,29 @@ one channel. The east band and the
 area east of the tag macros hold the APB side, background checker and
 fault flops.
 
-The outline follows from the cell area. The flow's netlist at
-``STORE_ENTRIES = 12``, with scan flops and before repair, measured
-562,591 um2 at the floorplan (run p8). At 47% that needs
-0.951 + 0.563 / 0.47 = 2.15 mm2 of core. At the stack's 1152.90 um that
-would be 1.61:1, so the 1.6:1 rule sets the core to 1851.36 x 1160.46 um
-(1.595:1 on the row grid). The macro field keeps its place against the
-north and west edges and ends at x = 1663.04 um, which leaves an east band
-of 198.4 um. ``flow/outline.tcl`` derives these figures from the macros'
-LEF and ``CELL_AREA_UM2``, and the outline is fixed again at RTL freeze
-from the frozen netlist's area. The ratio must stay between 1.5 and 1.7.
-The first global route must show that the channels route.
+The outline follows from the cell area of the frozen netlist (see RTL
+freeze below). The flow's netlist at ``STORE_ENTRIES = 12``, with scan
+flops and before repair, measures 562,263 um2 at the floorplan (run k7). At
+47% that needs 0.951 + 0.562 / 0.47 = 2.15 mm2 of core. At the stack's
+1152.90 um that would be 1.61:1, so the 1.6:1 rule sets the core to
+1850.88 x 1160.46 um (1.595:1 on the row grid), and the die with its
+margins is 1871.04 x 1183.14 um (2,213,701 um2). The macro field keeps its
+place against the north and west edges and ends at x = 1663.04 um, which
+leaves an east band of 197.9 um. ``flow/outline.tcl`` derives these figures
+from the macros' LEF and ``CELL_AREA_UM2``. The ratio must stay between 1.5
+and 1.7.
+
+Keep-outs. Each channel takes a partial blockage at 50% over its whole
+length, and so does the space east of the tag rows, which reaches no
+channel but the tag channel. That leaves room for the capture and decode
+of the channel's SRAMs and keeps out logic that would join two channels
+across an SRAM row. With the western 30% of each channel open to the west
+band's logic, run main placed the write-data encoders and the ORs of the
+channels' results there, and the global route after the tree overflowed
+7,286 times, mostly over the SRAM rows. With the keep-outs and a placement
+density of 0.70 that fell to 2,180 (run k7, ``runs/channels.rst``). The
+channels still carry about 250 to 320 east-west nets at any cut against
+about 290 usable tracks, so they stay close to full.
 
 Pins. West pins, on Metal3 at about 1.9 um pitch, follow the order of the
 abutting core pair, north to south: main request then response, shadow
@@ -719,10 +747,10 @@ be reached past the top macro row, which blocks the north edge from
 x = 430 um eastward. The south edge has no pins.
 
 Revision B removes a full-height strip from the east edge, wide enough to
-take the same netlist from 47% to 54%. At the measured 562,591 um2 that is
-0.563 mm2 x (1 / 0.47 - 1 / 0.54) / 1160.46 um = 133.7 um, 7% of the width,
-so the revision B core is about 1717.7 um wide and its east band 64.7 um.
-Run revb2 checked the scripts at the earlier width of 1700.64 um. West
+take the same netlist from 47% to 54%. At the frozen 562,263 um2 that is
+0.562 mm2 x (1 / 0.47 - 1 / 0.54) / 1160.46 um = 133.6 um, 7% of the width,
+so the revision B core is 1716.96 um wide on the site grid and its east
+band 64.0 um. Run revb2 checked the scripts at the earlier width of 1700.64 um. West
 and north pins keep their positions and east pins keep their order on the
 new edge. The floorplan, pin and grid scripts take the die width as a
 variable and the east band absorbs the cut. It must keep at least 40 um;
@@ -753,6 +781,24 @@ is. The tree builder balances the registers and clock gates, with leaf
 clusters of at most 8 sinks (the kit's fanout limit) and a buffer at least
 every 100 um. ``pclk`` enters over the west band and is carried east along
 channel 1 to the APB side.
+
+Every ``pclk`` register lies in the east band, and the ``pclk`` reset
+synchronizer is moved there after global placement, next to the register
+nearest the middle of the others. Left at the ``prst_n`` pin in run main, it
+stretched the ``pclk`` tree across the block, which put leaf buffers 700 um
+from their registers and clocked the synchronizer 1.34 ns after the mean.
+The builder also leaves some leaf buffers of the gated trees 300 to 700 um
+from their registers. After the tree each leaf buffer that gives a
+register clock pin more than 140 ps of slew at the slow corner moves to the
+middle of its loads, and its loads are split over a clone of it if that is
+not enough. The sign-off limit of 150 ps, which applies at the typical
+corner, is then met at the slow one with placement parasitics. Placement
+parasitics do not see the detour of a clock net over an SRAM row, so a
+tree buffer that reaches registers beyond a row gets a clone on that side
+for the loads there, and only the clone's input crosses. A tree
+buffer with more than 8 loads, which the builder leaves where it merges the
+levels of a small gated tree, is cloned onto the same input, so that its
+branch keeps its depth.
 
 The 14 SRAM clock pins form a branch of their own, which leads the mean
 arrival at the register leaves by 1.1 ns at the slow corner. The branch
@@ -804,6 +850,23 @@ must be set again once the routing closes.
      - 1.40
      - 0.81
      - 0.60
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 951441a. Its last changes were the default of
+``STORE_ENTRIES`` (12, so that the sign-off comparison of RTL and netlist
+elaborates the design that is laid out) and two statements rewritten for
+Icarus. The frozen netlist with scan flops and before repair measures
+562,263 um2 of standard cells at the floorplan (run k7), and the outline
+under Floorplan follows from it.
+
+From here on an RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit. Placed timing still misses its
+target by about 1.5 ns on the captures into the response registers
+(``runs/rtl_paths.rst``), which is such a reason, and any change for it
+must measure the area again and move the outline if the area moves by more
+than the site grid.
 
 Model-checking results
 ----------------------

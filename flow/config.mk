@@ -39,10 +39,9 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 # The outline follows the macro stack and 47% utilization of the cell area.
-# CELL_AREA_UM2 is the area of the netlist with scan flops at the floorplan
-# (run p8, STORE_ENTRIES = 12) until the RTL is frozen, and revision B sets
-# CORE_WIDTH instead.
-export CELL_AREA_UM2 ?= 562591
+# CELL_AREA_UM2 is the area of the frozen netlist with scan flops at the
+# floorplan (run k7), and revision B sets CORE_WIDTH instead.
+export CELL_AREA_UM2 ?= 562263
 export CORE_WIDTH ?=
 OUTLINE := $(shell CELL_AREA_UM2=$(CELL_AREA_UM2) CORE_WIDTH=$(CORE_WIDTH) tclsh $(FLOW_DIR)/outline.tcl $(SRAM_DIR)/lef)
 export DIE_AREA = $(wordlist 2,5,$(OUTLINE))
@@ -61,8 +60,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
 # Placement is not timing driven, the mode in which scan replacement on this
-# kit has worked.
-export PLACE_DENSITY ?= 0.60
+# kit has worked. With the channels held to half density the bands take more
+# logic, and a density of 0.70 keeps it close: -1.89 ns at placement against
+# -3.48 ns at 0.60, for 2,180 global-route overflows against 2,025 (runs k7
+# and k3). At 0.80 the overflow rose to 5,446 (run k9).
+export PLACE_DENSITY ?= 0.70
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
 # Setup is repaired on the legal placement. At 100 passes repair stopped at

@@ -1,8 +1,9 @@
-# Signals on Metal2 to Metal5. Over the SRAMs only Metal5 is free, and Metal4
-# carries little but vertical wires in the bands, so both keep more of their
-# tracks than Metal2 and Metal3, which serve the cells' pins.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# Signals on Metal2 to Metal5. The channels' east-west wires set the limit,
+# so Metal3 keeps as many tracks as Metal4 and Metal5, and Metal2, which
+# serves the cells' pins, a little more: with 0.3 on Metal2 and Metal3 the
+# route after the tree overflowed 3,436 times, with these 1,906 (runs k1, k4).
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

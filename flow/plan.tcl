@@ -14,12 +14,14 @@ set ::plan(west_band) 420.0
 set ::plan(column_gap) 40.0
 set ::plan(pin_pitch_tracks) 4.5
 
-# Placement keep-outs. Each channel is open at the full density over its
-# western part, where the west band's logic may spill, and elsewhere takes a
-# partial blockage that leaves room for the capture and decode of its SRAMs.
-# Back-to-back gaps and the column gap beside the SRAMs take no cells.
-set ::plan(channel_open) 0.3
-set ::plan(channel_density) 70
+# Placement keep-outs. Each channel, and the space east of the tag rows, takes
+# a partial blockage over its whole length that leaves room for the capture
+# and decode of its SRAMs. Logic that the placer put there besides joined
+# two channels over an SRAM row, where no layer runs north to south (runs k1
+# and k3). channel_open keeps a fraction of each channel free at its west
+# end. Back-to-back gaps and the column gap beside the SRAMs take no cells.
+set ::plan(channel_open) 0.0
+set ::plan(channel_density) 50
 set ::plan(capture_distance) 50.0
 
 # Macro rows from north to south: master, orientation, space to the next row

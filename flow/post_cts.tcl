@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] sram_branch.tcl]
 
 # The tree's non-default rules come off. The global router otherwise drops
@@ -14,6 +15,7 @@ utl::info FLW 976 "non-default rule taken off $relaxed clock nets"
 # Port delays follow the built tree, so the SDC is read again before repair
 set ::clock_tree_built 1
 source $::env(LSU_SDC)
+source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
 repair_timing_helper -repair_tns $::env(CTS_REPAIR_TNS_PERCENT)
 detailed_placement

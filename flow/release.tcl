@@ -15,4 +15,5 @@ foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { $blockage setSoft }
 }
 
+source [file join [file dirname [info script]] reset_place.tcl]
 source [file join [file dirname [info script]] stitch.tcl]

@@ -68,19 +68,38 @@ foreach clock [lsort -unique $::plan(chain_clocks)] {
   }
 }
 
-# scan_in to the first SI, each Q to the next SI, the last Q through a
-# buffer that takes the place of the tie cell on scan_out
+# scan_in through a delay cell to the first SI, each Q to the next SI, the
+# last Q through a buffer that takes the place of the tie cell on scan_out
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set core_top [[$block getCoreArea] yMax]
+
+# The tester drives scan_in at the clock edge, and a chain often begins near
+# its pin, so hold repair with placement parasitics left about 0.05 ns that
+# the route took (run main: scan_in[6] -0.03 ns at the fast corner). Each
+# port therefore enters through a delay cell, which setup, with over 3 ns to
+# spare on these paths, can afford.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach index [lsort -integer [dict keys $chains]] {
   set chain [dict get $chains $index]
 
-  # no chain ends on a synchronizer's first stage
+  # A chain neither begins nor ends on a synchronizer's first stage. At the
+  # start the port would reach the synchronizer's input, and at the end its
+  # possibly metastable output would reach scan_out.
+  set first 0
+  while {[string match $::plan(first_stage) [[lindex $chain $first] getName]]} { incr first }
+  set chain [concat [list [lindex $chain $first]] [lreplace $chain $first $first]]
   set last [expr {[llength $chain] - 1}]
   while {[string match $::plan(first_stage) [[lindex $chain $last] getName]]} { incr last -1 }
   set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
-  set link [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set buffer [odb::dbInst_create $block $delay_master "scan_in_buffer_$index"]
+  $buffer setLocation [[$port getBBox] xMin] [expr {$core_top - 2 * [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$port getNet]
+  set link [odb::dbNet_create $block "scan_in_link_$index"]
+  [$buffer findITerm X] connect $link
   set position 0
   foreach inst $chain {
     [$inst findITerm SCD] connect $link

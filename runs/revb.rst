@@ -51,3 +51,24 @@ The die is 1720.80 x 1175.58 um, the SRAM rows stand where they stand in
 revision A (the field from x = 430.08 um to 1663.04 um), and the east band is
 47.7 um, above the 40 um that ``flow/outline.tcl`` requires. Placement and
 routing of revision B were not run.
+
+Run revb3: the width of the frozen outline
+------------------------------------------
+
+At the frozen 562,263 um2 revision B is 1716.96 um wide (``doc/plan.rst``,
+Floorplan). Run revb3 took the frozen netlist through placement at that
+width, with the keep-outs and placement density of run k7::
+
+   make -f flow/flow.mk flow-place FLOW_RUN=revb3 CORE_WIDTH=1716.96 FLOW_CPUS=14 NUM_CORES=1
+
+The floorplan check passed on the placed database, pins, SRAM rows,
+keep-outs, chains and layers included::
+
+   PASS utilization: 54.0% of the core less the SRAMs (562263 um2 of cells), target 54% within 1 point
+   PASS outline: core 1716.96 x 1160.46 um at the set width, ratio 1.480
+
+The east band is 64.0 um. Placed timing at the slow corner was -1.25 ns
+(TNS -820 ns) on one thread, against -2.24 ns for revision A on six (run
+main2); placements on different thread counts are not comparable. Not
+run: the clock tree, routing and sign-off of revision B, and its own
+sign-off configuration.

@@ -56,3 +56,16 @@ b1,as b1c,detailed route of 4 rounds without antenna repair and then fill and th
 g2,lsu STORE_ENTRIES=12 (netlist of run m12) with chains and the layer range of g1,detailed route (stopped in round 4),25054,-1.954,-1057.2,,15701,54918,,47.3,g2.rst
 i3,lsu STORE_ENTRIES=12 (RTL of p7 with the request arbitration reworked; not taken),detailed placement with setup repair,25757,-2.59,-666,,,,,,rtl_paths.rst
 main,lsu STORE_ENTRIES=12 (commit 36cf51e) by make signoff,GDS and full sign-off (SIGNOFF FAIL),25898,-9.599,,-0.283,7286,1413,728001,47.0,main.rst
+k1,lsu STORE_ENTRIES=12 (RTL of 951441a) with the channels at 50% over their whole length,global route after the tree,25898,-2.890,-580.47,,3436,,605710,47.0,channels.rst
+k2,as k1 with cells joining two channels moved to the bands after global placement (not taken),global route after the tree,25898,-2.870,-6059.77,,6717,,613336,47.0,channels.rst
+k3,as k1 with the space east of the tags at 50%,global route after the tree,25898,-3.480,-2694.70,,2025,,606552,47.0,channels.rst
+k4,as k1 with layer adjustments 0.2 on Metal2 and 0.15 on Metal3 (global route only),global route after the tree,25898,,,,1906,,,47.0,channels.rst
+k5,as k3 with the layer adjustments of k4 (global route only),global route after the tree,25898,,,,1039,,,47.0,channels.rst
+k6,as main with the layer adjustments of k4 (global route only),global route after the tree,25898,,,,5272,,,47.0,channels.rst
+k7,as k5 at a placement density of 0.70,global route after the tree,25898,-1.890,-695.07,,2180,,605162,47.0,channels.rst
+k8,as k5 with the channels and the space east of the tags at 60%,global route after the tree,25898,-2.740,-709.95,,2132,,605839,47.0,channels.rst
+k9,as k7 at a placement density of 0.80,global route after the tree,25898,-1.720,-1434.84,,5446,,603286,47.0,channels.rst
+k10,as k7 with the channels and the space east of the tags at 40%,global route after the tree,25898,-2.390,-3633.23,,1308,,606211,47.0,channels.rst
+revb3,lsu STORE_ENTRIES=12 (frozen RTL of 951441a) at CORE_WIDTH=1716.96,detailed placement with setup repair (floorplan check passed),25898,-1.250,-819.71,,,,,54.0,revb.rst
+be1p,as main (commit 36cf51e) with the chain start and pclk reset synchronizer fixes,detailed placement with setup repair (rerun from the pin placement of run main),25898,-1.81,-364.90,,,,,47.0,be1.rst
+be1,as be1p,clock tree with the reset tree and clock leaf fixes (placement parasitics),25898,-2.52,-424.16,0.042,,,725912,60.6,be1.rst

@@ -211,6 +211,31 @@ foreach row $::plan(rows) {
   }
   set above [list $space $west $east $low]
 }
+# the space east of rows narrower than the field, between the full rows
+set field_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set field_east [expr {max($field_east, [[$inst getBBox] xMax])}] }
+}
+set pocket 0
+foreach row $::plan(rows) {
+  lassign $row master orient space
+  if {[catch {lmap stem [lrange $row 3 end] { [plan_find_macro $block $master $stem] getBBox }} boxes]} continue
+  set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set low [[lindex $boxes 0] yMin]
+  set high [[lindex $boxes 0] yMax]
+  if {$east < $field_east} {
+    set pocket [expr {max($pocket, $east)}]
+    continue
+  }
+  if {$pocket} {
+    set density [lsearch -all -inline -exact -real -index 4 $partial $::plan(channel_density)]
+    if {![covered_by $density $pocket $high $field_east $full_low]} {
+      lappend missing [format "space east of the narrow rows at y = %.2f um without a %s%% partial blockage" [microns $block $high] $::plan(channel_density)]
+    }
+    set pocket 0
+  }
+  set full_low $low
+}
 check blockages [expr {![llength $missing]}] "[llength $hard] hard and [llength $partial] partial blockages [lrange $missing 0 4]"
 set blocked 0
 foreach inst [$block getInsts] {
@@ -387,7 +412,8 @@ check scan [expr {[llength $gates] && [lsort -unique $gates] eq "sg13g2_slgcp_1"
   "[llength $gates] clock gates of [lsort -unique $gates]"
 
 # scan chains: each from its scan_in to its scan_out, through buffers only,
-# on one clock, balanced, and never ending on a synchronizer's first stage
+# on one clock, balanced, and never beginning or ending on a synchronizer's
+# first stage
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -434,6 +460,9 @@ foreach clock $::plan(chain_clocks) {
       break
     }
     dict set on_chain [$inst getName] $index
+    if {$length == 0 && [string match $::plan(first_stage) [$inst getName]]} {
+      lappend wrong "begins on the synchronizer first stage [$inst getName]"
+    }
     set flop_clock [plan_clock_port [$inst findITerm CLK]]
     if {$flop_clock ne $clock} { lappend wrong "[$inst getName] on '$flop_clock'" }
     set last [$inst getName]

@@ -40,6 +40,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after placement, so the scan ports take part only in the layout"
 
+# constant outputs and unread inputs of the interface
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "every read is a line fill, one 4-beat wrapping burst of doublewords from a doubleword address with fixed cache and protection attributes (Celandine LSU: interface, AXI4 master)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_wlast"]
+reason = "every write is a write-through of one doubleword beat at a doubleword address, with fixed cache and protection attributes, so each beat is the last (Celandine LSU: interface, AXI4 master)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word offsets, so the two low bits of the byte address are ignored (Celandine LSU: interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[15]"]
+reason = "bit 15 is reserved in every writable register and writes to it are ignored (Celandine LSU: interface, APB registers)"
+
 # crossings
 [[crossing]]
 scheme = "reset"

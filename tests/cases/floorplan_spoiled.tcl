@@ -1,6 +1,6 @@
 # Bad input for the floorplan check: a data SRAM turned to face away from its
-# channel, a west pin moved to the south edge, a cell pushed under a halo, a
-# keep-out removed and a capture flop moved away from its SRAM
+# channel, a west pin moved to the south edge, a cell pushed under a halo, two
+# keep-outs removed and a capture flop moved away from its SRAM
 set block [ord::get_db_block]
 set macro [plan_find_macro $block RM_IHPSG13_1P_256x48_c2_bm_bist u_data_w1_even]
 $macro setPlacementStatus PLACED
@@ -31,3 +31,11 @@ foreach blockage [$block getBlockages] {
 set flop [[lindex [lsearch -all -inline -not -exact [[[$sram findITerm {A_DOUT[0]}] getNet] getITerms] [$sram findITerm {A_DOUT[0]}]] 0] getInst]
 lassign [$flop getLocation] x y
 $flop setLocation [expr {$x + 100000}] $y
+
+# partial blockage east of the tag rows removed
+set tags [plan_find_macro $block RM_IHPSG13_1P_64x64_c2_bm_bist u_tag_w01]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] xMin] == [[$tags getBBox] xMax]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}

@@ -27,13 +27,13 @@ failing check stands in `signoff/pending` with its figure.
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -1.79 ns, TNS -2,450 ns (run p9) | open: captures into the response and the request inputs into the SRAM pin registers (`runs/rtl_paths.rst`) |
 | global route of the designed floorplan | no overflow in the channels | trial route of a placement 2,199 overflows, 162 in the channels (run g1); after the clock tree 7,286, mostly vertical over the SRAM rows (run main) | open (`runs/g1.rst`, `runs/main.rst`) |
 | setup, routed, func | no negative slack | -9.60 ns slow, -2.47 typical, +0.11 fast (run main) | open |
-| hold, routed | no negative slack | -0.28 ns slow, -0.36 typical and fast, all on `scan_in[7]` into the pclk reset synchronizer (run main) | open |
+| hold, routed | no negative slack | -0.28 ns slow, -0.36 typical and fast, worst on `scan_in[7]` into the pclk reset synchronizer, 28 endpoints at the fast corner (run main) | open: the flow no longer begins a chain there, places that synchronizer among the pclk registers and puts a delay cell after each `scan_in`; scan inputs met at the clock tree and global route of run be1 (`runs/be1.rst`), not yet routed |
 | DRC, LVS, antennas | clean | 1,413 DRC markers, 124 LVS shorts, 9 antenna nets (run main) | open: overflowing route |
 | static IR drop | 3% per rail | 0.55% (6.6 mV) at the workload's 90.2 mW (run main) | met on run main |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,952 now (run p8) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze | 1851.36 x 1160.46 um core (1.595:1) from the measured 562,591 um2, 47.0% (run p9) | trial outline; RTL not frozen |
-| pin sides, SRAM rows and orientations, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` (run p9, and on the routed database of run main) | met |
+| pin sides, SRAM rows and orientations, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` (run be1; on run main the chain item now fails, since chain 7 begins on a synchronizer's first stage) | met on run be1 |
 | scan shift and reset | every chain shifts, no control output unknown after reset | 128 bits through each of the eight chains of the routed netlist of run main (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, commit c774097) | met |
 | SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 1.22 ns after the tree, 1.04 ns routed (run main) | open on the routed layout |
 | constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass (run p9) | met before routing |
@@ -98,8 +98,13 @@ sign-off.
 - The SRAM clock lead is set from placement parasitics and came out at
   1.04 ns on the routed layout of run main, under the 1.1 ns of the Clock
   plan.
-- Chain 7 begins at the pclk reset synchronizer's first stage, and the hold
-  misses of run main are all on `scan_in[7]` into it.
+- The changes of run be1 (chain starts, the pclk reset synchronizer's
+  place, the reset trees, the clock leaves and the fill clock's fanout) were
+  measured at the clock tree with placement parasitics only. No routed run
+  has them yet, so sign-off's slack, clocks and electrical checks stand at
+  run main's figures. Its global route still shows hold misses on chain
+  links from the TCM capture registers into the TCM pin registers, which
+  run main's routed layout missed by 0.01 to 0.02 ns.
 - The SRAM row in this stack blocks every vertical layer, and the nets whose
   cells sit in two channels overflow over it. No run has removed that
   overflow (runs f2, g1, g2, main).
