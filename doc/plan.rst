@@ -863,8 +863,9 @@ under Floorplan follows from it.
 
 From here on an RTL change needs a reason from a report, a review finding
 or a failing test, named in its commit. Placed timing still misses its
-target by about 1.5 ns on the captures into the response registers
-(``runs/rtl_paths.rst``), which is such a reason, and any change for it
+target by 1.5 to 1.7 ns, on the tag compare and the captures into the
+response registers (runs k7 and main2, ``runs/rtl_paths.rst``), which is
+such a reason, and any change for it
 must measure the area again and move the outline if the area moves by more
 than the site grid.
 

@@ -107,12 +107,13 @@ export SKIP_ANTENNA_REPAIR ?= 1
 export SKIP_INCREMENTAL_REPAIR ?= 1
 
 # detailed route
-# While the global route overflows, each round of the router takes about 20
-# minutes on four threads. The bound stops it after round 3, the fourth,
-# about 85 minutes in (run b1). One antenna round follows, which reroutes
-# the block once more.
-export DETAILED_ROUTE_END_ITERATION ?= 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
+# With 1,039 global-route overflows the router went from 44,965 violations
+# after round 0 to 5,033 after round 3, and the antenna round that followed
+# left 11,919, since its reroute had only the same four rounds (run k5). The
+# router now takes six rounds and no antenna round, so antenna misses stay
+# in the sign-off report. Diodes at the SRAM pins are placed before routing.
+export DETAILED_ROUTE_END_ITERATION ?= 5
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # finishing
 # Fill without decap cells, which break rule M1.b of the kit's deck

@@ -143,6 +143,9 @@ full channel for Metal5 over an SRAM row. The channels carry about 250 to
 320 east-west nets at any cut, against about 290 tracks that the router
 can use there, so they stay close to full.
 
-Detailed routing of run k5 (1,039 overflows) ended its first round with
-44,965 violations, against 47,641 for run main. The router's violations over
-the SRAM rows therefore do not come from the global route's overflow alone.
+Detailed routing of run k5 (1,039 overflows, four threads) went from 44,965
+violations after round 0 to 25,055, 23,439 and 5,033 after rounds 1 to 3,
+against 47,641 to 39,510 for run main. The antenna round that followed
+rerouted with the same four rounds and left 11,919, so the flow now routes
+six rounds and leaves the antenna round out (``flow/config.mk``). The run
+was stopped there, before fill and GDS.

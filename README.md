@@ -9,37 +9,40 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Routed layout of run main: Metal5 over the whole SRAM field, the west band and the channels wired on the lower layers, pins on the west, east and north edges](runs/main_layout.png)
+![Placement density of run main2 at the global route: the west band full, the channels about half, pins on the west, east and north edges](runs/main2_placement.png)
 
 ## Status
 
-Not signed off. The RTL, testbench, models and constraints are complete and
-`make signoff` runs from synthesis to GDS and the full sign-off, but placed
-timing misses its target and the route overflows over the SRAM rows, so the
-routed layout is far from clean. The RTL is not frozen. Figures name the run
-that made them. Run main is `make signoff` on commit 36cf51e (RTL of commit
-08a6e26, SIGNOFF FAIL, `runs/main.rst`); run p9 placed the same RTL on the
-CI path. Commit c774097 only rewrote two RTL statements for Icarus. Every
-failing check stands in `signoff/pending` with its figure.
+Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
+freeze). `make signoff` runs from synthesis to GDS and the full sign-off.
+Run main2 is `make signoff` on commit 4190568 (`runs/main2.rst`): 22 checks
+pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open,
+each in `signoff/pending` with its figure (SIGNOFF OPEN once the run was
+recorded in `runs/signoff.csv`). Placed timing
+misses its target and the route still overflows over the SRAM rows, so the
+routed layout is not clean. Figures name the run that made them.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -1.79 ns, TNS -2,450 ns (run p9) | open: captures into the response and the request inputs into the SRAM pin registers (`runs/rtl_paths.rst`) |
-| global route of the designed floorplan | no overflow in the channels | trial route of a placement 2,199 overflows, 162 in the channels (run g1); after the clock tree 7,286, mostly vertical over the SRAM rows (run main) | open (`runs/g1.rst`, `runs/main.rst`) |
-| setup, routed, func | no negative slack | -9.60 ns slow, -2.47 typical, +0.11 fast (run main) | open |
-| hold, routed | no negative slack | -0.28 ns slow, -0.36 typical and fast, worst on `scan_in[7]` into the pclk reset synchronizer, 28 endpoints at the fast corner (run main) | open: the flow no longer begins a chain there, places that synchronizer among the pclk registers and puts a delay cell after each `scan_in`; scan inputs met at the clock tree and global route of run be1 (`runs/be1.rst`), not yet routed |
-| DRC, LVS, antennas | clean | 1,413 DRC markers, 124 LVS shorts, 9 antenna nets (run main) | open: overflowing route |
-| static IR drop | 3% per rail | 0.55% (6.6 mV) at the workload's 90.2 mW (run main) | met on run main |
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -2.08 ns, TNS -626 ns (run main2); -1.89 ns, TNS -695 ns on the same settings (run k7) | open: tag compare into the response, captures into the checker, request inputs into the SRAM pin registers (`runs/rtl_paths.rst`) |
+| global route of the designed floorplan | no overflow in the channels | after the clock tree 1,628 overflows, 317 in the channels and 1,287 over the SRAM rows (run main2), from 7,286 (run main) | open (`runs/channels.rst`) |
+| setup, routed | no negative slack | func -8.28 ns slow, -1.94 typical, +0.04 fast; shift met (run main2) | open: no repair after the global route |
+| hold, routed | no negative slack | +0.016 ns slow, -0.023 typical, -0.149 fast in both modes, on scan links (run main2) | open |
+| recovery and removal | no negative slack | +2.00 ns recovery, removal met in both modes (run main2) | met |
+| DRC, LVS, antennas | clean | 493 DRC markers, 81 LVS shorts, 177 antenna nets (run main2) | open: route over the SRAM rows, antenna round left out |
+| static IR drop | 3% per rail | 0.73% (8.8 mV) on VDD at the workload's 90.5 mW (run main2) | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
-| cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,952 now (run p8) | `STORE_ENTRIES = 12`, nearest 30,000 |
-| outline | about 1.6:1, 47% utilization at RTL freeze | 1851.36 x 1160.46 um core (1.595:1) from the measured 562,591 um2, 47.0% (run p9) | trial outline; RTL not frozen |
-| pin sides, SRAM rows and orientations, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` (run be1; on run main the chain item now fails, since chain 7 begins on a synchronizer's first stage) | met on run be1 |
-| scan shift and reset | every chain shifts, no control output unknown after reset | 128 bits through each of the eight chains of the routed netlist of run main (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, commit c774097) | met |
-| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 1.22 ns after the tree, 1.04 ns routed (run main) | open on the routed layout |
-| constraints | the specification's port budgets, crossings bounded | `signoff --early`: lock, sdc, constrained, exceptions pass (run p9) | met before routing |
-| testbench | every run passes | 12 of 12 runs | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 (`make mutants`) | met |
-| coverage | 90% of lines and of branches | 99.37% of lines, 98.79% of branches (`make coverage`) | met |
+| cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (run main2) | `STORE_ENTRIES = 12`, nearest 30,000 |
+| outline | about 1.6:1, 47% utilization at RTL freeze | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, from the frozen 562,263 um2, 47.0% (run main2) | met |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%, east band 64.0 um, placed and checked (run revb3) | floorplan and placement only |
+| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main2) | met |
+| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main2) | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.553 ns, pclk within 0.05 ns, slew 112 ps (run main2) | open on clk port skew |
+| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 1.04 ns routed (run main2) | open on the routed layout |
+| constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main2) | met |
+| testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 | met |
+| coverage | 90% of lines and of branches | 99.38% of lines, 98.79% of branches | met |
 
 The Murphi models pass (`make model`, run outside CI), and each of their 41
 broken variants fails its check.
@@ -93,21 +96,29 @@ sign-off.
 - The scan chains add about 108 mm of wire (run s1). Run g2 routed with
   them, and only 17 of the nets that cross the SRAM rows do so for a scan
   input alone.
+- Revision B has been placed and checked at its width (run revb3), but
+  not routed, and its own sign-off configuration does not exist yet.
 - The floorplan check's layer item was rewritten to read routed wires and
-  passes on runs b1 and main, but no bad input has been run against the new form.
+  passes on runs b1, main and main2, but no bad input has been run against
+  the new form.
 - The SRAM clock lead is set from placement parasitics and came out at
-  1.04 ns on the routed layout of run main, under the 1.1 ns of the Clock
-  plan.
-- The changes of run be1 (chain starts, the pclk reset synchronizer's
-  place, the reset trees, the clock leaves and the fill clock's fanout) were
-  measured at the clock tree with placement parasitics only. No routed run
-  has them yet, so sign-off's slack, clocks and electrical checks stand at
-  run main's figures. Its global route still shows hold misses on chain
-  links from the TCM capture registers into the TCM pin registers, which
-  run main's routed layout missed by 0.01 to 0.02 ns.
-- The SRAM row in this stack blocks every vertical layer, and the nets whose
-  cells sit in two channels overflow over it. No run has removed that
-  overflow (runs f2, g1, g2, main).
+  1.04 ns on the routed layouts of runs main and main2, under the 1.1 ns of
+  the Clock plan.
+- Repair after the global route is left out (`SKIP_INCREMENTAL_REPAIR`),
+  so long routed nets such as the injection masks of the APB side keep
+  their placement buffering. They give the worst setup path of run main2
+  and 662 slew misses.
+- Hold repair runs at the clock tree on placement parasitics. Scan links
+  from capture registers into other groups miss hold by up to 0.149 ns on
+  the routed layout of run main2.
+- The router's antenna round is left out, since its reroute undid the
+  router's convergence (run k5), so 177 nets break the antenna rule.
+- The SRAM row in this stack blocks every vertical layer. With the
+  channels held to half density the route after the tree overflows 1,628
+  times (run main2), mostly where nets leave a full channel for Metal5 over
+  an SRAM row. The channels carry about 250 to 320 east-west nets at any
+  cut against about 290 usable tracks. A script that moved cells joining
+  two channels into the bands made it worse (run k2).
 - Mutant 1 (a bit of the saturation constant of the recovered-error
   counter) survives: saturation takes 65,535 recovered errors, about
   2.6 million cycles, beyond the bench's time. Mutant 10 (the clock pin of
