@@ -1,9 +1,12 @@
 Run main2: make signoff on the frozen RTL
 =========================================
 
-``make signoff`` rebuilt ``build/flow/main`` from synthesis to GDS on commit
-4190568 (eight threads), ran ``signoff run signoff/lsu.toml`` in full, the
-clock group report, the floorplan check on ``6_final.odb`` and both
+``make signoff`` rebuilt ``build/flow/main`` from synthesis to GDS on the
+working tree of commit 4190568 with the detailed-route settings of
+``flow/config.mk`` (six rounds, no antenna round) that commit a268edb then
+committed, so its flow files are those of commit a268edb. It used eight
+threads, then ran ``signoff run signoff/lsu.toml`` in full, the clock
+group report, the floorplan check on ``6_final.odb`` and both
 simulations. The RTL is the frozen one of commit 951441a, on the outline of
 the frozen 562,263 um2 (core 1850.88 x 1160.46 um, die 1871.04 x
 1183.14 um, 2,213,702 um2), with the keep-outs and placement density of run
@@ -15,7 +18,7 @@ k7 (``runs/channels.rst``) and the back-end changes of run be1
 
    * - stage
      - run main (commit 36cf51e)
-     - run main2 (commit 4190568)
+     - run main2 (flow of commit a268edb)
    * - placement, worst setup slack and TNS (ns)
      - -1.79 / -2,450
      - -2.08 / -626

@@ -69,4 +69,4 @@ k10,as k7 with the channels and the space east of the tags at 40%,global route a
 revb3,lsu STORE_ENTRIES=12 (frozen RTL of 951441a) at CORE_WIDTH=1716.96,detailed placement with setup repair (floorplan check passed),25898,-1.250,-819.71,,,,,54.0,revb.rst
 be1p,as main (commit 36cf51e) with the chain start and pclk reset synchronizer fixes,detailed placement with setup repair (rerun from the pin placement of run main),25898,-1.81,-364.90,,,,,47.0,be1.rst
 be1,as be1p,clock tree with the reset tree and clock leaf fixes (placement parasitics),25898,-2.52,-424.16,0.042,,,725912,60.6,be1.rst
-main2,lsu STORE_ENTRIES=12 (frozen RTL of 951441a; commit 4190568) by make signoff,GDS and full sign-off (SIGNOFF FAIL),25720,-8.277,,-0.149,1628,493,729802,47.0,main2.rst
+main2,lsu STORE_ENTRIES=12 (frozen RTL of 951441a; flow of commit a268edb) by make signoff,GDS and full sign-off (SIGNOFF FAIL),25720,-8.277,,-0.149,1628,493,729802,47.0,main2.rst

@@ -15,7 +15,7 @@ level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
 Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
 freeze). `make signoff` runs from synthesis to GDS and the full sign-off.
-Run main2 is `make signoff` on commit 4190568 (`runs/main2.rst`): 22 checks
+Run main2 is `make signoff` on the flow of commit a268edb (`runs/main2.rst`): 22 checks
 pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open,
 each in `signoff/pending` with its figure (SIGNOFF OPEN once the run was
 recorded in `runs/signoff.csv`). Placed timing
