@@ -45,21 +45,6 @@ foreach row $::plan(rows) {
 
 # The space east of rows narrower than the field reaches no channel but the
 # one beside those rows, so it takes the channels' partial blockage too.
-set field_east [tcl::mathfunc::max {*}[lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMax] : 0} }]]
-set pocket 0
-foreach row $::plan(rows) {
-  lassign $row master orient space
-  set boxes [lmap stem [lrange $row 3 end] { [plan_find_macro $block $master $stem] getBBox }]
-  set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-  set low [[lindex $boxes 0] yMin]
-  set high [[lindex $boxes 0] yMax]
-  if {$east < $field_east} {
-    set pocket [expr {max($pocket, $east)}]
-    continue
-  }
-  if {$pocket} {
-    keepout $block $::plan(channel_density) $pocket $high $field_east $full_low
-    set pocket 0
-  }
-  set full_low $low
+foreach space [plan_narrow_spaces $block] {
+  keepout $block $::plan(channel_density) {*}$space
 }

@@ -88,6 +88,32 @@ proc plan_find_macro {block master stem} {
   return [lindex $found 0]
 }
 
+# Space east of rows narrower than the field, between the full rows above and
+# below them, as boxes {x0 y0 x1 y1}. Rows whose macros are missing are skipped.
+proc plan_narrow_spaces {block} {
+  set field_east 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set field_east [expr {max($field_east, [[$inst getBBox] xMax])}] }
+  }
+  set spaces {}
+  set pocket 0
+  foreach row $::plan(rows) {
+    lassign $row master orient space
+    if {[catch {lmap stem [lrange $row 3 end] { [plan_find_macro $block $master $stem] getBBox }} boxes]} continue
+    set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    if {$east < $field_east} {
+      set pocket [expr {max($pocket, $east)}]
+      continue
+    }
+    if {$pocket} {
+      lappend spaces [list $pocket [[lindex $boxes 0] yMax] $field_east $full_low]
+      set pocket 0
+    }
+    set full_low [[lindex $boxes 0] yMin]
+  }
+  return $spaces
+}
+
 # Scan chains: the clock port of each chain by index, and the synchronizer
 # first stages that must not drive scan_out
 set ::plan(chain_clocks) {clk clk clk clk clk clk clk pclk}

@@ -212,29 +212,11 @@ foreach row $::plan(rows) {
   set above [list $space $west $east $low]
 }
 # the space east of rows narrower than the field, between the full rows
-set field_east 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { set field_east [expr {max($field_east, [[$inst getBBox] xMax])}] }
-}
-set pocket 0
-foreach row $::plan(rows) {
-  lassign $row master orient space
-  if {[catch {lmap stem [lrange $row 3 end] { [plan_find_macro $block $master $stem] getBBox }} boxes]} continue
-  set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-  set low [[lindex $boxes 0] yMin]
-  set high [[lindex $boxes 0] yMax]
-  if {$east < $field_east} {
-    set pocket [expr {max($pocket, $east)}]
-    continue
+set density [lsearch -all -inline -exact -real -index 4 $partial $::plan(channel_density)]
+foreach space [plan_narrow_spaces $block] {
+  if {![covered_by $density {*}$space]} {
+    lappend missing [format "space east of the narrow rows at y = %.2f um without a %s%% partial blockage" [microns $block [lindex $space 1]] $::plan(channel_density)]
   }
-  if {$pocket} {
-    set density [lsearch -all -inline -exact -real -index 4 $partial $::plan(channel_density)]
-    if {![covered_by $density $pocket $high $field_east $full_low]} {
-      lappend missing [format "space east of the narrow rows at y = %.2f um without a %s%% partial blockage" [microns $block $high] $::plan(channel_density)]
-    }
-    set pocket 0
-  }
-  set full_low $low
 }
 check blockages [expr {![llength $missing]}] "[llength $hard] hard and [llength $partial] partial blockages [lrange $missing 0 4]"
 set blocked 0
