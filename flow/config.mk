@@ -59,17 +59,21 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-# Placement is not timing driven, the mode in which scan replacement on this
-# kit has worked. With the channels held to half density the bands take more
-# logic, and a density of 0.70 keeps it close: -1.89 ns at placement against
-# -3.48 ns at 0.60, for 2,180 global-route overflows against 2,025 (runs k7
-# and k3). At 0.80 the overflow rose to 5,446 (run k9).
+# Placement is timing driven. The placer then sizes and buffers the long
+# nets while it spreads the cells, so that the D stage and the request paths
+# no longer end on weak cells driving 1 mm of wire: -0.11 ns at placement
+# and 242 global-route overflows after the tree (run t1), against -2.08 ns
+# and 1,628 without (run main2). Scan chains are stitched after global
+# placement, so the placer sees the functional netlist. With the channels
+# held to half density the bands take more logic, and a density of 0.70
+# keeps it close (runs k3, k7, k9).
 export PLACE_DENSITY ?= 0.70
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
-# Setup is repaired on the legal placement. At 100 passes repair stopped at
-# -6.7 ns, at 3000 it reached -0.94 ns before legalization (run p7), in about
-# six minutes on four threads.
+# Setup is repaired on the legal placement and once more after legalizing
+# the first repair's buffers (run t3, -0.13 ns to +0.02 ns). At 100 passes
+# the first repair had stopped at -6.7 ns, at 3000 it reached -0.94 ns on
+# a placement that was not timing driven (run p7).
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_PASSES ?= 3000
 
@@ -92,27 +96,28 @@ export LSU_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # global route
-# The route must end even while the channels overflow, so that every stage
-# after it runs, and its overflow is read from the log. Past ten rounds the
-# overflow grew again (run b1). On the overflowing route the reroute after
-# one antenna round at this stage had not ended after eight minutes, so
-# antennas are repaired after detailed routing only, and repair with routing
-# parasitics, which is slow at this miss, is left out until the RTL closes.
+# The route must end even where it overflows, so that every stage after it
+# runs, and its overflow is read from the log. Past ten rounds the overflow
+# grew again (run b1). Setup and hold are repaired on the routed estimate,
+# where the D stage read 2.3 ns worse than after the tree, mostly from clock
+# skew between west-band registers (run t4). Antenna diodes from this stage
+# are left out, since the reroute after them had not ended after 30 minutes
+# (run t3r); diodes stand at the SRAM pins instead.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR ?= 1
-export SKIP_INCREMENTAL_REPAIR ?= 1
+export SKIP_INCREMENTAL_REPAIR ?= 0
 
 # detailed route
-# With 1,039 global-route overflows the router went from 44,965 violations
-# after round 0 to 5,033 after round 3, and the antenna round that followed
-# left 11,919, since its reroute had only the same four rounds (run k5). The
-# router now takes six rounds and no antenna round, so antenna misses stay
-# in the sign-off report. Diodes at the SRAM pins are placed before routing.
-export DETAILED_ROUTE_END_ITERATION ?= 5
+# On the timing-driven placement the router went from 39,025 violations
+# after round 0 to 3,116 after round 3 and 815 after round 7 (run t3). It
+# takes sixteen rounds and no antenna round, whose reroute had undone the
+# router's convergence (run k5), so antenna misses stay in the sign-off
+# report. Diodes at the SRAM pins are placed before routing.
+export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # finishing

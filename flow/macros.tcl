@@ -10,21 +10,22 @@ set core_lly [expr {[$core yMin] / double($dbu)}]
 set core_ury [expr {[$core yMax] / double($dbu)}]
 lassign $::plan(site) site_width row_height
 
-# Height above the minimum stack goes to the channels in equal parts
+# Height above the minimum stack goes to the channels by their shares
 set heights {}
 foreach row $::plan(rows) {
   set master [[ord::get_db] findMaster [lindex $row 0]]
   dict set heights [lindex $row 0] [expr {[$master getHeight] / double($dbu)}]
 }
-lassign [plan_stack $heights] stack channels
-set extra [expr {floor(($core_ury - $core_lly - $stack) / $channels * 200) / 200.0}]
+set stack [plan_stack $heights]
+set spare [expr {$core_ury - $core_lly - $stack}]
+set shares [tcl::mathop::+ {*}[dict values $::plan(channel_share)]]
 
 set field_x [expr {$core_llx + [plan_snap $::plan(west_band) $site_width]}]
 set top $core_ury
 foreach row $::plan(rows) {
   lassign $row master orient space
   set height [dict get $heights $master]
-  set y [expr {$top - $height}]
+  set y [format %.3f [expr {$top - $height}]]
   set x $field_x
   foreach stem [lrange $row 3 end] {
     set inst [plan_find_macro $block $master $stem]
@@ -35,6 +36,8 @@ foreach row $::plan(rows) {
     set x [expr {$x + $width + $::plan(column_gap)}]
   }
   set top [expr {$y - $space}]
-  if {$space > 8} { set top [expr {$top - $extra}] }
+  set stem [lindex $row 3]
+  set share [expr {[dict exists $::plan(channel_share) $stem] ? [dict get $::plan(channel_share) $stem] : 0}]
+  set top [expr {$top - floor($spare * $share / $shares * 200) / 200.0}]
 }
 

@@ -12,7 +12,7 @@ foreach row $::plan(rows) {
   dict set sizes $master [list $width $height]
 }
 set heights [dict map {master size} $sizes { lindex $size 1 }]
-lassign [plan_stack $heights] stack channels
+set stack [plan_stack $heights]
 lassign $::plan(site) site_width row_height
 
 set field_width 0.0

@@ -35,6 +35,13 @@ if {[dict size $chained]} {
   repair_design_helper
 }
 
+# Repair once more on the legal placement, where legalization has moved
+# the new buffers, and legalize what that adds
+detailed_placement
+estimate_parasitics -placement
+repair_design_helper
+repair_timing -setup -verbose -max_passes 1000 {*}$repair_args
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -37,6 +37,12 @@ set ::plan(rows) {
   {RM_IHPSG13_1P_256x48_c2_bm_bist MX 0  u_tcm_h1_even u_tcm_h1_odd}
 }
 
+# Height above the minimum stack, by channel (first wrapper of the row above
+# it). The tag channel is the narrowest and carries the tag fields east to
+# the background checker, and channel 2 the checker's words from both
+# columns. Channels 1 and 3 did not overflow at 78.8 um (run t1).
+set ::plan(channel_share) {u_tag_w01 3 u_data_w2_even 1}
+
 proc plan_snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
@@ -45,16 +51,14 @@ proc plan_snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# Macro stack height and the number of channels that share any extra height
+# Macro stack height at the minimum channel widths
 proc plan_stack {heights} {
   set total 0.0
-  set channels 0
   foreach row $::plan(rows) {
     lassign $row master orient space
     set total [expr {$total + [dict get $heights $master] + $space}]
-    if {$space > 8} { incr channels }
   }
-  return [list $total $channels]
+  return $total
 }
 
 # Port bits of an order file, buses expanded from the first index given
