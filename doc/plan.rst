@@ -681,6 +681,12 @@ channels are:
 Six rows of 256x48 macros (118.78 um) and two of 64x64 (64.36 um) are
 841.4 um. Three 75 um channels, the 55 um tag channel and three 8 um gaps
 add 304 um, so the stack is 1146 um and the core height at least 1150 um.
+The outline below leaves 15.07 um of the core height above that stack. It
+goes three parts to the tag channel (66.29 um) and one to channel 2
+(78.77 um). The tag channel is the narrowest and carries the tag fields
+east to the background checker, and channel 2 carries the checker's words
+from both columns. Channels 1 and 3 had no overflow at 78.77 um and keep
+75 um (runs t1 and t4, ``runs/timing_driven.rst``).
 Each SRAM's pin edge faces its channel, so its 39 used outputs land on
 capture flops within about 50 um.
 
@@ -733,9 +739,12 @@ across an SRAM row. With the western 30% of each channel open to the west
 band's logic, run main placed the write-data encoders and the ORs of the
 channels' results there, and the global route after the tree overflowed
 7,286 times, mostly over the SRAM rows. With the keep-outs and a placement
-density of 0.70 that fell to 2,180 (run k7, ``runs/channels.rst``). The
-channels still carry about 250 to 320 east-west nets at any cut against
-about 290 usable tracks, so they stay close to full.
+density of 0.70 that fell to 2,180 (run k7, ``runs/channels.rst``), and
+with timing-driven placement to 242 (run t1), since the placer then keeps
+each timed cone short. The channels still carry about 250 to 400 east-west
+nets at any cut, so they stay close to full. What still overflows is the
+east end of the tag channel, where the tag write data and the checker's
+tag fields pass between the tag rows and the space east of them (run t4).
 
 Pins. West pins, on Metal3 at about 1.9 um pitch, follow the order of the
 abutting core pair, north to south: main request then response, shadow
@@ -862,12 +871,12 @@ Icarus. The frozen netlist with scan flops and before repair measures
 under Floorplan follows from it.
 
 From here on an RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit. Placed timing still misses its
-target by 1.5 to 1.7 ns, on the tag compare and the captures into the
-response registers (runs k7 and main2, ``runs/rtl_paths.rst``), which is
-such a reason, and any change for it
-must measure the area again and move the outline if the area moves by more
-than the site grid.
+or a failing test, named in its commit, and it must measure the area again
+and move the outline if the area moves by more than the site grid. Placed
+timing missed its target by 1.5 to 1.7 ns on the frozen RTL with a
+placement that was not timing driven (runs k7 and main2). With timing-driven
+placement the same netlist places at -0.11 ns to +0.02 ns (runs t1 and t3,
+``runs/timing_driven.rst``), so no RTL change was made for it.
 
 Model-checking results
 ----------------------

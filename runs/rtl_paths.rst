@@ -438,3 +438,44 @@ show a gain and the new assertions had not been seen to fail, the rework
 was not taken into this RTL. It is the next step for the port groups,
 together with the held-store allocation fan-out and the drain clash into
 ``last_live`` and ``written``, which stay open.
+
+Timing-driven placement, runs t1 to t4
+======================================
+
+The frozen RTL (commit 951441a) was placed again with timing-driven global
+placement (``runs/timing_driven.rst``). No RTL change was made. The groups
+that still fail at placement, from ``report-3_place/path_groups.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - start
+     - end
+     - slack (ns)
+     - endpoints
+     - levels
+   * - t1
+     - ``u_store_buffer.last_live``
+     - ``u_tcm.din_q``
+     - -0.11
+     - 2
+     - 11
+   * - t3
+     - none
+     -
+     -
+     -
+     -
+   * - t4
+     - ``m_req_be``, ``m_req_addr``
+     - ``u_data_array.write_seen``, ``write_set``, ``read_q``, ``enable_q``
+     - -0.07
+     - 9
+     - 15
+
+The tag compare into the response, which failed by 2.08 ns in run main2,
+and the captures into the checker's write-back meet in all three. The
+request inputs into the SRAM pin registers, the group that the rework of
+runs i1 to i3 aimed at, are the worst of run t4 at -0.07 ns, within the
+target of -0.375 ns, so that rework stays out.

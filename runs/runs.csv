@@ -70,3 +70,10 @@ revb3,lsu STORE_ENTRIES=12 (frozen RTL of 951441a) at CORE_WIDTH=1716.96,detaile
 be1p,as main (commit 36cf51e) with the chain start and pclk reset synchronizer fixes,detailed placement with setup repair (rerun from the pin placement of run main),25898,-1.81,-364.90,,,,,47.0,be1.rst
 be1,as be1p,clock tree with the reset tree and clock leaf fixes (placement parasitics),25898,-2.52,-424.16,0.042,,,725912,60.6,be1.rst
 main2,lsu STORE_ENTRIES=12 (frozen RTL of 951441a; flow of commit a268edb) by make signoff,GDS and full sign-off (SIGNOFF FAIL),25720,-8.277,,-0.149,1628,493,729802,47.0,main2.rst
+t2,lsu STORE_ENTRIES=12 (frozen RTL of 951441a; synthesis and floorplan of run main2) with a second setup repair after legalization,detailed placement with setup repair,25898,-1.88,-388.98,,,,,47.0,timing_driven.rst
+t1,as t2 with timing-driven global placement and one setup repair,global route after the tree,25898,-0.113,-0.18,,242,,637176,47.0,timing_driven.rst
+t3,as t1 with a second setup repair after legalization,global route after the tree,25898,0.017,0.00,,271,,637217,47.0,timing_driven.rst
+t3r,as t3 with repair and antenna diodes after the global route,global route after the tree (stopped in the reroute after the diodes),25898,,,,,,,47.0,timing_driven.rst
+t4,as t3 with the spare stack height 3:1 to the tag channel and channel 2,global route after the tree,25898,-0.065,-0.36,,198,,640207,47.0,timing_driven.rst
+t5,as t3 with the whole spare stack height to the tag channel,global route after the tree,25898,-0.46,-5.90,,363,,,47.0,timing_driven.rst
+rb4,as t3 at CORE_WIDTH=1716.96 (revision B),detailed placement with setup repair,25898,0.010,0.00,,,,637386,54.0,timing_driven.rst

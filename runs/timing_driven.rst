@@ -1,0 +1,113 @@
+Runs t1 to t5: timing-driven placement and channel widths
+=========================================================
+
+Run main2 placed at -2.08 ns (TNS -626 ns). We read its worst paths again
+on ``3_place.odb`` (slow corner, func, placement parasitics). The D-stage
+path from ``u_tag_array.expected`` into ``rsp_data`` lost 3.7 ns on three
+single-drive cells, each driving a long wire::
+
+   1 0.103  1.379  1.167  3.891 ^ _53539_/Y (sg13g2_nor4_2)
+   1 0.087  1.146  0.918  5.936 ^ _29858_/Y (sg13g2_a22oi_1)
+   1 0.078  1.457  1.653  7.590 v _38126_/Y (sg13g2_nand4_1)
+
+The request path into ``u_data_array.write_set`` and the checker's
+write-back had the same pattern. The placer was not timing driven, so it
+spread these cones over the band without regard to the drive, and the
+setup repair that followed stalled at -1.43 ns (``RSZ-0062`` after 2,800
+passes). Legalizing its 648 new buffers then cost another 0.65 ns.
+
+Runs t1 to t5 start from the synthesis and floorplan of run main2 and were
+placed with four threads each. Run t1 sets ``GPL_TIMING_DRIVEN = 1``. The
+placer then runs ``repair_design`` twice while it spreads the cells
+(``GPL-1013 Total timing-driven delta area: 67487.76 (+12.63%)``), and the
+setup repair after it found two failing endpoints. Run t2 kept the old
+placement and repaired a second time after legalization. Run t3 did both.
+The scan chains are stitched after global placement, so the placer works
+on the functional netlist. The floorplan check, chains included, passes
+on runs t3 and t4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - repair
+     - placed WNS / TNS (ns)
+     - overflow after the tree
+     - in the channels
+   * - main2
+     - wirelength
+     - once
+     - -2.08 / -626
+     - 1,628
+     - 300
+   * - t2
+     - wirelength
+     - twice
+     - -1.88 / -389
+     -
+     -
+   * - t1
+     - timing driven
+     - once
+     - -0.11 / -0.18
+     - 242
+     - 60
+   * - t3
+     - timing driven
+     - twice
+     - +0.02 / 0
+     - 271
+     - 63
+   * - t4
+     - as t3, tag channel 66.3 um, channels 1 and 3 at 75 um
+     - twice
+     - -0.07 / -0.36
+     - 198
+     - 33
+   * - t5
+     - as t3, tag channel 70.1 um, channels 1 to 3 at 75 um
+     - twice
+     - -0.46 / -5.9
+     - 363
+     - 29
+
+Channel overflow is counted from ``congestion.rpt`` of the global route,
+by the middle of each overflowing cell. The placement target of
+-0.375 ns is met by runs t1, t3 and t4, and the flow now takes the settings
+of run t3. Revision B on the same settings (run rb4, core 1716.96 um)
+placed at +0.01 ns.
+
+In run t1 the channels overflowed only at two places: 29 horizontal and
+23 vertical in the tag channel, and 8 in the east end of channel 2.
+Channels 1 and 3 had none. The spare 15.07 um of the stack had gone to the
+four channels in equal parts, so run t4 gives three parts to the tag channel
+and one to channel 2. Its tag channel still overflows 31 times, every one of
+them between x = 1,050 and 1,214 um, the east end of the tag rows where
+the channel opens into the space east of the tags. Of the 298 nets in those
+cells, 63 run from logic in that space to the tag channel (the tag
+write-data encoder and injection mask into ``u_tag_array.din_q``) and 34
+from the tag channel to the east band (tag fields for the background
+checker). Giving the whole spare height to the tag channel (run t5) left 29
+there, so the width is not what limits it. The flow keeps the shares of run
+t4.
+
+After the tree, with ``scan_en`` held at 0 as sign-off holds it in func,
+run t4 has -0.39 ns of setup and -0.024 ns of hold on placement parasitics.
+On the global route estimate the D stage reads -2.68 ns, and 0.98 ns of
+that is clock skew between two west-band registers (``stop_address`` at
+3.99 ns, ``rsp_check`` at 3.02 ns). The flow therefore repairs after the
+global route now. Run t3r tried that on the routed estimate of run t3: the
+repair took 943 s and ended at -0.88 ns (scan enable paths included) with
+-0.40 ns of hold left, and the reroute after the antenna diodes of that
+stage had not ended after 30 minutes, so it was stopped and the diodes of
+that stage are left out.
+
+The detailed route of run t3 (six threads) went from 39,025 violations
+after round 0 to 22,307, 20,805, 3,116, 1,490, 1,110, 904 and 815 after
+round 7, against 44,965, 25,055, 23,439 and 5,033 after round 3 in run k5.
+The flow takes sixteen rounds.
+
+Not run on these placements: sign-off, the detailed route of run t4, and a
+second placement of any setting, so the differences of less than about
+0.5 ns between runs t1, t3 and t4 are within the noise seen before.
