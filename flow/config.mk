@@ -97,8 +97,11 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # global route
 # The route must end even where it overflows, so that every stage after it
-# runs, and its overflow is read from the log. Past ten rounds the overflow
-# grew again (run b1). Setup and hold are repaired on the routed estimate,
+# runs, and its overflow is read from the log. On the timing-driven placement
+# its rounds against congestion keep paying: 198 overflows after 10 rounds,
+# 25 after 30 and 17 after 60, none of them in the channels (runs t4, x10,
+# x11). On the crowded placements before, the overflow had grown again past
+# ten rounds (run b1). Setup and hold are repaired on the routed estimate,
 # where the D stage read 2.3 ns worse than after the tree, mostly from clock
 # skew between west-band registers (run t4). Antenna diodes from this stage
 # are left out, since the reroute after them had not ended after 30 minutes
@@ -107,7 +110,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR ?= 1
 export SKIP_INCREMENTAL_REPAIR ?= 0
 
