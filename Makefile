@@ -5,7 +5,7 @@ SHELL := /bin/bash
 SIGNOFF := signoff run signoff/lsu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage model sweep signoff signoff-build scan-sim reset-sim
+.PHONY: all ci bench mutants coverage model sweep signoff signoff-build signoff-revb scan-sim reset-sim
 
 all: ci
 
@@ -74,4 +74,20 @@ signoff: signoff-build
 	$(MAKE) -f flow/flow.mk check-floorplan FLOW_RUN=$(SIGNOFF_RUN) FLOORPLAN_CHECK_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) scan-sim FLOW_RUN=$(SIGNOFF_RUN) SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	exit $$status
+
+# Revision B: the frozen netlist in the outline narrowed to 54% (doc/plan.rst,
+# Floorplan), built and signed off by its own configuration in the same way
+REVB_RUN ?= revb
+REVB_CORE_WIDTH ?= 1716.96
+REVB_RESULTS = build/flow/$(REVB_RUN)/results/ihp-sg13g2/lsu/base
+
+signoff-revb:
+	rm -rf build/flow/$(REVB_RUN) build/signoff/revb
+	$(MAKE) -f flow/flow.mk flow-final FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH)
+	@status=0; \
+	signoff run signoff/lsu_revb.toml -D run=$(REVB_RUN) -j $(SIGNOFF_CORES) --out build/signoff/revb || status=1; \
+	$(MAKE) -f flow/flow.mk clock-groups FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) || status=1; \
+	$(MAKE) -f flow/flow.mk check-floorplan FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) FLOORPLAN_CHECK_ODB=$(REVB_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) scan-sim FLOW_RUN=$(REVB_RUN) SCAN_NETLIST=$(REVB_RESULTS)/6_final.v || status=1; \
 	exit $$status
