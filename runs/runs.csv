@@ -77,3 +77,11 @@ t3r,as t3 with repair and antenna diodes after the global route,global route aft
 t4,as t3 with the spare stack height 3:1 to the tag channel and channel 2,global route after the tree,25898,-0.065,-0.36,,198,,640207,47.0,timing_driven.rst
 t5,as t3 with the whole spare stack height to the tag channel,global route after the tree,25898,-0.46,-5.90,,363,,,47.0,timing_driven.rst
 rb4,as t3 at CORE_WIDTH=1716.96 (revision B),detailed placement with setup repair,25898,0.010,0.00,,,,637386,54.0,timing_driven.rst
+x6,as t4 with the tag channel held to 70%,global route after the tree,25898,-0.06,-0.22,,706,,,47.0,timing_driven.rst
+x7,as t4 with the checker's registers fenced into the west band,global placement (diverged),25898,,,,,,,47.0,timing_driven.rst
+x8,as t4 with no global-route reserve on Metal4 and Metal5,global route after the tree,25898,,,,79,,,47.0,timing_driven.rst
+x9,as t4 with each tag pin flop's private fan-in moved to the flop,global route after the tree,25898,-0.04,-0.10,,655,,,47.0,timing_driven.rst
+x10,as t4 with thirty global-route rounds,global route after the tree,25898,,,,25,,,47.0,timing_driven.rst
+x11,as t4 with sixty global-route rounds (three threads),global route after the tree,25898,,,,17,,,47.0,timing_driven.rst
+x12,as main3 with a hundred global-route rounds (eight threads),global route after the tree,25898,,,,10,,,47.0,timing_driven.rst
+x13,as main3 with the Metal4 reserve kept only off the SRAMs by region adjustments,global route after the tree,25898,,,,3881,,,47.0,timing_driven.rst

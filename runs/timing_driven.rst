@@ -111,3 +111,70 @@ The flow takes sixteen rounds.
 Not run on these placements: sign-off, the detailed route of run t4, and a
 second placement of any setting, so the differences of less than about
 0.5 ns between runs t1, t3 and t4 are within the noise seen before.
+
+What is left in the tag channel, runs x6 to x13
+-----------------------------------------------
+
+Every run below starts from the clock-tree database of run t4 (x6, x7 and
+x9 from its floorplan) and reads the first global route after the tree,
+before any repair. Unless noted, the route ran ten rounds against
+congestion, as the flow did then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow
+     - in the channels
+   * - t4
+     - none
+     - 198
+     - 33
+   * - x6
+     - tag channel held to 70% instead of 50%
+     - 700
+     - 47
+   * - x7
+     - the checker's registers fenced into the west band
+     - placement diverged (``GPL-0305``)
+     -
+   * - x9
+     - the gates of each tag pin flop's private fan-in moved to that flop
+     - 655
+     - 88
+   * - x8
+     - no global-route reserve on Metal4 and Metal5
+     - 79
+     - 13
+   * - x13
+     - no Metal4 reserve over the SRAMs only, by region adjustments
+     - 3,881, the Metal4 capacity read 85 million
+     -
+   * - x10
+     - thirty rounds
+     - 25
+     - 2
+   * - x11
+     - sixty rounds, three threads
+     - 17
+     - 0
+   * - x12
+     - a hundred rounds, eight threads
+     - 10
+     - 7
+
+Moving logic by hand made it worse each time (x6, x9), as the moves of run
+k2 had, and the region adjustments of run x13 did not do what we expected
+of them, so both are dropped. The rounds against congestion are what
+helps, and the flow now takes sixty. The result moves with the thread
+count, though, and from round to round: at eight threads, as
+``make signoff`` runs, the sixtieth round of run x12 had none in the
+channels, but the final route of run main3 has one and the final route
+after a hundred rounds has seven, all in one column at x = 1,150 um in the
+east end of the tag channel. The reports written during the rounds differ
+from the final one, which comes after the layers are assigned, so only the
+final report is counted here. That
+column of the tag channel is full to within a track or so, and the target
+of no channel overflow is met at three threads (run x11) but not at eight
+(run main3).
