@@ -765,6 +765,10 @@ new edge. The floorplan, pin and grid scripts take the die width as a
 variable and the east band absorbs the cut. It must keep at least 40 um;
 otherwise the west band or the column gap is narrowed in both revisions
 before freeze. No cell, macro, halo or route lies in the strip.
+Revision B is built by ``make signoff-revb`` and judged by its own
+configuration, ``signoff/lsu_revb.toml``, with the same limits, the settings
+both revisions share (``signoff/lsu.common.toml``) and supply points on its
+own TopMetal1 straps.
 
 Power grid
 ----------

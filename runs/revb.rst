@@ -72,3 +72,29 @@ The east band is 64.0 um. Placed timing at the slow corner was -1.25 ns
 main2); placements on different thread counts are not comparable. Not
 run: the clock tree, routing and sign-off of revision B, and its own
 sign-off configuration.
+
+Run revb4: the timing-driven flow and the first global route
+-------------------------------------------------------------
+
+Run revb4 took the frozen netlist through the flow of commit 41b66e1
+(timing-driven placement, the channel shares of run t4, sixty global-route
+rounds, repair after the global route) at 1716.96 um, six threads::
+
+   make -f flow/flow.mk flow-final FLOW_RUN=revb4 CORE_WIDTH=1716.96 FLOW_CPUS=4-9 NUM_CORES=6
+
+It placed at -0.01 ns (TNS -0.03 ns). The first global route after the
+tree overflowed 2,227 times, against 17 for revision A on the same flow
+(run main3)::
+
+   Total          1195133        640878           53.62%             8 /  8 / 2227
+
+Read by region, the congestion report sums to 2,622: 101 in the channels
+(61 in the tag channel, 40 in channel 2), 429 in the west band, which
+revision A kept clean, 1,954 over the SRAM rows, 71 in the column gap and
+67 in the east band. Where the logic of the 134 um taken off the east band
+went has not been read yet. The setup repair after the route ended at
+-0.85 ns, and the hold repair showed -1.81 ns on a scan link into
+``u_tag_array.din_q`` when the run was stopped, to free its threads for
+CI. Revision B's own configuration (``signoff/lsu_revb.toml``,
+``make signoff-revb``) was written, but no detailed route and no sign-off
+of revision B has been run, and its channels need work of their own.

@@ -85,3 +85,5 @@ x10,as t4 with thirty global-route rounds,global route after the tree,25898,,,,2
 x11,as t4 with sixty global-route rounds (three threads),global route after the tree,25898,,,,17,,,47.0,timing_driven.rst
 x12,as main3 with a hundred global-route rounds (eight threads),global route after the tree,25898,,,,10,,,47.0,timing_driven.rst
 x13,as main3 with the Metal4 reserve kept only off the SRAMs by region adjustments,global route after the tree,25898,,,,3881,,,47.0,timing_driven.rst
+revb4,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 41b66e1) at CORE_WIDTH=1716.96,global route after the tree (stopped in the hold repair after it),25898,-0.01,-0.03,,2227,,,54.0,revb.rst
+main3,lsu STORE_ENTRIES=12 (frozen RTL of 951441a; flow of commit 41b66e1) by the steps of make signoff (resumed from the tree),GDS and full sign-off (SIGNOFF OPEN),25720,-4.417,,-0.063,17,39,773470,47.0,main3.rst

@@ -1,16 +1,16 @@
 name,figure,value
 lsu,bench_load_gbps,1.0667
 lsu,bench_mixed_load_gbps,0.8002
-lsu,cell_area_um2,729802
+lsu,cell_area_um2,773473
 lsu,core_area_um2,2.14787e+06
 lsu,die_area_um2,2.2137e+06
 lsu,excepted_endpoints,1602
 lsu,exceptions,13
-lsu,hold_slack_ns,-0.149316
+lsu,hold_slack_ns,-0.062768
 lsu,max_delays_ns,7.5
 lsu,period_ns,7.5
-lsu,power_mw,90.5368
-lsu,setup_slack_ns,-8.2769
+lsu,power_mw,87.0314
+lsu,setup_slack_ns,-4.41686
 lsu,synth_cells,33280
 lsu,timed_endpoints,30534
-lsu,wire_length_um,4.29107e+06
+lsu,wire_length_um,4.4469e+06

@@ -9,37 +9,40 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Placement density of run main2 at the global route: the west band full, the channels about half, pins on the west, east and north edges](runs/main2_placement.png)
+![Routed layout of run main3: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main3_layout.png)
 
 ## Status
 
 Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
-freeze). `make signoff` runs from synthesis to GDS and the full sign-off.
-Run main2 is `make signoff` on the flow of commit a268edb (`runs/main2.rst`): 22 checks
-pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open,
-each in `signoff/pending` with its figure (SIGNOFF OPEN once the run was
-recorded in `runs/signoff.csv`). Placed timing
-misses its target and the route still overflows over the SRAM rows, so the
-routed layout is not clean. Figures name the run that made them.
+freeze), and the figures below come from that RTL. `make signoff` runs from
+synthesis to GDS and the full sign-off. Run main3 is that sequence on the
+flow of commit 41b66e1, resumed once from its own clock-tree database
+(`runs/main3.rst`): 22 checks pass, and routing, antenna, drc, lvs, slack,
+clocks and electrical are open, each in `signoff/pending` with its figure
+(SIGNOFF OPEN, recorded in `runs/signoff.csv`). Placement is timing driven
+since commit 8e4ba4c, which took the placed slack from -2.08 ns to about
+-0.1 ns and the first global route from 1,628 overflows to 17
+(`runs/timing_driven.rst`). The routed layout is not clean, and setup at
+the slow corner misses by 4.4 ns. Figures name the run that made them.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -2.08 ns, TNS -626 ns (run main2); -1.89 ns, TNS -695 ns on the same settings (run k7) | open: tag compare into the response, captures into the checker, request inputs into the SRAM pin registers (`runs/rtl_paths.rst`) |
-| global route of the designed floorplan | no overflow in the channels | after the clock tree 1,628 overflows, 317 in the channels and 1,287 over the SRAM rows (run main2), from 7,286 (run main) | open (`runs/channels.rst`) |
-| setup, routed | no negative slack | func -8.28 ns slow, -1.94 typical, +0.04 fast; shift met (run main2) | open: no repair after the global route |
-| hold, routed | no negative slack | +0.016 ns slow, -0.023 typical, -0.149 fast in both modes, on scan links (run main2) | open |
-| recovery and removal | no negative slack | +2.00 ns recovery, removal met in both modes (run main2) | met |
-| DRC, LVS, antennas | clean | 493 DRC markers, 81 LVS shorts, 177 antenna nets (run main2) | open: route over the SRAM rows, antenna round left out |
-| static IR drop | 3% per rail | 0.73% (8.8 mV) on VDD at the workload's 90.5 mW (run main2) | met |
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.07 ns, TNS -0.36 ns (run main3, request inputs into the SRAM pin registers); -0.11 ns (run t1), +0.02 ns (run t3) | met (`runs/rtl_paths.rst`) |
+| global route of the designed floorplan | no overflow in the channels | after the clock tree 17 overflows at eight threads, one of them in the east end of the tag channel, the rest over the tag rows (run main3); none in the channels at three threads (run x11); 1,628 with 317 in the channels before (run main2) | open by one overflow (`runs/timing_driven.rst`) |
+| setup, routed | no negative slack | func -4.42 ns slow (998 endpoints), -0.83 typical, +0.71 fast; `fault_lockstep` output -1.02 slow; shift met (run main3) | open |
+| hold, routed | no negative slack | +0.10 ns slow, +0.04 typical, -0.063 fast in both modes, on three scan links (run main3) | open |
+| recovery and removal | no negative slack | recovery met; removal -0.010 ns fast in shift, 8 endpoints from `rst_n` (run main3) | open |
+| DRC, LVS, antennas | clean | 39 DRC markers (M4.b 20, M5.b 9, M4.e 8, M2.b 2), 5 LVS shorts, one of them VDD to VSS, 230 antenna nets (run main3) | open: 538 router markers left after sixteen rounds, antenna round left out |
+| static IR drop | 3% per rail | 0.48% (5.8 mV) on VSS, 0.26% on VDD at the workload's 87.0 mW (run main3) | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
-| cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (run main2) | `STORE_ENTRIES = 12`, nearest 30,000 |
-| outline | about 1.6:1, 47% utilization at RTL freeze | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, from the frozen 562,263 um2, 47.0% (run main2) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%, east band 64.0 um, placed and checked (run revb3) | floorplan and placement only |
-| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main2) | met |
-| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main2) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.553 ns, pclk within 0.05 ns, slew 112 ps (run main2) | open on clk port skew |
-| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 1.04 ns routed (run main2) | open on the routed layout |
-| constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main2) | met |
+| cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
+| outline | about 1.6:1, 47% utilization at RTL freeze | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, from the frozen 562,263 um2, 47.0% (run main3) | met |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%, east band 64.0 um; placed at -0.01 ns, first global route 2,227 overflows, 101 in the channels (run revb4); own configuration `signoff/lsu_revb.toml` | open: not routed or signed off (`runs/revb.rst`) |
+| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main3) | met |
+| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main3) | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.681 ns slow (186 of 4,900 port registers), 0.509 ns typical, pclk 0.045 ns, slew 128 ps (run main3) | open on clk port skew |
+| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 0.86 ns routed (run main3), 1.04 ns (run main2) | open on the routed layout |
+| constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main3) | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 | met |
 | coverage | 90% of lines and of branches | 99.38% of lines, 98.79% of branches | met |
@@ -65,6 +68,7 @@ sign-off.
 | `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
 | `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | the flow to each stage, in `build/flow/main` (`FLOW_RUN` names another folder) |
 | `make signoff` | rebuilds `build/flow/main` from synthesis to GDS, then runs `signoff run signoff/lsu.toml` in full, the clock group report, the floorplan check on the final database and both simulations; fails if any fails |
+| `make signoff-revb` | the same for revision B at the 1716.96 um core, in `build/flow/revb`, with `signoff/lsu_revb.toml` |
 | `make scan-sim` | shifts a pattern through the eight scan chains of the placed netlist (`SCAN_NETLIST` names another), after a copy with one chain opened has failed |
 | `make reset-sim` | four-state simulation of the RTL in which no control output may be unknown after both resets, after a copy with one reset removed has failed |
 
@@ -96,29 +100,37 @@ sign-off.
 - The scan chains add about 108 mm of wire (run s1). Run g2 routed with
   them, and only 17 of the nets that cross the SRAM rows do so for a scan
   input alone.
-- Revision B has been placed and checked at its width (run revb3), but
-  not routed, and its own sign-off configuration does not exist yet.
+- Revision B has its own configuration (`signoff/lsu_revb.toml`,
+  `make signoff-revb`) and was placed at -0.01 ns (run revb4), but its first
+  global route overflows 2,227 times, 429 of them in the west band and 101
+  in the channels, and it has not been routed or signed off.
 - The floorplan check's layer item was rewritten to read routed wires and
-  passes on runs b1, main and main2, but no bad input has been run against
-  the new form.
+  passes on runs b1, main, main2 and main3, but no bad input has been run
+  against the new form.
 - The SRAM clock lead is set from placement parasitics and came out at
-  1.04 ns on the routed layouts of runs main and main2, under the 1.1 ns of
-  the Clock plan.
-- Repair after the global route is left out (`SKIP_INCREMENTAL_REPAIR`),
-  so long routed nets such as the injection masks of the APB side keep
-  their placement buffering. They give the worst setup path of run main2
-  and 662 slew misses.
-- Hold repair runs at the clock tree on placement parasitics. Scan links
-  from capture registers into other groups miss hold by up to 0.149 ns on
-  the routed layout of run main2.
+  0.86 ns on the routed layout of run main3 (1.04 ns in run main2), under
+  the 1.1 ns of the Clock plan. The clk port skew (0.681 ns) is not
+  balanced again after the route either.
+- Setup and hold are repaired after the global route, but the repair
+  stopped at -1.55 ns (the checker's write-back) on the routed estimate
+  and spent 26 minutes on it (run main3). The slow corner then misses by
+  4.42 ns after extraction, from `u_pipe.q_valid` into `u_tcm.row_q`, and 84
+  slew and 41 capacitance pins are over their limits.
+- Three scan links from capture registers into `u_data_array.din_q` miss
+  hold by up to 0.063 ns at the fast corner, and eight reset pins miss
+  removal by 0.010 ns in shift (run main3).
 - The router's antenna round is left out, since its reroute undid the
-  router's convergence (run k5), so 177 nets break the antenna rule.
-- The SRAM row in this stack blocks every vertical layer. With the
-  channels held to half density the route after the tree overflows 1,628
-  times (run main2), mostly where nets leave a full channel for Metal5 over
-  an SRAM row. The channels carry about 250 to 320 east-west nets at any
-  cut against about 290 usable tracks. A script that moved cells joining
-  two channels into the bands made it worse (run k2).
+  router's convergence (run k5), and the diodes of the global-route stage
+  stalled its reroute (run t3r), so 230 nets break the antenna rule
+  (run main3).
+- The east end of the tag channel, where the tag write data and the
+  checker's tag fields pass between the tag rows and the space east of
+  them, is full to within a track: the first global route leaves one
+  overflow there at eight threads (run main3), none at three (run x11), and
+  seven after a hundred rounds (run x12). Moving cells by hand, a fence and
+  a denser tag channel made it worse (runs x6, x7, x9).
+- Run main3 was resumed from its clock-tree database after the change of
+  global-route rounds, and its GDS was streamed separately (`runs/main3.rst`).
 - Mutant 1 (a bit of the saturation constant of the recovered-error
   counter) survives: saturation takes 65,535 recovered errors, about
   2.6 million cycles, beyond the bench's time. Mutant 10 (the clock pin of
