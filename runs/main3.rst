@@ -97,3 +97,10 @@ above had it.
 The clock group report, the floorplan check on ``6_final.odb``, the scan
 shift of ``6_final.v`` through all eight chains and the reset simulation
 passed. Not run: the stricter antenna deck of the kit's notes.
+
+``runs/main3_layout.png`` is the routed layout. ``runs/main3_placement.png``
+and ``runs/main3_congestion.png`` show the placement density and a
+congestion map of ``5_1_grt.odb``, that is after the repair at the global
+route, from a sixty-round route that the picture script ran again on four
+threads. That route has 216 overflows, 15 of them in the channels, so the
+map is not the flow's first route, whose figures are in the table above.
