@@ -29,7 +29,7 @@ set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
-  if {[$pin getNet] ne "NULL"} { utl::error FLW 973 "[$inst getName]/A_CLK is still on [[$pin getNet] getName]" }
+  if {[$pin getNet] ne "NULL"} { utl::error FLW 994 "[$inst getName]/A_CLK is still on [[$pin getNet] getName]" }
   $pin connect $port_net
   lappend sram_pins $pin
 }

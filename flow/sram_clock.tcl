@@ -9,9 +9,9 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
   if {$pin eq "NULL" || [$pin getNet] ne $clock_net} {
-    utl::error FLW 971 "[$inst getName] has no A_CLK on the clk net"
+    utl::error FLW 992 "[$inst getName] has no A_CLK on the clk net"
   }
   $pin disconnect
   incr moved
 }
-utl::info FLW 972 "$moved SRAM clock pins taken off clk for the tree"
+utl::info FLW 993 "$moved SRAM clock pins taken off clk for the tree"
