@@ -178,3 +178,109 @@ final report is counted here. That
 column of the tag channel is full to within a track or so, and the target
 of no channel overflow is met at three threads (run x11) but not at eight
 (run main3).
+
+Diodes on tied SRAM inputs, runs y0 to y2
+-----------------------------------------
+
+Run y0 rebuilt the flow of commit 29b288b from synthesis at eight threads.
+It placed as run t4 did (-0.07 ns, TNS -0.36 ns). Its first global route
+after the tree, sixty rounds, ended with 18 overflows: one horizontal in
+the tag channel (x 511 to 518 um, y 770.4 to 777.6 um, capacity 25 and
+usage 26, a cell that holds the via stacks of a TopMetal1 VSS strap) and
+17 vertical ones of capacity 0 in cells over the edges of the tag rows.
+
+The antenna diode script had put a diode at every SRAM input, 3,738 in
+all. Of the 3,172 SRAM inputs, 2,316 are tied (BIST ports and fixed byte
+masks), each by its own tie cell, at a median of 21 um from the pin (99%
+within 65 um, the farthest 334 um). A tie cell's output diffusion guards
+such a net, and its diode only took a place in the cell row along the pin
+edge of the channel. From commit e185c2e an input tied within 50 um gets
+no diode; 1,462 diodes remain (2,276 tied inputs left without).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS / TNS (ns)
+     - overflow after the tree
+     - in the channels
+   * - y0
+     - none (flow of commit 29b288b)
+     - -0.07 / -0.36
+     - 18
+     - 1
+   * - y1
+     - no diode on an input tied within 50 um
+     - -0.07 / -0.36
+     - 14
+     - 0
+   * - y1t4
+     - as y1, global route at four threads
+     - -0.07 / -0.36
+     - 14
+     - 0
+   * - y2
+     - as y1, whole spare stack height to the tag channel (70.07 um,
+       channel 2 at 75 um)
+     - -0.46 / -5.90
+     - 80
+     - 6
+
+Runs y1 and y1t4 read the same clock-tree database and gave the same route,
+so the global route does not move with its thread count here. The 14
+overflows of run y1 are all vertical, on Metal4, with capacity 0: nine in
+the cell row 712.8 to 720 um and one in the row below, both inside tag
+ways 2/3 (top edge 720.585 um), and four in the row 784.8 to 792 um, which
+holds the last 2.1 um of the tag channel and 5.1 um of tag ways 0/1. In
+each the router has taken a net out of the tag channel onto Metal5 over a
+tag row, where no vertical layer is free. Run y2 repeats the placement of
+run t5 and is not taken.
+
+The horizontal edges of Metal3 and Metal5 crossed by run y1's route guides,
+summed over the cell rows of each channel, at the channel's busiest column
+in the macro field, against the channel's tracks less the 15% reserve (the
+supply via stacks, pins and the SRAM edges take more, so the real share is
+higher):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - busiest column (um)
+     - wires across
+     - tracks less reserve
+     - mean over the field
+   * - channel 1
+     - 1,642
+     - 272
+     - 347
+     - 231
+   * - tag channel
+     - 1,202
+     - 248
+     - 289
+     - 213
+   * - channel 2
+     - 1,361
+     - 287
+     - 347
+     - 262
+   * - channel 3
+     - 713
+     - 234
+     - 318
+     - 209
+
+A weakness that this run shows and that is not fixed: the router meets the
+target by long detours. In run y1, 240 nets have route guides longer than
+twice their pins' half perimeter plus 200 um, 339 mm of wire beyond it in
+all. One of them, ``net17369``, has two pins, in the tag channel at
+x = 651 um and in the space east of the tags at x = 1,631 um; its guides,
+3.5 mm, run west over tag ways 2/3 into the west band, along the north edge
+and down the east band. Most of them join two channels, or a
+channel and the space east of the tags (channel 1 and channel 2 27 nets,
+channel 1 or 2 and that space 62, the tag channel and that space 36), which
+no layer joins across an SRAM row, so the route goes round through a band.
+The placer's congestion estimate does not know that an SRAM row blocks
+every vertical layer.
