@@ -781,6 +781,14 @@ on Metal5, the straps may take at most a sixth of the Metal5 tracks over
 the macros. Signals stay on Metal1 to Metal5. Static IR drop must stay
 within 3% per rail.
 
+Each Metal1 rail meets every TopMetal1 strap of its net in a via stack,
+except inside the channels. There a stack's Metal5 and Metal3 landings
+would take four of the 34 horizontal tracks of a global-route cell row
+under each strap, and the channels carry the east-west signals of the
+macro field. A channel's rails are fed through the stacks at both of its
+ends, in the bands and in the space east of the tag rows; the cells in the
+channels draw a small share of the current.
+
 The chip feeds the block from its own TopMetal2 grid, whose pitch is not
 known yet. For the drop analysis we take it to cross each full-height
 TopMetal1 strap at a sixth, a half and five sixths of its length, and feed

@@ -1,4 +1,6 @@
-# Layout and congestion pictures of one database (PICTURE_ODB, PICTURE_ROUTE, PICTURE_ITERATIONS)
+# Layout and congestion pictures of one database (PICTURE_ODB, PICTURE_ROUTE,
+# PICTURE_ITERATIONS, PICTURE_PRE). PICTURE_PRE names a script that runs
+# before the global route, such as the flow's own hook before that stage.
 
 read_db $::env(PICTURE_ODB)
 set ::picture_stem [file join $::env(PICTURE_DIR) [file rootname [file tail $::env(PICTURE_ODB)]]]
@@ -7,6 +9,9 @@ set ::picture_routed 0
 # The congestion map needs a global route in this session
 if {[regexp {/5_} $::env(PICTURE_ODB)] || [info exists ::env(PICTURE_ROUTE)]} {
   source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(PICTURE_PRE)]} { source $::env(PICTURE_PRE) }
+  # as the flow's stage does, so that the route is the flow's
+  pin_access
   set iterations [expr {[info exists ::env(PICTURE_ITERATIONS)] ? $::env(PICTURE_ITERATIONS) : 30}]
   global_route -allow_congestion -congestion_iterations $iterations -verbose \
     -congestion_report_file $::picture_stem.congestion.rpt

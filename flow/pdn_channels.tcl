@@ -1,0 +1,88 @@
+# Supply via stacks left out of the channels (after the grid is built)
+#
+# The core grid joins each Metal1 rail to every TopMetal1 strap of its net
+# by a via stack from Metal1 to TopMetal1. Its Metal5 landing (0.62 um high)
+# takes three Metal5 tracks and its Metal3 landing one Metal3 track, so in a
+# channel each column of the global route's grid under a strap offers 25
+# horizontal tracks a cell row where the others offer 28. That column is the
+# channel's narrowest point: the one channel overflow left after the first
+# global route sat under a strap in runs y0 and y1, and after ten rounds 17
+# of the 28 channel overflows did, where those columns are about a quarter
+# of all. The channels carry the east-west signals of the macro field, and
+# their cells draw a small share of the current: a channel's rails stay
+# fed through the stacks at both of its ends, in the bands and in the space
+# east of the tag rows. Without the stacks the first global route had no
+# overflow at all (run e3). Static drop is judged by the sign-off ir check.
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# channels: the spaces of more than the back-to-back gap between two rows,
+# over the span that both rows cover
+set channels {}
+set above {}
+foreach row $::plan(rows) {
+  lassign $row master orient space
+  set boxes [lmap stem [lrange $row 3 end] { [plan_find_macro $block $master $stem] getBBox }]
+  set west [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set low [[lindex $boxes 0] yMin]
+  set high [[lindex $boxes 0] yMax]
+  if {$above ne ""} {
+    lassign $above above_space above_west above_east above_low
+    if {$above_space > 8} {
+      lappend channels [list [expr {max($west, $above_west)}] $high [expr {min($east, $above_east)}] $above_low]
+    }
+  }
+  set above [list $space $west $east $low]
+}
+
+proc inside_channel {channels shape} {
+  foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} { return 1 }
+  }
+  return 0
+}
+
+# The core grid's stacks are the only vias of the rail width (0.44 um) under
+# a TopMetal1 strap (2.2 um); the SRAM grids use other vias. Each stack's
+# Metal5 patch lies within its TopVia1.
+set stacks 0
+set patches 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set removed {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || ![inside_channel $channels $shape]} continue
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getBlockVia] }
+      if {![string match "via*_2200_440_*" [$via getName]]} continue
+      if {[string match "via5_6_*" [$via getName]]} {
+        lappend removed [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        incr stacks
+      }
+      odb::dbSBox_destroy $shape
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal5"} continue
+      foreach box $removed {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} {
+          odb::dbSBox_destroy $shape
+          incr patches
+          break
+        }
+      }
+    }
+  }
+}
+if {$stacks == 0} {
+  utl::error FLW 995 "no supply via stack found in the channels [lmap box $channels { lmap v $box { expr {$v / double($dbu)} } }]"
+}
+utl::info FLW 996 "$stacks supply via stacks and $patches Metal5 patches left out of [llength $channels] channels"
