@@ -8,9 +8,7 @@
 # stays at a ratio of about 50 to the pin's 0.2 um2 of gate, a quarter of
 # the kit's limit of 200. Of the 3,172 SRAM inputs 2,316 are tied (BIST
 # ports and fixed byte masks), and their diodes took the cell rows along
-# the pin edges of the channels: without them the first global route after
-# the tree has no overflow in the channels (run y1, one in the tag channel
-# with them in run y0).
+# the pin edges of the channels (runs y0 and y1).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]

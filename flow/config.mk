@@ -102,8 +102,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # The route must end even where it overflows, so that every stage after it
 # runs, and its overflow is read from the log. On the timing-driven placement
 # its rounds against congestion keep paying: 198 overflows after 10 rounds,
-# 25 after 30 and 17 after 60 (runs t4, x10, x11), and 14 after 60, none of
-# them in the channels, once tied SRAM inputs take no diode (run y1). On the crowded placements before, the overflow had grown again past
+# 25 after 30 and 17 after 60 (runs t4, x10, x11). The last one in a
+# channel went once the supply via stacks left the channels (run e3). On the crowded placements before, the overflow had grown again past
 # ten rounds (run b1). Setup and hold are repaired on the routed estimate,
 # where the D stage read 2.3 ns worse than after the tree, mostly from clock
 # skew between west-band registers (run t4). Antenna diodes from this stage

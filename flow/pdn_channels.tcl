@@ -39,29 +39,59 @@ foreach row $::plan(rows) {
   set above [list $space $west $east $low]
 }
 
+# the channel box that holds a shape, or an empty string
 proc inside_channel {channels shape} {
   foreach box $channels {
     lassign $box x0 y0 x1 y1
-    if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} { return 1 }
+    if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} { return $box }
   }
-  return 0
+  return ""
 }
 
 # The core grid's stacks are the only vias of the rail width (0.44 um) under
 # a TopMetal1 strap (2.2 um); the SRAM grids use other vias. Each stack's
-# Metal5 patch lies within its TopVia1.
+# Metal5 patch lies within its TopVia1. A stack stays where its rail does
+# not leave the channel, as on the short rows that the macro halos leave in
+# the column gap, whose rails have no other stack.
 set stacks 0
 set patches 0
+set kept 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
-  set removed {}
+  set rails {}
+  set vias {}
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {![$shape isVia] || ![inside_channel $channels $shape]} continue
+      if {![$shape isVia]} {
+        if {[[$shape getTechLayer] getName] eq "Metal1"} { lappend rails $shape }
+        continue
+      }
+      set box [inside_channel $channels $shape]
+      if {$box eq ""} continue
       set via [$shape getTechVia]
       if {$via eq "NULL"} { set via [$shape getBlockVia] }
       if {![string match "via*_2200_440_*" [$via getName]]} continue
-      if {[string match "via5_6_*" [$via getName]]} {
+      set centre [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      dict lappend vias $centre [list $shape [$via getName] $box]
+    }
+  }
+  set removed {}
+  dict for {centre shapes} $vias {
+    lassign $centre x y
+    lassign [lindex $shapes 0 2] x0 y0 x1 y1
+    set leaves 0
+    foreach rail $rails {
+      if {[$rail xMin] <= $x && $x <= [$rail xMax] && [$rail yMin] <= $y && $y <= [$rail yMax]} {
+        if {[$rail xMin] < $x0 || [$rail xMax] > $x1} { set leaves 1 }
+      }
+    }
+    if {!$leaves} {
+      incr kept
+      continue
+    }
+    foreach item $shapes {
+      lassign $item shape name
+      if {[string match "via5_6_*" $name]} {
         lappend removed [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         incr stacks
       }
@@ -85,4 +115,4 @@ foreach name {VDD VSS} {
 if {$stacks == 0} {
   utl::error FLW 995 "no supply via stack found in the channels [lmap box $channels { lmap v $box { expr {$v / double($dbu)} } }]"
 }
-utl::info FLW 996 "$stacks supply via stacks and $patches Metal5 patches left out of [llength $channels] channels"
+utl::info FLW 996 "$stacks supply via stacks and $patches Metal5 patches left out of [llength $channels] channels, $kept kept on rails that stay inside"

@@ -88,6 +88,8 @@ x13,as main3 with the Metal4 reserve kept only off the SRAMs by region adjustmen
 revb4,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 41b66e1) at CORE_WIDTH=1716.96,global route after the tree (stopped in the hold repair after it),25898,-0.01,-0.03,,2227,,,54.0,revb.rst
 main3,lsu STORE_ENTRIES=12 (frozen RTL of 951441a; flow of commit 41b66e1) by the steps of make signoff (resumed from the tree),GDS and full sign-off (SIGNOFF OPEN),25720,-4.417,,-0.063,17,39,773470,47.0,main3.rst
 y0,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 29b288b) rebuilt from synthesis at eight threads,global route after the tree (stopped in the repair after it),25898,-0.07,-0.36,,18,,,47.0,timing_driven.rst
-y1,as y0 without antenna diodes on SRAM inputs tied within 50 um (flow of commit e185c2e),global route after the tree (stopped in the repair after it),25898,-0.07,-0.36,,14,,,47.0,timing_driven.rst
-y1t4,as y1 with the global route at four threads,global route after the tree (stopped in the repair after it),25898,-0.07,-0.36,,14,,,47.0,timing_driven.rst
+y1,as y0 without antenna diodes on SRAM inputs tied within 50 um (flow of commit e185c2e),global route after the tree (stopped in the repair after it),25898,-0.07,-0.36,,15,,,47.0,timing_driven.rst
+y1t4,as y1 with the global route at four threads,global route after the tree (stopped in the repair after it),25898,-0.07,-0.36,,15,,,47.0,timing_driven.rst
 y2,as y1 with the whole spare stack height to the tag channel,global route after the tree (stopped in the repair after it),25898,-0.46,-5.90,,80,,,47.0,timing_driven.rst
+e1,as y1 with no SRAM diodes (global route of the flow in a session of its own),global route after the tree,25898,,,,11,,,47.0,timing_driven.rst
+e3,as y1 with the supply via stacks inside the channels taken out (global route of the flow in a session of its own),global route after the tree,25898,,,,0,,,47.0,timing_driven.rst

@@ -179,23 +179,50 @@ column of the tag channel is full to within a track or so, and the target
 of no channel overflow is met at three threads (run x11) but not at eight
 (run main3).
 
-Diodes on tied SRAM inputs, runs y0 to y2
------------------------------------------
+Diodes at tied SRAM inputs and supply stacks in the channels, runs y0 to e3
+---------------------------------------------------------------------------
 
 Run y0 rebuilt the flow of commit 29b288b from synthesis at eight threads.
 It placed as run t4 did (-0.07 ns, TNS -0.36 ns). Its first global route
-after the tree, sixty rounds, ended with 18 overflows: one horizontal in
-the tag channel (x 511 to 518 um, y 770.4 to 777.6 um, capacity 25 and
-usage 26, a cell that holds the via stacks of a TopMetal1 VSS strap) and
-17 vertical ones of capacity 0 in cells over the edges of the tag rows.
+after the tree, sixty rounds, lists 18 overflows in ``congestion.rpt``: one
+horizontal in the tag channel (cell x 511 to 518 um, y 770.4 to 777.6 um,
+capacity 25, usage 26) and 17 vertical ones of capacity 0 over the edges of
+the tag rows. The route's own table (``GRT-0096``) counts 17, all on
+Metal4: the horizontal entry of the report is one of the two-dimensional
+route, which the layer assignment then fitted. Counts below are those of
+the report, as in the earlier runs.
 
-The antenna diode script had put a diode at every SRAM input, 3,738 in
-all. Of the 3,172 SRAM inputs, 2,316 are tied (BIST ports and fixed byte
-masks), each by its own tie cell, at a median of 21 um from the pin (99%
-within 65 um, the farthest 334 um). A tie cell's output diffusion guards
-such a net, and its diode only took a place in the cell row along the pin
-edge of the channel. From commit e185c2e an input tied within 50 um gets
-no diode; 1,462 diodes remain (2,276 tied inputs left without).
+Diodes. The antenna diode script had put a diode at every SRAM input, 3,738
+diodes in all. Of the 3,172 SRAM inputs, 2,316 are tied (BIST ports and
+fixed byte masks), each by its own tie cell, at a median of 21 um from the
+pin (99% within 65 um, the farthest 334 um). A tie cell's output diffusion
+guards such a net, and its diode only took a place in the cell row along
+the pin edge of the channel. From commit e185c2e an input tied within
+50 um gets no diode; 1,462 diodes remain. The script's first comment said
+that the SRAM views carry no antenna values; they do (gate area on the
+inputs, diffusion area on the outputs), and the comment is corrected.
+
+Supply stacks. At ten rounds, 17 of the 28 horizontal overflows in the
+channels of run y1's route lay in a column under a TopMetal1 strap, where
+those columns are about a quarter of all, and the one left after sixty
+rounds lay under a VSS strap in runs y0 and y1 alike. Each Metal1 rail
+meets every strap of its net in a via stack to TopMetal1, whose Metal5
+landing (1.46 x 0.62 um) takes three Metal5 tracks and whose Metal3 landing
+one Metal3 track. A cell row of the channel under a strap then offers 25
+horizontal tracks (after the 15% reserve) where the others offer 28.
+From commit c6e07ff the 1,052 stacks inside the four channels are taken
+out after the grid is built (``flow/pdn_channels.tcl``); the channel rails
+are fed at both ends of each channel, in the bands and in the space east
+of the tag rows.
+
+Runs e1 and e3 repeat the global route of the flow on the clock-tree
+database of run y1 in a session of their own, e1 with no SRAM diodes at
+all and e3 with the supply vias inside the channels taken out (and the
+diodes of run y1). Run e3 took out every supply via and small Metal5 patch
+inside the channels, 6,364 shapes; the committed script takes out only the
+core grid's stacks and their patches, 6,312 shapes, so that the SRAM
+grids keep their vias in the halos. Run main5 (below) is the flow with the
+script.
 
 .. list-table::
    :header-rows: 1
@@ -213,74 +240,85 @@ no diode; 1,462 diodes remain (2,276 tied inputs left without).
    * - y1
      - no diode on an input tied within 50 um
      - -0.07 / -0.36
-     - 14
-     - 0
+     - 15
+     - 1
    * - y1t4
      - as y1, global route at four threads
      - -0.07 / -0.36
-     - 14
-     - 0
+     - 15
+     - 1
    * - y2
      - as y1, whole spare stack height to the tag channel (70.07 um,
        channel 2 at 75 um)
      - -0.46 / -5.90
      - 80
      - 6
+   * - e1
+     - as y1, no SRAM diodes
+     - as y1
+     - 11
+     - 0
+   * - e3
+     - as y1, no supply stacks inside the channels
+     - as y1
+     - 0
+     - 0
 
-Runs y1 and y1t4 read the same clock-tree database and gave the same route,
-so the global route does not move with its thread count here. The 14
-overflows of run y1 are all vertical, on Metal4, with capacity 0: nine in
-the cell row 712.8 to 720 um and one in the row below, both inside tag
-ways 2/3 (top edge 720.585 um), and four in the row 784.8 to 792 um, which
-holds the last 2.1 um of the tag channel and 5.1 um of tag ways 0/1. In
-each the router has taken a net out of the tag channel onto Metal5 over a
-tag row, where no vertical layer is free. Run y2 repeats the placement of
-run t5 and is not taken.
+Runs y1 and y1t4 read the same clock-tree database and gave the same
+route, so the global route does not move with its thread count here. The
+14 vertical overflows of run y1 are all on Metal4, with capacity 0: nine in
+the cell row 712.8 to 720 um and one in the row below, both inside tag ways
+2/3 (top edge 720.585 um), and four in the row 784.8 to 792 um, which holds
+the last 2.1 um of the tag channel and 5.1 um of tag ways 0/1. In each the
+router has taken a net out of the tag channel onto Metal5 over a tag row,
+where no vertical layer is free. Run y2 repeats the placement of run t5 and
+is not taken. An earlier reading of run y1's report, taken before the
+report was written, gave 14 with none in the channels, and the message of
+commit e185c2e repeats that; the report of the finished route is the one
+above.
 
-The horizontal edges of Metal3 and Metal5 crossed by run y1's route guides,
-summed over the cell rows of each channel, at the channel's busiest column
-in the macro field, against the channel's tracks less the 15% reserve (the
-supply via stacks, pins and the SRAM edges take more, so the real share is
-higher):
+Run e3's route has no overflow in any cell of either direction; its total
+wire is 4.92 m against 4.99 m in run e1 and its demand 559,947 against
+573,322 in run y1. Its Metal3 and Metal5 edges crossed at the busiest column
+of each channel in the macro field, summed over the channel's cell rows,
+against the channel's tracks less the 15% reserve (the pins and the SRAM
+edges take more, so the real share is higher):
 
 .. list-table::
    :header-rows: 1
 
    * - channel
-     - busiest column (um)
-     - wires across
+     - run y1 (column, wires)
+     - run e3 (column, wires)
      - tracks less reserve
-     - mean over the field
    * - channel 1
-     - 1,642
-     - 272
+     - 1,642 um, 272
+     - 1,642 um, 282
      - 347
-     - 231
    * - tag channel
-     - 1,202
-     - 248
+     - 1,202 um, 248
+     - 1,202 um, 264
      - 289
-     - 213
    * - channel 2
-     - 1,361
-     - 287
+     - 1,361 um, 287
+     - 1,382 um, 303
      - 347
-     - 262
    * - channel 3
-     - 713
-     - 234
+     - 713 um, 234
+     - 1,015 um, 230
      - 318
-     - 209
 
-A weakness that this run shows and that is not fixed: the router meets the
-target by long detours. In run y1, 240 nets have route guides longer than
-twice their pins' half perimeter plus 200 um, 339 mm of wire beyond it in
-all. One of them, ``net17369``, has two pins, in the tag channel at
-x = 651 um and in the space east of the tags at x = 1,631 um; its guides,
-3.5 mm, run west over tag ways 2/3 into the west band, along the north edge
-and down the east band. Most of them join two channels, or a
-channel and the space east of the tags (channel 1 and channel 2 27 nets,
-channel 1 or 2 and that space 62, the tag channel and that space 36), which
-no layer joins across an SRAM row, so the route goes round through a band.
-The placer's congestion estimate does not know that an SRAM row blocks
-every vertical layer.
+A weakness that these runs show and that is not fixed: the router meets
+the target partly by long detours. In run y1, 240 nets have route guides
+longer than twice their pins' half perimeter plus 200 um, 339 mm of wire
+beyond it in all; in run e3, 203 nets and 257 mm. One of them in run y1,
+``net17369``, has two pins, in the tag channel at x = 651 um and in the
+space east of the tags at x = 1,631 um; its guides, 3.5 mm, run west over
+tag ways 2/3 into the west band, along the north edge and down the east
+band. Most of these nets join two channels, or a channel and the space
+east of the tags (in run y1: channels 1 and 2, 27 nets; channel 1 or 2 and
+that space, 62; the tag channel and that space, 36), which no layer joins
+across an SRAM row, so the route goes round through a band. Their drivers
+are mostly the capture registers of the data ways
+(``u_data_array.g_capture[].word_q``). The placer's congestion estimate
+does not know that an SRAM row blocks every vertical layer.
