@@ -19,24 +19,10 @@ source [file join [file dirname [info script]] plan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# channels: the spaces of more than the back-to-back gap between two rows,
-# over the span that both rows cover
+# channels: the spaces of more than the back-to-back gap between two rows
 set channels {}
-set above {}
-foreach row $::plan(rows) {
-  lassign $row master orient space
-  set boxes [lmap stem [lrange $row 3 end] { [plan_find_macro $block $master $stem] getBBox }]
-  set west [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-  set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-  set low [[lindex $boxes 0] yMin]
-  set high [[lindex $boxes 0] yMax]
-  if {$above ne ""} {
-    lassign $above above_space above_west above_east above_low
-    if {$above_space > 8} {
-      lappend channels [list [expr {max($west, $above_west)}] $high [expr {min($east, $above_east)}] $above_low]
-    }
-  }
-  set above [list $space $west $east $low]
+foreach gap [plan_row_gaps $block] {
+  if {[lindex $gap 4] > 8} { lappend channels [lrange $gap 0 3] }
 }
 
 # the channel box that holds a shape, or an empty string

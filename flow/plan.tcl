@@ -22,6 +22,11 @@ set ::plan(pin_pitch_tracks) 4.5
 # end. Back-to-back gaps and the column gap beside the SRAMs take no cells.
 set ::plan(channel_open) 0.0
 set ::plan(channel_density) 50
+# Soft blockages at both mouths of a channel (first wrapper of the row above
+# it, reach in um on each side of the channel's end). The tag channel, the
+# narrowest, overflowed at its mouths: on the band side of its west end and
+# just inside its east end (run main6).
+set ::plan(mouths) {u_tag_w01 40.0}
 set ::plan(capture_distance) 50.0
 
 # Macro rows from north to south: master, orientation, space to the next row
@@ -90,6 +95,29 @@ proc plan_find_macro {block master stem} {
     error "expected one $master in $stem, found [llength $found]"
   }
   return [lindex $found 0]
+}
+
+# Space between each row and the one above it, over the span that both
+# rows cover, as {x0 y0 x1 y1 space stem}: space is the planned distance
+# (a channel, or the back-to-back gap) and stem the first wrapper of the
+# row above
+proc plan_row_gaps {block} {
+  set gaps {}
+  set above {}
+  foreach row $::plan(rows) {
+    lassign $row master orient space
+    set boxes [lmap stem [lrange $row 3 end] { [plan_find_macro $block $master $stem] getBBox }]
+    set west [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set east [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set low [[lindex $boxes 0] yMin]
+    set high [[lindex $boxes 0] yMax]
+    if {$above ne ""} {
+      lassign $above above_space above_west above_east above_low above_stem
+      lappend gaps [list [expr {max($west, $above_west)}] $high [expr {min($east, $above_east)}] $above_low $above_space $above_stem]
+    }
+    set above [list $space $west $east $low [lindex $row 3]]
+  }
+  return $gaps
 }
 
 # Space east of rows narrower than the field, between the full rows above and
