@@ -742,9 +742,14 @@ channels' results there, and the global route after the tree overflowed
 density of 0.70 that fell to 2,180 (run k7, ``runs/channels.rst``), and
 with timing-driven placement to 242 (run t1), since the placer then keeps
 each timed cone short. The channels still carry about 250 to 400 east-west
-nets at any cut, so they stay close to full. What still overflows is the
-east end of the tag channel, where the tag write data and the checker's
-tag fields pass between the tag rows and the space east of them (run t4).
+nets at any cut, so they stay close to full. The tag channel, the narrowest,
+overflowed last, at its two mouths: where its wires fan into the west band
+and where they turn into the space east of the tags (run main6). Each end
+of the tag channel therefore takes a soft blockage 40 um to either side of
+it, which keeps cells out in global placement and leaves the detailed
+placer and the repairs free to use it. Inside the channels the supply via
+stacks are left out (Power grid). With both, the first global route after
+the tree has no overflow (run z2, ``runs/timing_driven.rst``).
 
 Pins. West pins, on Metal3 at about 1.9 um pitch, follow the order of the
 abutting core pair, north to south: main request then response, shadow

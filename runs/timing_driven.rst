@@ -221,8 +221,8 @@ all and e3 with the supply vias inside the channels taken out (and the
 diodes of run y1). Run e3 took out every supply via and small Metal5 patch
 inside the channels, 6,364 shapes; the committed script takes out only the
 core grid's stacks and their patches, 6,312 shapes, so that the SRAM
-grids keep their vias in the halos. Run main5 (below) is the flow with the
-script.
+grids keep their vias in the halos. Runs main5 to main7 (below) are the
+flow with the script.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,63 @@ across an SRAM row, so the route goes round through a band. Their drivers
 are mostly the capture registers of the data ways
 (``u_data_array.g_capture[].word_q``). The placer's congestion estimate
 does not know that an SRAM row blocks every vertical layer.
+
+Supply stacks and mouth blockages in the flow, runs main5 to z2
+---------------------------------------------------------------
+
+Runs main5 and main6 are ``make signoff`` on commits c6e07ff and 94123bb,
+stopped after their first global route (main5 because its supply script
+left three cells on short rails in the column gap without a stack, which
+the CI grid check found; main6 when the next change was ready). With the
+stacks gone from the channels from the floorplan on, the routability pass
+of the placer saw more room in the channels, and both placed at +0.01 ns
+(TNS 0), another placement than run y1's. Their first global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow
+     - placed WNS / TNS (ns)
+     - overflow after the tree (table / report)
+     - where
+   * - main5
+     - c6e07ff
+     - +0.01 / 0
+     - 42 / 44
+     - 3 in the tag channel, 4 in the west band at its west end, 1 over
+       the edge of a tag row, 36 vertical over the tag rows
+   * - main6
+     - 94123bb
+     - +0.01 / 0
+     - 39 / 38
+     - 2 in the tag channel inside its east end (x = 1,188 um, capacity
+       28, no strap), 4 in the west band at its west end (x = 424.8 um),
+       1 over the edge of tag ways 0/1, 31 vertical over the tag rows and
+       in the column gap
+   * - z1
+     - as main6, the placer's timing-driven buffers not kept
+       (``GPL_KEEP_OVERFLOW = 0``)
+     - -1.67 / -254.6
+     - not routed
+     -
+   * - z2
+     - as main6, soft blockages 40 um on each side of both ends of the
+       tag channel (commit 895916e)
+     - +0.01 / 0
+     - 0 / none
+     - none; the route had none left after thirty of its sixty rounds
+
+On this placement the overflow had left the strap columns and sat at the
+two mouths of the tag channel, as the supply stacks' capacity was no longer
+the limit: where the channel's wires fan into the crowded west band, and
+where they turn into the space east of the tags. Run z2 keeps cells out of
+80 um at each mouth in global placement (``::plan(mouths)``); the detailed
+placer and the repairs may still put cells there. Its route wire is
+4.87 m (5.01 m in run main6) and its demand 554,613 (570,658).
+
+Run z1 was a test of why global placement ends at an overflow of about
+0.19 instead of its target in every run since t1: its last timing-driven
+pass keeps 6,466 buffers at that point, and the placer then diverges
+(``GPL-0324``) and goes back to the last good iteration. Without kept
+buffers it converged, but placed at -1.67 ns, so the flow keeps them.

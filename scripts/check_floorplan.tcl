@@ -163,9 +163,11 @@ check keepouts [expr {$covered == 0}] "$covered rows under an SRAM"
 # SRAMs with no cell in it, a partial one over each channel's eastern part
 set hard {}
 set partial {}
+set soft {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage isSoft] && [$blockage getMaxDensity] == 0} { lappend soft $edges }
   if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
     lappend partial [list {*}$edges [$blockage getMaxDensity]]
   } else {
@@ -218,7 +220,20 @@ foreach space [plan_narrow_spaces $block] {
     lappend missing [format "space east of the narrow rows at y = %.2f um without a %s%% partial blockage" [microns $block [lindex $space 1]] $::plan(channel_density)]
   }
 }
-check blockages [expr {![llength $missing]}] "[llength $hard] hard and [llength $partial] partial blockages [lrange $missing 0 4]"
+# soft blockages at both ends of the channels named in ::plan(mouths)
+if {![catch {plan_row_gaps $block} gaps]} {
+  foreach gap $gaps {
+    lassign $gap left low right high space stem
+    if {![dict exists $::plan(mouths) $stem]} continue
+    set reach [expr {round([dict get $::plan(mouths) $stem] * [$block getDbUnitsPerMicron])}]
+    foreach end [list $left $right] side {west east} {
+      if {![covered_by $soft [expr {$end - $reach}] $low [expr {$end + $reach}] $high]} {
+        lappend missing [format "%s mouth of the channel at y = %.2f um without its soft blockage" $side [microns $block $low]]
+      }
+    }
+  }
+}
+check blockages [expr {![llength $missing]}] "[llength $hard] hard, [llength $partial] partial and [llength $soft] soft blockages $missing"
 set blocked 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue

@@ -1,6 +1,6 @@
 # Bad input for the floorplan check: a data SRAM turned to face away from its
-# channel, a west pin moved to the south edge, a cell pushed under a halo, two
-# keep-outs removed and a capture flop moved away from its SRAM
+# channel, a west pin moved to the south edge, a cell pushed under a halo,
+# three keep-outs removed and a capture flop moved away from its SRAM
 set block [ord::get_db_block]
 set macro [plan_find_macro $block RM_IHPSG13_1P_256x48_c2_bm_bist u_data_w1_even]
 $macro setPlacementStatus PLACED
@@ -36,6 +36,14 @@ $flop setLocation [expr {$x + 100000}] $y
 set tags [plan_find_macro $block RM_IHPSG13_1P_64x64_c2_bm_bist u_tag_w01]
 foreach blockage [$block getBlockages] {
   if {[[$blockage getBBox] xMin] == [[$tags getBBox] xMax]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# soft blockage at the east mouth of the tag channel removed
+set reach [expr {round([dict get $::plan(mouths) u_tag_w01] * [$block getDbUnitsPerMicron])}]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] xMin] == [[$tags getBBox] xMax] - $reach} {
     odb::dbBlockage_destroy $blockage
   }
 }
