@@ -98,3 +98,23 @@ went has not been read yet. The setup repair after the route ended at
 CI. Revision B's own configuration (``signoff/lsu_revb.toml``,
 ``make signoff-revb``) was written, but no detailed route and no sign-off
 of revision B has been run, and its channels need work of their own.
+
+Run revb7: the flow of commit 895916e
+-------------------------------------
+
+Run revb7 took the frozen netlist through the flow of commit 895916e (no
+diodes at tied SRAM inputs, no supply stacks inside the channels, soft
+blockages at the mouths of the tag channel) at 1716.96 um, three threads::
+
+   make -f flow/flow.mk flow-grt FLOW_RUN=revb7 CORE_WIDTH=1716.96 FLOW_CPUS=9-11 NUM_CORES=3
+
+It placed at -0.01 ns (TNS -0.01 ns). The first global route after the
+tree overflowed 1,336 times, against none for revision A on the same flow
+(run main7)::
+
+   Total          1205834        641091           53.17%             5 /  5 / 1336
+
+By region: 97 in the channels (48 in the tag channel, 49 in channel 2),
+96 in the west band, 61 in the east band, 36 in the column gap and 1,046
+over the SRAM rows. The run was stopped in the repair after the route.
+Revision B still has no detailed route and no sign-off.

@@ -95,3 +95,4 @@ e1,as y1 with no SRAM diodes (global route of the flow in a session of its own),
 e3,as y1 with the supply via stacks inside the channels taken out (global route of the flow in a session of its own),global route after the tree,25898,,,,0,,,47.0,timing_driven.rst
 z1,as main6 with the timing-driven placer's buffers not kept (GPL_KEEP_OVERFLOW = 0),placement (stopped after it),25898,-1.67,-254.61,,,,,47.0,timing_driven.rst
 z2,as main6 with soft blockages 40 um on each side of both ends of the tag channel,global route after the tree (stopped in the repair after it),25898,0.01,0.00,,0,,,47.0,timing_driven.rst
+revb7,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 895916e) at CORE_WIDTH=1716.96,global route after the tree (stopped in the repair after it),25898,-0.01,-0.01,,1336,,,54.0,revb.rst

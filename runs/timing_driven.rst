@@ -377,6 +377,18 @@ where they turn into the space east of the tags. Run z2 keeps cells out of
 placer and the repairs may still put cells there. Its route wire is
 4.87 m (5.01 m in run main6) and its demand 554,613 (570,658).
 
+Run main7 is ``make signoff`` on commit 895916e at eight threads. It placed
+as run z2 did (+0.01 ns, TNS 0) and its first global route after the tree
+is run z2's: no overflow, none left after thirty rounds
+(``runs/main7_congestion.png``, made by ``make flow-picture`` on its
+clock-tree database with the flow's diode script and sixty rounds, which
+also ended without overflow). The same route repeated in a session of its
+own to write its guides has 169 nets longer than twice their half
+perimeter plus 200 um, 200 mm beyond it in all, against 240 nets and
+339 mm in run y1. Its busiest columns, counted as above: channel 1 288
+wires at x = 1,649 um, tag channel 260 at 1,202 um, channel 2 309 at
+1,649 um, channel 3 235 at 1,361 um.
+
 Run z1 was a test of why global placement ends at an overflow of about
 0.19 instead of its target in every run since t1: its last timing-driven
 pass keeps 6,466 buffers at that point, and the placer then diverges

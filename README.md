@@ -27,8 +27,8 @@ the slow corner misses by 4.4 ns. Figures name the run that made them.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.07 ns, TNS -0.36 ns (run main3, request inputs into the SRAM pin registers); -0.11 ns (run t1), +0.02 ns (run t3) | met (`runs/rtl_paths.rst`) |
-| global route of the designed floorplan | no overflow in the channels | after the clock tree 17 overflows at eight threads, one of them in the east end of the tag channel, the rest over the tag rows (run main3); none in the channels at three threads (run x11); 1,628 with 317 in the channels before (run main2) | open by one overflow (`runs/timing_driven.rst`) |
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | +0.01 ns, TNS 0 (run main7, flow of commit 895916e); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
+| global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after thirty of its sixty rounds (run main7, flow of commit 895916e, as run z2); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
 | setup, routed | no negative slack | func -4.42 ns slow (998 endpoints), -0.83 typical, +0.71 fast; `fault_lockstep` output -1.02 slow; shift met (run main3) | open |
 | hold, routed | no negative slack | +0.10 ns slow, +0.04 typical, -0.063 fast in both modes, on three scan links (run main3) | open |
 | recovery and removal | no negative slack | recovery met; removal -0.010 ns fast in shift, 8 endpoints from `rst_n` (run main3) | open |
@@ -37,7 +37,7 @@ the slow corner misses by 4.4 ns. Figures name the run that made them.
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, from the frozen 562,263 um2, 47.0% (run main3) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%, east band 64.0 um; placed at -0.01 ns, first global route 2,227 overflows, 101 in the channels (run revb4); own configuration `signoff/lsu_revb.toml` | open: not routed or signed off (`runs/revb.rst`) |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%, east band 64.0 um; placed at -0.01 ns, first global route 1,336 overflows, 97 in the channels (run revb7, flow of commit 895916e); own configuration `signoff/lsu_revb.toml` | open: not routed or signed off (`runs/revb.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main3) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main3) | met |
 | clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.681 ns slow (186 of 4,900 port registers), 0.509 ns typical, pclk 0.045 ns, slew 128 ps (run main3) | open on clk port skew |
@@ -101,8 +101,8 @@ sign-off.
   them, and only 17 of the nets that cross the SRAM rows do so for a scan
   input alone.
 - Revision B has its own configuration (`signoff/lsu_revb.toml`,
-  `make signoff-revb`) and was placed at -0.01 ns (run revb4), but its first
-  global route overflows 2,227 times, 429 of them in the west band and 101
+  `make signoff-revb`) and was placed at -0.01 ns (run revb7), but its first
+  global route overflows 1,336 times, 96 of them in the west band and 97
   in the channels, and it has not been routed or signed off.
 - The floorplan check's layer item was rewritten to read routed wires and
   passes on runs b1, main, main2 and main3, but no bad input has been run
@@ -123,12 +123,23 @@ sign-off.
   router's convergence (run k5), and the diodes of the global-route stage
   stalled its reroute (run t3r), so 230 nets break the antenna rule
   (run main3).
-- The east end of the tag channel, where the tag write data and the
-  checker's tag fields pass between the tag rows and the space east of
-  them, is full to within a track: the first global route leaves one
-  overflow there at eight threads (run main3), none at three (run x11), and
-  seven after a hundred rounds (run x12). Moving cells by hand, a fence and
-  a denser tag channel made it worse (runs x6, x7, x9).
+- The first global route meets its target by long detours as well as
+  through the channels. In run main7, 169 nets are routed more than twice
+  their pins' half perimeter plus 200 um, 200 mm of wire beyond it in all
+  (240 nets and 339 mm in run y1); most of them join two channels, or a
+  channel and the space east of the tags, mainly from the data ways'
+  capture registers. No layer crosses an SRAM
+  row north to south, so such a net goes round through a band, and the
+  placer's congestion estimate does not know that
+  (`runs/timing_driven.rst`).
+- Global placement ends at an overflow of about 0.19 instead of its
+  target: after its last timing-driven pass keeps its buffers the placer
+  diverges and goes back to the last good iteration, and legalizing then
+  moves cells up to 144 um. Not keeping those buffers let it converge but
+  placed at -1.67 ns (run z1).
+- A tied SRAM input whose tie cell is within 50 um gets no antenna diode
+  (2,276 of them); the sign-off antenna check judges these nets like any
+  other.
 - Run main3 was resumed from its clock-tree database after the change of
   global-route rounds, and its GDS was streamed separately (`runs/main3.rst`).
 - Mutant 1 (a bit of the saturation constant of the recovered-error
