@@ -6,13 +6,16 @@
 # channel each column of the global route's grid under a strap offers 25
 # horizontal tracks a cell row where the others offer 28. That column is the
 # channel's narrowest point: the one channel overflow left after the first
-# global route sat under a strap in runs y0 and y1, and after ten rounds 17
-# of the 28 channel overflows did, where those columns are about a quarter
-# of all. The channels carry the east-west signals of the macro field, and
-# their cells draw a small share of the current: a channel's rails stay
-# fed through the stacks at both of its ends, in the bands and in the space
-# east of the tag rows. Without the stacks the first global route had no
-# overflow at all (run e3). Static drop is judged by the sign-off ir check.
+# global route sat under a strap in runs y0 and y1, and in run y1 after ten
+# rounds 17 of the 28 channel overflows did, where those columns are about
+# a quarter of all. The channels carry the east-west signals of the macro
+# field, and their cells draw a small share of the current: a channel's
+# rails stay fed through the stacks at both of its ends, in the bands and
+# in the space east of the tag rows. On the placement of run y1 the first
+# global route then had no overflow at all (run e3); on the placement made
+# with the stacks gone, the tag channel's mouths overflowed until they were
+# kept free of cells as well (runs main6, z2). Static drop is judged by the
+# sign-off ir check.
 
 source [file join [file dirname [info script]] plan.tcl]
 
