@@ -81,6 +81,9 @@ flow-cases:
 	done
 	@grep -q "FAIL blockages: .*space east of the narrow rows" build/flow/case-floorplan_spoiled.log || { echo "case floorplan_spoiled: space east of the tags passed"; exit 1; }
 	@grep -q "FAIL blockages: .*east mouth of the channel" build/flow/case-floorplan_spoiled.log || { echo "case floorplan_spoiled: east mouth of the tag channel passed"; exit 1; }
+	@for item in '1 signal nets above Metal5' '1 grid shapes on TopMetal2' 'supply pins on .*:Metal5'; do \
+	  grep -q "FAIL layers: $$item" build/flow/case-floorplan_spoiled.log || { echo "case floorplan_spoiled: layers item '$$item' passed"; exit 1; }; \
+	done
 	$(call expect_fail,$(MAKE) -f flow/flow.mk check-floorplan CHECK_EDIT=$(CURDIR)/tests/cases/chains_spoiled.tcl,chains_spoiled,chains)
 	@for item in 'chain 3 on clk' "on 'clk'" 'begins on the synchronizer first stage' 'ends on the synchronizer first stage' 'on none' 'clk chains of'; do \
 	  grep -q "FAIL chains: .*$$item" build/flow/case-chains_spoiled.log || { echo "case chains_spoiled: $$item passed"; exit 1; }; \

@@ -1,6 +1,7 @@
 # Bad input for the floorplan check: a data SRAM turned to face away from its
 # channel, a west pin moved to the south edge, a cell pushed under a halo,
-# three keep-outs removed and a capture flop moved away from its SRAM
+# three keep-outs removed, a capture flop moved away from its SRAM, and a
+# signal wire, a grid shape and a supply pin put on layers the floorplan bars
 set block [ord::get_db_block]
 set macro [plan_find_macro $block RM_IHPSG13_1P_256x48_c2_bm_bist u_data_w1_even]
 $macro setPlacementStatus PLACED
@@ -47,3 +48,22 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# routing layers: a signal wire on TopMetal1, a grid shape on TopMetal2 and a
+# supply pin on Metal5
+set tech [$block getTech]
+set top1 [$tech findLayer TopMetal1]
+set top2 [$tech findLayer TopMetal2]
+set metal5 [$tech findLayer Metal5]
+set net [[$block findBTerm m_req_valid] getNet]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $top1 ROUTED
+$encoder addPoint 200000 600000
+$encoder addPoint 260000 600000
+$encoder end
+set vdd [$block findNet VDD]
+set swire [odb::dbSWire_create $vdd ROUTED]
+odb::dbSBox_create $swire $top2 200000 500000 260000 510000 STRIPE
+set bterm [lindex [$vdd getBTerms] 0]
+odb::dbBox_create [lindex [$bterm getBPins] 0] $metal5 200000 400000 210000 410000

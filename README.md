@@ -104,9 +104,6 @@ sign-off.
   `make signoff-revb`) and was placed at -0.01 ns (run revb7), but its first
   global route overflows 1,336 times, 96 of them in the west band and 97
   in the channels, and it has not been routed or signed off.
-- The floorplan check's layer item was rewritten to read routed wires and
-  passes on runs b1, main, main2 and main3, but no bad input has been run
-  against the new form.
 - The SRAM clock lead is set from placement parasitics and came out at
   0.86 ns on the routed layout of run main3 (1.04 ns in run main2), under
   the 1.1 ns of the Clock plan. The clk port skew (0.681 ns) is not
