@@ -328,6 +328,18 @@ so a line never becomes valid in two ways. The second pass of a repeated
 request treats a still-failing way as a miss, which bounds the repeat to
 one and keeps a hard fault from looping.
 
+Each set has a three-bit pseudo-LRU tree. Bit 0 picks the pair (0 for
+ways 0 and 1, 1 for ways 2 and 3), bit 1 the way within ways 0 and 1, and
+bit 2 the way within ways 2 and 3 (0 for the lower way). A cache load or
+store that hits and is not stopped in D, and a fill whose tag is written
+valid, point the bits on the way's path away from it: bit 0 to the other
+pair, and its own pair's bit to its partner. A request sees the tree with
+every such update of the requests before it applied, even when they went
+through D in the cycle just before it. Reset clears every tree, so the
+first victim among four valid ways is way 0. For example, after fills of
+ways 0 to 3 in that order the victim is way 0, and a hit on way 0 then
+moves it to way 2.
+
 Tag compare. A way hits when its stored 28-bit field differs in at most
 one bit from the field that the request expects, ``{check, 1, address
 [31:11]}`` encoded in M. The tag code has a distance of four, so this is
