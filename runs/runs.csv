@@ -96,3 +96,10 @@ e3,as y1 with the supply via stacks inside the channels taken out (global route 
 z1,as main6 with the timing-driven placer's buffers not kept (GPL_KEEP_OVERFLOW = 0),placement (stopped after it),25898,-1.67,-254.61,,,,,47.0,timing_driven.rst
 z2,as main6 with soft blockages 40 um on each side of both ends of the tag channel,global route after the tree (stopped in the repair after it),25898,0.01,0.00,,0,,,47.0,timing_driven.rst
 revb7,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 895916e) at CORE_WIDTH=1716.96,global route after the tree (stopped in the repair after it),25898,-0.01,-0.01,,1336,,,54.0,revb.rst
+rc1,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit fb25b5a) at CORE_WIDTH=1716.96,first global route after the tree (no repair after it),25898,-0.01,-0.01,,1336,,,54.0,revb.rst
+rc2,as rc1 at the revision A width,first global route after the tree (no repair after it),25898,0.01,0.00,,0,,,47.0,revb.rst
+rc3,as rc1 with the east band held to 30% and the space east of the tags open,global route after the tree (stopped after 10 rounds at 9345),25898,0.02,0.00,,,,,54.0,revb.rst
+rc4,as rc1 with the space east of the tags open,detailed placement (stopped in the second setup repair at -0.79),25898,,,,,,,54.0,revb.rst
+rc5,as rc1 with the channels held to 60%,first global route after the tree (no repair after it),25898,0.00,0.00,,1314,,,54.0,revb.rst
+rc6,as rc5 with the east band held to 50%,detailed placement (stopped in the first setup repair at -5.47),25898,,,,,,,54.0,revb.rst
+rc7,as rc1 with the channels held to 70%,first global route after the tree (no repair after it),25898,-0.52,-49.08,,1944,,,54.0,revb.rst

@@ -103,7 +103,13 @@ sign-off.
 - Revision B has its own configuration (`signoff/lsu_revb.toml`,
   `make signoff-revb`) and was placed at -0.01 ns (run revb7), but its first
   global route overflows 1,336 times, 96 of them in the west band and 97
-  in the channels, and it has not been routed or signed off.
+  in the channels, and it has not been routed or signed off. Most of the
+  overflow is on Metal4 over the SRAM rows (runs rc1 to rc7): the narrow
+  east band takes neither its own cells, which move to the west band, nor
+  the nets between channels that revision A routes down it. No keep-out
+  setting tried removes it (`runs/revb.rst`). In revision B about 170 APB
+  flops on `pclk` lie east of the tags, outside the east band of the Clock
+  plan.
 - The SRAM clock lead is set from placement parasitics and came out at
   0.86 ns on the routed layout of run main3 (1.04 ns in run main2), under
   the 1.1 ns of the Clock plan. The clk port skew (0.681 ns) is not
