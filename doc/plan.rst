@@ -326,7 +326,8 @@ lowest way whose tag is still uncorrectable, else the lowest invalid way,
 else the pseudo-LRU way. The hit way goes first because it holds the line,
 so a line never becomes valid in two ways. The second pass of a repeated
 request treats a still-failing way as a miss, which bounds the repeat to
-one and keeps a hard fault from looping.
+one and keeps a hard fault from looping. A repeated request goes through
+the pipeline again, so it is answered later than the fourth edge of a hit.
 
 Each set has a three-bit pseudo-LRU tree. Bit 0 picks the pair (0 for
 ways 0 and 1, 1 for ways 2 and 3), bit 1 the way within ways 0 and 1, and

@@ -102,6 +102,16 @@ package lsu_ref_pkg;
     int unsigned set_lines[SETS][$];
     lsu_word invalid_tags[SETS][$];
 
+    // Replacement: the line in each way and the pseudo-LRU tree of every set. A set is followed
+    // from reset until an event that the model cannot place (a background invalidation, an
+    // injection taken by a tag repair) makes it unknown, and then its victims are not predicted.
+    bit set_known[SETS];
+    bit way_valid[SETS][WAYS];
+    bit way_failed[SETS][WAYS];
+    int unsigned way_line[SETS][WAYS];
+    logic [2:0] plru[SETS];
+    int unsigned tree_victims;
+
     // requests accepted and not yet answered
     lsu_req open[$];
 
@@ -142,6 +152,7 @@ package lsu_ref_pkg;
     int unsigned load_misses;
     int unsigned exact_latency_checks;
     longint last_stop_response;
+    bit repeated;
     bit relaxed_errors;
     bit check_latency;
 
@@ -173,6 +184,7 @@ package lsu_ref_pkg;
       load_hits = 0;
       load_misses = 0;
       exact_latency_checks = 0;
+      tree_victims = 0;
       last_stop_response = 0;
       relaxed_errors = 0;
       check_latency = 1;
@@ -196,7 +208,46 @@ package lsu_ref_pkg;
       for (int s = 0; s < SETS; s++) begin
         set_lines[s].delete();
         invalid_tags[s].delete();
+        set_known[s] = 1;
+        plru[s] = 3'b000;
+        for (int w = 0; w < WAYS; w++) begin
+          way_valid[s][w] = 0;
+          way_failed[s][w] = 0;
+          way_line[s][w] = 0;
+        end
       end
+    endfunction
+
+    function void forget_ways();
+      for (int s = 0; s < SETS; s++)
+        set_known[s] = 0;
+    endfunction
+
+    function int way_of(int unsigned key);
+      for (int w = 0; w < WAYS; w++)
+        if (way_valid[key[5:0]][w] && way_line[key[5:0]][w] == key)
+          return w;
+      return -1;
+    endfunction
+
+    // bit 0 picks the pair, bit 1 ways 0 and 1, bit 2 ways 2 and 3; a touch points them away
+    function void touch(int unsigned set, int unsigned way);
+      plru[set][0] = !way[1];
+      if (way[1])
+        plru[set][2] = !way[0];
+      else
+        plru[set][1] = !way[0];
+    endfunction
+
+    function int unsigned choose_victim(int unsigned set);
+      for (int w = 0; w < WAYS; w++)
+        if (way_failed[set][w])
+          return w;
+      for (int w = 0; w < WAYS; w++)
+        if (!way_valid[set][w])
+          return w;
+      tree_victims++;
+      return plru[set][0] ? {1'b1, plru[set][2]} : {1'b0, plru[set][1]};
     endfunction
 
     //----------------------------------------------------------------------------------------------
@@ -402,6 +453,7 @@ package lsu_ref_pkg;
       responses++;
       problem = "";
       stopped = 0;
+      repeated = 0;
       if (is_tcm(r.addr))
         tcm_access(r, cycle, expected, checked, expected_err, err_known);
       else
@@ -423,6 +475,9 @@ package lsu_ref_pkg;
       if (!exact && cycle - r.accept_cycle < HIT_LATENCY)
         return $sformatf("%s %0d at %h answered %0d cycles after acceptance", r.we ? "store" : "load", r.seq, r.addr,
                          cycle - r.accept_cycle);
+      if (repeated && cycle - r.accept_cycle <= HIT_LATENCY)
+        return $sformatf("%s %0d at %h met an uncorrectable tag but was answered %0d cycles after acceptance, without its repeat",
+                         r.we ? "store" : "load", r.seq, r.addr, cycle - r.accept_cycle);
 
       if (r.we || (err_known && expected_err)) begin
         expected = '0;
@@ -600,6 +655,12 @@ package lsu_ref_pkg;
     endfunction
 
     function void invalidate_line(int unsigned key);
+      int way;
+      way = way_of(key);
+      if (way >= 0)
+        way_valid[key[5:0]][way] = 0;
+      if (inject_tag != 0)
+        set_known[key[5:0]] = 0;
       lines[key].residency = LINE_ABSENT;
       lines[key].tag_state = WORD_GOOD;
       take_tag_injection(key);
@@ -651,6 +712,13 @@ package lsu_ref_pkg;
     // failing tag fields are written invalid, with correct check bits
     function void clear_failed_tags(int unsigned set);
       lsu_word kept[$];
+      if (inject_tag != 0)
+        set_known[set] = 0;
+      for (int w = 0; w < WAYS; w++)
+        if (way_failed[set][w]) begin
+          way_failed[set][w] = 0;
+          way_valid[set][w] = 0;
+        end
       foreach (set_lines[set][i]) begin
         int unsigned key;
         key = set_lines[set][i];
@@ -692,6 +760,7 @@ package lsu_ref_pkg;
 
       // an uncorrectable tag field anywhere in the set: written invalid and the access repeated
       read_tags(set, corrected, failed);
+      repeated = failed;
       if (failed) begin
         count_pass(corrected, 1, cycle);
         clear_failed_tags(set);
@@ -744,10 +813,25 @@ package lsu_ref_pkg;
           stopped = 1;
           if (!take_fill(r, key, 1, expected, expected_err, problem))
             return;
-        end else if (!r.we) begin
-          if (residency(r.addr) == LINE_MAYBE)
+        end else begin
+          if (!r.we && residency(r.addr) == LINE_MAYBE)
             lines[key].residency = LINE_PRESENT;
-          load_hits++;
+          if (!r.we)
+            load_hits++;
+          if (set_known[set] && residency(r.addr) == LINE_PRESENT) begin
+            int way;
+            way = way_of(key);
+            if (way < 0) begin
+              problem = $sformatf("model: line %h is present but in no way of set %0d", r.addr, set);
+              return;
+            end
+            if (!r.we && fills.size() != 0 && fills[0].addr[31:5] == r.addr[31:5]) begin
+              problem = $sformatf("load %0d at %h was fetched on AXI, but the replacement order keeps it in way %0d of set %0d",
+                                  r.seq, r.addr, way, set);
+              return;
+            end
+            touch(set, way);
+          end
         end
       end
 
@@ -776,12 +860,14 @@ package lsu_ref_pkg;
     function bit take_fill(lsu_req r, int unsigned key, bit miss, inout logic [63:0] expected,
                            output logic expected_err, output string problem);
       int unsigned set;
+      int victim;
       lsu_fill fill;
       set = r.addr[10:5];
       expected_err = 0;
       problem = "";
       if (fills.size() == 0) begin
-        problem = $sformatf("load %0d at %h answered without the fill it needs", r.seq, r.addr);
+        problem = $sformatf("load %0d at %h answered without the fill it needs%s", r.seq, r.addr,
+                            set_known[set] ? " (the replacement order has evicted it)" : "");
         return 0;
       end
       fill = fills.pop_front();
@@ -791,8 +877,21 @@ package lsu_ref_pkg;
         return 0;
       end
       load_misses++;
-      if (miss && ways_in_use(set) >= WAYS)
+      victim = -1;
+      if (set_known[set]) begin
+        victim = miss ? int'(choose_victim(set)) : way_of(key);
+        if (victim < 0) begin
+          problem = $sformatf("model: refill of %h, which is in no way of set %0d", r.addr, set);
+          return 0;
+        end
+        if (way_valid[set][victim] && way_line[set][victim] != key)
+          lines[way_line[set][victim]].residency = LINE_ABSENT;
+        way_line[set][victim] = key;
+        way_valid[set][victim] = 0;
+        way_failed[set][victim] = fill.any_error && inject_tag == 2;
+      end else if (miss && ways_in_use(set) >= WAYS) begin
         evict_unknown(set, key);
+      end
 
       // The victim's tag is written invalid before the first beat and the beats as they come.
       // An injection taken by that tag write stays only if no new tag is written after it.
@@ -816,6 +915,10 @@ package lsu_ref_pkg;
       lines[key].residency = LINE_PRESENT;
       lines[key].tag_state = WORD_GOOD;
       take_tag_injection(key);
+      if (victim >= 0) begin
+        way_valid[set][victim] = 1;
+        touch(set, victim);
+      end
       return 1;
     endfunction
 
@@ -883,6 +986,8 @@ package lsu_ref_pkg;
     function void set_tag_state(logic [31:0] addr, lsu_word state);
       ensure_line(addr);
       lines[line_key(addr)].tag_state = state;
+      if (state == WORD_DOUBLE)
+        set_known[addr[10:5]] = 0;
     endfunction
 
     // TCM words whose held stores were dropped at a reset are rewritten before they are checked

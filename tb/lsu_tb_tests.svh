@@ -6,6 +6,11 @@ function automatic logic [31:0] line_addr(int unsigned tag_index, int unsigned s
   return CACHE_BASE + 32'(tag_index) * 32'd2048 + 32'(set) * 32'd32 + 32'(dw) * 32'd8;
 endfunction
 
+// the line that the model holds in a way of a set
+function automatic logic [31:0] line_in_way(int unsigned set, int unsigned way);
+  return {model.way_line[set][way][26:0], 5'b00000};
+endfunction
+
 function automatic logic [31:0] tcm_addr(int unsigned dw);
   return TCM_BASE + 32'(dw % 512) * 32'd8;
 endfunction
@@ -235,8 +240,39 @@ task automatic store_forward_gaps();
     end
 endtask
 
+// Replacement in every set. Four fills take ways 0 to 3, then each round hits a chosen way and
+// misses in the same set on the next cycle, so the miss reads the tree through the bypass of the
+// hit's update. The model predicts each victim, and the final loads show which lines were refetched.
+task automatic replacement_every_set();
+  int unsigned choices;
+  sequence_start("replacement_every_set");
+  choices = model.tree_victims;
+  for (int unsigned set = 0; set < 64; set++) begin
+    if (!model.set_known[set])
+      fail($sformatf("replacement_every_set: set %0d is not followed by the model", set));
+    for (int unsigned t = 0; t < 4; t++)
+      issue(load(line_addr(24 + t, set, t)));
+    wait_quiet(2);
+    for (int unsigned round = 0; round < 4; round++) begin
+      int unsigned way;
+      way = (set + round * (1 + set / 16) + rng.below(2)) % 4;
+      issue(load(line_in_way(set, way) + 8 * rng.below(4)));
+      issue(load(line_addr(28 + round, set, round)));
+      wait_quiet(2);
+    end
+    for (int unsigned t = 0; t < 8; t++)
+      issue(load(line_addr(24 + t, set, t % 4), t % 2));
+    wait_quiet(2);
+  end
+  if (model.tree_victims - choices < 64 * 4)
+    fail($sformatf("replacement_every_set: %0d victims taken from the tree, expected at least %0d",
+                   model.tree_victims - choices, 64 * 4));
+  check_faults("replacement_every_set");
+endtask
+
 task automatic test_random();
   axi_random();
+  replacement_every_set();
   sequence_start("tcm_clear");
   tcm_clear(0, 64);
   wait_quiet();

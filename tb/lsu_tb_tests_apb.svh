@@ -226,7 +226,9 @@ endtask
 //--------------------------------------------------------------------------------------------------
 // background checker
 
+// The model does not follow background invalidations, so it stops predicting victims here.
 task automatic bg_enable(int unsigned interval);
+  model.forget_ways();
   apb_write(REG_BG_CONTROL, {16'(interval), 15'h0, 1'b1});
 endtask
 

@@ -539,6 +539,56 @@ task automatic tag_retry_used_words();
   expect_counters("tag_retry_used_words");
 endtask
 
+// A hit that meets an uncorrectable tag in another way is answered from its repeat, and the
+// repeat's hit updates the tree like any hit. Ways 0 to 2 are filled and way 3 keeps an injected
+// field from a failed fill, so after the repeated hit on way 0 and a fill of way 3 the tree names
+// way 1, and only the line of way 1 is fetched again.
+task automatic tag_retry_replacement();
+  axi_error_plan plan;
+  int unsigned set;
+  int unsigned reads;
+  sequence_start("tag_retry_replacement");
+  fresh_start();
+  set = 26;
+  for (int unsigned t = 0; t < 3; t++)
+    issue(load(line_addr(64 + t, set)));
+  wait_quiet();
+  inject(TARGET_TAG, 1, 6, 17);
+  plan.number = axi_reads;
+  plan.beat = 2;
+  plan.resp = 2'b10;
+  axi_read_errors.push_back(plan);
+  issue(load(line_addr(67, set)));
+  wait_quiet();
+  expect_inject_used("tag_retry_replacement");
+
+  reads = axi_reads;
+  issue(load(line_addr(64, set, 1)));
+  wait_quiet();
+  if (axi_reads != reads)
+    fail("tag_retry_replacement: the repeated hit caused a fill");
+  expect_pulse_at(last_accept_cycle + 5, "tag_retry_replacement, first pass");
+
+  issue(load(line_addr(68, set)));
+  issue(load(line_addr(69, set)));
+  wait_quiet();
+  reads = axi_reads;
+  issue(load(line_addr(64, set, 2)));
+  issue(load(line_addr(66, set, 3)));
+  issue(load(line_addr(68, set, 1)));
+  issue(load(line_addr(69, set, 2)));
+  wait_quiet();
+  if (axi_reads != reads)
+    fail($sformatf("tag_retry_replacement: %0d of the lines kept in ways 0, 2 and 3 were fetched again",
+                   axi_reads - reads));
+  issue(load(line_addr(65, set)));
+  wait_quiet();
+  if (axi_reads != reads + 1)
+    fail("tag_retry_replacement: the line of way 1 was not the victim");
+  check_faults("tag_retry_replacement");
+  expect_counters("tag_retry_replacement");
+endtask
+
 task automatic test_ecc();
   axi_random();
   clear_counters();
@@ -557,6 +607,7 @@ task automatic test_ecc();
   data_double_every_sram();
   data_single_held_lanes();
   tag_retry_used_words();
+  tag_retry_replacement();
   fresh_start();
   tag_single_every_bit();
 endtask
