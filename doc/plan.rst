@@ -760,9 +760,10 @@ overflowed last, at its two mouths: where its wires fan into the west band
 and where they turn into the space east of the tags (run main6). Each end
 of the tag channel therefore takes a soft blockage 40 um to either side of
 it, which keeps cells out in global placement and leaves the detailed
-placer and the repairs free to use it. Inside the channels the supply via
-stacks are left out (Power grid). With both, the first global route after
-the tree has no overflow (run z2, ``runs/timing_driven.rst``).
+placer and the repairs free to use it. Inside the channels only every
+fourth supply via stack is kept (Power grid). With both, the first global
+route after the tree has no overflow (runs z2 and main9,
+``runs/timing_driven.rst``).
 
 Pins. West pins, on Metal3 at about 1.9 um pitch, follow the order of the
 abutting core pair, north to south: main request then response, shadow
@@ -800,12 +801,15 @@ the macros. Signals stay on Metal1 to Metal5. Static IR drop must stay
 within 3% per rail.
 
 Each Metal1 rail meets every TopMetal1 strap of its net in a via stack,
-except inside the channels. There a stack's Metal5 and Metal3 landings
-would take four of the 34 horizontal tracks of a global-route cell row
-under each strap, and the channels carry the east-west signals of the
-macro field. A channel's rails are fed through the stacks at both of its
-ends, in the bands and in the space east of the tag rows; the cells in the
-channels draw a small share of the current.
+except inside the channels, where it meets only every fourth one. A
+stack's Metal5 and Metal3 landings take four of the 34 horizontal tracks
+of a global-route cell row under its strap, and the channels carry the
+east-west signals of the macro field. With no stack at all in the
+channels, their rails were fed only at the channel ends, about 1,300 um
+apart, and dropped 3.27% (run main8). Every fourth strap (302 um) puts a
+feed within about 150 um of any point between two kept stacks. The kept
+columns are counted from the first strap of each net, which leaves the
+densest column of the tag channel (x = 1,150 um) without a stack.
 
 The chip feeds the block from its own TopMetal2 grid, whose pitch is not
 known yet. For the drop analysis we take it to cross each full-height

@@ -57,8 +57,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_HALO_UM = 4
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-# The supply via stacks inside the channels are taken out after the grid is
-# built, so that the channels keep their Metal3 and Metal5 tracks (run e3).
+# Inside the channels only every fourth supply via stack is kept after the
+# grid is built, so that the channels keep most of their Metal3 and Metal5
+# tracks (run e3) and their rails stay fed (run main8).
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_channels.tcl
 
 # placement

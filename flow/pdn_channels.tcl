@@ -1,4 +1,4 @@
-# Supply via stacks left out of the channels (after the grid is built)
+# Supply via stacks thinned out in the channels (after the grid is built)
 #
 # The core grid joins each Metal1 rail to every TopMetal1 strap of its net
 # by a via stack from Metal1 to TopMetal1. Its Metal5 landing (0.62 um high)
@@ -7,15 +7,13 @@
 # horizontal tracks a cell row where the others offer 28. That column is the
 # channel's narrowest point: the one channel overflow left after the first
 # global route sat under a strap in runs y0 and y1, and in run y1 after ten
-# rounds 17 of the 28 channel overflows did, where those columns are about
-# a quarter of all. The channels carry the east-west signals of the macro
-# field, and their cells draw a small share of the current: a channel's
-# rails stay fed through the stacks at both of its ends, in the bands and
-# in the space east of the tag rows. On the placement of run y1 the first
-# global route then had no overflow at all (run e3); on the placement made
-# with the stacks gone, the tag channel's mouths overflowed until they were
-# kept free of cells as well (runs main6, z2). Static drop is judged by the
-# sign-off ir check.
+# rounds 17 of the 28 channel overflows did. With every stack in the
+# channels taken out (runs main7, main8) the first global route had no
+# overflow, but the rails, fed only from the channels' ends, dropped 3.27%
+# at the sign-off ir check (run main8). So a stack stays on every fourth
+# strap of its net, which puts a feed at most 302 um from any point of a
+# channel rail. The kept columns fall beside the densest column of the tag
+# channel (x = 1,150 um), not under it.
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -42,17 +40,23 @@ proc inside_channel {channels shape} {
 # Metal5 patch lies within its TopVia1. A stack stays where its rail does
 # not leave the channel, as on the short rows that the macro halos leave in
 # the column gap, whose rails have no other stack.
+set pitch [expr {round(75.6 * $dbu)}]
+set stride 4
 set stacks 0
 set patches 0
 set kept 0
+set thinned 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set rails {}
   set vias {}
+  set straps {}
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if {![$shape isVia]} {
-        if {[[$shape getTechLayer] getName] eq "Metal1"} { lappend rails $shape }
+        set layer [[$shape getTechLayer] getName]
+        if {$layer eq "Metal1"} { lappend rails $shape }
+        if {$layer eq "TopMetal1" && [$shape getDX] == round(2.2 * $dbu)} { lappend straps [expr {([$shape xMin] + [$shape xMax]) / 2}] }
         continue
       }
       set box [inside_channel $channels $shape]
@@ -64,9 +68,14 @@ foreach name {VDD VSS} {
       dict lappend vias $centre [list $shape [$via getName] $box]
     }
   }
+  set first [tcl::mathfunc::min {*}$straps]
   set removed {}
   dict for {centre shapes} $vias {
     lassign $centre x y
+    if {round(double($x - $first) / $pitch) % $stride == 0} {
+      incr thinned
+      continue
+    }
     lassign [lindex $shapes 0 2] x0 y0 x1 y1
     set leaves 0
     foreach rail $rails {
@@ -104,4 +113,4 @@ foreach name {VDD VSS} {
 if {$stacks == 0} {
   utl::error FLW 995 "no supply via stack found in the channels [lmap box $channels { lmap v $box { expr {$v / double($dbu)} } }]"
 }
-utl::info FLW 996 "$stacks supply via stacks and $patches Metal5 patches left out of [llength $channels] channels, $kept kept on rails that stay inside"
+utl::info FLW 996 "$stacks supply via stacks and $patches Metal5 patches left out of [llength $channels] channels, $thinned kept on every ${stride}th strap, $kept kept on rails that stay inside"

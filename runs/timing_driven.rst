@@ -394,3 +394,32 @@ Run z1 was a test of why global placement ends at an overflow of about
 pass keeps 6,466 buffers at that point, and the placer then diverges
 (``GPL-0324``) and goes back to the last good iteration. Without kept
 buffers it converged, but placed at -1.67 ns, so the flow keeps them.
+
+Run main8 and supply stacks on every fourth strap, run main9
+-------------------------------------------------------------
+
+Run main8 is ``make signoff`` on commit fb25b5a, the flow of run main7,
+taken to GDS and the full sign-off (``runs/main8.rst``). Its first global
+route after the tree is run main7's, with no overflow. The sign-off ir
+check failed it: 3.27% on VDD and 3.23% on VSS against 3%, in channel 2,
+with 8,459 cell pins over 1%, nearly all in the channels. Their rails had
+no stack left and were fed only at the channel ends, about 1,300 um apart.
+
+Run main9 keeps a stack on every fourth strap of each net in the channels
+(246 kept, 803 taken out, where run main8 took out 1,049), which puts a
+feed within about 150 um of any point between two kept stacks. It resumed
+from run main8's tapcell database at eight threads and stopped after the
+first global route after the tree::
+
+   Total          1354897        545755           40.28%             0 /  0 /  0
+
+It placed at -0.01 ns (TNS 0) and the route had no overflow left after 23
+of its 60 rounds. We have not routed or signed it off, so its drop is an
+estimate: OpenROAD's ``analyze_power_grid`` on the placed databases of
+both runs, with the same assumed activity, gives a worst drop of 0.170 V
+on VDD and 0.088 V on VSS for run main9 against 0.547 V and 0.621 V for
+run main8. The activity there is far above the workload's, so only the
+ratio counts, and scaled to run main8's sign-off figures it is about 1.0%
+on VDD and 0.5% on VSS. The worst VDD point of the estimate lies at the
+west end of channel 2 (x = 447 um), ahead of the channel's first kept
+stack.

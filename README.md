@@ -9,40 +9,43 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Routed layout of run main3: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main3_layout.png)
+![Routed layout of run main8: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main8_layout.png)
 
 ## Status
 
 Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
 freeze), and the figures below come from that RTL. `make signoff` runs from
-synthesis to GDS and the full sign-off. Run main3 is that sequence on the
-flow of commit 41b66e1, resumed once from its own clock-tree database
-(`runs/main3.rst`): 22 checks pass, and routing, antenna, drc, lvs, slack,
-clocks and electrical are open, each in `signoff/pending` with its figure
-(SIGNOFF OPEN, recorded in `runs/signoff.csv`). Placement is timing driven
-since commit 8e4ba4c, which took the placed slack from -2.08 ns to about
--0.1 ns and the first global route from 1,628 overflows to 17
-(`runs/timing_driven.rst`). The routed layout is not clean, and setup at
-the slow corner misses by 4.4 ns. Figures name the run that made them.
+synthesis to GDS and the full sign-off. Its last complete run is run main8,
+on the flow of commit fb25b5a (`runs/main8.rst`, recorded in
+`runs/signoff.csv`): SIGNOFF FAIL, with 21 checks passed, ir failed
+(3.27% against 3%), and routing, antenna, lvs, slack, clocks and
+electrical open, each in `signoff/pending` with its figure. The drop came
+from that flow's removal of every supply via stack in the channels. The
+flow now keeps a stack on every fourth strap there, and its first global
+route still has no overflow (run main9), but that flow has not been
+routed or signed off.
+The routed layout of run main8 has no DRC marker and 15 router markers,
+and setup at the slow corner misses by 5.9 ns, mainly through a hold
+delay cell at the root of a long net. Figures name the run that made them.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | +0.01 ns, TNS 0 (run main7, flow of commit 895916e); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
-| global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after thirty of its sixty rounds (run main7, flow of commit 895916e, as run z2); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
-| setup, routed | no negative slack | func -4.42 ns slow (998 endpoints), -0.83 typical, +0.71 fast; `fault_lockstep` output -1.02 slow; shift met (run main3) | open |
-| hold, routed | no negative slack | +0.10 ns slow, +0.04 typical, -0.063 fast in both modes, on three scan links (run main3) | open |
-| recovery and removal | no negative slack | recovery met; removal -0.010 ns fast in shift, 8 endpoints from `rst_n` (run main3) | open |
-| DRC, LVS, antennas | clean | 39 DRC markers (M4.b 20, M5.b 9, M4.e 8, M2.b 2), 5 LVS shorts, one of them VDD to VSS, 230 antenna nets (run main3) | open: 538 router markers left after sixteen rounds, antenna round left out |
-| static IR drop | 3% per rail | 0.48% (5.8 mV) on VSS, 0.26% on VDD at the workload's 87.0 mW (run main3) | met |
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.01 ns, TNS 0 (run main9); +0.01 ns, TNS 0 (runs main7, main8); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
+| global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after 23 of its 60 rounds (run main9, stacks on every fourth strap in the channels) and after 30 (runs main7 and main8, no stacks in the channels); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
+| setup, routed | no negative slack | func -5.90 ns slow (880 endpoints, injection mask into `u_data_array.din_q`), -1.06 typical, +1.66 fast; outputs met; shift met (run main8) | open |
+| hold, routed | no negative slack | +0.088 ns slow, +0.030 typical, -0.008 fast in both modes, on `m_req_valid` (run main8) | open |
+| recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
+| DRC, LVS, antennas | clean | no DRC marker, 6 LVS shorts, two of them a supply to a signal net, 265 antenna nets (run main8) | open: 15 router markers left after sixteen rounds, antenna round left out |
+| static IR drop | 3% per rail | 3.27% on VDD, 3.23% on VSS, in channel 2, at the workload's 88.1 mW (run main8); about 1.0% and 0.5% estimated for run main9's placement, not signed off; 0.48% in run main3 | failed in run main8 |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, from the frozen 562,263 um2, 47.0% (run main3) | met |
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%, east band 64.0 um; placed at -0.01 ns, first global route 1,336 overflows, 97 in the channels (run revb7, flow of commit 895916e); own configuration `signoff/lsu_revb.toml` | open: not routed or signed off (`runs/revb.rst`) |
-| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main3) | met |
-| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main3) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.681 ns slow (186 of 4,900 port registers), 0.509 ns typical, pclk 0.045 ns, slew 128 ps (run main3) | open on clk port skew |
-| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 0.86 ns routed (run main3), 1.04 ns (run main2) | open on the routed layout |
-| constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main3) | met |
+| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main8) | met |
+| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main8) | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.928 ns slow (125 of 4,900 port registers), 0.740 ns typical, 0.616 ns fast, pclk 0.029 ns, slew 100 ps (run main8) | open on clk port skew |
+| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 0.82 ns routed (run main8), 0.86 ns (run main3) | open on the routed layout |
+| constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main8) | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | met |
 | coverage | 90% of lines and of branches | 99.38% of lines, 98.79% of branches | met |
@@ -111,21 +114,27 @@ sign-off.
   flops on `pclk` lie east of the tags, outside the east band of the Clock
   plan.
 - The SRAM clock lead is set from placement parasitics and came out at
-  0.86 ns on the routed layout of run main3 (1.04 ns in run main2), under
-  the 1.1 ns of the Clock plan. The clk port skew (0.681 ns) is not
+  0.82 ns on the routed layout of run main8 (0.86 ns in run main3), under
+  the 1.1 ns of the Clock plan. The clk port skew (0.928 ns) is not
   balanced again after the route either.
-- Setup and hold are repaired after the global route, but the repair
-  stopped at -1.55 ns (the checker's write-back) on the routed estimate
-  and spent 26 minutes on it (run main3). The slow corner then misses by
-  4.42 ns after extraction, from `u_pipe.q_valid` into `u_tcm.row_q`, and 84
-  slew and 41 capacitance pins are over their limits.
-- Three scan links from capture registers into `u_data_array.din_q` miss
-  hold by up to 0.063 ns at the fast corner, and eight reset pins miss
-  removal by 0.010 ns in shift (run main3).
+- Setup and hold are repaired after the global route. The repair stopped
+  at -0.84 ns on the routed estimate and spent 55 minutes, most of them on
+  a scan-link hold miss at -0.863 ns that did not move for about 1,000
+  passes (run main8). The hold repair also put a delay cell at the driver
+  of the APB injection-mask net, where it drives 1,090 fF, so the slow
+  corner misses by 5.90 ns after extraction, into `u_data_array.din_q`,
+  and 54 slew and 19 capacitance pins are over their limits. No ECO on
+  the routed database has been written yet.
+- One input, `m_req_valid`, misses hold into `u_lockstep.main_valid[0]` by
+  0.008 ns at the fast corner (run main8).
 - The router's antenna round is left out, since its reroute undid the
   router's convergence (run k5), and the diodes of the global-route stage
-  stalled its reroute (run t3r), so 230 nets break the antenna rule
-  (run main3).
+  stalled its reroute (run t3r), so 265 nets break the antenna rule
+  (run main8).
+- The supply via stacks in the channels were all taken out in the flow of
+  runs main7 and main8, which failed the ir check at 3.27%. The flow now
+  keeps every fourth, and its drop (about 1.0% estimated on the placed
+  database of run main9) has not been judged by the sign-off ir check.
 - The first global route meets its target by long detours as well as
   through the channels. In run main7, 169 nets are routed more than twice
   their pins' half perimeter plus 200 um, 200 mm of wire beyond it in all
@@ -143,8 +152,8 @@ sign-off.
 - A tied SRAM input whose tie cell is within 50 um gets no antenna diode
   (2,276 of them); the sign-off antenna check judges these nets like any
   other.
-- Run main3 was resumed from its clock-tree database after the change of
-  global-route rounds, and its GDS was streamed separately (`runs/main3.rst`).
+- Run main9 was resumed from run main8's tapcell database, so it shares
+  main8's synthesis and floorplan but not its placement.
 - Two mutants survive. Survivor 2 inverts a bit of the saturation value of
   RECOVERED_COUNT alone. The bench saturates BG_READ_COUNT, but saturating
   RECOVERED_COUNT takes 65,535 recovered errors, each armed by its own
