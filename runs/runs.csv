@@ -107,4 +107,4 @@ main5,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit c6e07ff) by make signoff,
 main6,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 94123bb) by make signoff,global route after the tree (stopped in the repair after it),25898,0.01,0.00,,39,,,47.0,timing_driven.rst
 main7,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 895916e) by make signoff,detailed route (cut off in its first round),25898,0.01,0.00,,0,,,47.0,timing_driven.rst
 main8,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit fb25b5a) by make signoff,GDS and full sign-off (SIGNOFF FAIL: ir),25720,-5.903,,-0.008,0,0,764106,47.0,main8.rst
-main9,as main8 with a supply via stack kept on every fourth strap in the channels (resumed from main8's tapcell database),first global route after the tree (no repair after it),25898,-0.01,,,0,,,47.0,timing_driven.rst
+main9,as main8 with a supply via stack kept on every fourth strap in the channels (flow of commit 268202c; resumed from main8's tapcell database),first global route after the tree (no repair after it),25898,-0.01,,,0,,,47.0,timing_driven.rst

@@ -22,8 +22,8 @@ on the flow of commit fb25b5a (`runs/main8.rst`, recorded in
 electrical open, each in `signoff/pending` with its figure. The drop came
 from that flow's removal of every supply via stack in the channels. The
 flow now keeps a stack on every fourth strap there, and its first global
-route still has no overflow (run main9), but that flow has not been
-routed or signed off.
+route still has no overflow (run main9, flow of commit 268202c), but that
+flow has not been routed or signed off.
 The routed layout of run main8 has no DRC marker and 15 router markers,
 and setup at the slow corner misses by 5.9 ns, mainly through a hold
 delay cell at the root of a long net. Figures name the run that made them.
