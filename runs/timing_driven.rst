@@ -405,11 +405,11 @@ check failed it: 3.27% on VDD and 3.23% on VSS against 3%, in channel 2,
 with 8,459 cell pins over 1%, nearly all in the channels. Their rails had
 no stack left and were fed only at the channel ends, about 1,300 um apart.
 
-Run main9 (flow of commit 268202c) keeps a stack on every fourth strap of each net in the channels
-(246 kept, 803 taken out, where run main8 took out 1,049), which puts a
-feed within about 150 um of any point between two kept stacks. It resumed
-from run main8's tapcell database at eight threads and stopped after the
-first global route after the tree::
+Run main9 (flow of commit 268202c) keeps a stack on every fourth strap of
+each net in the channels (246 kept, 803 taken out, where run main8 took
+out 1,049), which puts a feed within about 150 um of any point between two
+kept stacks. It resumed from run main8's tapcell database at eight threads
+and stopped after the first global route after the tree::
 
    Total          1354897        545755           40.28%             0 /  0 /  0
 
