@@ -80,7 +80,9 @@ hold repair put a delay cell (``hold25385``, ``sg13g2_dlygate4sd3_1``) at
 the driver of the injection-mask net, so the delay cell drives all five
 loads and 1,090 fF, with a slew of 6.6 ns, and the next buffer sees 8.8 ns
 at its input. The hold repair fixed one load's hold miss at the net's root
-and thus slowed every load. The same cell is the worst capacitance pin,
+and thus slowed every load. Of the layout's 2,283 hold cells, 246 drive
+more than one load (up to five), so the same pattern may recur on other
+nets. The same cell is the worst capacitance pin,
 and it heads the list of 54 slew and 19 capacitance pins over their
 limits at the slow corner (84 and 41 in run main3).
 
