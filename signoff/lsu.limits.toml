@@ -88,3 +88,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_load_gbps"
 min = 1.06
+
+# outline at RTL freeze: 562,263 um2 of standard cells at 47% of the core
+# less 951,177 um2 of SRAMs, 1.6:1, with the core-to-die ring; the narrower
+# revision B lies under it
+[[goal]]
+figure = "die_area_um2"
+max = 2220000
