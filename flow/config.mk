@@ -86,8 +86,12 @@ export PLACE_REPAIR_PASSES ?= 3000
 # the tree and get their own branch after it, led by SRAM_CLOCK_LEAD (ns, slow
 # corner) as the specification derives it. Timing is repaired in the hook,
 # after the SDC is read again against the built tree.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clock gates are clustered like registers (8 to a buffer, 100 um across),
+# and the leaf clusters are built in two levels. With placement parasitics
+# the register leaves then spread over 0.52 ns at the slow corner, against
+# 0.77 ns with the builder's defaults on the same placement.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_levels 2 -macro_clustering_size 8 -macro_clustering_max_diameter 100
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock.tcl
 export SRAM_CLOCK_LEAD ?= 1.1
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -121,11 +125,19 @@ export SKIP_INCREMENTAL_REPAIR ?= 0
 # detailed route
 # On the timing-driven placement the router went from 39,025 violations
 # after round 0 to 3,116 after round 3 and 815 after round 7 (run t3). It
-# takes sixteen rounds and no antenna round, whose reroute had undone the
-# router's convergence (run k5), so antenna misses stay in the sign-off
-# report. Diodes at the SRAM pins are placed before routing.
+# takes sixteen rounds. The flow's own antenna round, whose reroute had
+# undone the router's convergence at 538 markers (run k5), is left out.
+# Diodes at the SRAM pins are placed before routing.
 export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
+
+# Antenna diodes and reroutes after the route converged, with the route
+# saved ahead of them (flow/post_detail_route.tcl). Run main8 left 265 nets
+# over the ratio and 15 router markers without them.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+export ANTENNA_ROUNDS ?= 4
+export ANTENNA_RATIO_MARGIN ?= 10
+export REROUTE_ROUNDS ?= 2
 
 # finishing
 # Fill without decap cells, which break rule M1.b of the kit's deck

@@ -10,7 +10,7 @@ FLOW_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_RUN_DIR) NUM_CORES=$(NUM_CORES)
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks check-floorplan \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-checks check-floorplan \
   flow-early flow-ci flow-cases flow-picture flow-report flow-paths clock-groups clock-cases
 
 flow-synth:
@@ -31,6 +31,11 @@ flow-grt:
 # detailed route, antenna repair and fill cells
 flow-route:
 	$(FLOW_ORFS) route
+
+# antenna diodes and reroutes again from the saved route, then fill
+flow-eco:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report, netlist and GDS
 flow-final:

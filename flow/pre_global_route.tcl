@@ -7,3 +7,11 @@ rename ::global_route ::global_route_strict
 proc ::global_route {args} {
   ::global_route_strict -allow_congestion {*}$args
 }
+
+# Hold misses are mended at their load pins before the flow's own repair
+source [file join [file dirname [info script]] hold_loads.tcl]
+rename ::repair_timing_helper ::repair_timing_flow
+proc ::repair_timing_helper {args} {
+  hold_at_loads $::env(HOLD_SLACK_MARGIN)
+  ::repair_timing_flow {*}$args
+}
