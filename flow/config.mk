@@ -84,7 +84,9 @@ export PLACE_REPAIR_PASSES ?= 3000
 # clock tree
 # The kit's fanout limit of 8 binds the tree too. The SRAM clock pins leave
 # the tree and get their own branch after it, led by SRAM_CLOCK_LEAD (ns, slow
-# corner) as the specification derives it. Timing is repaired in the hook,
+# corner) as the specification derives it. SRAM_CLOCK_NEED is the least lead
+# of that derivation, which the clock group report holds the layout to.
+# Timing is repaired in the hook,
 # after the SDC is read again against the built tree.
 # Clock gates are clustered like registers (8 to a buffer, 100 um across),
 # and the leaf clusters are built in two levels. With placement parasitics
@@ -94,6 +96,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_size 8 -sink_clustering_levels 2 -macro_clustering_size 8 -macro_clustering_max_diameter 100
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock.tcl
 export SRAM_CLOCK_LEAD ?= 1.1
+export SRAM_CLOCK_NEED ?= 1.07
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Setup repair here reaches the worst tenth of the failing endpoints, which

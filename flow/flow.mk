@@ -100,13 +100,18 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 
 # insertion delay and skew of the clock groups at every corner
 CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_REPORT ?= $(FLOW_RUN_DIR)/clock_groups.txt
+CLOCK_REPORT ?= $(FLOW_RUN_DIR)/clock_groups
+CLOCK_MODES ?= func shift
 clock-groups:
-	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups CORNERS="slow typ fast" \
-	  CLOCK_ODB=$(CURDIR)/$(CLOCK_ODB) CLOCK_SDC=$(CURDIR)/constraints/func.sdc CLOCK_REPORT=$(CURDIR)/$(CLOCK_REPORT) CLOCK_EDIT=$(CLOCK_EDIT)
+	for mode in $(CLOCK_MODES); do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups_$$mode CORNERS="slow typ fast" \
+	    CLOCK_ODB=$(CURDIR)/$(CLOCK_ODB) CLOCK_SDC=$(CURDIR)/constraints/$$mode.sdc CLOCK_REPORT=$(CURDIR)/$(CLOCK_REPORT)_$$mode.txt \
+	    CLOCK_EDIT=$(CLOCK_EDIT) || exit 1; \
+	done
 
 clock-cases:
-	$(call expect_fail,$(MAKE) -f flow/flow.mk clock-groups CLOCK_EDIT=$(CURDIR)/tests/cases/sram_clock_open.tcl CLOCK_REPORT=build/flow/case-sram_clock_open.txt,sram_clock_open,arrival)
+	$(call expect_fail,$(MAKE) -f flow/flow.mk clock-groups CLOCK_MODES=func CLOCK_EDIT=$(CURDIR)/tests/cases/sram_clock_open.tcl CLOCK_REPORT=build/flow/case-sram_clock_open,sram_clock_open,arrival)
+	$(call expect_fail,$(MAKE) -f flow/flow.mk clock-groups CLOCK_MODES=func CLOCK_EDIT=$(CURDIR)/tests/cases/sram_clock_late.tcl CLOCK_REPORT=build/flow/case-sram_clock_late,sram_clock_late,lead)
 
 # layout and congestion pictures of a stage, for the run records
 PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb

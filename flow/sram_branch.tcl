@@ -80,35 +80,49 @@ set branch_root [branch_buffer [list $repeater] $root_x $root_y $buffer sram_clo
 utl::info FLW 974 "SRAM clock branch: [llength $sram_pins] pins in [llength $groups] channels"
 
 # Schedule. The branch must lead the register leaves' mean arrival by
-# SRAM_CLOCK_LEAD at the slow corner, within 0.15 ns. It comes out earlier
-# than that, so delay cells go in ahead of its root. Each is measured in
-# place, since its delay into the root buffer is about a quarter above the
-# kit's light-load figure.
+# SRAM_CLOCK_LEAD at the slow corner, and never by less than SRAM_CLOCK_NEED.
+# It comes out earlier than that, so delay cells go in ahead of its root,
+# each measured in place, since its delay into the root buffer is about a
+# quarter above the kit's light-load figure. A cell that would take the lead
+# under SRAM_CLOCK_NEED comes out again and the next smaller one is tried: in
+# run c1 one sg13g2_dlygate4sd2_1 took the lead from 1.42 ns to 1.03 ns.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set lead $::env(SRAM_CLOCK_LEAD)
+set need $::env(SRAM_CLOCK_NEED)
 set sram_sta_pins [lmap pin $sram_pins { get_pins [[$pin getInst] getName]/A_CLK }]
-for {set step 0} {$step < 10} {incr step} {
+
+proc sram_lead {pins target} {
   estimate_parasitics -placement
   set registers [mean_clock_arrival clk slow]
-  set arrivals [lmap pin $sram_sta_pins { clock_pin_arrival $pin slow }]
+  set arrivals [lmap pin $pins { clock_pin_arrival $pin slow }]
   set srams [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set gap [expr {$registers - $srams - $lead}]
   utl::info FLW 975 [format "registers at %.3f ns, SRAMs at %.3f ns (%.3f to %.3f), lead %.3f ns for %.3f" \
-    $registers $srams [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$registers - $srams}] $lead]
-  if {$gap < -0.15} {
-    utl::warn FLW 977 [format "the SRAM branch leads by %.3f ns only, short of %.3f" [expr {$registers - $srams}] $lead]
-    break
-  }
-  if {$gap < 0.15} break
+    $registers $srams [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$registers - $srams}] $target]
+  return [expr {$registers - $srams}]
+}
 
-  set cell [expr {$gap >= 0.6 ? "sg13g2_dlygate4sd3_1" : ($gap >= 0.3 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
-  set root [get_pins [[$branch_root getInst] getName]/[[$branch_root getMTerm] getName]]
-  insert_buffer -buffer_cell $cell -load_pins [list $root] \
-    -buffer_name sram_clock_delay -location [list $root_x [expr {$root_y - 5.0}]]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [string match sram_clock_delay* [[$iterm getInst] getName]]} { set branch_root $iterm }
+set current [sram_lead $sram_sta_pins $lead]
+for {set step 0} {$step < 10 && $current > $lead + 0.05} {incr step} {
+  set placed 0
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} {
+    set root [get_pins [[$branch_root getInst] getName]/[[$branch_root getMTerm] getName]]
+    insert_buffer -buffer_cell $cell -load_pins [list $root] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay_net -location [list $root_x [expr {$root_y - 5.0}]]
+    set delay_cell [[[$branch_root getNet] getFirstOutput] getInst]
+    set after [sram_lead $sram_sta_pins $lead]
+    if {$after >= $need} {
+      set current $after
+      set branch_root [$delay_cell findITerm A]
+      set placed 1
+      break
+    }
+    remove_buffers [list [$delay_cell getName]]
   }
+  if {!$placed} break
+}
+if {$current < $need} {
+  utl::warn FLW 977 [format "the SRAM branch leads by %.3f ns only, short of %.3f" $current $need]
 }

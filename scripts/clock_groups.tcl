@@ -1,4 +1,4 @@
-# Insertion delay and skew of the clock groups at every corner (CLOCK_ODB, CLOCK_SDC, CLOCK_EDIT, CLOCK_REPORT)
+# Insertion delay and skew of the clock groups at every corner (CLOCK_ODB, CLOCK_SDC, CLOCK_EDIT, CLOCK_REPORT, SRAM_CLOCK_NEED)
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -92,7 +92,8 @@ set groups [list \
   "pclk registers" pclk $pclk_pins]
 
 set report [open $::env(CLOCK_REPORT) w]
-set header [format "%-18s %-6s %5s %9s %9s %9s %9s" group corner pins mean_ns min_ns max_ns skew_ns]
+puts $report "mode [file rootname [file tail $::env(CLOCK_SDC)]], [file tail $::env(CLOCK_ODB)]"
+set header [format "%-18s %-6s %5s %9s %9s %9s %9s %9s" group corner pins mean_ns min_ns max_ns skew_ns spread_ns]
 puts $header
 puts $report $header
 set means {}
@@ -110,19 +111,27 @@ foreach {name clock pins} $groups {
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     dict set means $name $corner $mean
-    set line [format "%-18s %-6s %5d %9.3f %9.3f %9.3f %9.3f" $name $corner [llength $pins] $mean $low $high [expr {$high - $low}]]
+    set spread [expr {max($high - $mean, $mean - $low)}]
+    set line [format "%-18s %-6s %5d %9.3f %9.3f %9.3f %9.3f %9.3f" $name $corner [llength $pins] $mean $low $high [expr {$high - $low}] $spread]
     puts $line
     puts $report $line
   }
 }
 
-# lead of the SRAM branch over the register leaves
+# Lead of the SRAM branch over the register leaves. The SRAM input hold
+# sets the least lead at the slow corner (doc/plan.rst, Clock plan).
 foreach corner $corners {
-  if {![dict exists $means "SRAM clock pins" $corner] || ![dict exists $means "register leaves" $corner]} continue
-  set line [format "SRAM lead at %s: %.3f ns" $corner \
-    [expr {[dict get $means "register leaves" $corner] - [dict get $means "SRAM clock pins" $corner]}]]
+  if {![dict exists $means "SRAM clock pins" $corner] || ![dict exists $means "register leaves" $corner]} {
+    fail lead "no lead at $corner"
+    continue
+  }
+  set lead [expr {[dict get $means "register leaves" $corner] - [dict get $means "SRAM clock pins" $corner]}]
+  set line [format "SRAM lead at %s: %.3f ns" $corner $lead]
   puts $line
   puts $report $line
+  if {$corner eq "slow" && $lead < $::env(SRAM_CLOCK_NEED)} {
+    fail lead [format "%.3f ns at the slow corner, short of %.3f ns" $lead $::env(SRAM_CLOCK_NEED)]
+  }
 }
 close $report
 
