@@ -134,17 +134,10 @@ export SKIP_INCREMENTAL_REPAIR ?= 0
 export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
-# Antenna repair on the global route ahead of the detailed route (flow/
-# pre_detail_route.tcl), with 30% margin. What it leaves is repaired after
-# the route, with the route saved ahead of it (flow/post_detail_route.tcl).
-# Each such round reroutes from the router's first pass (8,636 violations
-# after it in run e8), so the rounds are few. Run main8 left 265 nets over
-# the ratio and 15 router markers with neither.
-export GRT_ANTENNA_MARGIN ?= 30
+# Antenna repair runs on the global route ahead of the detailed route, and
+# once more after it, with the route saved ahead of that
+# (flow/pre_detail_route.tcl, flow/post_detail_route.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
-export ANTENNA_ROUNDS ?= 1
-export ANTENNA_RATIO_MARGIN ?= 10
-export REROUTE_ROUNDS ?= 1
 
 # finishing
 # Fill without decap cells, which break rule M1.b of the kit's deck

@@ -15,23 +15,23 @@ proc eco_marker_nets {report} {
   return [lsort -unique $nets]
 }
 
-proc eco_route_repair {route_args} {
+proc eco_route_repair {route_args {antenna_rounds 1} {reroute_rounds 1}} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
 
   # antenna diodes until no net is over the ratio
-  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set count [check_antennas]
     utl::info FLW 950 "antenna round $round: $count nets over the ratio"
     if {!$count} break
-    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    repair_antennas -ratio_margin 30
     detailed_route {*}$route_args
   }
   set count [check_antennas]
   utl::info FLW 951 "after the antenna rounds: $count nets over the ratio"
 
   # nets in router markers, ripped up and routed again
-  for {set round 1} {$round <= $::env(REROUTE_ROUNDS)} {incr round} {
+  for {set round 1} {$round <= $reroute_rounds} {incr round} {
     set names [eco_marker_nets $report]
     utl::info FLW 952 "reroute round $round: [llength $names] signal nets in router markers"
     if {![llength $names]} break
