@@ -566,7 +566,16 @@ and ``scan_in`` is unused. The stitch puts a delay cell after each
 ``scan_in`` port, which serves as its port buffer and gives the hold check
 from the tester margin that the route cannot take away. It replaces each
 tie cell with a buffer from the last flop of its chain and writes the chain
-order next to the placed database (``scan_chains.txt``). ``scan_en`` is
+order next to the placed database (``scan_chains.txt``).
+
+Once the clock tree is built, each chain is stitched again in a new order
+that follows the tree. It keeps its flops and its first and last flop, and
+runs through all flops of one leaf net, nearest first, before it moves on
+to the nearest other leaf net. Two flops on one leaf buffer see the same
+clock, so a link between them needs no hold delay. In the order by
+location, neighbours on different branches had clocks up to 0.86 ns apart,
+and hold repair spent most of an hour on one such link (run main8). After
+the restitch 3,868 of the 5,007 links join flops on one leaf net (run c2). ``scan_en`` is
 the test enable of every clock gate, and ``test_mode`` bypasses both reset
 synchronizers so that the reset pins are controlled from the port.
 
@@ -821,9 +830,27 @@ Clock plan
 
 The ``clk`` tree starts at the north edge of the west band, where the pin
 is. The tree builder balances the registers and clock gates, with leaf
-clusters of at most 8 sinks (the kit's fanout limit) and a buffer at least
-every 100 um. ``pclk`` enters over the west band and is carried east along
+clusters of at most 8 sinks (the kit's fanout limit) in two levels and a
+buffer at least every 100 um. The 133 clock gates are clustered like
+registers, 8 to a buffer within 100 um. With the builder's defaults the
+gates formed a tree of their own, whose long branches the register tree
+was then padded to match: in run main8 seven buffers in a row ahead of the
+register tree, a mean insertion delay of 3.09 ns and register arrivals from
+2.65 to 4.02 ns at the slow corner on the routed layout. On the same
+placement the changed settings bring the register leaves to 2.33 to 2.85 ns
+(mean 2.61 ns) with placement parasitics, against 2.51 to 3.28 ns (runs c1
+and c2). ``pclk`` enters over the west band and is carried east along
 channel 1 to the APB side.
+
+The targets at every corner are the sign-off limits on the layout: each
+register on a port path within 0.5 ns of their mean arrival on ``clk``
+(3% of 7.5 ns is less) and 0.6 ns on ``pclk``, and a clock-pin slew of at
+most 150 ps at the typical corner. The planned insertion delay is the
+builder's, about 2.6 ns at the slow corner. Some gated trees still reach
+registers spread over 600 to 800 um of the west band (a store-buffer
+entry's 38 payload flops, for example), and about 80 clock nets span more
+than 300 um, so the routed spread may stay above the placement figure. An
+own trunk from the pin to the channels and bands has not been built.
 
 Every ``pclk`` register lies in the east band, and the ``pclk`` reset
 synchronizer is moved there after global placement, next to the register
@@ -844,7 +871,8 @@ levels of a small gated tree, is cloned onto the same input, so that its
 branch keeps its depth.
 
 The 14 SRAM clock pins form a branch of their own, which leads the mean
-arrival at the register leaves by 1.1 ns at the slow corner. The branch
+arrival at the register leaves by 1.1 ns at the slow corner, and by no
+less than 1.07 ns. The branch
 leaves the ``clk`` pin through its own root buffer, runs down the west edge
 of the macro field and has one leaf buffer in each channel, between the
 clock pins of the SRAMs that face it. Delay cells ahead of its root set the
@@ -870,7 +898,10 @@ delay at the fast corner, to 0.6 ns in run b1, where the SRAM's least clock
 to output is 1.85 ns (1.76 ns with the early derate). The capture flops
 then keep about 1 ns of hold margin.
 
-The delay cells are chosen with placement parasitics. On the routed
+The delay cells are chosen with placement parasitics. A cell that would
+take the lead under 1.07 ns is taken out again and the next smaller one is
+tried. In run c1 a single cell took the lead from 1.42 to 1.03 ns, and the
+clock group report, which holds the layout to 1.07 ns, failed it. On the routed
 database of run b1 the lead came out at 0.96 ns at the slow corner, so it
 must be set again once the routing closes.
 
