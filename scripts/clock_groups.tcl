@@ -31,6 +31,13 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # The timer sees extracted wires only once they are read back. Without
+  # this the routed figures were those of bare pins (2.21 ns for 3.20 ns
+  # of mean register arrival on run main8).
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
