@@ -5,7 +5,7 @@ SHELL := /bin/bash
 SIGNOFF := signoff run signoff/lsu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage model sweep signoff signoff-build signoff-revb scan-sim reset-sim
+.PHONY: all ci bench mutants coverage model sweep signoff signoff-build signoff-revb strip-cases scan-sim reset-sim
 
 all: ci
 
@@ -89,5 +89,11 @@ signoff-revb:
 	signoff run signoff/lsu_revb.toml -D run=$(REVB_RUN) -j $(SIGNOFF_CORES) --out build/signoff/revb || status=1; \
 	$(MAKE) -f flow/flow.mk clock-groups FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) || status=1; \
 	$(MAKE) -f flow/flow.mk check-floorplan FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) FLOORPLAN_CHECK_ODB=$(REVB_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -f flow/flow.mk check-strip FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) || status=1; \
 	$(MAKE) scan-sim FLOW_RUN=$(REVB_RUN) SCAN_NETLIST=$(REVB_RESULTS)/6_final.v || status=1; \
 	exit $$status
+
+# The strip check's bad inputs, on revision B's final database (STRIP_ODB
+# names another) and revision A's GDS from make signoff
+strip-cases:
+	$(MAKE) -f flow/flow.mk check-strip-cases FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) STRIP_A_GDS=$(SIGNOFF_RESULTS)/6_final.gds

@@ -11,7 +11,7 @@ FLOW_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks check-floorplan \
-  flow-early flow-ci flow-cases flow-picture flow-report flow-paths clock-groups clock-cases
+  flow-early flow-ci flow-cases flow-picture flow-report flow-paths clock-groups clock-cases check-strip check-strip-cases
 
 flow-synth:
 	$(FLOW_ORFS) synth
@@ -88,6 +88,35 @@ flow-cases:
 	@for item in 'chain 3 on clk' "on 'clk'" 'begins on the synchronizer first stage' 'ends on the synchronizer first stage' 'on none' 'clk chains of'; do \
 	  grep -q "FAIL chains: .*$$item" build/flow/case-chains_spoiled.log || { echo "case chains_spoiled: $$item passed"; exit 1; }; \
 	done
+
+# Revision B's strip and pins, on its final database and GDS (CORE_WIDTH is
+# revision B's). STRIP_REFERENCE_ODB may name revision A's database, whose
+# pins are then taken in place of the pin script's.
+PYTHON_EXE ?= python3
+STRIP_ODB ?= $(FLOW_RESULTS)/6_final.odb
+STRIP_GDS ?= $(FLOW_RESULTS)/6_final.gds
+check-strip:
+	@status=0; \
+	STRIP_ODB=$(STRIP_ODB) STRIP_EDIT=$(STRIP_EDIT) STRIP_REFERENCE_ODB=$(STRIP_REFERENCE_ODB) CORE_WIDTH=$(CORE_WIDTH) \
+	  $(FLOW_OPENROAD) scripts/check_strip.tcl || status=1; \
+	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_strip_gds.py $(STRIP_GDS) "$(CORE_WIDTH)" || status=1; \
+	exit $$status
+
+# Bad inputs: intruders in the strip and a moved west pin on revision B's
+# database, and revision A's GDS (STRIP_A_GDS) taken for revision B's. A copy
+# of that GDS cut at revision B's edge must pass.
+STRIP_A_GDS ?= build/flow/main/results/ihp-sg13g2/lsu/base/6_final.gds
+STRIP_CUT_GDS = build/flow/$(FLOW_RUN)/strip_cut.gds
+check-strip-cases:
+	$(call expect_fail,$(MAKE) -f flow/flow.mk check-strip STRIP_EDIT=$(CURDIR)/tests/cases/strip_intruders.tcl,strip_intruders,cells)
+	@for item in 'blockages: 1 of' 'obstructions: 1 of' 'wires: 1 of' 'vias: 1 of' 'supply: 1 of' 'fill: 1 of' 'pins: 1 pins' 'ports: 1 signal'; do \
+	  grep -q "FAIL $$item" build/flow/case-strip_intruders.log || { echo "case strip_intruders: $$item passed"; exit 1; }; \
+	done
+	$(call expect_fail,$(MAKE) -f flow/flow.mk check-strip STRIP_EDIT=$(CURDIR)/tests/cases/strip_west_pin.tcl,strip_west_pin,west)
+	@grep -q 'FAIL west: 601 of 602 .*m_req_addr\[7\]' build/flow/case-strip_west_pin.log || { echo "case strip_west_pin: not seen on m_req_addr[7] alone"; exit 1; }
+	$(call expect_fail,taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_strip_gds.py $(STRIP_A_GDS) "$(CORE_WIDTH)",strip_revision_a_gds,layers)
+	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) tests/cases/strip_cut_gds.py $(STRIP_A_GDS) $(STRIP_CUT_GDS) "$(CORE_WIDTH)"
+	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_strip_gds.py $(STRIP_CUT_GDS) "$(CORE_WIDTH)"
 
 # netlist of the placed design, for the scan shift simulation
 $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
