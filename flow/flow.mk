@@ -11,7 +11,8 @@ FLOW_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks check-floorplan \
-  flow-early flow-ci flow-cases flow-picture flow-report flow-paths clock-groups clock-cases check-strip check-strip-cases
+  flow-early flow-ci flow-cases flow-picture flow-report flow-paths clock-groups clock-cases check-strip check-strip-cases \
+  views check-views views-cases
 
 flow-synth:
 	$(FLOW_ORFS) synth
@@ -117,6 +118,52 @@ check-strip-cases:
 	$(call expect_fail,taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_strip_gds.py $(STRIP_A_GDS) "$(CORE_WIDTH)",strip_revision_a_gds,layers)
 	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) tests/cases/strip_cut_gds.py $(STRIP_A_GDS) $(STRIP_CUT_GDS) "$(CORE_WIDTH)"
 	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_strip_gds.py $(STRIP_CUT_GDS) "$(CORE_WIDTH)"
+
+# Hand-off views of a final database in build/views/VIEWS_RUN: GDS, abstract
+# LEF, Verilog, Liberty and SPEF at each corner, and the SDC of each mode.
+# Each corner and mode is written in an openroad session of its own.
+VIEWS_RUN ?= $(FLOW_RUN)
+VIEWS_RESULTS = build/flow/$(VIEWS_RUN)/results/ihp-sg13g2/lsu/base
+VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
+VIEWS_DIR ?= build/views/$(VIEWS_RUN)
+VIEWS_CORNERS = slow typ fast
+VIEWS_ORFS = $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_ODB=$(CURDIR)/$(VIEWS_ODB) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_ORFS) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(VIEWS_ORFS) RUN_LOG_NAME_STEM=views_$$mode CORNERS=typ VIEWS_MODE=$$mode || exit 1; \
+	done
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/lsu.gds
+	cd $(VIEWS_DIR) && ls -l --time-style=+ lsu* | awk '{ print $$5, $$6 }' > sizes.txt && cat sizes.txt
+
+# The views against their database: LEF size and pins, and the port timing
+# of each Liberty model against the block's own at that corner, each corner
+# in its own openroad session, then the model alone in sta
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+check-views:
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views_$$corner CORNERS=$$corner \
+	    VIEWS_ODB=$(CURDIR)/$(VIEWS_ODB) VIEWS_DIR=$(CURDIR)/$(VIEWS_CHECK_DIR) || status=1; \
+	  VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_CORNER=$$corner taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit \
+	    scripts/check_views_model.tcl || status=1; \
+	done; \
+	exit $$status
+
+# bad input: a copy of the views with one setup arc moved and one LEF pin dropped
+VIEWS_SPOILED_DIR = build/views/$(VIEWS_RUN)-spoiled
+views-cases:
+	rm -rf $(VIEWS_SPOILED_DIR)
+	cp -r $(VIEWS_DIR) $(VIEWS_SPOILED_DIR)
+	tclsh tests/cases/views_spoiled.tcl $(VIEWS_SPOILED_DIR)
+	$(call expect_fail,$(MAKE) -f flow/flow.mk check-views VIEWS_CHECK_DIR=$(VIEWS_SPOILED_DIR),views_spoiled,liberty: m_req_addr\[5\] at slow)
+	@grep -q "FAIL lef: 708 signal pins for 709 ports" build/flow/case-views_spoiled.log || { echo "case views_spoiled: dropped LEF pin passed"; exit 1; }
+	@[ $$(grep -c "FAIL liberty" build/flow/case-views_spoiled.log) = 1 ] || { echo "case views_spoiled: not seen on the spoiled arc alone"; exit 1; }
 
 # netlist of the placed design, for the scan shift simulation
 $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
