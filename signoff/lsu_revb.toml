@@ -6,6 +6,16 @@ design = "design.json"
 [vars]
 run = "revb"
 
+# Revision B starts from revision A's final database, as make signoff
+# leaves it. The specification keeps the function, the ports and the pin
+# order and lets sizing, buffering, macro placement, the clock tree and the
+# routing change; the east pins move to the new edge in the same order, so
+# pin shapes, placement and outline are not kept.
+[frozen]
+start = "build/flow/main/results/ihp-sg13g2/lsu/base/6_final.odb"
+keep = ["logic", "ports", "pin_order"]
+reason = "the frozen netlist in a narrower outline (Celandine LSU: specification, Floorplan), synthesised, placed and routed again from the same RTL, so only sizes, buffers, inverter pairs and clones may differ; ports and pin order are kept. Logic does not hold yet: revision B's scan chains are stitched again by location after its own placement, so the scan input of a flop and the drivers of scan_out connect differently from revision A's. Against the global-route database of run rc7, logic listed 4,567 changes, first scan_out[0] to scan_out[3] and u_miss.state[2], whose scan input comes from another flop there; the rest of the list was not inspected"
+
 # Power from the bench's workload run. The chip feeds the block through its
 # TopMetal2 grid, which crosses each TopMetal1 strap at a sixth, a half and
 # five sixths of its length. The points below are printed by
