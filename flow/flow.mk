@@ -12,7 +12,7 @@ FLOW_OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit -thre
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks check-floorplan \
   flow-early flow-ci flow-cases flow-picture flow-report flow-paths clock-groups clock-cases check-strip check-strip-cases \
-  views check-views views-cases
+  views check-views views-cases pin-table
 
 flow-synth:
 	$(FLOW_ORFS) synth
@@ -164,6 +164,13 @@ views-cases:
 	$(call expect_fail,$(MAKE) -f flow/flow.mk check-views VIEWS_CHECK_DIR=$(VIEWS_SPOILED_DIR),views_spoiled,liberty: m_req_addr\[5\] at slow)
 	@grep -q "FAIL lef: 708 signal pins for 709 ports" build/flow/case-views_spoiled.log || { echo "case views_spoiled: dropped LEF pin passed"; exit 1; }
 	@[ $$(grep -c "FAIL liberty" build/flow/case-views_spoiled.log) = 1 ] || { echo "case views_spoiled: not seen on the spoiled arc alone"; exit 1; }
+
+# pin tables of the integration notes, from a database of each revision
+PIN_TABLE_A ?= build/flow/main/results/ihp-sg13g2/lsu/base/6_final.odb
+PIN_TABLE_B ?= build/flow/revb/results/ihp-sg13g2/lsu/base/6_final.odb
+pin-table:
+	PIN_TABLE_A=$(PIN_TABLE_A) PIN_TABLE_B=$(PIN_TABLE_B) $(FLOW_OPENROAD) scripts/pin_table.tcl > build/pin_table.inc
+	mv build/pin_table.inc doc/integration_pins.inc
 
 # netlist of the placed design, for the scan shift simulation
 $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb

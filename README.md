@@ -71,7 +71,11 @@ sign-off.
 | `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
 | `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | the flow to each stage, in `build/flow/main` (`FLOW_RUN` names another folder) |
 | `make signoff` | rebuilds `build/flow/main` from synthesis to GDS, then runs `signoff run signoff/lsu.toml` in full, the clock group report, the floorplan check on the final database and both simulations; fails if any fails |
-| `make signoff-revb` | the same for revision B at the 1716.96 um core, in `build/flow/revb`, with `signoff/lsu_revb.toml` |
+| `make signoff-revb` | the same for revision B at the 1716.96 um core, in `build/flow/revb`, with `signoff/lsu_revb.toml`, whose frozen comparison starts from the final database of `make signoff`, and the strip check |
+| `make strip-cases` | the strip check on its bad inputs: cells, wires, pins, blockages, fill and a supply stripe in the strip, a moved west pin, and revision A's GDS taken for revision B |
+| `make views` | hand-off views of a final database in `build/views/RUN` (`VIEWS_RUN` or `FLOW_RUN`, and `CORE_WIDTH` for revision B): GDS, abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of both modes |
+| `make check-views`, `make views-cases` | the views against their database (LEF pins and size, each model's port timing against the block's own), and the same check on a spoiled copy |
+| `make pin-table` | the pin tables of the integration notes, from a database of each revision |
 | `make scan-sim` | shifts a pattern through the eight scan chains of the placed netlist (`SCAN_NETLIST` names another), after a copy with one chain opened has failed |
 | `make reset-sim` | four-state simulation of the RTL in which no control output may be unknown after both resets, after a copy with one reset removed has failed |
 
@@ -86,7 +90,7 @@ sign-off.
 | `flow/` | ORFS configuration, floorplan, pin, grid, scan and repair hooks, pin order files |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes (`integration.rst`), design review |
 | `runs/` | run table, run records, pictures |
 
 ## Known gaps
@@ -154,6 +158,22 @@ sign-off.
   other.
 - Run main9 was resumed from run main8's tapcell database, so it shares
   main8's synthesis and floorplan but not its placement.
+- The strip check has not run on a final database of revision B, since
+  there is none. On the global-route database of run rc7 every item passed
+  but the wires, which an unrouted database cannot show. Its GDS part has
+  run only on revision A's GDS taken for revision B, which fails, and on a
+  copy cut at revision B's edge, which passes.
+- The frozen comparison of revision B fails on logic while its scan chains
+  are stitched again from its own placement (4,567 changes against run
+  rc7's global-route database, from scan inputs and `scan_out` drivers).
+- At the 10 fF load of the constraints, the Liberty models' clock to output
+  came out 17 to 51 ps longer than the block's own timing (run main8), in
+  setup and in hold. The view check compares at 1 fF, where they agree
+  within 5 ps.
+- The clock group report extracts a routed database but does not read the
+  parasitics back. In the view script that sequence left the timer without
+  wire parasitics, so its routed figures (the 0.82 ns SRAM clock lead among
+  them) have not been confirmed by a run that reads them back.
 - Two mutants survive. Survivor 2 inverts a bit of the saturation value of
   RECOVERED_COUNT alone. The bench saturates BG_READ_COUNT, but saturating
   RECOVERED_COUNT takes 65,535 recovered errors, each armed by its own
