@@ -480,14 +480,18 @@ Open items
        and ``scan_out`` drivers; ports and pin order held
    * - clock to output in the models
      - at 10 fF the models' clock to output came out 17 to 51 ps longer than
-       the block's own (run main8), in both setup and hold, so hold at the
-       chip reads up to 51 ps better than flat timing would. The check
-       compares at 1 fF, where they agree
+       the block's own for setup and 15 to 46 ps for hold (run main8), so
+       hold at the chip reads up to 46 ps better than flat timing would. The block's own
+       timing does not move between 0 and 10 fF of port load, where the
+       model's rises by about 5 ps per fF. The check compares at 1 fF, where
+       they agree, and the cause is not resolved
    * - routed clock figures of the project
      - the clock group report extracts the routed database but does not read
-       the parasitics back, which in the views script left the timer without
-       wire parasitics; its routed figures, the 0.82 ns SRAM lead among them,
-       have not been checked against a run that reads them back
+       the parasitics back. Timed that way, run main8 gives the same clock
+       arrival as with no parasitics at all (2.21 ns at
+       ``u_lockstep.main_valid[0]``, slow corner), against 3.20 ns with the
+       SPEF read back. Its routed figures, the 0.82 ns SRAM lead among them,
+       have not been measured again
 
 Pin offsets
 -----------

@@ -137,9 +137,11 @@ set outputs {
   pclk {apb_prdata[3] irq}
 }
 # Outputs are loaded with 1 fF, the first point of the model's load table.
-# At the 10 fF of the SDC the model's clock to output came out 17 to 51 ps
-# longer than the block's, for setup and hold alike (run main8), which
-# stays open.
+# At the 10 fF of the SDC the model's clock to output came out 15 to 51 ps
+# longer than the block's (run main8). The block's own timing does not move
+# between 0 and 10 fF of port load, where the model's rises by about 5 ps a
+# femtofarad, so the two part where the port load meets the output net's
+# SPEF. That stays open.
 set load 0.001
 set constraints {}
 foreach {clock ports} $inputs {

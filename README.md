@@ -167,13 +167,16 @@ sign-off.
   are stitched again from its own placement (4,567 changes against run
   rc7's global-route database, from scan inputs and `scan_out` drivers).
 - At the 10 fF load of the constraints, the Liberty models' clock to output
-  came out 17 to 51 ps longer than the block's own timing (run main8), in
-  setup and in hold. The view check compares at 1 fF, where they agree
+  came out 17 to 51 ps longer than the block's own timing for setup and 15
+  to 46 ps for hold (run main8). The block's timing does not move between 0 and 10 fF
+  of port load while the model's rises by about 5 ps per fF, and the cause
+  is not resolved. The view check compares at 1 fF, where they agree
   within 5 ps.
 - The clock group report extracts a routed database but does not read the
-  parasitics back. In the view script that sequence left the timer without
-  wire parasitics, so its routed figures (the 0.82 ns SRAM clock lead among
-  them) have not been confirmed by a run that reads them back.
+  parasitics back, and timed that way run main8 gives the clock arrivals
+  of no parasitics at all (2.21 ns against 3.20 ns with the SPEF read back,
+  at `u_lockstep.main_valid[0]`, slow corner). Its routed figures, the
+  0.82 ns SRAM clock lead among them, have not been measured again.
 - Two mutants survive. Survivor 2 inverts a bit of the saturation value of
   RECOVERED_COUNT alone. The bench saturates BG_READ_COUNT, but saturating
   RECOVERED_COUNT takes 65,535 recovered errors, each armed by its own
