@@ -103,13 +103,13 @@ Clocks and resets
      - requirement
    * - ``clk``
      - everything but the APB side
-     - 7.5 ns (133.33 MHz), shared with the octal-SPI flash interface; 40 ns in shift
+     - 7.5 ns (133.33 MHz), shared with the octal-SPI flash interface, and 40 ns in shift
    * - ``pclk``
      - APB side, ``irq``
-     - 20 ns (50 MHz), asynchronous to ``clk``; 40 ns in shift, from its own pin
+     - 20 ns (50 MHz), asynchronous to ``clk``, and 40 ns in shift from its own pin
    * - ``rst_n``
      - reset of the ``clk`` side, active low
-     - low for at least 4 ``clk`` cycles; no ``pclk`` edge is needed
+     - low for at least 4 ``clk`` cycles, with no ``pclk`` edge needed
    * - ``prst_n``
      - reset of the ``pclk`` side, active low
      - low for at least 3 ``pclk`` cycles (8 ``clk`` cycles) with ``clk`` running
@@ -134,7 +134,7 @@ must be balanced to it (see Port timing).
 Port budgets
 ------------
 
-The block was closed against these budgets, at the slow corner with 5% OCV,
+The block is timed against these budgets, at the slow corner with 5% OCV,
 0.2 ns setup and 0.05 ns hold uncertainty. Each is an external delay in ns
 against the mean clock arrival at the block's registers, so the chip must
 deliver every input and take every output within it.
@@ -273,9 +273,9 @@ The chip's TopMetal2 grid must cross every full-height strap, with a
 TopVia2 connection, at a sixth, a half and five sixths of its length. The
 straps differ slightly in length, so these points lie at y = 204.3 to
 204.7 um, 591.4 to 591.8 um and 978.4 to 978.8 um, and the supply points of
-each sign-off configuration list them strap by strap. The static drop of the block
-was computed with the supply fed at exactly these points and nowhere else,
-so the chip may add crossings but must not leave any out. With that feed
+each sign-off configuration list them strap by strap. The static drop of
+the block was computed with the supply fed at exactly these points and
+nowhere else, so the chip may add crossings but must not leave any out. With that feed
 the drop was 3.27% on VDD and 3.23% on VSS in run main8, over the 3%
 limit, and 0.48% in run main3. In a chip whose own grid drops too, the two
 drops add.
@@ -293,7 +293,7 @@ Layers
      - cell rails and pins
      - blocked
    * - Metal2 to Metal4
-     - signal routing; SRAM supply pins on Metal4
+     - signal routing, and the SRAM supply pins on Metal4
      - blocked
    * - Metal5
      - signal routing and the supply straps over the SRAMs
@@ -313,8 +313,8 @@ Scan
 ----
 
 Every flop is a scan flop. Chains run from ``scan_in[i]`` to
-``scan_out[i]``, and each chain stays on one clock, so no lockup latch is
-needed between chains of different clocks. In shift mode ``test_mode`` and
+``scan_out[i]``, and each chain stays on one clock, so no chain needs a
+lockup latch. In shift mode ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 25 MHz.
 
 .. list-table:: Scan chains of runs main8 and rc7
@@ -451,22 +451,24 @@ Open items
      - state
    * - setup at the slow corner
      - -5.90 ns routed, mainly through a hold delay cell at the root of the
-       injection-mask net; -1.06 ns typical (run main8)
+       injection-mask net, and -1.06 ns at the typical corner (run main8)
    * - hold at the fast corner
      - -0.008 ns on ``m_req_valid`` (run main8)
    * - routing, LVS and antennas
      - 15 router markers, 6 LVS shorts (two join a supply to a signal), 265
        antenna nets (run main8)
    * - slew and capacitance
-     - 54 slew and 19 capacitance pins over their limits at the slow corner (run main8)
+     - 54 slew and 19 capacitance pins over their limits at the slow corner
+       (run main8)
    * - clock skew and SRAM clock lead
-     - ``clk`` port skew 0.928 ns against 0.5 ns, SRAM clock lead 0.82 ns
-       against 1.1 ns (run main8)
+     - ``clk`` port skew 0.928 ns against 0.5 ns (run main8), and SRAM
+       clock lead 0.82 ns against 1.1 ns from the clock group report (run
+       main8, see the last row)
    * - static IR drop
-     - 3.27% on VDD and 3.23% on VSS against 3% (run main8); the flow has
+     - 3.27% on VDD and 3.23% on VSS against 3% (run main8). The flow has
        changed since and is not yet routed
    * - revision B
-     - not routed, not signed off, views not built; its first global route
+     - not routed, not signed off, views not built. Its first global route
        overflows (runs rc1 to rc7)
    * - strip check on revision B
      - not yet run on a final database. On the global-route database of run
@@ -476,15 +478,17 @@ Open items
        which passes
    * - frozen comparison of revision B
      - logic does not hold while the scan chains are stitched again: 4,567
-       changes against run rc7's global-route database, from the scan inputs
-       and ``scan_out`` drivers; ports and pin order held
+       changes against run rc7's global-route database. The first listed are
+       the ``scan_out`` drivers and a flop whose scan input comes from
+       another flop, and the rest were not inspected. Ports and pin order
+       held
    * - clock to output in the models
      - at 10 fF the models' clock to output came out 17 to 51 ps longer than
        the block's own for setup and 15 to 46 ps for hold (run main8), so
-       hold at the chip reads up to 46 ps better than flat timing would. The block's own
-       timing does not move between 0 and 10 fF of port load, where the
-       model's rises by about 5 ps per fF. The check compares at 1 fF, where
-       they agree, and the cause is not resolved
+       hold at the chip reads up to 46 ps better than flat timing would.
+       The block's own timing does not move between 0 and 10 fF of port
+       load, where the model's rises by about 5 ps per fF. The check
+       compares at 1 fF, where they agree, and the cause is not resolved
    * - routed clock figures of the project
      - the clock group report extracts the routed database but does not read
        the parasitics back. Timed that way, run main8 gives the same clock

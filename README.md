@@ -165,7 +165,8 @@ sign-off.
   copy cut at revision B's edge, which passes.
 - The frozen comparison of revision B fails on logic while its scan chains
   are stitched again from its own placement (4,567 changes against run
-  rc7's global-route database, from scan inputs and `scan_out` drivers).
+  rc7's global-route database, of which the first listed are `scan_out`
+  drivers and a flop's scan input, the rest not inspected).
 - At the 10 fF load of the constraints, the Liberty models' clock to output
   came out 17 to 51 ps longer than the block's own timing for setup and 15
   to 46 ps for hold (run main8). The block's timing does not move between 0 and 10 fF
