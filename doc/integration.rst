@@ -496,6 +496,10 @@ Open items
        ``u_lockstep.main_valid[0]``, slow corner), against 3.20 ns with the
        SPEF read back. Its routed figures, the 0.82 ns SRAM lead among them,
        have not been measured again
+   * - other gaps
+     - the gaps of the testbench, the reference model and placement, which
+       do not change what the chip sees, are listed under Known gaps on the
+       repository's front page
 
 Pin offsets
 -----------

@@ -75,7 +75,7 @@ def main():
     east = db.Box(edge_dbu, -10**9, 10**9, 10**9)
     layers = {}
     labels = {}
-    shapes = 0
+    drawn = 0
     for index in layout.layer_indexes():
         name = str(layout.get_info(index))
         iterator = top.begin_shapes_rec_touching(index, east)
@@ -88,9 +88,10 @@ def main():
             elif box.right > edge_dbu:
                 layers[name] = layers.get(name, 0) + 1
             iterator.next()
-        shapes += top.begin_shapes_rec(index).at_end() is False
-    check("layers", shapes > 0 and not layers,
-          f"{sum(layers.values())} shapes on {len(layers)} of {shapes} drawn layers in the strip "
+        if not top.begin_shapes_rec(index).at_end():
+            drawn += 1
+    check("layers", drawn > 0 and not layers,
+          f"{sum(layers.values())} shapes on {len(layers)} of {drawn} drawn layers in the strip "
           + " ".join(f"{name}:{count}" for name, count in sorted(layers.items())[:8]))
     check("labels", not labels,
           f"{sum(labels.values())} labels in the strip "

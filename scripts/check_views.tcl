@@ -32,6 +32,9 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
+# The model's session reads this corner's table, so an old one goes first
+file delete $dir/check/block_$corner.txt
+
 # every view present and not empty
 set names [list lsu.gds lsu.lef lsu.v lsu_func.sdc lsu_shift.sdc]
 foreach view {slow typ fast} { lappend names lsu_$view.lib lsu_$view.spef }
@@ -140,8 +143,7 @@ set outputs {
 # At the 10 fF of the SDC the model's clock to output came out 15 to 51 ps
 # longer than the block's (run main8). The block's own timing does not move
 # between 0 and 10 fF of port load, where the model's rises by about 5 ps a
-# femtofarad, so the two part where the port load meets the output net's
-# SPEF. That stays open.
+# femtofarad. The cause is not found and stays open.
 set load 0.001
 set constraints {}
 foreach {clock ports} $inputs {
