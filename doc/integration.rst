@@ -199,17 +199,17 @@ tree delays the capturing clock at its registers.
      - slow: setup, hold
      - fast: setup, hold
    * - ``m_req_valid``
-     - 1.09, 2.54
-     - 0.63, 1.26
+     - 1.30, 2.34
+     - 0.70, 1.19
    * - ``m_req_addr[5]``
-     - 0.88, 2.04
-     - 0.11, 1.07
+     - 1.10, 1.83
+     - 0.18, 1.00
    * - ``axi_bvalid``
-     - -0.13, 2.34
-     - -0.27, 1.18
+     - 0.07, 2.13
+     - -0.21, 1.11
    * - ``apb_psel``
-     - 3.26, 0.52
-     - 1.20, 0.31
+     - 3.41, 0.35
+     - 1.24, 0.26
 
 .. list-table::
    :header-rows: 1
@@ -218,20 +218,20 @@ tree delays the capturing clock at its registers.
      - slow: clock to output, min to max
      - fast: clock to output, min to max
    * - ``m_req_ready``
-     - 4.10 to 4.20
-     - 1.90 to 1.94
+     - 3.82 to 3.91
+     - 1.80 to 1.84
    * - ``m_rsp_rdata[12]``
-     - 4.07 to 4.16
-     - 1.89 to 1.93
+     - 3.79 to 3.88
+     - 1.79 to 1.83
    * - ``axi_awaddr[20]``
-     - 4.42 to 4.46
-     - 1.99 to 2.01
+     - 4.15 to 4.18
+     - 1.90 to 1.92
    * - ``fault_uncorrectable``
-     - 4.54 to 4.65
-     - 2.18 to 2.23
+     - 4.20 to 4.29
+     - 2.06 to 2.10
    * - ``apb_prdata[3]``
-     - 2.03 to 2.04
-     - 0.94 to 0.95
+     - 1.71 to 1.72
+     - 0.84 to 0.84
 
 Setup here is the time before the next edge, and hold the time after the
 edge, that the data must be stable at the pin.
@@ -382,7 +382,7 @@ CORE_WIDTH=1716.96``.
    * - ``lsu_slow.lib``, ``lsu_typ.lib``, ``lsu_fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (SRAMs
        -55 C)
-     - 527,431, 527,429, 527,435
+     - 527,432, 527,431, 527,430
    * - ``lsu_slow.spef``, ``lsu_typ.spef``, ``lsu_fast.spef``
      - parasitics
      - 51,561,040 each
@@ -405,7 +405,8 @@ shapes, the supply pins, the obstruction layers) and the models to the
 block. At each corner it times 17 ports of the block from its own SPEF, with
 the clock ideal at the pin and no budget, then times the same ports through
 the model alone in OpenSTA, and the setup and hold slacks must agree within
-10 ps. On run main8 every slack agreed within 5 ps at all three corners. A
+10 ps. On run main8 every slack agreed within 5 ps at all three corners,
+with the outputs loaded with 1 fF. A
 copy of the views with one setup arc moved by 0.5 ns and one LEF pin removed
 fails it (``make views-cases``).
 
@@ -482,13 +483,12 @@ Open items
        the ``scan_out`` drivers and a flop whose scan input comes from
        another flop, and the rest were not inspected. Ports and pin order
        held
-   * - clock to output in the models
-     - at 10 fF the models' clock to output came out 17 to 51 ps longer than
-       the block's own for setup and 15 to 46 ps for hold (run main8), so
-       hold at the chip reads up to 46 ps better than flat timing would.
-       The block's own timing does not move between 0 and 10 fF of port
-       load, where the model's rises by about 5 ps per fF. The check
-       compares at 1 fF, where they agree, and the cause is not resolved
+   * - load tables of the models
+     - checked at their first point (1 fF) only. OpenSTA, as the project
+       runs it, takes the larger of a port's load and its net's parasitic
+       capacitance rather than their sum, so the block's own timing cannot
+       judge the models at larger loads, where they part by about 5 ps per
+       fF (run main8)
    * - routed clock figures of the project
      - the clock group report extracts the routed database but does not read
        the parasitics back. Timed that way, run main8 gives the same clock

@@ -48,21 +48,53 @@ model, as the flow's final report does.
      - -1.72
      - -1.72
 
-After the fix the 17 sampled ports agree within 5 ps at all three corners
-with the outputs loaded with 1 fF. At 10 fF, the load of the constraints,
-every output still parts, by 17 to 51 ps in setup and 15 to 46 ps in hold,
-the model being the slower one in both::
+After that fix the 17 sampled ports agreed within 5 ps at all three
+corners with the outputs loaded with 1 fF, but at 10 fF, the load of the
+constraints, every output parted by 15 to 51 ps::
 
    FAIL liberty: m_req_ready at slow: setup slack 3.2547 ns in the model, 3.3060 in the block; hold 4.1446, 4.0999
 
-The block's slack on ``m_req_ready`` is 3.306 ns at every port load from 0
-to 10 fF, and 3.288 ns at 15 fF and 3.245 ns at 23.4 fF, while the model's
-table rises by about 5 ps per fF from its first point. The check now
-compares at 1 fF, and the difference at 10 fF is an open item of the
-integration notes. The spoiled copy of ``make views-cases`` fails on its
-moved arc alone and on its dropped LEF pin::
+Two things were behind it. First, ``set_load`` in OpenSTA only ever raises
+a port's load, and ``set_drive 0`` does not undo ``set_driving_cell``. After
+``set_load 0.010`` a later ``set_load 0.001`` left the slack of
+``m_req_ready`` unchanged, so the models still held the SDC's 10 fF loads
+and its ``sg13g2_buf_4`` on every input, the ``clk`` pin among them. The view
+constraints now skip the SDC's drivers and loads as they read it. The
+models' clock to output fell by about 0.29 ns at the slow corner and now
+matches the block timed with a bare clock and no SDC at all:
 
-   FAIL liberty: m_req_addr[5] at slow: setup slack 7.1152 ns in the model, 6.6153 in the block; hold -2.0384, -2.0384
+.. list-table:: Slow corner, output load 1 fF (ns)
+   :header-rows: 1
+
+   * - figure
+     - models with the SDC's drivers and loads
+     - models without
+     - block, bare clock
+   * - ``m_req_ready``, clock to output
+     - 4.19
+     - 3.90
+     - 3.91
+   * - ``m_req_addr[5]``, setup
+     - 0.88
+     - 1.10
+     -
+   * - ``m_req_addr[5]``, hold
+     - 2.04
+     - 1.83
+     -
+
+Second, with the SPEF read, OpenSTA takes the larger of a port's load and
+its net's parasitic capacitance rather than their sum. The slack of
+``axi_awaddr[20]``, whose output net carries 88 fF, does not move between
+0 and 23.4 fF and moves only at 100 fF, where ``report_net`` shows 100 fF in
+all. The model adds the load, about 5 ps per fF on these ``sg13g2_buf_1``
+port drivers, so the block's own timing can judge the models only at the
+first point of their load table. The check compares there, and the load
+tables are listed as unchecked in the integration notes. The spoiled copy
+of ``make views-cases`` fails on its moved arc alone and on its dropped LEF
+pin::
+
+   FAIL liberty: m_req_addr[5] at slow: setup slack 6.9039 ns in the model, 6.4039 in the block; hold -1.8271, -1.8271
    FAIL lef: 708 signal pins for 709 ports, 1 differ from the database {m_req_valid missing}
 
 The clock group report (``make clock-groups``) extracts the same way

@@ -140,10 +140,10 @@ set outputs {
   pclk {apb_prdata[3] irq}
 }
 # Outputs are loaded with 1 fF, the first point of the model's load table.
-# At the 10 fF of the SDC the model's clock to output came out 15 to 51 ps
-# longer than the block's (run main8). The block's own timing does not move
-# between 0 and 10 fF of port load, where the model's rises by about 5 ps a
-# femtofarad. The cause is not found and stays open.
+# This timer takes the larger of a port's load and its net's parasitic
+# capacitance instead of their sum (axi_awaddr[20], on an 88 fF net, does
+# not move from 0 to 23.4 fF), while the model adds the load, so the two
+# part by 5 ps per fF above the first point (run main8).
 set load 0.001
 set constraints {}
 foreach {clock ports} $inputs {

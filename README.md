@@ -167,12 +167,11 @@ sign-off.
   are stitched again from its own placement (4,567 changes against run
   rc7's global-route database, of which the first listed are `scan_out`
   drivers and a flop's scan input, the rest not inspected).
-- At the 10 fF load of the constraints, the Liberty models' clock to output
-  came out 17 to 51 ps longer than the block's own timing for setup and 15
-  to 46 ps for hold (run main8). The block's timing does not move between 0 and 10 fF
-  of port load while the model's rises by about 5 ps per fF, and the cause
-  is not resolved. The view check compares at 1 fF, where they agree
-  within 5 ps.
+- The view check judges each model's load table at its first point (1 fF)
+  only. OpenSTA, as the project runs it, takes the larger of a port's load
+  and its net's parasitic capacitance rather than their sum, so the block's
+  own timing cannot judge the models at larger loads, where the two part
+  by about 5 ps per fF (run main8).
 - The clock group report extracts a routed database but does not read the
   parasitics back, and timed that way run main8 gives the clock arrivals
   of no parasitics at all (2.21 ns against 3.20 ns with the SPEF read back,
