@@ -71,9 +71,11 @@ signoff: signoff-build
 	@status=0; \
 	$(SIGNOFF) -D run=$(SIGNOFF_RUN) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
 	$(MAKE) -f flow/flow.mk clock-groups FLOW_RUN=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) -f flow/flow.mk clock-cases FLOW_RUN=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -f flow/flow.mk check-floorplan FLOW_RUN=$(SIGNOFF_RUN) FLOORPLAN_CHECK_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) scan-sim FLOW_RUN=$(SIGNOFF_RUN) SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	$(MAKE) -f flow/flow.mk views check-views views-cases FLOW_RUN=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
 
 # Revision B: the frozen netlist in the outline narrowed to 54% (doc/plan.rst,
