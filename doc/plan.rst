@@ -575,7 +575,7 @@ to the nearest other leaf net. Two flops on one leaf buffer see the same
 clock, so a link between them needs no hold delay. In the order by
 location, neighbours on different branches had clocks up to 0.86 ns apart,
 and hold repair spent most of an hour on one such link (run main8). After
-the restitch 3,868 of the 5,007 links join flops on one leaf net (run c2). ``scan_en`` is
+the restitch 3,868 of the 5,007 links join flops on one leaf net (run ck2). ``scan_en`` is
 the test enable of every clock gate, and ``test_mode`` bypasses both reset
 synchronizers so that the reset pins are controlled from the port.
 
@@ -838,8 +838,8 @@ was then padded to match: in run main8 seven buffers in a row ahead of the
 register tree, a mean insertion delay of 3.09 ns and register arrivals from
 2.65 to 4.02 ns at the slow corner on the routed layout. On the same
 placement the changed settings bring the register leaves to 2.33 to 2.85 ns
-(mean 2.61 ns) with placement parasitics, against 2.51 to 3.28 ns (runs c1
-and c2). ``pclk`` enters over the west band and is carried east along
+(mean 2.61 ns) with placement parasitics, against 2.51 to 3.28 ns (runs ct7
+and ct0, ``runs/clock_tree.rst``). ``pclk`` enters over the west band and is carried east along
 channel 1 to the APB side.
 
 The targets at every corner are the sign-off limits on the layout: each
@@ -900,7 +900,7 @@ then keep about 1 ns of hold margin.
 
 The delay cells are chosen with placement parasitics. A cell that would
 take the lead under 1.07 ns is taken out again and the next smaller one is
-tried. In run c1 a single cell took the lead from 1.42 to 1.03 ns, and the
+tried. In run ck1 a single cell took the lead from 1.42 to 1.03 ns, and the
 clock group report, which holds the layout to 1.07 ns, failed it. On the routed
 database of run b1 the lead came out at 0.96 ns at the slow corner, so it
 must be set again once the routing closes.

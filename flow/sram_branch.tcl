@@ -85,7 +85,7 @@ utl::info FLW 974 "SRAM clock branch: [llength $sram_pins] pins in [llength $gro
 # each measured in place, since its delay into the root buffer is about a
 # quarter above the kit's light-load figure. A cell that would take the lead
 # under SRAM_CLOCK_NEED comes out again and the next smaller one is tried: in
-# run c1 one sg13g2_dlygate4sd2_1 took the lead from 1.42 ns to 1.03 ns.
+# run ck1 one sg13g2_dlygate4sd2_1 took the lead from 1.42 ns to 1.03 ns.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

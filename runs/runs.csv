@@ -108,3 +108,13 @@ main6,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 94123bb) by make signoff,
 main7,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 895916e) by make signoff,detailed route (cut off in its first round),25898,0.01,0.00,,0,,,47.0,timing_driven.rst
 main8,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit fb25b5a) by make signoff,GDS and full sign-off (SIGNOFF FAIL: ir),25720,-5.903,,-0.008,0,0,764106,47.0,main8.rst
 main9,as main8 with a supply via stack kept on every fourth strap in the channels (flow of commit 268202c; resumed from main8's tapcell database),first global route after the tree (no repair after it),25898,-0.01,,,0,,,47.0,timing_driven.rst
+ct0,as main9 (placement of main9; builder defaults),clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
+ct1,as ct0 with -balance_levels,clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
+ct2,as ct1 with clusters at most 60 um across,clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
+ct3,as ct0 with leaf clusters in two levels,clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
+ct4,as ct3 with -obstruction_aware,clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
+ct5,as ct3 with three levels,clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
+ct6,as ct3 with an unbalance ratio of 0.6,clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
+ct7,as ct3 with clock gates clustered 8 to a buffer within 100 um,clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
+ck1,placement of main9 (flow of commit 1d262b1: tree settings of ct7; restitch; hold at load pins),clock tree stage,25898,-1.56,-38.94,0.050,,,,47.0,clock_tree.rst
+ck2,as ck1 with the SRAM branch held to a lead of 1.07 ns (flow of commit 50e06f2),clock tree stage,25898,-1.56,-38.94,0.050,,,,47.0,clock_tree.rst
