@@ -1,4 +1,4 @@
-# Antenna diodes and reroutes on a routed design
+# Repairs on the routed design, before the fill
 
 # Signal nets named in the router's marker report
 proc eco_marker_nets {report} {
@@ -15,34 +15,70 @@ proc eco_marker_nets {report} {
   return [lsort -unique $nets]
 }
 
-proc eco_route_repair {route_args {antenna_rounds 1} {reroute_rounds 1}} {
+# One round on the extracted route: hold misses get delay cells at their
+# load pins, setup misses are sized, only new and resized cells move in
+# legalization, and every net whose pins changed or moved is routed again,
+# together with the nets in router markers. Then antenna diodes where a net
+# is still over the ratio, and a second route for them.
+proc eco_repair {route_args hold_margin} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
 
-  # antenna diodes until no net is over the ratio
-  for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set count [check_antennas]
-    utl::info FLW 950 "antenna round $round: $count nets over the ratio"
-    if {!$count} break
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_eco.spef
+  write_spef $spef
+  read_spef $spef
+  report_worst_slack -min
+  report_worst_slack -max
+
+  set places {}
+  foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set inserted [hold_at_loads $hold_margin]
+  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -max_passes 200
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+    if {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  set markers 0
+  foreach name [eco_marker_nets $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    dict set touched $name $net
+    incr markers
+  }
+  utl::info FLW 955 "repair on the route: $inserted hold cells, [dict size $touched] nets to route again, $markers of them in router markers"
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {[dict size $touched]} { detailed_route {*}$route_args }
+
+  set count [check_antennas]
+  utl::info FLW 950 "after the repair round: $count nets over the antenna ratio"
+  if {$count} {
     repair_antennas -ratio_margin 30
     detailed_route {*}$route_args
   }
-  set count [check_antennas]
-  utl::info FLW 951 "after the antenna rounds: $count nets over the ratio"
-
-  # nets in router markers, ripped up and routed again
-  for {set round 1} {$round <= $reroute_rounds} {incr round} {
-    set names [eco_marker_nets $report]
-    utl::info FLW 952 "reroute round $round: [llength $names] signal nets in router markers"
-    if {![llength $names]} break
-    global_route -start_incremental
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -allow_congestion
-    detailed_route {*}$route_args
-  }
-  utl::info FLW 953 "after the reroutes: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
+  utl::info FLW 953 "after the repairs: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }
