@@ -100,6 +100,12 @@ where the lead stays at 1.07 ns or more, and tries the next smaller one
 otherwise (run ck2: ``sg13g2_dlygate4sd1_1``, 1.11 ns). Run main10 goes on
 from run ck2's tree.
 
+On run ck2's tree database the restitched chains shift a pattern through
+all eight chains (``make scan-sim`` on its netlist, after the copy with
+chain 3 opened failed as it must), and the floorplan check passes with its
+chains item (5,015 flops on chains, seven ``clk`` chains of 700 and one
+``pclk`` chain of 115).
+
 The clock group report had extracted the routed wires without reading them
 back, so its routed figures were those of bare pins. Read back, run main8's
 final database gives:
