@@ -462,9 +462,10 @@ Open items
      - 54 slew and 19 capacitance pins over their limits at the slow corner
        (run main8)
    * - clock skew and SRAM clock lead
-     - ``clk`` port skew 0.928 ns against 0.5 ns (run main8), and SRAM
-       clock lead 0.82 ns against 1.1 ns from the clock group report (run
-       main8, see the last row)
+     - ``clk`` port skew 0.928 ns against 0.5 ns (run main8). The SRAM
+       clock lead of that layout is 1.17 ns at the slow corner, 0.80 ns
+       typical and 0.60 ns fast (clock group report with the extracted
+       wires read back)
    * - static IR drop
      - 3.27% on VDD and 3.23% on VSS against 3% (run main8). The flow has
        changed since and is not yet routed
@@ -489,13 +490,6 @@ Open items
        capacitance rather than their sum, so the block's own timing cannot
        judge the models at larger loads, where they part by about 5 ps per
        fF (run main8)
-   * - routed clock figures of the project
-     - the clock group report extracts the routed database but does not read
-       the parasitics back. Timed that way, run main8 gives the same clock
-       arrival as with no parasitics at all (2.21 ns at
-       ``u_lockstep.main_valid[0]``, slow corner), against 3.20 ns with the
-       SPEF read back. Its routed figures, the 0.82 ns SRAM lead among them,
-       have not been measured again
    * - other gaps
      - the gaps of the testbench, the reference model and placement, which
        do not change what the chip sees, are listed under Known gaps on the
