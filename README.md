@@ -19,20 +19,29 @@ synthesis to GDS and the full sign-off. Its last complete run is run main8,
 on the flow of commit fb25b5a (`runs/main8.rst`, recorded in
 `runs/signoff.csv`): SIGNOFF FAIL, with 21 checks passed, ir failed
 (3.27% against 3%), and routing, antenna, lvs, slack, clocks and
-electrical open, each in `signoff/pending` with its figure. The drop came
-from that flow's removal of every supply via stack in the channels. The
-flow now keeps a stack on every fourth strap there, and its first global
-route still has no overflow (run main9, flow of commit 268202c), but that
-flow has not been routed or signed off.
-The routed layout of run main8 has no DRC marker and 15 router markers,
-and setup at the slow corner misses by 5.9 ns, mainly through a hold
-delay cell at the root of a long net. Figures name the run that made them.
+electrical open, each in `signoff/pending` with its figure.
+
+The flow has changed since at each cause that run showed (`runs/main10.rst`,
+`runs/clock_tree.rst`). The channels keep a supply via stack on every
+fourth strap. The tree builder clusters clock gates like registers, scan
+chains are stitched again along the built tree, and hold misses get delay
+cells at their own pins, so no delay cell drives a long net. The SRAM
+branch keeps its lead at or above 1.07 ns. Ahead of the detailed route,
+slew and capacitance are repaired once more on the final global route and
+antenna diodes go in, and after it one repair round handles timing, router
+markers and antennas on the extracted route. Run main10 took these stages
+on run main9's placement: its global route has no overflow and its repair
+there took 7 minutes instead of 55, with setup at -0.42 ns and hold at
+-0.14 ns, but its detailed route started with twice run main8's violations
+and had not converged when this commit was made. No layout of the new
+flow has been routed to the end or signed off. Figures name the run that
+made them.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.01 ns, TNS 0 (run main9); +0.01 ns, TNS 0 (runs main7, main8); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
 | global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after 23 of its 60 rounds (run main9, stacks on every fourth strap in the channels) and after 30 (runs main7 and main8, no stacks in the channels); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
-| setup, routed | no negative slack | func -5.90 ns slow (880 endpoints, injection mask into `u_data_array.din_q`), -1.06 typical, +1.66 fast; outputs met; shift met (run main8) | open |
+| setup, routed | no negative slack | func -5.90 ns slow (880 endpoints, a hold delay cell at the root of the injection-mask net), -1.06 typical, +1.66 fast; outputs met; shift met (run main8). On the global route of the new flow -0.42 ns after repair (run main10), not routed to the end | open |
 | hold, routed | no negative slack | +0.088 ns slow, +0.030 typical, -0.008 fast in both modes, on `m_req_valid` (run main8) | open |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
 | DRC, LVS, antennas | clean | no DRC marker, 6 LVS shorts, two of them a supply to a signal net, 265 antenna nets (run main8) | open: 15 router markers left after sixteen rounds, antenna round left out |
@@ -43,8 +52,8 @@ delay cell at the root of a long net. Figures name the run that made them.
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%, east band 64.0 um; placed at -0.01 ns, first global route 1,336 overflows, 97 in the channels (run revb7, flow of commit 895916e); own configuration `signoff/lsu_revb.toml` | open: not routed or signed off (`runs/revb.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main8) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main8) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.928 ns slow (125 of 4,900 port registers), 0.740 ns typical, 0.616 ns fast, pclk 0.029 ns, slew 100 ps (run main8) | open on clk port skew |
-| SRAM clock lead | 1.1 ns at the slow corner (Clock plan) | 0.82 ns routed (run main8), 0.86 ns (run main3) | open on the routed layout |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.928 ns slow (125 of 4,900 port registers), 0.740 ns typical, 0.616 ns fast, pclk 0.029 ns, slew 100 ps (run main8); with the new tree settings the register leaves spread over 0.52 ns with placement parasitics, against 0.77 ns (runs ct7, ct0), not routed | open on clk port skew |
+| SRAM clock lead | 1.1 ns at the slow corner, at least 1.07 ns (Clock plan) | 1.17 ns slow, 0.80 typical, 0.60 fast on the routed layout (run main8, clock group report with the extracted wires read back); 1.11 ns at placement on the new flow (run ck2) | met on run main8 |
 | constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main8) | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | met |
@@ -70,7 +79,9 @@ sign-off.
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
 | `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | the flow to each stage, in `build/flow/main` (`FLOW_RUN` names another folder) |
-| `make signoff` | rebuilds `build/flow/main` from synthesis to GDS, then runs `signoff run signoff/lsu.toml` in full, the clock group report, the floorplan check on the final database and both simulations; fails if any fails |
+| `make flow-eco` | the repairs after the detailed route again, from the route saved ahead of them, then the fill |
+| `make clock-groups`, `make clock-cases` | insertion delay, spread and SRAM lead of the clock groups at every corner in both modes, and the same on two bad inputs |
+| `make signoff` | rebuilds `build/flow/main` from synthesis to GDS, then runs `signoff run signoff/lsu.toml` in full, the clock group report and its bad inputs, the floorplan check on the final database, both simulations, and the views with their check and its bad input; fails if any fails |
 | `make signoff-revb` | the same for revision B at the 1716.96 um core, in `build/flow/revb`, with `signoff/lsu_revb.toml`, whose frozen comparison starts from the final database of `make signoff`, and the strip check |
 | `make strip-cases` | the strip check on its bad inputs: cells, wires, pins, blockages, fill and a supply stripe in the strip, a moved west pin, and revision A's GDS taken for revision B |
 | `make views` | hand-off views of a final database in `build/views/RUN` (`VIEWS_RUN` or `FLOW_RUN`, and `CORE_WIDTH` for revision B): GDS, abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of both modes |
@@ -117,24 +128,23 @@ sign-off.
   setting tried removes it (`runs/revb.rst`). In revision B about 170 APB
   flops on `pclk` lie east of the tags, outside the east band of the Clock
   plan.
-- The SRAM clock lead is set from placement parasitics and came out at
-  0.82 ns on the routed layout of run main8 (0.86 ns in run main3), under
-  the 1.1 ns of the Clock plan. The clk port skew (0.928 ns) is not
-  balanced again after the route either.
-- Setup and hold are repaired after the global route. The repair stopped
-  at -0.84 ns on the routed estimate and spent 55 minutes, most of them on
-  a scan-link hold miss at -0.863 ns that did not move for about 1,000
-  passes (run main8). The hold repair also put a delay cell at the driver
-  of the APB injection-mask net, where it drives 1,090 fF, so the slow
-  corner misses by 5.90 ns after extraction, into `u_data_array.din_q`,
-  and 54 slew and 19 capacitance pins are over their limits. No ECO on
-  the routed database has been written yet.
+- The detailed route of the new flow (run main10) began with 82,003
+  violations against 40,465 in run main8, mostly Metal2 and Metal3 shorts,
+  and fell only to 69,961 in three rounds of about half an hour each. Its
+  cause is not known. The hold cells beside their flops, the antenna
+  diodes and jumpers, the restitched scan links and the supply stacks in
+  the channels each differ from run main8 and none has been tried alone.
+- The repairs after the detailed route (timing, router markers and
+  antennas in one round, then antenna diodes) have not run inside a
+  complete flow. On run main8's route their edits took setup from -4.76 to
+  -0.83 ns by sizing, with 875 nets to route again (the flow's own
+  extraction, the route itself left out), and an antenna round there
+  converged to 6 router markers (run e8, `runs/main10.rst`).
+- About 80 clock nets still span more than 300 um with the new tree
+  settings, mostly gated trees whose flops the placer spread over the west
+  band. No own trunk from the pin to the channels and bands is built.
 - One input, `m_req_valid`, misses hold into `u_lockstep.main_valid[0]` by
   0.008 ns at the fast corner (run main8).
-- The router's antenna round is left out, since its reroute undid the
-  router's convergence (run k5), and the diodes of the global-route stage
-  stalled its reroute (run t3r), so 265 nets break the antenna rule
-  (run main8).
 - The supply via stacks in the channels were all taken out in the flow of
   runs main7 and main8, which failed the ir check at 3.27%. The flow now
   keeps every fourth, and its drop (about 1.0% estimated on the placed
@@ -172,11 +182,6 @@ sign-off.
   and its net's parasitic capacitance rather than their sum, so the block's
   own timing cannot judge the models at larger loads, where the two part
   by about 5 ps per fF (run main8).
-- The clock group report extracts a routed database but does not read the
-  parasitics back, and timed that way run main8 gives the clock arrivals
-  of no parasitics at all (2.21 ns against 3.20 ns with the SPEF read back,
-  at `u_lockstep.main_valid[0]`, slow corner). Its routed figures, the
-  0.82 ns SRAM clock lead among them, have not been measured again.
 - Two mutants survive. Survivor 2 inverts a bit of the saturation value of
   RECOVERED_COUNT alone. The bench saturates BG_READ_COUNT, but saturating
   RECOVERED_COUNT takes 65,535 recovered errors, each armed by its own
