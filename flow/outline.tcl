@@ -15,11 +15,14 @@ set heights [dict map {master size} $sizes { lindex $size 1 }]
 set stack [plan_stack $heights]
 lassign $::plan(site) site_width row_height
 
-set field_width 0.0
-foreach row $::plan(rows) {
-  set width [expr {[llength [lrange $row 3 end]] * [lindex [dict get $sizes [lindex $row 0]] 0]}]
-  if {[llength [lrange $row 3 end]] > 1} { set width [expr {$width + $::plan(column_gap)}] }
-  set field_width [expr {max($field_width, $width)}]
+proc field_width {sizes gap} {
+  set field 0.0
+  foreach row $::plan(rows) {
+    set width [expr {[llength [lrange $row 3 end]] * [lindex [dict get $sizes [lindex $row 0]] 0]}]
+    if {[llength [lrange $row 3 end]] > 1} { set width [expr {$width + $gap}] }
+    set field [expr {max($field, $width)}]
+  }
+  return $field
 }
 
 set macro_area 0.0
@@ -46,10 +49,12 @@ if {[info exists env(CORE_WIDTH)] && $env(CORE_WIDTH) ne ""} {
 }
 
 # The east band must keep its minimum in revision B too, whose width brings
-# the same cells to the narrow utilization
+# the same cells to the narrow utilization, with its own bands
 set narrow_width [plan_snap_up [expr {($macro_area + $env(CELL_AREA_UM2) / $::plan(narrow_utilization)) / $height}] $site_width]
-foreach {revision core_width} [list "" $width "revision B " [expr {min($width, $narrow_width)}]] {
-  set east_band [expr {$core_width - [plan_snap $::plan(west_band) $site_width] - $field_width}]
+foreach {revision core_width west_band gap} [list \
+    "" $width $::plan(west_band) $::plan(column_gap) \
+    "revision B " [expr {min($width, $narrow_width)}] $::plan(narrow_west_band) $::plan(narrow_column_gap)] {
+  set east_band [expr {$core_width - [plan_snap $west_band $site_width] - [field_width $sizes $gap]}]
   if {$east_band < $::plan(min_east_band)} {
     puts stderr "outline: ${revision}east band of [format %.2f $east_band] um, under $::plan(min_east_band) um"
     exit 1

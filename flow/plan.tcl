@@ -14,6 +14,15 @@ set ::plan(west_band) 420.0
 set ::plan(column_gap) 40.0
 set ::plan(pin_pitch_tracks) 4.5
 
+# Revision B (CORE_WIDTH set) has its own bands. The tag rows cover the
+# column gap, so between the tag level and channels 1 and 2 only the bands
+# cross the data rows. The gap is closed to the back-to-back width and the
+# west band gives up 36 um, so the east band keeps 132 um of the 198 um
+# that revision A routes the nets between channels down.
+set ::plan(narrow_west_band) 384.0
+set ::plan(narrow_column_gap) 8.0
+set ::plan(narrow) [expr {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""}]
+
 # Placement keep-outs. Each channel, and the space east of the tag rows, takes
 # a partial blockage over its whole length that leaves room for the capture
 # and decode of its SRAMs. Logic that the placer put there besides joined
@@ -22,6 +31,7 @@ set ::plan(pin_pitch_tracks) 4.5
 # end. Back-to-back gaps and the column gap beside the SRAMs take no cells.
 set ::plan(channel_open) 0.0
 set ::plan(channel_density) 50
+set ::plan(narrow_channel_density) 60
 # Soft blockages at both mouths of a channel (first wrapper of the row above
 # it, reach in um on each side of the channel's end). The tag channel, the
 # narrowest, overflowed at its mouths: on the band side of its west end and
@@ -47,6 +57,27 @@ set ::plan(rows) {
 # the background checker, and channel 2 the checker's words from both
 # columns. Channels 1 and 3 did not overflow at 78.8 um (run t1).
 set ::plan(channel_share) {u_tag_w01 3 u_data_w2_even 1}
+
+# Revision B channels. Channel 2 carries more east-west wires than in
+# revision A and the rows beside it took its overflow, while channels 1 and
+# 3 kept spare tracks (run rd1). So they give 4 um each, and the spare
+# height is split evenly between channel 2 and the tag channel.
+set ::plan(narrow_channels) {u_data_w0_even 71 u_tcm_h0_even 71}
+set ::plan(narrow_channel_share) {u_tag_w01 1 u_data_w2_even 1}
+set ::plan(narrow_mouths) {u_tag_w01 40.0 u_data_w2_even 40.0}
+
+if {$::plan(narrow)} {
+  set ::plan(west_band) $::plan(narrow_west_band)
+  set ::plan(column_gap) $::plan(narrow_column_gap)
+  set ::plan(channel_density) $::plan(narrow_channel_density)
+  set ::plan(channel_share) $::plan(narrow_channel_share)
+  set ::plan(mouths) $::plan(narrow_mouths)
+  set ::plan(rows) [lmap row $::plan(rows) {
+    set stem [lindex $row 3]
+    if {[dict exists $::plan(narrow_channels) $stem]} { lset row 2 [dict get $::plan(narrow_channels) $stem] }
+    set row
+  }]
+}
 
 proc plan_snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]

@@ -75,17 +75,18 @@ set height [microns $block [$core dy]]
 set width [microns $block [$core dx]]
 set ratio [expr {$width / $height}]
 lassign $::plan(ratio_range) low high
+set tolerance 0.01
 # Revision B sets the width, and only the height rule then applies
 if {$core_width eq ""} {
   check outline [expr {$height >= $::plan(min_core_height) && $ratio >= $low && $ratio <= $high}] \
     [format "core %.2f x %.2f um, ratio %.3f" $width $height $ratio]
 } else {
-  check outline [expr {$height >= $::plan(min_core_height)}] \
-    [format "core %.2f x %.2f um at the set width, ratio %.3f" $width $height $ratio]
+  set set_width [plan_snap $core_width [lindex $::plan(site) 0]]
+  check outline [expr {$height >= $::plan(min_core_height) && abs($width - $set_width) <= $tolerance}] \
+    [format "core %.2f x %.2f um, set width %.2f um, ratio %.3f" $width $height $set_width $ratio]
 }
 
 # macro rows, orientation and spacing
-set tolerance 0.01
 set field_x [expr {$core_llx + [plan_snap $::plan(west_band) [lindex $::plan(site) 0]]}]
 set previous_bottom $core_ury
 set previous_space {}
@@ -131,7 +132,11 @@ check macros [expr {abs($previous_bottom - $core_lly) <= $tolerance}] \
   [format "last row flush with the south edge (%.2f um)" [expr {$previous_bottom - $core_lly}]]
 set field_east [tcl::mathfunc::max {*}[lmap box $macro_boxes { $box xMax }]]
 set east_band [microns $block [expr {[$core xMax] - $field_east}]]
-check macros [expr {$east_band >= $::plan(min_east_band)}] [format "east band %.2f um" $east_band]
+set data_width [microns $block [[[ord::get_db] findMaster [lindex $::plan(rows) 0 0]] getWidth]]
+set planned_east [expr {$width - ($field_x - $core_llx) - 2 * $data_width - $::plan(column_gap)}]
+check macros [expr {abs($east_band - $planned_east) <= $tolerance && $east_band >= $::plan(min_east_band)}] \
+  [format "west band %.2f um, column gap %.2f um, east band %.2f um, planned %.2f um and at least %.0f um" \
+    [expr {$field_x - $core_llx}] $::plan(column_gap) $east_band $planned_east $::plan(min_east_band)]
 
 # keep-outs: no cell within a halo, no row under one
 set intruders 0
