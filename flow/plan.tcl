@@ -66,17 +66,32 @@ set ::plan(narrow_channels) {u_data_w0_even 71 u_tcm_h0_even 71}
 set ::plan(narrow_channel_share) {u_tag_w01 1 u_data_w2_even 1}
 set ::plan(narrow_mouths) {u_tag_w01 40.0 u_data_w2_even 40.0}
 
+# Rows with a wider column gap, by first wrapper, moved west by the extra
+# width so that the field keeps its east edge. In revision B the rows south
+# of channel 2 take 40 um, so that nets between channels 2 and 3 cross in
+# the middle of the field and not along channel 2 to a band (run rd2).
+set ::plan(wide_gap_rows) {}
+set ::plan(wide_gap) 40.0
+set ::plan(narrow_wide_gap_rows) {u_data_w3_even u_tcm_h0_even u_tcm_h1_even}
+
 if {$::plan(narrow)} {
   set ::plan(west_band) $::plan(narrow_west_band)
   set ::plan(column_gap) $::plan(narrow_column_gap)
   set ::plan(channel_density) $::plan(narrow_channel_density)
   set ::plan(channel_share) $::plan(narrow_channel_share)
   set ::plan(mouths) $::plan(narrow_mouths)
+  set ::plan(wide_gap_rows) $::plan(narrow_wide_gap_rows)
   set ::plan(rows) [lmap row $::plan(rows) {
     set stem [lindex $row 3]
     if {[dict exists $::plan(narrow_channels) $stem]} { lset row 2 [dict get $::plan(narrow_channels) $stem] }
     set row
   }]
+}
+
+# Westward shift and column gap of a row, by its first wrapper
+proc plan_row_gap {stem} {
+  if {$stem ni $::plan(wide_gap_rows)} { return [list 0 $::plan(column_gap)] }
+  return [list [expr {$::plan(wide_gap) - $::plan(column_gap)}] $::plan(wide_gap)]
 }
 
 proc plan_snap_up {value grid} {

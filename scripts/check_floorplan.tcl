@@ -95,7 +95,8 @@ set macro_boxes {}
 set row_index 0
 foreach row $::plan(rows) {
   lassign $row master orient space
-  set x $field_x
+  lassign [plan_row_gap [lindex $row 3]] shift gap
+  set x [expr {$field_x - $shift}]
   set row_top {}
   foreach stem [lrange $row 3 end] {
     if {[catch {plan_find_macro $block $master $stem} inst]} {
@@ -111,7 +112,7 @@ foreach row $::plan(rows) {
     set top [microns $block [$box yMax]]
     if {$row_top eq ""} { set row_top $top }
     check macros [expr {abs($top - $row_top) <= $tolerance}] "$stem lines up with its row"
-    set x [expr {[microns $block [$box xMax]] + $::plan(column_gap)}]
+    set x [expr {[microns $block [$box xMax]] + $gap}]
     set bottom [microns $block [$box yMin]]
   }
   if {$row_top eq ""} continue
