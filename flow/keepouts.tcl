@@ -34,7 +34,7 @@ foreach row $::plan(rows) index [lsearch -all $::plan(rows) *] {
     continue
   }
   set open [expr {$left + round($::plan(channel_open) * ($right - $left))}]
-  keepout $block $::plan(channel_density) $open $low $right $high
+  keepout $block [plan_channel_density $stem] $open $low $right $high
   if {[dict exists $::plan(mouths) $stem]} {
     set reach [expr {round([dict get $::plan(mouths) $stem] * $dbu)}]
     keepout $block soft [expr {$left - $reach}] $low [expr {$left + $reach}] $high

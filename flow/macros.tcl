@@ -28,15 +28,14 @@ foreach row $::plan(rows) {
   set y [format %.3f [expr {$top - $height}]]
   # the last row stays flush with the south edge when the shares round down
   if {$row eq [lindex $::plan(rows) end]} { set y [format %.3f $core_lly] }
-  lassign [plan_row_gap [lindex $row 3]] shift gap
-  set x [expr {$field_x - $shift}]
+  set x $field_x
   foreach stem [lrange $row 3 end] {
     set inst [plan_find_macro $block $master $stem]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     utl::info FLW 902 "$stem: [$inst getName] at $x $y $orient"
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    set x [expr {$x + $width + $gap}]
+    set x [expr {$x + $width + $::plan(column_gap)}]
   }
   set top [expr {$y - $space}]
   set stem [lindex $row 3]

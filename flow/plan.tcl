@@ -17,8 +17,8 @@ set ::plan(pin_pitch_tracks) 4.5
 # Revision B (CORE_WIDTH set) has its own bands. The tag rows cover the
 # column gap, so between the tag level and channels 1 and 2 only the bands
 # cross the data rows. The gap is closed to the back-to-back width and the
-# west band gives up 36 um, so the east band keeps 132 um of the 198 um
-# that revision A routes the nets between channels down.
+# west band gives up 36 um, so that the east band keeps 132 um of the 198 um
+# down which revision A routes the nets between channels.
 set ::plan(narrow_west_band) 384.0
 set ::plan(narrow_column_gap) 8.0
 set ::plan(narrow) [expr {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""}]
@@ -31,6 +31,7 @@ set ::plan(narrow) [expr {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) 
 # end. Back-to-back gaps and the column gap beside the SRAMs take no cells.
 set ::plan(channel_open) 0.0
 set ::plan(channel_density) 50
+set ::plan(channel_densities) {}
 set ::plan(narrow_channel_density) 60
 # Soft blockages at both mouths of a channel (first wrapper of the row above
 # it, reach in um on each side of the channel's end). The tag channel, the
@@ -59,28 +60,22 @@ set ::plan(rows) {
 set ::plan(channel_share) {u_tag_w01 3 u_data_w2_even 1}
 
 # Revision B channels. Channel 2 carries more east-west wires than in
-# revision A and the rows beside it took its overflow, while channels 1 and
-# 3 kept spare tracks (run rd1). So they give 4 um each, and the spare
-# height is split evenly between channel 2 and the tag channel.
-set ::plan(narrow_channels) {u_data_w0_even 71 u_tcm_h0_even 71}
-set ::plan(narrow_channel_share) {u_tag_w01 1 u_data_w2_even 1}
+# revision A, and the rows beside it took its overflow, while channels 1 and
+# 3 kept spare tracks (runs rd1 and rd3). So channel 2 takes height from
+# them. It is held to 50% instead of 60%, so that the extra height brings
+# tracks but no more cells than 86.5 um at 60% (run rd3).
+set ::plan(narrow_channels) {u_data_w0_even 69 u_tcm_h0_even 63}
+set ::plan(narrow_channel_share) {u_tag_w01 2 u_data_w2_even 3}
+set ::plan(narrow_channel_densities) {u_data_w2_even 50}
 set ::plan(narrow_mouths) {u_tag_w01 40.0 u_data_w2_even 40.0}
-
-# Rows with a wider column gap, by first wrapper, moved west by the extra
-# width so that the field keeps its east edge. In revision B the rows south
-# of channel 2 take 40 um, so that nets between channels 2 and 3 cross in
-# the middle of the field and not along channel 2 to a band (run rd2).
-set ::plan(wide_gap_rows) {}
-set ::plan(wide_gap) 40.0
-set ::plan(narrow_wide_gap_rows) {u_data_w3_even u_tcm_h0_even u_tcm_h1_even}
 
 if {$::plan(narrow)} {
   set ::plan(west_band) $::plan(narrow_west_band)
   set ::plan(column_gap) $::plan(narrow_column_gap)
   set ::plan(channel_density) $::plan(narrow_channel_density)
+  set ::plan(channel_densities) $::plan(narrow_channel_densities)
   set ::plan(channel_share) $::plan(narrow_channel_share)
   set ::plan(mouths) $::plan(narrow_mouths)
-  set ::plan(wide_gap_rows) $::plan(narrow_wide_gap_rows)
   set ::plan(rows) [lmap row $::plan(rows) {
     set stem [lindex $row 3]
     if {[dict exists $::plan(narrow_channels) $stem]} { lset row 2 [dict get $::plan(narrow_channels) $stem] }
@@ -88,10 +83,10 @@ if {$::plan(narrow)} {
   }]
 }
 
-# Westward shift and column gap of a row, by its first wrapper
-proc plan_row_gap {stem} {
-  if {$stem ni $::plan(wide_gap_rows)} { return [list 0 $::plan(column_gap)] }
-  return [list [expr {$::plan(wide_gap) - $::plan(column_gap)}] $::plan(wide_gap)]
+# Partial blockage of a channel (first wrapper of the row above it) in percent
+proc plan_channel_density {stem} {
+  if {[dict exists $::plan(channel_densities) $stem]} { return [dict get $::plan(channel_densities) $stem] }
+  return $::plan(channel_density)
 }
 
 proc plan_snap_up {value grid} {

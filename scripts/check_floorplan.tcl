@@ -95,8 +95,7 @@ set macro_boxes {}
 set row_index 0
 foreach row $::plan(rows) {
   lassign $row master orient space
-  lassign [plan_row_gap [lindex $row 3]] shift gap
-  set x [expr {$field_x - $shift}]
+  set x $field_x
   set row_top {}
   foreach stem [lrange $row 3 end] {
     if {[catch {plan_find_macro $block $master $stem} inst]} {
@@ -112,7 +111,7 @@ foreach row $::plan(rows) {
     set top [microns $block [$box yMax]]
     if {$row_top eq ""} { set row_top $top }
     check macros [expr {abs($top - $row_top) <= $tolerance}] "$stem lines up with its row"
-    set x [expr {[microns $block [$box xMax]] + $gap}]
+    set x [expr {[microns $block [$box xMax]] + $::plan(column_gap)}]
     set bottom [microns $block [$box yMin]]
   }
   if {$row_top eq ""} continue
@@ -202,7 +201,7 @@ foreach row $::plan(rows) {
     }
   }
   if {$above ne ""} {
-    lassign $above above_space above_west above_east above_low
+    lassign $above above_space above_west above_east above_low above_stem
     set left [expr {max($west, $above_west)}]
     set right [expr {min($east, $above_east)}]
     if {$above_space <= 8} {
@@ -211,13 +210,14 @@ foreach row $::plan(rows) {
       }
     } else {
       set open [expr {$left + round($::plan(channel_open) * ($right - $left))}]
-      set density [lsearch -all -inline -exact -real -index 4 $partial $::plan(channel_density)]
+      set percent [plan_channel_density $above_stem]
+      set density [lsearch -all -inline -exact -real -index 4 $partial $percent]
       if {![covered_by $density $open $high $right $above_low]} {
-        lappend missing [format "channel at y = %.2f um without a %s%% partial blockage" [microns $block $high] $::plan(channel_density)]
+        lappend missing [format "channel at y = %.2f um without a %s%% partial blockage" [microns $block $high] $percent]
       }
     }
   }
-  set above [list $space $west $east $low]
+  set above [list $space $west $east $low [lindex $row 3]]
 }
 # the space east of rows narrower than the field, between the full rows
 set density [lsearch -all -inline -exact -real -index 4 $partial $::plan(channel_density)]
