@@ -774,16 +774,95 @@ x = 340 um, so it stays within the western 85% of both revisions and can
 be reached past the top macro row, which blocks the north edge from
 x = 430 um eastward. The south edge has no pins.
 
+Revision B
+~~~~~~~~~~
+
 Revision B removes a full-height strip from the east edge, wide enough to
 take the same netlist from 47% to 54%. At the frozen 562,263 um2 that is
 0.562 mm2 x (1 / 0.47 - 1 / 0.54) / 1160.46 um = 133.6 um, 7% of the width,
-so the revision B core is 1716.96 um wide on the site grid and its east
-band 64.0 um. Run revb2 checked the scripts at the earlier width of 1700.64 um. West
-and north pins keep their positions and east pins keep their order on the
-new edge. The floorplan, pin and grid scripts take the die width as a
-variable and the east band absorbs the cut. It must keep at least 40 um;
-otherwise the west band or the column gap is narrowed in both revisions
-before freeze. No cell, macro, halo or route lies in the strip.
+so the revision B core is 1716.96 um wide on the site grid, at the same
+height. West and north pins keep their positions, and east pins keep their
+order on the new edge. No cell, macro, halo or route lies in the strip.
+The macro field keeps its rows, their order and the 1192.96 um of its two
+columns, so the bands, the column gap and the channels share the rest.
+When ``CORE_WIDTH`` is set, ``flow/plan.tcl`` gives them the figures
+below, and revision A is built exactly as before.
+
+No vertical wire crosses an SRAM row, so a net between two channels turns
+through the west band, the column gap or the east band. The tag rows are
+784.48 um wide and start at the field's west edge, so they cover the
+column gap, which starts 596.48 um into the field. The gap therefore joins
+only channels 2 and 3, and north of channel 2 it ends in the 8 um gaps
+beside the tag rows. Between channel 1, the tag level and channel 2 only
+the bands cross the data rows. Revision A uses its east band for that: on
+the guides of its first global route, 455 to 486 nets cross each data row
+there, 156 to 214 of which reach beyond the band, against 926 to 1,143 in
+the west band and 33 to 68 in the gap (run rc2). Most of them belong to
+the odd words, whose capture, way selection and write data lie at the
+channels' east ends.
+
+A vertical strip gives about 3.4 tracks per micrometre on Metal2 and
+Metal4 after the route's adjustments. Revision B has 524 um for the bands
+and the gap, about 1,800 tracks across a data row, against 658 um and
+2,260 tracks in revision A. Cutting the east band alone to 64 um (about
+210 tracks) sent 56,000 um2 of its cells and most of its nets into the
+west band and over the rows, and the first global route after the tree
+overflowed 1,336 times (run rc1, ``runs/revb.rst``). The split is
+therefore made where the nets cross:
+
+- The column gap is closed to the back-to-back width, 8 um. North of
+  channel 2 it leads nowhere, and with 40 um in every row the gaps beside
+  the tag rows and the bands overflowed instead (run rd2).
+- The west band gives up 36 um, to 384 um. Its 1,320 tracks carried up to
+  1,200 nets, at the tag rows (run rd1), and it held its cells at 0.73 at
+  placement.
+- The east band keeps the rest, 132 um. It carried 443 to 446 nets across
+  data ways 1 and 2, about 97% of its tracks, and overflowed twice (run
+  rd1).
+
+Channel 2 then becomes the limit. It joins the other channels through
+both bands, so the nets between channels 1 and 2 and between 2 and 3 run
+along it to a band. In run rd1 it carried 304 to 306 nets at its ends
+against about 306 tracks, and its overflow spilled over the rows on either
+side (787 of 1,005). Channels 1 and 3 carried at most 258 and 247 of about
+291. In revision B the channels are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - west band, column gap, east band (um)
+     - 420.00, 40.00, 197.92
+     - 384.00, 8.00, 132.00
+   * - channel 1, tag channel, channel 2, channel 3 (um)
+     - 75.00, 66.29, 78.77, 75.00
+     - 69.00, 68.22, 94.84, 63.00
+   * - partial blockage in the channels and east of the tags
+     - 50%
+     - 60%, channel 2 50%
+   * - soft blockages at both mouths
+     - tag channel
+     - tag channel, channel 2
+
+Channels 1 and 3 keep about 6% of their tracks over the most that they
+carried in run rd3. The spare height goes two parts to the tag channel
+and three to channel 2. The channels are held to 60% because at 50% the
+placer raised its target density to 0.83 and filled the west band to 0.79
+(runs rc1 and rc5). Channel 2 is held to 50%, so that its added height
+brings tracks rather than cells. The north edge is blocked by the top
+macro row from x = 394 um eastward, so the north pins, which end at
+x = 272 um, still lie over the west band.
+
+With these figures revision B placed at +0.01 ns, and its first global
+route after the tree overflowed 384 times, 53 of them in the channels
+(run rd6), against 1,336 and 97 with revision A's floorplan cut at the
+east (run rc1) and none in revision A. The rest lies over the tag rows and
+over data way 2 below the space east of the tags, where both bands are
+full. Revision B does not yet meet the target of no overflow in the
+channels (``runs/revb.rst``).
+
 Revision B is built by ``make signoff-revb`` and judged by its own
 configuration, ``signoff/lsu_revb.toml``, with the same limits, the settings
 both revisions share (``signoff/lsu.common.toml``) and supply points on its
@@ -827,7 +906,9 @@ channel 1 to the APB side.
 
 Every ``pclk`` register lies in the east band, and the ``pclk`` reset
 synchronizer is moved there after global placement, next to the register
-nearest the middle of the others. Left at the ``prst_n`` pin in run main, it
+nearest the middle of the others. In revision B all 117 of them are placed
+in its 132 um east band too (run rd6), while with revision A's floorplan
+cut at the east 13 had gone to the space east of the tags (run rc1). Left at the ``prst_n`` pin in run main, it
 stretched the ``pclk`` tree across the block, which put leaf buffers 700 um
 from their registers and clocked the synchronizer 1.34 ns after the mean.
 The builder also leaves some leaf buffers of the gated trees 300 to 700 um

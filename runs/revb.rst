@@ -293,3 +293,177 @@ In revision B about 170 APB flops on ``pclk`` lie in the space east of the
 tags, already in run rc1 on the committed flow, although the Clock plan
 places every ``pclk`` register in the east band. That text has not been
 changed, and the ``pclk`` tree of revision B has not been judged.
+
+Runs rd1 to rd6: a floorplan of its own for revision B
+------------------------------------------------------
+
+Runs rc1 to rc7 kept the floorplan of revision A and only cut its east
+band. Runs rd1 to rd6 give revision B bands and channels of its own
+(``doc/plan.rst``, Floorplan, Revision B). Every run is the frozen netlist
+on six threads, stopped after the first global route after the tree::
+
+   make -f flow/flow.mk flow-grt FLOW_RUN=rdN CORE_WIDTH=1716.96 FLOW_CPUS=8-13 NUM_CORES=6 SKIP_INCREMENTAL_REPAIR=1
+
+Runs rc1 and rc2 were made on three threads, so the rd runs are compared
+with them by region, not cell for cell.
+
+Where the nets cross. The tag rows are 784.48 um wide and start at the
+field's west edge, so they cover the column gap, which starts 596.48 um
+into the field. North of channel 2 the gap ends in the 8 um gaps beside
+the tag rows. Counted on the Metal2 and Metal4 guides of run rc2
+(revision A), 455 to 486 nets cross each row between channels 1 and 2 in
+the east band, and 156 to 214 of them reach beyond it. The gap carries 33
+to 68, most of them between channels 2 and 3. In run rc1 the gap carried
+88 nets across data way 1 and 34 over the tag rows, where it leads
+nowhere.
+
+Run rd1: west band 384 um, column gap 8 um, east band 132 um, channels as
+in revision A. These bands are those of commit 3ad9404, which already
+holds the channels of run rd3 as well. The placer started from its target
+of 0.70 without the ``GPL-0302`` warning of run rc1 and ended at 0.80
+(run rc1: 0.85). At placement the west band held 324,531 um2 (0.728) and
+the east band 105,168 um2 (0.687). The route overflowed 1,005 times::
+
+   Metal4          244778         92743           37.89%             1 /  2 / 771
+   Total          1203061        591881           49.20%             6 /  5 / 1005
+
+The bands were full but nearly clean (west band 8, east band 2). The east
+band carried 443 and 446 nets across data ways 1 and 2, about 97% of its
+tracks, and the west band up to 1,200 of its 1,320 at the tag rows. Of
+the 787 overflows over the rows nearly all lie in the first 60 um of data
+ways 2 and 3 next to channel 2, falling off with the distance from it, and
+none in TCM half 0. They are wires of channel 2 that found no Metal3 or
+Metal5 track in it and took Metal5 over the rows, where every step north
+or south overflows. Channel 2 carried 304 to 306 nets at its ends against
+about 306 tracks, while channels 1 and 3 carried at most 258 and 247 of
+about 291.
+
+Run rd2: the gap at 40 um in every row, west band 360 um, east band
+124 um. Channel 2 overflowed 41 times instead of 161, because the nets
+between channels 2 and 3 crossed in the middle, but 20 overflows moved
+to the gaps beside the tag rows, where the gap ends, 66 to the narrower
+west band and 33 to the east band: 820 in all.
+
+Run rd3 (commit 3ad9404): the bands of rd1, channels 1 and 3 at 71 um, the
+spare height split evenly between channel 2 (86.53 um) and the tag
+channel (66.53 um), and soft blockages at both mouths of channel 2. It
+placed at +0.02 ns and overflowed 816 times. The added tracks of channel
+2 filled at once (360 nets at its west end against about 336 tracks), and
+the rows beside it still took more than 500 overflows.
+
+Run rd4 (commit e5dd6a6, before the last row was made flush): rd3 with a
+40 um gap in the rows south of channel 2 only, moved 32 um west so that
+the field keeps its east edge. It placed at -0.10 ns and was stopped after
+20 rounds of the route at 1,718 overflows (run rd3: 925 at that round),
+most of them over the tag rows and in the west band beside them.
+
+Run rd5 (not committed): the tag rows at the north edge, so that a 40 um
+gap runs through every data row and joins channels 1, 2 and 3 in the
+middle, with the east band at 100 um. The placer raised its target to
+0.86, the design placed at -1.68 ns (TNS -91.47 ns), worst on a TCM
+capture path into the response check bits, and the tree step stopped when
+the detailed placer could not place a store-buffer flop::
+
+   [ERROR DPL-0036] Detailed placement failed.
+
+Run rd6 (commit 340b345): the bands of rd1, channel 2 at 94.84 um and held
+to 50%, channels 1 and 3 at 69 and 63 um, the tag channel at 68.22 um. It
+placed at +0.01 ns (TNS 0), and the route came down faster than in any
+earlier run (1,165, 574 and 321 overflows after 10, 20 and 30 rounds)
+and ended at 384::
+
+   Metal4          244796         95413           38.98%             0 /  2 / 247
+   Total          1202390        606881           50.47%             3 /  4 / 384
+
+By region: 28 in channel 2, 25 in the tag channel, 16 in the east band,
+14 in the west band, 5 in the back-to-back gaps, 2 in the column gap, 7
+at the field's edges and 287 over the rows. Over the rows they lie over
+the tag rows (128, most of them east of x = 786 um, around the end of the
+column gap) and over the odd half of data way 2 (89), under the space east
+of the tags, where nets between that space and channel 2 find the east
+band full. After 30 rounds the tag rows' overflow had been in their west
+half, next to the west band. All 117
+``pclk`` registers lie in the east band (run rc1: 13 in the space east of
+the tags).
+
+.. list-table:: First global route after the tree, revision B
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - placed WNS / TNS (ns)
+     - overflow
+     - in the channels
+     - over the rows
+   * - rc2
+     - revision A (1850.88 um core)
+     - +0.01 / 0.00
+     - 0
+     - 0
+     - 0
+   * - rc1
+     - revision A's, east band cut to 64 um
+     - -0.01 / -0.01
+     - 1,336
+     - 97
+     - 1,074
+   * - rd1
+     - west band 384 um, gap 8 um, east band 132 um
+     - +0.01 / 0.00
+     - 1,005
+     - 186
+     - 787
+   * - rd2
+     - gap 40 um, west band 360 um, east band 124 um
+     - -0.01 / -0.01
+     - 820
+     - 69
+     - 622
+   * - rd3
+     - rd1 with channel 2 at 86.53 um
+     - +0.02 / 0.00
+     - 816
+     - 101
+     - 692
+   * - rd4
+     - rd3 with a 40 um gap south of channel 2
+     - -0.10 / -0.65
+     - 1,718 after 20 rounds, stopped
+     -
+     -
+   * - rd5
+     - tag rows at the north edge
+     - -1.68 / -91.47
+     - not routed (tree step stopped)
+     -
+     -
+   * - rd6
+     - rd1 with channel 2 at 94.84 um and 50%
+     - +0.01 / 0.00
+     - 384
+     - 53
+     - 287
+
+Channel counts are channels 1, 2, 3 and the tag channel, by the middle of
+each congested cell of ``congestion.rpt``. The target, no overflow in the
+channels as revision A has, is not met.
+
+Revision A stays as it was. Runs rd0a to rd0g built revision A's
+floorplan (``make -f flow/flow.mk flow-floorplan``, six threads on one
+core): rd0a from the scripts of commit af50130, the others from the
+scripts after each change above. Every ``2_floorplan.odb`` has the sha1
+a775e2c0fe4183adcfc780a145de5ee6a3a9ecd7.
+
+The floorplan check holds revision B to its own bands, channels, channel
+densities and mouths, and to the set width. It passes on run rd6 and on
+run rc2 (revision A), and fails on run rc1 (revision B with revision A's
+floorplan) on the macro positions, the east band and the channels'
+blockages. ``make -f flow/flow.mk flow-cases`` passed for both
+revisions, each bad input failing as it must (``FLOW_RUN=rd6
+CORE_WIDTH=1716.96`` and ``FLOW_RUN=rc2``).
+
+Not run: the repair after the global route, any detailed route, sign-off
+of revision B and ``make signoff-revb``, a second placement of any
+setting, and the ``pclk`` tree of revision B. Each run is one placement,
+so differences of about 10% in the overflow are within placement noise.
+Revision B's own configuration (``signoff/lsu_revb.toml``) was not run.

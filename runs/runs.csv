@@ -108,3 +108,16 @@ main6,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 94123bb) by make signoff,
 main7,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit 895916e) by make signoff,detailed route (cut off in its first round),25898,0.01,0.00,,0,,,47.0,timing_driven.rst
 main8,lsu STORE_ENTRIES=12 (frozen RTL; flow of commit fb25b5a) by make signoff,GDS and full sign-off (SIGNOFF FAIL: ir),25720,-5.903,,-0.008,0,0,764106,47.0,main8.rst
 main9,as main8 with a supply via stack kept on every fourth strap in the channels (flow of commit 268202c; resumed from main8's tapcell database),first global route after the tree (no repair after it),25898,-0.01,,,0,,,47.0,timing_driven.rst
+rd0a,floorplan of revision A from the scripts of commit af50130 (sha1 a775e2c0 of 2_floorplan.odb),floorplan,,,,,,,,47.0,revb.rst
+rd0b,as rd0a from the scripts of run rd1,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0c,as rd0a from the scripts of commit 3ad9404,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0d,as rd0a from the scripts of run rd4,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0e,as rd0a from the scripts of commit e5dd6a6,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0f,as rd0a from the scripts of run rd5,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0g,as rd0a from the scripts of commit 340b345,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd1,lsu STORE_ENTRIES=12 (frozen RTL) at CORE_WIDTH=1716.96 with west band 384 um and column gap 8 um and east band 132 um (six threads),first global route after the tree (no repair after it),25898,0.01,0.00,,1005,,,54.0,revb.rst
+rd2,as rd1 with column gap 40 um and west band 360 um and east band 124 um,first global route after the tree (no repair after it),25898,-0.01,-0.01,,820,,,54.0,revb.rst
+rd3,as rd1 with channels 1 and 3 at 71 um and channel 2 at 86.53 um and soft blockages at the mouths of channel 2 (commit 3ad9404),first global route after the tree (no repair after it),25898,0.02,0.00,,816,,,54.0,revb.rst
+rd4,as rd3 with a 40 um column gap in the rows south of channel 2,global route after the tree (stopped after 20 rounds at 1718),25898,-0.10,-0.65,,,,,54.0,revb.rst
+rd5,tag rows at the north edge with column gap 40 um and east band 100 um,clock tree (stopped by DPL-0036),25898,-1.68,-91.47,,,,,54.0,revb.rst
+rd6,as rd1 with channel 2 at 94.84 um held to 50% and channels 1 and 3 at 69 and 63 um (commit 340b345),first global route after the tree (no repair after it),25898,0.01,0.00,,384,,,54.0,revb.rst
