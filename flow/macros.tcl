@@ -28,7 +28,7 @@ foreach row $::plan(rows) {
   set y [format %.3f [expr {$top - $height}]]
   # the last row stays flush with the south edge when the shares round down
   if {$row eq [lindex $::plan(rows) end]} { set y [format %.3f $core_lly] }
-  set x $field_x
+  set x [expr {$field_x + [plan_row_offset [lindex $row 3]]}]
   foreach stem [lrange $row 3 end] {
     set inst [plan_find_macro $block $master $stem]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact

@@ -32,6 +32,8 @@ set ::plan(narrow) [expr {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) 
 set ::plan(channel_open) 0.0
 set ::plan(channel_density) 50
 set ::plan(channel_densities) {}
+# Revision B holds them to 60%, since at 50% the placer raised its target
+# density to 0.83 and filled the west band to 0.79 (runs rc1 and rc5).
 set ::plan(narrow_channel_density) 60
 # Soft blockages at both mouths of a channel (first wrapper of the row above
 # it, reach in um on each side of the channel's end). The tag channel, the
@@ -69,6 +71,13 @@ set ::plan(narrow_channel_share) {u_tag_w01 2 u_data_w2_even 3}
 set ::plan(narrow_channel_densities) {u_data_w2_even 50}
 set ::plan(narrow_mouths) {u_tag_w01 40.0 u_data_w2_even 40.0}
 
+# Rows placed east of the field's west edge, by first wrapper (um). The
+# west band is full at the tag level in revision B (run rd6), and the
+# space east of the tags has tracks to spare, so the tag rows move east
+# and the band is 432 um wide beside them.
+set ::plan(row_offsets) {}
+set ::plan(narrow_row_offsets) {u_tag_w01 48.0 u_tag_w23 48.0}
+
 if {$::plan(narrow)} {
   set ::plan(west_band) $::plan(narrow_west_band)
   set ::plan(column_gap) $::plan(narrow_column_gap)
@@ -76,11 +85,17 @@ if {$::plan(narrow)} {
   set ::plan(channel_densities) $::plan(narrow_channel_densities)
   set ::plan(channel_share) $::plan(narrow_channel_share)
   set ::plan(mouths) $::plan(narrow_mouths)
+  set ::plan(row_offsets) $::plan(narrow_row_offsets)
   set ::plan(rows) [lmap row $::plan(rows) {
     set stem [lindex $row 3]
     if {[dict exists $::plan(narrow_channels) $stem]} { lset row 2 [dict get $::plan(narrow_channels) $stem] }
     set row
   }]
+}
+
+# West edge of a row (first wrapper) east of the field's west edge, in um
+proc plan_row_offset {stem} {
+  return [expr {[dict exists $::plan(row_offsets) $stem] ? [dict get $::plan(row_offsets) $stem] : 0}]
 }
 
 # Partial blockage of a channel (first wrapper of the row above it) in percent

@@ -95,7 +95,7 @@ set macro_boxes {}
 set row_index 0
 foreach row $::plan(rows) {
   lassign $row master orient space
-  set x $field_x
+  set x [expr {$field_x + [plan_row_offset [lindex $row 3]]}]
   set row_top {}
   foreach stem [lrange $row 3 end] {
     if {[catch {plan_find_macro $block $master $stem} inst]} {
