@@ -797,9 +797,10 @@ beside the tag rows. Between channel 1, the tag level and channel 2 only
 the bands cross the data rows. Revision A uses its east band for that: on
 the guides of its first global route, 455 to 486 nets cross each data row
 there, 156 to 214 of which reach beyond the band, against 926 to 1,143 in
-the west band and 33 to 68 in the gap (run rc2). Most of them belong to
-the odd words, whose capture, way selection and write data lie at the
-channels' east ends.
+the west band and 33 to 68 in the gap (run rc2). Among them are the
+write-data nets, each of which drives the pin registers of both channels 1
+and 2 (``u_data_array.din_q``), and gates that the placer put in one
+channel for loads in another (runs rc1 and rd3).
 
 A vertical strip gives about 3.4 tracks per micrometre on Metal2 and
 Metal4 after the route's adjustments. Revision B has 524 um for the bands
@@ -811,14 +812,21 @@ overflowed 1,336 times (run rc1, ``runs/revb.rst``). The split is
 therefore made where the nets cross:
 
 - The column gap is closed to the back-to-back width, 8 um. North of
-  channel 2 it leads nowhere, and with 40 um in every row the gaps beside
-  the tag rows and the bands overflowed instead (run rd2).
+  channel 2 it leads nowhere. With 40 um in every row, taken from both
+  bands, the gaps beside the tag rows and the bands overflowed instead
+  (run rd2).
 - The west band gives up 36 um, to 384 um. Its 1,320 tracks carried up to
-  1,200 nets, at the tag rows (run rd1), and it held its cells at 0.73 at
+  1,200 nets at the tag rows (run rd1), and it held its cells at 0.73 at
   placement.
 - The east band keeps the rest, 132 um. It carried 443 to 446 nets across
   data ways 1 and 2, about 97% of its tracks, and overflowed twice (run
   rd1).
+- The tag rows start 48 um east of the field's west edge, so that the west
+  band is 432 um wide beside them. There it carries most, and the space
+  east of the tags, which reaches no channel but the tag channel, has
+  tracks to spare. With the tag rows at the field's edge, 128 overflows
+  lay over the tag rows and 14 in the west band, and 7 and none with them
+  moved east (runs rd6 and rd7).
 
 Channel 2 then becomes the limit. It joins the other channels through
 both bands, so the nets between channels 1 and 2 and between 2 and 3 run
@@ -836,6 +844,9 @@ side (787 of 1,005). Channels 1 and 3 carried at most 258 and 247 of about
    * - west band, column gap, east band (um)
      - 420.00, 40.00, 197.92
      - 384.00, 8.00, 132.00
+   * - tag rows, east of the field's west edge (um)
+     - 0
+     - 48.00
    * - channel 1, tag channel, channel 2, channel 3 (um)
      - 75.00, 66.29, 78.77, 75.00
      - 69.00, 68.22, 94.84, 63.00
@@ -856,12 +867,12 @@ macro row from x = 394 um eastward, so the north pins, which end at
 x = 272 um, still lie over the west band.
 
 With these figures revision B placed at +0.01 ns, and its first global
-route after the tree overflowed 384 times, 53 of them in the channels
-(run rd6), against 1,336 and 97 with revision A's floorplan cut at the
-east (run rc1) and none in revision A. The rest lies over the tag rows and
-over data way 2 below the space east of the tags, where both bands are
-full. Revision B does not yet meet the target of no overflow in the
-channels (``runs/revb.rst``).
+route after the tree overflowed 340 times, 67 of them in the channels (48
+in channel 2, run rd7), against 1,336 and 97 with revision A's floorplan
+cut at the east (run rc1) and none in revision A. Nearly all the rest lies
+in data ways 2 and 3 beside channel 2, whose wires still outnumber its
+tracks at the west mouth. Revision B does not yet meet the target of no
+overflow in the channels (``runs/revb.rst``).
 
 Revision B is built by ``make signoff-revb`` and judged by its own
 configuration, ``signoff/lsu_revb.toml``, with the same limits, the settings

@@ -294,11 +294,11 @@ tags, already in run rc1 on the committed flow, although the Clock plan
 places every ``pclk`` register in the east band. That text has not been
 changed, and the ``pclk`` tree of revision B has not been judged.
 
-Runs rd1 to rd6: a floorplan of its own for revision B
+Runs rd1 to rd8: a floorplan of its own for revision B
 ------------------------------------------------------
 
 Runs rc1 to rc7 kept the floorplan of revision A and only cut its east
-band. Runs rd1 to rd6 give revision B bands and channels of its own
+band. Runs rd1 to rd8 give revision B bands and channels of its own
 (``doc/plan.rst``, Floorplan, Revision B). Every run is the frozen netlist
 on six threads, stopped after the first global route after the tree::
 
@@ -382,9 +382,24 @@ the tag rows (128, most of them east of x = 786 um, around the end of the
 column gap) and over the odd half of data way 2 (89), under the space east
 of the tags, where nets between that space and channel 2 find the east
 band full. After 30 rounds the tag rows' overflow had been in their west
-half, next to the west band. All 117
-``pclk`` registers lie in the east band (run rc1: 13 in the space east of
-the tags).
+half, next to the west band. All 117 ``pclk`` registers lie in the east
+band (run rc1: 13 in the space east of the tags).
+
+Run rd7 (commit 2536388): rd6 with the tag rows 48 um east of the field's
+west edge, so that the west band is 432 um wide beside them, and the
+space east of the tags, which had tracks to spare, 368 um. It placed at +0.01 ns
+(TNS 0). The route reached 764, 270 and 218 overflows after 10, 20 and 30
+rounds and ended at 340, with a demand of 566,546 and 5.07 m of wire::
+
+   Metal4          244772         89443           36.54%             0 /  1 / 242
+   Total          1202185        566546           47.13%             3 /  3 / 340
+
+By region: 48 in channel 2, 19 in the tag channel, 3 in the east band,
+none in the west band, 7 over the tag rows and 260 over the data rows,
+nearly all in data ways 2 and 3 beside channel 2. Channel 2 carried 394
+nets at its west end and 301 to 342 elsewhere against about 369 tracks,
+and the tag channel 259 of about 265, while channels 1 and 3 carried at
+most 225 and 212 of about 268 and 245.
 
 .. list-table:: First global route after the tree, revision B
    :header-rows: 1
@@ -443,7 +458,13 @@ the tags).
      - 384
      - 53
      - 287
-
+   * - rd7
+     - rd6 with the tag rows 48 um east
+     - +0.01 / 0.00
+     - 340
+     - 67
+     - 267
+@RD8ROW@
 Channel counts are channels 1, 2, 3 and the tag channel, by the middle of
 each congested cell of ``congestion.rpt``. The target, no overflow in the
 channels as revision A has, is not met.
@@ -451,7 +472,7 @@ channels as revision A has, is not met.
 Revision A stays as it was. Runs rd0a to rd0g built revision A's
 floorplan (``make -f flow/flow.mk flow-floorplan``, six threads on one
 core): rd0a from the scripts of commit af50130, the others from the
-scripts after each change above. Every ``2_floorplan.odb`` has the sha1
+scripts after each change above, up to rd0h from those of run rd7. Every ``2_floorplan.odb`` has the sha1
 a775e2c0fe4183adcfc780a145de5ee6a3a9ecd7.
 
 The floorplan check holds revision B to its own bands, channels, channel

@@ -121,3 +121,5 @@ rd3,as rd1 with channels 1 and 3 at 71 um and channel 2 at 86.53 um and soft blo
 rd4,as rd3 with a 40 um column gap in the rows south of channel 2,global route after the tree (stopped after 20 rounds at 1718),25898,-0.10,-0.65,,,,,54.0,revb.rst
 rd5,tag rows at the north edge with column gap 40 um and east band 100 um,clock tree (stopped by DPL-0036),25898,-1.68,-91.47,,,,,54.0,revb.rst
 rd6,as rd1 with channel 2 at 94.84 um held to 50% and channels 1 and 3 at 69 and 63 um (commit 340b345),first global route after the tree (no repair after it),25898,0.01,0.00,,384,,,54.0,revb.rst
+rd0h,as rd0a from the scripts of run rd7,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd7,as rd6 with the tag rows 48 um east of the field's west edge (commit 2536388),first global route after the tree (no repair after it),25898,0.01,0.00,,340,,,54.0,revb.rst
