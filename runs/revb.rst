@@ -294,11 +294,11 @@ tags, already in run rc1 on the committed flow, although the Clock plan
 places every ``pclk`` register in the east band. That text has not been
 changed, and the ``pclk`` tree of revision B has not been judged.
 
-Runs rd1 to rd8: a floorplan of its own for revision B
+Runs rd1 to rd7: a floorplan of its own for revision B
 ------------------------------------------------------
 
 Runs rc1 to rc7 kept the floorplan of revision A and only cut its east
-band. Runs rd1 to rd8 give revision B bands and channels of its own
+band. Runs rd1 to rd7 give revision B bands and channels of its own
 (``doc/plan.rst``, Floorplan, Revision B). Every run is the frozen netlist
 on six threads, stopped after the first global route after the tree::
 
@@ -464,7 +464,6 @@ most 225 and 212 of about 268 and 245.
      - 340
      - 67
      - 267
-@RD8ROW@
 Channel counts are channels 1, 2, 3 and the tag channel, by the middle of
 each congested cell of ``congestion.rpt``. The target, no overflow in the
 channels as revision A has, is not met.
