@@ -14,7 +14,7 @@ run = "revb"
 workload = "test=workload"
 sources.VDD = [
   ["TopMetal1", 1724.68, 204.71], ["TopMetal1", 1724.68, 591.78], ["TopMetal1", 1724.68, 978.84],
-  ["TopMetal1", 1649.08, 204.64], ["TopMetal1", 1649.08, 591.57], ["TopMetal1", 1649.08, 978.50],
+  ["TopMetal1", 1649.08, 204.71], ["TopMetal1", 1649.08, 591.78], ["TopMetal1", 1649.08, 978.84],
   ["TopMetal1", 1573.48, 204.64], ["TopMetal1", 1573.48, 591.57], ["TopMetal1", 1573.48, 978.50],
   ["TopMetal1", 1497.88, 204.64], ["TopMetal1", 1497.88, 591.57], ["TopMetal1", 1497.88, 978.50],
   ["TopMetal1", 1422.28, 204.64], ["TopMetal1", 1422.28, 591.57], ["TopMetal1", 1422.28, 978.50],
@@ -22,7 +22,7 @@ sources.VDD = [
   ["TopMetal1", 1271.08, 204.64], ["TopMetal1", 1271.08, 591.57], ["TopMetal1", 1271.08, 978.50],
   ["TopMetal1", 1195.48, 204.64], ["TopMetal1", 1195.48, 591.57], ["TopMetal1", 1195.48, 978.50],
   ["TopMetal1", 1119.88, 204.64], ["TopMetal1", 1119.88, 591.57], ["TopMetal1", 1119.88, 978.50],
-  ["TopMetal1", 1044.28, 204.71], ["TopMetal1", 1044.28, 591.78], ["TopMetal1", 1044.28, 978.84],
+  ["TopMetal1", 1044.28, 204.64], ["TopMetal1", 1044.28, 591.57], ["TopMetal1", 1044.28, 978.50],
   ["TopMetal1", 968.68, 204.64], ["TopMetal1", 968.68, 591.57], ["TopMetal1", 968.68, 978.50],
   ["TopMetal1", 893.08, 204.64], ["TopMetal1", 893.08, 591.57], ["TopMetal1", 893.08, 978.50],
   ["TopMetal1", 817.48, 204.64], ["TopMetal1", 817.48, 591.57], ["TopMetal1", 817.48, 978.50],
@@ -39,7 +39,7 @@ sources.VDD = [
 ]
 sources.VSS = [
   ["TopMetal1", 1686.88, 204.30], ["TopMetal1", 1686.88, 591.37], ["TopMetal1", 1686.88, 978.43],
-  ["TopMetal1", 1611.28, 204.64], ["TopMetal1", 1611.28, 591.57], ["TopMetal1", 1611.28, 978.50],
+  ["TopMetal1", 1611.28, 204.30], ["TopMetal1", 1611.28, 591.37], ["TopMetal1", 1611.28, 978.43],
   ["TopMetal1", 1535.68, 204.64], ["TopMetal1", 1535.68, 591.57], ["TopMetal1", 1535.68, 978.50],
   ["TopMetal1", 1460.08, 204.64], ["TopMetal1", 1460.08, 591.57], ["TopMetal1", 1460.08, 978.50],
   ["TopMetal1", 1384.48, 204.64], ["TopMetal1", 1384.48, 591.57], ["TopMetal1", 1384.48, 978.50],
@@ -55,7 +55,7 @@ sources.VSS = [
   ["TopMetal1", 628.48, 204.64], ["TopMetal1", 628.48, 591.57], ["TopMetal1", 628.48, 978.50],
   ["TopMetal1", 552.88, 204.64], ["TopMetal1", 552.88, 591.57], ["TopMetal1", 552.88, 978.50],
   ["TopMetal1", 477.28, 204.64], ["TopMetal1", 477.28, 591.57], ["TopMetal1", 477.28, 978.50],
-  ["TopMetal1", 401.68, 204.30], ["TopMetal1", 401.68, 591.37], ["TopMetal1", 401.68, 978.43],
+  ["TopMetal1", 401.68, 204.64], ["TopMetal1", 401.68, 591.57], ["TopMetal1", 401.68, 978.50],
   ["TopMetal1", 326.08, 204.30], ["TopMetal1", 326.08, 591.37], ["TopMetal1", 326.08, 978.43],
   ["TopMetal1", 250.48, 204.30], ["TopMetal1", 250.48, 591.37], ["TopMetal1", 250.48, 978.43],
   ["TopMetal1", 174.88, 204.30], ["TopMetal1", 174.88, 591.37], ["TopMetal1", 174.88, 978.43],
