@@ -294,11 +294,11 @@ tags, already in run rc1 on the committed flow, although the Clock plan
 places every ``pclk`` register in the east band. That text has not been
 changed, and the ``pclk`` tree of revision B has not been judged.
 
-Runs rd1 to rd7: a floorplan of its own for revision B
+Runs rd1 to rd8: a floorplan of its own for revision B
 ------------------------------------------------------
 
 Runs rc1 to rc7 kept the floorplan of revision A and only cut its east
-band. Runs rd1 to rd7 give revision B bands and channels of its own
+band. Runs rd1 to rd8 give revision B bands and channels of its own
 (``doc/plan.rst``, Floorplan, Revision B). Every run is the frozen netlist
 on six threads, stopped after the first global route after the tree::
 
@@ -401,6 +401,14 @@ nets at its west end and 301 to 342 elsewhere against about 369 tracks,
 and the tag channel 259 of about 265, while channels 1 and 3 carried at
 most 225 and 212 of about 268 and 245.
 
+Run rd8 (not committed): rd7 with channels 1 and 3 at 63 and 59 um, the
+tag channel at 72.22 um and channel 2 at 100.84 um, so that each channel
+kept about the share of its tracks that run rd7 used. It placed at
+-0.20 ns (TNS -2.03 ns), and its route was at 1,235, 659 and 502
+overflows after 10, 20 and 30 rounds, against 764, 270 and 218 for run
+rd7, most of them again beside channel 2 and a few now in channel 3. It
+was stopped there, and the flow keeps the channels of run rd7.
+
 .. list-table:: First global route after the tree, revision B
    :header-rows: 1
 
@@ -464,6 +472,12 @@ most 225 and 212 of about 268 and 245.
      - 340
      - 67
      - 267
+   * - rd8
+     - rd7 with channel 2 at 100.84 um
+     - -0.20 / -2.03
+     - 502 after 30 rounds, stopped
+     -
+     -
 
 Channel counts are channels 1, 2, 3 and the tag channel, by the middle of
 each congested cell of ``congestion.rpt``. The target, no overflow in the
