@@ -833,7 +833,7 @@ both bands, so the nets between channels 1 and 2 and between 2 and 3 run
 along it to a band. In run rd1 it carried 304 to 306 nets at its ends
 against about 306 tracks, and its overflow spilled over the rows on either
 side (787 of 1,005). Channels 1 and 3 carried at most 258 and 247 of about
-291. In revision B the channels are therefore:
+291. The figures of revision B are therefore:
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +859,8 @@ side (787 of 1,005). Channels 1 and 3 carried at most 258 and 247 of about
 
 Channels 1 and 3 keep about 6% of their tracks over the most that they
 carried in run rd3. The spare height goes two parts to the tag channel
-and three to channel 2. The channels are held to 60% because at 50% the
+and three to channel 2. Taking another 6 and 4 um from channels 1 and 3
+made the route worse, not better (run rd8), so they give no more. The channels are held to 60% because at 50% the
 placer raised its target density to 0.83 and filled the west band to 0.79
 (runs rc1 and rc5). Channel 2 is held to 50%, so that its added height
 brings tracks rather than cells. The north edge is blocked by the top
