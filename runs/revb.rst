@@ -489,16 +489,29 @@ core): rd0a from the scripts of commit af50130, the others from the
 scripts after each change above, up to rd0h from those of run rd7. Every
 ``2_floorplan.odb`` has the sha1 a775e2c0fe4183adcfc780a145de5ee6a3a9ecd7.
 
-The floorplan check holds revision B to its own bands, channels, channel
-densities and mouths, and to the set width. It passes on run rd6 and on
-run rc2 (revision A), and fails on run rc1 (revision B with revision A's
-floorplan) on the macro positions, the east band and the channels'
-blockages. ``make -f flow/flow.mk flow-cases`` passed for both
-revisions, each bad input failing as it must (``FLOW_RUN=rd6
-CORE_WIDTH=1716.96`` and ``FLOW_RUN=rc2``).
+The floorplan check holds revision B to its own bands, tag-row offset,
+channels, channel densities and mouths, and to the set width. It passes
+on runs rd6 and rd7 and on run rc2 (revision A), and fails on run rc1
+(revision B with revision A's floorplan) on the macro positions, the east
+band and the channels' blockages. ``make -f flow/flow.mk flow-cases``
+passed for both revisions, each bad input failing as it must
+(``FLOW_RUN=rd7 CORE_WIDTH=1716.96``, ``FLOW_RUN=rd6 CORE_WIDTH=1716.96``
+and ``FLOW_RUN=rc2``). The supply points of ``signoff/lsu_revb.toml``
+were printed again from run rd7's grid, and no drop analysis was run on
+them.
+
+What is left is channel 2, whose wires outnumber its tracks at its west
+mouth and which spills over data ways 2 and 3. More height from channels
+1 and 3 did not cure it (run rd8). The netlist side, which buffering may
+change in revision B, is not tried: the write-data nets that drive the pin
+registers of channels 1 and 2 from one driver could be split into one
+branch for each channel in the west band.
 
 Not run: the repair after the global route, any detailed route, sign-off
 of revision B and ``make signoff-revb``, a second placement of any
 setting, and the ``pclk`` tree of revision B. Each run is one placement,
-so differences of about 10% in the overflow are within placement noise.
-Revision B's own configuration (``signoff/lsu_revb.toml``) was not run.
+so differences of about 10% in the overflow are within placement noise
+(run rd8 placed 0.21 ns worse than run rd7 on a small change). Only a
+placement picture of run rd6 was made and looked at, and it is not kept
+here. The message of commit 3ad9404 names run rd1, but that commit
+already holds the channels of run rd3.
