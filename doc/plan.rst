@@ -852,7 +852,7 @@ side (787 of 1,005). Channels 1 and 3 carried at most 258 and 247 of about
      - 69.00, 68.22, 94.84, 63.00
    * - partial blockage in the channels and east of the tags
      - 50%
-     - 60%, channel 2 50%
+     - 60%, channel 2 40%
    * - soft blockages at both mouths
      - tag channel
      - tag channel, channel 2
@@ -862,18 +862,21 @@ carried in run rd3. The spare height goes two parts to the tag channel
 and three to channel 2. Taking another 6 and 4 um from channels 1 and 3
 made the route worse, not better (run rd8), so they give no more. The channels are held to 60% because at 50% the
 placer raised its target density to 0.83 and filled the west band to 0.79
-(runs rc1 and rc5). Channel 2 is held to 50%, so that its added height
-brings tracks rather than cells. The north edge is blocked by the top
+(runs rc1 and rc5). Channel 2 is held to 40%, so that its added height
+brings tracks rather than cells. At 50% it still overflowed 48 times and
+spilled 260 more over the rows beside it (run rd7). The north edge is blocked by the top
 macro row from x = 394 um eastward, so the north pins, which end at
 x = 272 um, still lie over the west band.
 
-With these figures revision B placed at +0.01 ns, and its first global
-route after the tree overflowed 340 times, 67 of them in the channels (48
-in channel 2, run rd7), against 1,336 and 97 with revision A's floorplan
-cut at the east (run rc1) and none in revision A. Nearly all the rest lies
-in data ways 2 and 3 beside channel 2, whose wires still outnumber its
-tracks at the west mouth. Revision B does not yet meet the target of no
-overflow in the channels (``runs/revb.rst``).
+With these figures revision B placed at +0.02 ns, and its first global
+route after the tree overflowed 180 times, 7 of them in the channels (6 in
+channel 2 and 1 in the tag channel, run rd9), against 1,336 and 97 with
+revision A's floorplan cut at the east (run rc1) and none in revision A.
+Of the rest, 162 lie over the rows, most of them over the tag rows and
+the odd half of data ways 1 and 2, where the nets between the space east
+of the tags and channels 1 and 2 wait for the east band, and 9 in the east
+band. Revision B does not yet meet the target of no overflow in the
+channels (``runs/revb.rst``).
 
 Revision B is built by ``make signoff-revb`` and judged by its own
 configuration, ``signoff/lsu_revb.toml``, with the same limits, the settings

@@ -64,11 +64,12 @@ set ::plan(channel_share) {u_tag_w01 3 u_data_w2_even 1}
 # Revision B channels. Channel 2 carries more east-west wires than in
 # revision A, and the rows beside it took its overflow, while channels 1 and
 # 3 kept spare tracks (runs rd1 and rd3). So channel 2 takes height from
-# them. It is held to 50% instead of 60%, so that the extra height brings
-# tracks but no more cells than 86.5 um at 60% (run rd3).
+# them. It is held to 40% instead of 60%, so that the extra height brings
+# tracks rather than cells. At 50% its wires still spilled over the rows
+# beside it (run rd7), at 40% far fewer (run rd9).
 set ::plan(narrow_channels) {u_data_w0_even 69 u_tcm_h0_even 63}
 set ::plan(narrow_channel_share) {u_tag_w01 2 u_data_w2_even 3}
-set ::plan(narrow_channel_densities) {u_data_w2_even 50}
+set ::plan(narrow_channel_densities) {u_data_w2_even 40}
 set ::plan(narrow_mouths) {u_tag_w01 40.0 u_data_w2_even 40.0}
 
 # Rows placed east of the field's west edge, by first wrapper (um). The

@@ -294,11 +294,11 @@ tags, already in run rc1 on the committed flow, although the Clock plan
 places every ``pclk`` register in the east band. That text has not been
 changed, and the ``pclk`` tree of revision B has not been judged.
 
-Runs rd1 to rd8: a floorplan of its own for revision B
+Runs rd1 to rd9: a floorplan of its own for revision B
 ------------------------------------------------------
 
 Runs rc1 to rc7 kept the floorplan of revision A and only cut its east
-band. Runs rd1 to rd8 give revision B bands and channels of its own
+band. Runs rd1 to rd9 give revision B bands and channels of its own
 (``doc/plan.rst``, Floorplan, Revision B). Every run is the frozen netlist
 on six threads, stopped after the first global route after the tree::
 
@@ -409,6 +409,23 @@ overflows after 10, 20 and 30 rounds, against 764, 270 and 218 for run
 rd7, most of them again beside channel 2 and a few now in channel 3. It
 was stopped there, and the flow keeps the channels of run rd7.
 
+Run rd9: rd7 with channel 2 held to 40% instead of 50%. It placed at
++0.02 ns (TNS 0). The route reached 849, 153 and 115 overflows after 10,
+20 and 30 rounds and ended at 180, with a demand of 567,677 and 5.08 m of
+wire::
+
+   Metal4          244772         89233           36.46%             0 /  1 / 155
+   Total          1202185        567677           47.22%             2 /  3 / 180
+
+By region: 6 in channel 2, 1 in the tag channel, 9 in the east band, 2 in
+the back-to-back gaps, none in the west band, and 162 over the rows: 56
+over the tag rows, 29 over data way 1 and 33 over data way 2 in the odd
+column, 32 over data ways 2 and 3 in the even column and 12 over data way
+3 in the odd column. All 117
+``pclk`` registers lie in the east band. The floorplan check passes on it
+and fails on run rd7 with these settings (channel 2 without its 40%
+blockage).
+
 .. list-table:: First global route after the tree, revision B
    :header-rows: 1
 
@@ -478,6 +495,12 @@ was stopped there, and the flow keeps the channels of run rd7.
      - 502 after 30 rounds, stopped
      -
      -
+   * - rd9
+     - rd7 with channel 2 held to 40%
+     - +0.02 / 0.00
+     - 180
+     - 7
+     - 162
 
 Channel counts are channels 1, 2, 3 and the tag channel, by the middle of
 each congested cell of ``congestion.rpt``. The target, no overflow in the
@@ -493,21 +516,25 @@ a775e2c0fe4183adcfc780a145de5ee6a3a9ecd7.
 
 The floorplan check holds revision B to its own bands, tag-row offset,
 channels, channel densities and mouths, and to the set width. It passes
-on runs rd6 and rd7 and on run rc2 (revision A), and fails on run rc1
+on runs rd6, rd7 and rd9 (each with its own settings) and on run rc2
+(revision A), and fails on run rc1
 (revision B with revision A's floorplan) on the macro positions, the east
 band and the channels' blockages. ``make -f flow/flow.mk flow-cases``
 passed for both revisions, each bad input failing as it must
-(``FLOW_RUN=rd7 CORE_WIDTH=1716.96``, ``FLOW_RUN=rd6 CORE_WIDTH=1716.96``
-and ``FLOW_RUN=rc2``). The supply points of ``signoff/lsu_revb.toml``
+(``FLOW_RUN=rd9 CORE_WIDTH=1716.96``, likewise rd7 and rd6, and
+``FLOW_RUN=rc2``). The supply points of ``signoff/lsu_revb.toml``
 were printed again from run rd7's grid, and no drop analysis was run on
 them.
 
-What is left is channel 2, whose wires outnumber its tracks at its west
-mouth and which spills over data ways 2 and 3. More height from channels
-1 and 3 did not cure it (run rd8). The netlist side, which buffering may
-change in revision B, is not tried: the write-data nets that drive the pin
-registers of channels 1 and 2 from one driver could be split into one
-branch for each channel in the west band.
+What is left are 7 overflows in the channels and 162 over the rows, most
+of them where nets between the space east of the tags and channels 1 and 2
+cross the odd column to reach the east band (run rd9). More height from
+channels 1 and 3 made the route worse (run rd8). The netlist side, which
+buffering may change in revision B, is not tried: the write-data nets
+that drive the pin registers of channels 1 and 2 from one driver could be
+split into one branch for each channel in the west band. Run rd9 is the
+first of its setting, and its gain over run rd7 has not been repeated on
+another placement.
 
 Not run: the repair after the global route, any detailed route, sign-off
 of revision B and ``make signoff-revb``, a second placement of any

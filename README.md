@@ -40,7 +40,7 @@ delay cell at the root of a long net. Figures name the run that made them.
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, from the frozen 562,263 um2, 47.0% (run main3) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um; placed at +0.01 ns, first global route after the tree 340 overflows, 67 in the channels (run rd7), against 1,336 and 97 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: overflow in the channels, not routed or signed off (`runs/revb.rst`) |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.02 ns, first global route after the tree 180 overflows, 7 in the channels (run rd9), against 1,336 and 97 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 7 overflows in the channels, not routed or signed off (`runs/revb.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main8) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main8) | met |
 | clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.928 ns slow (125 of 4,900 port registers), 0.740 ns typical, 0.616 ns fast, pclk 0.029 ns, slew 100 ps (run main8) | open on clk port skew |
@@ -107,11 +107,11 @@ sign-off.
   `make signoff-revb`) and its own floorplan (`doc/plan.rst`, Floorplan,
   Revision B): the column gap, which the tag rows cover, is closed to
   8 um, the west band gives up 36 um, the east band keeps 132 um, the tag
-  rows move 48 um east, and channel 2 takes height from channels 1 and 3.
-  Its first global route after the tree overflows 340 times, 67 of them
-  in the channels, nearly all the rest beside channel 2 (run rd7), and it
+  rows move 48 um east, and channel 2 takes height from channels 1 and 3
+  and is held to 40%. Its first global route after the tree overflows 180
+  times, 7 of them in the channels and 162 over the rows (run rd9), and it
   has not been routed or signed off. All 117 `pclk` registers lie in its
-  east band (run rd6).
+  east band.
 - The SRAM clock lead is set from placement parasitics and came out at
   0.82 ns on the routed layout of run main8 (0.86 ns in run main3), under
   the 1.1 ns of the Clock plan. The clk port skew (0.928 ns) is not
