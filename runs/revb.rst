@@ -506,12 +506,13 @@ Channel counts are channels 1, 2, 3 and the tag channel, by the middle of
 each congested cell of ``congestion.rpt``. The target, no overflow in the
 channels as revision A has, is not met.
 
-Revision A stays as it was. Runs rd0a to rd0i built revision A's
+Revision A stays as it was. Runs rd0a to rd0j built revision A's
 floorplan (``make -f flow/flow.mk flow-floorplan``, six threads on one
 core): rd0a from the scripts of commit af50130, the others from the
 scripts after each change above, up to rd0h from those of run rd7 and
 rd0i from those of commit 3bb0218 (with run rd9's channel 2 density, a
-revision B value, changed while it ran). Every ``2_floorplan.odb`` has the sha1
+revision B value, changed while it ran) and rd0j from those of commit
+2cd694c. Every ``2_floorplan.odb`` has the sha1
 a775e2c0fe4183adcfc780a145de5ee6a3a9ecd7.
 
 The floorplan check holds revision B to its own bands, tag-row offset,

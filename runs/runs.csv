@@ -126,3 +126,4 @@ rd7,as rd6 with the tag rows 48 um east of the field's west edge (commit 2536388
 rd8,as rd7 with channels 1 and 3 at 63 and 59 um and the tag channel at 72.22 um and channel 2 at 100.84 um,global route after the tree (stopped after 30 rounds at 502),25898,-0.20,-2.03,,,,,54.0,revb.rst
 rd0i,as rd0a from the scripts of commit 3bb0218 (a revision B value changed while it ran),floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
 rd9,as rd7 with channel 2 held to 40%,first global route after the tree (no repair after it),25898,0.02,0.00,,180,,,54.0,revb.rst
+rd0j,as rd0a from the scripts of commit 2cd694c,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
