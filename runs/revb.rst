@@ -293,3 +293,255 @@ In revision B about 170 APB flops on ``pclk`` lie in the space east of the
 tags, already in run rc1 on the committed flow, although the Clock plan
 places every ``pclk`` register in the east band. That text has not been
 changed, and the ``pclk`` tree of revision B has not been judged.
+
+Runs rd1 to rd9: a floorplan of its own for revision B
+------------------------------------------------------
+
+Runs rc1 to rc7 kept the floorplan of revision A and only cut its east
+band. Runs rd1 to rd9 give revision B bands and channels of its own
+(``doc/plan.rst``, Floorplan, Revision B). Every run is the frozen netlist
+on six threads, stopped after the first global route after the tree::
+
+   make -f flow/flow.mk flow-grt FLOW_RUN=rdN CORE_WIDTH=1716.96 FLOW_CPUS=8-13 NUM_CORES=6 SKIP_INCREMENTAL_REPAIR=1
+
+Runs rc1 and rc2 were made on three threads, so the rd runs are compared
+with them by region, not cell for cell.
+
+Where the nets cross. The tag rows are 784.48 um wide and start at the
+field's west edge, so they cover the column gap, which starts 596.48 um
+into the field. North of channel 2 the gap ends in the 8 um gaps beside
+the tag rows. Counted on the Metal2 and Metal4 guides of run rc2
+(revision A), 455 to 486 nets cross each row between channels 1 and 2 in
+the east band, and 156 to 214 of them reach beyond it. The gap carries 33
+to 68, most of them between channels 2 and 3. In run rc1 the gap carried
+88 nets across data way 1 and 34 over the tag rows, where it leads
+nowhere.
+
+Run rd1: west band 384 um, column gap 8 um, east band 132 um, channels as
+in revision A. These bands are those of commit 3ad9404, which already
+holds the channels of run rd3 as well. The placer started from its target
+of 0.70 without the ``GPL-0302`` warning of run rc1 and ended at 0.80
+(run rc1: 0.85). At placement the west band held 324,531 um2 (0.728) and
+the east band 105,168 um2 (0.687). The route overflowed 1,005 times::
+
+   Metal4          244778         92743           37.89%             1 /  2 / 771
+   Total          1203061        591881           49.20%             6 /  5 / 1005
+
+The bands were full but nearly clean (west band 8, east band 2). The east
+band carried 443 and 446 nets across data ways 1 and 2, about 97% of its
+tracks, and the west band up to 1,200 of its 1,320 at the tag rows. Of
+the 787 overflows over the rows nearly all lie in the first 60 um of data
+ways 2 and 3 next to channel 2, falling off with the distance from it, and
+none in TCM half 0. They are wires of channel 2 that found no Metal3 or
+Metal5 track in it and took Metal5 over the rows, where every step north
+or south overflows. Channel 2 carried 304 to 306 nets at its ends against
+about 306 tracks, while channels 1 and 3 carried at most 258 and 247 of
+about 291.
+
+Run rd2: the gap at 40 um in every row, west band 360 um, east band
+124 um. Channel 2 overflowed 41 times instead of 161, because the nets
+between channels 2 and 3 crossed in the middle, but 20 overflows moved
+to the gaps beside the tag rows, where the gap ends, 66 to the narrower
+west band and 33 to the east band: 820 in all.
+
+Run rd3 (commit 3ad9404): the bands of rd1, channels 1 and 3 at 71 um, the
+spare height split evenly between channel 2 (86.53 um) and the tag
+channel (66.53 um), and soft blockages at both mouths of channel 2. It
+placed at +0.02 ns and overflowed 816 times. The added tracks of channel
+2 filled at once (360 nets at its west end against about 336 tracks), and
+the rows beside it still took more than 500 overflows.
+
+Run rd4 (commit e5dd6a6, before the last row was made flush): rd3 with a
+40 um gap in the rows south of channel 2 only, moved 32 um west so that
+the field keeps its east edge. It placed at -0.10 ns and was stopped after
+20 rounds of the route at 1,718 overflows (run rd3: 925 at that round),
+most of them over the tag rows and in the west band beside them.
+
+Run rd5 (not committed): the tag rows at the north edge, so that a 40 um
+gap runs through every data row and joins channels 1, 2 and 3 in the
+middle, with the east band at 100 um. The placer raised its target to
+0.86, the design placed at -1.68 ns (TNS -91.47 ns), worst on a TCM
+capture path into the response check bits, and the tree step stopped when
+the detailed placer could not place a store-buffer flop::
+
+   [ERROR DPL-0036] Detailed placement failed.
+
+Run rd6 (commit 340b345): the bands of rd1, channel 2 at 94.84 um and held
+to 50%, channels 1 and 3 at 69 and 63 um, the tag channel at 68.22 um. It
+placed at +0.01 ns (TNS 0), and the route came down faster than in any
+earlier run (1,165, 574 and 321 overflows after 10, 20 and 30 rounds)
+and ended at 384::
+
+   Metal4          244796         95413           38.98%             0 /  2 / 247
+   Total          1202390        606881           50.47%             3 /  4 / 384
+
+By region: 28 in channel 2, 25 in the tag channel, 16 in the east band,
+14 in the west band, 5 in the back-to-back gaps, 2 in the column gap, 7
+at the field's edges and 287 over the rows. Over the rows they lie over
+the tag rows (128, most of them east of x = 786 um, around the end of the
+column gap) and over the odd half of data way 2 (89), under the space east
+of the tags, where nets between that space and channel 2 find the east
+band full. After 30 rounds the tag rows' overflow had been in their west
+half, next to the west band. All 117 ``pclk`` registers lie in the east
+band (run rc1: 13 in the space east of the tags).
+
+Run rd7 (commit 2536388): rd6 with the tag rows 48 um east of the field's
+west edge, so that the west band is 432 um wide beside them, and the
+space east of the tags, which had tracks to spare, 368 um. It placed at +0.01 ns
+(TNS 0). The route reached 764, 270 and 218 overflows after 10, 20 and 30
+rounds and ended at 340, with a demand of 566,546 and 5.07 m of wire::
+
+   Metal4          244772         89443           36.54%             0 /  1 / 242
+   Total          1202185        566546           47.13%             3 /  3 / 340
+
+By region: 48 in channel 2, 19 in the tag channel, 3 in the east band,
+none in the west band, 7 over the tag rows and 260 over the data rows,
+nearly all in data ways 2 and 3 beside channel 2. Channel 2 carried 394
+nets at its west end and 301 to 342 elsewhere against about 369 tracks,
+and the tag channel 259 of about 265, while channels 1 and 3 carried at
+most 225 and 212 of about 268 and 245.
+
+Run rd8 (not committed): rd7 with channels 1 and 3 at 63 and 59 um, the
+tag channel at 72.22 um and channel 2 at 100.84 um, so that each channel
+kept about the share of its tracks that run rd7 used. It placed at
+-0.20 ns (TNS -2.03 ns), and its route was at 1,235, 659 and 502
+overflows after 10, 20 and 30 rounds, against 764, 270 and 218 for run
+rd7, most of them again beside channel 2 and a few now in channel 3. It
+was stopped there, and the flow keeps the channels of run rd7.
+
+Run rd9: rd7 with channel 2 held to 40% instead of 50%. It placed at
++0.02 ns (TNS 0). The route reached 849, 153 and 115 overflows after 10,
+20 and 30 rounds and ended at 180, with a demand of 567,677 and 5.08 m of
+wire::
+
+   Metal4          244772         89233           36.46%             0 /  1 / 155
+   Total          1202185        567677           47.22%             2 /  3 / 180
+
+By region: 6 in channel 2, 1 in the tag channel, 9 in the east band, 2 in
+the back-to-back gaps, none in the west band, and 162 over the rows: 56
+over the tag rows, 29 over data way 1 and 33 over data way 2 in the odd
+column, 32 over data ways 2 and 3 in the even column and 12 over data way
+3 in the odd column. All 117
+``pclk`` registers lie in the east band. The floorplan check passes on it
+and fails on run rd7 with these settings (channel 2 without its 40%
+blockage).
+
+.. list-table:: First global route after the tree, revision B
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - placed WNS / TNS (ns)
+     - overflow
+     - in the channels
+     - over the rows
+   * - rc2
+     - revision A (1850.88 um core)
+     - +0.01 / 0.00
+     - 0
+     - 0
+     - 0
+   * - rc1
+     - revision A's, east band cut to 64 um
+     - -0.01 / -0.01
+     - 1,336
+     - 97
+     - 1,074
+   * - rd1
+     - west band 384 um, gap 8 um, east band 132 um
+     - +0.01 / 0.00
+     - 1,005
+     - 186
+     - 787
+   * - rd2
+     - gap 40 um, west band 360 um, east band 124 um
+     - -0.01 / -0.01
+     - 820
+     - 69
+     - 622
+   * - rd3
+     - rd1 with channel 2 at 86.53 um
+     - +0.02 / 0.00
+     - 816
+     - 101
+     - 692
+   * - rd4
+     - rd3 with a 40 um gap south of channel 2
+     - -0.10 / -0.65
+     - 1,718 after 20 rounds, stopped
+     -
+     -
+   * - rd5
+     - tag rows at the north edge
+     - -1.68 / -91.47
+     - not routed (tree step stopped)
+     -
+     -
+   * - rd6
+     - rd1 with channel 2 at 94.84 um and 50%
+     - +0.01 / 0.00
+     - 384
+     - 53
+     - 287
+   * - rd7
+     - rd6 with the tag rows 48 um east
+     - +0.01 / 0.00
+     - 340
+     - 67
+     - 267
+   * - rd8
+     - rd7 with channel 2 at 100.84 um
+     - -0.20 / -2.03
+     - 502 after 30 rounds, stopped
+     -
+     -
+   * - rd9
+     - rd7 with channel 2 held to 40%
+     - +0.02 / 0.00
+     - 180
+     - 7
+     - 162
+
+Channel counts are channels 1, 2, 3 and the tag channel, by the middle of
+each congested cell of ``congestion.rpt``. The target, no overflow in the
+channels as revision A has, is not met.
+
+Revision A stays as it was. Runs rd0a to rd0j built revision A's
+floorplan (``make -f flow/flow.mk flow-floorplan``, six threads on one
+core): rd0a from the scripts of commit af50130, the others from the
+scripts after each change above, up to rd0h from those of run rd7 and
+rd0i from those of commit 3bb0218 (with run rd9's channel 2 density, a
+revision B value, changed while it ran) and rd0j from those of commit
+2cd694c. Every ``2_floorplan.odb`` has the sha1
+a775e2c0fe4183adcfc780a145de5ee6a3a9ecd7.
+
+The floorplan check holds revision B to its own bands, tag-row offset,
+channels, channel densities and mouths, and to the set width. It passes
+on runs rd6, rd7 and rd9 (each with its own settings) and on run rc2
+(revision A), and fails on run rc1
+(revision B with revision A's floorplan) on the macro positions, the east
+band and the channels' blockages. ``make -f flow/flow.mk flow-cases``
+passed for both revisions, each bad input failing as it must
+(``FLOW_RUN=rd9 CORE_WIDTH=1716.96``, likewise rd7 and rd6, and
+``FLOW_RUN=rc2``). The supply points of ``signoff/lsu_revb.toml``
+were printed again from run rd7's grid, and no drop analysis was run on
+them.
+
+What is left are 7 overflows in the channels and 162 over the rows, most
+of them where nets between the space east of the tags and channels 1 and 2
+cross the odd column to reach the east band (run rd9). More height from
+channels 1 and 3 made the route worse (run rd8). The netlist side, which
+buffering may change in revision B, is not tried: the write-data nets
+that drive the pin registers of channels 1 and 2 from one driver could be
+split into one branch for each channel in the west band. Run rd9 is the
+first of its setting, and its gain over run rd7 has not been repeated on
+another placement.
+
+Not run: the repair after the global route, any detailed route, sign-off
+of revision B and ``make signoff-revb``, a second placement of any
+setting, and the ``pclk`` tree of revision B. Each run is one placement,
+so differences of about 10% in the overflow are within placement noise
+(run rd8 placed 0.21 ns worse than run rd7 on a small change). Only a
+placement picture of run rd6 was made and looked at, and it is not kept
+here. The message of commit 3ad9404 names run rd1, but that commit
+already holds the channels of run rd3.

@@ -118,3 +118,24 @@ ct6,as ct3 with an unbalance ratio of 0.6,clock tree only (no repair),25898,,,,,
 ct7,as ct3 with clock gates clustered 8 to a buffer within 100 um,clock tree only (no repair),25898,,,,,,,47.0,clock_tree.rst
 ck1,placement of main9 (flow of commit 1d262b1: tree settings of ct7; restitch; hold at load pins),clock tree stage,25898,-1.56,-38.94,0.050,,,,47.0,clock_tree.rst
 ck2,as ck1 with the SRAM branch held to a lead of 1.07 ns (flow of commit 50e06f2),clock tree stage,25898,-1.56,-38.94,0.050,,,,47.0,clock_tree.rst
+rd0a,floorplan of revision A from the scripts of commit af50130 (sha1 a775e2c0 of 2_floorplan.odb),floorplan,,,,,,,,47.0,revb.rst
+rd0b,as rd0a from the scripts of run rd1,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0c,as rd0a from the scripts of commit 3ad9404,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0d,as rd0a from the scripts of run rd4,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0e,as rd0a from the scripts of commit e5dd6a6,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0f,as rd0a from the scripts of run rd5,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd0g,as rd0a from the scripts of commit 340b345,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd1,lsu STORE_ENTRIES=12 (frozen RTL) at CORE_WIDTH=1716.96 with west band 384 um and column gap 8 um and east band 132 um (six threads),first global route after the tree (no repair after it),25898,0.01,0.00,,1005,,,54.0,revb.rst
+rd2,as rd1 with column gap 40 um and west band 360 um and east band 124 um,first global route after the tree (no repair after it),25898,-0.01,-0.01,,820,,,54.0,revb.rst
+rd3,as rd1 with channels 1 and 3 at 71 um and channel 2 at 86.53 um and soft blockages at the mouths of channel 2 (commit 3ad9404),first global route after the tree (no repair after it),25898,0.02,0.00,,816,,,54.0,revb.rst
+rd4,as rd3 with a 40 um column gap in the rows south of channel 2,global route after the tree (stopped after 20 rounds at 1718),25898,-0.10,-0.65,,,,,54.0,revb.rst
+rd5,tag rows at the north edge with column gap 40 um and east band 100 um,clock tree (stopped by DPL-0036),25898,-1.68,-91.47,,,,,54.0,revb.rst
+rd6,as rd1 with channel 2 at 94.84 um held to 50% and channels 1 and 3 at 69 and 63 um (commit 340b345),first global route after the tree (no repair after it),25898,0.01,0.00,,384,,,54.0,revb.rst
+rd0h,as rd0a from the scripts of run rd7,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd7,as rd6 with the tag rows 48 um east of the field's west edge (commit 2536388),first global route after the tree (no repair after it),25898,0.01,0.00,,340,,,54.0,revb.rst
+rd8,as rd7 with channels 1 and 3 at 63 and 59 um and the tag channel at 72.22 um and channel 2 at 100.84 um,global route after the tree (stopped after 30 rounds at 502),25898,-0.20,-2.03,,,,,54.0,revb.rst
+rd0i,as rd0a from the scripts of commit 3bb0218 (a revision B value changed while it ran),floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+rd9,as rd7 with channel 2 held to 40%,first global route after the tree (no repair after it),25898,0.02,0.00,,180,,,54.0,revb.rst
+rd0j,as rd0a from the scripts of commit 2cd694c,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
+main10,as main9 with the tree of ck2 and the flow of commits 1d262b1 to 63eb7b8 from the global route on,detailed route (three of sixteen rounds when recorded),25898,-0.42,,-0.139,0,69961,,47.0,main10.rst
+e8,route of main8 with one antenna round after it (flow of commit 1d262b1),antenna repair and detailed route after the route,25720,,,,,6,,47.0,main10.rst

@@ -75,17 +75,18 @@ set height [microns $block [$core dy]]
 set width [microns $block [$core dx]]
 set ratio [expr {$width / $height}]
 lassign $::plan(ratio_range) low high
+set tolerance 0.01
 # Revision B sets the width, and only the height rule then applies
 if {$core_width eq ""} {
   check outline [expr {$height >= $::plan(min_core_height) && $ratio >= $low && $ratio <= $high}] \
     [format "core %.2f x %.2f um, ratio %.3f" $width $height $ratio]
 } else {
-  check outline [expr {$height >= $::plan(min_core_height)}] \
-    [format "core %.2f x %.2f um at the set width, ratio %.3f" $width $height $ratio]
+  set set_width [plan_snap $core_width [lindex $::plan(site) 0]]
+  check outline [expr {$height >= $::plan(min_core_height) && abs($width - $set_width) <= $tolerance}] \
+    [format "core %.2f x %.2f um, set width %.2f um, ratio %.3f" $width $height $set_width $ratio]
 }
 
 # macro rows, orientation and spacing
-set tolerance 0.01
 set field_x [expr {$core_llx + [plan_snap $::plan(west_band) [lindex $::plan(site) 0]]}]
 set previous_bottom $core_ury
 set previous_space {}
@@ -94,7 +95,7 @@ set macro_boxes {}
 set row_index 0
 foreach row $::plan(rows) {
   lassign $row master orient space
-  set x $field_x
+  set x [expr {$field_x + [plan_row_offset [lindex $row 3]]}]
   set row_top {}
   foreach stem [lrange $row 3 end] {
     if {[catch {plan_find_macro $block $master $stem} inst]} {
@@ -131,7 +132,11 @@ check macros [expr {abs($previous_bottom - $core_lly) <= $tolerance}] \
   [format "last row flush with the south edge (%.2f um)" [expr {$previous_bottom - $core_lly}]]
 set field_east [tcl::mathfunc::max {*}[lmap box $macro_boxes { $box xMax }]]
 set east_band [microns $block [expr {[$core xMax] - $field_east}]]
-check macros [expr {$east_band >= $::plan(min_east_band)}] [format "east band %.2f um" $east_band]
+set data_width [microns $block [[[ord::get_db] findMaster [lindex $::plan(rows) 0 0]] getWidth]]
+set planned_east [expr {$width - ($field_x - $core_llx) - 2 * $data_width - $::plan(column_gap)}]
+check macros [expr {abs($east_band - $planned_east) <= $tolerance && $east_band >= $::plan(min_east_band)}] \
+  [format "west band %.2f um, column gap %.2f um, east band %.2f um, planned %.2f um and at least %.0f um" \
+    [expr {$field_x - $core_llx}] $::plan(column_gap) $east_band $planned_east $::plan(min_east_band)]
 
 # keep-outs: no cell within a halo, no row under one
 set intruders 0
@@ -196,7 +201,7 @@ foreach row $::plan(rows) {
     }
   }
   if {$above ne ""} {
-    lassign $above above_space above_west above_east above_low
+    lassign $above above_space above_west above_east above_low above_stem
     set left [expr {max($west, $above_west)}]
     set right [expr {min($east, $above_east)}]
     if {$above_space <= 8} {
@@ -205,13 +210,14 @@ foreach row $::plan(rows) {
       }
     } else {
       set open [expr {$left + round($::plan(channel_open) * ($right - $left))}]
-      set density [lsearch -all -inline -exact -real -index 4 $partial $::plan(channel_density)]
+      set percent [plan_channel_density $above_stem]
+      set density [lsearch -all -inline -exact -real -index 4 $partial $percent]
       if {![covered_by $density $open $high $right $above_low]} {
-        lappend missing [format "channel at y = %.2f um without a %s%% partial blockage" [microns $block $high] $::plan(channel_density)]
+        lappend missing [format "channel at y = %.2f um without a %s%% partial blockage" [microns $block $high] $percent]
       }
     }
   }
-  set above [list $space $west $east $low]
+  set above [list $space $west $east $low [lindex $row 3]]
 }
 # the space east of rows narrower than the field, between the full rows
 set density [lsearch -all -inline -exact -real -index 4 $partial $::plan(channel_density)]
