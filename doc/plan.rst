@@ -932,9 +932,9 @@ was then padded to match: in run main8 seven buffers in a row ahead of the
 register tree, a mean insertion delay of 3.09 ns and register arrivals from
 2.65 to 4.02 ns at the slow corner on the routed layout. On the same
 placement the changed settings bring the register leaves to 2.33 to 2.85 ns
-(mean 2.61 ns) with placement parasitics, against 2.51 to 3.28 ns (runs ct7
-and ct0, ``runs/clock_tree.rst``). ``pclk`` enters over the west band and is carried east along
-channel 1 to the APB side.
+(mean 2.61 ns) with placement parasitics, against 2.51 to 3.28 ns (runs
+ct7 and ct0, ``runs/clock_tree.rst``). ``pclk`` enters over the west band
+and is carried east along channel 1 to the APB side.
 
 The targets at every corner are the sign-off limits on the layout: each
 register on a port path within 0.5 ns of their mean arrival on ``clk``
@@ -948,11 +948,12 @@ own trunk from the pin to the channels and bands has not been built.
 
 Every ``pclk`` register lies in the east band, and the ``pclk`` reset
 synchronizer is moved there after global placement, next to the register
-nearest the middle of the others. In revision B all 117 of them are placed
-in its 132 um east band too (run rd6), while with revision A's floorplan
-cut at the east 13 had gone to the space east of the tags (run rc1). Left at the ``prst_n`` pin in run main, it
-stretched the ``pclk`` tree across the block, which put leaf buffers 700 um
-from their registers and clocked the synchronizer 1.34 ns after the mean.
+nearest the middle of the others. Left at the ``prst_n`` pin in run main,
+the synchronizer stretched the ``pclk`` tree across the block, which put
+leaf buffers 700 um from their registers and clocked it 1.34 ns after the
+mean. In revision B all 117 ``pclk`` registers are placed in its 132 um
+east band too (run rd6), while with revision A's floorplan cut at the east
+13 had gone to the space east of the tags (run rc1).
 The builder also leaves some leaf buffers of the gated trees 300 to 700 um
 from their registers. After the tree each leaf buffer that gives a
 register clock pin more than 140 ps of slew at the slow corner moves to the
