@@ -151,3 +151,90 @@ bench prints at the start of each sequence.
        W and B complete after a mismatch. Only writes that have not started
        are suppressed.
      - ``lockstep``: ``mismatch_during_write_through``
+
+Revision B floorplan
+--------------------
+
+Revision B's own floorplan (``doc/plan.rst``, Floorplan, Revision B) was
+reviewed once against the requirements and the specification alone, by
+working concrete cases through it. The findings, what was changed, and the
+run that covers each, are below. Cases that no run covers yet are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 27 28
+
+   * - #
+     - finding
+     - fix
+     - covered by
+   * - B1
+     - Channels 1 (69 um) and 3 (63 um) have about 268 and 244 tracks at
+       the plan's own rate, against up to 258 and 247 nets in run rd1, so
+       channel 3 is short by a few tracks, and the plan does not say
+       whether its track figure allows for the supply stacks kept there.
+       The 6% spare rests on run rd3, whose counts the plan does not give.
+     - none yet
+     - open: run rd9 has no overflow in channels 1 and 3, but its net
+       counts per channel are not recorded
+   * - B2
+     - Channel 2 is filled to about 83% on average, yet overflowed at its
+       west mouth, so the limit is the mouth, which the plan does not
+       count.
+     - channel 2 held to 40% with soft blockages at both mouths
+     - run rd9: 6 overflows left in channel 2; open
+   * - B3
+     - The plan said the column gap leads nowhere north of channel 2. It
+       reaches channel 1 and the tag channel through the back-to-back gaps
+       and the space east of the tags.
+     - text corrected; the 8 um width rests on run rd2
+     - runs rd2 and rc2
+   * - B4
+     - The east pins' heights and layer are not given, and the ``pclk``,
+       ``prst_n`` and scan nets of chain 7 that cross to the east band are
+       not counted.
+     - none yet
+     - open: pin offsets of both revisions are in the integration notes
+       (run rc7); no net count
+   * - B5
+     - The claim that every ``pclk`` register lies in the east band comes
+       from run rd6, not the final floorplan, and the count of 117 differs
+       from chain 7's 115 flops. The SRAM branch's leaf in each channel
+       drives pins about 300 um away on each side, against a buffer every
+       100 um, and its lead has no revision B figure.
+     - none yet
+     - open: no tree of the final revision B floorplan has been measured
+   * - B6
+     - Supply distance: every channel and the east band keep a feed within
+       about 151 um along the rails; the tag channel holds the point
+       farthest (193 um) from a TopMetal2 crossing. The tag channel's
+       stack rule is not re-derived for revision B's moved macros.
+     - none yet
+     - distance holds by the plan's figures; open for the stack rule
+   * - B7
+     - The IR drop of the narrowed east band cannot be estimated from the
+       plan, which gives no current per rail; the band's current per strap
+       may rise about 1.5 times.
+     - none yet
+     - open: no drop analysis of revision B has been run
+   * - B8
+     - The revision B core is 1.48:1, under the plan's ratio rule of 1.5 to
+       1.7.
+     - the plan says that the rule sets revision A's outline, from which
+       revision B is cut
+     - the floorplan check holds revision B to its set width (run rd9)
+   * - B9
+     - Channels 1 and 3 fall under the 75 um that the row table asks for
+       capture and decode, without a figure of what must fit.
+     - none yet
+     - open: run rd9 placed at +0.02 ns, cell area per channel not
+       recorded
+   * - B10
+     - The west band at 384 um holds about 325,000 um2 at 0.73, where
+       revision A rejected 340 um at 286,000 um2.
+     - none yet
+     - open: cell area by region of run rd9 not recorded
+   * - B11
+     - Coordinates mixed die and core origins.
+     - the north pin figures name the die
+     - none needed

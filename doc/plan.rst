@@ -790,7 +790,8 @@ Revision B removes a full-height strip from the east edge, wide enough to
 take the same netlist from 47% to 54%. At the frozen 562,263 um2 that is
 0.562 mm2 x (1 / 0.47 - 1 / 0.54) / 1160.46 um = 133.6 um, 7% of the width,
 so the revision B core is 1716.96 um wide on the site grid, at the same
-height. West and north pins keep their positions, and east pins keep their
+height. It is 1.48:1, under the 1.5 to 1.7 of the outline rule, which sets
+revision A's outline, from which revision B is cut. West and north pins keep their positions, and east pins keep their
 order on the new edge. No cell, macro, halo or route lies in the strip.
 The macro field keeps its rows, their order and the 1192.96 um of its two
 columns, so the bands, the column gap and the channels share the rest.
@@ -821,9 +822,11 @@ overflowed 1,336 times (run rc1, ``runs/revb.rst``). The split is
 therefore made where the nets cross:
 
 - The column gap is closed to the back-to-back width, 8 um. North of
-  channel 2 it leads nowhere. With 40 um in every row, taken from both
-  bands, the gaps beside the tag rows and the bands overflowed instead
-  (run rd2).
+  channel 2 it reaches channel 1 and the tag channel only through the
+  8 um gaps beside the data rows and the space east of the tags, and it
+  carried 33 to 68 nets at each data row in revision A (run rc2). With
+  40 um in every row, taken from both bands, the gaps beside the tag rows
+  and the bands overflowed instead (run rd2).
 - The west band gives up 36 um, to 384 um. Its 1,320 tracks carried up to
   1,200 nets at the tag rows (run rd1), and it held its cells at 0.73 at
   placement.
@@ -874,8 +877,8 @@ placer raised its target density to 0.83 and filled the west band to 0.79
 (runs rc1 and rc5). Channel 2 is held to 40%, so that its added height
 brings tracks rather than cells. At 50% it still overflowed 48 times and
 spilled 260 more over the rows beside it (run rd7). The north edge is blocked by the top
-macro row from x = 394 um eastward, so the north pins, which end at
-x = 272 um, still lie over the west band.
+macro row from x = 394 um of the die eastward, so the north pins, which
+end at x = 272 um of the die, still lie over the west band.
 
 With these figures revision B placed at +0.02 ns, and its first global
 route after the tree overflowed 180 times, 7 of them in the channels (6 in
