@@ -3,15 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/plan.tcl
 
-set failures {}
-proc check {name ok message} {
-  if {$ok} {
-    puts "PASS $name: $message"
-  } else {
-    puts "FAIL $name: $message"
-    lappend ::failures $name
-  }
-}
+source [file join [file dirname [info script]] check_lib.tcl]
 
 proc microns {block value} {
   return [expr {$value / double([$block getDbUnitsPerMicron])}]

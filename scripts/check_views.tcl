@@ -6,15 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $root/flow/plan.tcl
 set dir $::env(VIEWS_DIR)
 
-set failures {}
-proc check {name ok message} {
-  if {$ok} {
-    puts "PASS $name: $message"
-  } else {
-    puts "FAIL $name: $message"
-    lappend ::failures $name
-  }
-}
+source [file join [file dirname [info script]] check_lib.tcl]
 
 proc finish {} {
   if {[llength $::failures]} {

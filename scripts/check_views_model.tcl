@@ -2,15 +2,7 @@
 
 set dir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
-set failures {}
-proc check {name ok message} {
-  if {$ok} {
-    puts "PASS $name: $message"
-  } else {
-    puts "FAIL $name: $message"
-    lappend ::failures $name
-  }
-}
+source [file join [file dirname [info script]] check_lib.tcl]
 
 read_liberty $dir/lsu_$corner.lib
 read_verilog $dir/check/wrapper.v
