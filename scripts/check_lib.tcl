@@ -9,3 +9,12 @@ proc check {name ok message} {
     lappend ::failures $name
   }
 }
+
+proc check_finish {label} {
+  if {[llength $::failures]} {
+    puts "$label FAIL: [lsort -unique $::failures]"
+    exit 1
+  }
+  puts "$label PASS"
+  exit 0
+}

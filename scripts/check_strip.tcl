@@ -5,14 +5,7 @@ source $root/flow/plan.tcl
 
 source [file join [file dirname [info script]] check_lib.tcl]
 
-proc finish {} {
-  if {[llength $::failures]} {
-    puts "STRIP CHECK FAIL: [lsort -unique $::failures]"
-    exit 1
-  }
-  puts "STRIP CHECK PASS"
-  exit 0
-}
+proc finish {} { check_finish "STRIP CHECK" }
 
 # flow settings
 set settings {}

@@ -8,14 +8,7 @@ set dir $::env(VIEWS_DIR)
 
 source [file join [file dirname [info script]] check_lib.tcl]
 
-proc finish {} {
-  if {[llength $::failures]} {
-    puts "VIEWS CHECK FAIL: [lsort -unique $::failures]"
-    exit 1
-  }
-  puts "VIEWS CHECK PASS"
-  exit 0
-}
+proc finish {} { check_finish "VIEWS CHECK" }
 
 set corners [sta::scenes]
 if {[llength $corners] != 1} {
