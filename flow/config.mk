@@ -134,9 +134,8 @@ export SKIP_INCREMENTAL_REPAIR ?= 0
 export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
-# Antenna repair runs on the global route ahead of the detailed route, and
-# once more after it, with the route saved ahead of that
-# (flow/pre_detail_route.tcl, flow/post_detail_route.tcl).
+# Timing, router markers and antennas are repaired after the detailed
+# route, with the route saved ahead of them (flow/post_detail_route.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # finishing

@@ -4,6 +4,8 @@
 # (make flow-eco). Each round restarts the router from its first pass
 # (8,636 violations after it on run main8's route, run e8), so timing, the
 # router's markers and the antenna diodes take two rounds between them.
+# Antenna repair on the global route, ahead of the detailed route, doubled
+# the router's violations (runs main10 and dxa).
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 source [file join [file dirname [info script]] hold_loads.tcl]
