@@ -36,20 +36,57 @@ via stack on every fourth strap in the channels (run main9).
        diodes on the global route in three passes, 45 s
    * - detailed route, violations after each round
      - 40,465, 23,316, 21,767, 2,951, 1,039, ... 15
-     - 82,003, 73,515, 69,961, ...
+     - 82,003, 73,515, 69,961, then 57,609 at 70% of the fourth round,
+       where the run was stopped
 
 The detailed route of run main10 starts with twice the violations of run
 main8, mostly shorts and spacing on Metal2 (41,156 and 10,465 after round
 0, against 17,927 and 6,647) and Metal3 (15,316 shorts against 5,487). Its
 global route has the same demand and no overflow, and its track assignment
-about the same number of wires, so the cause lies below the global route's
-view. Candidates that differ from run main8 are the 820 hold cells, each
-placed beside its flop, the 319 diodes and 277 jumpers, the restitched
-scan links and the supply via stacks in the channels (run main3, with a
-stack at every strap, began at 46,923). None has been tried alone yet.
-Each round takes about half an hour, so the route had not converged when
-this record was written, and the repairs after it, the fill, the final
-report and the sign-off have not run.
+about the same number of wires. Each round took about half an hour, and
+the run was stopped in its fourth round, so the repairs after the route,
+the fill, the final report and the sign-off did not run.
+
+Runs dx9, dxa, dxb and dxc find the cause. Each runs the first round of
+the detailed route alone on a saved global route and is compared at 30%
+of that round, where the router reports its first count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route
+     - ahead of the detailed route
+     - violations at 30% of round 0
+   * - main8
+     - run main8's
+     - nothing
+     - 7,818
+   * - dx9
+     - run main9's (old tree, supply stacks in the channels, no repair)
+     - nothing
+     - 7,139
+   * - dxa
+     - run main10's
+     - nothing
+     - 8,538
+   * - dxc
+     - run main10's
+     - slew and capacitance repair, incremental global route
+     - 12,344
+   * - main10
+     - run main10's
+     - the same, then antenna diodes and jumpers
+     - 16,297
+
+The supply stacks in the channels, the new tree, the restitched chains and
+the hold cells at the load pins leave the router where it was (dx9, dxa).
+The repairs ahead of it double its work: the slew and capacitance repair
+with its incremental global route adds about half, and the antenna diodes
+and jumpers the rest. Why an incremental route of so few nets (47
+buffers) costs that much was not found. The flow takes both repairs out
+of the detailed-route stage again (commit e85946a), and antennas are left
+to the repair round after the route.
 
 Repairs after the route, tried on run main8's route
 ---------------------------------------------------

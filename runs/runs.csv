@@ -137,5 +137,8 @@ rd8,as rd7 with channels 1 and 3 at 63 and 59 um and the tag channel at 72.22 um
 rd0i,as rd0a from the scripts of commit 3bb0218 (a revision B value changed while it ran),floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
 rd9,as rd7 with channel 2 held to 40%,first global route after the tree (no repair after it),25898,0.02,0.00,,180,,,54.0,revb.rst
 rd0j,as rd0a from the scripts of commit 2cd694c,floorplan (2_floorplan.odb identical to rd0a),,,,,,,,47.0,revb.rst
-main10,as main9 with the tree of ck2 and the flow of commits 1d262b1 to 63eb7b8 from the global route on,detailed route (three of sixteen rounds when recorded),25898,-0.42,,-0.139,0,69961,,47.0,main10.rst
+main10,as main9 with the tree of ck2 and the flow of commits 1d262b1 to 63eb7b8 from the global route on,detailed route (stopped in its fourth of sixteen rounds),25898,-0.42,,-0.139,0,69961,,47.0,main10.rst
 e8,route of main8 with one antenna round after it (flow of commit 1d262b1),antenna repair and detailed route after the route,25720,,,,,6,,47.0,main10.rst
+dx9,global route of main9 (no repair after it),first round of the detailed route only (stopped at 30%),25898,,,,0,7139,,47.0,main10.rst
+dxa,global route of main10 without the repairs ahead of the detailed route,first round of the detailed route only (stopped at 30%),25898,,,,0,8538,,47.0,main10.rst
+dxc,global route of main10 with the slew and capacitance repair and incremental route ahead of the detailed route,first round of the detailed route only (stopped at 30%),25898,,,,0,12344,,47.0,main10.rst

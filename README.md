@@ -26,15 +26,14 @@ The flow has changed since at each cause that run showed (`runs/main10.rst`,
 fourth strap. The tree builder clusters clock gates like registers, scan
 chains are stitched again along the built tree, and hold misses get delay
 cells at their own pins, so no delay cell drives a long net. The SRAM
-branch keeps its lead at or above 1.07 ns. Ahead of the detailed route,
-slew and capacitance are repaired once more on the final global route and
-antenna diodes go in, and after it one repair round handles timing, router
-markers and antennas on the extracted route. Run main10 took these stages
-on run main9's placement: its global route has no overflow and its repair
-there took 7 minutes instead of 55, with setup at -0.42 ns and hold at
--0.14 ns, but its detailed route started with twice run main8's violations
-and had not converged when this commit was made. No layout of the new
-flow has been routed to the end or signed off. Figures name the run that
+branch keeps its lead at or above 1.07 ns, and one repair round after the detailed route handles timing, router markers
+and antennas on the extracted route. Run main10 took these stages on run
+main9's placement: its global route has no overflow and its repair there
+took 7 minutes instead of 55, with setup at -0.42 ns and hold at -0.14 ns.
+It also repaired slew, capacitance and antennas on the global route ahead
+of the detailed route, which doubled the router's violations, so it was
+stopped in its fourth round and those repairs are out of the flow again.
+No layout of the new flow has been routed to the end or signed off. Figures name the run that
 made them.
 
 | target | limit | measured | state |
@@ -127,12 +126,14 @@ sign-off.
   times, 7 of them in the channels and 162 over the rows (run rd9), and it
   has not been routed or signed off. All 117 `pclk` registers lie in its
   east band.
-- The detailed route of the new flow (run main10) began with 82,003
-  violations against 40,465 in run main8, mostly Metal2 and Metal3 shorts,
-  and fell only to 69,961 in three rounds of about half an hour each. Its
-  cause is not known. The hold cells beside their flops, the antenna
-  diodes and jumpers, the restitched scan links and the supply stacks in
-  the channels each differ from run main8 and none has been tried alone.
+- The detailed route of run main10 began with 82,003 violations against
+  40,465 in run main8 and was stopped in its fourth round. The repairs
+  ahead of it on the global route (slew and capacitance, antenna diodes
+  and jumpers) doubled the router's work, and the flow has taken them out
+  again (runs dx9 to dxc, `runs/main10.rst`). The flow as committed has
+  therefore not been routed: its tree, restitch and hold repair left the
+  router where it was (run dxa), and its repairs after the route have not
+  run inside a complete flow.
 - The repairs after the detailed route (timing, router markers and
   antennas in one round, then antenna diodes) have not run inside a
   complete flow. On run main8's route their edits took setup from -4.76 to
