@@ -47,7 +47,7 @@ made them.
 | static IR drop | 3% per rail | 3.27% on VDD, 3.23% on VSS, in channel 2, at the workload's 88.1 mW (run main8); about 1.0% and 0.5% estimated for run main9's placement, not signed off; 0.48% in run main3 | failed in run main8 |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
-| outline | about 1.6:1, 47% utilization at RTL freeze | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, from the frozen 562,263 um2, 47.0% (run main3) | met |
+| outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.02 ns, first global route after the tree 180 overflows, 7 in the channels (run rd9), against 1,336 and 97 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 7 overflows in the channels, not routed or signed off (`runs/revb.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main8) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main8) | met |
