@@ -88,7 +88,7 @@ signoff-revb:
 	rm -rf build/flow/$(REVB_RUN) build/signoff/revb
 	$(MAKE) -f flow/flow.mk flow-final FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH)
 	@status=0; \
-	signoff run signoff/lsu_revb.toml -D run=$(REVB_RUN) -j $(SIGNOFF_CORES) --out build/signoff/revb || status=1; \
+	signoff run signoff/lsu_revb.toml -D run=$(REVB_RUN) -D run_a=$(SIGNOFF_RUN) -j $(SIGNOFF_CORES) --out build/signoff/revb || status=1; \
 	$(MAKE) -f flow/flow.mk clock-groups FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) || status=1; \
 	$(MAKE) -f flow/flow.mk check-floorplan FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) FLOORPLAN_CHECK_ODB=$(REVB_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) -f flow/flow.mk check-strip FLOW_RUN=$(REVB_RUN) CORE_WIDTH=$(REVB_CORE_WIDTH) || status=1; \

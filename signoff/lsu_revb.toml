@@ -2,9 +2,11 @@
 include = ["signoff/lsu.limits.toml", "signoff/lsu.common.toml"]
 design = "design.json"
 
-# the flow run under build/flow, revb for make signoff-revb
+# the flow run under build/flow, revb for make signoff-revb (-D run=NAME for another)
 [vars]
 run = "revb"
+# revision A's flow run, whose final database is the frozen start
+run_a = "main"
 
 # Revision B starts from revision A's final database, as make signoff
 # leaves it. The specification keeps the function, the ports and the pin
@@ -12,7 +14,7 @@ run = "revb"
 # routing change; the east pins move to the new edge in the same order, so
 # pin shapes, placement and outline are not kept.
 [frozen]
-start = "build/flow/main/results/ihp-sg13g2/lsu/base/6_final.odb"
+start = "build/flow/$run_a/results/ihp-sg13g2/lsu/base/6_final.odb"
 keep = ["logic", "ports", "pin_order"]
 reason = "the frozen netlist in a narrower outline (Celandine LSU: specification, Floorplan), synthesised, placed and routed again from the same RTL, so only sizes, buffers, inverter pairs and clones may differ; ports and pin order are kept. Logic does not hold yet: revision B's scan chains are stitched again by location after its own placement, so the scan input of a flop and the drivers of scan_out connect differently from revision A's. Against the global-route database of run rc7, logic listed 4,567 changes, first scan_out[0] to scan_out[3] and u_miss.state[2], whose scan input comes from another flop there; the rest of the list was not inspected"
 
