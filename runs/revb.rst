@@ -545,3 +545,57 @@ so differences of about 10% in the overflow are within placement noise
 placement picture of run rd6 was made and looked at, and it is not kept
 here. The message of commit 3ad9404 names run rd1, but that commit
 already holds the channels of run rd3.
+
+Runs rd10 and rd11: revision B with the tree, hold and routing stages of revision A
+-----------------------------------------------------------------------------------
+
+Run rd10 takes run rd9's placement (the placement flow has not changed
+since) through the committed tree, global route and detailed route at six
+threads (commit 931b934, ``CORE_WIDTH=1716.96``). Run rd9 had been made
+with the tree settings from before commit 1d262b1. The tree stage took
+4 min 26 s: the SRAM branch leads by 1.153 ns at placement, the scan
+chains were restitched (3,877 of 5,007 links within one leaf net) and
+363 hold cells went in at their load pins.
+
+The first global route after the tree overflowed 147 times (demand
+593,157), against 180 for run rd9::
+
+   Metal4          244772         95603           39.06%             0 /  1 / 116
+   Total          1202185        593157           49.34%             2 /  4 / 147
+
+By region: 4 in channel 2 (its east end, x = 1,537 to 1,573 um), 7 in
+the tag channel (its east mouth, x = 1,213 to 1,220 um, where the tag
+channel opens into the space east of the tags), 20 in the west band, 4 in
+the east band, 5 in the gaps beside the tag rows and 129 over the rows
+(tag rows 57, data way 1 24, data way 2 40, data way 3 8). The target, no
+overflow in the channels, is missed by 11.
+
+The repair on the global route took 54 min. Setup started at -2.30 ns on
+849 endpoints (``u_pipe.rsp_data[16]``) and ended at -1.45 ns on 539
+(``u_pipe.rsp_data[20]``), with hold at -0.02 ns
+(``u_data_array.read_q[0]``) and 71 hold endpoints left for want of setup
+slack. With placement parasitics the same database has no setup miss
+(+2.40 ns on its worst register path), so the misses come from the
+global route's wires, not from the placement.
+
+The detailed route started with 100,506 violations after its first round
+(39 min at six threads; revision A's run main11 had 44,441 after 12.5
+min at eight), 35,912 of them shorts on Metal2 and 18,090 on Metal3, and
+4.88 m of wire against 4.33 m. Its second round ended at 88,805, and the
+run was stopped there: at that rate it would not have ended within a
+working day.
+
+Run rd11 takes run rd10's tree and sets the global route's Metal2
+adjustment to 0.65 instead of 0.2 (Metal3 to Metal5 stay at 0.15), to
+see whether a global route that leaves Metal2 to the cells' pins eases
+the detailed route. It overflowed 13,261 times after its 60 rounds,
+11,220 of them on Metal4: revision B's vertical wires do not fit on
+Metal4 alone. It was stopped before its repair, and the setting is not
+taken.
+
+What is left for revision B is the floorplan's capacity: its detailed
+route does not converge on the committed floorplan, its global route
+lengthens the nets by 13% over revision A's, and setup on the global
+route is 1 ns worse than revision A's. Not run: a second placement,
+any change of the floorplan after run rd9, the write-data split named
+above, and the sign-off of revision B.

@@ -142,3 +142,5 @@ e8,route of main8 with one antenna round after it (flow of commit 1d262b1),anten
 dx9,global route of main9 (no repair after it),first round of the detailed route only (stopped at 30%),25898,,,,0,7139,,47.0,main10.rst
 dxa,global route of main10 without the repairs ahead of the detailed route,first round of the detailed route only (stopped at 30%),25898,,,,0,8538,,47.0,main10.rst
 dxc,global route of main10 with the slew and capacitance repair and incremental route ahead of the detailed route,first round of the detailed route only (stopped at 30%),25898,,,,0,12344,,47.0,main10.rst
+rd10,placement of rd9 with the tree and global route of commit 931b934,detailed route (stopped after its second of sixteen rounds),25898,-1.45,-215.0,-0.02,147,88805,,54.0,revb.rst
+rd11,tree of rd10 with the global route's Metal2 adjustment at 0.65,first global route after the tree (stopped before its repair),25898,,,,13261,,,54.0,revb.rst
