@@ -36,8 +36,17 @@ proc eco_repair {route_args hold_margin} {
   foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+  # Slew and capacitance first (run main12 on run main11's route: 12 slew
+  # and 29 capacitance pins over, mended by resizing 8 cells).
+  repair_design
   set inserted [hold_at_loads $hold_margin]
-  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -max_passes 200
+  # Setup by sizing and buffering. Weak drivers on long routed nets set the
+  # worst paths of run main11, within the slew limit (a placement buf_1
+  # driving 0.36 pF with 1.85 ns of slew, a register driving 0.25 pF with
+  # 1.59 ns): sizing alone took them only from -1.82 to -1.28 ns. On the
+  # extracted route the repair cannot buffer (RSZ-0075 on each driver it
+  # tried, run main12), so in effect it still only sizes.
+  repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -max_passes 200
 
   set locked {}
   foreach inst [$block getInsts] {
