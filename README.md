@@ -9,50 +9,54 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Routed layout of run main8: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main8_layout.png)
+![Routed layout of run main11d: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main11d_layout.png)
 
 ## Status
 
 Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
 freeze), and the figures below come from that RTL. `make signoff` runs from
-synthesis to GDS and the full sign-off. Its last complete run is run main8,
-on the flow of commit fb25b5a (`runs/main8.rst`, recorded in
-`runs/signoff.csv`): SIGNOFF FAIL, with 21 checks passed, ir failed
-(3.27% against 3%), and routing, antenna, lvs, slack, clocks and
-electrical open, each in `signoff/pending` with its figure.
+synthesis to GDS and the full sign-off. The recorded sign-off
+(`runs/signoff.csv`) is still run main8, on the flow of commit fb25b5a
+(`runs/main8.rst`): SIGNOFF FAIL, with ir failed (3.27% against 3%), and
+routing, antenna, lvs, slack, clocks and electrical open.
 
-The flow has changed since at each cause that run showed (`runs/main10.rst`,
-`runs/clock_tree.rst`). The channels keep a supply via stack on every
-fourth strap. The tree builder clusters clock gates like registers, scan
-chains are stitched again along the built tree, and hold misses get delay
-cells at their own pins, so no delay cell drives a long net. The SRAM
-branch keeps its lead at or above 1.07 ns, and one repair round after the detailed route handles timing, router markers
-and antennas on the extracted route. Run main10 took these stages on run
-main9's placement: its global route has no overflow and its repair there
-took 7 minutes instead of 55, with setup at -0.42 ns and hold at -0.14 ns.
-It also repaired slew, capacitance and antennas on the global route ahead
-of the detailed route, which doubled the router's violations, so it was
-stopped in its fourth round and those repairs are out of the flow again.
-No layout of the new flow has been routed to the end or signed off. Figures name the run that
-made them.
+The committed flow (commit 931b934: the new tree, scan chains restitched
+along it, hold cells at their load pins, supply stacks on every fourth
+strap in the channels) has now been routed to the end once, in run
+main11 (`runs/main11.rst`), from run main10's global route. Its detailed
+route ended at 158 router markers after sixteen rounds (main8: 15). The
+repair round on the route then found setup at -1.82 ns on the extracted
+route, sized 658 cells to -1.28 ns and routed 1,119 nets again, which
+left 251 markers; its antenna round is still running. Run main11d is
+that route as it stood before the repair round, taken through fill, GDS
+and `signoff run signoff/lsu.toml` on commit 8d582c4: SIGNOFF FAIL,
+with antenna, electrical, slack, lvs, clocks and routing open and the
+other checks as listed below. Against run main8, setup improved from
+-5.90 to -2.53 ns, hold is met at every corner, and clk port skew fell
+from 0.928 to 0.641 ns; the router markers, LVS shorts and slew and
+capacitance misses rose. The router markers sit where hold delay cells
+pack the west band to 92% next to the lockstep comparator's registers,
+and the worst setup paths are weak drivers on long routed nets, which the
+global route's estimate read 1.4 ns too short. Revision B does not route
+on its floorplan yet (run rd10). Figures name the run that made them.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.01 ns, TNS 0 (run main9); +0.01 ns, TNS 0 (runs main7, main8); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
 | global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after 23 of its 60 rounds (run main9, stacks on every fourth strap in the channels) and after 30 (runs main7 and main8, no stacks in the channels); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
-| setup, routed | no negative slack | func -5.90 ns slow (880 endpoints, a hold delay cell at the root of the injection-mask net), -1.06 typical, +1.66 fast; outputs met; shift met (run main8). On the global route of the new flow -0.42 ns after repair (run main10), not routed to the end | open |
-| hold, routed | no negative slack | +0.088 ns slow, +0.030 typical, -0.008 fast in both modes, on `m_req_valid` (run main8) | open |
+| setup, routed | no negative slack | func -2.53 ns slow (1,115 endpoints, `u_bg_check.read_row[6]` into `u_data_array.enable_q[6]`, weak drivers on long routed nets), -0.14 typical (4 endpoints); outputs -1.19 ns slow (7 of 315, `m_rsp_rdata[11]`); shift met (run main11d, committed flow's route without its repair round). Before: -5.90 ns slow, -1.06 typical (run main8) | open |
+| hold, routed | no negative slack | met in both modes at the slow, typical and fast corners (run main11d); -0.008 ns fast on `m_req_valid` in run main8 | met on run main11d |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| DRC, LVS, antennas | clean | no DRC marker, 6 LVS shorts, two of them a supply to a signal net, 265 antenna nets (run main8) | open: 15 router markers left after sixteen rounds, antenna round left out |
+| DRC, LVS, antennas | clean | 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
 | static IR drop | 3% per rail | 3.27% on VDD, 3.23% on VSS, in channel 2, at the workload's 88.1 mW (run main8); about 1.0% and 0.5% estimated for run main9's placement, not signed off; 0.48% in run main3 | failed in run main8 |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.02 ns, first global route after the tree 180 overflows, 7 in the channels (run rd9), against 1,336 and 97 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 7 overflows in the channels, not routed or signed off (`runs/revb.rst`) |
-| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (run main8) | met |
-| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`), 17 controls known over 400 cycles (`make reset-sim`, run main8) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.928 ns slow (125 of 4,900 port registers), 0.740 ns typical, 0.616 ns fast, pclk 0.029 ns, slew 100 ps (run main8); with the new tree settings the register leaves spread over 0.52 ns with placement parasitics, against 0.77 ns (runs ct7, ct0), not routed | open on clk port skew |
-| SRAM clock lead | 1.1 ns at the slow corner, at least 1.07 ns (Clock plan) | 1.17 ns slow, 0.80 typical, 0.60 fast on the routed layout (run main8, clock group report with the extracted wires read back); 1.11 ns at placement on the new flow (run ck2) | met on run main8 |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.02 ns (run rd9); with the committed tree the first global route after it overflows 147 times, 11 in the channels (run rd10), against 1,336 and 97 with revision A's floorplan cut at the east (run rc1); setup -1.45 ns after the repair on the global route; the detailed route stood at 88,805 violations after two rounds and was stopped (run rd10); own configuration `signoff/lsu_revb.toml` | open: 11 overflows in the channels, not routed or signed off (`runs/revb.rst`) |
+| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
+| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.641 ns slow (17 of 4,900 port registers over, mean 2.77 ns), met at typical and fast; pclk, clock-pin slew and fanout met (run main11d). Run main8: 0.928 ns slow (125 over), 0.740 typical, 0.616 fast | open on clk port skew at the slow corner |
+| SRAM clock lead | 1.1 ns at the slow corner, at least 1.07 ns (Clock plan) | 1.17 ns slow, 0.78 typical, 0.58 fast on the routed layout (run main11d, clock group report with the extracted wires read back); 1.17 ns slow in run main8 | met |
 | constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main8) | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | met |
