@@ -149,6 +149,9 @@ FLOW_RUN=main11d`` and ``make scan-sim``.
    * - antenna nets
      - 265
      - 258
+   * - static IR drop, VDD and VSS
+     - 3.27% and 3.23% (failed)
+     - 0.54% and 0.68% (passed)
 
 The worst slew pins are an output buffer (``output6586/A``, 4.39 ns) and
 the pipe's response registers, which drive their output buffers over
@@ -165,4 +168,6 @@ shift of all eight chains and the hand-off views with their check and its
 bad input all passed. The clock group report's bad input with delay cells
 ahead of the SRAM branch stopped with an error at first, since the branch
 root's name carries a number that the tool appends; the bad input now
-finds the root by its prefix (commit after 8d582c4).
+finds the root by its prefix (commit 3654e27), and both bad inputs fail
+the report as they must (the open branch on arrival, the late branch on
+the lead).

@@ -48,7 +48,7 @@ on its floorplan yet (run rd10). Figures name the run that made them.
 | hold, routed | no negative slack | met in both modes at the slow, typical and fast corners (run main11d); -0.008 ns fast on `m_req_valid` in run main8 | met on run main11d |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
 | DRC, LVS, antennas | clean | 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
-| static IR drop | 3% per rail | 3.27% on VDD, 3.23% on VSS, in channel 2, at the workload's 88.1 mW (run main8); about 1.0% and 0.5% estimated for run main9's placement, not signed off; 0.48% in run main3 | failed in run main8 |
+| static IR drop | 3% per rail | 0.54% on VDD and 0.68% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main11d, supply stacks on every fourth strap in the channels); 3.27% and 3.23% in run main8, whose channels had no stacks | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
