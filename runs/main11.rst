@@ -153,6 +153,16 @@ FLOW_RUN=main11d`` and ``make scan-sim``.
      - 3.27% and 3.23% (failed)
      - 0.54% and 0.68% (passed)
 
+The verdict::
+
+   SIGNOFF FAIL lsu (not signed off): 21 passed; failed: ir, drc, record; open: routing, antenna, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+ir failed only on its pending row, which had nothing left to cover (0.54%
+on VDD and 0.68% on VSS at the workload's 89.45 mW), drc on 17 M2.b and
+2 M3.b spacing markers of the kit's deck at the packed places of the west
+band, and record on cell area, power, setup slack and wire length, which
+moved from run main8's recorded figures. Hold is +0.003 ns at its worst.
+
 The worst slew pins are an output buffer (``output6586/A``, 4.39 ns) and
 the pipe's response registers, which drive their output buffers over
 long wires (``u_pipe.rsp_data[6]`` 656 fF against 300). With the flow's

@@ -29,9 +29,13 @@ repair round on the route then found setup at -1.82 ns on the extracted
 route, sized 658 cells to -1.28 ns and routed 1,119 nets again, which
 left 251 markers; its antenna round is still running. Run main11d is
 that route as it stood before the repair round, taken through fill, GDS
-and `signoff run signoff/lsu.toml` on commit 8d582c4: SIGNOFF FAIL,
-with antenna, electrical, slack, lvs, clocks and routing open and the
-other checks as listed below. Against run main8, setup improved from
+and `signoff run signoff/lsu.toml` on commit 8d582c4: SIGNOFF FAIL
+with 21 checks passed; routing, antenna, lvs, slack, clocks and
+electrical open; drc failed on 19 Metal2 and Metal3 spacing markers in
+the packed places named below (now a pending row), record on the
+figures that moved from run main8's, and ir only on its pending row,
+which had nothing left to cover: the drop is 0.54% on VDD and 0.68% on
+VSS, so that row is gone. Against run main8, setup improved from
 -5.90 to -2.53 ns, hold is met at every corner, and clk port skew fell
 from 0.928 to 0.641 ns; the router markers, LVS shorts and slew and
 capacitance misses rose. The router markers sit where hold delay cells
@@ -47,7 +51,7 @@ on its floorplan yet (run rd10). Figures name the run that made them.
 | setup, routed | no negative slack | func -2.53 ns slow (1,115 endpoints, `u_bg_check.read_row[6]` into `u_data_array.enable_q[6]`, weak drivers on long routed nets), -0.14 typical (4 endpoints); outputs -1.19 ns slow (7 of 315, `m_rsp_rdata[11]`); shift met (run main11d, committed flow's route without its repair round). Before: -5.90 ns slow, -1.06 typical (run main8) | open |
 | hold, routed | no negative slack | met in both modes at the slow, typical and fast corners (run main11d); -0.008 ns fast on `m_req_valid` in run main8 | met on run main11d |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| DRC, LVS, antennas | clean | 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
+| DRC, LVS, antennas | clean | 19 spacing markers of the kit's deck (M2.b, M3.b), 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
 | static IR drop | 3% per rail | 0.54% on VDD and 0.68% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main11d, supply stacks on every fourth strap in the channels); 3.27% and 3.23% in run main8, whose channels had no stacks | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
