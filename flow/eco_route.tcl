@@ -15,6 +15,21 @@ proc eco_marker_nets {report} {
   return [lsort -unique $nets]
 }
 
+# Antenna diodes on the routed design and a route of the nets that take
+# them. The diodes' nets are routed globally in the global route's own
+# layer range first: with the detailed router's range (Metal2 to Metal5)
+# the global router has no Metal5 over the SRAMs, and the detailed route
+# then stopped on congested guides (DRT-0352, run main11, after 485
+# diodes).
+proc eco_antennas {route_args} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  repair_antennas -ratio_margin 30
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route {*}$route_args
+}
+
 # One round on the extracted route: hold misses get delay cells at their
 # load pins, setup misses are sized, only new and resized cells move in
 # legalization, and every net whose pins changed or moved is routed again,
@@ -85,9 +100,6 @@ proc eco_repair {route_args hold_margin} {
 
   set count [check_antennas]
   utl::info FLW 950 "after the repair round: $count nets over the antenna ratio"
-  if {$count} {
-    repair_antennas -ratio_margin 30
-    detailed_route {*}$route_args
-  }
+  if {$count} { eco_antennas $route_args }
   utl::info FLW 953 "after the repairs: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }

@@ -90,6 +90,24 @@ with its own parasitics, the same design read -0.42 ns (run main10): the
 global route's estimate of these long nets is short of the extracted
 route by more than a nanosecond.
 
+After the repair round 255 nets were over the antenna ratio. The antenna
+step put 485 diodes on them, and the detailed route after it stopped at
+once::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+The diodes' nets had been routed globally with the detailed router's
+layer range (Metal2 to Metal5), in which the global router has no Metal5
+over the SRAMs (``flow/fastroute.tcl``), so every such net across an SRAM
+row got a congested guide. Run main11 therefore has no final database,
+and the committed flow stopped there too. The antenna step now routes
+the diodes' nets in the global route's own layer range and then sets the
+detailed router's range again (``eco_antennas`` in ``flow/eco_route.tcl``).
+On run main11d's route (258 nets over the ratio) that step put in 486
+diodes and its detailed route started and stood at 2,708 violations at
+30% of its first round, where it had stopped before; the step has not
+yet run to the end inside the flow.
+
 The route after the repair round is worse than before it (251 violations
 after fifteen rounds against 158), and its late rounds ran on one thread
 in effect (29 min of processor time in 29 min). Rerouting 1,119 nets

@@ -144,6 +144,6 @@ dxa,global route of main10 without the repairs ahead of the detailed route,first
 dxc,global route of main10 with the slew and capacitance repair and incremental route ahead of the detailed route,first round of the detailed route only (stopped at 30%),25898,,,,0,12344,,47.0,main10.rst
 rd10,placement of rd9 with the tree and global route of commit 931b934,detailed route (stopped after its second of sixteen rounds),25898,-1.45,-215.0,-0.02,147,88805,,54.0,revb.rst
 rd11,tree of rd10 with the global route's Metal2 adjustment at 0.65,first global route after the tree (stopped before its repair),25898,,,,13261,,,54.0,revb.rst
-main11,as main10 with the committed detailed route and repair round (commit 931b934),repair round on the route (its antenna round still running when recorded),25898,-1.28,,,0,251,,47.0,main11.rst
+main11,as main10 with the committed detailed route and repair round (commit 931b934),repair round on the route (its antenna step stopped on DRT-0352),25898,-1.28,,,0,251,,47.0,main11.rst
 main11d,route of main11 before its repair round,sign-off (fill and GDS of that route),25898,-2.53,,,0,158,,47.0,main11.rst
 main12,route of main11 with the slew and capacitance repair and buffering allowed in the repair round (commit 8d582c4),repair round on the route (stopped before its detailed route),25898,-1.28,,,0,,,47.0,main11.rst

@@ -27,7 +27,10 @@ main11 (`runs/main11.rst`), from run main10's global route. Its detailed
 route ended at 158 router markers after sixteen rounds (main8: 15). The
 repair round on the route then found setup at -1.82 ns on the extracted
 route, sized 658 cells to -1.28 ns and routed 1,119 nets again, which
-left 251 markers; its antenna round is still running. Run main11d is
+left 251 markers. Its antenna step put 485 diodes on 255 nets and the
+detailed route after it stopped on congested guides (DRT-0352), so run
+main11 has no final database; the step now routes the diodes' nets
+globally in the global route's own layers first. Run main11d is
 that route as it stood before the repair round, taken through fill, GDS
 and `signoff run signoff/lsu.toml` on commit 8d582c4: SIGNOFF FAIL
 with 21 checks passed; routing, antenna, lvs, slack, clocks and
