@@ -105,8 +105,10 @@ the diodes' nets in the global route's own layer range and then sets the
 detailed router's range again (``eco_antennas`` in ``flow/eco_route.tcl``).
 On run main11d's route (258 nets over the ratio) that step put in 486
 diodes and its detailed route started and stood at 2,708 violations at
-30% of its first round, where it had stopped before; the step has not
-yet run to the end inside the flow.
+30% of its first round, where it had stopped before. Two rounds of that
+route (a test, ``-droute_end_iter 1``) ended at 9,077 and 1,177
+violations, with 6 nets left over the ratio. The step has not yet run to
+the end inside the flow.
 
 The route after the repair round is worse than before it (251 violations
 after fifteen rounds against 158), and its late rounds ran on one thread
@@ -180,6 +182,11 @@ on VDD and 0.68% on VSS at the workload's 89.45 mW), drc on 17 M2.b and
 2 M3.b spacing markers of the kit's deck at the packed places of the west
 band, and record on cell area, power, setup slack and wire length, which
 moved from run main8's recorded figures. Hold is +0.003 ns at its worst.
+
+The same sign-off with ``--record`` on commit 4efd95b (the drc row in
+``signoff/pending``, the ir row removed) wrote ``runs/signoff.csv``::
+
+   SIGNOFF OPEN lsu (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 The worst slew pins are an output buffer (``output6586/A``, 4.39 ns) and
 the pipe's response registers, which drive their output buffers over

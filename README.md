@@ -16,9 +16,14 @@ level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
 freeze), and the figures below come from that RTL. `make signoff` runs from
 synthesis to GDS and the full sign-off. The recorded sign-off
-(`runs/signoff.csv`) is still run main8, on the flow of commit fb25b5a
-(`runs/main8.rst`): SIGNOFF FAIL, with ir failed (3.27% against 3%), and
-routing, antenna, lvs, slack, clocks and electrical open.
+(`runs/signoff.csv`) is run main11d (`runs/main11.rst`), recorded with
+`signoff run signoff/lsu.toml -D run=main11d --record` on commit 4efd95b:
+SIGNOFF OPEN, 22 checks passed, and routing, antenna, drc, lvs, slack,
+clocks and electrical open, each in `signoff/pending` with its figure.
+Run main11d is the committed flow's detailed route without its repair
+round, so it is not the output of `make signoff`. Before it, run main8
+(flow of commit fb25b5a, `runs/main8.rst`) was recorded: SIGNOFF FAIL
+with ir failed (3.27% against 3%).
 
 The committed flow (commit 931b934: the new tree, scan chains restitched
 along it, hold cells at their load pins, supply stacks on every fourth
