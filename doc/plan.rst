@@ -939,11 +939,22 @@ placement the changed settings bring the register leaves to 2.33 to 2.85 ns
 ct7 and ct0, ``runs/clock_tree.rst``). ``pclk`` enters over the west band
 and is carried east along channel 1 to the APB side.
 
+The leaves are ``sg13g2_buf_4``, the levels between them and the roots
+``sg13g2_buf_8``, and each tree's root ``sg13g2_buf_16``. A leaf drives at
+most 8 clock pins within 100 um, which a ``sg13g2_buf_4`` does within the
+slew target below. The builder's own choice had been ``sg13g2_buf_16``
+throughout: 1,518 buffers and 70,909 um2 in run main10, an eighth of the
+logic's area, which packed the west band's cells beyond what the router
+could clear. With the sizes above the tree's cells take 44,364 um2 (run
+main16, ``runs/main17.rst``). The tree stage estimates its wires with the
+capacitance that the extraction of the route gives (``flow/layer_rc.tcl``),
+which puts the mean register arrival at about 3.4 ns at the slow corner.
+
 The targets at every corner are the sign-off limits on the layout: each
 register on a port path within 0.5 ns of their mean arrival on ``clk``
 (3% of 7.5 ns is less) and 0.6 ns on ``pclk``, and a clock-pin slew of at
 most 150 ps at the typical corner. The planned insertion delay is the
-builder's, about 2.6 ns at the slow corner. Some gated trees still reach
+builder's, about 3.4 ns at the slow corner with the estimates above. Some gated trees still reach
 registers spread over 600 to 800 um of the west band (a store-buffer
 entry's 38 payload flops, for example), and about 80 clock nets span more
 than 300 um, so the routed spread may stay above the placement figure. An
@@ -971,8 +982,8 @@ levels of a small gated tree, is cloned onto the same input, so that its
 branch keeps its depth.
 
 The 14 SRAM clock pins form a branch of their own, which leads the mean
-arrival at the register leaves by 1.1 ns at the slow corner, and by no
-less than 1.07 ns. The branch
+arrival at the register leaves by 1.15 ns at the slow corner, and by no
+less than 1.14 ns. The branch
 leaves the ``clk`` pin through its own root buffer, runs down the west edge
 of the macro field and has one leaf buffer in each channel, between the
 clock pins of the SRAMs that face it. Delay cells ahead of its root set the
@@ -986,8 +997,11 @@ output 0.30 ns after its clock at the least. With the hold uncertainty of
 0.05 ns and the 5% early derate on that clock-to-output, the SRAM must be
 clocked 1.10 + 0.05 - 0.29 = 0.86 ns before the flop. The two branches share
 nothing but the pin, so the 5% derates apply to all of their latency, about
-1.6 ns on the SRAM branch and 2.7 ns on the register leaves, which adds
-0.08 + 0.13 = 0.21 ns. That gives 1.07 ns, rounded to 1.1 ns. With that lead
+2.2 ns on the SRAM branch and 3.4 ns on the register leaves with the tree
+and estimates of run main17, which adds 0.11 + 0.17 = 0.28 ns. That gives
+1.14 ns, rounded up to 1.15 ns. With the earlier tree of run ck2 (1.6 and
+2.7 ns) the same sum gave 1.07 ns, which the clock group report held
+the layouts of runs main8 to main11d to. With that lead
 the SRAM inputs need little or no hold repair, and the flow's hold repair
 takes what is left.
 
@@ -999,9 +1013,11 @@ to output is 1.85 ns (1.76 ns with the early derate). The capture flops
 then keep about 1 ns of hold margin.
 
 The delay cells are chosen with placement parasitics. A cell that would
-take the lead under 1.07 ns is taken out again and the next smaller one is
-tried. In run ck1 a single cell took the lead from 1.42 to 1.03 ns, and the
-clock group report, which holds the layout to 1.07 ns, failed it. On the routed
+take the lead under the least lead (now 1.14 ns) is taken out again and
+the next smaller one is tried. In run ck1 a single cell took the lead from
+1.42 to 1.03 ns, and the clock group report, which then held the layout to
+1.07 ns, failed it. In run main17 one ``sg13g2_dlygate4sd3_1`` took it
+from 1.87 to 1.151 ns. On the routed
 database of run b1 the lead came out at 0.96 ns at the slow corner, so it
 must be set again once the routing closes.
 

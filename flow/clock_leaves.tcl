@@ -35,8 +35,13 @@ proc leaf_split {net parts} {
     if {$part == 0} {
       set buffer $driver
     } else {
-      set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$part"]
-      set branch [odb::dbNet_create $block "[$net getName]_split$part"]
+      # A driver split before keeps the name of its first clone taken
+      set suffix "_split$part"
+      while {[$block findInst "[$driver getName]$suffix"] ne "NULL" || [$block findNet "[$net getName]$suffix"] ne "NULL"} {
+        append suffix "_$part"
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]$suffix"]
+      set branch [odb::dbNet_create $block "[$net getName]$suffix"]
       $branch setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm X] connect $branch

@@ -79,6 +79,20 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
 # the first repair had stopped at -6.7 ns, at 3000 it reached -0.94 ns on
 # a placement that was not timing driven (run p7).
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# The repairs of slew and capacitance, at placement and on the global route,
+# hold each net to half of the kit's limits (2.51 ns, and 0.3 pF for the
+# small cells). At the kit's limits the worst path of run main11 kept a
+# scan flop driving 0.41 pF with 2.58 ns of slew and a sg13g2_buf_1 driving
+# 0.31 pF with 1.60 ns into the SRAM pin registers (run main10's global
+# route read with flow/layer_rc.tcl), and the repair on the global route of
+# run main16 stood at -2.50 ns there, since sizing and buffering by setup
+# slack alone did not reach them.
+export SLEW_MARGIN ?= 50
+export CAP_MARGIN ?= 50
+# and no net runs further than MAX_WIRE_LENGTH_UM without a repeater
+# (flow/wire_length.tcl)
+export MAX_WIRE_LENGTH_UM ?= 800
+export PRE_RESIZE_TCL = $(FLOW_DIR)/wire_length.tcl
 export PLACE_REPAIR_PASSES ?= 3000
 
 # clock tree
@@ -92,11 +106,23 @@ export PLACE_REPAIR_PASSES ?= 3000
 # and the leaf clusters are built in two levels. With placement parasitics
 # the register leaves then spread over 0.52 ns at the slow corner, against
 # 0.77 ns with the builder's defaults on the same placement.
+# Left to itself the builder takes sg13g2_buf_16 for every buffer of the
+# tree: 1,518 of them, 70,909 um2 or an eighth of the logic's area, in run
+# main10, where a leaf drives at most eight clock pins within 100 um. In the
+# packed place of the west band that the router could not clear, 13 of them
+# took the standard cells from 78% to over 100% of the area (run main11).
+# With sg13g2_buf_4 at the leaves the builder still took sg13g2_buf_16 for
+# the 875 buffers between root and leaves, most of them in the store
+# buffer's gated trees of 8 to 38 clock pins (run main13). The roots keep
+# sg13g2_buf_16, the levels between take sg13g2_buf_8 and the leaves
+# sg13g2_buf_4.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-  -sink_clustering_size 8 -sink_clustering_levels 2 -macro_clustering_size 8 -macro_clustering_max_diameter 100
+  -sink_clustering_size 8 -sink_clustering_levels 2 -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock.tcl
-export SRAM_CLOCK_LEAD ?= 1.1
-export SRAM_CLOCK_NEED ?= 1.07
+export SRAM_CLOCK_LEAD ?= 1.15
+export SRAM_CLOCK_NEED ?= 1.14
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Setup repair here reaches the worst tenth of the failing endpoints, which

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] antenna_diodes.tcl]
 
+# The repairs on the global route read the wire parasitics of
+# flow/layer_rc.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
+source [file join [file dirname [info script]] wire_length.tcl]
+
 # The flow's incremental routes after repair take no arguments and stop on
 # overflow. While the channels overflow, every global route of this stage
 # allows congestion, so that the stage ends and its overflow is reported.

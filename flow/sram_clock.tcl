@@ -15,3 +15,7 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 993 "$moved SRAM clock pins taken off clk for the tree"
+
+# The tree and the repairs after it read the wire parasitics of
+# flow/layer_rc.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]

@@ -1,0 +1,207 @@
+Run main17: estimates taken up to the extraction, a lighter tree and nets held to half the kit's limits
+======================================================================================================
+
+Run main11 routed the committed flow to the end (``runs/main11.rst``).
+Its worst paths on the extracted route were weak drivers on long nets,
+which the repairs before the route had left alone: the repair on the
+global route read -0.42 ns (run main10), the extracted route -1.82 ns.
+Its router markers lay in two packed places of the west band. Runs main13
+to main17 look for the causes before the route and put the fixes into the
+flow. Each takes run main10's synthesis and floorplan (run main8's, whose
+supply grid keeps a stack on every fourth strap in the channels) and runs
+at eight threads, pinned to eight cores::
+
+   cp -a build/flow/main10 build/flow/main17     # then remove stages 3_3 onward
+   make -f flow/flow.mk orfs-do-3_3_place_gp orfs-do-3_4_place_resized orfs-do-3_5_place_dp \
+     orfs-do-3_place orfs-do-3_place.sdc FLOW_RUN=main17 FLOW_CPUS=0-7 NUM_CORES=8
+   make -f flow/flow.mk orfs-do-cts FLOW_RUN=main17 FLOW_CPUS=0-7 NUM_CORES=8
+   make -f flow/flow.mk orfs-do-5_1_grt FLOW_RUN=main17 FLOW_CPUS=0-7 NUM_CORES=8
+
+Wire capacitance of the estimates
+---------------------------------
+
+For 150 nets of 0.15 pF and more, drawn at random from run main11d's
+extraction (``6_final.spef``), the wire capacitance of the same nets in
+run main10's global route, estimated with the platform's layer values
+(``report_net`` after ``estimate_parasitics -global_routing``), is short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - extracted over estimated wire capacitance
+   * - median
+     - 1.58
+   * - sum over the 150 nets
+     - 1.56
+   * - least and most
+     - 0.67 and 2.92
+
+One of them, ``net17619`` (a ``sg13g2_buf_8`` driving two loads 500 um
+away), reads 0.187 pF in the estimate and 0.312 pF extracted.
+``flow/layer_rc.tcl`` takes every layer's capacitance and the wire
+capacitance of signal and clock nets up by 1.58 and keeps the platform's
+resistance, which the comparison did not measure.
+
+Read with these values, run main10's global route puts its worst path at
+-2.90 ns, where run main11's extracted route had -1.82 ns and its
+sign-off (run main11d) -2.53 ns, against -0.42 ns with the platform's
+values::
+
+   u_bg_check.read_row[6] (sg13g2_sdfrbpq_1)   0.411 pF  2.583 ns slew  2.004 ns
+   place21196 (sg13g2_buf_1)                   0.309 pF  1.597 ns slew  1.287 ns
+   ... eleven cells of logic ...
+   _42402_ (sg13g2_nand2_2)                    0.197 pF  0.970 ns slew  0.917 ns
+   u_data_array.enable_q[7] D                  slack -2.896 ns
+
+Both long nets lie within the kit's transition limit of 2.51 ns, and the
+first is over its capacitance limit of 0.3 pF only with these values.
+
+Clock tree buffers
+------------------
+
+The tree builder had taken ``sg13g2_buf_16`` for every buffer of the tree,
+although a leaf drives at most eight clock pins within 100 um. The tree
+now takes ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` for the levels
+between and ``sg13g2_buf_16`` at the roots (``CTS_ARGS`` in
+``flow/config.mk``). Counted on each run's tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run main10
+     - run main13 (leaves only)
+     - run main16
+   * - ``sg13g2_buf_16`` / ``_8`` / ``_4`` in the tree
+     - 1,518 / 0 / 0
+     - 875 / 0 / 592
+     - 514 / 456 / 590
+   * - area of the tree's cells (um2)
+     - 70,909
+     - 50,054
+     - 44,364
+   * - standard cells in the packed place of the west band
+       (x 60 to 140 um, y 830 to 870 um), by cell origin
+     - 106%
+     - 107%
+     - 85%
+   * - mean register clock arrival, slow corner, estimate (ns)
+     - 2.7 (platform values)
+     - 3.25
+     - 3.38
+
+Run main13's placement differs from the others (next section), so its
+packed place is its own. With the 1.58 capacitance four rounds of the leaf
+repair in ``flow/clock_leaves.tcl`` moved or split 32, 28, 16 and 9 leaf
+nets, and a driver split before had its clone's name taken; the split now
+finds a free name. The SRAM branch keeps its lead: 1.155 ns with one delay
+cell in run main16 and 1.151 ns in run main17, for 1.1 ns and no less than
+1.07 ns.
+
+Placement with the new estimates (runs main13, main14, main15)
+--------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - result
+   * - main13
+     - calibrated values from placement on
+     - the timing-driven placer's repairs grew the logic by 19.7% of area
+       (11.5% in run main9) and it raised its target density to 0.82;
+       placed -0.75 ns; first global route after the tree 365 overflows,
+       287 on Metal4, 177 of the 459 overflowed edges of the congestion
+       report in the tag channel
+   * - main14
+     - as main13, with a site of padding each side of every cell in global
+       and detailed placement
+     - placer's repairs +24.5% and +4.8%, target density 0.99, legalization
+       moved cells by 8.8 um on average and up to 283 um; placed -3.48 ns;
+       the tree stage's legalization failed (``DPL-0036``, lockstep
+       registers of the west band)
+   * - main15
+     - as main13, with the placer's repairs not kept
+     - the placer converged (overflow 0.099 against 0.194), but setup stood
+       at -12.54 ns before the repair on the legal placement and at -3.02 ns
+       after 1,210 of its passes, where the run was stopped
+
+None of the three is taken. Placement keeps the platform's values, and
+the tree stage and the global-route stage read ``flow/layer_rc.tcl``.
+
+Run main16: the calibrated estimates from the tree on
+-----------------------------------------------------
+
+Run main16 is run main10's placement with the lighter tree and the
+calibrated values in the tree and global-route stages. Its first global
+route after the tree has no overflow (demand 546,043 against 555,401 in run
+main10). Its repair on the global route began at -3.69 ns over 3,902
+endpoints and stood at -2.49 ns after 1,290 passes, on
+``u_data_array.enable_q[7]`` and its neighbours, where the run was stopped:
+the repair works endpoint by endpoint on setup slack, and the long nets of
+the path above are neither over the kit's limits nor reached by it.
+
+Run main17: nets held to half the kit's limits
+----------------------------------------------
+
+The repairs of slew and capacitance, at placement and on the global route,
+now hold each net to half of the kit's limits (``SLEW_MARGIN`` and
+``CAP_MARGIN`` of 50 in ``flow/config.mk``). Run main17 is placed again
+from run main9's global placement, which it repeats to the figure at eight
+threads (+12.66% of area from the placer's repairs, 617,551 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run main16 (run main10's placement)
+     - run main17
+   * - repair after global placement
+     - 118 buffers (run main9)
+     - 241 buffers in 229 nets (40 slew, 100 capacitance, 106 fanout
+       violations)
+   * - placed setup, slow corner, platform values
+     - -0.01 ns (run main9)
+     - -0.01 ns, TNS -0.01 ns
+   * - SRAM branch lead, estimate
+     - 1.155 ns
+     - 1.151 ns
+   * - setup after the tree, before and after its repair (10% of the
+       endpoints)
+     - -2.97 and -1.38 ns
+     - -2.90 and -1.54 ns (``u_apb_regs`` scan-enable pins, then
+       ``u_pipe.rsp_check[11]``)
+   * - first global route after the tree
+     - no overflow, demand 546,043
+     - no overflow, demand 547,940
+   * - repair of slew and capacitance on the global route
+     - 73 buffers in 52 nets
+     - 711 buffers in 695 nets (497 slew, 324 capacitance)
+   * - setup repair on the global route
+     - -3.69 ns over 3,902 endpoints at its start, -2.49 ns after 1,290
+       passes
+     - -3.68 ns over 1,257 endpoints at its start, -1.76 ns after 750
+       passes
+
+Worst register groups on run main17's global route before its repair
+(``report_checks`` with the calibrated values, slow corner)::
+
+   -4.540    8 u_bg_check.read_row/Q -> u_data_array.enable_q/D
+   -3.993   30 u_bg_check.read_row/Q -> u_data_array.row_q/D
+   -3.603   64 u_tag_array.capture_w01/Q -> u_bg_check.wb_data/D
+   -3.524   14 u_pipe.stop_address/Q -> u_pipe.rsp_check/D
+   -3.173    8 u_bg_check.read_row/Q -> u_data_array.read_q/D
+   -2.880    8 u_data_array.g_decode.open/Q -> u_pipe.rsp_data/D
+   -2.754   54 u_pipe.stop_address/Q -> u_pipe.rsp_data/D
+
+Two of their paths show what is left once every net is within half of the
+kit's limits: long wires. ``u_tag_array.capture_w01[0]`` drives a
+``sg13g2_buf_8`` whose net of 0.70 pF reaches three loads; from that
+buffer's output to the next cell's output takes 1.73 ns. In the same way
+``u_pipe.stop_address[20]`` reaches its ``sg13g2_xnor2_1`` through a
+``sg13g2_buf_8`` with 0.62 pF, 1.94 ns. A net of 0.62 pF is about 2.3 mm
+of wire; on Metal2 (2.5 ohm/um) its own delay is about 1.8 ns, on Metal4
+(0.63 ohm/um) about 0.45 ns. Both paths also launch from registers whose
+clock arrives 0.35 to 0.53 ns after their capture register's.
