@@ -89,10 +89,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # slack alone did not reach them.
 export SLEW_MARGIN ?= 50
 export CAP_MARGIN ?= 50
-# and no net runs further than MAX_WIRE_LENGTH_UM without a repeater
-# (flow/wire_length.tcl)
-export MAX_WIRE_LENGTH_UM ?= 800
-export PRE_RESIZE_TCL = $(FLOW_DIR)/wire_length.tcl
+# A repeater at least every 800 um on top of that (runs main18 and main19)
+# put 928 buffers on 844 nets at placement, and the first global route after
+# the tree overflowed 1,684 times, most of them across the tag rows and data
+# ways 2 and 3, where run main17 had none; it is not kept.
 export PLACE_REPAIR_PASSES ?= 3000
 
 # clock tree
@@ -147,6 +147,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# The setup repair on the global route is bounded: in run main17 it took
+# the worst slack from -3.68 to -1.89 ns in 290 of its iterations and to
+# -1.76 ns in 750, and moved it by less than 0.01 ns in the 660 after that.
+export GRT_REPAIR_ITERATIONS ?= 600
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR ?= 1
 export SKIP_INCREMENTAL_REPAIR ?= 0
@@ -158,6 +162,10 @@ export SKIP_INCREMENTAL_REPAIR ?= 0
 # undone the router's convergence at 538 markers (run k5), is left out.
 # Diodes at the SRAM pins are placed before routing.
 export DETAILED_ROUTE_END_ITERATION ?= 15
+# The detailed route and the repairs after it run on fourteen threads,
+# whatever NUM_CORES the other stages take (flow/pre_detail_route.tcl); a
+# route repeats only at a fixed thread count.
+export ROUTE_THREADS ?= 14
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # Timing, router markers and antennas are repaired after the detailed

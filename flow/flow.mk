@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_RUN ?= main
 NUM_CORES ?= 8
-FLOW_CPUS ?= 0-7
+FLOW_CPUS ?= 0-13
 FLOW_RUN_DIR = build/flow/$(FLOW_RUN)
 FLOW_RESULTS = $(FLOW_RUN_DIR)/results/ihp-sg13g2/lsu/base
 FLOW_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -1,6 +1,3 @@
-# Long wires get repeaters in every repair of slew and capacitance
-source [file join [file dirname [info script]] wire_length.tcl]
-
 # Setup repair on the legal placement, with placement parasitics, so that the
 # placed database is the repaired one
 estimate_parasitics -placement

@@ -7,3 +7,7 @@
 # without them on the same global route (runs main10 and dxa), and 12,344
 # with the repair alone (run dxc).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The route's own thread count (ROUTE_THREADS), also for the repairs after it
+set_thread_count $::env(ROUTE_THREADS)
+utl::info FLW 949 "detailed route on [thread_count] threads"

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] antenna_diodes.tcl]
 # The repairs on the global route read the wire parasitics of
 # flow/layer_rc.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
-source [file join [file dirname [info script]] wire_length.tcl]
 
 # The flow's incremental routes after repair take no arguments and stop on
 # overflow. While the channels overflow, every global route of this stage
@@ -18,5 +17,5 @@ source [file join [file dirname [info script]] hold_loads.tcl]
 rename ::repair_timing_helper ::repair_timing_flow
 proc ::repair_timing_helper {args} {
   hold_at_loads $::env(HOLD_SLACK_MARGIN)
-  ::repair_timing_flow {*}$args
+  ::repair_timing_flow {*}$args -max_iterations $::env(GRT_REPAIR_ITERATIONS)
 }

@@ -205,3 +205,55 @@ buffer's output to the next cell's output takes 1.73 ns. In the same way
 of wire; on Metal2 (2.5 ohm/um) its own delay is about 1.8 ns, on Metal4
 (0.63 ohm/um) about 0.45 ns. Both paths also launch from registers whose
 clock arrives 0.35 to 0.53 ns after their capture register's.
+
+Runs main18 and main19: a repeater every 800 um
+-----------------------------------------------
+
+Run main18 placed run main17's global placement again with every repair of
+slew and capacitance also held to a wire length of 800 um
+(``repair_design -max_wire_length 800``) and routed globally with
+resistance-aware layer assignment; run main19 is its tree with the same
+global route without that option.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run main17
+     - runs main18 and main19
+   * - repair after global placement
+     - 241 buffers on 229 nets
+     - 928 buffers on 844 nets (682 long wires)
+   * - placed setup, slow corner, platform values
+     - -0.01 ns
+     - -0.01 ns
+   * - first global route after the tree, overflow
+     - none
+     - 1,684 (Metal4 1,305, Metal5 243), in both runs
+   * - demand
+     - 547,940
+     - 610,339 in both runs
+
+The overflow lies across the SRAM rows and in the tag channel (vertical
+425 over tag ways 0 and 1, 376 over tag ways 2 and 3, 281 over data way 3,
+267 over data way 2, horizontal 140 in the tag channel). The repeaters
+stand in the channels and bands between the ends of long nets, and each
+breaks a net that the router had taken round the rows into two that cross
+them. Resistance-aware layer assignment changed no figure of the global
+route (runs main18 and main19 agree to the unit). The resizer also warned
+that a length under 1,174 um adds delay with the average wire of the
+estimates (``RSZ-0065``). Neither is kept.
+
+Run main20: the flow of this record to the end
+----------------------------------------------
+
+Run main20 takes run main17's placement and tree (the tree stage ran with
+the SRAM lead of 1.1 ns and least lead 1.07 ns; with the re-derived 1.15
+and 1.14 ns the schedule takes the same single ``sg13g2_dlygate4sd3_1``
+and ends at the same 1.151 ns) and runs the global route with its setup
+repair bounded at 600 passes, the detailed route and the repairs after
+it on fourteen threads, the fill and the final report::
+
+   make -f flow/flow.mk orfs-do-5_1_grt FLOW_RUN=main20 FLOW_CPUS=0-13 NUM_CORES=8
+   make -f flow/flow.mk orfs-do-5_2_route orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc \
+     orfs-do-finish FLOW_RUN=main20 FLOW_CPUS=0-13 NUM_CORES=8

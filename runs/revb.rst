@@ -599,3 +599,51 @@ lengthens the nets by 13% over revision A's, and setup on the global
 route is 1 ns worse than revision A's. Not run: a second placement,
 any change of the floorplan after run rd9, the write-data split named
 above, and the sign-off of revision B.
+
+Runs rd12 to rd15: revision B with the tree and estimates of run main17
+-----------------------------------------------------------------------
+
+The changes of ``runs/main17.rst`` were run on revision B beside revision
+A's, at six threads on six cores::
+
+   make -f flow/flow.mk orfs-do-cts orfs-do-5_1_grt FLOW_RUN=rd14 CORE_WIDTH=1716.96 FLOW_CPUS=8-13 NUM_CORES=6
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement, tree and estimates
+     - first global route after the tree
+     - repair on the global route
+   * - rd10
+     - run rd9's placement, the tree of commit 931b934
+     - 147 overflows, 11 in the channels
+     - -2.30 to -1.45 ns in 54 min (platform values)
+   * - rd12
+     - placed again with the wire capacitance of ``flow/layer_rc.tcl``
+       from placement on, leaves ``sg13g2_buf_4``
+     - 1,529 overflows (Metal4 930, Metal5 373)
+     - stopped
+   * - rd13
+     - as rd12 with the placer's repairs not kept
+     - stopped in placement, as run main15
+     - 
+   * - rd14
+     - run rd9's placement, tree buffers of 4, 8 and 16, the calibrated
+       values from the tree on
+     - 57 overflows (Metal4 48)
+     - -2.35 ns after 1,200 passes, stopped
+   * - rd15
+     - placed again with repairs at half the kit's limits (placed +0.01 ns),
+       tree and values as rd14
+     - 48 overflows (Metal4 41, Metal5 6, Metal2 1)
+     - began at -3.56 ns on 1,277 endpoints; stopped in its hold step
+
+Of run rd15's 48 overflowed edges, 44 are vertical at the edges of SRAM
+rows, in the gcell that holds the row's edge where wires enter the SRAM
+pins from the channel beside it (16 at data way 2, 9 each at data ways 1
+and 3, 10 at the tag rows), 2 are horizontal in channel 2 and 1 in the
+8 um gap above data way 2. Against run rd10 the lighter tree and the
+repairs took the overflow from 147 to 48, and from 11 to 2 in the
+channels, on the same floorplan. No detailed route of revision B ran in
+this round, so whether its router converges now is not known.

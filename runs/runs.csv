@@ -147,3 +147,13 @@ rd11,tree of rd10 with the global route's Metal2 adjustment at 0.65,first global
 main11,as main10 with the committed detailed route and repair round (commit 931b934),repair round on the route (its antenna step stopped on DRT-0352),25898,-1.28,,,0,251,,47.0,main11.rst
 main11d,route of main11 before its repair round,sign-off (fill and GDS of that route),25898,-2.53,,,0,158,,47.0,main11.rst
 main12,route of main11 with the slew and capacitance repair and buffering allowed in the repair round (commit 8d582c4),repair round on the route (stopped before its detailed route),25898,-1.28,,,0,,,47.0,main11.rst
+main13,frozen netlist; wire capacitance of flow/layer_rc.tcl from placement on; tree buffers 4/16,first global route after the tree (stopped in its repair),25898,-0.75,-35.1,,365,,,47.0,main17.rst
+main14,as main13 with a site of padding each side in global and detailed placement,tree stage (legalization failed),25898,-3.48,-435.6,,,,,47.0,main17.rst
+main15,as main13 with the placer's repairs not kept,placement (stopped in its setup repair),25898,-3.02,-1611.6,,,,,47.0,main17.rst
+main16,placement of main10; tree buffers 4/8/16 and flow/layer_rc.tcl from the tree on,global route (stopped in its setup repair),25898,-2.49,,,0,,,47.0,main17.rst
+main17,as main16 placed again with slew and capacitance repairs at half the kit's limits,global route (stopped in its setup repair),25898,-1.76,-815.0,,0,,,47.0,main17.rst
+main18,as main17 with a repeater every 800 um and resistance-aware layer assignment,first global route after the tree,25898,,,,1684,,,47.0,main17.rst
+main19,as main18 without resistance-aware layer assignment,first global route after the tree,25898,,,,1684,,,47.0,main17.rst
+rd12,revision B with flow/layer_rc.tcl from placement on and tree buffers 4/16,first global route after the tree (stopped in its repair),25898,,,,1529,,,54.0,revb.rst
+rd14,placement of rd10 with tree buffers 4/8/16 and flow/layer_rc.tcl from the tree on,global route (stopped in its setup repair),25898,-2.35,-1083.6,,57,,,54.0,revb.rst
+rd15,revision B placed again with repairs at half the kit's limits,global route (stopped in its hold repair),25898,-3.56,,,48,,,54.0,revb.rst
