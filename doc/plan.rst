@@ -657,6 +657,18 @@ then its read enables and rows, and the drain's clash test. The longest
 path into ``m_req_ready`` is the D-stage stop decision, which we accept
 because it lets ``m_req_ready`` stay a flop.
 
+The budgets are judged before the route on estimated wires. With the
+platform's per-layer values the estimate gives long nets about 1.6 times
+less capacitance than the extraction of the route (median over 150 nets
+of 0.15 pF and more, ``runs/main17.rst``), and a repair on such estimates
+left weak drivers on nets of 2 mm and more that missed by 1.8 ns once
+routed (run main11). The tree stage and the global-route stage therefore
+estimate with the capacitance taken up by that ratio
+(``flow/layer_rc.tcl``), and every repair of slew and capacitance holds
+its nets to half of the kit's limits. Placement keeps the platform's
+values, since with the calibrated ones the timing-driven placer grew the
+logic by a fifth and packed the tag channel (run main13).
+
 Floorplan
 ---------
 

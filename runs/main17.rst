@@ -251,7 +251,7 @@ Run main20 takes run main17's placement and tree (the tree stage ran with
 the SRAM lead of 1.1 ns and least lead 1.07 ns; with the re-derived 1.15
 and 1.14 ns the schedule takes the same single ``sg13g2_dlygate4sd3_1``
 and ends at the same 1.151 ns) and runs the global route with its setup
-repair bounded at 600 passes, the detailed route and the repairs after
+repair bounded at 600 iterations, the detailed route and the repairs after
 it on fourteen threads, the fill and the final report::
 
    make -f flow/flow.mk orfs-do-5_1_grt FLOW_RUN=main20 FLOW_CPUS=0-13 NUM_CORES=8

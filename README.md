@@ -142,29 +142,17 @@ sign-off.
   times, 7 of them in the channels and 162 over the rows (run rd9), and it
   has not been routed or signed off. All 117 `pclk` registers lie in its
   east band.
-- The detailed route of run main10 began with 82,003 violations against
-  40,465 in run main8 and was stopped in its fourth round. The repairs
-  ahead of it on the global route (slew and capacitance, antenna diodes
-  and jumpers) doubled the router's work, and the flow has taken them out
-  again (runs dx9 to dxc, `runs/main10.rst`). The flow as committed has
-  therefore not been routed: its tree, restitch and hold repair left the
-  router where it was (run dxa), and its repairs after the route have not
-  run inside a complete flow.
-- The repairs after the detailed route (timing, router markers and
-  antennas in one round, then antenna diodes) have not run inside a
-  complete flow. On run main8's route their edits took setup from -4.76 to
-  -0.83 ns by sizing, with 875 nets to route again (the flow's own
-  extraction, the route itself left out), and an antenna round there
-  converged to 6 router markers (run e8, `runs/main10.rst`).
+- The repairs after the detailed route run inside the flow since run
+  main11, whose repair round found setup at -1.82 ns on the extracted
+  route, could only size (buffering fails there, `RSZ-0075`), and routed
+  1,119 nets again, which left more router markers than before it (251
+  against 158). Its antenna step then stopped on congested guides; that
+  step now routes globally in the global route's own layers first, and has
+  been run on run main11d's route alone (258 nets over the ratio to 6),
+  not inside a complete flow (`runs/main11.rst`).
 - About 80 clock nets still span more than 300 um with the new tree
   settings, mostly gated trees whose flops the placer spread over the west
   band. No own trunk from the pin to the channels and bands is built.
-- One input, `m_req_valid`, misses hold into `u_lockstep.main_valid[0]` by
-  0.008 ns at the fast corner (run main8).
-- The supply via stacks in the channels were all taken out in the flow of
-  runs main7 and main8, which failed the ir check at 3.27%. The flow now
-  keeps every fourth, and its drop (about 1.0% estimated on the placed
-  database of run main9) has not been judged by the sign-off ir check.
 - The first global route meets its target by long detours as well as
   through the channels. In run main7, 169 nets are routed more than twice
   their pins' half perimeter plus 200 um, 200 mm of wire beyond it in all
@@ -178,7 +166,11 @@ sign-off.
   target: after its last timing-driven pass keeps its buffers the placer
   diverges and goes back to the last good iteration, and legalizing then
   moves cells up to 144 um. Not keeping those buffers let it converge but
-  placed at -1.67 ns (run z1).
+  placed at -1.67 ns (run z1), and at -12.54 ns before the repair on the
+  legal placement with the estimates of `flow/layer_rc.tcl` (run main15).
+  Placement therefore keeps the platform's wire values, which read long
+  nets about 1.6 times too light; the tree and global-route stages read the
+  calibrated ones (`runs/main17.rst`).
 - A tied SRAM input whose tie cell is within 50 um gets no antenna diode
   (2,276 of them); the sign-off antenna check judges these nets like any
   other.
