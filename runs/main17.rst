@@ -257,3 +257,55 @@ it on fourteen threads, the fill and the final report::
    make -f flow/flow.mk orfs-do-5_1_grt FLOW_RUN=main20 FLOW_CPUS=0-13 NUM_CORES=8
    make -f flow/flow.mk orfs-do-5_2_route orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc \
      orfs-do-finish FLOW_RUN=main20 FLOW_CPUS=0-13 NUM_CORES=8
+
+Global route of run main20
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Its first global route after the tree repeats run main17's to the unit (no
+overflow, demand 547,940, 711 buffers on 695 nets from the repair of slew
+and capacitance). The setup repair reads the iteration bound as its own
+count of moves rather than as a total: it ran 1,848 of them in 634 s,
+ending at -2.09 ns on 570 endpoints (TNS -767.8 ns), after -1.76 ns at its
+560th; the hold repair after it ended at -0.083 ns within its 0.05 ns
+margin (``u_data_array.row_q[15]``). Its incremental global route after
+the repair left overflow in the tag channel, and the final report of the
+stage reads -5.91 ns: ``place20822`` (``sg13g2_buf_2``, in the tag channel
+at x = 1,028 um) reaches its three loads in the east band 700 um away
+through a guide that runs north to the die's top edge and back, 1.01 pF
+with 2.88 ns of wire delay. No repair follows that last incremental route.
+
+Detailed route of run main20
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run main11 (eight threads)
+     - run main20 (fourteen threads)
+   * - violations after each round
+     - 44,441, 27,010, 25,337, 4,739, 2,148, 1,495, 959, 789, 693, 489,
+       310, 222, 204, 196, 194, 158
+     - 42,276, 24,875, 23,986, 3,349, 1,321, 798, 563, 492, 247, 166,
+       88, 50, 42, 12, 12, 12
+   * - time
+     - 157 min
+     - 60 min (6 h 06 min of processor time)
+   * - wire, vias
+     - 4.33 m, 340,120
+     - 4.28 m, 345,880
+
+The route converged to 12 violations, against 158 in run main11 on the
+same floorplan: the packed places of the west band that held 264 of run
+main11's 310 violations after its tenth round are gone with the lighter
+tree.
+
+Repair round on the route of run main20
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the flow's extraction of that route, setup stood at -2.56 ns and hold
+at -0.20 ns. The round put 37 hold cells at load pins and sized 610 cells
+up (+0.3% area), which took setup to -1.065 ns on 328 endpoints
+(``u_bg_check.wb_data[10]``); buffering failed as in run main12
+(``RSZ-0075`` on each driver tried, ``place20822`` first among them). It
+then routed 1,123 nets again, 14 of them in router markers.

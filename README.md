@@ -9,7 +9,7 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Routed layout of run main11d: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main11d_layout.png)
+![Routed layout of run main20d, the detailed route of run main20 before its repair round: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main20d_layout.png)
 
 ## Status
 
@@ -25,32 +25,43 @@ round, so it is not the output of `make signoff`. Before it, run main8
 (flow of commit fb25b5a, `runs/main8.rst`) was recorded: SIGNOFF FAIL
 with ir failed (3.27% against 3%).
 
-The committed flow (commit 931b934: the new tree, scan chains restitched
-along it, hold cells at their load pins, supply stacks on every fourth
-strap in the channels) has now been routed to the end once, in run
-main11 (`runs/main11.rst`), from run main10's global route. Its detailed
-route ended at 158 router markers after sixteen rounds (main8: 15). The
-repair round on the route then found setup at -1.82 ns on the extracted
-route, sized 658 cells to -1.28 ns and routed 1,119 nets again, which
-left 251 markers. Its antenna step put 485 diodes on 255 nets and the
-detailed route after it stopped on congested guides (DRT-0352), so run
-main11 has no final database; the step now routes the diodes' nets
-globally in the global route's own layers first. Run main11d is
-that route as it stood before the repair round, taken through fill, GDS
-and `signoff run signoff/lsu.toml` on commit 8d582c4: SIGNOFF FAIL
-with 21 checks passed; routing, antenna, lvs, slack, clocks and
-electrical open; drc failed on 19 Metal2 and Metal3 spacing markers in
-the packed places named below (now a pending row), record on the
-figures that moved from run main8's, and ir only on its pending row,
-which had nothing left to cover: the drop is 0.54% on VDD and 0.68% on
-VSS, so that row is gone. Against run main8, setup improved from
--5.90 to -2.53 ns, hold is met at every corner, and clk port skew fell
-from 0.928 to 0.641 ns; the router markers, LVS shorts and slew and
-capacitance misses rose. The router markers sit where hold delay cells
-pack the west band to 92% next to the lockstep comparator's registers,
-and the worst setup paths are weak drivers on long routed nets, which the
-global route's estimate read 1.4 ns too short. Revision B does not route
-on its floorplan yet (run rd10). Figures name the run that made them.
+Run main11 (`runs/main11.rst`) routed the flow of commit 931b934 to the
+end once; its repair round on the route stopped on congested guides, so
+run main11d, its route before that round, is what was signed off. Its
+worst setup paths were weak drivers on long routed nets, which the global
+route's estimate had read 1.4 ns too short, and its router markers lay in
+two places of the west band packed by the clock tree's buffers and hold
+cells.
+
+Since commit b99c526 the flow builds the tree from `sg13g2_buf_4` leaves
+and `sg13g2_buf_8` levels (44,364 um2 of tree cells against 70,909 um2),
+estimates wires from the tree stage on with the capacitance that the
+extraction of the route gives (1.58 times the platform's values, the
+median over 150 long nets), and repairs slew and capacitance to half of
+the kit's limits (`runs/main17.rst`). On that flow the first global route
+after the tree has no overflow (run main17), and the setup repair on the
+global route reads -3.68 ns where the old estimate had read -0.42 ns for
+a route that extracted at -1.82 ns: the repairs before the route now see
+the misses, but do not yet remove them (-2.09 ns after the bounded repair
+of run main20). Tried and not kept: the calibrated values at placement
+(runs main13 to main15), a site of padding per cell (run main14), a
+repeater every 800 um (runs main18 and main19, 1,684 overflows).
+
+Run main20 takes that flow through the detailed route and the repair
+round on the route. Its detailed route converged to 12 router markers
+after sixteen rounds in 60 min at fourteen threads (run main11: 158 after
+157 min at eight): the packed places of the west band are gone. The
+repair round on its extracted route sized setup from -2.56 to -1.07 ns
+(buffering fails on the route, `RSZ-0075`), put 37 hold cells in, and
+its reroute of 1,123 nets ended at 14 markers; its antenna step then put
+389 diodes on 236 nets. The worst remaining paths are long nets that the
+global route's last incremental pass sent round congestion in the tag
+channel, such as a `sg13g2_buf_2` in the tag channel whose 700 um net to
+the east band went by the die's north edge (1.01 pF).
+
+Revision B's first global route after the tree, on the same flow and its
+own floorplan, overflows 48 times, 2 of them in channel 2 (run rd15),
+against 147 and 11 (run rd10); it has not been routed.
 
 | target | limit | measured | state |
 |---|---|---|---|
