@@ -309,3 +309,68 @@ up (+0.3% area), which took setup to -1.065 ns on 328 endpoints
 (``u_bg_check.wb_data[10]``); buffering failed as in run main12
 (``RSZ-0075`` on each driver tried, ``place20822`` first among them). It
 then routed 1,123 nets again, 14 of them in router markers.
+
+Sign-off of run main20d
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run main20d is run main20's detailed route as it stood before the repair
+round (``5_2_route_drt.odb``), taken through fill, final report and GDS,
+so that the sign-off reads the route that this flow's detailed route
+makes::
+
+   make -f flow/flow.mk orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc orfs-do-finish orfs-do-gds \
+     FLOW_RUN=main20d FLOW_CPUS=12-13 NUM_CORES=2
+   signoff run signoff/lsu.toml -D run=main20d -j 3 --out build/signoff/main20d
+   make -f flow/flow.mk clock-groups check-floorplan FLOW_RUN=main20d ...; make scan-sim FLOW_RUN=main20d ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run main11d
+     - run main20d
+   * - setup, func, slow (ns)
+     - -2.53 (1,115 endpoints)
+     - -3.17 (1,376 endpoints), ``u_tag_array.capture_w01[18]`` into
+       ``u_bg_check.wb_data[10]`` through ``place20822``'s detour
+   * - setup, typical and fast; outputs
+     - -0.14 typical, fast met; outputs -1.19 slow
+     - met at typical and fast; outputs met
+   * - hold
+     - met at every corner
+     - -0.205 ns slow, -0.146 typical, -0.142 fast in both modes, on one
+       scan link (``u_tag_array.g_plru_group[2].g_set[4].tree[1]`` into
+       ``u_tag_array.plru_read_q[0]`` SCD), 1 / 4 / 14 endpoints
+   * - slew and capacitance, slow
+     - 119 and 62 pins
+     - 4 and 2 pins (``_49668_/A`` 3.52 ns; ``place20822/X`` 761 fF)
+   * - router markers (routing check)
+     - 158
+     - 12: 3 shorts on Metal2 (one of them ``VSS`` to ``_19879_``), 9 on
+       Metal5
+   * - LVS shorts
+     - 23
+     - 6
+   * - antenna nets over the ratio
+     - 258
+     - 236
+   * - clk port skew, slow / typical / fast (ns)
+     - 0.641 / met / met
+     - 1.137 (418 of 4,900 over) / 0.783 / 0.579
+   * - register clock arrivals, slow, own clock group report (ns)
+     - mean 2.77
+     - 2.584 to 4.206, mean 3.173
+   * - SRAM lead, slow / typical / fast (ns)
+     - 1.169 / 0.784 / 0.582
+     - 1.291 / 0.857 / 0.617 (at least 1.14 at the slow corner: passes)
+
+The clock group report, the floorplan check on the final database and the
+scan shift simulation pass on run main20d. Against run main11d the route,
+LVS and electrical classes improved by an order of magnitude, and the
+clock tree lost: with the lighter tree the register leaves spread over
+1.62 ns at the slow corner on the routed layout, the latest of them the
+data ways' pin registers (``u_data_array.din_q[60]`` at 4.435 ns against
+a mean of 3.298 ns), so port skew and setup got worse. Why the routed
+spread is twice the estimate's has not been read yet (the tree stage's
+estimate put the leaves' slew under 140 ps); the tree is the next item
+for the clock class.

@@ -57,7 +57,14 @@ its reroute of 1,123 nets ended at 14 markers; its antenna step then put
 389 diodes on 236 nets. The worst remaining paths are long nets that the
 global route's last incremental pass sent round congestion in the tag
 channel, such as a `sg13g2_buf_2` in the tag channel whose 700 um net to
-the east band went by the die's north edge (1.01 pF).
+the east band went by the die's north edge (1.01 pF). Run main20d, that
+route before the repair round, taken through fill and GDS and read by
+`signoff run signoff/lsu.toml`, has 12 router markers, 6 LVS shorts,
+4 slew and 2 capacitance pins over (run main11d: 158, 23, 119 and 62),
+setup -3.17 ns at the slow corner and met at typical and fast, and a
+clk port skew of 1.137 ns at the slow corner: the lighter tree spreads
+the register leaves over 1.62 ns on the routed layout, which is now the
+clock class's open item (`runs/main17.rst`).
 
 Revision B's first global route after the tree, on the same flow and its
 own floorplan, overflows 48 times, 2 of them in channel 2 (run rd15),
@@ -67,10 +74,10 @@ against 147 and 11 (run rd10); it has not been routed.
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.01 ns, TNS 0 (run main9); +0.01 ns, TNS 0 (runs main7, main8); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
 | global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after 23 of its 60 rounds (run main9, stacks on every fourth strap in the channels) and after 30 (runs main7 and main8, no stacks in the channels); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
-| setup, routed | no negative slack | func -2.53 ns slow (1,115 endpoints, `u_bg_check.read_row[6]` into `u_data_array.enable_q[6]`, weak drivers on long routed nets), -0.14 typical (4 endpoints); outputs -1.19 ns slow (7 of 315, `m_rsp_rdata[11]`); shift met (run main11d, committed flow's route without its repair round). Before: -5.90 ns slow, -1.06 typical (run main8) | open |
-| hold, routed | no negative slack | met in both modes at the slow, typical and fast corners (run main11d); -0.008 ns fast on `m_req_valid` in run main8 | met on run main11d |
+| setup, routed | no negative slack | run main20d (commit e5d9c91's detailed route before its repair round): func -3.17 ns slow (1,376 endpoints, a long net detoured round the tag channel), met at typical and fast, outputs met; the repair round on run main20's extracted route sized to -1.07 ns (flow's extraction, not signed off). Run main11d: func -2.53 ns slow (1,115 endpoints, `u_bg_check.read_row[6]` into `u_data_array.enable_q[6]`, weak drivers on long routed nets), -0.14 typical (4 endpoints); outputs -1.19 ns slow (7 of 315, `m_rsp_rdata[11]`); shift met (run main11d, committed flow's route without its repair round). Before: -5.90 ns slow, -1.06 typical (run main8) | open |
+| hold, routed | no negative slack | run main20d: -0.205 ns slow, -0.146 typical, -0.142 fast on one scan link into `u_tag_array.plru_read_q[0]` (the repair round puts 37 hold cells in). Run main11d: met in both modes at the slow, typical and fast corners (run main11d); -0.008 ns fast on `m_req_valid` in run main8 | met on run main11d |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| DRC, LVS, antennas | clean | 19 spacing markers of the kit's deck (M2.b, M3.b), 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
+| DRC, LVS, antennas | clean | run main20d: 12 router markers (3 Metal2 shorts, one of them VSS, 9 Metal5 shorts), 6 LVS shorts, 236 antenna nets; run main11d: 19 spacing markers of the kit's deck (M2.b, M3.b), 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
 | static IR drop | 3% per rail | 0.54% on VDD and 0.68% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main11d, supply stacks on every fourth strap in the channels); 3.27% and 3.23% in run main8, whose channels had no stacks | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
@@ -78,8 +85,8 @@ against 147 and 11 (run rd10); it has not been routed.
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.02 ns (run rd9); with the committed tree the first global route after it overflows 147 times, 11 in the channels (run rd10), against 1,336 and 97 with revision A's floorplan cut at the east (run rc1); setup -1.45 ns after the repair on the global route; the detailed route stood at 88,805 violations after two rounds and was stopped (run rd10); own configuration `signoff/lsu_revb.toml` | open: 11 overflows in the channels, not routed or signed off (`runs/revb.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.641 ns slow (17 of 4,900 port registers over, mean 2.77 ns), met at typical and fast; pclk, clock-pin slew and fanout met (run main11d). Run main8: 0.928 ns slow (125 over), 0.740 typical, 0.616 fast | open on clk port skew at the slow corner |
-| SRAM clock lead | 1.1 ns at the slow corner, at least 1.07 ns (Clock plan) | 1.17 ns slow, 0.78 typical, 0.58 fast on the routed layout (run main11d, clock group report with the extracted wires read back); 1.17 ns slow in run main8 | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main20d, lighter tree: clk 1.137 ns slow (418 of 4,900 over), 0.783 typical, 0.579 fast. Run main11d: clk 0.641 ns slow (17 of 4,900 port registers over, mean 2.77 ns), met at typical and fast; pclk, clock-pin slew and fanout met (run main11d). Run main8: 0.928 ns slow (125 over), 0.740 typical, 0.616 fast | open on clk port skew at the slow corner |
+| SRAM clock lead | 1.15 ns at the slow corner, at least 1.14 ns (Clock plan, re-derived for the lighter tree; 1.1 and 1.07 ns before) | 1.291 ns slow, 0.857 typical, 0.617 fast (run main20d); 1.17 ns slow, 0.78 typical, 0.58 fast on the routed layout (run main11d, clock group report with the extracted wires read back); 1.17 ns slow in run main8 | met |
 | constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main8) | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | met |
