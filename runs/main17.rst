@@ -370,7 +370,13 @@ LVS and electrical classes improved by an order of magnitude, and the
 clock tree lost: with the lighter tree the register leaves spread over
 1.62 ns at the slow corner on the routed layout, the latest of them the
 data ways' pin registers (``u_data_array.din_q[60]`` at 4.435 ns against
-a mean of 3.298 ns), so port skew and setup got worse. Why the routed
-spread is twice the estimate's has not been read yet (the tree stage's
-estimate put the leaves' slew under 140 ps); the tree is the next item
-for the clock class.
+a mean of 3.298 ns), so port skew and setup got worse. The clock path of
+that register on run main20d's extraction (fast corner, ``report_checks
+-format full_clock_expanded``) shows where: five ``sg13g2_buf_16`` delay
+buffers at the root, then ``sg13g2_buf_8`` levels of which two drive
+0.27 and 0.35 pF, and the buffers after those two nets take 0.295 and
+0.401 ns, where the other levels take 0.05 to 0.07 ns. The levels between
+root and leaves drive long wires, whose delay the tree stage's estimate
+does not see in full; with ``sg13g2_buf_16`` there (run main13's sizes,
+50,054 um2 of tree cells) those wires are driven harder. The tree is the
+next item for the clock class.

@@ -168,6 +168,19 @@ sign-off.
   step now routes globally in the global route's own layers first, and has
   been run on run main11d's route alone (258 nets over the ratio to 6),
   not inside a complete flow (`runs/main11.rst`).
+- The lighter tree (since commit b99c526) spreads the register leaves over
+  1.62 ns at the slow corner on the routed layout of run main20d, against
+  about 0.5 ns in its estimate: its `sg13g2_buf_8` levels drive wires of
+  up to 0.35 pF, and the buffer after such a wire takes 0.3 to 0.4 ns.
+  clk port skew is 1.137 ns there (0.641 ns in run main11d).
+- The global-route stage ends with an incremental route after its setup
+  repair that no repair follows. In run main20 it left overflow in the tag
+  channel and sent a 700 um net from the tag channel to the east band by
+  the die's north edge (1.01 pF), the worst setup path of run main20d
+  (-3.17 ns), which the repair round on the route can size but not buffer.
+- The setup repair on the global route is bounded by `-max_iterations`,
+  which the resizer counts per move rather than in total: run main20 ran
+  1,848 of them in 634 s.
 - About 80 clock nets still span more than 300 um with the new tree
   settings, mostly gated trees whose flops the placer spread over the west
   band. No own trunk from the pin to the channels and bands is built.
