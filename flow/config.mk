@@ -150,6 +150,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # The setup repair on the global route is bounded: in run main17 it took
 # the worst slack from -3.68 to -1.89 ns in 290 of its iterations and to
 # -1.76 ns in 750, and moved it by less than 0.01 ns in the 660 after that.
+# In run main20 the bound did not hold: the repair's count reached 1,848
+# in 634 s and ended at -2.09 ns.
 export GRT_REPAIR_ITERATIONS ?= 600
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR ?= 1

@@ -178,9 +178,9 @@ sign-off.
   channel and sent a 700 um net from the tag channel to the east band by
   the die's north edge (1.01 pF), the worst setup path of run main20d
   (-3.17 ns), which the repair round on the route can size but not buffer.
-- The setup repair on the global route is bounded by `-max_iterations`,
-  which the resizer counts per move rather than in total: run main20 ran
-  1,848 of them in 634 s.
+- The setup repair on the global route is given `-max_iterations 600`,
+  which did not bound it: in run main20 its iteration count reached 1,848
+  in 634 s, and it ended at -2.09 ns after reading -1.76 ns at its 560th.
 - About 80 clock nets still span more than 300 um with the new tree
   settings, mostly gated trees whose flops the placer spread over the west
   band. No own trunk from the pin to the channels and bands is built.
