@@ -263,8 +263,8 @@ Global route of run main20
 
 Its first global route after the tree repeats run main17's to the unit (no
 overflow, demand 547,940, 711 buffers on 695 nets from the repair of slew
-and capacitance). The setup repair reads the iteration bound as its own
-count of moves rather than as a total: it ran 1,848 of them in 634 s,
+and capacitance). The setup repair's bound of 600 iterations did not
+hold: its count reached 1,848 in 634 s,
 ending at -2.09 ns on 570 endpoints (TNS -767.8 ns), after -1.76 ns at its
 560th; the hold repair after it ended at -0.083 ns within its 0.05 ns
 margin (``u_data_array.row_q[15]``). Its incremental global route after
