@@ -380,3 +380,17 @@ root and leaves drive long wires, whose delay the tree stage's estimate
 does not see in full; with ``sg13g2_buf_16`` there (run main13's sizes,
 50,054 um2 of tree cells) those wires are driven harder. The tree is the
 next item for the clock class.
+
+Verdict of ``signoff run signoff/lsu.toml -D run=main20d`` on commit
+a6d89eb (pending rows of run main11d)::
+
+   SIGNOFF FAIL lsu (not signed off): 22 passed; failed: drc, record; open: routing, antenna, lvs,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+drc failed only on its pending row (``nothing fails under the pending row
+lsu:drc``: the kit's deck finds no marker on run main20d), and record on
+the figures that moved from run main11d's (setup -3.1668 against -2.534
+ns, hold -0.20533 against +0.00337 ns, power 77.219 against 89.45 mW,
+the lighter tree's). ir, power, gatesim, equiv, rtl, bench, coverage and
+mutants pass. The lsu:drc row is removed and the other rows carry run
+main20d's figures.

@@ -64,7 +64,13 @@ route before the repair round, taken through fill and GDS and read by
 setup -3.17 ns at the slow corner and met at typical and fast, and a
 clk port skew of 1.137 ns at the slow corner: the lighter tree spreads
 the register leaves over 1.62 ns on the routed layout, which is now the
-clock class's open item (`runs/main17.rst`).
+clock class's open item (`runs/main17.rst`). Its verdict, on commit
+a6d89eb with the pending rows of run main11d: SIGNOFF FAIL, 22 checks
+passed; drc failed only because its pending row had nothing left to
+cover (the kit's deck finds no marker; the row is removed), record on the
+figures that moved from run main11d's; routing, antenna, lvs, slack,
+clocks and electrical open. The pending rows now carry run main20d's
+figures; `runs/signoff.csv` is still run main11d's.
 
 Revision B's first global route after the tree, on the same flow and its
 own floorplan, overflows 48 times, 2 of them in channel 2 (run rd15),
@@ -77,7 +83,7 @@ against 147 and 11 (run rd10); it has not been routed.
 | setup, routed | no negative slack | run main20d (commit e5d9c91's detailed route before its repair round): func -3.17 ns slow (1,376 endpoints, a long net detoured round the tag channel), met at typical and fast, outputs met; the repair round on run main20's extracted route sized to -1.07 ns (flow's extraction, not signed off). Run main11d: func -2.53 ns slow (1,115 endpoints, `u_bg_check.read_row[6]` into `u_data_array.enable_q[6]`, weak drivers on long routed nets), -0.14 typical (4 endpoints); outputs -1.19 ns slow (7 of 315, `m_rsp_rdata[11]`); shift met (run main11d, committed flow's route without its repair round). Before: -5.90 ns slow, -1.06 typical (run main8) | open |
 | hold, routed | no negative slack | run main20d: -0.205 ns slow, -0.146 typical, -0.142 fast on one scan link into `u_tag_array.plru_read_q[0]` (the repair round puts 37 hold cells in). Run main11d: met in both modes at the slow, typical and fast corners (run main11d); -0.008 ns fast on `m_req_valid` in run main8 | met on run main11d |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| DRC, LVS, antennas | clean | run main20d: 12 router markers (3 Metal2 shorts, one of them VSS, 9 Metal5 shorts), 6 LVS shorts, 236 antenna nets; run main11d: 19 spacing markers of the kit's deck (M2.b, M3.b), 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
+| DRC, LVS, antennas | clean | run main20d: the kit's DRC deck finds no marker, 12 router markers (3 Metal2 shorts, one of them VSS, 9 Metal5 shorts), 6 LVS shorts, 236 antenna nets; run main11d: 19 spacing markers of the kit's deck (M2.b, M3.b), 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
 | static IR drop | 3% per rail | 0.54% on VDD and 0.68% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main11d, supply stacks on every fourth strap in the channels); 3.27% and 3.23% in run main8, whose channels had no stacks | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
