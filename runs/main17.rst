@@ -394,3 +394,22 @@ ns, hold -0.20533 against +0.00337 ns, power 77.219 against 89.45 mW,
 the lighter tree's). ir, power, gatesim, equiv, rtl, bench, coverage and
 mutants pass. The lsu:drc row is removed and the other rows carry run
 main20d's figures.
+
+``signoff run signoff/lsu.toml -D run=main20d --record`` on commit
+96695f1 (the pending rows above) then recorded ``runs/signoff.csv``::
+
+   SIGNOFF OPEN lsu (not signed off): 23 passed; open: routing, antenna, lvs, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+End of run main20
+~~~~~~~~~~~~~~~~~
+
+The antenna step of run main20's repair round put 389 diodes on the 236
+nets over the ratio and routed again: 19,035, 4,065, 3,323, 1,015, 555,
+329, 284, 245, 221, 216, 168, 75, 68, 68, 41, 41 violations after its
+sixteen rounds, which leaves 41 router markers (31 signal nets) and 21
+nets over the ratio (``FLW-0953``). Fill, final report and netlist
+followed; the flow's own final report (its extraction) reads setup
+-1.18 ns, TNS -160 ns at the slow corner. Run main20's final database has
+not been through ``signoff run``, the GDS step or the project's own
+scripts.

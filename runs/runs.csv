@@ -157,4 +157,5 @@ main19,as main18 without resistance-aware layer assignment,first global route af
 rd12,revision B with flow/layer_rc.tcl from placement on and tree buffers 4/16,first global route after the tree (stopped in its repair),25898,,,,1529,,,54.0,revb.rst
 rd14,placement of rd10 with tree buffers 4/8/16 and flow/layer_rc.tcl from the tree on,global route (stopped in its setup repair),25898,-2.35,-1083.6,,57,,,54.0,revb.rst
 rd15,revision B placed again with repairs at half the kit's limits,global route (stopped in its hold repair),25898,-3.56,,,48,,,54.0,revb.rst
-main20,placement and tree of main17 with the global route bounded at 600 repair iterations (commit e5d9c91),repair round on the route (detailed route 12 markers after sixteen rounds),25898,-1.07,-142.0,,0,12,,47.0,main17.rst
+main20,placement and tree of main17 with the global route's repair given 600 iterations (commit e5d9c91),final report (detailed route 12 markers; 41 after the repair round and its antenna step),25898,-1.18,-160.0,,0,41,,47.0,main17.rst
+main20d,route of main20 before its repair round,sign-off (fill and GDS of that route),25898,-3.17,,-0.205,0,12,,47.0,main17.rst

@@ -16,12 +16,14 @@ level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
 freeze), and the figures below come from that RTL. `make signoff` runs from
 synthesis to GDS and the full sign-off. The recorded sign-off
-(`runs/signoff.csv`) is run main11d (`runs/main11.rst`), recorded with
-`signoff run signoff/lsu.toml -D run=main11d --record` on commit 4efd95b:
-SIGNOFF OPEN, 22 checks passed, and routing, antenna, drc, lvs, slack,
-clocks and electrical open, each in `signoff/pending` with its figure.
-Run main11d is the committed flow's detailed route without its repair
-round, so it is not the output of `make signoff`. Before it, run main8
+(`runs/signoff.csv`) is run main20d (`runs/main17.rst`), recorded with
+`signoff run signoff/lsu.toml -D run=main20d --record` on commit 96695f1:
+SIGNOFF OPEN, 23 checks passed, and routing, antenna, lvs, slack, clocks
+and electrical open, each in `signoff/pending` with its figure. Run
+main20d is the detailed route of the flow of commit e5d9c91 without its
+repair round, so it is not the output of `make signoff`. Before it, run
+main11d (flow of commit 931b934, `runs/main11.rst`) was recorded: SIGNOFF
+OPEN with drc open as well. Before it, run main8
 (flow of commit fb25b5a, `runs/main8.rst`) was recorded: SIGNOFF FAIL
 with ir failed (3.27% against 3%).
 
@@ -70,7 +72,11 @@ passed; drc failed only because its pending row had nothing left to
 cover (the kit's deck finds no marker; the row is removed), record on the
 figures that moved from run main11d's; routing, antenna, lvs, slack,
 clocks and electrical open. The pending rows now carry run main20d's
-figures; `runs/signoff.csv` is still run main11d's.
+figures, and `runs/signoff.csv` is recorded from run main20d. Run main20
+itself ran to its final report: after its repair round and antenna step
+the route has 41 router markers (31 signal nets) and 21 nets over the
+antenna ratio, and the flow's own final report reads setup -1.18 ns (TNS
+-160 ns); it has not been signed off.
 
 Revision B's first global route after the tree, on the same flow and its
 own floorplan, overflows 48 times, 2 of them in channel 2 (run rd15),
