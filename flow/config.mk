@@ -147,6 +147,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# Nets that the stage's last incremental route left over the slew and
+# capacitance limits are repaired and routed again (flow/post_global_route.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # The setup repair on the global route is bounded: in run main17 it took
 # the worst slack from -3.68 to -1.89 ns in 290 of its iterations and to
 # -1.76 ns in 750, and moved it by less than 0.01 ns in the 660 after that.

@@ -1,0 +1,22 @@
+# Repair after the global-route stage's last incremental route
+#
+# The stage routes again only the nets that its timing repair and power
+# recovery changed, and that incremental route may overflow where the
+# repair put cells (the tag channel in run main20). A net that it then
+# sends round the overflow is not repaired again: in run main20
+# place20822's net reached the east band from the tag channel round the
+# die's north edge, 1.01 pF on a sg13g2_buf_2, and set the worst setup path
+# of the route (-5.91 ns on the global route, -3.17 ns signed off as run
+# main20d). The nets over the slew and capacitance limits on the final
+# global route are therefore buffered and sized on its parasitics, with the
+# flow's margins, and routed again.
+estimate_parasitics -global_routing
+utl::info FLW 944 "after the last incremental route: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+ [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
+estimate_parasitics -global_routing
+utl::info FLW 945 "after the final repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+ [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
