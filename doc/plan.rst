@@ -959,18 +959,47 @@ throughout: 1,518 buffers and 70,909 um2 in run main10, an eighth of the
 logic's area, which packed the west band's cells beyond what the router
 could clear. With the sizes above the tree's cells take 44,364 um2 (run
 main16, ``runs/main17.rst``). The tree stage estimates its wires with the
-capacitance that the extraction of the route gives (``flow/layer_rc.tcl``),
-which puts the mean register arrival at about 3.4 ns at the slow corner.
+capacitance that the extraction of the route gives (``flow/layer_rc.tcl``):
+1.23 times the platform's value for clock nets, which the global router
+routes nearly straight (0.78 times the signal nets' 1.58 at the median over
+964 clock nets of run main20d, ``runs/main21.rst``). With 1.58 the builder
+balanced long straight nets against an overestimate and their registers
+came out of the route up to 0.6 ns early. With 1.23 the mean register
+arrival is about 3.0 ns at the slow corner on the tree's estimate (run
+tr2).
 
 The targets at every corner are the sign-off limits on the layout: each
 register on a port path within 0.5 ns of their mean arrival on ``clk``
 (3% of 7.5 ns is less) and 0.6 ns on ``pclk``, and a clock-pin slew of at
-most 150 ps at the typical corner. The planned insertion delay is the
-builder's, about 3.4 ns at the slow corner with the estimates above. Some gated trees still reach
-registers spread over 600 to 800 um of the west band (a store-buffer
-entry's 38 payload flops, for example), and about 80 clock nets span more
-than 300 um, so the routed spread may stay above the placement figure. An
-own trunk from the pin to the channels and bands has not been built.
+most 150 ps at the typical corner.
+
+The builder balances on its estimate, and the route moves the arrivals:
+no layer runs north to south over an SRAM row, so a tree net with ends on
+two sides of a row is routed round it. In run main20d thirteen such nets
+came out at 1.6 to 5.1 times their estimate, and the registers below
+them, in channel 1 and the north of the east band, arrived up to 1.03 ns
+after the mean, while the tree's estimate had held every register within
+0.45 ns of it. The global route sees those detours, and its arrivals
+follow the extracted ones (correlation 0.92). The tree is therefore
+balanced again at the start of the global-route stage
+(``flow/clock_balance.tcl``): the tree is routed globally, estimated with
+the clock nets' capacitance, and each subtree whose latest register is at
+least 0.1 ns ahead of the 98th percentile of the register arrivals gets
+delay cells at its input, as high in the tree as the subtree allows, in
+three passes. The SRAM branch is padded by the rise of the register mean,
+so that it keeps its lead. On run main21's tree the three passes took the
+registers from 2.79 to 4.18 ns (244 beyond 0.5 ns of their mean) to 3.49
+to 4.13 ns (none beyond) with 241 delay cells, and 2 on the SRAM branch
+(run main22, global-route estimate). The planned insertion delay is therefore about 3.9 ns at the
+slow corner on the global route's estimate, and the registers within
+0.5 ns of their mean there.
+
+A trunk of region roots, one for each channel and each part of the two
+bands, was tried before the tree instead (run tr1): the builder built
+each region's tree but did not balance the regions against each other,
+and the arrivals spread over 2.9 ns on its own estimate. It is not kept.
+Some gated trees still reach registers spread over 600 to 800 um of the
+west band (a store-buffer entry's 38 payload flops, for example).
 
 Every ``pclk`` register lies in the east band, and the ``pclk`` reset
 synchronizer is moved there after global placement, next to the register
@@ -1013,7 +1042,13 @@ nothing but the pin, so the 5% derates apply to all of their latency, about
 and estimates of run main17, which adds 0.11 + 0.17 = 0.28 ns. That gives
 1.14 ns, rounded up to 1.15 ns. With the earlier tree of run ck2 (1.6 and
 2.7 ns) the same sum gave 1.07 ns, which the clock group report held
-the layouts of runs main8 to main11d to. With that lead
+the layouts of runs main8 to main11d to. The balance on the global route
+raises both latencies, to about 2.4 and 3.9 ns on the global route's
+estimate (run main22), which would give 0.12 + 0.20 = 0.32 ns and a need
+of 1.18 ns; run main22's balanced tree leads by 1.55 ns there. The tree
+stage still aims at 1.15 ns on its own estimate, and the least lead, which
+the tree stage and the clock group report hold the layout to, is 1.18 ns.
+With that lead
 the SRAM inputs need little or no hold repair, and the flow's hold repair
 takes what is left.
 

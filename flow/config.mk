@@ -99,7 +99,9 @@ export PLACE_REPAIR_PASSES ?= 3000
 # The kit's fanout limit of 8 binds the tree too. The SRAM clock pins leave
 # the tree and get their own branch after it, led by SRAM_CLOCK_LEAD (ns, slow
 # corner) as the specification derives it. SRAM_CLOCK_NEED is the least lead
-# of that derivation, which the clock group report holds the layout to.
+# of that derivation, which the tree stage and the clock group report hold
+# the layout to (Celandine LSU: specification, Clock plan: 1.18 ns for the latencies of the
+# tree balanced on the global route).
 # Timing is repaired in the hook,
 # after the SDC is read again against the built tree.
 # Clock gates are clustered like registers (8 to a buffer, 100 um across),
@@ -122,7 +124,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock.tcl
 export SRAM_CLOCK_LEAD ?= 1.15
-export SRAM_CLOCK_NEED ?= 1.14
+export SRAM_CLOCK_NEED ?= 1.18
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Setup repair here reaches the worst tenth of the failing endpoints, which

@@ -12,6 +12,13 @@ proc ::global_route {args} {
   ::global_route_strict -allow_congestion {*}$args
 }
 
+# The clock tree is balanced on a global route of its own before the
+# stage's route (flow/clock_balance.tcl): subtrees whose latest register is
+# 0.1 ns or more ahead of the 98th percentile of the register arrivals get
+# delay cells, in three passes.
+source [file join [file dirname [info script]] clock_balance.tcl]
+utl::info FLW 939 "clock balance: [clock_balance 0.98 0.1 3] delay cells"
+
 # Hold misses are mended at their load pins before the flow's own repair
 source [file join [file dirname [info script]] hold_loads.tcl]
 rename ::repair_timing_helper ::repair_timing_flow
