@@ -647,3 +647,15 @@ and 3, 10 at the tag rows), 2 are horizontal in channel 2 and 1 in the
 repairs took the overflow from 147 to 48, and from 11 to 2 in the
 channels, on the same floorplan. No detailed route of revision B ran in
 this round, so whether its router converges now is not known.
+
+Runs rd18 and rd19: the clock nets' capacitance and the balance
+---------------------------------------------------------------
+
+Run rd18 is run rd15's placement with the tree stage of commit d0a5d2e
+(clock nets at 1.23 times the platform's value) at six threads pinned to
+six cores. Its first global route after the tree overflows 49 times
+(demand 558,400, 4.98 m), against run rd15's 48 (561,185, 5.00 m) with
+the earlier tree. It was stopped in the stage's repair, to free the cores
+for run main21's detailed route. Run rd19 takes run rd18's tree database
+through the global-route stage of commit a1d7dd2, with the balance of
+the tree, on one thread.

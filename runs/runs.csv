@@ -159,3 +159,8 @@ rd14,placement of rd10 with tree buffers 4/8/16 and flow/layer_rc.tcl from the t
 rd15,revision B placed again with repairs at half the kit's limits,global route (stopped in its hold repair),25898,-3.56,,,48,,,54.0,revb.rst
 main20,placement and tree of main17 with the global route's repair given 600 iterations (commit e5d9c91),final report (detailed route 12 markers; 41 after the repair round and its antenna step),25898,-1.18,-160.0,,0,41,,47.0,main17.rst
 main20d,route of main20 before its repair round,sign-off (fill and GDS of that route),25898,-3.17,,-0.205,0,12,,47.0,main17.rst
+tr1,placement of main17 with a trunk of region roots before the tree,tree (not kept),25898,,,,,,,47.0,main21.rst
+tr2,placement of main17 with clock nets estimated at 1.23 times the platform's clock value,tree,25898,,,,,,,47.0,main21.rst
+main21,placement of main17 with the flow of commit d0a5d2e,sign-off (repair round on the route; fill and GDS),25898,-1.33,-223.7,-0.022,0,7,,47.0,main21.rst
+main22,tree of main21 with the balance on the global route (commit a1d7dd2),global route,25898,-2.35,,,0,,,47.0,main21.rst
+rd18,placement of rd15 with clock nets at 1.23 (commit d0a5d2e),global route (stopped in its repair),25898,,,,49,,,54.0,revb.rst

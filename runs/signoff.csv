@@ -6,11 +6,11 @@ lsu,core_area_um2,2.14787e+06
 lsu,die_area_um2,2.2137e+06
 lsu,excepted_endpoints,1602
 lsu,exceptions,13
-lsu,hold_slack_ns,-0.205326
+lsu,hold_slack_ns,-0.022279
 lsu,max_delays_ns,7.5
 lsu,period_ns,7.5
 lsu,power_mw,77.2187
-lsu,setup_slack_ns,-3.16684
+lsu,setup_slack_ns,-1.32922
 lsu,synth_cells,33280
 lsu,timed_endpoints,30534
-lsu,wire_length_um,4.28092e+06
+lsu,wire_length_um,4.08205e+06

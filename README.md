@@ -9,96 +9,86 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Routed layout of run main20d, the detailed route of run main20 before its repair round: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main20d_layout.png)
+![Routed layout of run main21 after its repair round, fill and GDS: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main21_layout.png)
 
 ## Status
 
 Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
 freeze), and the figures below come from that RTL. `make signoff` runs from
 synthesis to GDS and the full sign-off. The recorded sign-off
-(`runs/signoff.csv`) is run main20d (`runs/main17.rst`), recorded with
-`signoff run signoff/lsu.toml -D run=main20d --record` on commit 96695f1:
-SIGNOFF OPEN, 23 checks passed, and routing, antenna, lvs, slack, clocks
-and electrical open, each in `signoff/pending` with its figure. Run
-main20d is the detailed route of the flow of commit e5d9c91 without its
-repair round, so it is not the output of `make signoff`. Before it, run
-main11d (flow of commit 931b934, `runs/main11.rst`) was recorded: SIGNOFF
-OPEN with drc open as well. Before it, run main8
-(flow of commit fb25b5a, `runs/main8.rst`) was recorded: SIGNOFF FAIL
-with ir failed (3.27% against 3%).
+(`runs/signoff.csv`) is run main21 (`runs/main21.rst`): the flow of commit
+d0a5d2e from run main17's placement through the tree, the global route,
+the detailed route, its repair round, fill and GDS, read by `signoff run
+signoff/lsu.toml -D run=main21` on commit a1d7dd2 with the pending rows of
+run main20d. Verdict: SIGNOFF FAIL, 23 checks passed; electrical failed
+only because its pending row had nothing left to cover (no slew,
+capacitance or fanout pin over: the row is removed), record on the figures
+that moved from run main20d's (setup, hold, wire length); routing,
+antenna, lvs, slack and clocks open. The pending rows now carry run
+main21's figures and `runs/signoff.csv` is renewed from run main21 with
+`--only slack,routing --record` (setup, hold, wire length; its power stays
+run main20d's 77.2 mW, within 2% of run main21's 76.4 mW). Run main21 was not built by `make
+signoff` from a clean checkout: its placement is run main17's.
 
-Run main11 (`runs/main11.rst`) routed the flow of commit 931b934 to the
-end once; its repair round on the route stopped on congested guides, so
-run main11d, its route before that round, is what was signed off. Its
-worst setup paths were weak drivers on long routed nets, which the global
-route's estimate had read 1.4 ns too short, and its router markers lay in
-two places of the west band packed by the clock tree's buffers and hold
-cells.
+Against run main20d (`runs/main17.rst`), the route before the repair
+round of the flow of commit e5d9c91:
 
-Since commit b99c526 the flow builds the tree from `sg13g2_buf_4` leaves
-and `sg13g2_buf_8` levels (44,364 um2 of tree cells against 70,909 um2),
-estimates wires from the tree stage on with the capacitance that the
-extraction of the route gives (1.58 times the platform's values, the
-median over 150 long nets), and repairs slew and capacitance to half of
-the kit's limits (`runs/main17.rst`). On that flow the first global route
-after the tree has no overflow (run main17), and the setup repair on the
-global route reads -3.68 ns where the old estimate had read -0.42 ns for
-a route that extracted at -1.82 ns: the repairs before the route now see
-the misses, but do not yet remove them (-2.09 ns after the bounded repair
-of run main20). Tried and not kept: the calibrated values at placement
-(runs main13 to main15), a site of padding per cell (run main14), a
-repeater every 800 um (runs main18 and main19, 1,684 overflows).
+| class | run main20d | run main21 |
+|---|---|---|
+| setup, slow, func | -3.17 ns, 1,376 endpoints | -1.33 ns, 421 endpoints (+0.50 typical, +1.56 fast) |
+| hold | -0.205 ns slow, -0.142 fast | -0.022 ns fast on 2 input paths, met at slow and typical |
+| slew and capacitance pins over, slow | 4 and 2 | none |
+| routing check | 12 router markers | 7 violations (3 Metal4 shorts of VSS with one net, 4 Metal5 shorts) |
+| LVS shorts | 6 | 4 |
+| antenna nets over the ratio | 236 | 8 |
+| clk port skew, slow / typical / fast | 1.137 / 0.783 / 0.579 ns | 0.820 / 0.552 ns / met |
+| register clock arrivals, slow, own clock group report | 2.584 to 4.206 ns | 2.743 to 3.905 ns |
+| SRAM lead, slow / typical / fast | 1.291 / 0.857 / 0.617 ns | 1.552 / 1.024 / 0.739 ns |
+| power, workload | 77.2 mW | 76.4 mW |
 
-Run main20 takes that flow through the detailed route and the repair
-round on the route. Its detailed route converged to 12 router markers
-after sixteen rounds in 60 min at fourteen threads (run main11: 158 after
-157 min at eight): the packed places of the west band are gone. The
-repair round on its extracted route sized setup from -2.56 to -1.07 ns
-(buffering fails on the route, `RSZ-0075`), put 37 hold cells in, and
-its reroute of 1,123 nets ended at 14 markers; its antenna step then put
-389 diodes on 236 nets. The worst remaining paths are long nets that the
-global route's last incremental pass sent round congestion in the tag
-channel, such as a `sg13g2_buf_2` in the tag channel whose 700 um net to
-the east band went by the die's north edge (1.01 pF). Run main20d, that
-route before the repair round, taken through fill and GDS and read by
-`signoff run signoff/lsu.toml`, has 12 router markers, 6 LVS shorts,
-4 slew and 2 capacitance pins over (run main11d: 158, 23, 119 and 62),
-setup -3.17 ns at the slow corner and met at typical and fast, and a
-clk port skew of 1.137 ns at the slow corner: the lighter tree spreads
-the register leaves over 1.62 ns on the routed layout, which is now the
-clock class's open item (`runs/main17.rst`). Its verdict, on commit
-a6d89eb with the pending rows of run main11d: SIGNOFF FAIL, 22 checks
-passed; drc failed only because its pending row had nothing left to
-cover (the kit's deck finds no marker; the row is removed), record on the
-figures that moved from run main11d's; routing, antenna, lvs, slack,
-clocks and electrical open. The pending rows now carry run main20d's
-figures, and `runs/signoff.csv` is recorded from run main20d. Run main20
-itself ran to its final report: after its repair round and antenna step
-the route has 41 router markers (31 signal nets) and 21 nets over the
-antenna ratio, and the flow's own final report reads setup -1.18 ns (TNS
--160 ns); it has not been signed off.
+Run main20d was the route before the repair round; run main21 is signed
+off after it, and two changes to the flow come with it. The global-route
+stage now repairs
+slew and capacitance after its last incremental route, which in run main20
+had left a 1.01 pF detour round the die's north edge (commit d0a5d2e). The
+tree and its repairs estimate clock nets at 1.23 times the platform's
+clock capacitance, the ratio that run main20d's extraction gives over 964
+clock nets, where 1.58 had let the builder balance long straight nets
+against an overestimate (commit d0a5d2e). The repair round is run main20's:
+it sized setup on the extracted route from -1.35 to -1.34 ns, put in 4 hold
+cells, and its antenna step took 167 nets over the ratio to 8 with 306
+diodes. The clock
+skew that remains comes from tree nets across the SRAM rows, which are
+routed round the rows at up to five times their estimate. Since commit
+a1d7dd2 the global-route stage balances the tree on a global route of its
+own before its repairs: on run main21's tree (run main22) that takes the
+register arrivals on the global route from 244 beyond 0.5 ns of their mean
+to none, with 243 delay cells, and the setup repair on the global route
+from -4.64 to -2.49 ns. No routed run has that stage yet. A trunk of
+region roots before the tree was tried and is not kept (run tr1).
 
-Revision B's first global route after the tree, on the same flow and its
-own floorplan, overflows 48 times, 2 of them in channel 2 (run rd15),
-against 147 and 11 (run rd10); it has not been routed.
+Revision B's first global route after the tree, on the flow of commit
+d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
+with the earlier tree (run rd15) and 147 and 11 in the channels (run
+rd10); it has not been routed.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.01 ns, TNS 0 (run main9); +0.01 ns, TNS 0 (runs main7, main8); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
 | global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after 23 of its 60 rounds (run main9, stacks on every fourth strap in the channels) and after 30 (runs main7 and main8, no stacks in the channels); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
-| setup, routed | no negative slack | run main20d (commit e5d9c91's detailed route before its repair round): func -3.17 ns slow (1,376 endpoints, a long net detoured round the tag channel), met at typical and fast, outputs met; the repair round on run main20's extracted route sized to -1.07 ns (flow's extraction, not signed off). Run main11d: func -2.53 ns slow (1,115 endpoints, `u_bg_check.read_row[6]` into `u_data_array.enable_q[6]`, weak drivers on long routed nets), -0.14 typical (4 endpoints); outputs -1.19 ns slow (7 of 315, `m_rsp_rdata[11]`); shift met (run main11d, committed flow's route without its repair round). Before: -5.90 ns slow, -1.06 typical (run main8) | open |
-| hold, routed | no negative slack | run main20d: -0.205 ns slow, -0.146 typical, -0.142 fast on one scan link into `u_tag_array.plru_read_q[0]` (the repair round puts 37 hold cells in). Run main11d: met in both modes at the slow, typical and fast corners (run main11d); -0.008 ns fast on `m_req_valid` in run main8 | met on run main11d |
+| setup, routed | no negative slack | run main21 (flow of commit d0a5d2e with its repair round): func -1.33 ns slow (421 endpoints, `m_req_addr[23]` into `u_tcm.enable_q[2]`, with ten single-load buffers in a row on it), +0.50 typical, +1.56 fast; shift met. Run main20d: -3.17 ns slow (a net detoured round the die's north edge). Run main11d: -2.53 ns slow. Run main8: -5.90 ns slow, -1.06 typical | open |
+| hold, routed | no negative slack | run main21: -0.022 ns fast in both modes on 2 input paths (`s_req_wdata[49]` into `u_lockstep.shadow_fields[49]`), +0.034 slow, +0.008 typical. Run main20d: -0.205 ns slow on one scan link. Run main11d: met at every corner | open |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| DRC, LVS, antennas | clean | run main20d: the kit's DRC deck finds no marker, 12 router markers (3 Metal2 shorts, one of them VSS, 9 Metal5 shorts), 6 LVS shorts, 236 antenna nets; run main11d: 19 spacing markers of the kit's deck (M2.b, M3.b), 158 router markers (136 on Metal2, in two packed places of the west band), 23 LVS shorts, 258 antenna nets (run main11d); the repair round on the route left 251 markers (run main11). Run main8: 15 markers, 6 LVS shorts, 265 antenna nets | open |
-| static IR drop | 3% per rail | 0.54% on VDD and 0.68% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main11d, supply stacks on every fourth strap in the channels); 3.27% and 3.23% in run main8, whose channels had no stacks | met |
+| DRC, LVS, antennas | clean | run main21: the kit's DRC deck finds no marker; routing check 7 violations (3 Metal4 shorts of VSS with net19027, 4 Metal5 shorts), 68 router markers on 34 nets left by the repair round; 4 LVS shorts; 8 antenna nets after 306 diodes. Run main20d (before its repair round): 12 markers, 6 LVS shorts, 236 antenna nets. Run main11d: 19 DRC markers, 158 router markers, 23 LVS shorts, 258 antenna nets | open |
+| static IR drop | 3% per rail | 0.51% on VDD and 0.54% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main21); 0.54% and 0.68% in run main11d; 3.27% and 3.23% in run main8, whose channels had no stacks | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.02 ns (run rd9); with the committed tree the first global route after it overflows 147 times, 11 in the channels (run rd10), against 1,336 and 97 with revision A's floorplan cut at the east (run rc1); setup -1.45 ns after the repair on the global route; the detailed route stood at 88,805 violations after two rounds and was stopped (run rd10); own configuration `signoff/lsu_revb.toml` | open: 11 overflows in the channels, not routed or signed off (`runs/revb.rst`) |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 49 overflows at the first global route, not routed or signed off (`runs/revb.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main20d, lighter tree: clk 1.137 ns slow (418 of 4,900 over), 0.783 typical, 0.579 fast. Run main11d: clk 0.641 ns slow (17 of 4,900 port registers over, mean 2.77 ns), met at typical and fast; pclk, clock-pin slew and fanout met (run main11d). Run main8: 0.928 ns slow (125 over), 0.740 typical, 0.616 fast | open on clk port skew at the slow corner |
-| SRAM clock lead | 1.15 ns at the slow corner, at least 1.14 ns (Clock plan, re-derived for the lighter tree; 1.1 and 1.07 ns before) | 1.291 ns slow, 0.857 typical, 0.617 fast (run main20d); 1.17 ns slow, 0.78 typical, 0.58 fast on the routed layout (run main11d, clock group report with the extracted wires read back); 1.17 ns slow in run main8 | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | open on clk port skew at the slow and typical corners |
+| SRAM clock lead | 1.15 ns at the slow corner on the tree's estimate, at least 1.18 ns (Clock plan, re-derived for the tree balanced on the global route; 1.14 and 1.07 ns before) | 1.552 ns slow, 1.024 typical, 0.739 fast on the routed layout (run main21, clock group report with the extracted wires read back); 1.291 ns slow in run main20d | met |
 | constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main8) | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | met |
@@ -168,34 +158,36 @@ sign-off.
   Revision B): the column gap, which the tag rows cover, is closed to
   8 um, the west band gives up 36 um, the east band keeps 132 um, the tag
   rows move 48 um east, and channel 2 takes height from channels 1 and 3
-  and is held to 40%. Its first global route after the tree overflows 180
-  times, 7 of them in the channels and 162 over the rows (run rd9), and it
-  has not been routed or signed off. All 117 `pclk` registers lie in its
-  east band.
-- The repairs after the detailed route run inside the flow since run
-  main11, whose repair round found setup at -1.82 ns on the extracted
-  route, could only size (buffering fails there, `RSZ-0075`), and routed
-  1,119 nets again, which left more router markers than before it (251
-  against 158). Its antenna step then stopped on congested guides; that
-  step now routes globally in the global route's own layers first, and has
-  been run on run main11d's route alone (258 nets over the ratio to 6),
-  not inside a complete flow (`runs/main11.rst`).
-- The lighter tree (since commit b99c526) spreads the register leaves over
-  1.62 ns at the slow corner on the routed layout of run main20d, against
-  about 0.5 ns in its estimate: its `sg13g2_buf_8` levels drive wires of
-  up to 0.35 pF, and the buffer after such a wire takes 0.3 to 0.4 ns.
-  clk port skew is 1.137 ns there (0.641 ns in run main11d).
-- The global-route stage ends with an incremental route after its setup
-  repair that no repair follows. In run main20 it left overflow in the tag
-  channel and sent a 700 um net from the tag channel to the east band by
-  the die's north edge (1.01 pF), the worst setup path of run main20d
-  (-3.17 ns), which the repair round on the route can size but not buffer.
+  and is held to 40%. Its first global route after the tree overflows 49
+  times (run rd18; 180 in run rd9), and it has not been routed or signed
+  off. All 117 `pclk` registers lie in its east band.
+- The repair round after the detailed route can only size setup on the
+  extracted route (buffering fails there, `RSZ-0075`): -1.35 to -1.34 ns
+  in run main21, -2.56 to -1.07 ns in run main20. Its reroute of the
+  changed nets and its antenna step each restart the router from its
+  first round (11,888 and 9,747 violations after it in run main21).
+- The clock tree is built on the builder's estimate and routed with
+  detours round the SRAM rows: run main21's register leaves spread over
+  1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
+  The balance on the global route (commit a1d7dd2) brings the spread on
+  the global route's estimate within 0.5 ns of the mean (run main22), but
+  no routed run has it yet. It pads only: registers later than its target
+  stay late, and on revision B's tree 46 registers stay more than 0.5 ns
+  from the mean after its three passes (run rd19). Some gated trees still
+  reach flops spread over the west band.
 - The setup repair on the global route is given `-max_iterations 600`,
-  which did not bound it: in run main20 its iteration count reached 1,848
-  in 634 s, and it ended at -2.09 ns after reading -1.76 ns at its 560th.
-- About 80 clock nets still span more than 300 um with the new tree
-  settings, mostly gated trees whose flops the placer spread over the west
-  band. No own trunk from the pin to the channels and bands is built.
+  which does not bound it: in run main21 its count reached 2,531 in
+  1,529 s while the worst slack stayed at -4.64 ns from its 800th
+  iteration on. `-max_passes` does not bound the count either (1,357 with
+  `-max_passes 200` in the repair round of run main20).
+- The worst setup path of run main21 carries ten single-load
+  `sg13g2_buf_8` in a row (1 ns), left by the repairs before the route;
+  the repair round on the route skips buffer removal and only sized it.
+- The repair round's reroute leaves router markers where the detailed
+  route left them: 43 of the detailed route's 52 markers in run main21 lay
+  on Metal2 in one dense cluster of `sg13g2_a22oi_1` cells of the west
+  band (264 to 276 um, 404 to 420 um), and the round ended with 68 markers
+  on 34 nets, of which the routing check of the sign-off reads 7.
 - The first global route meets its target by long detours as well as
   through the channels. In run main7, 169 nets are routed more than twice
   their pins' half perimeter plus 200 um, 200 mm of wire beyond it in all
