@@ -658,4 +658,11 @@ six cores. Its first global route after the tree overflows 49 times
 the earlier tree. It was stopped in the stage's repair, to free the cores
 for run main21's detailed route. Run rd19 takes run rd18's tree database
 through the global-route stage of commit a1d7dd2, with the balance of
-the tree, on one thread.
+the tree, on one thread. The balance took the register arrivals on its
+global route from 2.883 to 4.644 ns (131 beyond 0.5 ns of the mean) to
+3.551 to 4.627 ns with 312 delay cells and 2 on the SRAM branch, and 46
+registers stay beyond 0.5 ns of the mean: the latest ones lie 0.52 ns
+above the last pass's target (4.104 ns), and the balance only pads. The
+stage's first global route after the balance overflows 66 times (demand
+567,907, 5.06 m), against run rd18's 49. Run rd19 was stopped after that
+route, to free its core.

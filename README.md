@@ -70,7 +70,9 @@ region roots before the tree was tried and is not kept (run tr1).
 Revision B's first global route after the tree, on the flow of commit
 d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
 with the earlier tree (run rd15) and 147 and 11 in the channels (run
-rd10); it has not been routed.
+rd10); with the balance of commit a1d7dd2 it overflows 66 times and 46
+registers stay beyond 0.5 ns of the mean (run rd19). It has not been
+routed.
 
 | target | limit | measured | state |
 |---|---|---|---|
