@@ -326,3 +326,80 @@ Stage times of run main21: tree 7 min 20 s (eight threads), global route
 40 min 54 s (eight; its setup repair 25 min), detailed route 56 min and
 repair round 39 min (fourteen), fill, final report and GDS 3 min, sign-off
 22 min at ten jobs.
+
+Run main22's route and sign-off
+-------------------------------
+
+Run main22's global-route database was taken on through the detailed
+route, its repair round, fill and GDS with the flow of commit a1d7dd2, at
+fourteen threads on fourteen cores (three of them shared with a CI check
+for 26 min)::
+
+   make -f flow/flow.mk orfs-do-5_2_route orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc \
+     orfs-do-finish orfs-do-gds FLOW_RUN=main22 FLOW_CPUS=0-13 NUM_CORES=8
+
+The detailed route went from 40,070 violations after its first round to
+2,919 after its fourth and 10 after its sixteenth (3 Metal4 and 7 Metal5
+shorts; 71 min). The repair round found setup at -1.11 ns and hold at
+-0.03 ns on the extracted route, sized to -1.112 ns (410 cells, held at
+``u_apb_regs.apb_prdata[11]``), put in 50 hold cells and routed 803 nets
+again (12,492 violations after the first round, 10 after the sixteenth);
+its antenna step put 404 diodes on the 225 nets over the ratio and routed
+again (15,480, then 11), which left 11 signal nets in router markers and
+7 nets over the ratio. The stage took 115 min, the repair round 43 of
+them.
+
+``signoff run signoff/lsu.toml -D run=main22 -j 10`` on commit 0b3e006,
+with run main21's pending rows::
+
+   SIGNOFF FAIL lsu (not signed off): 24 passed; failed: clocks, record; open: routing, antenna, lvs,
+   slack; not applicable: frozen, rebuilt, levels, faults
+
+clocks failed only on its pending row, and record on setup (-1.4812
+against the recorded -1.3292 ns). electrical, drc, ir (0.62% on VDD,
+0.56% on VSS) and power (77.5 mW) pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run main21
+     - run main22 (tree balanced on the global route)
+   * - clk port registers, slow, own clock group report (ns)
+     - 2.763 to 3.881, mean 3.116
+     - 3.409 to 3.951, mean 3.807
+   * - clk port skew
+     - 0.820 ns slow, 0.552 typical (open)
+     - 0.404 ns, within 0.5 ns at every corner: the clocks check fails only
+       on its pending row (``nothing fails under the pending row lsu:clocks``)
+   * - register leaves, slow (ns)
+     - 2.743 to 3.905
+     - 3.409 to 4.010
+   * - SRAM lead, slow / typical / fast (ns)
+     - 1.552 / 1.024 / 0.739
+     - 1.509 / 0.987 / 0.702
+   * - setup, func, slow (ns)
+     - -1.33 (421 endpoints)
+     - -1.48 (408 endpoints, TNS -248.9 ns; ``scan_en`` into
+       ``u_apb_regs.apb_prdata[11]`` SCE)
+   * - hold, worst (ns)
+     - -0.022 fast (2 input paths)
+     - -0.0003 fast (1 scan link, ``u_data_array.din_q[18]`` into
+       ``u_data_array.g_capture[0].word_q[18]`` SCD)
+   * - routing check
+     - 7 violations
+     - 1 Metal5 short (net17680 with net17686 at 1271.4, 446.0 um)
+   * - LVS shorts
+     - 4
+     - 1 (the same two nets)
+   * - antenna nets over the ratio
+     - 8
+     - 7
+
+The clock group report, its two bad inputs and the scan shift simulation
+pass on run main22. The floorplan check fails on capture: 4 of the 580
+capture flops lie more than 50 um from their SRAM pin (62.7 um at most),
+where the global-route database holds them within 29.2 um, so the repair
+round's legalization of the cells it sized moved them. Run main22 is
+therefore not recorded in ``runs/signoff.csv``; the pending rows keep run
+main21's figures.

@@ -162,6 +162,6 @@ main20d,route of main20 before its repair round,sign-off (fill and GDS of that r
 tr1,placement of main17 with a trunk of region roots before the tree,tree (not kept),25898,,,,,,,47.0,main21.rst
 tr2,placement of main17 with clock nets estimated at 1.23 times the platform's clock value,tree,25898,,,,,,,47.0,main21.rst
 main21,placement of main17 with the flow of commit d0a5d2e,sign-off (repair round on the route; fill and GDS),25898,-1.33,-223.7,-0.022,0,7,,47.0,main21.rst
-main22,tree of main21 with the balance on the global route (commit a1d7dd2),global route,25898,-2.35,,,0,,,47.0,main21.rst
 rd18,placement of rd15 with clock nets at 1.23 (commit d0a5d2e),global route (stopped in its repair),25898,,,,49,,,54.0,revb.rst
 rd19,tree of rd18 with the balance on the global route (commit a1d7dd2),global route (stopped after its first route),25898,,,,66,,,54.0,revb.rst
+main22,tree of main21 with the balance on the global route (commit a1d7dd2; -2.35 ns on the global route),sign-off (not recorded: floorplan check fails on capture),25898,-1.48,-248.9,-0.0003,0,1,,47.0,main21.rst

@@ -64,8 +64,17 @@ a1d7dd2 the global-route stage balances the tree on a global route of its
 own before its repairs: on run main21's tree (run main22) that takes the
 register arrivals on the global route from 244 beyond 0.5 ns of their mean
 to none, with 243 delay cells, and the setup repair on the global route
-from -4.64 to -2.49 ns. No routed run has that stage yet. A trunk of
-region roots before the tree was tried and is not kept (run tr1).
+from -4.64 to -2.49 ns. Run main22 took that stage through the route and
+its repair round: its clk port registers arrive within 0.5 ns of their
+mean at every corner (3.409 to 3.951 ns at the slow corner), so the
+clocks check fails only on its pending row; the routing check finds one
+Metal5 short, LVS the same one, 7 nets are over the antenna ratio, setup
+is -1.48 ns (408 endpoints, `scan_en` into an APB read-data flop) and
+hold -0.0003 ns on one scan link. The floorplan check fails on it: the
+repair round's legalization moved 4 capture flops beyond 50 um of their
+SRAM pins. It is therefore not the recorded run (`runs/main21.rst`). A
+trunk of region roots before the tree was tried and is not kept (run
+tr1).
 
 Revision B's first global route after the tree, on the flow of commit
 d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
@@ -89,7 +98,7 @@ routed.
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 49 overflows at the first global route, not routed or signed off (`runs/revb.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | open on clk port skew at the slow and typical corners |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | met on run main22, open on the recorded run main21 (slow and typical) |
 | SRAM clock lead | 1.15 ns at the slow corner on the tree's estimate, at least 1.18 ns (Clock plan, re-derived for the tree balanced on the global route; 1.14 and 1.07 ns before) | 1.552 ns slow, 1.024 typical, 0.739 fast on the routed layout (run main21, clock group report with the extracted wires read back); 1.291 ns slow in run main20d | met |
 | constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main8) | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
@@ -171,12 +180,15 @@ sign-off.
 - The clock tree is built on the builder's estimate and routed with
   detours round the SRAM rows: run main21's register leaves spread over
   1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
-  The balance on the global route (commit a1d7dd2) brings the spread on
-  the global route's estimate within 0.5 ns of the mean (run main22), but
-  no routed run has it yet. It pads only: registers later than its target
+  The balance on the global route (commit a1d7dd2) brings the routed port
+  registers within 0.5 ns of their mean (run main22), at a mean insertion
+  delay 0.69 ns higher. It pads only: registers later than its target
   stay late, and on revision B's tree 46 registers stay more than 0.5 ns
-  from the mean after its three passes (run rd19). Some gated trees still
-  reach flops spread over the west band.
+  from the mean after its three passes (run rd19).
+- The repair round on the route legalizes the cells it sizes without a
+  bound on their displacement: in run main22 it moved 4 capture flops
+  beyond 50 um of their SRAM pins (up to 62.7 um), and the floorplan check
+  fails on that run.
 - The setup repair on the global route is given `-max_iterations 600`,
   which does not bound it: in run main21 its count reached 2,531 in
   1,529 s while the worst slack stayed at -4.64 ns from its 800th
