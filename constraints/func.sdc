@@ -4,8 +4,12 @@ create_clock -name clk -period 7.5 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # The application ties test_mode low, which keeps the reset synchronizers in
-# the path. Scan shift is timed in its own mode.
+# the path, and scan_en low, which selects the functional input of every
+# flop. Scan shift, with both high, is timed in its own mode. The flow times
+# this mode with scan_en free (flow/flow.sdc), so that its hold repair sees
+# the scan links too.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 source constraints/common.sdc
 

@@ -516,8 +516,14 @@ Clocks, resets and modes
      - 20 ns, asynchronous to ``clk``
      - APB state machine, PARAM, IRQ_ENABLE, ``irq``
 
-Two modes, one SDC each: ``func``, and ``shift`` with both clocks at 40 ns
-from the same pins, ``scan_en`` = 1 and ``test_mode`` = 1. Both are timed at
+Two modes, one SDC each: ``func``, with ``scan_en`` = 0 and ``test_mode`` =
+0 as the application ties them, and ``shift`` with both clocks at 40 ns
+from the same pins, ``scan_en`` = 1 and ``test_mode`` = 1. The flow repairs
+against ``func`` with ``scan_en`` free (``flow/flow.sdc``), so that the
+scan links between flops stay timed for its hold repair; a change of
+``scan_en`` sets no setup target there, since neither mode times one.
+Timed against ``clk``, it reached chain 7's ``pclk`` flops as a crossing
+with 0.4 ns left after its input delay (-1.48 ns in run main22). Both are timed at
 the slow corner (1.08 V, 125 C) and the fast corner with 5% OCV, setup
 uncertainty 0.2 ns and hold uncertainty 0.05 ns. The clock crossings are
 the two ``lsu_sync`` levels, the status bits and the two held buses named
@@ -984,13 +990,21 @@ follow the extracted ones (correlation 0.92). The tree is therefore
 balanced again at the start of the global-route stage
 (``flow/clock_balance.tcl``): the tree is routed globally, estimated with
 the clock nets' capacitance, and each subtree whose latest register is at
-least 0.1 ns ahead of the 98th percentile of the register arrivals gets
-delay cells at its input, as high in the tree as the subtree allows, in
-three passes. The SRAM branch is padded by the rise of the register mean,
-so that it keeps its lead. On run main21's tree the three passes took the
-registers from 2.79 to 4.18 ns (244 beyond 0.5 ns of their mean) to 3.49
-to 4.13 ns (none beyond) with 241 delay cells, and 2 on the SRAM branch
-(run main22, global-route estimate). The planned insertion delay is therefore about 3.9 ns at the
+least 0.1 ns ahead of the target gets delay cells at its input, as high in
+the tree as the subtree allows, in three passes. The target is the 98th
+percentile of the register arrivals, or 0.45 ns below the latest register
+where that is later. Registers that share a net with a later register, so
+that no tree cell above them can be padded, get one group of delay cells
+at their clock pins on that net. The SRAM branch is padded by the rise of
+the register mean, so that it keeps its lead. On run main21's tree the
+three passes took the registers from 2.79 to 4.18 ns (244 beyond 0.5 ns of
+their mean) to 3.49 to 4.13 ns (none beyond) with 241 delay cells and 2
+on the SRAM branch, padding tree cells only at the 98th percentile (run
+main22, global-route estimate), and to 3.56 to 4.13 ns with 255 and 2
+with the window and the register groups (run main24). On revision B's
+tree, padding tree cells alone left 134 registers beyond 0.5 ns of the
+mean after the first pass (run rd20, stopped there), since registers at
+2.9 ns shared nets with registers at 4.6 ns. The planned insertion delay is therefore about 3.9 ns at the
 slow corner on the global route's estimate, and the registers within
 0.5 ns of their mean there.
 

@@ -11,7 +11,7 @@ export STORE_ENTRIES ?= 12
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/lsu*.sv))
 export VERILOG_TOP_PARAMS = STORE_ENTRIES $(STORE_ENTRIES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/flow/flow.sdc
 
 # SRAM views from the kit, slow and fast from the first run. The platform's
 # copies of these Liberty files give the read outputs a maximum capacitance of
