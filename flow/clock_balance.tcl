@@ -15,7 +15,9 @@
 # cells at its input, from the root down, so that each subtree is padded
 # once and as high in the tree as it can be. The target is a high
 # percentile of the register arrivals, so that a few late registers do not
-# set it. The SRAM branch is padded by the rise of the register mean, so
+# set it, but never more than a window below the latest register: in
+# revision B's run rd19 the 98th percentile left 46 registers 0.52 ns
+# above the target and beyond 0.5 ns of the mean. The SRAM branch is padded by the rise of the register mean, so
 # that it keeps the lead set at the tree stage. Padding only adds delay:
 # the registers later than the target stay where they are.
 
@@ -84,22 +86,38 @@ proc balance_latest {net arrivals latestVar} {
 }
 
 # Pads from the net down: a tree cell whose latest register is at least
-# min_pad early gets cells at its input, else its own loads are looked at
-proc balance_pad {net latest target min_pad countVar} {
+# min_pad early gets cells at its input, else its own loads are looked at.
+# The registers on a net whose driver could not be padded, since a late
+# register shares it, get one group of cells at their clock pins, by the
+# latest of them. In revision B's run rd20 registers at 2.88 ns shared
+# subtrees with registers at 4.6 ns, and padding tree cells alone left 134
+# registers beyond 0.5 ns of the mean.
+proc balance_pad {net latest arrivals target min_pad countVar} {
   upvar $countVar count
+  set early_pins {}
+  set group_latest -1e9
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set name [$inst getName]
+    if {[dict exists $arrivals $name]} {
+      set arrival [dict get $arrivals $name]
+      if {$target - $arrival >= $min_pad} {
+        lappend early_pins $iterm
+        set group_latest [expr {max($group_latest, $arrival)}]
+      }
+      continue
+    }
     if {![dict exists $latest $name] || [dict get $latest $name] < -1e8} continue
     set early [expr {$target - [dict get $latest $name]}]
     if {$early >= $min_pad} {
       balance_pad_cell $inst $early count
     } else {
       set out [balance_output $inst]
-      if {$out ne "NULL"} { balance_pad $out $latest $target $min_pad count }
+      if {$out ne "NULL"} { balance_pad $out $latest $arrivals $target $min_pad count }
     }
   }
+  if {[llength $early_pins]} { balance_pad_pins $early_pins [expr {$target - $group_latest}] count }
 }
 
 proc balance_summary {arrivals} {
@@ -111,7 +129,7 @@ proc balance_summary {arrivals} {
   return [list $mean [lindex $values 0] [lindex $values end] $beyond $n]
 }
 
-proc clock_balance {percentile min_pad passes} {
+proc clock_balance {percentile window min_pad passes} {
   set block [ord::get_db_block]
   set clk_net [[$block findBTerm clk] getNet]
   set sram_pins [lmap inst [$block getInsts] {
@@ -141,11 +159,12 @@ proc clock_balance {percentile min_pad passes} {
   for {set pass 0} {$pass < $passes} {incr pass} {
     set values [lsort -real [dict values $arrivals]]
     set target [lindex $values [expr {int([llength $values] * $percentile)}]]
+    set target [expr {max($target, [lindex $values end] - $window)}]
     set latest [dict create]
     balance_latest $clk_net $arrivals latest
     set count 0
     global_route -start_incremental
-    balance_pad $clk_net $latest $target $min_pad count
+    balance_pad $clk_net $latest $arrivals $target $min_pad count
     detailed_placement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
@@ -173,6 +192,29 @@ proc clock_balance {percentile min_pad passes} {
   }
   lsu_layer_rc $::wire_cap_scale
   return $total
+}
+
+# Pads a group of register clock pins on one net by the given delay: the
+# first cell drives the group, the others go in ahead of it
+proc balance_pad_pins {iterms delay countVar} {
+  upvar $countVar count
+  set first ""
+  foreach entry $::balance_cells {
+    lassign $entry cell cell_delay
+    if {$delay >= $cell_delay} { set first $entry; break }
+  }
+  if {$first eq ""} return
+  lassign $first cell cell_delay
+  set pins [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clock_pad -net_name clock_pad_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set net [[lindex $iterms 0] getNet]
+  $net setSigType CLOCK
+  incr count
+  set pad [[$net getFirstOutput] getInst]
+  balance_pad_cell $pad [expr {$delay - $cell_delay}] count
 }
 
 # Pads one cell's clock input by the given delay

@@ -14,10 +14,16 @@ proc ::global_route {args} {
 
 # The clock tree is balanced on a global route of its own before the
 # stage's route (flow/clock_balance.tcl): subtrees whose latest register is
-# 0.1 ns or more ahead of the 98th percentile of the register arrivals get
-# delay cells, in three passes.
+# 0.1 ns or more ahead of the target get delay cells, in three passes. The
+# target is the 98th percentile of the register arrivals, or 0.45 ns below
+# the latest register where that is later, so that every register can end
+# within 0.5 ns of the mean.
 source [file join [file dirname [info script]] clock_balance.tcl]
-utl::info FLW 939 "clock balance: [clock_balance 0.98 0.1 3] delay cells"
+utl::info FLW 939 "clock balance: [clock_balance 0.98 0.45 0.1 3] delay cells"
+
+# Port delays follow the balanced tree, so the constraints are read again
+set ::clock_tree_built 1
+source $::env(LSU_SDC)
 
 # Hold misses are mended at their load pins before the flow's own repair
 source [file join [file dirname [info script]] hold_loads.tcl]
