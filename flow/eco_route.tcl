@@ -30,6 +30,31 @@ proc eco_antennas {route_args} {
   detailed_route {*}$route_args
 }
 
+# Flops fed straight from an SRAM output, as the floorplan check finds them.
+# Their place is the floorplan's (within reach of the SRAM pin), so the
+# round does not size them: in run main22 the round's legalization moved 4
+# resized capture flops up to 62.7 um from their pin.
+proc eco_capture_flops {} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [$macro getITerms] {
+      set net [$pin getNet]
+      if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $pin && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { lappend others $iterm }
+      }
+      if {[llength $others] != 1 || [llength [$net getBTerms]]} continue
+      set other [lindex $others 0]
+      if {[[$other getInst] findITerm CLK] eq "NULL" || [[$other getMTerm] getName] ne "D"} continue
+      lappend flops [$other getInst]
+    }
+  }
+  return $flops
+}
+
 # One round on the extracted route: hold misses get delay cells at their
 # load pins, setup misses are sized, only new and resized cells move in
 # legalization, and every net whose pins changed or moved is routed again,
@@ -51,10 +76,16 @@ proc eco_repair {route_args hold_margin} {
   foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+  # Capture flops are held against sizing, not against delay cells at
+  # their scan inputs (insert_buffer fails on a held load, RSZ-3017)
+  set capture [eco_capture_flops]
+  foreach inst $capture { $inst setDoNotTouch 1 }
   # Slew and capacitance first (run main12 on run main11's route: 12 slew
   # and 29 capacitance pins over, mended by resizing 8 cells).
   repair_design
+  foreach inst $capture { $inst setDoNotTouch 0 }
   set inserted [hold_at_loads $hold_margin]
+  foreach inst $capture { $inst setDoNotTouch 1 }
   # Setup by sizing and buffering. Weak drivers on long routed nets set the
   # worst paths of run main11, within the slew limit (a placement buf_1
   # driving 0.36 pF with 1.85 ns of slew, a register driving 0.25 pF with
@@ -62,6 +93,7 @@ proc eco_repair {route_args hold_margin} {
   # extracted route the repair cannot buffer (RSZ-0075 on each driver it
   # tried, run main12), so in effect it still only sizes.
   repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -max_passes 200
+  foreach inst $capture { $inst setDoNotTouch 0 }
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -98,8 +130,33 @@ proc eco_repair {route_args hold_margin} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   if {[dict size $touched]} { detailed_route {*}$route_args }
 
+  # Diodes and their route again while nets are over the antenna ratio and
+  # the count falls, three rounds at most: one round left 7 of 225 nets in
+  # run main22, whose diode routes had run over other nets.
   set count [check_antennas]
   utl::info FLW 950 "after the repair round: $count nets over the antenna ratio"
-  if {$count} { eco_antennas $route_args }
+  for {set round 0} {$round < 3 && $count} {incr round} {
+    eco_antennas $route_args
+    set previous $count
+    set count [check_antennas]
+    utl::info FLW 957 "antenna round $round: $count nets over the antenna ratio"
+    if {$count >= $previous} break
+  }
+  # Nets still in router markers are routed again from scratch, twice at
+  # most: run main22 ended with 11 such nets and a Metal5 short between two
+  # of them.
+  for {set round 0} {$round < 2} {incr round} {
+    set nets [eco_marker_nets $report]
+    if {![llength $nets]} break
+    global_route -start_incremental
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    detailed_route {*}$route_args
+    utl::info FLW 958 "marker round $round: [llength $nets] nets routed again, [llength [eco_marker_nets $report]] in markers after"
+  }
   utl::info FLW 953 "after the repairs: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }

@@ -2,6 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
+# The project's constraints again, as the tree stage reads them: the saved
+# copy is the global route's, and a rerun of this stage alone times against
+# the constraints of its own commit.
+set ::clock_tree_built 1
+source $::env(LSU_SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 set_thread_count $::env(ROUTE_THREADS)
@@ -15,6 +20,6 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
 source [file join [file dirname [info script]] hold_loads.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
-eco_repair $route_args 0.02
+eco_repair $route_args 0.04
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -10,4 +10,6 @@
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 source [file join [file dirname [info script]] hold_loads.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
-eco_repair $::all_args 0.02
+# Hold margin 0.04 ns: with 0.02 one scan link missed by 0.0003 ns at
+# sign-off's fast corner (run main22).
+eco_repair $::all_args 0.04

@@ -10,6 +10,13 @@
 # main20d). The nets over the slew and capacitance limits on the final
 # global route are therefore buffered and sized on its parasitics, with the
 # flow's margins, and routed again.
+# Runs of single-load rebuffer cells that the repairs of the tree and this
+# stage left (flow/buffer_runs.tcl) are removed first, on this stage's own
+# routes.
+source [file join [file dirname [info script]] buffer_runs.tcl]
+global_route -start_incremental
+remove_buffer_runs
+global_route -end_incremental
 estimate_parasitics -global_routing
 utl::info FLW 944 "after the last incremental route: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
