@@ -131,32 +131,20 @@ proc eco_repair {route_args hold_margin} {
   if {[dict size $touched]} { detailed_route {*}$route_args }
 
   # Diodes and their route again while nets are over the antenna ratio and
-  # the count falls, three rounds at most: one round left 7 of 225 nets in
-  # run main22, whose diode routes had run over other nets.
+  # the count falls, two rounds at most: one round left 7 of 225 nets in
+  # run main22. Each detailed route here starts again from the router's
+  # first pass over the whole block (12,492 violations after it in run
+  # main22's repair round, 10 after its fifteenth) and takes about 17
+  # minutes, so nets left in router markers get no round of their own: a
+  # route from scratch ends at about ten markers anyway.
   set count [check_antennas]
   utl::info FLW 950 "after the repair round: $count nets over the antenna ratio"
-  for {set round 0} {$round < 3 && $count} {incr round} {
+  for {set round 0} {$round < 2 && $count} {incr round} {
     eco_antennas $route_args
     set previous $count
     set count [check_antennas]
     utl::info FLW 957 "antenna round $round: $count nets over the antenna ratio"
     if {$count >= $previous} break
-  }
-  # Nets still in router markers are routed again from scratch, twice at
-  # most: run main22 ended with 11 such nets and a Metal5 short between two
-  # of them.
-  for {set round 0} {$round < 2} {incr round} {
-    set nets [eco_marker_nets $report]
-    if {![llength $nets]} break
-    global_route -start_incremental
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental -allow_congestion
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    detailed_route {*}$route_args
-    utl::info FLW 958 "marker round $round: [llength $nets] nets routed again, [llength [eco_marker_nets $report]] in markers after"
   }
   utl::info FLW 953 "after the repairs: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }
