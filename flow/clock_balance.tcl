@@ -194,22 +194,27 @@ proc clock_balance {percentile window min_pad passes} {
   return $total
 }
 
-# Pads a group of register clock pins on one net by the given delay: the
-# first cell drives the group, the others go in ahead of it
+# Pads a group of register clock pins on one net by the given delay: a
+# buffer at the group's centre drives the group, and the delay cells go in
+# ahead of it, so that each drives one short net. With a delay cell driving
+# the group from its first register, revision B's second pass put
+# registers 0.5 ns past the latest one before it (run rd21).
 proc balance_pad_pins {iterms delay countVar} {
   upvar $countVar count
-  set first ""
-  foreach entry $::balance_cells {
-    lassign $entry cell cell_delay
-    if {$delay >= $cell_delay} { set first $entry; break }
-  }
-  if {$first eq ""} return
-  lassign $first cell cell_delay
+  lassign [lindex $::balance_cells end] cell cell_delay
+  if {$delay < $cell_delay} return
   set pins [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set n [llength $iterms]
   insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clock_pad -net_name clock_pad_net \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    -location [list [expr {$x / $n / $dbu}] [expr {$y / $n / $dbu}]]
   set net [[lindex $iterms 0] getNet]
   $net setSigType CLOCK
   incr count
