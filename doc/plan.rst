@@ -994,8 +994,8 @@ least 0.1 ns ahead of the target gets delay cells at its input, as high in
 the tree as the subtree allows, in three passes. The target is the 98th
 percentile of the register arrivals, or 0.45 ns below the latest register
 where that is later. Registers that share a net with a later register, so
-that no tree cell above them can be padded, get one group of delay cells
-at their clock pins on that net. The SRAM branch is padded by the rise of
+that no tree cell above them can be padded, are driven as one group by a
+buffer at their centre, with the delay cells ahead of it. The SRAM branch is padded by the rise of
 the register mean, so that it keeps its lead. On run main21's tree the
 three passes took the registers from 2.79 to 4.18 ns (244 beyond 0.5 ns of
 their mean) to 3.49 to 4.13 ns (none beyond) with 241 delay cells and 2
@@ -1004,7 +1004,11 @@ main22, global-route estimate), and to 3.56 to 4.13 ns with 255 and 2
 with the window and the register groups (run main24). On revision B's
 tree, padding tree cells alone left 134 registers beyond 0.5 ns of the
 mean after the first pass (run rd20, stopped there), since registers at
-2.9 ns shared nets with registers at 4.6 ns. The planned insertion delay is therefore about 3.9 ns at the
+2.9 ns shared nets with registers at 4.6 ns; with the groups the three
+passes take its registers from 2.88 to 4.64 ns (131 beyond) to 3.88 to
+4.68 ns (2 beyond) with 174 delay cells (run rd22). A delay cell that
+drove a group from its first register put registers 0.5 ns past the
+latest one (run rd21), hence the buffer. The planned insertion delay is therefore about 3.9 ns at the
 slow corner on the global route's estimate, and the registers within
 0.5 ns of their mean there.
 
