@@ -666,3 +666,69 @@ above the last pass's target (4.104 ns), and the balance only pads. The
 stage's first global route after the balance overflows 66 times (demand
 567,907, 5.06 m), against run rd18's 49. Run rd19 was stopped after that
 route, to free its core.
+
+Runs rd20 to rd22: the balance's window and register groups
+-----------------------------------------------------------
+
+Runs rd20 to rd22 take run rd18's tree database through the global-route
+stage, each on six threads pinned to six cores, with the balance of the
+commit named. The balance's log (``FLW-0946`` and ``FLW-0947``), register
+arrivals on its global route, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - balance
+     - after pass 0
+     - after pass 1
+     - after pass 2
+   * - rd19
+     - 98th percentile, tree cells only (commit a1d7dd2)
+     -
+     -
+     - 3.551 to 4.627 ns, 46 beyond 0.5 ns of the mean
+   * - rd20
+     - target at most 0.45 ns below the latest register, tree cells only
+       (working tree before commit 6dcab0b)
+     - 3.010 to 4.625 ns, 134 beyond; stopped
+     -
+     -
+   * - rd21
+     - and register groups driven by a delay cell at their first register
+       (commit 6dcab0b)
+     - 3.010 to 4.625 ns, 134 beyond
+     - 3.634 to 5.127 ns, 152 beyond; stopped
+     -
+   * - rd22
+     - and register groups driven by a buffer at their centre (commit
+       f51c47c)
+     - 3.010 to 4.625 ns, 134 beyond
+     - 3.622 to 4.695 ns, 2 beyond
+     - 3.882 to 4.678 ns, 2 beyond
+
+All start from 2.883 to 4.644 ns with 131 registers beyond 0.5 ns of the
+mean. In run rd20 the first pass padded 17 subtrees and raised the mean
+from 3.34 to 3.89 ns, but the earliest registers share nets with
+registers near the latest, so no tree cell above them can be padded. In
+run rd21 a delay cell driving a group of such registers from the first
+one's place put some of them 0.5 ns past the latest register before it;
+with a buffer at the group's centre and the delay cells ahead of it
+(run rd22), each delay cell drives one short net. Run rd22 put 177 delay
+cells in, 3 of them on the SRAM branch, which leads by 1.540 ns (1.516
+before).
+
+Run rd22's first global route after the balance overflows 67 times
+(Metal4 61, Metal5 3, Metal2 2, Metal3 1; demand 557,841), against run
+rd19's 66: the balance's cells do not move the overflow at the SRAM row
+edges. The stage's setup repair went from -5.93 ns (1,036 endpoints) to
+-2.24 ns by its 470th iteration, and between its 650th and 690th a move
+took the worst path to -5.47 ns (``u_pipe.rsp_data[31]``), where it
+stayed.
+
+Run rd22 went on into revision B's first detailed route, with the flow of
+commit ba208b9 on six threads pinned to six cores. The router found
+62,607 violations after its first round and 42,050 after its second (run
+main24, revision A on the same flow: 43,905 and 26,583). It was stopped
+there, to free the cores for a CI check; revision B's route has not been
+taken further.

@@ -165,3 +165,8 @@ main21,placement of main17 with the flow of commit d0a5d2e,sign-off (repair roun
 rd18,placement of rd15 with clock nets at 1.23 (commit d0a5d2e),global route (stopped in its repair),25898,,,,49,,,54.0,revb.rst
 rd19,tree of rd18 with the balance on the global route (commit a1d7dd2),global route (stopped after its first route),25898,,,,66,,,54.0,revb.rst
 main22,tree of main21 with the balance on the global route (commit a1d7dd2; -2.35 ns on the global route),sign-off (not recorded: floorplan check fails on capture),25898,-1.48,-248.9,-0.0003,0,1,,47.0,main21.rst
+main23,route of main22 saved before its repair round; repair round of commit 1c098b3 alone (make flow-eco),repair round (failed: DRT-1010 in its first detailed route),25898,-1.131,-66.1,,,,,47.0,main24.rst
+rd20,tree of rd18 with the balance's window (working tree before commit 6dcab0b),global route (stopped after the balance's first pass),25898,,,,,,,54.0,revb.rst
+rd21,tree of rd18 with the balance of commit 6dcab0b,global route (stopped after the balance's second pass),25898,,,,,,,54.0,revb.rst
+rd22,tree of rd18 with the flow of commit f51c47c (-4.83 ns on the global route),detailed route (stopped after its second round: 42050 violations),25898,,,,67,,,54.0,revb.rst
+main24,tree of main21 with the flow of commit 1c098b3 (-2.75 ns on the global route),detailed route (698 violations after its tenth round when recorded),25898,,,,0,,,47.0,main24.rst

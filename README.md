@@ -76,12 +76,50 @@ SRAM pins. It is therefore not the recorded run (`runs/main21.rst`). A
 trunk of region roots before the tree was tried and is not kept (run
 tr1).
 
+Since run main22 (`runs/main24.rst`), with the recorded figures and the
+pending rows still those of run main21 under the earlier constraints: the
+functional constraints hold
+`scan_en` at 0, as the application ties it, and the flow repairs with it
+free (`flow/flow.sdc`); timed against `clk`, it had reached chain 7's
+`pclk` flops with 0.4 ns left after its input delay, which set run
+main22's worst path. On run main22's database the sign-off's sdc,
+constrained, exceptions and crossings checks pass with them, and its
+worst setup path is then `m_req_addr[23]` into `u_tcm.enable_q[0]` at
+-1.02 ns (own OpenSTA read on the flow's extraction, 159 endpoints). The
+balance now pads at most 0.45 ns below the latest register and pads
+early registers that share a net with a late one as a group at their
+clock pins; runs of three or more single-load rebuffer cells are removed
+after the global-route stage's repairs; the repair round on the route
+holds the capture flops against sizing, keeps 0.04 ns of hold margin and
+repeats its antenna step once more while the count falls. Run main24
+(run main21's tree through the global-route stage of commit 1c098b3)
+balances the registers to 3.557 to 4.126 ns on its global route (none
+beyond 0.5 ns of the mean), has no overflow, and its setup repair ends at
+-1.55 ns (run main22: -2.49 ns); after the stage's last incremental route
+and the removal of 21 buffers in 4 runs it reads -2.75 ns on the stage's
+estimate. Its detailed route converges more slowly than run main22's
+(853 violations after its ninth round, against 117), most of them Metal2
+shorts and spacings in the west band. The stage's hold step put 643
+delay cells in (339 in run main22), with more setup slack to spend, and
+685 of the global route's 1,027 hold cells lie west of x = 400 um (412
+of 723 in run main22). The route had not ended when
+this was written, so run main24 has no repair round, route or sign-off
+figures here. The repair round of this commit has not run to its end on
+a route: run main23, the round alone from run main22's saved route,
+stopped in its first detailed route with `DRT-1010`.
+
 Revision B's first global route after the tree, on the flow of commit
 d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
 with the earlier tree (run rd15) and 147 and 11 in the channels (run
 rd10); with the balance of commit a1d7dd2 it overflows 66 times and 46
-registers stay beyond 0.5 ns of the mean (run rd19). It has not been
-routed.
+registers stay beyond 0.5 ns of the mean (run rd19). With the balance of
+commit f51c47c, 2 registers stay beyond and the route overflows 67 times
+(run rd22), and the stage's setup repair ends at -4.83 ns after a move
+that took its worst path from -2.28 to -5.47 ns. Run rd22 is revision
+B's first detailed route: 62,607 violations after its first round and
+42,050 after its second (run main24: 43,905 and 26,583); it was stopped
+there to free the cores, and revision B has not been routed to the end
+or signed off.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -95,12 +133,12 @@ routed.
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 49 overflows at the first global route, not routed or signed off (`runs/revb.rst`) |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 67 overflows at the first global route after the balance (run rd22), 42,050 router violations after the second round of its first detailed route (stopped), not routed to the end or signed off (`runs/revb.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
 | clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | met on run main22, open on the recorded run main21 (slow and typical) |
 | SRAM clock lead | 1.15 ns at the slow corner on the tree's estimate, at least 1.18 ns (Clock plan, re-derived for the tree balanced on the global route; 1.14 and 1.07 ns before) | 1.552 ns slow, 1.024 typical, 0.739 fast on the routed layout (run main21, clock group report with the extracted wires read back); 1.291 ns slow in run main20d | met |
-| constraints | the specification's port budgets, crossings bounded | lock, sdc, constrained, exceptions and crossings pass (run main8) | met |
+| constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass on run main22's database with the constraints of commit 87fd3b5 (`scan_en` held at 0 in func); lock, sdc, constrained, exceptions and crossings passed on run main8 | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | met |
 | coverage | 90% of lines and of branches | 99.38% of lines, 98.79% of branches | met |
@@ -125,7 +163,7 @@ sign-off.
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
 | `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | the flow to each stage, in `build/flow/main` (`FLOW_RUN` names another folder) |
-| `make flow-eco` | the repairs after the detailed route again, from the route saved ahead of them, then the fill |
+| `make flow-eco` | the repairs after the detailed route again, from the route saved ahead of them, then the fill; on this OpenROAD it stops in its first detailed route with `DRT-1010` on wires read back from the saved route (run main23), so `make` runs the repairs inside the route stage |
 | `make clock-groups`, `make clock-cases` | insertion delay, spread and SRAM lead of the clock groups at every corner in both modes, and the same on two bad inputs |
 | `make signoff` | rebuilds `build/flow/main` from synthesis to GDS, then runs `signoff run signoff/lsu.toml` in full, the clock group report and its bad inputs, the floorplan check on the final database, both simulations, and the views with their check and its bad input; fails if any fails |
 | `make signoff-revb` | the same for revision B at the 1716.96 um core, in `build/flow/revb`, with `signoff/lsu_revb.toml`, whose frozen comparison starts from the final database of `make signoff`, and the strip check |
@@ -175,28 +213,38 @@ sign-off.
 - The repair round after the detailed route can only size setup on the
   extracted route (buffering fails there, `RSZ-0075`): -1.35 to -1.34 ns
   in run main21, -2.56 to -1.07 ns in run main20. Its reroute of the
-  changed nets and its antenna step each restart the router from its
-  first round (11,888 and 9,747 violations after it in run main21).
+  changed nets and each antenna step restart the router from its first
+  round over the whole block (11,888 and 9,747 violations after it in run
+  main21), about 17 minutes each at fourteen threads, and each such route
+  ends at about ten router markers, so the round does not route the
+  marker nets again.
 - The clock tree is built on the builder's estimate and routed with
   detours round the SRAM rows: run main21's register leaves spread over
   1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
   The balance on the global route (commit a1d7dd2) brings the routed port
   registers within 0.5 ns of their mean (run main22), at a mean insertion
   delay 0.69 ns higher. It pads only: registers later than its target
-  stay late, and on revision B's tree 46 registers stay more than 0.5 ns
-  from the mean after its three passes (run rd19).
+  stay late. With the target at most 0.45 ns below the latest register
+  and groups of early registers padded at their clock pins, 2 of revision
+  B's registers stay more than 0.5 ns from the mean after its three
+  passes (run rd22; 46 in run rd19).
 - The repair round on the route legalizes the cells it sizes without a
-  bound on their displacement: in run main22 it moved 4 capture flops
+  bound on their displacement. In run main22 it moved 4 capture flops
   beyond 50 um of their SRAM pins (up to 62.7 um), and the floorplan check
-  fails on that run.
+  fails on that run; the capture flops are now held against its sizing
+  (commit 1c098b3), other sized cells are not bounded.
 - The setup repair on the global route is given `-max_iterations 600`,
   which does not bound it: in run main21 its count reached 2,531 in
   1,529 s while the worst slack stayed at -4.64 ns from its 800th
   iteration on. `-max_passes` does not bound the count either (1,357 with
   `-max_passes 200` in the repair round of run main20).
 - The worst setup path of run main21 carries ten single-load
-  `sg13g2_buf_8` in a row (1 ns), left by the repairs before the route;
-  the repair round on the route skips buffer removal and only sized it.
+  `sg13g2_buf_8` in a row (1 ns), left by the repairs before the route.
+  Runs of three or more single-load rebuffer cells are now removed after
+  the global-route stage's repairs (21 buffers in 4 runs in run main24);
+  on the routed database the global router cannot merge their nets
+  (`GRT-0703`, run main23), and shorter runs and other single-load
+  buffers stay.
 - The repair round's reroute leaves router markers where the detailed
   route left them: 43 of the detailed route's 52 markers in run main21 lay
   on Metal2 in one dense cluster of `sg13g2_a22oi_1` cells of the west
