@@ -30,29 +30,13 @@ proc eco_antennas {route_args} {
   detailed_route {*}$route_args
 }
 
-# Flops fed straight from an SRAM output, as the floorplan check finds them.
-# Their place is the floorplan's (within reach of the SRAM pin), so the
-# round does not size them: in run main22 the round's legalization moved 4
+# Flops fed straight from an SRAM output (flow/capture_flops.tcl). Their
+# place is the floorplan's (within reach of the SRAM pin), so the round
+# does not size them: in run main22 the round's legalization moved 4
 # resized capture flops up to 62.7 um from their pin.
+source [file join [file dirname [info script]] capture_flops.tcl]
 proc eco_capture_flops {} {
-  set block [ord::get_db_block]
-  set flops {}
-  foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    foreach pin [$macro getITerms] {
-      set net [$pin getNet]
-      if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set others {}
-      foreach iterm [$net getITerms] {
-        if {$iterm ne $pin && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { lappend others $iterm }
-      }
-      if {[llength $others] != 1 || [llength [$net getBTerms]]} continue
-      set other [lindex $others 0]
-      if {[[$other getInst] findITerm CLK] eq "NULL" || [[$other getMTerm] getName] ne "D"} continue
-      lappend flops [$other getInst]
-    }
-  }
-  return $flops
+  return [lmap pair [capture_flop_pins] { [lindex $pair 1] getInst }]
 }
 
 # One round on the extracted route: hold misses get delay cells at their

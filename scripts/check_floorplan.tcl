@@ -247,29 +247,18 @@ foreach inst [$block getInsts] {
 check blockages [expr {$blocked == 0}] "$blocked cells in hard blockages"
 
 # capture: every flop fed straight from an SRAM output lies within reach of the pin
+source $root/flow/capture_flops.tcl
 set flops 0
 set far {}
 set worst 0.0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach pin [$macro getITerms] {
-    set net [$pin getNet]
-    if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    # antenna diodes from global routing on aside
-    set others {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $pin && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { lappend others $iterm }
-    }
-    if {[llength $others] != 1 || [llength [$net getBTerms]]} continue
-    set other [lindex $others 0]
-    if {[[$other getInst] findITerm CLK] eq "NULL" || [[$other getMTerm] getName] ne "D"} continue
-    incr flops
-    lassign [$pin getAvgXY] found pin_x pin_y
-    lassign [$other getAvgXY] found flop_x flop_y
-    set distance [microns $block [expr {abs($pin_x - $flop_x) + abs($pin_y - $flop_y)}]]
-    set worst [expr {max($worst, $distance)}]
-    if {$distance > $::plan(capture_distance)} { lappend far [format "%s %.1f um" [[$other getInst] getName] $distance] }
-  }
+foreach pair [capture_flop_pins] {
+  lassign $pair pin other
+  incr flops
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$other getAvgXY] found flop_x flop_y
+  set distance [microns $block [expr {abs($pin_x - $flop_x) + abs($pin_y - $flop_y)}]]
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > $::plan(capture_distance)} { lappend far [format "%s %.1f um" [[$other getInst] getName] $distance] }
 }
 check capture [expr {$flops > 0 && ![llength $far]}] \
   [format "%d capture flops, %.1f um from their SRAM pin at most, %d beyond %.0f um %s" $flops $worst [llength $far] $::plan(capture_distance) [lrange $far 0 2]]
