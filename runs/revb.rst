@@ -732,3 +732,17 @@ commit ba208b9 on six threads pinned to six cores. The router found
 main24, revision A on the same flow: 43,905 and 26,583). It was stopped
 there, to free the cores for a CI check; revision B's route has not been
 taken further.
+
+Run rd22's global-route database read with the stage's estimate (the
+wire values of ``flow/layer_rc.tcl``, slow corner) gives its -4.83 ns on
+``u_bg_check.count[10]`` into itself, through 17 gates whose weak drivers
+carry long nets: ``_48186_`` (``sg13g2_nor3_2``) drives 0.235 pF with
+2.30 ns of slew and 1.71 ns of delay, ``_48187_`` (``sg13g2_nor2_1``)
+0.101 pF with 1.64 ns, ``_52374_`` (``sg13g2_inv_1``) 0.152 pF. The
+``pclk`` group's worst path (-0.55 ns, ``apb_paddr[11]`` into
+``u_apb_regs.apb_prdata[8]``) has the same form, a ``sg13g2_nand2_1``
+on 0.290 pF with 2.74 ns of slew. The stage's last repair left 20 slew
+violations and 1 capacitance violation. The background checker's
+registers serve every memory, and on revision B's floorplan their logic
+is spread over long nets that the repairs on the global route did not
+buffer.
