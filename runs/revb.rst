@@ -735,7 +735,7 @@ taken further.
 
 Run rd22's global-route database read with the stage's estimate (the
 wire values of ``flow/layer_rc.tcl``, slow corner) gives its -4.83 ns on
-``u_bg_check.count[10]`` into itself, through 17 gates whose weak drivers
+``u_bg_check.count[10]`` into itself, through 19 cells whose weak drivers
 carry long nets: ``_48186_`` (``sg13g2_nor3_2``) drives 0.235 pF with
 2.30 ns of slew and 1.71 ns of delay, ``_48187_`` (``sg13g2_nor2_1``)
 0.101 pF with 1.64 ns, ``_52374_`` (``sg13g2_inv_1``) 0.152 pF. The
