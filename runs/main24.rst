@@ -233,3 +233,18 @@ and 685 of the global-route database's 1,027 hold cells lie west of x =
 400 um (run main22: 412 of 723), 59 of them in x 100 to 300 um, y 800 to
 1,100 um (run main22: 24). The route was still running when this record
 was written; its end, the repair round and the sign-off are not in it.
+
+A detailed route on a final route loaded afresh
+-----------------------------------------------
+
+Run dt1 loads run main22's final route (``5_route.odb``, after its repair
+round and fill) in a new session, destroys the wire of one net
+(``net17680``, in run main22's Metal5 short) inside an incremental global
+route, and runs ``detailed_route`` with two rounds on seven threads. It
+read the database without ``DRT-1010``, began at 57 violations, ended at
+12, and took 3 min 3 s. The repair round inside the route stage restarts
+from about 12,000 violations and takes about 17 minutes a route (run
+main22), and the same round from the route saved before it stopped with
+``DRT-1010`` (run main23). A repair round on the final route, loaded
+afresh, is therefore the cheaper form, as the next change to the flow;
+it has not been written yet.

@@ -217,7 +217,10 @@ sign-off.
   round over the whole block (11,888 and 9,747 violations after it in run
   main21), about 17 minutes each at fourteen threads, and each such route
   ends at about ten router markers, so the round does not route the
-  marker nets again.
+  marker nets again. On run main22's final route loaded in a new session,
+  a detailed route after one net's wire was destroyed began at 57
+  violations and took 3 minutes (run dt1, `runs/main24.rst`): the round
+  belongs on the final route, which the flow does not do yet.
 - The clock tree is built on the builder's estimate and routed with
   detours round the SRAM rows: run main21's register leaves spread over
   1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
