@@ -245,6 +245,22 @@ read the database without ``DRT-1010``, began at 57 violations, ended at
 12, and took 3 min 3 s. The repair round inside the route stage restarts
 from about 12,000 violations and takes about 17 minutes a route (run
 main22), and the same round from the route saved before it stopped with
-``DRT-1010`` (run main23). A repair round on the final route, loaded
-afresh, is therefore the cheaper form, as the next change to the flow;
-it has not been written yet.
+``DRT-1010`` (run main23).
+
+Run eft1 takes the repair round of commit 3628cd7 (``eco_repair`` of
+``flow/eco_route.tcl``, hold margin 0.04 ns) onto the same final route,
+loaded afresh, with its fill cells taken out first, on three threads. With
+the round's own extraction in that session it stopped in its first
+detailed route with the same ``DRT-1010`` errors as run main23 (on
+``axi_araddr[12]``, ``axi_rready`` and others): the extraction, not the
+saved route, leaves the wires that the router cannot read back. With the
+extraction's parasitics read from the flow's ``6_final.spef`` of another
+session instead, the round found setup at -1.17 ns and hold at -0.03 ns,
+put in 7 hold cells, routed 176 nets again, and the router went from
+2,618 violations after its first round to 262, 226, 65, 28, 27, 27 and 3
+after its ninth, in about 25 minutes (run main22's round: 12,492 after
+the first, 10 after the sixteenth, on fourteen threads). Its end and its
+antenna step had not come when this record was written. The repair round
+therefore belongs on the final route, loaded afresh, with its parasitics
+from an extraction in a session of its own; the flow does not do that
+yet (test script outside the repository).

@@ -219,8 +219,11 @@ sign-off.
   ends at about ten router markers, so the round does not route the
   marker nets again. On run main22's final route loaded in a new session,
   a detailed route after one net's wire was destroyed began at 57
-  violations and took 3 minutes (run dt1, `runs/main24.rst`): the round
-  belongs on the final route, which the flow does not do yet.
+  violations and took 3 minutes (run dt1, `runs/main24.rst`), and the
+  repair round there, with parasitics extracted in another session, went
+  from 2,618 violations to 3 in nine rounds (run eft1); extracted in the
+  round's own session, the wires stop the router with `DRT-1010` (runs
+  main23 and eft1). The flow does not run the round that way yet.
 - The clock tree is built on the builder's estimate and routed with
   detours round the SRAM rows: run main21's register leaves spread over
   1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
