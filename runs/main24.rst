@@ -221,6 +221,18 @@ eight cores (the other six ran revision B's run rd22)::
    * - 10
      - 88
      - 698
+   * - 11
+     - 31
+     - 380
+   * - 12
+     - 30
+     - 322
+   * - 13
+     - 30
+     - 278
+   * - 14
+     - 10
+     - 261
 
 After its fifth round, 1,016 of its 1,485 violations are shorts and 469
 spacings, and the report's boxes lie mostly in the west band: 428 in the
@@ -231,8 +243,9 @@ cells at load pins (run main22: 339), since its setup repair left more
 slack to spend (46 endpoints left for want of setup slack, against 117),
 and 685 of the global-route database's 1,027 hold cells lie west of x =
 400 um (run main22: 412 of 723), 59 of them in x 100 to 300 um, y 800 to
-1,100 um (run main22: 24). The route was still running when this record
-was written; its end, the repair round and the sign-off are not in it.
+1,100 um (run main22: 24). The route was in its fifteenth round when
+this record was written; its end, the repair round and the sign-off are
+not in it.
 
 A detailed route on a final route loaded afresh
 -----------------------------------------------
