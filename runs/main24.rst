@@ -271,8 +271,8 @@ extraction's parasitics read from the flow's ``6_final.spef`` of another
 session instead, the round found setup at -1.17 ns and hold at -0.03 ns,
 put in 7 hold cells, routed 176 nets again, and the router went from
 2,618 violations after its first round to 262, 226, 65, 28, 27, 27 and 3
-after its ninth, in about 25 minutes, and to none after its sixteenth,
-in about 35 (run main22's round: 12,492 after the first, 10 after the
+after its eighth, in about 25 minutes, and to none after its thirteenth,
+where it stopped, in about 35 (run main22's round: 12,492 after the first, 10 after the
 sixteenth, on fourteen threads). It then found 8 nets over the antenna
 ratio; its antenna step had not ended when this record was written. The repair round
 therefore belongs on the final route, loaded afresh, with its parasitics

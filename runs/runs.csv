@@ -171,4 +171,4 @@ rd21,tree of rd18 with the balance of commit 6dcab0b,global route (stopped after
 rd22,tree of rd18 with the flow of commit f51c47c (-4.83 ns on the global route),detailed route (stopped after its second round: 42050 violations),25898,,,,67,,,54.0,revb.rst
 main24,tree of main21 with the flow of commit 1c098b3 (-2.75 ns on the global route),detailed route (261 violations after its fourteenth round when recorded),25898,,,,0,,,47.0,main24.rst
 dt1,final route of main22 loaded afresh; one net's wire destroyed; detailed route of two rounds (seven threads),detailed route (test; 57 then 12 violations; 3 min),25898,,,,,12,,47.0,main24.rst
-eft1,final route of main22 loaded afresh; repair round of commit 3628cd7 with the flow's extraction read back (three threads),repair round (test; 2618 then 0 violations after sixteen rounds; 8 antenna nets; antenna step not ended when recorded),25898,-1.17,,-0.03,,0,,47.0,main24.rst
+eft1,final route of main22 loaded afresh; repair round of commit 3628cd7 with the flow's extraction read back (three threads),repair round (test; 2618 then 0 violations after thirteen rounds; 8 antenna nets; antenna step not ended when recorded),25898,-1.17,,-0.03,,0,,47.0,main24.rst

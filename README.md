@@ -221,7 +221,7 @@ sign-off.
   a detailed route after one net's wire was destroyed began at 57
   violations and took 3 minutes (run dt1, `runs/main24.rst`), and the
   repair round there, with parasitics extracted in another session, went
-  from 2,618 violations to none in sixteen rounds, leaving 8 nets over
+  from 2,618 violations to none in thirteen rounds, leaving 8 nets over
   the antenna ratio (run eft1); extracted in the
   round's own session, the wires stop the router with `DRT-1010` (runs
   main23 and eft1). The flow does not run the round that way yet.
