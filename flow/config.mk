@@ -175,9 +175,9 @@ export DETAILED_ROUTE_END_ITERATION ?= 15
 export ROUTE_THREADS ?= 14
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
-# Timing, router markers and antennas are repaired after the detailed
-# route, with the route saved ahead of them (flow/post_detail_route.tcl).
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+# Timing, router markers and antennas are repaired on the detailed route
+# in the fill step, which loads the route afresh (flow/pre_fillcell.tcl).
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/pre_fillcell.tcl
 
 # finishing
 # Fill without decap cells, which break rule M1.b of the kit's deck

@@ -39,20 +39,18 @@ proc eco_capture_flops {} {
   return [lmap pair [capture_flop_pins] { [lindex $pair 1] getInst }]
 }
 
-# One round on the extracted route: hold misses get delay cells at their
-# load pins, setup misses are sized, only new and resized cells move in
-# legalization, and every net whose pins changed or moved is routed again,
-# together with the nets in router markers. Then antenna diodes where a net
-# is still over the ratio, and a second route for them.
-proc eco_repair {route_args hold_margin} {
+# One round on the extracted route (SPEF, written by another session):
+# hold misses get delay cells at their load pins, setup misses are sized,
+# only new and resized cells move in legalization, and every net whose pins
+# changed or moved is routed again, together with the nets in router
+# markers. Then antenna diodes where a net is still over the ratio, and a
+# route for them.
+proc eco_repair {route_args hold_margin spef} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_eco.spef
-  write_spef $spef
-  read_spef $spef
+  # One extraction, read for each corner of the session
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
   report_worst_slack -min
   report_worst_slack -max
 
@@ -115,15 +113,11 @@ proc eco_repair {route_args hold_margin} {
   if {[dict size $touched]} { detailed_route {*}$route_args }
 
   # Diodes and their route again while nets are over the antenna ratio and
-  # the count falls, two rounds at most: one round left 7 of 225 nets in
-  # run main22. Each detailed route here starts again from the router's
-  # first pass over the whole block (12,492 violations after it in run
-  # main22's repair round, 10 after its fifteenth) and takes about 17
-  # minutes, so nets left in router markers get no round of their own: a
-  # route from scratch ends at about ten markers anyway.
+  # the count falls, three rounds at most: one round left 7 of 225 nets in
+  # run main22, and the route after the round above left 8 in run eft1.
   set count [check_antennas]
   utl::info FLW 950 "after the repair round: $count nets over the antenna ratio"
-  for {set round 0} {$round < 2 && $count} {incr round} {
+  for {set round 0} {$round < 3 && $count} {incr round} {
     eco_antennas $route_args
     set previous $count
     set count [check_antennas]

@@ -33,12 +33,9 @@ flow-grt:
 flow-route:
 	$(FLOW_ORFS) route
 
-# antenna diodes and reroutes again from the saved route, then fill. On this
-# OpenROAD the round's first detailed route stops with DRT-1010 on wires read
-# back from the saved route (run main23); make runs the round inside the
-# route stage instead (flow/post_detail_route.tcl).
+# the repair round on the detailed route (flow/pre_fillcell.tcl), the fill
+# and the route's copies again, from the saved detailed route
 flow-eco:
-	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report, netlist and GDS

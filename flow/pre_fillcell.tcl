@@ -1,0 +1,38 @@
+# Repairs on the detailed route, ahead of the fill
+#
+# The round runs on the detailed route loaded afresh in this step, with
+# the parasitics of an extraction in a session of its own
+# (flow/eco_extract.tcl). Run inside the route step, each detailed route
+# of the round restarted from the router's first pass over the whole block
+# (12,492 violations after it in run main22's round, about 17 minutes);
+# on a route loaded afresh the router starts from the nets that the round
+# touched (2,618 violations in run eft1, none after thirteen passes).
+
+set eco_spef $::env(RESULTS_DIR)/5_2_route.spef
+set ::env(ECO_SPEF) $eco_spef
+file delete -force $eco_spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(ROUTE_THREADS) \
+  [file join [file dirname [info script]] eco_extract.tcl] >& $::env(LOG_DIR)/5_3_eco_extract.log
+if {![file exists $eco_spef]} { utl::error FLW 963 "no parasitics from the extraction session ($eco_spef)" }
+
+# The project's constraints, as the tree stage reads them
+set ::clock_tree_built 1
+source $::env(LSU_SDC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(ROUTE_THREADS)
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+
+source [file join [file dirname [info script]] hold_loads.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
+# Hold margin 0.04 ns: with 0.02 one scan link missed by 0.0003 ns at
+# sign-off's fast corner (run main22).
+eco_repair $route_args 0.04 $eco_spef
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+global_connect

@@ -163,7 +163,7 @@ sign-off.
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
 | `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | the flow to each stage, in `build/flow/main` (`FLOW_RUN` names another folder) |
-| `make flow-eco` | the repairs after the detailed route again, from the route saved ahead of them, then the fill; on this OpenROAD it stops in its first detailed route with `DRT-1010` on wires read back from the saved route (run main23), so `make` runs the repairs inside the route stage |
+| `make flow-eco` | the repair round on the detailed route again (in the fill step, on the route loaded afresh, with the parasitics of an extraction in a session of its own), then the fill, from the saved detailed route |
 | `make clock-groups`, `make clock-cases` | insertion delay, spread and SRAM lead of the clock groups at every corner in both modes, and the same on two bad inputs |
 | `make signoff` | rebuilds `build/flow/main` from synthesis to GDS, then runs `signoff run signoff/lsu.toml` in full, the clock group report and its bad inputs, the floorplan check on the final database, both simulations, and the views with their check and its bad input; fails if any fails |
 | `make signoff-revb` | the same for revision B at the 1716.96 um core, in `build/flow/revb`, with `signoff/lsu_revb.toml`, whose frozen comparison starts from the final database of `make signoff`, and the strip check |
@@ -222,9 +222,9 @@ sign-off.
   violations and took 3 minutes (run dt1, `runs/main24.rst`), and the
   repair round there, with parasitics extracted in another session, went
   from 2,618 violations to none in thirteen rounds, leaving 8 nets over
-  the antenna ratio (run eft1); extracted in the
-  round's own session, the wires stop the router with `DRT-1010` (runs
-  main23 and eft1). The flow does not run the round that way yet.
+  the antenna ratio (run eft1); extracted in the round's own session, the
+  wires stop the router with `DRT-1010` (runs main23 and eft1). The round
+  now runs that way, in the fill step (`flow/pre_fillcell.tcl`).
 - The clock tree is built on the builder's estimate and routed with
   detours round the SRAM rows: run main21's register leaves spread over
   1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
