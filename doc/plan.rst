@@ -1012,6 +1012,23 @@ latest one (run rd21), hence the buffer. The planned insertion delay is therefor
 slow corner on the global route's estimate, and the registers within
 0.5 ns of their mean there.
 
+Useful skew, within the port-skew bound, comes last, in the repair round
+on the extracted route (``flow/useful_skew.tcl``). The paths that still
+miss setup there end mostly on registers that the balanced tree clocks
+below the mean: the SRAM input registers behind ``m_req_addr`` and
+``u_pipe.rsp_data`` behind the SRAM reads. Each such register's clock pin
+gets delay cells, by its setup miss, at most up to 0.3 ns above the
+register mean, and at most the slack of its own paths less 0.3 ns;
+registers on one clock net whose pads lie within the same 0.1 ns share the
+cells. The cells' delays run over their nominal values, so that a padded
+register comes out up to about 0.12 ns past its window: 0.47 ns above the
+mean at the slow corner with a window of 0.35 ns on run main22's final
+route, hence 0.3 ns. The rule was first tried on the global route's
+estimate, about 0.6 ns more pessimistic than the extraction: there it
+padded 465 of 578 failing registers with 1,028 cells, most of them as far
+as the window allowed, and moved the worst path from -2.75 to -2.46 ns
+only (run main24's global route).
+
 A trunk of region roots, one for each channel and each part of the two
 bands, was tried before the tree instead (run tr1): the builder built
 each region's tree but did not balance the regions against each other,

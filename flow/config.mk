@@ -168,7 +168,15 @@ export SKIP_INCREMENTAL_REPAIR ?= 0
 # takes sixteen rounds. The flow's own antenna round, whose reroute had
 # undone the router's convergence at 538 markers (run k5), is left out.
 # Diodes at the SRAM pins are placed before routing.
-export DETAILED_ROUTE_END_ITERATION ?= 15
+# Run main24's route took 118 minutes on eight threads for its first nine
+# rounds (43,905 violations after the first, 853 after the ninth) and 150
+# more for the next five (261 after the fourteenth), while the repair
+# round's route on a route loaded afresh clears such remainders in a few
+# rounds (runs eft1 and main25). The route step therefore stops after its
+# eighth round, and the repair round's routes (ECO_ROUTE_END_ITERATION)
+# take up to fifteen.
+export DETAILED_ROUTE_END_ITERATION ?= 8
+export ECO_ROUTE_END_ITERATION ?= 15
 # The detailed route and the repairs after it run on fourteen threads,
 # whatever NUM_CORES the other stages take (flow/pre_detail_route.tcl); a
 # route repeats only at a fixed thread count.

@@ -30,6 +30,8 @@ proc eco_antennas {route_args} {
   detailed_route {*}$route_args
 }
 
+source [file join [file dirname [info script]] useful_skew.tcl]
+
 # Flops fed straight from an SRAM output (flow/capture_flops.tcl). Their
 # place is the floorplan's (within reach of the SRAM pin), so the round
 # does not size them: in run main22 the round's legalization moved 4
@@ -76,6 +78,17 @@ proc eco_repair {route_args hold_margin spef} {
   # tried, run main12), so in effect it still only sizes.
   repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -max_passes 200
   foreach inst $capture { $inst setDoNotTouch 0 }
+  # Registers that still miss setup get a later clock within the port-skew
+  # bound (flow/useful_skew.tcl), and the hold step sees the later clocks.
+  # The constraints are read again first, since the register that the port
+  # budgets follow may be one of them (run main22's final route: -0.86 ns
+  # on the padded reference, -0.73 ns on a new one).
+  if {[useful_skew 0.3 0.3]} {
+    set ::clock_tree_built 1
+    source $::env(LSU_SDC)
+    set_propagated_clock [all_clocks]
+    incr inserted [hold_at_loads $hold_margin]
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
