@@ -172,3 +172,7 @@ rd22,tree of rd18 with the flow of commit f51c47c (-4.83 ns on the global route)
 main24,tree of main21 with the flow of commit 1c098b3 (-2.75 ns on the global route),detailed route (261 violations after its fourteenth round when recorded),25898,,,,0,,,47.0,main24.rst
 dt1,final route of main22 loaded afresh; one net's wire destroyed; detailed route of two rounds (seven threads),detailed route (test; 57 then 12 violations; 3 min),25898,,,,,12,,47.0,main24.rst
 eft1,final route of main22 loaded afresh; repair round of commit 3628cd7 with the flow's extraction read back (three threads),repair round (test; 2618 then 0 violations after thirteen rounds; 8 antenna nets; antenna step not ended when recorded),25898,-1.17,,-0.03,,0,,47.0,main24.rst
+main25,detailed route of main22 before its repair round; repair round of commit c794063 in the fill step (eight threads),sign-off (not recorded),25898,-1.963,-133,-0.106,,3,,47.0,main25.rst
+main26,tree of main21; global-route stage with Metal2 adjusted by 0.65 (three threads),global route (stopped in the balance: 26 registers beyond 0.5 ns of the mean after its second pass),25898,,,,,,,47.0,main25.rst
+main27,tree of main21; global-route stage with Metal2 and Metal3 adjusted by 0.65 and 0.5 (three threads),global route (stopped after 31 rounds against overflow),25898,,,,,,,47.0,main25.rst
+rd23,tree of rd18; global-route stage with Metal2 and Metal3 adjusted by 0.65 and 0.5 (four threads),global route (stopped in the balance),25898,,,,,,,54.0,main25.rst

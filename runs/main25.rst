@@ -1,0 +1,131 @@
+Runs main25 to main27: the repair round on the route loaded afresh, and the global route's layers
+===================================================================================================
+
+Run eft1 (``runs/main24.rst``) showed that the repair round converges on
+a route loaded afresh with its parasitics read from another session's
+extraction. Commit c794063 makes that the flow: the route step ends with
+the detailed route, and the fill step (``flow/pre_fillcell.tcl``) extracts
+the saved route in an openroad session of its own
+(``flow/eco_extract.tcl``), reads the SPEF for each corner and runs the
+round, with up to three antenna rounds.
+
+Run main25: run main22's detailed route through the new round
+-------------------------------------------------------------------
+
+Run main25 is run main22's detailed route as it stood before its own
+repair round (``5_2_route_drt.odb``, flow of commit a1d7dd2 up to there),
+taken through the fill step of commit c794063 on eight threads, then the
+final report and the GDS. Its marker report is run main22's report of the
+router's fifteenth round (11 markers).
+
+.. list-table:: the repair round of run main25 (from its log)
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - parasitics read back
+     - setup -1.15 ns, hold -0.02 ns
+   * - hold cells at load pins
+     - 9
+   * - nets routed again
+     - 685 (10 of them in router markers)
+   * - detailed route of those nets
+     - 2,873 violations at 70% of its first round, 2 after its last
+   * - nets over the antenna ratio
+     - 227
+   * - antenna round 0
+     - 404 diodes; the route went 15,390, 1,810, 1,409, 249, 79, 17, 13 ... 5; 7 nets left
+   * - antenna round 1
+     - 11 diodes; 8 router violations; 0 nets left
+   * - after the round
+     - 5 signal nets in router markers, 0 nets over the antenna ratio
+   * - time
+     - 54 min for the fill step (extraction, round, fill), 4 min for the final report and GDS
+
+Sign-off, ``signoff run signoff/lsu.toml -D run=main25`` on commit
+c794063 with the pending rows of run main21: SIGNOFF FAIL, 24 checks
+passed; antenna and clocks failed only because their pending rows had
+nothing left to cover, record on the figures that moved; routing, lvs and
+slack open.
+
+.. list-table:: run main25 against the recorded run main21
+   :header-rows: 1
+
+   * - class
+     - run main21
+     - run main25
+   * - setup, func, slow / typical / fast
+     - -1.33 ns (421 endpoints) / +0.50 / +1.56
+     - -1.96 ns (315 endpoints, ``u_data_array.g_capture[1].word_q[1]`` into ``u_bg_check.wb_data[20]``) / +0.57 / +1.60
+   * - hold, slow / typical / fast
+     - met / met / -0.022 ns
+     - +0.040 / -0.042 ns (3 endpoints) / -0.106 ns (21 endpoints), both modes; scan links from ``u_data_array.din_q`` into ``u_data_array.g_capture[1].word_q``
+   * - routing check
+     - 7 violations
+     - 3 (two Metal4 shorts of VDD with net17231 at 1510.6, 208.3 um; one Metal5 short of net17053 with net17128 at 578.3, 447.3 um)
+   * - LVS shorts
+     - 4
+     - 2 (the same two)
+   * - antenna nets over the ratio
+     - 8
+     - 0
+   * - clk port skew, slow
+     - 0.820 ns
+     - 0.411 ns
+   * - IR drop, VDD / VSS
+     - 0.51 / 0.54%
+     - 0.60 / 0.56%
+   * - power
+     - 76.4 mW
+     - 77.5 mW
+   * - wire length
+     - 4.082 m
+     - 4.181 m
+
+The floorplan check, the scan shift simulation and the clock group report
+with its bad inputs pass on run main25's final database.
+
+Setup and hold both come from one clock net. The first antenna round put
+diodes on tree net ``clknet_3_7_1_clk`` (``clkbuf_3_7_1_clk`` at 959.5,
+517.9 um, driving two pads at 1324.3, 1013.0 um and 1391.0, 506.5 um,
+across the SRAM rows), and the route of the net's new pins took it from
+0.344 pF (run main22's final SPEF) to 0.414 pF. At the fast corner the
+wire to ``clock_pad24635`` now takes 0.58 ns, so the capture flops of
+data way 1 below it are clocked later: their paths out
+(``u_data_array.g_capture[1].word_q`` into ``u_bg_check.wb_data``) set the
+worst setup path, and the scan links into them miss hold. The round had
+timed everything on the route before its antenna rounds. The flow now
+runs a second round on the first one's result, extracted again (next
+section).
+
+The global route's layer adjustments (runs main26 and main27, stopped)
+-----------------------------------------------------------------------
+
+Run main24's detailed route spent its rounds on Metal2 shorts and spacing
+in the west band, where its cells fill 90 to 96% of each 100 um tile (94
+to 96% at x 0 to 200 um, y 700 to 1000 um; run main22, whose route
+converged, 89 to 92%, with 239 hold cells there against run main24's
+516). Its report after its sixth round holds 1,485 violations, 1,365 of
+them west of x = 400 um (run main22: 83, none there).
+
+Global-route layer adjustments of 0.65 on Metal2 and 0.5 on Metal3 are
+known to halve the detailed route elsewhere on this kit. They were tried
+on run main24's tree through the global-route stage, three threads each:
+
+- Given as the flow's ``FASTROUTE_TCL``, they did not reach the route: the
+  floorplan step sources that file and the database keeps its
+  adjustments, so the stage's route had run main24's resources exactly
+  (Metal2 268,933, 46.9% used). The run was stopped and the adjustments
+  set again at the start of the global-route stage.
+- Metal2 at 0.65 (run main26): the balance's own global route put the
+  latest register at 4.933 ns (run main24: 4.182 ns), its first pass then
+  targeted 4.483 ns and left 625 registers beyond 0.5 ns of the mean, and
+  the second 26. Stopped in the balance.
+- Metal2 at 0.65 and Metal3 at 0.5 (run main27): the balance ended with
+  416 delay cells (run main24: 257), a register mean of 4.176 ns (3.938)
+  and an SRAM lead of 1.910 ns, and the stage's first global route was
+  still in its rounds against overflow after 31 of them. Stopped there.
+
+Both change the tree's routes as much as the signal routes, and neither
+is kept. Revision B's run rd23 (run rd18's tree with the second set) was
+stopped before its global route for the same reason.

@@ -108,6 +108,33 @@ figures here. The repair round of this commit has not run to its end on
 a route: run main23, the round alone from run main22's saved route,
 stopped in its first detailed route with `DRT-1010`.
 
+Since run main24 (`runs/main25.rst`): the repair round after the
+detailed route runs in the fill step, on the route loaded afresh, with
+the parasitics of an extraction in an openroad session of its own (commit
+c794063). Run main25 takes run main22's detailed route through it: 9 hold
+cells, 685 nets routed again down to 2 router violations, 227 nets over
+the antenna ratio to none in two antenna rounds, 54 minutes on eight
+threads. Sign-off on it (commit c794063, pending rows of run main21):
+SIGNOFF FAIL, 24 checks passed; antenna and clocks fail only on their
+pending rows (no antenna net, clk port skew 0.411 ns); the routing check
+finds 3 shorts and LVS 2; setup -1.96 ns slow and hold -0.106 ns fast
+(21 scan links), both from one tree net that the antenna round's diodes
+rerouted across the SRAM rows (0.344 to 0.414 pF), after the round had
+timed the route. The round is therefore run twice, each time on a new
+extraction; registers that still miss setup get a later clock, up to
+0.3 ns above the register mean (`flow/useful_skew.tcl`; -1.02 to -0.73 ns
+and 159 to 104 failing endpoints on run main22's final route, an own
+OpenSTA read); and the route step stops after its eighth round, leaving
+the rest to the round's routes. Run main29 is the first run of the
+current flow from synthesis: to the end of the global-route stage in 58
+minutes on three threads, no overflow, 297 hold cells from the stage's
+hold step (run main24: 643), 63 buffers removed in 8 runs, and -2.13 ns
+on the stage's estimate (run main24: -2.75 ns). Its detailed route, the
+two rounds and sign-off had not ended when this was written. Layer
+adjustments of 0.65 on Metal2 (and 0.5 on Metal3) at the global-route
+stage moved the tree's routes as well and are not kept (runs main26 and
+main27).
+
 Revision B's first global route after the tree, on the flow of commit
 d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
 with the earlier tree (run rd15) and 147 and 11 in the channels (run
@@ -225,6 +252,18 @@ sign-off.
   the antenna ratio (run eft1); extracted in the round's own session, the
   wires stop the router with `DRT-1010` (runs main23 and eft1). The round
   now runs that way, in the fill step (`flow/pre_fillcell.tcl`).
+- The round's antenna diodes reroute whole nets, tree nets among them,
+  after the round's timing repair: in run main25 one tree net across the
+  SRAM rows grew from 0.344 to 0.414 pF and set both its setup and its
+  hold misses. The second round on a new extraction sees that route, but
+  its own antenna step can reroute again what it does not time after.
+- The useful skew of the round pads a register's clock pin with cells
+  whose delays run over their nominal values: with a window of 0.35 ns
+  above the register mean a padded register came out 0.47 ns above it at
+  the slow corner (run main22's final route), so the window is 0.3 ns and
+  the specification's 0.5 ns keeps about 0.08 ns. It pads only registers
+  that miss setup on the extracted route, so the route stages before it
+  still time them early.
 - The clock tree is built on the builder's estimate and routed with
   detours round the SRAM rows: run main21's register leaves spread over
   1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
