@@ -173,8 +173,8 @@ export SKIP_INCREMENTAL_REPAIR ?= 0
 # more for the next five (261 after the fourteenth), while the repair
 # round's route on a route loaded afresh clears such remainders in a few
 # rounds (runs eft1 and main25). The route step therefore stops after its
-# eighth round, and the repair round's routes (ECO_ROUTE_END_ITERATION)
-# take up to fifteen.
+# ninth round (iterations 0 to 8), and the repair round's routes
+# (ECO_ROUTE_END_ITERATION) take up to sixteen.
 export DETAILED_ROUTE_END_ITERATION ?= 8
 export ECO_ROUTE_END_ITERATION ?= 15
 # The detailed route and the repairs after it run on fourteen threads,

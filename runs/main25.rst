@@ -129,3 +129,91 @@ on run main24's tree through the global-route stage, three threads each:
 Both change the tree's routes as much as the signal routes, and neither
 is kept. Revision B's run rd23 (run rd18's tree with the second set) was
 stopped before its global route for the same reason.
+
+Run main29: the flow of commit fcddaae from synthesis
+------------------------------------------------------
+
+Run main29 is the first run of the current flow from synthesis, in a new
+folder (``make flow-grt FLOW_RUN=main29``, three threads pinned to three
+cores, then ``make -f flow/flow.mk orfs-do-5_2_route`` and the later
+steps on eight). Synthesis to the end of the global-route stage took 58
+minutes (global placement 3 min, tree 14 min, global-route stage 33 min).
+
+.. list-table:: run main29 against run main24 (run main21's tree, global-route stage of commit 1c098b3)
+   :header-rows: 1
+
+   * - figure
+     - run main24
+     - run main29
+   * - setup after detailed placement, slow
+     - (run main17's placement)
+     - -0.47 ns
+   * - register arrivals on the balance's global route, before and after
+     - 2.791 to 4.182 ns (244 beyond 0.5 ns of the mean); 3.557 to 4.126 ns (0)
+     - 2.951 to 4.591 ns (171 beyond); 3.831 to 4.425 ns (0)
+   * - balance cells, SRAM lead after
+     - 257, 1.547 ns
+     - 354, 1.703 ns
+   * - first global route of the stage
+     - no overflow
+     - no overflow
+   * - hold cells of the stage's hold step, and of the flow's repair
+     - 643 and 1
+     - 297 and 2
+   * - setup repair on the global route (end of its iterations)
+     - -1.55 ns
+     - -1.77 ns (571 endpoints)
+   * - single-load rebuffer runs removed
+     - 21 buffers in 4 runs
+     - 63 buffers in 8 runs
+   * - after the last incremental route, after the final repair
+     - -2.75 ns
+     - -3.90 ns (14 slew, 5 capacitance violations), -2.13 ns (3 slew)
+   * - cell area in the west band, x 0 to 200 um, y 700 to 1000 um (share of each 100 um tile)
+     - 94 to 96%
+     - 91 to 93%
+
+Its detailed route on eight threads, which now stops after its ninth
+round (iterations 0 to 8), against run main24's on the same thread count:
+
+.. list-table:: router violations after each round
+   :header-rows: 1
+
+   * - round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - run main24
+     - 43,905
+     - 26,583
+     - 25,061
+     - 5,057
+     - 2,256
+     - 1,485
+     - 1,098
+     - 944
+     - 853
+   * - run main29
+     - 38,430
+     - 23,207
+     - 22,622
+     - 3,143
+     - 1,099
+     - 484
+     - 369
+     - 261
+     - 212
+
+The first repair round read -0.79 ns of setup and -0.07 ns of hold on the
+extracted route, put in 66 hold cells, sized setup, padded 54 of the 81
+registers still missing setup with 76 cells (18 of them held by the
+window above the register mean of 3.776 ns), put 1 more hold cell in,
+and routed 645 nets again (59 of them in router markers). Its route went
+4,058, 798, 723, 228, 180, 154, 144, 135, 134 over its first nine rounds:
+the step's leftovers clear more slowly than the round's own nets.

@@ -124,7 +124,7 @@ timed the route. The round is therefore run twice, each time on a new
 extraction; registers that still miss setup get a later clock, up to
 0.3 ns above the register mean (`flow/useful_skew.tcl`; -1.02 to -0.73 ns
 and 159 to 104 failing endpoints on run main22's final route, an own
-OpenSTA read); and the route step stops after its eighth round, leaving
+OpenSTA read); and the route step stops after its ninth round, leaving
 the rest to the round's routes. Run main29 is the first run of the
 current flow from synthesis: to the end of the global-route stage in 58
 minutes on three threads, no overflow, 297 hold cells from the stage's
