@@ -217,3 +217,27 @@ window above the register mean of 3.776 ns), put 1 more hold cell in,
 and routed 645 nets again (59 of them in router markers). Its route went
 4,058, 798, 723, 228, 180, 154, 144, 135, 134 over its first nine rounds:
 the step's leftovers clear more slowly than the round's own nets.
+
+Its first antenna round found 223 nets over the ratio and put 374 diodes
+in; the route after them went 15,003, 2,221, 1,971, 526, 333, 300, 296
+over its first seven rounds. The run was stopped there, in the first
+round's antenna step, at the end of the working session: run main29 has
+no second round, final route or sign-off figures yet. Its detailed route
+(``5_2_route.odb``) is saved, and the fill step can be taken up from it
+(``make flow-eco FLOW_RUN=main29``).
+
+Revision B from synthesis (run rd24, stopped)
+---------------------------------------------
+
+Run rd24 is the same flow from synthesis at revision B's core width
+(1716.96 um), on three threads. Detailed placement ends at -0.08 ns. The
+balance starts from register arrivals of 2.745 to 5.085 ns on its global
+route (721 beyond 0.5 ns of the mean) and ends its three passes at 3.948
+to 4.852 ns with 63 registers still beyond, 295 cells in all, SRAM lead
+1.825 ns. The stage's first global route overflows 74 times (Metal4 67,
+Metal5 5, Metal3 2; run rd22: 67). Its hold step put 609 delay cells in
+and left 52 endpoints for want of setup slack, and its setup repair began
+on 1,125 endpoints and stood at -4.44 ns after 830 iterations, when the
+run was stopped to end the session. Revision B's late registers, its
+overflow at the SRAM row edges and its setup on the global route are
+where it stands; it has still not been routed.

@@ -129,8 +129,15 @@ the rest to the round's routes. Run main29 is the first run of the
 current flow from synthesis: to the end of the global-route stage in 58
 minutes on three threads, no overflow, 297 hold cells from the stage's
 hold step (run main24: 643), 63 buffers removed in 8 runs, and -2.13 ns
-on the stage's estimate (run main24: -2.75 ns). Its detailed route, the
-two rounds and sign-off had not ended when this was written. Layer
+on the stage's estimate (run main24: -2.75 ns). Its detailed route ends
+its nine rounds at 212 violations (run main24 after nine rounds: 853), and
+the first repair round reads -0.79 ns of setup and -0.07 ns of hold on
+the extracted route; the run was stopped in that round's antenna step at
+the end of the working session, so it has no final route or sign-off
+figures, and its saved detailed route is where it goes on from. Revision
+B from synthesis on the same flow (run rd24) overflows 74 times at its
+first global route and its setup repair on the global route stood at
+-4.44 ns when it was stopped. Layer
 adjustments of 0.65 on Metal2 (and 0.5 on Metal3) at the global-route
 stage moved the tree's routes as well and are not kept (runs main26 and
 main27).
@@ -155,15 +162,15 @@ or signed off.
 | setup, routed | no negative slack | run main21 (flow of commit d0a5d2e with its repair round): func -1.33 ns slow (421 endpoints, `m_req_addr[23]` into `u_tcm.enable_q[2]`, with ten single-load buffers in a row on it), +0.50 typical, +1.56 fast; shift met. Run main20d: -3.17 ns slow (a net detoured round the die's north edge). Run main11d: -2.53 ns slow. Run main8: -5.90 ns slow, -1.06 typical | open |
 | hold, routed | no negative slack | run main21: -0.022 ns fast in both modes on 2 input paths (`s_req_wdata[49]` into `u_lockstep.shadow_fields[49]`), +0.034 slow, +0.008 typical. Run main20d: -0.205 ns slow on one scan link. Run main11d: met at every corner | open |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| DRC, LVS, antennas | clean | run main21: the kit's DRC deck finds no marker; routing check 7 violations (3 Metal4 shorts of VSS with net19027, 4 Metal5 shorts), 68 router markers on 34 nets left by the repair round; 4 LVS shorts; 8 antenna nets after 306 diodes. Run main20d (before its repair round): 12 markers, 6 LVS shorts, 236 antenna nets. Run main11d: 19 DRC markers, 158 router markers, 23 LVS shorts, 258 antenna nets | open |
+| DRC, LVS, antennas | clean | run main21: the kit's DRC deck finds no marker; routing check 7 violations (3 Metal4 shorts of VSS with net19027, 4 Metal5 shorts), 68 router markers on 34 nets left by the repair round; 4 LVS shorts; 8 antenna nets after 306 diodes. Run main25 (not recorded; run main22's route through the repair round in the fill step): routing check 3 shorts, 2 LVS shorts, no antenna net. Run main20d (before its repair round): 12 markers, 6 LVS shorts, 236 antenna nets. Run main11d: 19 DRC markers, 158 router markers, 23 LVS shorts, 258 antenna nets | open |
 | static IR drop | 3% per rail | 0.51% on VDD and 0.54% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main21); 0.54% and 0.68% in run main11d; 3.27% and 3.23% in run main8, whose channels had no stacks | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 67 overflows at the first global route after the balance (run rd22), 42,050 router violations after the second round of its first detailed route (stopped), not routed to the end or signed off (`runs/revb.rst`) |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 67 overflows at the first global route after the balance (run rd22), 42,050 router violations after the second round of its first detailed route (stopped), not routed to the end or signed off (`runs/revb.rst`); from synthesis on the flow of commit fcddaae, 74 overflows and -4.44 ns in the global route's setup repair when stopped (run rd24, `runs/main25.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | met on run main22, open on the recorded run main21 (slow and typical) |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main25 (not recorded): clk 0.411 ns, the clocks check passing. Run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | met on run main22, open on the recorded run main21 (slow and typical) |
 | SRAM clock lead | 1.15 ns at the slow corner on the tree's estimate, at least 1.18 ns (Clock plan, re-derived for the tree balanced on the global route; 1.14 and 1.07 ns before) | 1.552 ns slow, 1.024 typical, 0.739 fast on the routed layout (run main21, clock group report with the extracted wires read back); 1.291 ns slow in run main20d | met |
 | constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass on run main22's database with the constraints of commit 87fd3b5 (`scan_en` held at 0 in func); lock, sdc, constrained, exceptions and crossings passed on run main8 | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
