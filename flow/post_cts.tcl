@@ -20,7 +20,19 @@ source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] hold_loads.tcl]
 hold_at_loads $::env(HOLD_SLACK_MARGIN)
-repair_timing_helper -repair_tns $::env(CTS_REPAIR_TNS_PERCENT)
+# The repair can string single-load rebuffer cells end to end: in run rd24
+# it left 38 sg13g2_buf_1 in a row, within 40 um, on the path from
+# u_tcm.g_capture[0].word_q[24] into u_pipe.rsp_check[1] (4.4 ns of its
+# -2.05 ns on the placement estimate), and the global-route stage's repair
+# then stopped at -4.44 ns on it. Such runs (flow/buffer_runs.tcl) are
+# taken out after each repair and the repair runs again, at most three times.
+source [file join [file dirname [info script]] buffer_runs.tcl]
+for {set pass 0} {$pass < 3} {incr pass} {
+  repair_timing_helper -repair_tns $::env(CTS_REPAIR_TNS_PERCENT)
+  if {[remove_buffer_runs] == 0} break
+  estimate_parasitics -placement
+  repair_design_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect

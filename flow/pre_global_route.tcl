@@ -25,10 +25,20 @@ utl::info FLW 939 "clock balance: [clock_balance 0.98 0.45 0.1 3] delay cells"
 set ::clock_tree_built 1
 source $::env(LSU_SDC)
 
-# Hold misses are mended at their load pins before the flow's own repair
+# Hold misses are mended at their load pins before the flow's own repair,
+# and runs of single-load rebuffer cells (flow/buffer_runs.tcl) that the
+# repairs so far left are taken out first, on this stage's own routes
 source [file join [file dirname [info script]] hold_loads.tcl]
+source [file join [file dirname [info script]] buffer_runs.tcl]
 rename ::repair_timing_helper ::repair_timing_flow
 proc ::repair_timing_helper {args} {
+  ::global_route -start_incremental
+  if {[remove_buffer_runs]} {
+    ::global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    ::global_route -end_incremental
+  }
   hold_at_loads $::env(HOLD_SLACK_MARGIN)
   ::repair_timing_flow {*}$args -max_iterations $::env(GRT_REPAIR_ITERATIONS)
 }
