@@ -17,3 +17,5 @@ foreach blockage [$block getBlockages] {
 
 source [file join [file dirname [info script]] reset_place.tcl]
 source [file join [file dirname [info script]] stitch.tcl]
+source [file join [file dirname [info script]] tie_place.tcl]
+tie_place [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
