@@ -9,7 +9,7 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Routed layout of run main21 after its repair round, fill and GDS: SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main21_layout.png)
+![Routed layout of run main29a (flow of commit fcddaae from synthesis, its first repair round on the route, fill and GDS): SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main29a_layout.png)
 
 ## Status
 
@@ -29,6 +29,28 @@ main21's figures and `runs/signoff.csv` is renewed from run main21 with
 `--only slack,routing --record` (setup, hold, wire length; its power stays
 run main20d's 77.2 mW, within 2% of run main21's 76.4 mW). Run main21 was not built by `make
 signoff` from a clean checkout: its placement is run main17's.
+
+The latest signed-off route is run main29a (`runs/main30.rst`): the flow
+of commit fcddaae from synthesis (run main29) through the first of its
+two repair rounds on the route, then fill, final report and GDS, read by
+`signoff run signoff/lsu.toml -D run=main29a` on commit bfc8720 with the
+pending rows of run main21. It is not what `make signoff` builds, which
+runs the second round as well; run main29's second round had not ended
+when this was written. Verdict: SIGNOFF FAIL, 22 checks passed; drc,
+electrical and record failed; routing, antenna, lvs, slack and clocks
+open. Per class: setup -0.797 ns slow in func (282 endpoints, port
+inputs into the SRAM input registers; +0.877 typical, +1.769 fast), the
+best routed figure so far; hold -0.048 ns at the fast corner on one scan
+link; the kit's DRC deck finds 2 Metal2 spacing markers at one place in
+the west band, where the routing check also finds 4 spacings, besides 2
+Metal4 shorts of VDD with a signal and 1 Metal5 short (LVS: 2 shorts); 1
+net over the antenna ratio; clk port skew 0.625 ns at the slow corner,
+set by a port register that the round's useful skew padded (0.450
+typical, 0.354 fast); one tied SRAM input over the slew limit, its tie
+cell placed 264 um from the pin; IR drop 0.51% on VDD and 0.70% on VSS;
+78.2 mW. It is not recorded, since drc and electrical fail on it where
+run main21 passes them; the pending rows carry its figures beside run
+main21's, and a row for electrical is added.
 
 Against run main20d (`runs/main17.rst`), the route before the repair
 round of the flow of commit e5d9c91:
@@ -142,6 +164,19 @@ adjustments of 0.65 on Metal2 (and 0.5 on Metal3) at the global-route
 stage moved the tree's routes as well and are not kept (runs main26 and
 main27).
 
+Since run main29 (`runs/main30.rst`): the tree stage's repair strings
+single-load rebuffer cells end to end as well (38 `sg13g2_buf_1` in a
+row on one path of revision B's run rd24), and commit bfc8720 takes such
+runs out after each of its repairs and before the global-route stage's
+repair. On revision B (run rd25) the stage took out 146, 79 and 11
+buffers and ended at -1.76 ns on 530 endpoints (run rd24: -1.79 ns on
+745); on revision A (run main30, run main29's placement) 46 and 23, -1.33
+ns on 444 endpoints (run main29: -1.33 ns on 500). Revision B's balance
+then padded its registers up to a few late ones, whose tree branches
+cross the SRAM rows (the tag array's `din_q` at 5.55 ns, data ways 5 and
+7 behind one tree net routed round the rows), to a mean of 5.51 ns, and
+its first global route overflowed 370 times; run rd25 was stopped there.
+
 Revision B's first global route after the tree, on the flow of commit
 d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
 with the earlier tree (run rd15) and 147 and 11 in the channels (run
@@ -159,18 +194,19 @@ or signed off.
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.01 ns, TNS 0 (run main9); +0.01 ns, TNS 0 (runs main7, main8); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
 | global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after 23 of its 60 rounds (run main9, stacks on every fourth strap in the channels) and after 30 (runs main7 and main8, no stacks in the channels); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
-| setup, routed | no negative slack | run main21 (flow of commit d0a5d2e with its repair round): func -1.33 ns slow (421 endpoints, `m_req_addr[23]` into `u_tcm.enable_q[2]`, with ten single-load buffers in a row on it), +0.50 typical, +1.56 fast; shift met. Run main20d: -3.17 ns slow (a net detoured round the die's north edge). Run main11d: -2.53 ns slow. Run main8: -5.90 ns slow, -1.06 typical | open |
-| hold, routed | no negative slack | run main21: -0.022 ns fast in both modes on 2 input paths (`s_req_wdata[49]` into `u_lockstep.shadow_fields[49]`), +0.034 slow, +0.008 typical. Run main20d: -0.205 ns slow on one scan link. Run main11d: met at every corner | open |
+| setup, routed | no negative slack | run main29a (flow of commit fcddaae, first repair round only, not recorded): func -0.797 ns slow (282 endpoints, `m_req_addr[17]` into `u_data_array.write_set[1]`), +0.877 typical, +1.769 fast. Recorded run main21 (flow of commit d0a5d2e with its repair round): func -1.33 ns slow (421 endpoints, `m_req_addr[23]` into `u_tcm.enable_q[2]`, with ten single-load buffers in a row on it), +0.50 typical, +1.56 fast; shift met. Run main20d: -3.17 ns slow (a net detoured round the die's north edge). Run main11d: -2.53 ns slow. Run main8: -5.90 ns slow, -1.06 typical | open |
+| hold, routed | no negative slack | run main29a: -0.048 ns fast in both modes on one scan link (`u_data_array.write_set[2]` into `write_set[5]`), +0.004 typical, +0.096 slow. Run main21: -0.022 ns fast in both modes on 2 input paths (`s_req_wdata[49]` into `u_lockstep.shadow_fields[49]`), +0.034 slow, +0.008 typical. Run main20d: -0.205 ns slow on one scan link. Run main11d: met at every corner | open |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| DRC, LVS, antennas | clean | run main21: the kit's DRC deck finds no marker; routing check 7 violations (3 Metal4 shorts of VSS with net19027, 4 Metal5 shorts), 68 router markers on 34 nets left by the repair round; 4 LVS shorts; 8 antenna nets after 306 diodes. Run main25 (not recorded; run main22's route through the repair round in the fill step): routing check 3 shorts, 2 LVS shorts, no antenna net. Run main20d (before its repair round): 12 markers, 6 LVS shorts, 236 antenna nets. Run main11d: 19 DRC markers, 158 router markers, 23 LVS shorts, 258 antenna nets | open |
-| static IR drop | 3% per rail | 0.51% on VDD and 0.54% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main21); 0.54% and 0.68% in run main11d; 3.27% and 3.23% in run main8, whose channels had no stacks | met |
+| slew, capacitance and fanout pins | none over at any corner | run main29a: 1 slew pin at every corner, a tied SRAM input (`u_tag_array.u_tag_w01.u_macro/A_BIST_BM[48]`, 2.393 ns slow) whose tie cell placement left 264 um from it; none in runs main21 and main25 | open (run main29a) |
+| DRC, LVS, antennas | clean | run main29a: 2 Metal2 spacing markers of the kit's DRC deck (80.3, 841.0 um), routing check 7 violations (4 Metal2 spacings there, 2 Metal4 shorts of VDD with net18166, 1 Metal5 short), 2 LVS shorts, 1 antenna net. Run main21: the kit's DRC deck finds no marker; routing check 7 violations (3 Metal4 shorts of VSS with net19027, 4 Metal5 shorts), 68 router markers on 34 nets left by the repair round; 4 LVS shorts; 8 antenna nets after 306 diodes. Run main25 (not recorded; run main22's route through the repair round in the fill step): routing check 3 shorts, 2 LVS shorts, no antenna net. Run main20d (before its repair round): 12 markers, 6 LVS shorts, 236 antenna nets. Run main11d: 19 DRC markers, 158 router markers, 23 LVS shorts, 258 antenna nets | open |
+| static IR drop | 3% per rail | 0.51% on VDD and 0.70% on VSS (run main29a); 0.51% on VDD and 0.54% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main21); 0.54% and 0.68% in run main11d; 3.27% and 3.23% in run main8, whose channels had no stacks | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 67 overflows at the first global route after the balance (run rd22), 42,050 router violations after the second round of its first detailed route (stopped), not routed to the end or signed off (`runs/revb.rst`); from synthesis on the flow of commit fcddaae, 74 overflows and -4.44 ns in the global route's setup repair when stopped (run rd24, `runs/main25.rst`) |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 67 overflows at the first global route after the balance (run rd22), 42,050 router violations after the second round of its first detailed route (stopped), not routed to the end or signed off (`runs/revb.rst`); from synthesis on the flow of commit fcddaae, 74 overflows and -4.44 ns in the global route's setup repair when stopped (run rd24, `runs/main25.rst`); with commit bfc8720, 370 overflows after a balance to a register mean of 5.51 ns (run rd25, `runs/main30.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main25 (not recorded): clk 0.411 ns, the clocks check passing. Run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | met on run main22, open on the recorded run main21 (slow and typical) |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main29a (not recorded): clk 0.625 ns slow (a port register padded by the repair round's useful skew), 0.450 typical, 0.354 fast; pclk 0.063 ns; clock-pin slew 76 ps. Run main25 (not recorded): clk 0.411 ns, the clocks check passing. Run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | met on run main22, open on the recorded run main21 (slow and typical) |
 | SRAM clock lead | 1.15 ns at the slow corner on the tree's estimate, at least 1.18 ns (Clock plan, re-derived for the tree balanced on the global route; 1.14 and 1.07 ns before) | 1.552 ns slow, 1.024 typical, 0.739 fast on the routed layout (run main21, clock group report with the extracted wires read back); 1.291 ns slow in run main20d | met |
 | constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass on run main22's database with the constraints of commit 87fd3b5 (`scan_en` held at 0 in func); lock, sdc, constrained, exceptions and crossings passed on run main8 | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
@@ -259,6 +295,11 @@ sign-off.
   the antenna ratio (run eft1); extracted in the round's own session, the
   wires stop the router with `DRT-1010` (runs main23 and eft1). The round
   now runs that way, in the fill step (`flow/pre_fillcell.tcl`).
+- The repair round's antenna steps take most of its time: in run main29
+  the route after the first antenna step's 374 diodes began at 14,999
+  violations, each of the round's routes ran all sixteen of its rounds at
+  4 to 5 minutes each on eight threads, and the first round took 2 h 40
+  min, leaving 20 nets in router markers and 1 over the antenna ratio.
 - The round's antenna diodes reroute whole nets, tree nets among them,
   after the round's timing repair: in run main25 one tree net across the
   SRAM rows grew from 0.344 to 0.414 pF and set both its setup and its
@@ -270,7 +311,13 @@ sign-off.
   the slow corner (run main22's final route), so the window is 0.3 ns and
   the specification's 0.5 ns keeps about 0.08 ns. It pads only registers
   that miss setup on the extracted route, so the route stages before it
-  still time them early.
+  still time them early. Its window is taken above the mean of all `clk` registers,
+  while the clocks check bounds the port registers by their own mean: in
+  run main29a the port register `u_data_array.row_q[4]`, padded with three
+  `sg13g2_buf_4`, came out 0.625 ns above the port registers' mean of
+  4.041 ns at the slow corner, and the clocks check failed on it (3 of
+  2,178 port registers over). The rule does not yet bound port registers
+  by the port registers' mean.
 - The clock tree is built on the builder's estimate and routed with
   detours round the SRAM rows: run main21's register leaves spread over
   1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
@@ -280,7 +327,13 @@ sign-off.
   stay late. With the target at most 0.45 ns below the latest register
   and groups of early registers padded at their clock pins, 2 of revision
   B's registers stay more than 0.5 ns from the mean after its three
-  passes (run rd22; 46 in run rd19).
+  passes (run rd22; 46 in run rd19). The builder's branches cross the SRAM rows and come
+  back: in revision B's run rd25 one branch runs from y 771 um north
+  across the tag rows to y 1031 um and back to leaf buffers at y 756 um,
+  its registers arrive 2 ns after the mean on the balance's global route,
+  and the balance then pads the whole tree up to them (mean 5.51 ns). The
+  same branch (`clkbuf_5_26_0_clk_regs`) carries 0.49 ns of crossing in
+  revision A's run main29a.
 - The repair round on the route legalizes the cells it sizes without a
   bound on their displacement. In run main22 it moved 4 capture flops
   beyond 50 um of their SRAM pins (up to 62.7 um), and the floorplan check
@@ -297,7 +350,12 @@ sign-off.
   the global-route stage's repairs (21 buffers in 4 runs in run main24);
   on the routed database the global router cannot merge their nets
   (`GRT-0703`, run main23), and shorter runs and other single-load
-  buffers stay.
+  buffers stay. The tree stage's repair strings them too: in run rd24 it
+  left 38 `sg13g2_buf_1` in a row within 40 um on a path into
+  `u_pipe.rsp_check[1]` (4.4 ns). Since commit bfc8720 they are removed
+  after each repair of the tree stage, which then repairs again (at most
+  three times; 146, 79 and 11 buffers in run rd25), and before the
+  global-route stage's repair.
 - The repair round's reroute leaves router markers where the detailed
   route left them: 43 of the detailed route's 52 markers in run main21 lay
   on Metal2 in one dense cluster of `sg13g2_a22oi_1` cells of the west
@@ -321,6 +379,13 @@ sign-off.
   Placement therefore keeps the platform's wire values, which read long
   nets about 1.6 times too light; the tree and global-route stages read the
   calibrated ones (`runs/main17.rst`).
+- Tie cells were placed by the global placer alone: in run main29's
+  placement 75 tied inputs lay more than 50 um from their tie cell, and
+  in run main29a one tied SRAM input missed the slew limit at every corner
+  (2.393 ns slow, its tie cell 264 um away). Since commit f02d643 each tie
+  cell moves to its loads after global placement (none beyond 50 um on
+  run main29's global placement after legalization, an own read); no
+  routed run has that change yet.
 - A tied SRAM input whose tie cell is within 50 um gets no antenna diode
   (2,276 of them); the sign-off antenna check judges these nets like any
   other.
