@@ -11,9 +11,11 @@
 # most up to the window above the mean, and at most the slack of its own
 # paths less the margin. Registers on one clock net whose pads lie within
 # the same 0.1 ns share their cells, by the least pad among them. The
-# specification's port skew (clk registers within 0.5 ns of their mean,
-# Celandine LSU: specification, Clock plan) bounds the window, and the
-# hold step after this sees the later clocks.
+# specification's port skew (clk registers at ports within 0.5 ns of their
+# mean, Celandine LSU: specification, Clock plan) bounds the window: a
+# port register is bounded by the lower of the register mean and the port
+# registers' mean (flow/port_registers.tcl). The hold step after this sees
+# the later clocks.
 #
 # On the global route's estimate, 0.6 ns or so more pessimistic than the
 # extraction, the same rule padded 465 of 578 failing registers with 1,028
@@ -22,11 +24,31 @@
 # rule therefore runs on the extracted route alone.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 proc useful_skew {window margin} {
   set block [ord::get_db_block]
   set arrivals [balance_arrivals]
   lassign [balance_summary $arrivals] mean
+  # Each register's bound: the window above the register mean, and for a
+  # port register above the port registers' mean as well
+  set ports [port_register_names]
+  set port_sum 0.0
+  set port_count 0
+  set bounds [dict create]
+  dict for {name arrival} $arrivals {
+    if {[dict exists $ports [string map {\\ {}} $name]]} {
+      set port_sum [expr {$port_sum + $arrival}]
+      incr port_count
+      dict set bounds $name port
+    } else {
+      dict set bounds $name [expr {$mean + $window}]
+    }
+  }
+  set port_mean [expr {$port_count ? $port_sum / $port_count : $mean}]
+  dict for {name bound} $bounds {
+    if {$bound eq "port"} { dict set bounds $name [expr {min($mean, $port_mean) + $window}] }
+  }
 
   # Setup misses by register, before any cell goes in
   set needs [dict create]
@@ -46,7 +68,7 @@ proc useful_skew {window margin} {
   set capped_window 0
   set capped_out 0
   dict for {name need} $needs {
-    set room [expr {$mean + $window - [dict get $arrivals $name]}]
+    set room [expr {[dict get $bounds $name] - [dict get $arrivals $name]}]
     set out_paths [find_timing_paths -path_delay max -from [sta::find_pin $name/CLK] -group_path_count 1 -endpoint_path_count 1]
     set out 1e9
     if {[llength $out_paths]} { set out [get_property [lindex $out_paths 0] slack] }
@@ -58,15 +80,56 @@ proc useful_skew {window margin} {
     dict lappend groups $key [list $iterm $pad]
   }
 
+  # The cells' delays run over the values that balance_pad_pins takes for
+  # them (three sg13g2_buf_4 gave 0.42 ns for a pad of about 0.25 ns in run
+  # main29, and the port register u_data_array.row_q[4] came out 0.507 ns
+  # above the port registers' mean on the flow's next extraction, 0.625 ns
+  # in sign-off). Each group is therefore timed after its cells go in, and
+  # while a register of it lies more than 0.02 ns beyond its bound, the
+  # group's last cell comes out again.
   set count 0
   set padded 0
+  set trimmed 0
   dict for {key members} $groups {
     set pad [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
-    set before $count
-    balance_pad_pins [lmap member $members { lindex $member 0 }] $pad count
-    if {$count > $before} { incr padded [llength $members] }
+    set iterms [lmap member $members { lindex $member 0 }]
+    set before [useful_skew_pads]
+    balance_pad_pins $iterms $pad count
+    set cells [lsort -command useful_skew_order [lmap name [dict keys [useful_skew_pads]] { expr {[dict exists $before $name] ? [continue] : $name} }]]
+    while {[llength $cells]} {
+      set over 0
+      foreach iterm $iterms {
+        set name [[$iterm getInst] getName]
+        set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+        if {[clock_pin_arrival $pin slow] > [dict get $bounds $name] + 0.02} { set over 1 }
+      }
+      if {!$over} break
+      # remove_buffers with no instance that it finds removes every buffer
+      if {[$block findInst [lindex $cells end]] eq "NULL"} { utl::error FLW 940 "no pad [lindex $cells end] to take out" }
+      remove_buffers [lindex $cells end]
+      set cells [lrange $cells 0 end-1]
+      incr count -1
+      incr trimmed
+    }
+    if {[llength $cells]} { incr padded [llength $members] }
   }
-  utl::info FLW 966 [format "useful skew: %d registers miss setup, %d padded with %d cells (%d held by the window above the mean %.3f ns, %d by their own paths)" \
-    [dict size $needs] $padded $count $capped_window $mean $capped_out]
+  utl::info FLW 966 [format "useful skew: %d registers miss setup, %d padded with %d cells (%d held by the window above the mean %.3f ns or the port registers' mean %.3f ns, %d by their own paths; %d cells taken out again past the bound)" \
+    [dict size $needs] $padded $count $capped_window $mean $port_mean $capped_out $trimmed]
   return $count
+}
+
+# Names of the pads that the balance's procedures put in
+proc useful_skew_pads {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_pad* [$inst getName]]} { dict set names [$inst getName] 1 }
+  }
+  return $names
+}
+
+# Pads in the order they went in (their names carry a rising number)
+proc useful_skew_order {a b} {
+  regexp {(\d+)$} $a -> na
+  regexp {(\d+)$} $b -> nb
+  return [expr {$na - $nb}]
 }

@@ -74,20 +74,9 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
-# Port registers: flops whose data input is timed from a port, or whose
-# output is timed to one. The scan enable, test mode and resets reach every
-# flop through other pins and are left out.
-set port_instances {}
-set control {clk pclk rst_n prst_n test_mode scan_en}
-set data_inputs [lmap port [all_inputs] { expr {[get_name $port] in $control ? [continue] : $port} }]
-foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[string match */D [get_full_name $pin]]} { dict set port_instances [get_name [$pin instance]] 1 }
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path startpoint]
-  if {![$pin is_top_level_port]} { dict set port_instances [get_name [$pin instance]] 1 }
-}
+# Port registers (flow/port_registers.tcl)
+source $root/flow/port_registers.tcl
+set port_instances [port_register_names]
 set port_pins [lmap pin $register_pins {
   expr {[dict exists $port_instances [get_name [$pin instance]]] ? $pin : [continue]}
 }]
