@@ -229,3 +229,100 @@ on run rd25's tree in 12 passes (42, 26, 19, 24, 26, 17, 16, 7, 6, 6, 7
 and 7 changes) and took the crossings up to the ``clk`` port net (12
 loads); it is not in the flow. Revision B's tree has to be built across
 its rows, not mended after the builder.
+
+Run main30: revision A's tree stage without the rebuffer runs (stopped at the end of its global-route stage)
+------------------------------------------------------------------------------------------------------------
+
+Run main30 is run main29's placement through the tree stage and the
+global-route stage of commit bfc8720, seven threads, to judge the change
+on revision A at the global route.
+
+.. list-table:: the tree and global-route stages of runs main29 and main30 (from their logs)
+   :header-rows: 1
+
+   * - figure
+     - run main29 (commit fcddaae)
+     - run main30 (commit bfc8720)
+   * - rebuffer runs taken out in the tree stage
+     - none
+     - 46 buffers in 5 runs, 23 in 3, none (after its three repairs)
+   * - end of the tree stage's repair, placement estimate
+     - -1.36 ns, 518 endpoints, TNS -467 ns (one repair)
+     - -1.33 ns, 444 endpoints, TNS -401 ns (third repair; -1.33 ns on 500 after the second)
+   * - registers on the balance's global route, before and after; cells
+     - 2.951 to 4.591 ns (171 beyond); 3.831 to 4.425 ns (0); 354
+     - 2.963 to 4.385 ns (253 beyond); 3.850 to 4.565 ns (0); 171
+   * - first global route of the stage
+     - no overflow
+     - 17 overflows
+   * - hold step's cells, endpoints left for want of setup slack
+     - 297, 2
+     - 714, 50
+   * - setup repair on the global route, start and end
+     - -3.72 ns (909 endpoints), -1.77 ns (571)
+     - -3.11 ns (726), -2.61 ns (507)
+   * - hold repair on the global route, start and end
+     - -0.184 ns on 4 endpoints, -0.184 ns (``u_data_array.write_set[1]``)
+     - -1.326 ns on 54 endpoints, -1.085 ns (``u_data_array.write_set[1]``)
+   * - after the last incremental route, after the final repair
+     - -3.90 ns, -2.13 ns
+     - -3.05 ns, -3.05 ns (3 slew pins)
+
+Run main30 is worse than run main29 at the end of the stage in setup
+(-3.05 against -2.13 ns) and in hold, and its route overflows where run
+main29's did not. The two runs differ in more than the runs taken out:
+the tree stage's second and third repairs sized 200 and 173 more cells
+(``Resized`` of their logs), the balance started from another
+arrival spread and put in 171 cells against 354, and the hold step then
+found 534 endpoints under its margin against 280, with 50 it could not
+mend for want of setup slack, most of them inputs into
+``u_data_array.write_set`` and ``row_q``. Taking the runs out did not,
+on this evidence, help revision A, and run main30 was not routed. The
+change stays in the flow for revision B, where one run of 38 cells set
+the stage's worst path; whether it is kept for revision A is decided by
+the next full run.
+
+The useful skew's bound for port registers (own test, not routed)
+-----------------------------------------------------------------
+
+Run main29a's clocks check failed on a port register that the repair
+round's useful skew had padded (``u_data_array.row_q[4]``, three
+``sg13g2_buf_4`` of 0.16, 0.13 and 0.13 ns on the sign-off's slow corner,
+0.625 ns above the port registers' mean). The rule bounded registers by
+the mean of all ``clk`` registers only, and took the cells' delays as
+``balance_pad_pins`` assumes them (0.08 ns for a ``sg13g2_buf_4``). It now
+bounds a port register by the lower of the two means
+(``flow/port_registers.tcl``, the definition of the project's clock
+group report, which now sources it too), times each group after its
+cells go in, and takes the group's last cell out again while one of its
+registers lies more than 0.02 ns beyond its bound.
+
+Both versions were run once on run main29's detailed route with the
+parasitics of its first round's extraction (``5_2_route.spef``), in an
+own OpenROAD session with the flow's constraints, without the round's
+setup sizing before it, and without routing the cells:
+
+.. list-table:: useful skew 0.3 0.3 on run main29's detailed route (own test)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - rule of commit fcddaae
+     - rule of commit 18f0f75
+   * - registers missing setup, padded
+     - 231
+     - 173 with 193 cells
+     - 173 with 172 cells, 21 cells taken out again
+   * - worst setup, slow, flow's constraints
+     - -0.883 ns
+     - -0.547 ns
+     - -0.663 ns
+   * - port registers' mean, latest
+     - 3.810 ns, 4.363 ns (``u_data_array.write_set[2]``, +0.553)
+     - 3.821 ns, 4.363 ns (+0.543)
+     - 3.819 ns, 4.363 ns (+0.544)
+
+The latest port register is above the bound before the rule runs: the
+tree puts it there, and the rule only adds delay. The 21 cells taken out
+are the overshoot that the earlier rule kept; they cost 0.12 ns of the
+rule's setup gain on this read. No routed run has the new rule yet.

@@ -176,6 +176,11 @@ then padded its registers up to a few late ones, whose tree branches
 cross the SRAM rows (the tag array's `din_q` at 5.55 ns, data ways 5 and
 7 behind one tree net routed round the rows), to a mean of 5.51 ns, and
 its first global route overflowed 370 times; run rd25 was stopped there.
+On revision A the stage after it came out worse than run main29's
+(run main30: -3.05 ns after the global-route stage against -2.13, a hold
+miss of -1.085 ns left on an input into `u_data_array.write_set`, 17
+overflows), with a different balance and hold step downstream; run
+main30 was not routed.
 
 Revision B's first global route after the tree, on the flow of commit
 d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
@@ -316,8 +321,12 @@ sign-off.
   run main29a the port register `u_data_array.row_q[4]`, padded with three
   `sg13g2_buf_4`, came out 0.625 ns above the port registers' mean of
   4.041 ns at the slow corner, and the clocks check failed on it (3 of
-  2,178 port registers over). The rule does not yet bound port registers
-  by the port registers' mean.
+  2,178 port registers over). Since commit 18f0f75 the rule bounds port
+  registers by the lower of the two means and takes a group's last cell
+  out again while a register lies more than 0.02 ns past its bound (21
+  of 193 cells on run main29's route, an own test, `runs/main30.rst`); no
+  routed run has that yet, and a register that the tree alone puts past
+  the bound stays there.
 - The clock tree is built on the builder's estimate and routed with
   detours round the SRAM rows: run main21's register leaves spread over
   1.16 ns at the slow corner on the routed layout (clk port skew 0.820 ns).
