@@ -4,6 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $root/flow/clock_arrival.tcl
+source $root/flow/port_registers.tcl
 read_db $::env(CLOCK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -75,7 +76,6 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 
 # Port registers (flow/port_registers.tcl)
-source $root/flow/port_registers.tcl
 set port_instances [port_register_names]
 set port_pins [lmap pin $register_pins {
   expr {[dict exists $port_instances [get_name [$pin instance]]] ? $pin : [continue]}
