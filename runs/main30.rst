@@ -54,6 +54,110 @@ registers still missing setup with 44 cells (33 held by the window above
 the mean of 3.906 ns), and routed 267 nets again (18 in router markers);
 after it 7 nets were over the antenna ratio.
 
+Run main29: the second round, and its sign-off
+-----------------------------------------------
+
+The second round's route of its 267 nets went 4,765, 578, 471, 121, 97,
+79 ... 71 violations, its three antenna rounds left 2, 1 and 1 nets over
+the ratio (routes from 885, 300 and 100 violations, each ending at 71),
+and the fill step ended 3 h 50 min after it began; the final report and
+the GDS took 3 minutes more.
+
+Sign-off, ``signoff run signoff/lsu.toml -D run=main29`` on commit
+280b1a4 with run main21's pending rows (run main29a's figures beside
+them): SIGNOFF FAIL, 23 checks passed; routing and lvs failed only
+because their pending rows had nothing left to cover, record on the
+figures that moved; antenna, slack, clocks and electrical open. With the
+rows of routing and lvs removed and the others carrying run main29's
+figures, ``runs/signoff.csv`` is recorded from run main29 (``--record``,
+next section).
+
+.. list-table:: run main29 against the recorded run main21 and run main29a
+   :header-rows: 1
+
+   * - class
+     - run main21 (recorded before)
+     - run main29a (first round only)
+     - run main29 (both rounds)
+   * - setup, func, slow / typical / fast
+     - -1.33 ns (421 endpoints) / +0.50 / +1.56
+     - -0.797 ns (282) / +0.877 / +1.769
+     - -0.886 ns (282 endpoints, ``u_tag_array.capture_w01[5]`` into ``u_bg_check.wb_data[0]``) / +1.013 / +1.882
+   * - hold, slow / typical / fast, both modes
+     - met / met / -0.022 ns
+     - met / met / -0.048 ns
+     - met at every corner (+0.012 ns least, shift, fast)
+   * - electrical
+     - none over
+     - 1 slew pin
+     - the same slew pin, and 1 capacitance pin at the slow corner (``fanout26044/X``, 314.1 fF against 300; one of the 9 buffers that the second round put in for fanout)
+   * - kit DRC deck
+     - clean
+     - 2 M2.b
+     - clean
+   * - routing check, LVS
+     - 7 violations, 4 shorts
+     - 7 violations, 2 shorts
+     - clean, clean
+   * - antenna nets over the ratio
+     - 8
+     - 1
+     - 1 (net22571 on Metal4 at ``hold_load25494/A``, 735.7)
+   * - clk port skew, slow / typical / fast
+     - 0.820 ns / 0.552 / met
+     - 0.625 / 0.450 / 0.354 ns
+     - 0.599 ns (``u_data_array.row_q[4]`` at 4.647 ns, mean 4.049 ns, 3 of 2,178 over) / 0.428 / 0.334
+   * - IR drop, VDD / VSS
+     - 0.51 / 0.54%
+     - 0.51 / 0.70%
+     - 0.51 / 0.69%
+   * - power, wire length
+     - 76.4 mW, 4.082 m
+     - 78.2 mW, 4.094 m
+     - 78.5 mW, 4.099 m
+
+The floorplan check, the scan shift simulation and the clock group
+report pass on run main29's final database. The clock group report's bad
+inputs failed at first: its second case (two delay cells ahead of the
+SRAM branch) stopped on an error instead of its lead check, since the
+case's script sets ``root`` and the report read its own folder from a
+variable of that name after it (commit 18f0f75 had added that read); the
+report now sources ``flow/port_registers.tcl`` before the case runs, and
+both cases then fail as they must (``make clock-cases`` on run main29).
+
+The record from run main29
+--------------------------
+
+With the pending rows of routing and lvs removed and those of slack,
+antenna, clocks and electrical carrying run main29's figures and causes,
+``signoff run signoff/lsu.toml -D run=main29 -j 7 --record`` on commit
+14fcf81 (the pending rows and the record of the commit after it) gave::
+
+   SIGNOFF OPEN lsu (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+.. list-table:: ``runs/signoff.csv``, run main21's figures and run main29's
+   :header-rows: 1
+
+   * - figure
+     - run main21 (run main20d's power)
+     - run main29
+   * - setup_slack_ns
+     - -1.329
+     - -0.886
+   * - hold_slack_ns
+     - -0.022
+     - +0.012
+   * - timed_endpoints, exceptions, excepted_endpoints
+     - 30,534, 13, 1,602
+     - 25,384, 14, 1,368 (``scan_en`` held at 0 in func since commit 87fd3b5)
+   * - wire_length_um, cell_area_um2
+     - 4,082,050, 740,250
+     - 4,099,060, 743,860
+   * - power_mw
+     - 77.22
+     - 78.48
+
 Run main29a: the route after the first round, signed off
 ---------------------------------------------------------
 

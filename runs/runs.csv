@@ -176,7 +176,7 @@ main25,detailed route of main22 before its repair round; repair round of commit 
 main26,tree of main21; global-route stage with Metal2 adjusted by 0.65 (three threads),global route (stopped in the balance: 26 registers beyond 0.5 ns of the mean after its second pass),25898,,,,,,,47.0,main25.rst
 main27,tree of main21; global-route stage with Metal2 and Metal3 adjusted by 0.65 and 0.5 (three threads),global route (stopped after 31 rounds against overflow),25898,,,,,,,47.0,main25.rst
 rd23,tree of rd18; global-route stage with Metal2 and Metal3 adjusted by 0.65 and 0.5 (four threads),global route (stopped in the balance),25898,,,,,,,54.0,main25.rst
-main29,flow of commit fcddaae from synthesis (three threads to the global route; eight from the detailed route),repair round (stopped in its first antenna step; 212 violations after the detailed route's ninth round; -0.79 ns on the extracted route),,-0.79,,-0.07,0,212,,47.0,main25.rst
+main29,flow of commit fcddaae from synthesis (three threads to the global route; eight from the detailed route; fill step taken up again from the saved detailed route),sign-off (recorded: antenna 1 net; clk port skew 0.599 ns; 1 slew and 1 capacitance pin),,-0.886,-69.8,0.012,0,0,,47.0,main30.rst
 rd24,flow of commit fcddaae from synthesis at revision B's core width (three threads),global route (stopped in the setup repair at -4.44 ns; 74 overflows at its first route),,,,,74,,,54.0,main25.rst
 main29a,route of main29 after its first repair round; fill and GDS without the second round (three threads),sign-off (not recorded: drc 2 Metal2 spacing markers and 1 slew pin),,-0.797,-64.8,-0.048,,7,,47.0,main30.rst
 rd25,placement of rd24; tree and global-route stages of commit bfc8720 (seven threads),global route (stopped: 370 overflows after a balance to a register mean of 5.51 ns),,-1.76,-403.6,,370,,,54.0,main30.rst
