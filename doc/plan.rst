@@ -1018,12 +1018,17 @@ miss setup there end mostly on registers that the balanced tree clocks
 below the mean: the SRAM input registers behind ``m_req_addr`` and
 ``u_pipe.rsp_data`` behind the SRAM reads. Each such register's clock pin
 gets delay cells, by its setup miss, at most up to 0.3 ns above the
-register mean, and at most the slack of its own paths less 0.3 ns;
-registers on one clock net whose pads lie within the same 0.1 ns share the
-cells. The cells' delays run over their nominal values, so that a padded
-register comes out up to about 0.12 ns past its window: 0.47 ns above the
-mean at the slow corner with a window of 0.35 ns on run main22's final
-route, hence 0.3 ns. The rule was first tried on the global route's
+register mean (for a register at a port, above the lower of that mean and
+the port registers' mean, which the specification's port skew bounds), and
+at most the slack of its own paths less 0.3 ns; registers on one clock net
+whose pads lie within the same 0.1 ns share the cells. The cells' delays
+run over their nominal values: a padded register came out 0.47 ns above
+the mean at the slow corner with a window of 0.35 ns on run main22's final
+route, hence 0.3 ns, and in run main29 a port register padded with three
+``sg13g2_buf_4`` came out 0.599 ns above the port registers' mean at
+sign-off. Each group is therefore timed once its cells are in, and its
+last cell comes out again while one of its registers lies more than 0.02
+ns past its bound (commit 18f0f75). The rule was first tried on the global route's
 estimate, about 0.6 ns more pessimistic than the extraction: there it
 padded 465 of 578 failing registers with 1,028 cells, most of them as far
 as the window allowed, and moved the worst path from -2.75 to -2.46 ns

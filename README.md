@@ -9,48 +9,54 @@ through over an AXI4 master, checks the memories in idle cycles, and reports
 errors to the safety manager and over APB. It is implemented flat, as one
 level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
-![Routed layout of run main29a (flow of commit fcddaae from synthesis, its first repair round on the route, fill and GDS): SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main29a_layout.png)
+![Routed layout of run main29 (flow of commit fcddaae from synthesis, both repair rounds on the route, fill and GDS): SRAM rows in the field, the west band with the request side, pins on the west, east and north edges](runs/main29_layout.png)
 
 ## Status
 
 Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
 freeze), and the figures below come from that RTL. `make signoff` runs from
-synthesis to GDS and the full sign-off. The recorded sign-off
-(`runs/signoff.csv`) is run main21 (`runs/main21.rst`): the flow of commit
-d0a5d2e from run main17's placement through the tree, the global route,
-the detailed route, its repair round, fill and GDS, read by `signoff run
-signoff/lsu.toml -D run=main21` on commit a1d7dd2 with the pending rows of
-run main20d. Verdict: SIGNOFF FAIL, 23 checks passed; electrical failed
-only because its pending row had nothing left to cover (no slew,
-capacitance or fanout pin over: the row is removed), record on the figures
-that moved from run main20d's (setup, hold, wire length); routing,
-antenna, lvs, slack and clocks open. The pending rows now carry run
-main21's figures and `runs/signoff.csv` is renewed from run main21 with
-`--only slack,routing --record` (setup, hold, wire length; its power stays
-run main20d's 77.2 mW, within 2% of run main21's 76.4 mW). Run main21 was not built by `make
-signoff` from a clean checkout: its placement is run main17's.
+synthesis to GDS and the full sign-off.
 
-The latest signed-off route is run main29a (`runs/main30.rst`): the flow
-of commit fcddaae from synthesis (run main29) through the first of its
-two repair rounds on the route, then fill, final report and GDS, read by
-`signoff run signoff/lsu.toml -D run=main29a` on commit bfc8720 with the
-pending rows of run main21. It is not what `make signoff` builds, which
-runs the second round as well; run main29's second round had not ended
-when this was written. Verdict: SIGNOFF FAIL, 22 checks passed; drc,
-electrical and record failed; routing, antenna, lvs, slack and clocks
-open. Per class: setup -0.797 ns slow in func (282 endpoints, port
-inputs into the SRAM input registers; +0.877 typical, +1.769 fast), the
-best routed figure so far; hold -0.048 ns at the fast corner on one scan
-link; the kit's DRC deck finds 2 Metal2 spacing markers at one place in
-the west band, where the routing check also finds 4 spacings, besides 2
-Metal4 shorts of VDD with a signal and 1 Metal5 short (LVS: 2 shorts); 1
-net over the antenna ratio; clk port skew 0.625 ns at the slow corner,
-set by a port register that the round's useful skew padded (0.450
-typical, 0.354 fast); one tied SRAM input over the slew limit, its tie
-cell placed 264 um from the pin; IR drop 0.51% on VDD and 0.70% on VSS;
-78.2 mW. It is not recorded, since drc and electrical fail on it where
-run main21 passes them; the pending rows carry its figures beside run
-main21's, and a row for electrical is added.
+The recorded sign-off (`runs/signoff.csv`) is run main29
+(`runs/main30.rst`): the flow of commit fcddaae from synthesis through
+the tree, the global route, the detailed route, both repair rounds in the
+fill step, fill and GDS, recorded by `signoff run signoff/lsu.toml -D
+run=main29 --record` on commit 14fcf81 with the pending rows that commit
+9dd52bd brings, together with the record. Verdict: SIGNOFF OPEN, 25
+checks passed, open only on the four pending rows below. Closed on it: DRC (the kit's deck), the
+routing check, LVS, hold at every corner in both modes, IR drop (0.51% on
+VDD, 0.69% on VSS), the constraints' checks, power (78.5 mW), and every
+function check. Open, each with its pending row and cause:
+
+- slack: setup -0.886 ns at the slow corner in func (282 endpoints; the
+  port inputs into the SRAM input registers and the SRAM reads into the
+  response and scrub registers), met at typical (+1.013 ns) and fast;
+- clocks: clk port skew 0.599 ns at the slow corner, set by a port
+  register that the repair round's useful skew padded (0.428 ns typical,
+  0.334 ns fast);
+- antenna: 1 net over the ratio after the repair rounds;
+- electrical: one tied SRAM input over the slew limit, its tie cell 264
+  um away, and one buffer of the second repair round over its
+  capacitance limit.
+
+Run main29 was built step by step, not by one `make signoff` from a clean
+checkout: synthesis to the global route with `make flow-grt`, then the
+detailed route and the fill step with the flow's `orfs-do-` targets, the
+fill step taken up again from the saved detailed route in a second
+working session. The flow has changed since commit fcddaae (commits
+bfc8720, f02d643, 18f0f75: rebuffer runs out of the tree stage, tie cells
+at their loads, the useful skew's port bound), and no run of those
+commits has been routed.
+
+Run main29a (`runs/main30.rst`) is run main29's route after the first of
+its two repair rounds, signed off while the second ran: setup -0.797 ns,
+hold -0.048 ns on one scan link, 2 Metal2 spacing markers of the DRC
+deck, 7 routing violations, 2 LVS shorts; the second round cleared the
+DRC, routing, LVS and hold misses at a cost of 0.09 ns of setup.
+
+Before run main29 the recorded run was run main21 (`runs/main21.rst`),
+the flow of commit d0a5d2e from run main17's placement, signed off on
+commit a1d7dd2.
 
 Against run main20d (`runs/main17.rst`), the route before the repair
 round of the flow of commit e5d9c91:
@@ -154,9 +160,9 @@ hold step (run main24: 643), 63 buffers removed in 8 runs, and -2.13 ns
 on the stage's estimate (run main24: -2.75 ns). Its detailed route ends
 its nine rounds at 212 violations (run main24 after nine rounds: 853), and
 the first repair round reads -0.79 ns of setup and -0.07 ns of hold on
-the extracted route; the run was stopped in that round's antenna step at
-the end of the working session, so it has no final route or sign-off
-figures, and its saved detailed route is where it goes on from. Revision
+the extracted route; stopped in that round's antenna step at the end of
+one working session, it was taken up again from its saved detailed route
+in the next, and is the recorded run (above). Revision
 B from synthesis on the same flow (run rd24) overflows 74 times at its
 first global route and its setup repair on the global route stood at
 -4.44 ns when it was stopped. Layer
@@ -199,20 +205,20 @@ or signed off.
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.01 ns, TNS 0 (run main9); +0.01 ns, TNS 0 (runs main7, main8); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
 | global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after 23 of its 60 rounds (run main9, stacks on every fourth strap in the channels) and after 30 (runs main7 and main8, no stacks in the channels); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
-| setup, routed | no negative slack | run main29a (flow of commit fcddaae, first repair round only, not recorded): func -0.797 ns slow (282 endpoints, `m_req_addr[17]` into `u_data_array.write_set[1]`), +0.877 typical, +1.769 fast. Recorded run main21 (flow of commit d0a5d2e with its repair round): func -1.33 ns slow (421 endpoints, `m_req_addr[23]` into `u_tcm.enable_q[2]`, with ten single-load buffers in a row on it), +0.50 typical, +1.56 fast; shift met. Run main20d: -3.17 ns slow (a net detoured round the die's north edge). Run main11d: -2.53 ns slow. Run main8: -5.90 ns slow, -1.06 typical | open |
-| hold, routed | no negative slack | run main29a: -0.048 ns fast in both modes on one scan link (`u_data_array.write_set[2]` into `write_set[5]`), +0.004 typical, +0.096 slow. Run main21: -0.022 ns fast in both modes on 2 input paths (`s_req_wdata[49]` into `u_lockstep.shadow_fields[49]`), +0.034 slow, +0.008 typical. Run main20d: -0.205 ns slow on one scan link. Run main11d: met at every corner | open |
+| setup, routed | no negative slack | recorded run main29 (flow of commit fcddaae from synthesis, both repair rounds): func -0.886 ns slow (282 endpoints, `u_tag_array.capture_w01[5]` into `u_bg_check.wb_data[0]`), +1.013 typical, +1.882 fast; shift met. Run main29a (first round only): -0.797 ns slow. Run main21 (flow of commit d0a5d2e with its repair round): func -1.33 ns slow (421 endpoints, `m_req_addr[23]` into `u_tcm.enable_q[2]`, with ten single-load buffers in a row on it), +0.50 typical, +1.56 fast; shift met. Run main20d: -3.17 ns slow (a net detoured round the die's north edge). Run main11d: -2.53 ns slow. Run main8: -5.90 ns slow, -1.06 typical | open |
+| hold, routed | no negative slack | run main29: met at every corner in both modes (least +0.012 ns, shift, fast). Run main29a: -0.048 ns fast on one scan link. Run main21: -0.022 ns fast in both modes on 2 input paths (`s_req_wdata[49]` into `u_lockstep.shadow_fields[49]`), +0.034 slow, +0.008 typical. Run main20d: -0.205 ns slow on one scan link. Run main11d: met at every corner | met (run main29) |
 | recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| slew, capacitance and fanout pins | none over at any corner | run main29a: 1 slew pin at every corner, a tied SRAM input (`u_tag_array.u_tag_w01.u_macro/A_BIST_BM[48]`, 2.393 ns slow) whose tie cell placement left 264 um from it; none in runs main21 and main25 | open (run main29a) |
-| DRC, LVS, antennas | clean | run main29a: 2 Metal2 spacing markers of the kit's DRC deck (80.3, 841.0 um), routing check 7 violations (4 Metal2 spacings there, 2 Metal4 shorts of VDD with net18166, 1 Metal5 short), 2 LVS shorts, 1 antenna net. Run main21: the kit's DRC deck finds no marker; routing check 7 violations (3 Metal4 shorts of VSS with net19027, 4 Metal5 shorts), 68 router markers on 34 nets left by the repair round; 4 LVS shorts; 8 antenna nets after 306 diodes. Run main25 (not recorded; run main22's route through the repair round in the fill step): routing check 3 shorts, 2 LVS shorts, no antenna net. Run main20d (before its repair round): 12 markers, 6 LVS shorts, 236 antenna nets. Run main11d: 19 DRC markers, 158 router markers, 23 LVS shorts, 258 antenna nets | open |
-| static IR drop | 3% per rail | 0.51% on VDD and 0.70% on VSS (run main29a); 0.51% on VDD and 0.54% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main21); 0.54% and 0.68% in run main11d; 3.27% and 3.23% in run main8, whose channels had no stacks | met |
+| slew, capacitance and fanout pins | none over at any corner | run main29: 1 slew pin at every corner, a tied SRAM input (`u_tag_array.u_tag_w01.u_macro/A_BIST_BM[48]`, 2.394 ns slow) whose tie cell placement left 264 um from it, and 1 capacitance pin at the slow corner (`fanout26044/X`, 314.1 fF against 300); none in runs main21 and main25 | open |
+| DRC, LVS, antennas | clean | run main29: the kit's DRC deck, the routing check and LVS clean; 1 antenna net (net22571 on Metal4, 735.7). Run main29a: 2 Metal2 spacing markers of the DRC deck, routing check 7 violations, 2 LVS shorts, 1 antenna net. Run main21: the kit's DRC deck finds no marker; routing check 7 violations (3 Metal4 shorts of VSS with net19027, 4 Metal5 shorts), 68 router markers on 34 nets left by the repair round; 4 LVS shorts; 8 antenna nets after 306 diodes. Run main25 (not recorded; run main22's route through the repair round in the fill step): routing check 3 shorts, 2 LVS shorts, no antenna net. Run main20d (before its repair round): 12 markers, 6 LVS shorts, 236 antenna nets. Run main11d: 19 DRC markers, 158 router markers, 23 LVS shorts, 258 antenna nets | DRC, routing and LVS met, antenna open (1 net, run main29) |
+| static IR drop | 3% per rail | 0.51% on VDD and 0.69% on VSS (run main29); 0.51% on VDD and 0.54% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main21); 0.54% and 0.68% in run main11d; 3.27% and 3.23% in run main8, whose channels had no stacks | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 67 overflows at the first global route after the balance (run rd22), 42,050 router violations after the second round of its first detailed route (stopped), not routed to the end or signed off (`runs/revb.rst`); from synthesis on the flow of commit fcddaae, 74 overflows and -4.44 ns in the global route's setup repair when stopped (run rd24, `runs/main25.rst`); with commit bfc8720, 370 overflows after a balance to a register mean of 5.51 ns (run rd25, `runs/main30.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main29a (not recorded): clk 0.625 ns slow (a port register padded by the repair round's useful skew), 0.450 typical, 0.354 fast; pclk 0.063 ns; clock-pin slew 76 ps. Run main25 (not recorded): clk 0.411 ns, the clocks check passing. Run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | met on run main22, open on the recorded run main21 (slow and typical) |
-| SRAM clock lead | 1.15 ns at the slow corner on the tree's estimate, at least 1.18 ns (Clock plan, re-derived for the tree balanced on the global route; 1.14 and 1.07 ns before) | 1.552 ns slow, 1.024 typical, 0.739 fast on the routed layout (run main21, clock group report with the extracted wires read back); 1.291 ns slow in run main20d | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main29: clk 0.599 ns slow (`u_data_array.row_q[4]`, padded by the repair round's useful skew), 0.428 typical, 0.334 fast; pclk 0.065 ns; clock-pin slew 76 ps. Run main29a: clk 0.625 ns slow. Run main25 (not recorded): clk 0.411 ns, the clocks check passing. Run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | open: 0.599 ns slow on the recorded run main29 (met on run main22) |
+| SRAM clock lead | 1.15 ns at the slow corner on the tree's estimate, at least 1.18 ns (Clock plan, re-derived for the tree balanced on the global route; 1.14 and 1.07 ns before) | 1.594 ns slow, 1.072 typical, 0.778 fast on the routed layout of run main29 (clock group report); 1.552 ns slow, 1.024 typical, 0.739 fast on run main21 (clock group report with the extracted wires read back); 1.291 ns slow in run main20d | met |
 | constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass on run main22's database with the constraints of commit 87fd3b5 (`scan_en` held at 0 in func); lock, sdc, constrained, exceptions and crossings passed on run main8 | met |
 | testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | met |
@@ -369,7 +375,10 @@ sign-off.
   route left them: 43 of the detailed route's 52 markers in run main21 lay
   on Metal2 in one dense cluster of `sg13g2_a22oi_1` cells of the west
   band (264 to 276 um, 404 to 420 um), and the round ended with 68 markers
-  on 34 nets, of which the routing check of the sign-off reads 7.
+  on 34 nets, of which the routing check of the sign-off reads 7. In run
+  main29 the second round's reroute of the first round's marker nets
+  left a clean routing check and LVS, and the DRC deck's two Metal2
+  markers after the first round (run main29a) were gone.
 - The first global route meets its target by long detours as well as
   through the channels. In run main7, 169 nets are routed more than twice
   their pins' half perimeter plus 200 um, 200 mm of wire beyond it in all
