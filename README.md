@@ -58,6 +58,11 @@ Before run main29 the recorded run was run main21 (`runs/main21.rst`),
 the flow of commit d0a5d2e from run main17's placement, signed off on
 commit a1d7dd2.
 
+### Earlier runs
+
+The paragraphs below keep the figures of the runs before run main29, each
+with its run record.
+
 Against run main20d (`runs/main17.rst`), the route before the repair
 round of the flow of commit e5d9c91:
 
@@ -200,6 +205,8 @@ B's first detailed route: 62,607 violations after its first round and
 42,050 after its second (run main24: 43,905 and 26,583); it was stopped
 there to free the cores, and revision B has not been routed to the end
 or signed off.
+
+### Targets
 
 | target | limit | measured | state |
 |---|---|---|---|
