@@ -1,5 +1,5 @@
-Runs main29 and main29a to the end, rd25 and main30: the repair rounds' end, and runs of rebuffer cells in the tree stage
-=========================================================================================================================
+Runs main29, main29a, rd25, main30 and main31: the repair rounds' end, the record, and runs of rebuffer cells in the tree stage
+===============================================================================================================================
 
 Run main29 is the first run of the flow of commit fcddaae from synthesis
 (``runs/main25.rst``); it was stopped in its first repair round and taken
@@ -430,3 +430,35 @@ The latest port register is above the bound before the rule runs: the
 tree puts it there, and the rule only adds delay. The 21 cells taken out
 are the overshoot that the earlier rule kept; they cost 0.12 ns of the
 rule's setup gain on this read. No routed run has the new rule yet.
+
+Run main31: the flow of commit 7d810be from synthesis (stopped in the global-route stage)
+------------------------------------------------------------------------------------------
+
+Run main31 is the flow as it now stands, from synthesis in a new folder
+(``make -f flow/flow.mk flow-grt FLOW_RUN=main31``), on seven threads
+pinned to seven cores (run main29: three), started to judge commits
+bfc8720, f02d643 and 18f0f75 at the global route before the end of the
+working session.
+
+- After global placement 244 of the 6,009 tie cells moved to their loads
+  (``FLW-0942``); the antenna step of the tree stage later found 2,311
+  tied SRAM inputs within 50 um of their tie cell (run main29: 2,230).
+- Placement ended at -0.05 ns (TNS -0.09 ns).
+- The tree stage's three repairs ended at -1.378 ns (612 endpoints), then
+  -1.261 ns (474) and -1.244 ns (465, TNS -321 ns) after taking out 141
+  buffers in 8 runs and 25 in 4; 20 more in 4 runs came out after the
+  third (run main29's one repair: -1.36 ns on 518 endpoints, TNS -467 ns).
+- The balance began from registers at 3.337 ns (2.731 to 5.285 ns, 644
+  beyond 0.5 ns of the mean; run main29: 2.951 to 4.591 ns, 171 beyond)
+  and, its target never more than 0.45 ns below the latest register,
+  padded the tree up to the late ones: 4.711, 4.912 and 5.062 ns after
+  its three passes, 273 registers still beyond at the end (4.382 to 5.789
+  ns), 315 cells.
+
+The run was stopped there, at the end of the working session: a mean
+insertion delay 1.7 ns above the tree's and 273 registers beyond the
+bound would not have converged. On this placement revision A shows what
+revision B shows in run rd25: a few late branches across the SRAM rows
+set the balance's target. The tree has to be built, or its late
+branches mended, across the rows before the balance pads to them; that
+is the next change to the tree.

@@ -181,3 +181,4 @@ rd24,flow of commit fcddaae from synthesis at revision B's core width (three thr
 main29a,route of main29 after its first repair round; fill and GDS without the second round (three threads),sign-off (not recorded: drc 2 Metal2 spacing markers and 1 slew pin),,-0.797,-64.8,-0.048,,7,,47.0,main30.rst
 rd25,placement of rd24; tree and global-route stages of commit bfc8720 (seven threads),global route (stopped: 370 overflows after a balance to a register mean of 5.51 ns),,-1.76,-403.6,,370,,,54.0,main30.rst
 main30,placement of main29; tree and global-route stages of commit bfc8720 (seven threads),global route (not routed: -3.05 ns after the stage; hold -1.085 ns left; 17 overflows at its first route),,-3.05,,-1.085,17,,,47.0,main30.rst
+main31,flow of commit 7d810be from synthesis (seven threads),global route stage (stopped after the balance: register mean 5.062 ns with 273 beyond 0.5 ns of it),,-1.244,-320.8,,,,,47.0,main30.rst

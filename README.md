@@ -191,7 +191,13 @@ On revision A the stage after it came out worse than run main29's
 (run main30: -3.05 ns after the global-route stage against -2.13, a hold
 miss of -1.085 ns left on an input into `u_data_array.write_set`, 17
 overflows), with a different balance and hold step downstream; run
-main30 was not routed.
+main30 was not routed. Run main31, the flow as it now stands from
+synthesis on seven threads, moved 244 tie cells to their loads and ended
+its tree stage at -1.244 ns (run main29: -1.36 ns), but its balance
+started from a latest register at 5.285 ns and padded the tree to a mean
+of 5.062 ns with 273 registers still beyond 0.5 ns of it; it was stopped
+there. The tree's late branches across the SRAM rows, not the padding,
+are the next change.
 
 Revision B's first global route after the tree, on the flow of commit
 d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
