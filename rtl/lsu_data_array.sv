@@ -89,7 +89,12 @@ module lsu_data_array (
   logic [7:0] write_q;
   logic [7:0] read_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pin flops take no asynchronous reset: a reset asserted between clk
+  // edges leaves the SRAM's control pins as they are until the next edge,
+  // and while rst_n is low each edge loads them with zero, so the pins
+  // change only at clk edges and a macro never sees them move inside its
+  // setup and hold window.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= '0;
       write_q <= '0;

@@ -120,15 +120,18 @@ module lsu_tag_array (
   logic [5:0]       set_q;
   logic [3:0][27:0] din_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pin flops take no asynchronous reset: a reset asserted between clk
+  // edges leaves the SRAM's control pins and write mask as they are until the next edge,
+  // and while rst_n is low each edge loads them with zero, so the pins
+  // change only at clk edges and a macro never sees them move inside its
+  // setup and hold window.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= '0;
       write_q <= '0;
       read_q <= '0;
       way_q <= '0;
-      inject_loaded <= 1'b0;
     end else begin
-      inject_loaded <= inject_armed && (|source_ways);
       enable_q[0] <= read_next || write_next[0] || write_next[1];
       enable_q[1] <= read_next || write_next[2] || write_next[3];
       write_q[0] <= write_next[0] || write_next[1];
@@ -136,6 +139,14 @@ module lsu_tag_array (
       read_q[0] <= read_next && !(write_next[0] || write_next[1]);
       read_q[1] <= read_next && !(write_next[2] || write_next[3]);
       way_q <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_loaded <= 1'b0;
+    end else begin
+      inject_loaded <= inject_armed && (|source_ways);
     end
   end
 

@@ -77,17 +77,28 @@ module lsu_tcm (
   logic [3:0][7:0]  row_q;
   logic [1:0][38:0] din_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pin flops take no asynchronous reset: a reset asserted between clk
+  // edges leaves the SRAM's control pins as they are until the next edge,
+  // and while rst_n is low each edge loads them with zero, so the pins
+  // change only at clk edges and a macro never sees them move inside its
+  // setup and hold window.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= '0;
       write_q <= '0;
       read_q <= '0;
-      inject_loaded <= 1'b0;
     end else begin
-      inject_loaded <= |inject_word;
       enable_q <= read_next | write_next;
       write_q <= write_next;
       read_q <= read_next & ~write_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_loaded <= 1'b0;
+    end else begin
+      inject_loaded <= |inject_word;
     end
   end
 
