@@ -206,13 +206,17 @@ A load returns the whole doubleword. Bytes whose ``m_req_be`` bit is set are
 exact. The other bytes are unspecified and must not be checked. A store
 writes the bytes whose ``m_req_be`` bit is set, and its response has
 ``m_rsp_rdata`` zero. A request with ``m_req_be`` zero is legal and changes
-nothing (a cacheable store is still sent on AXI with ``WSTRB`` zero).
+nothing (a cacheable store is still sent on AXI with ``WSTRB`` zero). A load
+with ``m_req_be`` zero is handled like any load, so a miss fills the line.
 
 Latency. A load or store that hits the cache or goes to the TCM is answered
 with ``m_rsp_valid`` high in the cycle from edge 3 to edge 4, so the core
-samples it at edge 4. One such request can be accepted every cycle, so back
-to back hits give one response per cycle (1.0667 GB/s). Stores get their
-response at the same latency, before they are written.
+samples it at edge 4. Back to back load hits give one response per cycle
+(1.0667 GB/s). Stores get their response at the same latency, before they
+are written. A store holds its held-store entry for 7 cycles (TCM) or until
+its B response (cacheable), so stores stream at one per cycle only while
+the N entries cover that time. At N = 6 a stream of whole-doubleword TCM
+stores is accepted at 6 in 7 cycles.
 
 ``m_req_ready`` is a flop and is low in these cycles:
 
@@ -402,12 +406,16 @@ a byte store onto such a word is not lost.
      - fault output
      - counted in
    * - single-bit error in a used data or TCM word, or in any tag field read
+       by a cache access (a TCM access reads no tags)
      - corrected data returned and used
      - ``fault_correctable``
      - CORRECTED_COUNT
    * - uncorrectable tag field in any way of a cache access
      - failing ways written invalid, the access repeated once; if the
-       repeat fails again, that way is treated as a miss and is the victim
+       repeat fails again, that way is treated as a miss and is the victim.
+       A repeat that meets the failing field again counts again, also when
+       the access hits another way. That access is answered from the way
+       it hits, and the failing way is left as it is
      - ``fault_correctable``
      - RECOVERED_COUNT
    * - uncorrectable used word of the hit way, cache load
@@ -452,6 +460,11 @@ a byte store onto such a word is not lost.
      - ``fault_correctable``
      - BG_UNCORRECTABLE_COUNT
 
+A TCM load with one correctable and one uncorrectable used word counts in
+both CORRECTED_COUNT and UNCORRECTABLE_COUNT, gives one
+``fault_correctable`` cycle and the error response, and is captured with
+UNCORRECTABLE 1.
+
 ``fault_correctable`` is high for one cycle per pass through the D stage
 that corrected or recovered anything, so one access with several
 correctable words gives one cycle. For an access accepted at edge 0 that
@@ -459,7 +472,8 @@ cycle is edge 4 to edge 5. A TCM uncorrectable word raises
 ``fault_uncorrectable`` at edge 4, an error in the response register at
 edge 5 and an error at the end of the delay line at edge 7 (all relative
 to the acceptance of the request). A miss after a cache error is counted
-once per pass, so a repeated access may count twice.
+once per pass, so a repeated access may count twice. A pass squashed behind
+a stop counts nothing; the request counts on its reissue.
 
 Each response carries 14 check bits (7 per word) computed from the data
 before the response register. They are checked at the main port and again
@@ -476,7 +490,8 @@ APB registers
 -------------
 
 APB3 without ``PPROT`` or ``PSTRB``. Offsets are in bytes. PARAM and
-IRQ_ENABLE are held on the ``pclk`` side and complete with no wait state.
+IRQ_ENABLE are held on the ``pclk`` side and complete with no wait state,
+except after ``prst_n`` (see Reset).
 Every other register is held on the ``clk`` side. A transfer to one of
 them is carried across by a handshake and ``apb_pready`` stays low for up
 to 12 ``pclk`` cycles (at 133.33 and 50 MHz). Unmapped offsets complete at
@@ -580,14 +595,17 @@ writes.
      - RW
      - 0
      - accepted requests counted from one background read before the next
-       may start (0: no wait; see the cadence below)
+       may start (0: no wait; see the cadence below). The count runs up to
+       INTERVAL whether ENABLE is set or not, and restarts at each read and
+       at ``rst_n``, so the first read after ENABLE may come at once
    * - 0x010
      - INJECT.TARGET
      - 2:0
      - RW
      - 0
      - 0 none (a write disarms), 1 data array, 2 tag array, 3 TCM,
-       4 response register, 5 shadow delay line; 6 and 7 act as 0
+       4 response register, 5 shadow delay line; 6 and 7 act as 0 and
+       read back as written
    * - 
      - INJECT.DOUBLE
      - 3
@@ -605,7 +623,8 @@ writes.
      - 22:16
      - RW
      - 0
-     - index of the second bit to flip
+     - index of the second bit to flip; equal to FIRST_BIT, that bit flips
+       once
    * - 
      - INJECT.PENDING
      - 31
@@ -618,13 +637,15 @@ writes.
      - RO
      - 0
      - doubleword address of the captured event (set and row for the
-       background checker, bits 31:11 zero)
+       background checker, bits 31:11 zero); 0 for sources 4 and 5
    * - 0x018
      - ERROR_INFO.VALID
      - 0
      - RO, write clears
      - 0
-     - a capture is held; a write of any value releases it
+     - a capture is held; a write of any value releases it. A release
+       clears VALID only; SOURCE, UNCORRECTABLE and ERROR_ADDRESS keep the
+       last capture
    * - 
      - ERROR_INFO.SOURCE
      - 3:1
@@ -717,8 +738,7 @@ clears:
 
 - data array, TCM: bit positions 0 to 31 are data bits and 32 to 38 are
   check bits 0 to 6 of the stored word. When a write stores two words at
-  once, the even word takes the injection. In the TCM, half 0 goes before
-  half 1.
+  once, the even word takes the injection.
 - tag array: bit positions 0 to 20 are address bits 11 to 31, 21 is the
   valid bit and 22 to 27 are check bits 0 to 5 of the tag field. The
   lowest-numbered way written takes it. The reset sweep's writes count.
@@ -756,9 +776,9 @@ progress either takes effect whole or not at all, and the APB master must
 be reset with ``prst_n``. A transfer to a ``clk``-side register that starts
 in the first 3 ``pclk`` cycles after the release waits (``apb_pready``
 low) until the synchronizers have refilled, and then completes normally.
-A transfer whose setup phase comes in the two ``pclk`` cycles in which the
-reset synchronizer still holds the APB side is taken up in its access
-phase and completes normally too.
+A transfer whose setup phase comes while the reset synchronizer still
+holds the APB side is taken up in its access phase and completes normally
+too, so a transfer to PARAM or IRQ_ENABLE can then take wait states.
 
 No port takes a transfer while the logic behind it is in reset:
 ``m_req_ready`` and ``s_req_ready`` are low, and so are ``m_rsp_valid``,
@@ -801,8 +821,11 @@ Numbers for verification
      - accepted at edge 0, ``m_rsp_valid`` sampled at edge 4
    * - shadow response
      - sampled at edge 6
-   * - throughput of back-to-back hits
+   * - throughput of back-to-back load hits
      - one response per cycle, 1.0667 GB/s
+   * - throughput of a store stream
+     - one per cycle while N entries cover 7 cycles (TCM) or the time to
+       the B response (cacheable)
    * - held-store entries
      - N = ``STORE_ENTRIES``, 6 to 12, default 12
    * - replay depth

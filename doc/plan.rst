@@ -119,7 +119,8 @@ behind it are replayed.
      - Two delay stages for the shadow; the check bits are tested again at
        the end.
 
-Back to back hits give one response per cycle.
+Back to back load hits give one response per cycle. Stores stream at that
+rate only while the held-store entries last (see Release).
 
 SRAM ports. The miss unit, the held-store head and the background checker
 present their next accesses from flops, so the choice among them is made
@@ -247,7 +248,12 @@ of stores therefore drains at the rate of the slower of the two, one per
 cycle when AXI takes a write in every cycle and no load needs the SRAMs.
 
 Release. An entry is freed when it is checked, passed, written, and either
-a TCM store or answered. Entries of one doubleword are therefore freed in
+a TCM store or answered. A TCM store accepted at edge 0 is checked at edge
+3, has its pass recorded at edge 4 and drains at edge 5 at the earliest,
+and its entry takes a new store at edge 7, so it holds the entry for 7
+cycles. A cacheable store holds it until its B response. With N entries a
+store stream is accepted at one per cycle only while N covers that time
+(at N = 6, 6 TCM stores in 7 cycles). Entries of one doubleword are therefore freed in
 age order. A cache store leaves at its B response at the earliest, and
 write-throughs go out from the head in age order and are answered in that
 order, so a cache store never leaves before an older one. A TCM store that
@@ -1063,9 +1069,8 @@ levels of a small gated tree, is cloned onto the same input, so that its
 branch keeps its depth.
 
 The 14 SRAM clock pins form a branch of their own, which leads the mean
-arrival at the register leaves by 1.15 ns at the slow corner, and by no
-less than 1.14 ns. The branch
-leaves the ``clk`` pin through its own root buffer, runs down the west edge
+arrival at the register leaves at the slow corner by the lead derived
+below. The branch leaves the ``clk`` pin through its own root buffer, runs down the west edge
 of the macro field and has one leaf buffer in each channel, between the
 clock pins of the SRAMs that face it. Delay cells ahead of its root set the
 lead.
@@ -1077,18 +1082,11 @@ view asks for up to 1.10 ns of hold on ``A_DIN`` and ``A_BM`` and 1.0 ns on
 output 0.30 ns after its clock at the least. With the hold uncertainty of
 0.05 ns and the 5% early derate on that clock-to-output, the SRAM must be
 clocked 1.10 + 0.05 - 0.29 = 0.86 ns before the flop. The two branches share
-nothing but the pin, so the 5% derates apply to all of their latency, about
-2.2 ns on the SRAM branch and 3.4 ns on the register leaves with the tree
-and estimates of run main17, which adds 0.11 + 0.17 = 0.28 ns. That gives
-1.14 ns, rounded up to 1.15 ns. With the earlier tree of run ck2 (1.6 and
-2.7 ns) the same sum gave 1.07 ns, which the clock group report held
-the layouts of runs main8 to main11d to. The balance on the global route
-raises both latencies, to about 2.4 and 3.9 ns on the global route's
-estimate (run main22), which would give 0.12 + 0.20 = 0.32 ns and a need
-of 1.18 ns; run main22's balanced tree leads by 1.55 ns there. The tree
-stage still aims at 1.15 ns on its own estimate, and the least lead, which
-the tree stage and the clock group report hold the layout to, is 1.18 ns.
-With that lead
+nothing but the pin, so the 5% derates apply to all of their latency,
+about 2.4 ns on the SRAM branch and 3.9 ns on the register leaves with the
+tree balanced on the global route (run main22), which adds 0.12 + 0.20 =
+0.32 ns. That gives the least lead of 1.18 ns, which the tree stage and the
+clock group report hold the layout to. With that lead
 the SRAM inputs need little or no hold repair, and the flow's hold repair
 takes what is left.
 
@@ -1099,14 +1097,10 @@ delay at the fast corner, to 0.6 ns in run b1, where the SRAM's least clock
 to output is 1.85 ns (1.76 ns with the early derate). The capture flops
 then keep about 1 ns of hold margin.
 
-The delay cells are chosen with placement parasitics. A cell that would
-take the lead under the least lead (now 1.14 ns) is taken out again and
-the next smaller one is tried. In run ck1 a single cell took the lead from
-1.42 to 1.03 ns, and the clock group report, which then held the layout to
-1.07 ns, failed it. In run main17 one ``sg13g2_dlygate4sd3_1`` took it
-from 1.87 to 1.151 ns. On the routed
-database of run b1 the lead came out at 0.96 ns at the slow corner, so it
-must be set again once the routing closes.
+The delay cells are chosen with placement parasitics. They go in while
+the lead is above 1.20 ns, and a cell that would take it under the least
+lead is taken out again and the next smaller one is tried, since a single
+cell can take 0.4 ns (1.42 to 1.03 ns in run ck1).
 
 .. list-table:: SRAM branch lead in run b1 (placement parasitics)
    :header-rows: 1

@@ -97,11 +97,11 @@ export PLACE_REPAIR_PASSES ?= 3000
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too. The SRAM clock pins leave
-# the tree and get their own branch after it, led by SRAM_CLOCK_LEAD (ns, slow
-# corner) as the specification derives it. SRAM_CLOCK_NEED is the least lead
-# of that derivation, which the tree stage and the clock group report hold
-# the layout to (Celandine LSU: specification, Clock plan: 1.18 ns for the latencies of the
-# tree balanced on the global route).
+# the tree and get their own branch after it. Delay cells go in ahead of the
+# branch while its lead at the slow corner is above SRAM_CLOCK_LEAD + 0.05 ns,
+# and a cell stays only if the lead stays at SRAM_CLOCK_NEED or more, the
+# least lead that the clock group report holds the layout to (Celandine LSU:
+# specification, Clock plan).
 # Timing is repaired in the hook,
 # after the SDC is read again against the built tree.
 # Clock gates are clustered like registers (8 to a buffer, 100 um across),

@@ -79,13 +79,13 @@ set repeater [branch_buffer [list $middle] [expr {($root_x + $spine_x) / 2.0}] [
 set branch_root [branch_buffer [list $repeater] $root_x $root_y $buffer sram_clock_root]
 utl::info FLW 974 "SRAM clock branch: [llength $sram_pins] pins in [llength $groups] channels"
 
-# Schedule. The branch must lead the register leaves' mean arrival by
-# SRAM_CLOCK_LEAD at the slow corner, and never by less than SRAM_CLOCK_NEED.
-# It comes out earlier than that, so delay cells go in ahead of its root,
-# each measured in place, since its delay into the root buffer is about a
-# quarter above the kit's light-load figure. A cell that would take the lead
-# under SRAM_CLOCK_NEED comes out again and the next smaller one is tried: in
-# run ck1 one sg13g2_dlygate4sd2_1 took the lead from 1.42 ns to 1.03 ns.
+# Schedule. The branch comes out earlier than the register leaves' mean
+# arrival needs, so delay cells go in ahead of its root while the lead at the
+# slow corner is above SRAM_CLOCK_LEAD + 0.05 ns, each measured in place,
+# since its delay into the root buffer is about a quarter above the kit's
+# light-load figure. A cell that would take the lead under SRAM_CLOCK_NEED
+# comes out again and the next smaller one is tried: in run ck1 one
+# sg13g2_dlygate4sd2_1 took the lead from 1.42 ns to 1.03 ns.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
