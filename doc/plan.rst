@@ -542,8 +542,8 @@ reset; data registers whose contents are qualified by a valid bit do not
 (IHP flops all have the pin, so it is tied off there). The SRAM pin
 registers are the exception. An SRAM samples its enable, write and read
 pins (and the tag SRAMs their write mask) at the ``clk`` edge and needs
-them steady for up to 0.85 ns before it and 0.38 ns after it at the slow
-corner. Cleared asynchronously, they would fall inside that window when
+them steady in the setup and hold window that the kit's view gives around
+it. Cleared asynchronously, they would fall inside that window when
 ``rst_n`` comes late in a cycle in which a drain has loaded them, and the
 TCM word would be left undefined. They therefore have no asynchronous
 reset and load zero at every edge while ``rst_n`` is low, so a drain that
