@@ -20,7 +20,15 @@ module lsu_reset_sync (
     end
   end
 
-  // Scan needs the reset pin under direct control from the port
-  assign rst_n_out = test_mode ? rst_n : stage2;
+  // Scan needs the reset pin under direct control from the port. The
+  // multiplexer is a kit cell because the SRAM pin registers read the reset
+  // as data, and synthesis would otherwise fold it into their logic and
+  // leave the reset tree without a root of its own.
+  sg13g2_mux2_1 u_test_mux (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
