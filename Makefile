@@ -81,7 +81,7 @@ signoff: signoff-build
 # Revision B: the frozen netlist in the outline narrowed to 54% (doc/plan.rst,
 # Floorplan), built and signed off by its own configuration in the same way
 REVB_RUN ?= revb
-REVB_CORE_WIDTH ?= 1717.92
+REVB_CORE_WIDTH ?= 1716.96
 REVB_RESULTS = build/flow/$(REVB_RUN)/results/ihp-sg13g2/lsu/base
 
 signoff-revb:

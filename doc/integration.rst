@@ -29,20 +29,20 @@ the frozen netlist.
      - revision A
      - revision B
    * - die (um)
-     - 1872.00 x 1183.14
-     - 1738.08 x 1183.14
+     - 1871.04 x 1183.14
+     - 1737.12 x 1183.14
    * - core (um)
-     - 10.08, 11.34 to 1861.92, 1171.80
-     - 10.08, 11.34 to 1728.00, 1171.80
+     - 10.08, 11.34 to 1860.96, 1171.80
+     - 10.08, 11.34 to 1727.04, 1171.80
    * - utilization of the frozen netlist
      - 47%
      - 54%
    * - east band, east of the SRAM field (um)
-     - 198.9
-     - 133.0
+     - 197.9
+     - 132.0
 
 The strip that revision B gives up is 133.92 um wide and runs from
-x = 1738.08 um to 1872.00 um over the full height. Nothing of the block may
+x = 1737.12 um to 1871.04 um over the full height. Nothing of the block may
 lie there: no cell, SRAM, halo, blockage, wire, via, fill or pin. The strip
 check (``scripts/check_strip.tcl`` on the database and
 ``scripts/check_strip_gds.py`` on the GDS) judges this, and ``make
@@ -85,7 +85,7 @@ at y = 1159.20 um, ``m_req_ready`` at 1157.10 um and ``m_req_addr[31]`` at
 
 West and north pins lie at the same coordinates in both revisions. The east
 pins keep their heights and their order, and only their x moves with the
-edge, from 1871.60 um to 1737.68 um (pin centres). The pin order files of
+edge, from 1870.64 um to 1736.72 um (pin centres). The pin order files of
 the flow serve both revisions: every port of the databases of runs main8
 and rc7 is in exactly one of them, and the strip check found the west and
 north pins of run rc7 exactly where revision A has them and its east pins
@@ -362,7 +362,7 @@ Views
 ``build/views/RUN``, with ``VIEWS_RUN`` (or ``FLOW_RUN``) naming the run,
 and ``make check-views`` checks them against that database. For revision B
 the width is passed as well, as in ``make views VIEWS_RUN=revb
-CORE_WIDTH=1717.92``.
+CORE_WIDTH=1716.96``.
 
 .. list-table:: Views of run main8
    :header-rows: 1
@@ -420,14 +420,14 @@ Revision A and revision B
      - revision A
      - revision B
    * - die width
-     - 1872.00 um
-     - 1738.08 um
+     - 1871.04 um
+     - 1737.12 um
    * - west and north pins
      - as listed
      - the same
    * - east pins
-     - x = 1871.60 um
-     - x = 1737.68 um, same heights and order
+     - x = 1870.64 um
+     - x = 1736.72 um, same heights and order
    * - TopMetal1 straps
      - 24 VDD, 25 VSS
      - 23 VDD, 23 VSS

@@ -777,13 +777,13 @@ fault flops.
 
 The outline follows from the cell area of the frozen netlist (see RTL
 freeze below). The flow's netlist at ``STORE_ENTRIES = 12``, with scan
-flops and before repair, measures 562,798 um2 at the floorplan (run
-main32). At 47% that needs 0.951 + 0.563 / 0.47 = 2.15 mm2 of core. At the
-stack's 1152.90 um that would be 1.62:1, so the 1.6:1 rule sets the core to
-1851.84 x 1160.46 um (1.596:1 on the row grid), and the die with its
-margins is 1872.00 x 1183.14 um (2,214,838 um2). The macro field keeps its
+flops and before repair, measures 562,295 um2 at the floorplan (run
+main32). At 47% that needs 0.951 + 0.562 / 0.47 = 2.15 mm2 of core. At the
+stack's 1152.90 um that would be 1.61:1, so the 1.6:1 rule sets the core to
+1850.88 x 1160.46 um (1.595:1 on the row grid), and the die with its
+margins is 1871.04 x 1183.14 um (2,213,701 um2). The macro field keeps its
 place against the north and west edges and ends at x = 1663.04 um, which
-leaves an east band of 198.9 um. ``flow/outline.tcl`` derives these figures
+leaves an east band of 197.9 um. ``flow/outline.tcl`` derives these figures
 from the macros' LEF and ``CELL_AREA_UM2``. The ratio must stay between 1.5
 and 1.7.
 
@@ -821,9 +821,9 @@ Revision B
 ~~~~~~~~~~
 
 Revision B removes a full-height strip from the east edge, wide enough to
-take the same netlist from 47% to 54%. At the frozen 562,798 um2 that is
-0.563 mm2 x (1 / 0.47 - 1 / 0.54) / 1160.46 um = 133.8 um, 7% of the width,
-so the revision B core is 1717.92 um wide on the site grid, at the same
+take the same netlist from 47% to 54%. At the frozen 562,295 um2 that is
+0.562 mm2 x (1 / 0.47 - 1 / 0.54) / 1160.46 um = 133.6 um, 7% of the width,
+so the revision B core is 1716.96 um wide on the site grid, at the same
 height. It is 1.48:1, under the 1.5 to 1.7 of the outline rule, which sets
 revision A's outline, from which revision B is cut. West and north pins keep their positions, and east pins keep their
 order on the new edge. No cell, macro, halo or route lies in the strip.
@@ -864,7 +864,7 @@ therefore made where the nets cross:
 - The west band gives up 36 um, to 384 um. Its 1,320 tracks carried up to
   1,200 nets at the tag rows (run rd1), and it held its cells at 0.73 at
   placement.
-- The east band keeps the rest, 133 um. It carried 443 to 446 nets across
+- The east band keeps the rest, 132 um. It carried 443 to 446 nets across
   data ways 1 and 2, about 97% of its tracks, and overflowed twice (run
   rd1).
 - The tag rows start 48 um east of the field's west edge, so that the west
@@ -888,8 +888,8 @@ side (787 of 1,005). Channels 1 and 3 carried at most 258 and 247 of about
      - revision A
      - revision B
    * - west band, column gap, east band (um)
-     - 420.00, 40.00, 198.88
-     - 384.00, 8.00, 132.96
+     - 420.00, 40.00, 197.92
+     - 384.00, 8.00, 132.00
    * - tag rows, east of the field's west edge (um)
      - 0
      - 48.00
@@ -1062,7 +1062,7 @@ synchronizer is moved there after global placement, next to the register
 nearest the middle of the others. Left at the ``prst_n`` pin in run main,
 the synchronizer stretched the ``pclk`` tree across the block, which put
 leaf buffers 700 um from their registers and clocked it 1.34 ns after the
-mean. In revision B all 117 ``pclk`` registers are placed in its 133 um
+mean. In revision B all 117 ``pclk`` registers are placed in its 132 um
 east band too (run rd6), while with revision A's floorplan cut at the east
 13 had gone to the space east of the tags (run rc1).
 The builder also leaves some leaf buffers of the gated trees 300 to 700 um
@@ -1135,15 +1135,17 @@ cell can take 0.4 ns (1.42 to 1.03 ns in run ck1).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6482883. Its last change takes the
+The RTL is frozen at commit c1b64a6. Its last changes take the
 asynchronous reset off the SRAM pin registers of the TCM and of the data
 and tag arrays (see Clocks and resets), because a ``rst_n`` assertion late
 in a cycle could cut a TCM write, and the bench's ``reset_drain`` run
-fails without it. The frozen netlist with scan flops and before repair
-measures 562,798 um2 of standard cells at the floorplan (run main32),
-535 um2 more than at the earlier freeze (commit 951441a, run k7), which
-moves the derived outline by two sites in both revisions. The outline
-under Floorplan follows from it.
+fails without it. The reset synchronizers' test-mode multiplexers became
+kit cells with it, since synthesis had folded the ``clk`` one into the
+logic that now reads the reset. The frozen netlist with scan flops and
+before repair measures 562,295 um2 of standard cells at the floorplan
+(run main32), 32 um2 more than at the earlier freeze (commit 951441a, run
+k7). That moves the derived core width by 0.06 um, less than a site, so
+the outline under Floorplan stays as it was.
 
 From here on an RTL change needs a reason from a report, a review finding
 or a failing test, named in its commit, and it must measure the area again

@@ -41,7 +41,7 @@ export REMOVE_ABC_BUFFERS = 1
 # The outline follows the macro stack and 47% utilization of the cell area.
 # CELL_AREA_UM2 is the area of the frozen netlist with scan flops at the
 # floorplan (run main32), and revision B sets CORE_WIDTH instead.
-export CELL_AREA_UM2 ?= 562798
+export CELL_AREA_UM2 ?= 562295
 export CORE_WIDTH ?=
 OUTLINE := $(shell CELL_AREA_UM2=$(CELL_AREA_UM2) CORE_WIDTH=$(CORE_WIDTH) tclsh $(FLOW_DIR)/outline.tcl $(SRAM_DIR)/lef)
 export DIE_AREA = $(wordlist 2,5,$(OUTLINE))
