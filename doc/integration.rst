@@ -439,11 +439,17 @@ Revision A and revision B
      - ``signoff/lsu.toml``
      - ``signoff/lsu_revb.toml``, with a frozen comparison against revision A
    * - state
-     - routed, not signed off (run main8)
-     - placed and globally routed only (runs rc1 to rc7)
+     - frozen RTL not yet routed; the earlier freeze routed and signed off
+       OPEN (run main29)
+     - not routed (placed and globally routed on earlier flows, runs rc7
+       and rd22)
 
 Open items
 ----------
+
+The layout figures are those of run main29, the routed layout of the
+earlier freeze, which differs from the frozen RTL in the SRAM pin
+registers' reset and the reset synchronizers' multiplexers.
 
 .. list-table::
    :header-rows: 1
@@ -451,27 +457,16 @@ Open items
    * - item
      - state
    * - setup at the slow corner
-     - -5.90 ns routed, mainly through a hold delay cell at the root of the
-       injection-mask net, and -1.06 ns at the typical corner (run main8)
-   * - hold at the fast corner
-     - -0.008 ns on ``m_req_valid`` (run main8)
-   * - routing, LVS and antennas
-     - 15 router markers, 6 LVS shorts (two join a supply to a signal), 265
-       antenna nets (run main8)
+     - -0.886 ns in func (282 endpoints), met at typical and fast
+   * - antennas
+     - 1 net over the ratio
    * - slew and capacitance
-     - 54 slew and 19 capacitance pins over their limits at the slow corner
-       (run main8)
-   * - clock skew and SRAM clock lead
-     - ``clk`` port skew 0.928 ns against 0.5 ns (run main8). The SRAM
-       clock lead of that layout is 1.17 ns at the slow corner, 0.80 ns
-       typical and 0.60 ns fast (clock group report with the extracted
-       wires read back)
-   * - static IR drop
-     - 3.27% on VDD and 3.23% on VSS against 3% (run main8). The flow has
-       changed since and is not yet routed
+     - one tied SRAM input over the slew limit, one buffer over its
+       capacitance limit at the slow corner
+   * - clock skew
+     - ``clk`` port skew 0.599 ns at the slow corner against 0.5 ns
    * - revision B
-     - not routed, not signed off, views not built. Its first global route
-       overflows (runs rc1 to rc7)
+     - not routed, not signed off, views not built
    * - strip check on revision B
      - not yet run on a final database. On the global-route database of run
        rc7 every item passed except the wires, which it cannot judge there.
