@@ -293,6 +293,16 @@ sign-off.
   until a whole-word store.
 - `make reset-sim` runs Icarus on a copy of the RTL without its concurrent
   assertions, which Icarus 13 does not parse.
+- The SRAM pin registers load zero under `rst_n` through their data
+  inputs, which the reset's assertion reaches at any time in the cycle. If
+  it arrives inside a pin register's own setup window, that register may
+  take the old or the new value, or settle late in the cycle. The row and
+  word registers, whose inputs change later through the reset registers,
+  then still hold the loaded drain, so the SRAM repeats that write or does
+  nothing at the next edge. This rests on the reset reaching the pin
+  registers' inputs before it reaches the row and word registers' inputs
+  through the reset registers, which no constraint holds. It is a reading
+  of the design and has not been timed.
 - The scan chains add about 108 mm of wire (run s1). Run g2 routed with
   them, and only 17 of the nets that cross the SRAM rows do so for a scan
   input alone.
