@@ -173,7 +173,11 @@ proc clock_balance {percentile window min_pad passes} {
     utl::info FLW 947 [format "clock balance, pass %d: target %.3f ns, %d delay cells, registers at %.3f ns (%.3f to %.3f), %d beyond 0.5 ns of the mean" \
       $pass $target $count $mean $least $most $beyond]
     incr total $count
-    if {!$count} break
+    # A pass that leaves every register within 0.5 ns of the mean ends the
+    # balance: in run main32 the first pass did, and the two after it padded
+    # towards the 98th percentile and put 94 and 78 registers beyond again,
+    # since each incremental route moves some detours.
+    if {!$count || !$beyond} break
   }
 
   # The SRAM branch keeps its lead over the register mean

@@ -14,7 +14,9 @@ proc ::global_route {args} {
 
 # The clock tree is balanced on a global route of its own before the
 # stage's route (flow/clock_balance.tcl): subtrees whose latest register is
-# 0.1 ns or more ahead of the target get delay cells, in three passes. The
+# 0.1 ns or more ahead of the target get delay cells, in at most three
+# passes, up to the first that leaves every register within 0.5 ns of the
+# mean. The
 # target is the 98th percentile of the register arrivals, or 0.45 ns below
 # the latest register where that is later, so that every register can end
 # within 0.5 ns of the mean.
