@@ -1,5 +1,5 @@
-// Reset tests: each reset alone in mid-traffic, both together, at their minimum length, and in
-// every cycle of an APB transfer to the clk side
+// Reset tests: each reset alone in mid-traffic, both together, at their minimum length, rst_n
+// around the drain of a TCM store, and in every cycle of an APB transfer to the clk side
 
 localparam int RST_MIN_CLK = 4;
 localparam int PRST_MIN_PCLK = 3;
@@ -237,10 +237,128 @@ task automatic access_after_prst_n();
   apb_write(REG_BG_CONTROL, 32'h0);
 endtask
 
+//--------------------------------------------------------------------------------------------------
+// rst_n around the drain of a TCM store
+
+// With nothing else in flight, a whole-doubleword TCM store accepted at edge 0 is loaded into the
+// SRAM pin registers at edge 5 and written at edge 6.
+localparam int DRAIN_EDGE = 5;
+
+logic [63:0] last_rsp_data;
+logic last_rsp_err;
+longint last_rsp_cycle;
+
+always @(posedge clk) begin
+  if (rst_n && m_rsp_valid === 1'b1) begin
+    last_rsp_data = m_rsp_rdata;
+    last_rsp_err = m_rsp_err;
+    last_rsp_cycle = cycle;
+  end
+end
+
+// A held store is either written whole or dropped, so the doubleword must read back as the old one
+// or as the store's, without an error. The SRAM models fail the run if rst_n moves a pin off an edge.
+task automatic reset_in_drain(int unsigned round, ref int unsigned written[3], ref int unsigned kept[3]);
+  logic [31:0] addr;
+  logic [63:0] old_data;
+  logic [63:0] new_data;
+  int unsigned half;
+  int unsigned row;
+  int unsigned step;
+  int unsigned edges;
+  real offset;
+  longint start;
+  string where;
+
+  // mostly the cycle in which the pin registers hold the drain, else the one before or after
+  half = round % 2;
+  row = 2 * rng.below(128) + (round / 2) % 2;
+  addr = tcm_addr(256 * half + row);
+  step = round % 4 != 3 ? 1 : round % 8 == 3 ? 0 : 2;
+  offset = period_ns * (0.02 + 0.96 * (real'((round / 4) % 6) + real'(rng.below(1000)) / 1000.0) / 6.0);
+  edges = RST_MIN_CLK + rng.below(3);
+  where = $sformatf("reset_in_drain %0d at %h, %.3f ns after edge %0d", round, addr, offset, DRAIN_EDGE - 1 + step);
+  sequence_start(where);
+
+  // old doubleword written and read back
+  old_data = rng.next64();
+  new_data = ~old_data ^ rng.next64();
+  issue(store(addr, old_data, 8'hFF));
+  wait_quiet(4);
+  issue(load(addr));
+  wait_quiet(4);
+
+  // the store, then rst_n inside the chosen cycle after its acceptance
+  issue(store(addr, new_data, 8'hFF));
+  start = cycle;
+  do begin
+    @(posedge clk);
+    #(period_ns * 0.01);
+  end while (last_accept_cycle < start && cycle - start < 40);
+  if (last_accept_cycle < start) begin
+    fail($sformatf("%s: the store was not accepted", where));
+    return;
+  end
+  repeat (DRAIN_EDGE - 1 + step) @(posedge clk);
+  #(offset);
+  rst_n = 1'b0;
+  model.clk_reset();
+  model.mark_unknown(addr, 8'hFF);
+  clear_fault_counts();
+  lockstep_cycles = 0;
+  first_corrupt_cycle = -1;
+
+  // the load is presented in the first cycle after the sweep
+  repeat (edges) @(posedge clk);
+  req_queue.delete();
+  gap_left = 0;
+  issue(load(addr));
+  watch_first_accept = 1;
+  first_accept_after_reset = -1;
+  #(period_ns * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+  rst_n = 1'b1;
+  expect_first_accept(where);
+  wait_quiet(4);
+
+  if (last_rsp_cycle <= first_accept_after_reset)
+    fail($sformatf("%s: no response to the load", where));
+  else if (last_rsp_err !== 1'b0)
+    fail($sformatf("%s: load answered with m_rsp_err", where));
+  else if (last_rsp_data === new_data)
+    written[step]++;
+  else if (last_rsp_data === old_data)
+    kept[step]++;
+  else
+    fail($sformatf("%s: load returned %h, neither the old %h nor the store's %h", where, last_rsp_data, old_data,
+                   new_data));
+  if (correctable_cycles != 0 || uncorrectable_rises != 0)
+    fail($sformatf("%s: %0d fault_correctable cycles and %0d fault_uncorrectable rises", where, correctable_cycles,
+                   uncorrectable_rises));
+  expect_counters(where);
+  check_faults(where);
+endtask
+
+// Both outcomes must turn up, or the rounds have missed the drain.
+task automatic reset_around_drain();
+  int unsigned written[3];
+  int unsigned kept[3];
+  written = '{default: 0};
+  kept = '{default: 0};
+  axi_fast();
+  for (int unsigned round = 0; round < 24; round++)
+    reset_in_drain(round, written, kept);
+  for (int unsigned step = 0; step < 3; step++)
+    note($sformatf("reset_around_drain: rst_n after edge %0d, store written in %0d rounds, dropped in %0d",
+                   DRAIN_EDGE - 1 + step, written[step], kept[step]));
+  if (written.sum() == 0 || kept.sum() == 0)
+    fail("reset_around_drain: every round gave the same doubleword, so none met the drain");
+endtask
+
 task automatic test_reset();
   reset_clk_mid_traffic();
   sweep_empties_cache();
   reset_both_minimum();
+  reset_around_drain();
   tcm_rewrite(32);
   sequence_start("traffic_after_resets");
   axi_random();
