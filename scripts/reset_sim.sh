@@ -47,7 +47,7 @@ fi
 
 # build and run
 iverilog -g2012 -DFUNCTIONAL -o "$out/reset.vvp" -s reset_tb \
-  scripts/models/sg13g2_slgcp_1.v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  scripts/models/sg13g2_slgcp_1.v scripts/models/sg13g2_mux2_1.v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
   "${copies[@]}" scripts/reset_tb.sv > "$out/compile.log" 2>&1 ||
   { grep -v sorry "$out/compile.log" | tail -20 || true; fail "iverilog could not build the simulation"; }
