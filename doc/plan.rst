@@ -1138,8 +1138,10 @@ RTL freeze
 The RTL is frozen at commit c1b64a6. Its last changes take the
 asynchronous reset off the SRAM pin registers of the TCM and of the data
 and tag arrays (see Clocks and resets), because a ``rst_n`` assertion late
-in a cycle could cut a TCM write, and the bench's ``reset_drain`` run
-fails without it. The reset synchronizers' test-mode multiplexers became
+in a cycle could cut a TCM write. The testbench's SRAM models fail a run
+on any change of an SRAM control pin away from a clock edge, and the
+``reset`` run, which asserts ``rst_n`` around TCM drains, fails without
+the change. The reset synchronizers' test-mode multiplexers became
 kit cells with it, since synthesis had folded the ``clk`` one into the
 logic that now reads the reset. The frozen netlist with scan flops and
 before repair measures 562,295 um2 of standard cells at the floorplan
