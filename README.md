@@ -293,6 +293,14 @@ sign-off.
   until a whole-word store.
 - `make reset-sim` runs Icarus on a copy of the RTL without its concurrent
   assertions, which Icarus 13 does not parse.
+- The testbench's SRAM models check the enable, write, read and mask pins
+  for changes away from a clock edge, not the address and data pins. The
+  `reset` run asserts `rst_n` around TCM drains only (24 rounds, 18 of
+  them with the drain loaded in the pin registers); the data and tag
+  arrays' pins are checked by its resets in mid traffic and by the other
+  runs. Each round accepts the old or the new doubleword, and the run
+  requires both outcomes over its rounds. `make reset-sim` uses the kit's
+  SRAM models, without the pin check.
 - The SRAM pin registers load zero under `rst_n` through their data
   inputs, which the reset's assertion reaches at any time in the cycle. If
   it arrives inside a pin register's own setup window, that register may
