@@ -182,3 +182,5 @@ main29a,route of main29 after its first repair round; fill and GDS without the s
 rd25,placement of rd24; tree and global-route stages of commit bfc8720 (seven threads),global route (stopped: 370 overflows after a balance to a register mean of 5.51 ns),,-1.76,-403.6,,370,,,54.0,main30.rst
 main30,placement of main29; tree and global-route stages of commit bfc8720 (seven threads),global route (not routed: -3.05 ns after the stage; hold -1.085 ns left; 17 overflows at its first route),,-3.05,,-1.085,17,,,47.0,main30.rst
 main31,flow of commit 7d810be from synthesis (seven threads),global route stage (stopped after the balance: register mean 5.062 ns with 273 beyond 0.5 ns of it),,-1.244,-320.8,,,,,47.0,main30.rst
+main32,flow of commit e5ea674 from synthesis on the frozen RTL of commit c1b64a6 (seven threads to the global route),global route stage (-7.309 ns after its final repair; 87 overflows at its first route),,-7.309,,,87,,,47.0,main32.rst
+rd26,flow of commit 389b2a2 from synthesis at revision B's core width on the frozen RTL (seven threads),global route (stopped in the setup repair; 118 overflows at its first route),,-1.170,-432.1,,118,,,54.0,main32.rst

@@ -13,229 +13,69 @@ level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
 ## Status
 
-Not signed off. The RTL is frozen at commit 951441a (`doc/plan.rst`, RTL
-freeze), and the figures below come from that RTL. `make signoff` runs from
-synthesis to GDS and the full sign-off.
+Not signed off. The RTL is frozen at commit c1b64a6 (`doc/plan.rst`, RTL
+freeze). Since the earlier freeze (commit 951441a) the SRAM pin registers
+take no asynchronous reset, so an `rst_n` assertion can no longer move an
+SRAM's control pins between clock edges, and the reset synchronizers'
+test-mode multiplexers are kit cells. The netlist grew by 32 um2 and the
+outline stays. `make signoff` runs from synthesis to GDS and the full
+sign-off.
 
-The recorded sign-off (`runs/signoff.csv`) is run main29
-(`runs/main30.rst`): the flow of commit fcddaae from synthesis through
-the tree, the global route, the detailed route, both repair rounds in the
-fill step, fill and GDS, recorded by `signoff run signoff/lsu.toml -D
-run=main29 --record` on commit 14fcf81 with the pending rows that commit
-9dd52bd brings, together with the record. Verdict: SIGNOFF OPEN, 25
-checks passed, open only on the four pending rows below. Closed on it: DRC (the kit's deck), the
-routing check, LVS, hold at every corner in both modes, IR drop (0.51% on
-VDD, 0.69% on VSS), the constraints' checks, power (78.5 mW), and every
-function check. Open, each with its pending row and cause:
+No layout of the frozen RTL has been routed or signed off yet, and no
+ECO or metal change was made for the freeze: both revisions are new runs
+from synthesis. Run main32 is revision A from synthesis on the frozen RTL with the flow
+of commit e5ea674 (`runs/main32.rst`): placed at +0.02 ns, tree stage
+-0.650 ns on the placement estimate, and its global-route stage ended at
+-7.309 ns with 87 overflows at its first route (run main29: -2.13 ns and
+none). The hit, check and write-back logic placed in the east band, far
+from its sources in the channels and its loads in the west band, sets
+those paths. Its detailed route was running when this was written. Run rd26 is revision B from synthesis: placed at
++0.01 ns, 118 overflows at its first global route after a balance that
+overshot its target, stopped in the global-route stage.
 
-- slack: setup -0.886 ns at the slow corner in func (282 endpoints; the
-  port inputs into the SRAM input registers and the SRAM reads into the
-  response and scrub registers), met at typical (+1.013 ns) and fast;
-- clocks: clk port skew 0.599 ns at the slow corner, set by a port
-  register that the repair round's useful skew padded (0.428 ns typical,
-  0.334 ns fast);
-- antenna: 1 net over the ratio after the repair rounds;
-- electrical: one tied SRAM input over the slew limit, its tie cell 264
-  um away, and one buffer of the second repair round over its
-  capacitance limit.
+The recorded sign-off in `runs/signoff.csv` is run main29 (`runs/main30.rst`),
+a layout of the earlier freeze built step by step with the flow of commit
+fcddaae and recorded on commit 14fcf81. Its verdict was SIGNOFF OPEN with 25
+checks passed, and it does not stand for the frozen RTL. Its open checks
+were antenna (1 net), slack (setup -0.886 ns at the slow corner in func),
+clocks (clk port skew 0.599 ns at the slow corner) and electrical (one slew
+and one capacitance pin). The pending rows in `signoff/pending` still carry
+those figures, and each row waives its whole check, so that verdict would
+not have shown any other miss of those four checks. Recovery and removal
+in particular are not shown by it. The rows are to be keyed by the items
+that miss (`setup/func/slow_1p08V_125C` and so on) on the first sign-off of
+the frozen RTL.
 
-Run main29 was built step by step, not by one `make signoff` from a clean
-checkout: synthesis to the global route with `make flow-grt`, then the
-detailed route and the fill step with the flow's `orfs-do-` targets, the
-fill step taken up again from the saved detailed route in a second
-working session. The flow has changed since commit fcddaae (commits
-bfc8720, f02d643, 18f0f75: rebuffer runs out of the tree stage, tie cells
-at their loads, the useful skew's port bound), and no run of those
-commits has been routed.
-
-Run main29a (`runs/main30.rst`) is run main29's route after the first of
-its two repair rounds, signed off while the second ran: setup -0.797 ns,
-hold -0.048 ns on one scan link, 2 Metal2 spacing markers of the DRC
-deck, 7 routing violations, 2 LVS shorts; the second round cleared the
-DRC, routing, LVS and hold misses at a cost of 0.09 ns of setup.
-
-Before run main29 the recorded run was run main21 (`runs/main21.rst`),
-the flow of commit d0a5d2e from run main17's placement, signed off on
-commit a1d7dd2.
-
-### Earlier runs
-
-The paragraphs below keep the figures of the runs before run main29, each
-with its run record.
-
-Against run main20d (`runs/main17.rst`), the route before the repair
-round of the flow of commit e5d9c91:
-
-| class | run main20d | run main21 |
-|---|---|---|
-| setup, slow, func | -3.17 ns, 1,376 endpoints | -1.33 ns, 421 endpoints (+0.50 typical, +1.56 fast) |
-| hold | -0.205 ns slow, -0.142 fast | -0.022 ns fast on 2 input paths, met at slow and typical |
-| slew and capacitance pins over, slow | 4 and 2 | none |
-| routing check | 12 router markers | 7 violations (3 Metal4 shorts of VSS with one net, 4 Metal5 shorts) |
-| LVS shorts | 6 | 4 |
-| antenna nets over the ratio | 236 | 8 |
-| clk port skew, slow / typical / fast | 1.137 / 0.783 / 0.579 ns | 0.820 / 0.552 ns / met |
-| register clock arrivals, slow, own clock group report | 2.584 to 4.206 ns | 2.743 to 3.905 ns |
-| SRAM lead, slow / typical / fast | 1.291 / 0.857 / 0.617 ns | 1.552 / 1.024 / 0.739 ns |
-| power, workload | 77.2 mW | 76.4 mW |
-
-Run main20d was the route before the repair round; run main21 is signed
-off after it, and two changes to the flow come with it. The global-route
-stage now repairs
-slew and capacitance after its last incremental route, which in run main20
-had left a 1.01 pF detour round the die's north edge (commit d0a5d2e). The
-tree and its repairs estimate clock nets at 1.23 times the platform's
-clock capacitance, the ratio that run main20d's extraction gives over 964
-clock nets, where 1.58 had let the builder balance long straight nets
-against an overestimate (commit d0a5d2e). The repair round is run main20's:
-it sized setup on the extracted route from -1.35 to -1.34 ns, put in 4 hold
-cells, and its antenna step took 167 nets over the ratio to 8 with 306
-diodes. The clock
-skew that remains comes from tree nets across the SRAM rows, which are
-routed round the rows at up to five times their estimate. Since commit
-a1d7dd2 the global-route stage balances the tree on a global route of its
-own before its repairs: on run main21's tree (run main22) that takes the
-register arrivals on the global route from 244 beyond 0.5 ns of their mean
-to none, with 243 delay cells, and the setup repair on the global route
-from -4.64 to -2.49 ns. Run main22 took that stage through the route and
-its repair round: its clk port registers arrive within 0.5 ns of their
-mean at every corner (3.409 to 3.951 ns at the slow corner), so the
-clocks check fails only on its pending row; the routing check finds one
-Metal5 short, LVS the same one, 7 nets are over the antenna ratio, setup
-is -1.48 ns (408 endpoints, `scan_en` into an APB read-data flop) and
-hold -0.0003 ns on one scan link. The floorplan check fails on it: the
-repair round's legalization moved 4 capture flops beyond 50 um of their
-SRAM pins. It is therefore not the recorded run (`runs/main21.rst`). A
-trunk of region roots before the tree was tried and is not kept (run
-tr1).
-
-Since run main22 (`runs/main24.rst`), with the recorded figures and the
-pending rows still those of run main21 under the earlier constraints: the
-functional constraints hold
-`scan_en` at 0, as the application ties it, and the flow repairs with it
-free (`flow/flow.sdc`); timed against `clk`, it had reached chain 7's
-`pclk` flops with 0.4 ns left after its input delay, which set run
-main22's worst path. On run main22's database the sign-off's sdc,
-constrained, exceptions and crossings checks pass with them, and its
-worst setup path is then `m_req_addr[23]` into `u_tcm.enable_q[0]` at
--1.02 ns (own OpenSTA read on the flow's extraction, 159 endpoints). The
-balance now pads at most 0.45 ns below the latest register and pads
-early registers that share a net with a late one as a group at their
-clock pins; runs of three or more single-load rebuffer cells are removed
-after the global-route stage's repairs; the repair round on the route
-holds the capture flops against sizing, keeps 0.04 ns of hold margin and
-repeats its antenna step once more while the count falls. Run main24
-(run main21's tree through the global-route stage of commit 1c098b3)
-balances the registers to 3.557 to 4.126 ns on its global route (none
-beyond 0.5 ns of the mean), has no overflow, and its setup repair ends at
--1.55 ns (run main22: -2.49 ns); after the stage's last incremental route
-and the removal of 21 buffers in 4 runs it reads -2.75 ns on the stage's
-estimate. Its detailed route converges more slowly than run main22's
-(853 violations after its ninth round, against 117), most of them Metal2
-shorts and spacings in the west band. The stage's hold step put 643
-delay cells in (339 in run main22), with more setup slack to spend, and
-685 of the global route's 1,027 hold cells lie west of x = 400 um (412
-of 723 in run main22). The route had not ended when
-this was written, so run main24 has no repair round, route or sign-off
-figures here. The repair round of this commit has not run to its end on
-a route: run main23, the round alone from run main22's saved route,
-stopped in its first detailed route with `DRT-1010`.
-
-Since run main24 (`runs/main25.rst`): the repair round after the
-detailed route runs in the fill step, on the route loaded afresh, with
-the parasitics of an extraction in an openroad session of its own (commit
-c794063). Run main25 takes run main22's detailed route through it: 9 hold
-cells, 685 nets routed again down to 2 router violations, 227 nets over
-the antenna ratio to none in two antenna rounds, 54 minutes on eight
-threads. Sign-off on it (commit c794063, pending rows of run main21):
-SIGNOFF FAIL, 24 checks passed; antenna and clocks fail only on their
-pending rows (no antenna net, clk port skew 0.411 ns); the routing check
-finds 3 shorts and LVS 2; setup -1.96 ns slow and hold -0.106 ns fast
-(21 scan links), both from one tree net that the antenna round's diodes
-rerouted across the SRAM rows (0.344 to 0.414 pF), after the round had
-timed the route. The round is therefore run twice, each time on a new
-extraction; registers that still miss setup get a later clock, up to
-0.3 ns above the register mean (`flow/useful_skew.tcl`; -1.02 to -0.73 ns
-and 159 to 104 failing endpoints on run main22's final route, an own
-OpenSTA read); and the route step stops after its ninth round, leaving
-the rest to the round's routes. Run main29 is the first run of the
-current flow from synthesis: to the end of the global-route stage in 58
-minutes on three threads, no overflow, 297 hold cells from the stage's
-hold step (run main24: 643), 63 buffers removed in 8 runs, and -2.13 ns
-on the stage's estimate (run main24: -2.75 ns). Its detailed route ends
-its nine rounds at 212 violations (run main24 after nine rounds: 853), and
-the first repair round reads -0.79 ns of setup and -0.07 ns of hold on
-the extracted route; stopped in that round's antenna step at the end of
-one working session, it was taken up again from its saved detailed route
-in the next, and is the recorded run (above). Revision
-B from synthesis on the same flow (run rd24) overflows 74 times at its
-first global route and its setup repair on the global route stood at
--4.44 ns when it was stopped. Layer
-adjustments of 0.65 on Metal2 (and 0.5 on Metal3) at the global-route
-stage moved the tree's routes as well and are not kept (runs main26 and
-main27).
-
-Since run main29 (`runs/main30.rst`): the tree stage's repair strings
-single-load rebuffer cells end to end as well (38 `sg13g2_buf_1` in a
-row on one path of revision B's run rd24), and commit bfc8720 takes such
-runs out after each of its repairs and before the global-route stage's
-repair. On revision B (run rd25) the stage took out 146, 79 and 11
-buffers and ended at -1.76 ns on 530 endpoints (run rd24: -1.79 ns on
-745); on revision A (run main30, run main29's placement) 46 and 23, -1.33
-ns on 444 endpoints (run main29: -1.33 ns on 500). Revision B's balance
-then padded its registers up to a few late ones, whose tree branches
-cross the SRAM rows (the tag array's `din_q` at 5.55 ns, data ways 5 and
-7 behind one tree net routed round the rows), to a mean of 5.51 ns, and
-its first global route overflowed 370 times; run rd25 was stopped there.
-On revision A the stage after it came out worse than run main29's
-(run main30: -3.05 ns after the global-route stage against -2.13, a hold
-miss of -1.085 ns left on an input into `u_data_array.write_set`, 17
-overflows), with a different balance and hold step downstream; run
-main30 was not routed. Run main31, the flow as it now stands from
-synthesis on seven threads, moved 244 tie cells to their loads and ended
-its tree stage at -1.244 ns (run main29: -1.36 ns), but its balance
-started from a latest register at 5.285 ns and padded the tree to a mean
-of 5.062 ns with 273 registers still beyond 0.5 ns of it; it was stopped
-there. The tree's late branches across the SRAM rows, not the padding,
-are the next change.
-
-Revision B's first global route after the tree, on the flow of commit
-d0a5d2e and its own floorplan, overflows 49 times (run rd18), against 48
-with the earlier tree (run rd15) and 147 and 11 in the channels (run
-rd10); with the balance of commit a1d7dd2 it overflows 66 times and 46
-registers stay beyond 0.5 ns of the mean (run rd19). With the balance of
-commit f51c47c, 2 registers stay beyond and the route overflows 67 times
-(run rd22), and the stage's setup repair ends at -4.83 ns after a move
-that took its worst path from -2.28 to -5.47 ns. Run rd22 is revision
-B's first detailed route: 62,607 violations after its first round and
-42,050 after its second (run main24: 43,905 and 26,583); it was stopped
-there to free the cores, and revision B has not been routed to the end
-or signed off.
+Each run has its record in `runs/` (`runs/runs.csv` lists them with their
+stage and figures).
 
 ### Targets
 
+The layout figures are those of the recorded run main29 on the earlier
+freeze, unless a run of the frozen RTL is named.
+
 | target | limit | measured | state |
 |---|---|---|---|
-| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.01 ns, TNS 0 (run main9); +0.01 ns, TNS 0 (runs main7, main8); -0.07 ns (run main3), -0.11 ns (run t1) | met (`runs/rtl_paths.rst`, `runs/timing_driven.rst`) |
-| global route of the designed floorplan | no overflow in the channels | no overflow anywhere at the first global route after the tree, none left after 23 of its 60 rounds (run main9, stacks on every fourth strap in the channels) and after 30 (runs main7 and main8, no stacks in the channels); before: 39 with 2 in the tag channel and 4 at its west mouth (run main6), 18 with 1 in the tag channel (run y0), 1,628 with 317 in the channels (run main2) | met (`runs/timing_driven.rst`, `runs/main7_congestion.png`) |
-| setup, routed | no negative slack | recorded run main29 (flow of commit fcddaae from synthesis, both repair rounds): func -0.886 ns slow (282 endpoints, `u_tag_array.capture_w01[5]` into `u_bg_check.wb_data[0]`), +1.013 typical, +1.882 fast; shift met. Run main29a (first round only): -0.797 ns slow. Run main21 (flow of commit d0a5d2e with its repair round): func -1.33 ns slow (421 endpoints, `m_req_addr[23]` into `u_tcm.enable_q[2]`, with ten single-load buffers in a row on it), +0.50 typical, +1.56 fast; shift met. Run main20d: -3.17 ns slow (a net detoured round the die's north edge). Run main11d: -2.53 ns slow. Run main8: -5.90 ns slow, -1.06 typical | open |
-| hold, routed | no negative slack | run main29: met at every corner in both modes (least +0.012 ns, shift, fast). Run main29a: -0.048 ns fast on one scan link. Run main21: -0.022 ns fast in both modes on 2 input paths (`s_req_wdata[49]` into `u_lockstep.shadow_fields[49]`), +0.034 slow, +0.008 typical. Run main20d: -0.205 ns slow on one scan link. Run main11d: met at every corner | met (run main29) |
-| recovery and removal | no negative slack | met at every corner in both modes (run main8) | met |
-| slew, capacitance and fanout pins | none over at any corner | run main29: 1 slew pin at every corner, a tied SRAM input (`u_tag_array.u_tag_w01.u_macro/A_BIST_BM[48]`, 2.394 ns slow) whose tie cell placement left 264 um from it, and 1 capacitance pin at the slow corner (`fanout26044/X`, 314.1 fF against 300); none in runs main21 and main25 | open |
-| DRC, LVS, antennas | clean | run main29: the kit's DRC deck, the routing check and LVS clean; 1 antenna net (net22571 on Metal4, 735.7). Run main29a: 2 Metal2 spacing markers of the DRC deck, routing check 7 violations, 2 LVS shorts, 1 antenna net. Run main21: the kit's DRC deck finds no marker; routing check 7 violations (3 Metal4 shorts of VSS with net19027, 4 Metal5 shorts), 68 router markers on 34 nets left by the repair round; 4 LVS shorts; 8 antenna nets after 306 diodes. Run main25 (not recorded; run main22's route through the repair round in the fill step): routing check 3 shorts, 2 LVS shorts, no antenna net. Run main20d (before its repair round): 12 markers, 6 LVS shorts, 236 antenna nets. Run main11d: 19 DRC markers, 158 router markers, 23 LVS shorts, 258 antenna nets | DRC, routing and LVS met, antenna open (1 net, run main29) |
-| static IR drop | 3% per rail | 0.51% on VDD and 0.69% on VSS (run main29); 0.51% on VDD and 0.54% on VSS, fed at the TopMetal1 points where the chip's TopMetal2 is taken to cross (run main21); 0.54% and 0.68% in run main11d; 3.27% and 3.23% in run main8, whose channels had no stacks | met |
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | +0.02 ns, TNS 0 (run main32, frozen RTL) | met |
+| global route of the designed floorplan | no overflow in the channels | none at the first global route after the tree (run main29) | met on the earlier freeze |
+| setup, routed | no negative slack | func -0.886 ns slow (282 endpoints, `u_tag_array.capture_w01[5]` into `u_bg_check.wb_data[0]`), +1.013 typical, +1.882 fast; shift met | open |
+| hold, routed | no negative slack | met at every corner in both modes (least +0.012 ns, shift, fast) | met on the earlier freeze |
+| recovery and removal | no negative slack | not shown: run main29's slack check is open under a whole-check row and its record has no figure | not shown |
+| slew, capacitance and fanout pins | none over at any corner | 1 slew pin at every corner (a tied SRAM input 264 um from its tie cell, 2.394 ns slow) and 1 capacitance pin at the slow corner (`fanout26044/X`, 314.1 fF against 300) | open |
+| DRC, LVS, antennas | clean | the kit's DRC deck, the routing check and LVS clean; 1 antenna net (Metal4, 735.7) | antenna open |
+| static IR drop | 3% per rail | 0.51% on VDD and 0.69% on VSS | met on the earlier freeze |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
-| cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12); 25,720 frozen (runs main2, main3) | `STORE_ENTRIES = 12`, nearest 30,000 |
-| outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,263 um2, 47.0% (runs main3, main8) | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%; own floorplan with west band 384 um, column gap 8 um, east band 132 um, tag rows 48 um east, channel 2 at 94.84 um and 40%; placed at +0.01 ns (run rd15); the first global route after the tree overflows 49 times with the tree of commit d0a5d2e (run rd18), 48 with the earlier tree (run rd15), 147 with 11 in the channels (run rd10), against 1,336 with revision A's floorplan cut at the east (run rc1); own configuration `signoff/lsu_revb.toml` | open: 67 overflows at the first global route after the balance (run rd22), 42,050 router violations after the second round of its first detailed route (stopped), not routed to the end or signed off (`runs/revb.rst`); from synthesis on the flow of commit fcddaae, 74 overflows and -4.44 ns in the global route's setup repair when stopped (run rd24, `runs/main25.rst`); with commit bfc8720, 370 overflows after a balance to a register mean of 5.51 ns (run rd25, `runs/main30.rst`) |
-| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | held by `scripts/check_floorplan.tcl` on the routed database (runs main8, main11d) | met |
-| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of the routed netlist (`make scan-sim`, runs main8, main11d), 17 controls known over 400 cycles (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | run main29: clk 0.599 ns slow (`u_data_array.row_q[4]`, padded by the repair round's useful skew), 0.428 typical, 0.334 fast; pclk 0.065 ns; clock-pin slew 76 ps. Run main29a: clk 0.625 ns slow. Run main25 (not recorded): clk 0.411 ns, the clocks check passing. Run main22 (tree balanced on the global route, not recorded since its floorplan check fails): clk 0.404 ns, within the limit at every corner. Run main21: clk 0.820 ns slow (44 of 4,900 over), 0.552 typical (28 over), met at fast; pclk, clock-pin slew (82 ps) and fanout met. Run main20d: 1.137 / 0.783 / 0.579 ns. Run main11d: 0.641 ns slow. Run main8: 0.928 ns slow | open: 0.599 ns slow on the recorded run main29 (met on run main22) |
-| SRAM clock lead | at least 1.18 ns at the slow corner (Clock plan) | 1.594 ns slow, 1.072 typical, 0.778 fast on the routed layout of run main29 (clock group report); 1.552 ns slow, 1.024 typical, 0.739 fast on run main21 (clock group report with the extracted wires read back); 1.291 ns slow in run main20d | met |
-| constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass on run main22's database with the constraints of commit 87fd3b5 (`scan_en` held at 0 in func); lock, sdc, constrained, exceptions and crossings passed on run main8 | met |
-| testbench | every run passes | 12 of 12 runs, also on the final netlist (gatesim) | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | met |
-| coverage | 90% of lines and of branches | 99.38% of lines, 98.79% of branches | met |
+| cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12) | `STORE_ENTRIES = 12`, nearest 30,000 |
+| outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,295 um2 (run main32), 47.0% | met |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at +0.01 ns and 118 overflows at the first global route after the tree (run rd26, frozen RTL) | open: not routed or signed off (`runs/revb.rst`) |
+| pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | `scripts/check_floorplan.tcl` passes on the routed database of run main29 | met on the earlier freeze |
+| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles (`make reset-sim`) | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.599 ns slow (`u_data_array.row_q[4]`, padded by the repair round's useful skew), 0.428 typical, 0.334 fast; pclk 0.065 ns; clock-pin slew 76 ps | open |
+| SRAM clock lead | at least 1.18 ns at the slow corner (Clock plan) | 1.594 ns slow, 1.072 typical, 0.778 fast on the routed layout (clock group report) | met on the earlier freeze |
+| constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass (run main29) | met |
+| testbench | every run passes | 12 of 12 runs on the frozen RTL with the testbench's own SRAM models, and on run main32's synthesized netlist from four starts (48 of 48); not yet on a final netlist of the frozen RTL | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (frozen RTL) | met |
+| coverage | 90% of lines and of branches | 99.38% of lines, 99.10% of branches (frozen RTL) | met |
 
 The Murphi models pass (`make model`, run outside CI), and each of their 41
 broken variants fails its check.
