@@ -829,8 +829,7 @@ Numbers for verification
    * - throughput of back-to-back load hits
      - one response per cycle, 1.0667 GB/s
    * - throughput of a store stream
-     - one per cycle while N entries cover 7 cycles (TCM) or the time to
-       the B response (cacheable)
+     - one per cycle while the N entries last (see Latency)
    * - held-store entries
      - N = ``STORE_ENTRIES``, 6 to 12, default 12
    * - replay depth
