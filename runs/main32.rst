@@ -129,7 +129,7 @@ to the syndrome at x = 1,675 um and back to ``u_bg_check.wb_data[14]`` at
 (1002, 476) um).
 
 .. image:: main32_placement.png
-   :alt: placement density of run main32's global-route database (make flow-picture); the east band and the channels' east ends are full
+   :alt: placement density of run main32's global-route database (make flow-picture)
 
 Revision B: run rd26
 --------------------
