@@ -112,9 +112,9 @@ endpoints group as follows:
      - -2.50
      - 135
 
-Two paths read on placement parasitics (the worst into
-``u_pipe.rsp_data`` and into ``u_bg_check.wb_data``; the
-``u_pipe.stop_address`` paths were not read) show where the time goes:
+Three paths read on placement parasitics (the worst into
+``u_pipe.rsp_data``, the worst from ``u_pipe.stop_address`` into it, and
+the worst into ``u_bg_check.wb_data``) show where the time goes:
 the hit and check logic sits in the east band, far from both its sources
 (capture registers in the channels, the tag array's expected tags at
 x = 400 um) and its loads in the west band. The path into
@@ -122,7 +122,13 @@ x = 400 um) and its loads in the west band. The path into
 (401, 915) um through the tag channel to x = 1,520 um, through the east
 band down to y = 556 um and back through a buffer tree of the way select
 that reaches (1687, 147) um before it ends at (376, 605) um: 12.7 ns of
-arrival against a 7.5 ns cycle on the placement estimate. The background
+arrival against a 7.5 ns cycle on the placement estimate. The path from
+``u_pipe.stop_address[29]`` at (582, 994) um compares in the tag channel
+up to x = 802 um, jumps 930 um to the same decode gates in the east band
+at x = 1,735 to 1,812 um and takes the same buffer tree west, 12.2 ns of
+arrival. Both pass an ``sg13g2_or4_1`` at (1753, 594) um whose output
+feeds the response bits in the west band through buffers at (1373, 654)
+and (1687, 147) um. The background
 checker's write-back path does the same between the data channels and
 the east band (``u_data_array.g_capture[6].word_q[6]`` at (500, 457) um
 to the syndrome at x = 1,675 um and back to ``u_bg_check.wb_data[14]`` at
