@@ -219,7 +219,11 @@ sign-off.
   its registers arrive 2 ns after the mean on the balance's global route,
   and the balance then pads the whole tree up to them (mean 5.51 ns). The
   same branch (`clkbuf_5_26_0_clk_regs`) carries 0.49 ns of crossing in
-  revision A's run main29a.
+  revision A's run main29a. A pass can also overshoot: in revision B's
+  run rd26 the first pass, with a target of 4.155 ns, put registers up to
+  5.483 ns and 1,723 beyond 0.5 ns of the mean, for a cause not yet read.
+  The balance now ends at the first pass that leaves none beyond, which
+  revision A's run main32 reached in one pass.
 - The repair round on the route legalizes the cells it sizes without a
   bound on their displacement. In run main22 it moved 4 capture flops
   beyond 50 um of their SRAM pins (up to 62.7 um), and the floorplan check
