@@ -159,9 +159,9 @@ sign-off.
   Revision B): the column gap, which the tag rows cover, is closed to
   8 um, the west band gives up 36 um, the east band keeps 132 um, the tag
   rows move 48 um east, and channel 2 takes height from channels 1 and 3
-  and is held to 40%. Its first global route after the tree overflows 49
-  times (run rd18; 180 in run rd9), and it has not been routed or signed
-  off. All 117 `pclk` registers lie in its east band.
+  and is held to 40%. Its first global route after the tree overflows 118
+  times on the frozen RTL (run rd26; 49 in run rd18 on the earlier
+  freeze), and it has not been routed or signed off. All 117 `pclk` registers lie in its east band.
 - The repair round after the detailed route can only size setup on the
   extracted route (buffering fails there, `RSZ-0075`): -1.35 to -1.34 ns
   in run main21, -2.56 to -1.07 ns in run main20. Its reroute of the
