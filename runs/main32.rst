@@ -153,10 +153,77 @@ the hold step at load pins left 572 of 1,105 endpoints for want of setup
 slack. The run was stopped in the stage's setup repair to free the cores
 for run main32's detailed route.
 
+Run main32a: the detailed route, signed off without the repair rounds
+------------------------------------------------------------------------
+
+Run main32's detailed route ran on eleven threads (1 h 17 min) and ended
+its nine rounds at 1,114 violations (47,328 after the first; run main29:
+212). Since the fill step's two repair rounds take about four hours, the
+route was taken to the final database and the GDS without them (run
+main32a, ``PRE_FILLCELL_TCL`` empty, 3 minutes) and signed off, so that
+the frozen RTL's layout has one full sign-off with its item names:
+``signoff run signoff/lsu.toml -D run=main32a -j 11`` on commit 9c49f42
+with the pending rows of run main29::
+
+   SIGNOFF FAIL lsu (not signed off): 22 passed; failed: routing, drc, lvs, record; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: run main32a against the recorded run main29 (earlier freeze, both repair rounds)
+   :header-rows: 1
+
+   * - item
+     - run main29
+     - run main32a
+   * - setup, func, slow / typical / fast
+     - -0.886 ns (282 endpoints) / +1.013 / +1.882
+     - -3.772 ns (454, ``u_data_array.g_capture[4].word_q[16]`` into ``u_pipe.rsp_check[5]``) / -0.077 / +1.468
+   * - hold, least
+     - +0.012 ns
+     - -0.123 ns fast and -0.042 ns typical in both modes (54 and 6 scan links into capture registers)
+   * - recovery and removal
+     - not in the record
+     - met at every corner in both modes: recovery +2.576 ns, removal +0.136 ns (shift, fast) at the least
+   * - clk port skew, slow / typical / fast
+     - 0.599 / 0.428 / 0.334 ns
+     - 0.574 / 0.443 / 0.349 ns (``u_tcm.g_capture[3].word_q[38]``, 20 of 2,179 over at slow)
+   * - slew and capacitance pins over, slow
+     - 1 and 1
+     - 10 and 3 (``u_bg_check.wb_data[16]`` drives 808.8 fF against 600)
+   * - antenna nets
+     - 1
+     - 236
+   * - routing check, DRC deck, LVS
+     - clean
+     - 1,100 markers in the routing check's rules (542 Metal5 shorts, 528 of them between signal nets; 256 Metal4 shorts, 247 of them against supply straps; 128 Metal2 shorts, 123 of them in the west band), 520 shorts in the wire trace, 93 DRC markers, 41 LVS shorts
+   * - IR drop, VDD / VSS
+     - 0.51 / 0.69%
+     - 0.61 / 0.63%
+   * - power, wire, cell area
+     - 78.5 mW, 4.099 m, 743,860 um2
+     - 78.5 mW, 4.599 m, 766,540 um2
+
+The equivalence, bench, gatesim (24 of 24 on the final netlist), mutants,
+coverage, constraint, crossing, grid, macro and IR checks pass on it. The
+routing, DRC, LVS, hold and antenna misses are the kind that the repair
+rounds exist for. The setup miss is not: it is 2.9 ns worse than run
+main29's route before its rounds (-0.79 ns) and follows the global-route
+stage's paths above.
+
+The pending rows are now keyed by the items that miss on run main32a,
+one row each with its figure, and ``signoff run ... -D run=main32a --only
+slack,clocks,electrical,antenna,routing,drc,lvs`` with them reads::
+
+   SIGNOFF PARTIAL lsu (not signed off): 0 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not run: ...
+
+so each row covers a miss and every miss of those checks has its row. The
+record check fails on run main32a, since ``runs/signoff.csv`` holds run
+main29's figures (setup, wire length and cell area moved beyond their
+bounds), and it has no row.
+
 Not done
 --------
 
-Neither run was signed off. The balance's overshoot on revision B, the
-placement of the hit and check logic that sets run main32's global-route
-paths, and its overflow against run main29's none are open, and the
-recorded sign-off stays run main29's.
+Neither revision of the frozen RTL is signed off, run main32's fill step
+with its two repair rounds has not run, and the recorded sign-off stays
+run main29's. The balance's overshoot on revision B, the placement of the
+hit and check logic that sets run main32's setup paths, and its overflow
+against run main29's none are open.

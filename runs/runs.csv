@@ -184,3 +184,4 @@ main30,placement of main29; tree and global-route stages of commit bfc8720 (seve
 main31,flow of commit 7d810be from synthesis (seven threads),global route stage (stopped after the balance: register mean 5.062 ns with 273 beyond 0.5 ns of it),,-1.244,-320.8,,,,,47.0,main30.rst
 main32,flow of commit e5ea674 from synthesis on the frozen RTL of commit c1b64a6 (seven threads to the global route),global route stage (-7.309 ns after its final repair; 87 overflows at its first route),,-7.309,,,87,,,47.0,main32.rst
 rd26,flow of commit 389b2a2 from synthesis at revision B's core width on the frozen RTL (seven threads),global route (stopped in the setup repair; 118 overflows at its first route),,-1.170,-432.1,,118,,,54.0,main32.rst
+main32a,detailed route of main32 (eleven threads) to the final database without the fill step's repair rounds,sign-off (not recorded: SIGNOFF FAIL on routing 1100 markers; DRC 93; LVS 41 shorts; antenna 236 nets; clk port skew 0.574 ns),,-3.772,-404.3,-0.123,,1114,,47.0,main32.rst

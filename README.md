@@ -21,7 +21,7 @@ test-mode multiplexers are kit cells. The netlist grew by 32 um2 and the
 outline stays. `make signoff` runs from synthesis to GDS and the full
 sign-off.
 
-No layout of the frozen RTL has been routed or signed off yet, and no
+No layout of the frozen RTL has reached SIGNOFF OPEN or PASS yet, and no
 ECO or metal change was made for the freeze: both revisions are new runs
 from synthesis. Run main32 is revision A from synthesis on the frozen RTL with the flow
 of commit e5ea674 (`runs/main32.rst`): placed at +0.02 ns, tree stage
@@ -29,22 +29,32 @@ of commit e5ea674 (`runs/main32.rst`): placed at +0.02 ns, tree stage
 -7.309 ns with 87 overflows at its first route (run main29: -2.13 ns and
 none). The hit, check and write-back logic placed in the east band, far
 from its sources in the channels and its loads in the west band, sets
-those paths. Its detailed route was running when this was written. Run rd26 is revision B from synthesis: placed at
+those paths. Its detailed route ended at 1,114 router violations, and,
+taken to the final database without the fill step's two repair rounds
+(run main32a), it was signed off on commit 9c49f42: SIGNOFF FAIL, 22
+checks passed, failed routing (1,100 markers), DRC (93), LVS (41 shorts)
+and record, open slack (setup -3.772 ns slow and -0.077 ns typical in
+func, hold -0.123 ns fast and -0.042 ns typical in both modes), clocks
+(clk port skew 0.574 ns slow), electrical (10 slew and 3 capacitance pins
+at the slow corner) and antenna (236 nets). Recovery and removal are met
+at every corner in both modes on it (least +2.576 and +0.136 ns). The
+repair rounds, which exist for the routing, DRC, LVS, hold and antenna
+misses, have not run on it. Run rd26 is revision B from synthesis: placed at
 +0.01 ns, 118 overflows at its first global route after a balance that
 overshot its target, stopped in the global-route stage.
 
-The recorded sign-off in `runs/signoff.csv` is run main29 (`runs/main30.rst`),
-a layout of the earlier freeze built step by step with the flow of commit
-fcddaae and recorded on commit 14fcf81. Its verdict was SIGNOFF OPEN with 25
-checks passed, and it does not stand for the frozen RTL. Its open checks
-were antenna (1 net), slack (setup -0.886 ns at the slow corner in func),
-clocks (clk port skew 0.599 ns at the slow corner) and electrical (one slew
-and one capacitance pin). The pending rows in `signoff/pending` still carry
-those figures, and each row waives its whole check, so that verdict would
-not have shown any other miss of those four checks. Recovery and removal
-in particular are not shown by it. The rows are to be keyed by the items
-that miss (`setup/func/slow_1p08V_125C` and so on) on the first sign-off of
-the frozen RTL.
+The pending rows in `signoff/pending` are keyed by the items that miss on
+run main32a (`setup/func/slow_1p08V_125C`, `port_skew/func/slow_1p08V_125C/clk`
+and so on), one row each with its figure, so that any other miss shows in
+the verdict.
+
+The recorded sign-off in `runs/signoff.csv` is still run main29
+(`runs/main30.rst`), a layout of the earlier freeze built step by step
+with the flow of commit fcddaae and recorded on commit 14fcf81. Its
+verdict was SIGNOFF OPEN with 25 checks passed, under pending rows that
+each waived a whole check (antenna, slack, clocks, electrical), so it did
+not show every miss of those checks, and its record has no recovery or
+removal figure. It does not stand for the frozen RTL.
 
 Each run has its record in `runs/` (`runs/runs.csv` lists them with their
 stage and figures).
@@ -60,7 +70,7 @@ freeze, unless a run of the frozen RTL is named.
 | global route of the designed floorplan | no overflow in the channels | none at the first global route after the tree (run main29) | met on the earlier freeze |
 | setup, routed | no negative slack | func -0.886 ns slow (282 endpoints, `u_tag_array.capture_w01[5]` into `u_bg_check.wb_data[0]`), +1.013 typical, +1.882 fast; shift met | open |
 | hold, routed | no negative slack | met at every corner in both modes (least +0.012 ns, shift, fast) | met on the earlier freeze |
-| recovery and removal | no negative slack | not shown: run main29's slack check is open under a whole-check row and its record has no figure | not shown |
+| recovery and removal | no negative slack | met at every corner in both modes on run main32a (frozen RTL, least +2.576 ns recovery and +0.136 ns removal); not shown by the recorded run main29 | met on run main32a |
 | slew, capacitance and fanout pins | none over at any corner | 1 slew pin at every corner (a tied SRAM input 264 um from its tie cell, 2.394 ns slow) and 1 capacitance pin at the slow corner (`fanout26044/X`, 314.1 fF against 300) | open |
 | DRC, LVS, antennas | clean | the kit's DRC deck, the routing check and LVS clean; 1 antenna net (Metal4, 735.7) | antenna open |
 | static IR drop | 3% per rail | 0.51% on VDD and 0.69% on VSS | met on the earlier freeze |
