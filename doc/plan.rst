@@ -691,6 +691,14 @@ its nets to half of the kit's limits. Placement keeps the platform's
 values, since with the calibrated ones the timing-driven placer grew the
 logic by a fifth and packed the tag channel (run main13).
 
+Neither estimate sees that no layer runs north to south over an SRAM row:
+a net between two channels is routed round a row, at several times its
+straight length. On run main32's placement the placement estimate read
++0.02 ns and a global route of the same placement -6.77 ns with ideal
+clocks (run f1). The placement stage therefore ends with one more repair
+on a global route, with the calibrated values (``flow/place_repair.tcl``):
+slew and capacitance first, which took run f1 to -2.94 ns, then setup.
+
 Floorplan
 ---------
 

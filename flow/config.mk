@@ -94,6 +94,9 @@ export CAP_MARGIN ?= 50
 # the tree overflowed 1,684 times, most of them across the tag rows and data
 # ways 2 and 3, where run main17 had none; it is not kept.
 export PLACE_REPAIR_PASSES ?= 3000
+# The last repair of the placement stage runs on a global route
+# (flow/place_repair.tcl), where nets routed round an SRAM row show.
+export PLACE_GRT_REPAIR_PASSES ?= 1000
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too. The SRAM clock pins leave

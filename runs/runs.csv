@@ -185,3 +185,5 @@ main31,flow of commit 7d810be from synthesis (seven threads),global route stage 
 main32,flow of commit e5ea674 from synthesis on the frozen RTL of commit c1b64a6 (seven threads to the global route),global route stage (-7.309 ns after its final repair; 87 overflows at its first route),,-7.309,,,87,,,47.0,main32.rst
 rd26,flow of commit 389b2a2 from synthesis at revision B's core width on the frozen RTL (seven threads),global route (stopped in the setup repair; 118 overflows at its first route),,-1.170,-432.1,,118,,,54.0,main32.rst
 main32a,detailed route of main32 (eleven threads) to the final database without the fill step's repair rounds,sign-off (not recorded: SIGNOFF FAIL on routing 1100 markers; DRC 93; LVS 41 shorts; antenna 236 nets; clk port skew 0.574 ns),,-3.772,-404.3,-0.123,,1114,,47.0,main32.rst
+a33,flow of commit f205437 from synthesis with the channels and the space east of the tags at 60% (seven threads; not kept),placement (own global route with the router's own adjustments: -8.02 ns; run main32's placement -6.77 ns),,-0.01,-0.01,,,,,47.0,main33.rst
+f1,placement of main32; own session: global route (30 rounds) then repair_design and repair_timing -setup on its parasitics (seven threads),placement (global route: -6.77 ns; -2.94 ns after repair_design; -1.43 ns after repair_timing),,-1.43,,,0,,,47.0,main33.rst
