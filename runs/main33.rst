@@ -82,3 +82,110 @@ Placement
      - -6.936 ns; 425 slew and 355 capacitance misses, 609 buffers; -1.455 ns, after the route stopped inside the setup repair (``GRT-0232``, logged)
      - -0.15 ns, TNS -0.56 ns
      - 9.6 min
+
+The tree stage
+--------------
+
+.. list-table:: tree stage, on the placement estimate with the calibrated values
+   :header-rows: 1
+
+   * - run
+     - setup at the end
+     - runs of single-load rebuffer cells taken out
+     - time
+   * - main32 (A, before the change)
+     - -0.650 ns (307 endpoints)
+     - 196 and 72 buffers
+     - 14.5 min
+   * - main33 (A)
+     - -0.699 ns (219 endpoints)
+     - 276, 78 and 4 buffers
+     - 17.9 min
+   * - rd27 (B)
+     - -0.955 ns (261 endpoints)
+     - 179, 82 and 42 buffers
+     - 16.4 min
+
+The runs that the tree stage took out were not read. On run main33's
+placement, before the tree stage, there are only three such runs (61
+cells), and each is a detour of a short connection: its ends lie 2 to 13
+um apart and its cells zigzag over 125 to 413 um (own read of
+``3_place.odb`` with ``flow/buffer_runs.tcl``).
+
+An own global route of run main33's tree database (propagated clocks, the
+flow's layer adjustments, 60 rounds) reads -4.20 ns, TNS -1,105 ns, with
+27 overflows. Its worst groups start at the tag capture registers of ways
+2 and 3 (``u_tag_array.capture_w23`` into ``u_bg_check.wb_data``,
+``u_pipe.rsp_data`` and ``u_store_buffer.pass_data_q``, -4.11 to -3.50 ns)
+and at ``u_pipe.stop_address`` (-4.20 ns into ``u_pipe.rsp_check``). The
+two worst paths each lose most of their time on one net: a
+``sg13g2_buf_4`` after ``u_tag_array.capture_w23[10]`` drives 0.889 pF
+and its load sees 3.56 ns, a ``sg13g2_buf_16`` after
+``u_pipe.stop_address[18]`` drives 0.831 pF and its load sees 2.28 ns.
+On the worst path the launching register's clock arrives 0.46 ns after
+the capturing one's.
+
+The global-route stage
+----------------------
+
+.. list-table:: global-route stage (slow corner, func, from the logs)
+   :header-rows: 1
+
+   * - step
+     - run main32 (A)
+     - run main33 (A)
+     - run rd27 (B)
+   * - balance: registers before
+     - 3.739 ns (3.243 to 5.000), 76 beyond 0.5 ns of the mean
+     - 3.835 ns (3.127 to 5.819), 1,465 beyond
+     - 3.394 ns (2.748 to 5.344), 537 beyond
+   * - balance: registers after
+     - 4.257 ns (3.760 to 4.603), none beyond, 16 cells
+     - 5.410 ns (4.439 to 5.763), 78 beyond after three passes, 336 cells
+     - 5.008 ns (4.138 to 5.409), 38 beyond after three passes, 197 cells
+   * - SRAM clock lead after the balance
+     - 1.664 ns
+     - 1.944 ns
+     - 1.855 ns
+   * - first global route after the balance
+     - 87 overflows
+     - 29 overflows
+     - 50 overflows (run rd26: 118)
+   * - hold at load pins
+     - 731 delay cells, 268 endpoints left for want of setup slack
+     - 543 delay cells, 48 left
+     - 474 delay cells, 40 left
+   * - setup repair on the route
+     - -6.393 to -5.410 ns
+     - -6.309 to -4.736 ns (764 to 573 endpoints), 1,388 s
+     - -9.603 to -7.619 ns (1,135 to 690 endpoints), 1,439 s
+   * - after the last incremental route
+     - -6.482 ns
+     - -8.637 ns, 79 slew and 9 capacitance pins
+     - -12.960 ns, 178 slew and 42 capacitance pins
+   * - after the final slew and capacitance repair
+     - -7.309 ns
+     - -8.066 ns, 29 slew and 5 capacitance pins
+     - not reached: the stage stopped in this repair (``RSZ-0074``: the route of ``u_tcm.g_capture[0].word_q[21]`` reaches 1 of its 2 pins)
+
+So the repair at placement took the overflow of the first route after the
+tree from 87 to 29, but not the setup miss of the stage: the stage began
+its setup repair at about the same point as run main32 and ended 0.76 ns
+worse. Between the end of its setup repair and the next reading, the
+stage legalized the repair's cells (up to 139.9 um, 83,715 um in all),
+routed the changed nets again, and its own hook took out 21 buffers in 3
+runs of single-load rebuffer cells (41 buffers by the removal's own
+count); the setup miss went from -4.736 to -8.637 ns over those three
+steps, and which of them cost what was not read. Run rd27 did the same
+at a larger scale: its legalization after the setup repair moved cells up
+to 267.8 um (216,061 um in all), and the miss went from -7.619 to
+-12.960 ns.
+
+Not done
+--------
+
+Neither revision is routed to a signed-off state. The setup loss after
+the global-route stage's own setup repair (legalization, route of the
+changed nets, removal of rebuffer runs) is the next thing to read, on the
+stage's database before those steps, which neither run saved. Run rd27's
+stop in its final repair (``RSZ-0074``) was not read further.

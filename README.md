@@ -23,25 +23,36 @@ sign-off.
 
 No layout of the frozen RTL has reached SIGNOFF OPEN or PASS yet, and no
 ECO or metal change was made for the freeze: both revisions are new runs
-from synthesis. Run main32 is revision A from synthesis on the frozen RTL with the flow
-of commit e5ea674 (`runs/main32.rst`): placed at +0.02 ns, tree stage
--0.650 ns on the placement estimate, and its global-route stage ended at
--7.309 ns with 87 overflows at its first route (run main29: -2.13 ns and
-none). The hit, check and write-back logic placed in the east band, far
-from its sources in the channels and its loads in the west band, sets
-those paths. Its detailed route ended at 1,114 router violations, and,
-taken to the final database without the fill step's two repair rounds
-(run main32a), it was signed off on commit 9c49f42: SIGNOFF FAIL, 22
-checks passed, failed routing (1,100 markers), DRC (93), LVS (41 shorts)
-and record, open slack (setup -3.772 ns slow and -0.077 ns typical in
-func, hold -0.123 ns fast and -0.042 ns typical in both modes), clocks
-(clk port skew 0.574 ns slow), electrical (10 slew and 3 capacitance pins
-at the slow corner) and antenna (236 nets). Recovery and removal are met
-at every corner in both modes on it (least +2.576 and +0.136 ns). The
-repair rounds, which exist for the routing, DRC, LVS, hold and antenna
-misses, have not run on it. Run rd26 is revision B from synthesis: placed at
-+0.01 ns, 118 overflows at its first global route after a balance that
-overshot its target, stopped in the global-route stage.
+from synthesis. Run main32 is revision A from synthesis on the frozen RTL
+with the flow of commit e5ea674 (`runs/main32.rst`): placed at +0.02 ns,
+and its global-route stage ended at -7.309 ns with 87 overflows at its
+first route (run main29: -2.13 ns and none). Its detailed route ended at
+1,114 router violations and, taken to the final database without the fill
+step's two repair rounds (run main32a), it was signed off on commit
+9c49f42: SIGNOFF FAIL, 22 checks passed, failed routing (1,100 markers),
+DRC (93), LVS (41 shorts) and record, open slack (setup -3.772 ns slow
+and -0.077 ns typical in func, hold -0.123 ns fast and -0.042 ns typical
+in both modes), clocks (clk port skew 0.574 ns slow), electrical (10 slew
+and 3 capacitance pins at the slow corner) and antenna (236 nets).
+Recovery and removal are met at every corner in both modes on it (least
++2.576 and +0.136 ns). The repair rounds, which exist for the routing,
+DRC, LVS, hold and antenna misses, have not run on it.
+
+Run main32's placement read +0.02 ns on the placement estimate and
+-6.77 ns on a global route of the same placement: no layer runs north to
+south over an SRAM row, so nets between channels are routed round the
+rows, which the estimate does not see (`runs/main33.rst`). Since commit
+ed16070 the placement stage ends with a repair on a global route (run
+f1 on run main32's placement: -6.77 to -1.43 ns). Runs main33 (revision
+A) and rd27 (revision B) are the frozen RTL with it: placed at -0.20 and
+-0.15 ns on the estimate, -1.467 and -1.455 ns on the route, and their
+first global routes after the tree overflow 29 and 50 times (runs main32
+and rd26: 87 and 118). Their global-route stages did not keep that gain:
+run main33's ended at -8.066 ns (run main32: -7.309 ns), and run rd27's
+read -12.960 ns after its last incremental route and then stopped in
+its final slew and capacitance repair (`RSZ-0074`, a net whose route
+reaches one of its two pins). Run main33's detailed route was started on
+eleven threads and is not part of these figures.
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
 run main32a (`setup/func/slow_1p08V_125C`, `port_skew/func/slow_1p08V_125C/clk`
@@ -66,8 +77,8 @@ freeze, unless a run of the frozen RTL is named.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | +0.02 ns, TNS 0 (run main32, frozen RTL) | met |
-| global route of the designed floorplan | no overflow in the channels | none at the first global route after the tree (run main29) | met on the earlier freeze |
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.20 ns, TNS -0.68 ns on the placement estimate (run main33, frozen RTL, flow of commit ed16070); -1.467 ns on a global route of it | met on the estimate |
+| global route of the designed floorplan | no overflow in the channels | none at the first global route after the tree (run main29); 29 on the frozen RTL (run main33) | met on the earlier freeze, open on the frozen RTL |
 | setup, routed | no negative slack | func -0.886 ns slow (282 endpoints, `u_tag_array.capture_w01[5]` into `u_bg_check.wb_data[0]`), +1.013 typical, +1.882 fast; shift met | open |
 | hold, routed | no negative slack | met at every corner in both modes (least +0.012 ns, shift, fast) | met on the earlier freeze |
 | recovery and removal | no negative slack | met at every corner in both modes on run main32a (frozen RTL, least +2.576 ns recovery and +0.136 ns removal); not shown by the recorded run main29 | met on run main32a |
@@ -77,7 +88,7 @@ freeze, unless a run of the frozen RTL is named.
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,295 um2 (run main32), 47.0% | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at +0.01 ns and 118 overflows at the first global route after the tree (run rd26, frozen RTL) | open: not routed or signed off (`runs/revb.rst`) |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.15 ns on the estimate, 50 overflows at the first global route after the tree, global-route stage read -12.960 ns after its last incremental route and stopped in its final repair (run rd27, frozen RTL) | open: not routed or signed off (`runs/revb.rst`, `runs/main33.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | `scripts/check_floorplan.tcl` passes on the routed database of run main29 | met on the earlier freeze |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles (`make reset-sim`) | met |
 | clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.599 ns slow (`u_data_array.row_q[4]`, padded by the repair round's useful skew), 0.428 typical, 0.334 fast; pclk 0.065 ns; clock-pin slew 76 ps | open |
@@ -233,7 +244,28 @@ sign-off.
   run rd26 the first pass, with a target of 4.155 ns, put registers up to
   5.483 ns and 1,723 beyond 0.5 ns of the mean, for a cause not yet read.
   The balance now ends at the first pass that leaves none beyond, which
-  revision A's run main32 reached in one pass.
+  revision A's run main32 reached in one pass. Runs main33 and rd27
+  reached none: their registers started at 3.127 to 5.819 ns (1,465
+  beyond) and 2.748 to 5.344 ns (537 beyond) on the balance's route, and
+  after three passes 78 and 38 stay beyond, at means of 5.410 and
+  5.008 ns; run rd27's first pass did not overshoot.
+- The repair on a global route at the end of placement (commit ed16070)
+  takes the route's reading from about -7 to about -1.5 ns with ideal
+  clocks, but the tree and global-route stages do not keep it: run
+  main33's tree database reads -4.20 ns on an own global route, its
+  global-route stage began its setup repair at -6.309 ns and ended it at
+  -4.736 ns, and the legalization of the repair's cells (up to 140 um),
+  the route of the changed nets and the removal of 21 buffers in runs
+  that follow put it at -8.637 ns (`runs/main33.rst`). Which of those
+  three steps costs what has not been read. The worst nets of the tree
+  database's route are single drivers of 0.83 to 0.89 pF with 2.3 to
+  3.6 ns at their loads.
+- The incremental global route stops with a usage of 65535 on one edge
+  (`GRT-0228`, `GRT-0229`, `GRT-0232`) during or after a setup repair on
+  the route at the end of placement, at some thread counts. The repair
+  then removes no buffers, and a stop inside it is logged (`FLW-0967`)
+  and the stage goes on with the cells changed so far: run rd27's repair
+  stopped so at -1.455 ns.
 - The repair round on the route legalizes the cells it sizes without a
   bound on their displacement. In run main22 it moved 4 capture flops
   beyond 50 um of their SRAM pins (up to 62.7 um), and the floorplan check
