@@ -181,6 +181,53 @@ at a larger scale: its legalization after the setup repair moved cells up
 to 267.8 um (216,061 um in all), and the miss went from -7.619 to
 -12.960 ns.
 
+Run main33a: the detailed route, signed off without the repair rounds
+----------------------------------------------------------------------
+
+Run main33's detailed route ran on eleven threads (1 h 36 min) and ended
+its nine rounds at 1,126 violations (47,807 after the first, 5,388 after
+the fourth; run main32: 1,114). As with run main32a, it was taken to the
+final database without the fill step's two repair rounds (run main33a,
+3 minutes) and signed off with ``signoff run signoff/lsu.toml -D
+run=main33a -j 11`` on commit bf6eae0, with the pending rows keyed by
+run main32a's misses. The figures below are those of the checks that had
+ended when this record was written (DRC and the later checks had not).
+
+.. list-table:: run main33a against run main32a
+   :header-rows: 1
+
+   * - item
+     - run main32a
+     - run main33a
+   * - setup, func, slow / typical
+     - -3.772 ns (454 endpoints) / -0.077 ns
+     - -4.623 ns (463, ``u_data_array.g_capture[4].word_q[17]`` into ``u_pipe.rsp_check[1]``) / -0.322 ns (4)
+   * - hold, least
+     - -0.123 ns fast, -0.042 ns typical
+     - -1.148 ns slow, -0.765 ns typical, -0.536 ns fast, in both modes (``u_tag_array.din_q[37]`` into the scan input of ``u_tag_array.capture_w01[38]``; 37, 60 and 129 endpoints)
+   * - clk port skew, slow / typical
+     - 0.574 ns / met
+     - 1.071 ns (24 of 2,179 port registers over, ``u_tag_array.write_q[0]`` at 4.245 ns against a mean of 5.316 ns) / 0.698 ns (2 over)
+   * - slew and capacitance pins over, slow
+     - 10 and 3
+     - 18 (worst ``place22324/A``, 4.393 ns) and 4 (``place21843/X``, 902.2 fF)
+   * - antenna nets
+     - 236
+     - 234
+   * - routing check
+     - 1,100 markers, 520 shorts in the wire trace
+     - 1,120 markers (532 Metal5 shorts, 287 Metal4 shorts, 103 Metal2 shorts), 569 shorts in the wire trace
+   * - LVS
+     - 41 shorts
+     - 29 shorts
+
+The equivalence, bench, gatesim (24 of 24), mutants, coverage, constraint,
+crossing, grid, macro, power and IR checks passed on it. The repair at
+placement has not improved the routed layout: setup, hold and the port
+skew are worse than on run main32a, and the hold and skew misses follow
+the clock tree, whose registers the balance left 78 beyond 0.5 ns of the
+mean.
+
 Not done
 --------
 

@@ -187,5 +187,6 @@ rd26,flow of commit 389b2a2 from synthesis at revision B's core width on the fro
 main32a,detailed route of main32 (eleven threads) to the final database without the fill step's repair rounds,sign-off (not recorded: SIGNOFF FAIL on routing 1100 markers; DRC 93; LVS 41 shorts; antenna 236 nets; clk port skew 0.574 ns),,-3.772,-404.3,-0.123,,1114,,47.0,main32.rst
 a33,flow of commit f205437 from synthesis with the channels and the space east of the tags at 60% (seven threads; not kept),placement (own global route with the router's own adjustments: -8.02 ns; run main32's placement -6.77 ns),,-0.01,-0.01,,,,,47.0,main33.rst
 f1,placement of main32; own session: global route (30 rounds) then repair_design and repair_timing -setup on its parasitics (seven threads),placement (global route: -6.77 ns; -2.94 ns after repair_design; -1.43 ns after repair_timing),,-1.43,,,0,,,47.0,main33.rst
-main33,flow of commit ed16070 from synthesis on the frozen RTL (eight threads to the global route; placement and floorplan files of main32 up to the floorplan),global route stage (-8.066 ns after its final repair; 29 overflows at its first route; -1.467 ns on the placement's own global route after its repair),,-8.066,,,29,,,47.0,main33.rst
+main33,flow of commit ed16070 from synthesis on the frozen RTL (eight threads to the global route; synthesis and floorplan files of main32),global route stage (-8.066 ns after its final repair; 29 overflows at its first route; -1.467 ns on the placement's own global route after its repair),,-8.066,,,29,,,47.0,main33.rst
 rd27,flow of commit ed16070 from synthesis at revision B's core width on the frozen RTL (seven threads; floorplan files of rd26),global route stage (stopped in its final repair with RSZ-0074 after -12.960 ns at its last incremental route; 50 overflows at its first route),,-12.960,,,50,,,54.0,main33.rst
+main33a,detailed route of main33 (eleven threads) to the final database without the fill step's repair rounds,sign-off (not recorded; checks up to LVS read: setup -4.623 ns; hold -1.148 ns slow; clk port skew 1.071 ns; routing 1120 markers; LVS 29 shorts; antenna 234 nets),,-4.623,-570.3,-1.148,,1126,,47.0,main33.rst

@@ -51,8 +51,15 @@ and rd26: 87 and 118). Their global-route stages did not keep that gain:
 run main33's ended at -8.066 ns (run main32: -7.309 ns), and run rd27's
 read -12.960 ns after its last incremental route and then stopped in
 its final slew and capacitance repair (`RSZ-0074`, a net whose route
-reaches one of its two pins). Run main33's detailed route was started on
-eleven threads and is not part of these figures.
+reaches one of its two pins). Run main33's detailed route ended at
+1,126 violations, and taken to the final database without the repair
+rounds (run main33a) it was signed off on commit bf6eae0: setup -4.623 ns
+slow, hold -1.148 ns slow (scan inputs of tag capture registers), clk port
+skew 1.071 ns slow, 18 slew and 4 capacitance pins, 234 antenna nets,
+1,120 routing markers and 29 LVS shorts, all worse than or about equal to
+run main32a (DRC and the checks after it had not ended when it was
+recorded). The layout of run main32a therefore stays the reference for
+the pending rows.
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
 run main32a (`setup/func/slow_1p08V_125C`, `port_skew/func/slow_1p08V_125C/clk`
