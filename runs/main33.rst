@@ -190,8 +190,14 @@ the fourth; run main32: 1,114). As with run main32a, it was taken to the
 final database without the fill step's two repair rounds (run main33a,
 3 minutes) and signed off with ``signoff run signoff/lsu.toml -D
 run=main33a -j 11`` on commit bf6eae0, with the pending rows keyed by
-run main32a's misses. The figures below are those of the checks that had
-ended when this record was written (DRC and the later checks had not).
+run main32a's misses::
+
+   SIGNOFF FAIL lsu (not signed off): 22 passed; failed: slack, clocks, record; open: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The kit's DRC deck reads 91 markers (M2.b 41, M4.b 19, M5.b 15, M4.e 6,
+M2.a 4, M3.b 4, V4.b 2; run main32a: 93), and the record check fails on
+setup, hold, cell area (771,440 um2), wire (4.661 m) and power
+(80.4 mW) against run main29's recorded figures.
 
 .. list-table:: run main33a against run main32a
    :header-rows: 1

@@ -57,8 +57,7 @@ rounds (run main33a) it was signed off on commit bf6eae0: setup -4.623 ns
 slow, hold -1.148 ns slow (scan inputs of tag capture registers), clk port
 skew 1.071 ns slow, 18 slew and 4 capacitance pins, 234 antenna nets,
 1,120 routing markers and 29 LVS shorts, all worse than or about equal to
-run main32a (DRC and the checks after it had not ended when it was
-recorded). The layout of run main32a therefore stays the reference for
+run main32a (SIGNOFF FAIL, 22 passed; 91 DRC markers). The layout of run main32a therefore stays the reference for
 the pending rows.
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
