@@ -82,15 +82,32 @@ module lsu_tcm (
   // and while rst_n is low each edge loads them with zero, so the pins
   // change only at clk edges and a macro never sees them move inside its
   // setup and hold window.
+  // A simulation build can make the pin flops' own inputs settle late
+  // (LSU_TCM_PIN_SKEW, in ns), as a reset tree that reaches them after the
+  // row and word flops would.
+  logic [3:0] read_pin;
+  logic [3:0] write_pin;
+  logic       reset_pin_n;
+
+`ifdef LSU_TCM_PIN_SKEW
+  always @(read_next) read_pin <= #(`LSU_TCM_PIN_SKEW) read_next;
+  always @(write_next) write_pin <= #(`LSU_TCM_PIN_SKEW) write_next;
+  always @(rst_n) reset_pin_n <= #(`LSU_TCM_PIN_SKEW) rst_n;
+`else
+  assign read_pin = read_next;
+  assign write_pin = write_next;
+  assign reset_pin_n = rst_n;
+`endif
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pin_n) begin
       enable_q <= '0;
       write_q <= '0;
       read_q <= '0;
     end else begin
-      enable_q <= read_next | write_next;
-      write_q <= write_next;
-      read_q <= read_next & ~write_next;
+      enable_q <= read_pin | write_pin;
+      write_q <= write_pin;
+      read_q <= read_pin & ~write_pin;
     end
   end
 
