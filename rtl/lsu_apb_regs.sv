@@ -340,8 +340,7 @@ module lsu_apb_regs #(
   );
 
   // The word mask is decoded as INJECT is written, so that the SRAM write
-  // words in the channels take it straight from flops. Its reset value is
-  // the decode of the reset bit numbers.
+  // words in the channels take it straight from flops.
   logic [38:0] first_mask;
   logic [38:0] second_mask;
 
@@ -357,7 +356,6 @@ module lsu_apb_regs #(
       inject_double <= 1'b0;
       first_bit <= '0;
       second_bit <= '0;
-      inject_word_mask <= 39'h1;
     end else if (payload_index == BG_CONTROL) begin
       bg_enable <= payload_data[0];
       bg_interval <= payload_data[31:16];
@@ -365,6 +363,14 @@ module lsu_apb_regs #(
       inject_double <= payload_data[3];
       first_bit <= payload_data[14:8];
       second_bit <= payload_data[22:16];
+    end
+  end
+
+  // The mask takes no reset. It is used only while a target is armed, and
+  // arming loads it, so a reset between edges cannot change the word that
+  // the TCM pin flops load.
+  always_ff @(posedge config_clk) begin
+    if (payload_index != BG_CONTROL) begin
       inject_word_mask <= first_mask | second_mask;
     end
   end
@@ -390,7 +396,8 @@ module lsu_apb_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cleared at the edge, since inject_tcm chooses the TCM's write word
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_consumed <= 1'b0;
       inject_target <= 3'd0;

@@ -85,7 +85,8 @@ module lsu_lockstep #(
   assign check_valid = main_store[2];
   assign check_id = main_id[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cleared at the edge, since mismatch gates the TCM drain
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mismatch <= 1'b0;
       mismatch_event <= 1'b0;

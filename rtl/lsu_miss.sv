@@ -119,7 +119,9 @@ module lsu_miss #(
 
   assign last_beat = beat_valid && (beat_count == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The state clears at the clk edge, because a reissue after the fill
+  // picks the request that reads the TCM.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       beat_count <= '0;

@@ -198,6 +198,7 @@ module lsu_pipe #(
   // stop state
   logic stop_cancel;
   logic hold;
+  logic accept_ready;
   logic x_pending;
 
   // A register
@@ -257,7 +258,7 @@ module lsu_pipe #(
   logic       issue_last;
   logic       hold_next;
 
-  assign accept = m_req_valid && m_req_ready;
+  assign accept = m_req_valid && accept_ready;
   assign accept_tcm = is_tcm(m_req_addr[31:12]);
 
   always_comb begin
@@ -280,14 +281,30 @@ module lsu_pipe #(
   assign issue_last = issue_allowed && ((issue_x && !(|q_valid)) || (!x_pending && !(|(q_valid & ~queue_pop))));
   assign hold_next = stop || (hold && !issue_last);
 
+  // Everything that chooses the TCM's rows and writes in this cycle clears
+  // at the clk edge, so that a reset between edges changes none of what the
+  // TCM pin flops load at the next one. m_req_ready itself still drops at
+  // once, and accept reads its copy, which clears at the edge.
+  logic ready_next;
+
+  assign ready_next = !(sweep_active && !sweep_last) && !hold_next && sb_space_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_req_ready <= 1'b0;
+    end else begin
+      m_req_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_ready <= 1'b0;
       hold <= 1'b0;
       stop_cancel <= 1'b0;
       x_pending <= 1'b0;
     end else begin
-      m_req_ready <= !(sweep_active && !sweep_last) && !hold_next && sb_space_next;
+      accept_ready <= ready_next;
       hold <= hold_next;
       stop_cancel <= stop;
       if (stop) begin
@@ -374,7 +391,7 @@ module lsu_pipe #(
   end
 
   // replay queue: D, M and A of the cycle after a stop, in that order
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_valid <= '0;
     end else if (stop_cancel) begin

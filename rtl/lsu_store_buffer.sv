@@ -274,7 +274,10 @@ module lsu_store_buffer #(
   assign send_next = ~tcm & ~sent;
   assign behind_next = oldest(pending & ~head);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The head registers clear at the clk edge and not asynchronously,
+  // because they select the row and word of a TCM drain. A reset between
+  // edges must leave a drain that the TCM pin flops may still load whole.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_head <= '0;
       behind_head <= '0;

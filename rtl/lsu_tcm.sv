@@ -111,7 +111,8 @@ module lsu_tcm (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cleared at the edge, as they choose the word that the pin flops load
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_loaded <= 1'b0;
     end else begin
@@ -127,7 +128,7 @@ module lsu_tcm (
   // a write flag of its own, so that the pin flops drive SRAM pins alone
   logic write_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_seen <= 1'b0;
     end else begin
