@@ -20,10 +20,31 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 utl::info FLW 944 "after the last incremental route: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-repair_design_helper
+# In run rd27 this repair stopped on a net whose route reached one of its
+# two pins (RSZ-0074), which ended the stage. A stop is logged and the stage
+# goes on with the cells changed so far.
+if {[catch {repair_design_helper} message]} {
+  utl::warn FLW 903 "final slew and capacitance repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
 estimate_parasitics -global_routing
 utl::info FLW 945 "after the final repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+ [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# Setup repair once more on these routes. The stage's own setup repair is
+# followed by legalization, rerouting and the removal above, and nothing
+# repaired setup after them: run main33 read -4.736 ns at the end of that
+# repair and -8.066 ns here. The changes are small, so the legalization
+# after it moves few cells.
+global_route -start_incremental
+if {[catch {repair_timing -setup -verbose -max_passes $::env(PLACE_GRT_REPAIR_PASSES) -setup_margin 0 -repair_tns 100 \
+      -skip_buffer_removal} message]} {
+  utl::warn FLW 904 "setup repair after the final repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+estimate_parasitics -global_routing
+utl::info FLW 905 "after the last setup repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
