@@ -5,7 +5,7 @@ SHELL := /bin/bash
 SIGNOFF := signoff run signoff/lsu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage model sweep signoff signoff-build signoff-revb strip-cases scan-sim reset-sim
+.PHONY: all ci bench mutants coverage model sweep signoff signoff-build signoff-revb strip-cases scan-sim reset-sim tcm-resets
 
 all: ci
 
@@ -55,7 +55,21 @@ reset-sim:
 	scripts/reset_sim.sh build/reset-sim/design
 
 # the test command of CI
-ci: bench mutants coverage flow-ci flow-cases scan-sim reset-sim
+# The TCM reset check, first on a copy of the RTL whose store buffer head
+# clears asynchronously again, which it must fail
+tcm-resets:
+	rm -rf build/tcm-resets
+	mkdir -p build/tcm-resets/spoiled
+	cp rtl/*.sv build/tcm-resets/spoiled/
+	patch -s -d build/tcm-resets/spoiled -p2 < tests/cases/tcm_head_async_reset.patch
+	@if scripts/check_tcm_resets.sh build/tcm-resets/spoiled-check build/tcm-resets/spoiled > build/tcm-resets/spoiled.log 2>&1; then \
+	  echo "tcm-resets: the spoiled store buffer passed"; exit 1; fi
+	@grep -q "TCM RESETS FAIL: asynchronous reset behind the TCM pin flops: .*u_store_buffer.last_head" build/tcm-resets/spoiled.log || \
+	  { cat build/tcm-resets/spoiled.log; echo "tcm-resets: the spoiled store buffer failed for another reason"; exit 1; }
+	@echo "tcm-resets: the spoiled store buffer fails as it must"
+	scripts/check_tcm_resets.sh build/tcm-resets/design
+
+ci: bench mutants coverage flow-ci flow-cases scan-sim reset-sim tcm-resets
 
 # Full sign-off, outside CI. The flow run that the configuration reads is
 # rebuilt from synthesis to GDS in a fresh folder, then the sign-off command

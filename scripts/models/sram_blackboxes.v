@@ -1,0 +1,19 @@
+// Port lists of the kit's SRAM macros, as black boxes for structural queries
+
+(* blackbox *)
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input A_CLK, A_MEN, A_WEN, A_REN, input [7:0] A_ADDR, input [47:0] A_DIN, input A_DLY,
+  output [47:0] A_DOUT, input [47:0] A_BM,
+  input A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, input [7:0] A_BIST_ADDR,
+  input [47:0] A_BIST_DIN, input [47:0] A_BIST_BM
+);
+endmodule
+
+(* blackbox *)
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input A_CLK, A_MEN, A_WEN, A_REN, input [5:0] A_ADDR, input [63:0] A_DIN, input A_DLY,
+  output [63:0] A_DOUT, input [63:0] A_BM,
+  input A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, input [5:0] A_BIST_ADDR,
+  input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM
+);
+endmodule
