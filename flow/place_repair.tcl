@@ -56,8 +56,12 @@ source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 utl::info FLW 965 [format "placement on a global route: setup %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-global_route -start_incremental
-repair_design_helper
+# The incremental route keeps -allow_congestion: without it, run rd28
+# stopped inside repair_design with GRT-0232 on revision B's channels.
+global_route -start_incremental -allow_congestion
+if {[catch {repair_design_helper} message]} {
+  utl::warn FLW 906 "slew and capacitance repair on the global route stopped: $message"
+}
 # The repair removes no buffers: with buffer removal the incremental route
 # stopped with a usage of 65535 on one edge, inside the repair or at the
 # route's end (GRT-0228 and GRT-0229, runs f1 and main33). Should it stop
