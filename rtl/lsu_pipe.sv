@@ -872,13 +872,13 @@ module lsu_pipe #(
   // an edge leaves every set at that same edge, the age taken by a request
   // accepted there included, so a store that takes the entry later is never
   // seen as older.
-  older_in_a: assert property (@(posedge clk) a_valid |-> (a_older & ~sb_valid) == '0);
-  older_in_m: assert property (@(posedge clk) m_valid |-> (m_older & ~sb_valid) == '0);
-  older_in_d: assert property (@(posedge clk) d_valid |-> (d_older & ~sb_valid) == '0);
-  older_in_miss: assert property (@(posedge clk) (miss_busy || x_pending) |-> (miss_x_older & ~sb_valid) == '0);
+  older_in_a: assert property (@(posedge clk) disable iff (!rst_n) a_valid |-> (a_older & ~sb_valid) == '0);
+  older_in_m: assert property (@(posedge clk) disable iff (!rst_n) m_valid |-> (m_older & ~sb_valid) == '0);
+  older_in_d: assert property (@(posedge clk) disable iff (!rst_n) d_valid |-> (d_older & ~sb_valid) == '0);
+  older_in_miss: assert property (@(posedge clk) disable iff (!rst_n) (miss_busy || x_pending) |-> (miss_x_older & ~sb_valid) == '0);
 
   for (genvar i = 0; i < 3; i++) begin : g_older_queue
-    older_in_queue: assert property (@(posedge clk) q_valid[i] |-> (q_older[i] & ~sb_valid) == '0);
+    older_in_queue: assert property (@(posedge clk) disable iff (!rst_n) q_valid[i] |-> (q_older[i] & ~sb_valid) == '0);
   end
 
 endmodule

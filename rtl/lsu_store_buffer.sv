@@ -466,15 +466,15 @@ module lsu_store_buffer #(
       assign older_same_held[i][j] = valid[j] && !entry_free[j] && older_than[i][j] && (address[j] == address[i]);
     end
 
-    free_in_order: assert property (@(posedge clk) entry_free[i] && !mismatch |-> older_same_held[i] == '0);
+    free_in_order: assert property (@(posedge clk) disable iff (!rst_n) entry_free[i] && !mismatch |-> older_same_held[i] == '0);
 
     // An entry is freed only after its own pass is recorded, so that a late
     // record never lands in an entry that a younger store has taken.
-    free_after_record: assert property (@(posedge clk) entry_free[i] |-> passed[i]);
+    free_after_record: assert property (@(posedge clk) disable iff (!rst_n) entry_free[i] |-> passed[i]);
   end
 
   // A pass is recorded only into the store's own entry: held, compared
   // with the shadow already, and not recorded before.
-  record_into_own: assert property (@(posedge clk) pass_q |-> valid[pass_id_q] && checked[pass_id_q] && !passed[pass_id_q]);
+  record_into_own: assert property (@(posedge clk) disable iff (!rst_n) pass_q |-> valid[pass_id_q] && checked[pass_id_q] && !passed[pass_id_q]);
 
 endmodule
