@@ -61,6 +61,9 @@
     "data": [],
     "seconds": 20,
     "timescale": "1ns/1ps",
+    "defines": [
+      "LSU_TCM_PIN_SKEW=0.3"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

@@ -761,7 +761,9 @@ two-flop synchronizers (bypassed when ``test_mode`` is 1).
 ``rst_n`` alone resets the whole ``clk`` side: the pipeline, held stores
 (discarded and not written, except a drain already loaded into the TCM's
 or the data array's pin registers, which completes at the next ``clk``
-edge), the AXI master (every valid low), the lockstep
+edge; a TCM drain that is being loaded at the edge where ``rst_n``
+arrives is either written whole or dropped, and never touches another
+word), the AXI master (every valid low), the lockstep
 checker, the fault outputs, STATUS, the counters, the capture,
 BG_CONTROL and INJECT. The tag array is swept invalid after the release,
 so the cache starts empty. SRAM contents are not reset, so the TCM keeps
@@ -796,11 +798,12 @@ No port takes a transfer while the logic behind it is in reset:
      - reason
    * - ``rst_n``
      - 4 ``clk`` cycles; no ``pclk`` edge is needed
-     - every ``clk`` flop but the SRAM pin registers is reset
-       asynchronously, and those load zero at each edge while ``rst_n`` is
-       low, so an SRAM's control pins change only at ``clk`` edges; the
-       length covers the two-flop release and leaves margin for the reset
-       tree
+     - the SRAM pin registers and the flops that feed the TCM's load
+       their reset values at each edge while ``rst_n`` is low, so an SRAM's
+       control pins change only at ``clk`` edges and a TCM write is never
+       mixed from before and after the reset. Every other ``clk`` flop is
+       reset asynchronously. The length covers the two-flop release and
+       leaves margin for the reset tree
    * - ``prst_n``
      - 3 ``pclk`` cycles, during which ``clk`` must run (8 ``clk`` cycles)
      - the ``clk`` side must see the APB handshake request fall and drop

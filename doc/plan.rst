@@ -540,20 +540,53 @@ after two edges of its own clock, or passed straight through in
 ``test_mode``. Every flop that holds control state has an asynchronous
 reset; data registers whose contents are qualified by a valid bit do not
 (IHP flops all have the pin, so it is tied off there). The SRAM pin
-registers are the exception. An SRAM samples its enable, write and read
-pins (and the tag SRAMs their write mask) at the ``clk`` edge and needs
+registers and the flops that feed the TCM's are the exceptions. An SRAM
+samples its enable, write and read pins (and the tag SRAMs their write
+mask) at the ``clk`` edge and needs
 them steady in the setup and hold window that the kit's view gives around
 it. Cleared asynchronously, they would fall inside that window when
 ``rst_n`` comes late in a cycle in which a drain has loaded them, and the
 TCM word would be left undefined. They therefore have no asynchronous
 reset and load zero at every edge while ``rst_n`` is low, so a drain that
 is already loaded completes at the next edge and nothing else is written.
+
+The TCM needs more than that, because its contents survive ``rst_n``. At
+the edge where the reset arrives, the pin registers may load a drain from
+before the reset, and the row and word registers beside them must then
+load that same drain. So every flop whose output reaches the TCM's pin,
+row or word registers within a cycle also clears at the edge and not
+asynchronously: the store buffer's head registers, the lockstep mismatch
+flag, the pipeline's hold, stop and replay queue flags, the miss unit's
+state, the injection target flags and the TCM's own injection flags.
+``accept`` reads a copy of ``m_req_ready`` that clears at the edge, while
+the port itself still drops at once. The injection word mask has no
+reset, since arming a target loads it. Nothing that feeds a TCM write then
+changes between edges, and by the next edge the reset has reached every
+pin register (the path from ``u_clk_reset.stage2`` to their inputs is a
+timed single-cycle path), which then loads zero whatever the flops behind
+it hold. ``make tcm-resets`` checks this structure on the RTL. For example,
+with a store S to ``TCM_BASE + 0x400`` whose drain the pin registers load
+at edge 5 and ``rst_n`` 100 ps before it, either all of S goes in at edge
+6 or nothing does, and row 0 is never touched.
+
+The data and tag arrays keep the simpler treatment. A write there that
+the reset cuts, or one with a row or word from after the reset, does no
+harm, because the sweep after the release writes every tag row invalid
+and a line's data words are only read while its tag is valid (the
+background checker also counts data errors only in valid lines).
+
+At the reset's first edge the flops that clear at the edge can still be
+set while the held entries are already gone, so the RTL's assertions are
+disabled while ``rst_n`` is low. Nothing acts on that mix: the pin
+registers load zero from the next edge on, and the AXI master and the
+held entries are in reset.
+
 The minimum lengths in the interface table come from what each reset must
 clear:
 
-- ``rst_n`` clears every other ``clk`` flop asynchronously, so it needs
-  only the two-edge release and margin for the reset tree: 4 ``clk``
-  cycles. It
+- ``rst_n`` clears every other ``clk`` flop asynchronously, and the
+  flops behind the TCM at the first edge, so it needs only the two-edge
+  release and margin for the reset tree: 4 ``clk`` cycles. It
   needs no ``pclk`` edge, because the alive level keeps the APB side safe
   however short the reset is.
 - ``prst_n`` drops the request level at once. The ``clk`` side needs up to
@@ -1143,23 +1176,30 @@ cell can take 0.4 ns (1.42 to 1.03 ns in run ck1).
 RTL freeze
 ----------
 
-The RTL is frozen at commit c1b64a6. Its last changes take the
-asynchronous reset off the SRAM pin registers of the TCM and of the data
-and tag arrays (see Clocks and resets), because a ``rst_n`` assertion late
-in a cycle could cut a TCM write. The testbench's SRAM models fail a run
-on any change of an SRAM control pin away from a clock edge, and the
-``reset`` run, which asserts ``rst_n`` around TCM drains, fails without
-the change. The reset synchronizers' test-mode multiplexers became
-kit cells with it, since synthesis had folded the ``clk`` one into the
-logic that now reads the reset. The frozen netlist with scan flops and
-before repair measures 562,295 um2 of standard cells at the floorplan
-(run main32), 32 um2 more than at the earlier freeze (commit 951441a, run
-k7). That moves the derived core width by 0.06 um, less than a site, so
-the outline under Floorplan stays as it was.
+The RTL is frozen at commit 44d8d72. Its last changes make every flop
+behind the TCM's pin, row and word registers clear at the ``clk`` edge
+(see Clocks and resets), because a ``rst_n`` assertion just before the
+edge that loads a TCM drain could write a zero word into another row,
+and disable the RTL's assertions while ``rst_n`` is low, since those
+flops may still be set at the reset's first edge when the held entries
+are already gone.
+The ``reset`` run of the testbench, built with the TCM pin registers'
+inputs settling 0.3 ns late, reads the whole TCM back after such a reset
+and fails without the change. The freeze before it (commit c1b64a6) took
+the asynchronous reset off the SRAM pin registers themselves, and made the
+reset synchronizers' test-mode multiplexers kit cells.
+
+The frozen netlist with scan flops and before repair measures 561,454 um2
+of standard cells at the floorplan (run main34), 841 um2 less than at the
+previous freeze (562,295 um2, run main32). Derived from the new area, the
+core would be 1.44 um (three sites) narrower. The outline under Floorplan
+stays as it was drawn for 562,295 um2, because a smaller netlist only
+lowers the utilization (to 46.97%), while the supply points, the pin
+tables and revision B's strip all follow the outline.
 
 From here on an RTL change needs a reason from a report, a review finding
 or a failing test, named in its commit, and it must measure the area again
-and move the outline if the area moves by more than the site grid. Placed
+and move the outline if the area grows by more than the site grid. Placed
 timing missed its target by 1.5 to 1.7 ns on the frozen RTL with a
 placement that was not timing driven (runs k7 and main2). With timing-driven
 placement the same netlist places at -0.11 ns to +0.02 ns (runs t1 and t3,

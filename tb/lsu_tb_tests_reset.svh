@@ -354,11 +354,154 @@ task automatic reset_around_drain();
     fail("reset_around_drain: every round gave the same doubleword, so none met the drain");
 endtask
 
+// rst_n falls 50 to 400 ps before the edge that loads a TCM drain into the pin registers, and the
+// whole TCM is read back. A reset that reaches the write enables later than the row and word must
+// not pair the drain's write with a cleared row and word, because zero data with zero check bits
+// is a valid codeword and would read back without an error.
+logic [63:0] tcm_expected[512];
+logic [63:0] tcm_read_data[$];
+logic tcm_read_err[$];
+bit tcm_collecting;
+
+always @(posedge clk) begin
+  if (tcm_collecting && rst_n && m_rsp_valid === 1'b1) begin
+    tcm_read_data.push_back(m_rsp_rdata);
+    tcm_read_err.push_back(m_rsp_err);
+  end
+end
+
+// distinct and nonzero in both words
+task automatic tcm_fill_distinct();
+  logic [31:0] low_mask;
+  logic [31:0] high_mask;
+  low_mask = 32'(rng.next64()) | 32'h8000_0000;
+  high_mask = 32'(rng.next64()) & 32'h7FFF_FFFF;
+  for (int unsigned i = 0; i < 512; i++) begin
+    tcm_expected[i] = {high_mask ^ ~32'(i), low_mask ^ 32'(i)};
+    issue(store(tcm_addr(i), tcm_expected[i], 8'hFF));
+  end
+  wait_quiet();
+endtask
+
+task automatic reset_before_drain_round(int unsigned round, ref int unsigned written, ref int unsigned kept);
+  int unsigned index;
+  logic [31:0] addr;
+  logic [63:0] old_data;
+  logic [63:0] new_data;
+  real lead;
+  int unsigned edges;
+  longint start;
+  int unsigned misses;
+  string where;
+
+  // halves in turn, rows other than 0
+  index = 256 * (round % 2) + 1 + rng.below(255);
+  addr = tcm_addr(index);
+  old_data = tcm_expected[index];
+  new_data = ~old_data ^ rng.next64();
+  lead = 0.05 + 0.35 * real'(rng.below(1000)) / 1000.0;
+  edges = RST_MIN_CLK + rng.below(3);
+  where = $sformatf("reset_before_drain %0d at %h, %.3f ns before edge %0d", round, addr, lead, DRAIN_EDGE);
+  sequence_start(where);
+
+  issue(store(addr, new_data, 8'hFF));
+  start = cycle;
+  do begin
+    @(posedge clk);
+    #(period_ns * 0.01);
+  end while (last_accept_cycle < start && cycle - start < 40);
+  if (last_accept_cycle < start) begin
+    fail($sformatf("%s: the store was not accepted", where));
+    return;
+  end
+  repeat (DRAIN_EDGE - 1) @(posedge clk);
+  #(period_ns - lead);
+  rst_n = 1'b0;
+  model.clk_reset();
+  model.mark_unknown(addr, 8'hFF);
+  clear_fault_counts();
+  lockstep_cycles = 0;
+  first_corrupt_cycle = -1;
+
+  // the whole TCM is read from the first cycle after the sweep
+  repeat (edges) @(posedge clk);
+  req_queue.delete();
+  gap_left = 0;
+  for (int unsigned i = 0; i < 512; i++)
+    issue(load(tcm_addr(i)));
+  tcm_read_data.delete();
+  tcm_read_err.delete();
+  tcm_collecting = 1;
+  watch_first_accept = 1;
+  first_accept_after_reset = -1;
+  #(period_ns * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+  rst_n = 1'b1;
+  expect_first_accept(where);
+  wait_quiet(4);
+  tcm_collecting = 0;
+
+  if (tcm_read_data.size() != 512) begin
+    fail($sformatf("%s: %0d responses to 512 loads", where, tcm_read_data.size()));
+    return;
+  end
+  misses = 0;
+  for (int unsigned i = 0; i < 512; i++) begin
+    bit good;
+    if (i == index)
+      good = tcm_read_err[i] === 1'b0 && (tcm_read_data[i] === old_data || tcm_read_data[i] === new_data);
+    else
+      good = tcm_read_err[i] === 1'b0 && tcm_read_data[i] === tcm_expected[i];
+    if (!good) begin
+      misses++;
+      if (i == index)
+        fail($sformatf("%s: the store's doubleword at %h read %h m_rsp_err %b, neither the old %h nor the store's %h",
+                       where, tcm_addr(i), tcm_read_data[i], tcm_read_err[i], old_data, new_data));
+      else
+        fail($sformatf("%s: TCM doubleword at %h read %h m_rsp_err %b, expected %h", where, tcm_addr(i),
+                       tcm_read_data[i], tcm_read_err[i], tcm_expected[i]));
+    end
+  end
+  if (tcm_read_err[index] === 1'b0 && tcm_read_data[index] === new_data) begin
+    tcm_expected[index] = new_data;
+    written++;
+  end else if (tcm_read_err[index] === 1'b0 && tcm_read_data[index] === old_data) begin
+    kept++;
+  end
+  if (correctable_cycles != 0 || uncorrectable_rises != 0)
+    fail($sformatf("%s: %0d fault_correctable cycles and %0d fault_uncorrectable rises", where, correctable_cycles,
+                   uncorrectable_rises));
+  expect_counters(where);
+  check_faults(where);
+
+  // Rewrite the store's doubleword, so that the model knows it again, and every miss, so that a
+  // run with +keep_going goes on from a known TCM.
+  for (int unsigned i = 0; i < 512; i++)
+    if (i == index || tcm_read_err[i] !== 1'b0 || tcm_read_data[i] !== tcm_expected[i])
+      issue(store(tcm_addr(i), tcm_expected[i], 8'hFF));
+  wait_quiet();
+  if (misses != 0)
+    note($sformatf("%s: %0d of 512 doublewords missed", where, misses));
+endtask
+
+task automatic reset_before_drain();
+  int unsigned written;
+  int unsigned kept;
+  written = 0;
+  kept = 0;
+  axi_fast();
+  sequence_start("reset_before_drain: TCM filled");
+  tcm_fill_distinct();
+  for (int unsigned round = 0; round < 6; round++)
+    reset_before_drain_round(round, written, kept);
+  note($sformatf("reset_before_drain: store written in %0d rounds, dropped in %0d", written, kept));
+endtask
+
 task automatic test_reset();
   reset_clk_mid_traffic();
   sweep_empties_cache();
   reset_both_minimum();
   reset_around_drain();
+  reset_before_drain();
   tcm_rewrite(32);
   sequence_start("traffic_after_resets");
   axi_random();
