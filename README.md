@@ -118,7 +118,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`, the flow through placement with its checks, `signoff run --early` on the placed database, each flow check on its bad input, and the scan and reset simulations |
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`, the flow through placement with its checks, `signoff run --early` on the placed database, each flow check on its bad input, the scan and reset simulations, and the TCM reset check |
 | `make bench` | the testbench runs through `signoff` |
 | `make mutants`, `make coverage` | the sign-off tool's mutant and coverage checks |
 | `make model` | the Murphi models (outside CI, about six minutes) |
@@ -134,6 +134,7 @@ sign-off.
 | `make pin-table` | the pin tables of the integration notes, from a database of each revision |
 | `make scan-sim` | shifts a pattern through the eight scan chains of the placed netlist (`SCAN_NETLIST` names another), after a copy with one chain opened has failed |
 | `make reset-sim` | four-state simulation of the RTL in which no control output may be unknown after both resets, after a copy with one reset removed has failed |
+| `make tcm-resets` | lists the flops one register level behind the TCM's pin registers and fails on any with an asynchronous reset other than the reset synchronizer's output, after a copy whose store buffer head clears asynchronously has failed |
 
 `build/` holds every generated file and may be a link to a cache folder.
 
@@ -168,16 +169,17 @@ sign-off.
   runs. Each round accepts the old or the new doubleword, and the run
   requires both outcomes over its rounds. `make reset-sim` uses the kit's
   SRAM models, without the pin check.
-- The SRAM pin registers load zero under `rst_n` through their data
-  inputs, which the reset's assertion reaches at any time in the cycle. If
-  it arrives inside a pin register's own setup window, that register may
-  take the old or the new value, or settle late in the cycle. The row and
-  word registers, whose inputs change later through the reset registers,
-  then still hold the loaded drain, so the SRAM repeats that write or does
-  nothing at the next edge. This rests on the reset reaching the pin
-  registers' inputs before it reaches the row and word registers' inputs
-  through the reset registers, which no constraint holds. It is a reading
-  of the design and has not been timed.
+- The bench is built with the TCM pin registers' own inputs 0.3 ns late
+  (`LSU_TCM_PIN_SKEW`), and the `reset` run's six rounds with `rst_n` 50
+  to 400 ps before the edge that loads a TCM drain read the whole TCM back
+  after the reset. Only a round whose lead is under the 0.3 ns skew can
+  show a mixed write (four of six on the RTL of commit c1b64a6), and the
+  netlist runs of `gatesim` have no skew, so there the round passes with
+  or without the mend. `make tcm-resets` checks the structure instead: no
+  flop one level behind the TCM's pin registers clears asynchronously,
+  other than the reset synchronizer's output. Without `+keep_going` the
+  bench stops at the reference model's first message, which names the
+  address and both values but not the round.
 - The scan chains add about 108 mm of wire (run s1). Run g2 routed with
   them, and only 17 of the nets that cross the SRAM rows do so for a scan
   input alone.
