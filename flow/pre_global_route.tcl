@@ -1,3 +1,39 @@
+# Every legalization of this stage holds the cells that have not changed
+# since the one before (same master, same place), so that only new and
+# resized cells move. Run main34's stage lost 3.2 ns at the legalization
+# after the flow's setup repair (45,550 cells, 2.2 um each on average) and
+# 4.1 ns at the one after the final slew and capacitance repair (cells
+# moved up to 151 um); with cells held (run x34) the same steps lost 0.3 ns
+# and gained 3.2 ns.
+proc ::placement_snapshot {} {
+  set ::placement_snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set ::placement_snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+if {[info commands ::orfs_detailed_placement] eq ""} {
+  rename ::detailed_placement ::orfs_detailed_placement
+}
+proc ::detailed_placement {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $::placement_snapshot $name] &&
+        [dict get $::placement_snapshot $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  utl::info FLW 907 "legalization with [llength $held] unchanged cells held"
+  set status [catch {::orfs_detailed_placement {*}$args} message]
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  ::placement_snapshot
+  if {$status} { error $message }
+}
+::placement_snapshot
+
 source [file join [file dirname [info script]] antenna_diodes.tcl]
 
 # The repairs on the global route read the wire parasitics of
