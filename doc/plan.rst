@@ -732,6 +732,21 @@ clocks (run f1). The placement stage therefore ends with one more repair
 on a global route, with the calibrated values (``flow/place_repair.tcl``):
 slew and capacitance first, which took run f1 to -2.94 ns, then setup.
 
+A repair times its new and resized cells where it puts them, and the
+legalization after it must not move the rest. In the global-route stage
+every legalization therefore holds the cells that have not changed since
+the one before. In run main34, which legalized all 45,550 cells after the
+stage's setup repair, that legalization (with the reroute after it) cost
+3.2 ns, and the final slew and capacitance repair with its legalization
+4.1 ns. With the cells held (run x34) the same two steps cost 0.3 ns and
+gained 3.2 ns. Held cells leave the new ones fewer places, though: after
+the stage's last setup repair run x34 moved a new cell 177 um and fell
+from -1.55 to -7.08 ns, which is still better than run main34's -9.51 ns
+at the end of the stage. Run x36, with the cells held and only that last
+setup repair (``SKIP_INCREMENTAL_REPAIR=1``, no final slew and
+capacitance repair), ended the stage at -2.63 ns, and is the next run's
+setting to try from synthesis.
+
 Floorplan
 ---------
 

@@ -4,7 +4,9 @@
 # after the flow's setup repair (45,550 cells, 2.2 um each on average) and
 # 4.1 ns at the one after the final slew and capacitance repair (cells
 # moved up to 151 um); with cells held (run x34) the same steps lost 0.3 ns
-# and gained 3.2 ns.
+# and gained 3.2 ns. The held cells leave the new ones fewer places, so a
+# new cell can still move far: after the stage's last setup repair run x34
+# moved one 177 um and fell from -1.55 to -7.08 ns (run main34: -9.51 ns).
 proc ::placement_snapshot {} {
   set ::placement_snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

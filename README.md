@@ -13,57 +13,54 @@ level `lsu`, in IHP SG13G2 at 133.33 MHz, with 14 SRAMs.
 
 ## Status
 
-Not signed off. The RTL is frozen at commit c1b64a6 (`doc/plan.rst`, RTL
-freeze). Since the earlier freeze (commit 951441a) the SRAM pin registers
-take no asynchronous reset, so an `rst_n` assertion can no longer move an
-SRAM's control pins between clock edges, and the reset synchronizers'
-test-mode multiplexers are kit cells. The netlist grew by 32 um2 and the
-outline stays. `make signoff` runs from synthesis to GDS and the full
-sign-off.
+Not signed off. The RTL is frozen at commit 44d8d72 (`doc/plan.rst`, RTL
+freeze). Since the previous freeze (commit c1b64a6) every flop whose
+output reaches the TCM's pin, row or word registers within a cycle clears
+at the `clk` edge instead of asynchronously, so a `rst_n` assertion just
+before the edge that loads a TCM drain either lets the whole drain in or
+none of it, and never writes another word (`make tcm-resets` checks the
+structure, and the bench's `reset` run the behavior). The netlist shrank
+by 841 um2 and the outline stays. `make signoff` runs from synthesis to
+GDS and the full sign-off.
 
-No layout of the frozen RTL has reached SIGNOFF OPEN or PASS yet, and no
-ECO or metal change was made for the freeze: both revisions are new runs
-from synthesis. Run main32 is revision A from synthesis on the frozen RTL
-with the flow of commit e5ea674 (`runs/main32.rst`): placed at +0.02 ns,
-and its global-route stage ended at -7.309 ns with 87 overflows at its
-first route (run main29: -2.13 ns and none). Its detailed route ended at
-1,114 router violations and, taken to the final database without the fill
-step's two repair rounds (run main32a), it was signed off on commit
-9c49f42: SIGNOFF FAIL, 22 checks passed, failed routing (1,100 markers),
-DRC (93), LVS (41 shorts) and record, open slack (setup -3.772 ns slow
-and -0.077 ns typical in func, hold -0.123 ns fast and -0.042 ns typical
-in both modes), clocks (clk port skew 0.574 ns slow), electrical (10 slew
-and 3 capacitance pins at the slow corner) and antenna (236 nets).
-Recovery and removal are met at every corner in both modes on it (least
-+2.576 and +0.136 ns). The repair rounds, which exist for the routing,
-DRC, LVS, hold and antenna misses, have not run on it.
+No layout of the frozen RTL has been signed off, and no ECO or metal
+change was made for it: both revisions are new runs from synthesis
+(`runs/main34.rst`). Run main34 (revision A)
+placed at -0.23 ns on the placement estimate and -1.130 ns on a global
+route, and its clock balance left one register beyond 0.5 ns of the
+mean, but its global-route stage ended at -9.510 ns, because the
+legalizations after the stage's repairs moved cells far from where the
+repairs had timed them. Run rd28 (revision B) overflowed 716 times at its
+first global route and ended the stage at -10.947 ns. Neither was routed.
+Holding the unchanged cells at each legalization of that stage (run x34
+on run main34's tree) read -2.423 ns after the stage's final repair
+where run main34 read -10.500 ns, and ended the stage at -7.078 ns; the
+flow does so since commit 9f468f0. With the cells held and only one setup
+repair in the stage (run x36) the stage ended at -2.630 ns. No run from
+synthesis has either yet.
 
-Run main32's placement read +0.02 ns on the placement estimate and
--6.77 ns on a global route of the same placement: no layer runs north to
-south over an SRAM row, so nets between channels are routed round the
-rows, which the estimate does not see (`runs/main33.rst`). Since commit
-ed16070 the placement stage ends with a repair on a global route (run
-f1 on run main32's placement: -6.77 to -1.43 ns). Runs main33 (revision
-A) and rd27 (revision B) are the frozen RTL with it: placed at -0.20 and
--0.15 ns on the estimate, -1.467 and -1.455 ns on the route, and their
-first global routes after the tree overflow 29 and 50 times (runs main32
-and rd26: 87 and 118). Their global-route stages did not keep that gain:
-run main33's ended at -8.066 ns (run main32: -7.309 ns), and run rd27's
-read -12.960 ns after its last incremental route and then stopped in
-its final slew and capacitance repair (`RSZ-0074`, a net whose route
-reaches one of its two pins). Run main33's detailed route ended at
-1,126 violations, and taken to the final database without the repair
-rounds (run main33a) it was signed off on commit bf6eae0: setup -4.623 ns
-slow, hold -1.148 ns slow (scan inputs of tag capture registers), clk port
-skew 1.071 ns slow, 18 slew and 4 capacitance pins, 234 antenna nets,
-1,120 routing markers and 29 LVS shorts, all worse than or about equal to
-run main32a (SIGNOFF FAIL, 22 passed; 91 DRC markers). The layout of run main32a therefore stays the reference for
-the pending rows.
+The layouts of the previous freeze stay on record. Run main32a (revision
+A from synthesis, detailed route of 1,114 router violations taken to the
+final database without the fill step's repair rounds, `runs/main32.rst`)
+was signed off on commit 9c49f42: SIGNOFF FAIL, 22 checks passed, failed
+routing (1,100 markers), DRC (93), LVS (41 shorts) and record, open slack
+(setup -3.772 ns slow and -0.077 ns typical in func, hold -0.123 ns fast
+and -0.042 ns typical in both modes), clocks (clk port skew 0.574 ns
+slow), electrical (10 slew and 3 capacitance pins at the slow corner) and
+antenna (236 nets), with recovery and removal met at every corner in both
+modes (least +2.576 and +0.136 ns). Run main33a (the placement's repair
+on a global route, `runs/main33.rst`) was no better: setup -4.623 ns
+slow, hold -1.148 ns slow, clk port skew 1.071 ns, 1,120 routing markers,
+29 LVS shorts, 234 antenna nets (SIGNOFF FAIL, 22 passed; 91 DRC markers).
+The repair rounds, which exist for the routing, DRC, LVS, hold and
+antenna misses, have not run on either.
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
 run main32a (`setup/func/slow_1p08V_125C`, `port_skew/func/slow_1p08V_125C/clk`
 and so on), one row each with its figure, so that any other miss shows in
-the verdict.
+the verdict. No layout of the freeze of commit 44d8d72 has reached
+sign-off yet, so the rows still carry run main32a's figures, the latest
+signed-off layout of the netlist before it.
 
 The recorded sign-off in `runs/signoff.csv` is still run main29
 (`runs/main30.rst`), a layout of the earlier freeze built step by step
@@ -83,8 +80,8 @@ freeze, unless a run of the frozen RTL is named.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.20 ns, TNS -0.68 ns on the placement estimate (run main33, frozen RTL, flow of commit ed16070); -1.467 ns on a global route of it | met on the estimate |
-| global route of the designed floorplan | no overflow in the channels | none at the first global route after the tree (run main29); 29 on the frozen RTL (run main33) | met on the earlier freeze, open on the frozen RTL |
+| `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.23 ns, TNS -0.38 ns on the placement estimate (run main34, frozen RTL of commit 44d8d72, flow of commit 0c58159); -1.130 ns on a global route of it | met on the estimate |
+| global route of the designed floorplan | no overflow in the channels | none at the first global route after the tree (run main29); 70 on the frozen RTL (run main34; 29 in run main33 on the previous freeze) | met on an earlier freeze, open on the frozen RTL |
 | setup, routed | no negative slack | func -0.886 ns slow (282 endpoints, `u_tag_array.capture_w01[5]` into `u_bg_check.wb_data[0]`), +1.013 typical, +1.882 fast; shift met | open |
 | hold, routed | no negative slack | met at every corner in both modes (least +0.012 ns, shift, fast) | met on the earlier freeze |
 | recovery and removal | no negative slack | met at every corner in both modes on run main32a (frozen RTL, least +2.576 ns recovery and +0.136 ns removal); not shown by the recorded run main29 | met on run main32a |
@@ -93,16 +90,16 @@ freeze, unless a run of the frozen RTL is named.
 | static IR drop | 3% per rail | 0.51% on VDD and 0.69% on VSS | met on the earlier freeze |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12) | `STORE_ENTRIES = 12`, nearest 30,000 |
-| outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, from the frozen 562,295 um2 (run main32), 47.0% | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.15 ns on the estimate, 50 overflows at the first global route after the tree, global-route stage read -12.960 ns after its last incremental route and stopped in its final repair (run rd27, frozen RTL) | open: not routed or signed off (`runs/revb.rst`, `runs/main33.rst`) |
+| outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, drawn for 562,295 um2 (run main32); the frozen netlist's 561,454 um2 (run main34) fills 46.97% | met |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.28 ns on the estimate, 716 overflows at the first global route after the tree, global-route stage ended at -10.947 ns (run rd28, frozen RTL of commit 44d8d72) | open: not routed or signed off (`runs/revb.rst`, `runs/main34.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | `scripts/check_floorplan.tcl` passes on the routed database of run main29 | met on the earlier freeze |
-| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles (`make reset-sim`) | met |
+| scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles on the RTL of commit 44d8d72 (`make reset-sim`) | met |
 | clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.599 ns slow (`u_data_array.row_q[4]`, padded by the repair round's useful skew), 0.428 typical, 0.334 fast; pclk 0.065 ns; clock-pin slew 76 ps | open |
 | SRAM clock lead | at least 1.18 ns at the slow corner (Clock plan) | 1.594 ns slow, 1.072 typical, 0.778 fast on the routed layout (clock group report) | met on the earlier freeze |
 | constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass (run main29) | met |
-| testbench | every run passes | 12 of 12 runs on the frozen RTL with the testbench's own SRAM models, and on run main32's synthesized netlist from four starts (48 of 48); not yet on a final netlist of the frozen RTL | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (frozen RTL) | met |
-| coverage | 90% of lines and of branches | 99.38% of lines, 99.10% of branches (frozen RTL) | met |
+| testbench | every run passes | 12 of 12 runs on the frozen RTL of commit 44d8d72 with the testbench's own SRAM models and the TCM pin registers' inputs 0.3 ns late; on the previous freeze's synthesized netlist (run main32) from four starts, 48 of 48; not yet on a netlist of this freeze | met on the RTL |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (commit 44d8d72) | met |
+| coverage | 90% of lines and of branches | 99.39% of lines, 99.11% of branches (commit 44d8d72) | met |
 
 The Murphi models pass (`make model`, run outside CI), and each of their 41
 broken variants fails its check.
@@ -188,9 +185,9 @@ sign-off.
   Revision B): the column gap, which the tag rows cover, is closed to
   8 um, the west band gives up 36 um, the east band keeps 132 um, the tag
   rows move 48 um east, and channel 2 takes height from channels 1 and 3
-  and is held to 40%. Its first global route after the tree overflows 118
-  times on the frozen RTL (run rd26; 49 in run rd18 on the earlier
-  freeze), and it has not been routed or signed off. All 117 `pclk` registers lie in its east band.
+  and is held to 40%. Its first global route after the tree overflows 716
+  times on the frozen RTL (run rd28; 50 in run rd27 and 118 in run rd26
+  on the previous freeze), and it has not been routed or signed off. All 117 `pclk` registers lie in its east band.
 - The repair round after the detailed route can only size setup on the
   extracted route (buffering fails there, `RSZ-0075`): -1.35 to -1.34 ns
   in run main21, -2.56 to -1.07 ns in run main20. Its reroute of the
@@ -252,28 +249,36 @@ sign-off.
   run rd26 the first pass, with a target of 4.155 ns, put registers up to
   5.483 ns and 1,723 beyond 0.5 ns of the mean, for a cause not yet read.
   The balance now ends at the first pass that leaves none beyond, which
-  revision A's run main32 reached in one pass. Runs main33 and rd27
-  reached none: their registers started at 3.127 to 5.819 ns (1,465
-  beyond) and 2.748 to 5.344 ns (537 beyond) on the balance's route, and
-  after three passes 78 and 38 stay beyond, at means of 5.410 and
-  5.008 ns; run rd27's first pass did not overshoot.
-- The repair on a global route at the end of placement (commit ed16070)
-  takes the route's reading from about -7 to about -1.5 ns with ideal
-  clocks, but the tree and global-route stages do not keep it: run
-  main33's tree database reads -4.20 ns on an own global route, its
-  global-route stage began its setup repair at -6.309 ns and ended it at
-  -4.736 ns, and the legalization of the repair's cells (up to 140 um),
-  the route of the changed nets and the removal of 21 buffers in runs
-  that follow put it at -8.637 ns (`runs/main33.rst`). Which of those
-  three steps costs what has not been read. The worst nets of the tree
-  database's route are single drivers of 0.83 to 0.89 pF with 2.3 to
-  3.6 ns at their loads.
+  revision A's run main32 reached in one pass. On the frozen RTL runs
+  main34 and rd28 left one register beyond after three passes (from 862
+  and 254 beyond, at means of 4.418 and 5.128 ns); on the previous freeze
+  runs main33 and rd27 left 78 and 38.
+- The global-route stage loses most of what its repairs gain at the
+  legalizations after them. Run main34's stage read -3.198 ns at the end
+  of the flow's setup repair, -6.410 ns after the legalization of 45,550
+  cells that follows it (2.2 um each on average, up to 193 um), the
+  reroute and the removal of rebuffer runs, and -10.500 ns after the final
+  slew and capacitance repair and its legalization (up to 151 um); it
+  ended at -9.510 ns. Holding unchanged cells at each legalization (run
+  x34, since commit 9f468f0 in the flow) read -5.637 and -2.423 ns at the
+  same two points (`runs/main34.rst`), but then a cell that the last
+  setup repair added moved 177 um and the stage ended at -7.078 ns; the
+  flow's own setup repair, which optimizes total slack, ended 2.8 ns
+  worse than it started in run x34. With the cells held, no flow repair in
+  the stage and no final slew and capacitance repair (run x36) the stage
+  ended at -2.630 ns. None of these has run from synthesis. Revision B's run rd28 overflowed 716
+  times at its first route and its legalization moved cells up to 490 um.
 - The incremental global route stops with a usage of 65535 on one edge
   (`GRT-0228`, `GRT-0229`, `GRT-0232`) during or after a setup repair on
   the route at the end of placement, at some thread counts. The repair
-  then removes no buffers, and a stop inside it is logged (`FLW-0967`)
-  and the stage goes on with the cells changed so far: run rd27's repair
-  stopped so at -1.455 ns.
+  then removes no buffers, its incremental route keeps
+  `-allow_congestion` (without it run rd28 stopped inside the slew and
+  capacitance repair with `GRT-0232`), and a stop inside either repair is
+  logged (`FLW-0906`, `FLW-0967`) and the stage goes on with the cells
+  changed so far: run rd27's setup repair stopped so at -1.455 ns. In the
+  global-route stage, the final repairs of run rd28 stopped on a net
+  routed to one of its two pins (`RSZ-0074`, logged as `FLW-0903` and
+  `FLW-0904`).
 - The repair round on the route legalizes the cells it sizes without a
   bound on their displacement. In run main22 it moved 4 capture flops
   beyond 50 um of their SRAM pins (up to 62.7 um), and the floorplan check
