@@ -185,8 +185,8 @@ moved one 177 um (3,855 um in all) and took run x34 from -1.555 to
 (up to 121.7 um), ended at -2.630 ns and took 67 minutes against run
 x34's 118. Commit 9f468f0 takes the hold into the flow; run x36's
 settings have not run from synthesis and are the next run's to try.
-Run x35 read -5.637 ns before its last setup repair, which had reached
--2.128 ns when this record was written; its end was not read.
+Run x35, without the final slew and capacitance repair, read -5.637 ns
+before its last setup repair and ended the stage at -3.255 ns.
 
 Run rd28: revision B to the end of the global-route stage
 -------------------------------------------------------------

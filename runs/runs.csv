@@ -193,5 +193,5 @@ main33a,detailed route of main33 (eleven threads) to the final database without 
 main34,flow of commit 0c58159 from synthesis on the frozen RTL of commit 44d8d72 (synthesized from commit 078fdf0; eight threads),global route stage (-9.510 ns at its end; -10.500 ns after its final repair; 70 overflows at its first route; placement -0.23 ns on the estimate and -1.130 ns on its own global route); not routed,,-9.510,,,70,,,47.0,main34.rst
 rd28,flow of commit 5a80f9d from synthesis at revision B's core width on the frozen RTL of commit 44d8d72 (seven threads),global route stage (-10.947 ns at its end; -23.761 ns after its last incremental route; both final repairs stopped with RSZ-0074; 716 overflows at its first route; placement -0.28 ns on the estimate and -1.462 ns on its own global route); not routed,,-10.947,,,716,,,54.0,main34.rst
 x34,global-route stage of main34 from its tree with unchanged cells held at every legalization (four threads),global route stage (-7.078 ns at its end; -2.423 ns after its final repair; -5.637 ns after its last incremental route),,-7.078,,,77,,,47.0,main34.rst
-x35,as x34 without the final slew and capacitance repair (four threads),global route stage (-5.637 ns before its last setup repair; its end not read),,,,,77,,,47.0,main34.rst
+x35,as x34 without the final slew and capacitance repair (four threads),global route stage (-3.255 ns at its end; -5.637 ns before its last setup repair),,-3.255,,,77,,,47.0,main34.rst
 x36,as x35 and without the flow's own repair in the stage (four threads),global route stage (-2.630 ns at its end; -3.698 ns before its one setup repair),,-2.630,,,77,,,47.0,main34.rst
