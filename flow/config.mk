@@ -163,7 +163,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export GRT_REPAIR_ITERATIONS ?= 600
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR ?= 1
-export SKIP_INCREMENTAL_REPAIR ?= 0
+# The flow's own slew, capacitance and timing repair in this stage is
+# skipped: the stage repairs setup and hold in flow/post_global_route.tcl,
+# after its last incremental route (run x36, from run main34's tree: -2.630
+# ns at the stage's end, against -9.510 ns in run main34 with the flow's
+# repair and a final slew and capacitance repair).
+export SKIP_INCREMENTAL_REPAIR ?= 1
 
 # detailed route
 # On the timing-driven placement the router went from 39,025 violations

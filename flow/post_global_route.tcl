@@ -1,15 +1,5 @@
 # Repair after the global-route stage's last incremental route
 #
-# The stage routes again only the nets that its timing repair and power
-# recovery changed, and that incremental route may overflow where the
-# repair put cells (the tag channel in run main20). A net that it then
-# sends round the overflow is not repaired again: in run main20
-# place20822's net reached the east band from the tag channel round the
-# die's north edge, 1.01 pF on a sg13g2_buf_2, and set the worst setup path
-# of the route (-5.91 ns on the global route, -3.17 ns signed off as run
-# main20d). The nets over the slew and capacitance limits on the final
-# global route are therefore buffered and sized on its parasitics, with the
-# flow's margins, and routed again.
 # Runs of single-load rebuffer cells that the repairs of the tree and this
 # stage left (flow/buffer_runs.tcl) are removed first, on this stage's own
 # routes.
@@ -20,31 +10,48 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 utl::info FLW 944 "after the last incremental route: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-# In run rd27 this repair stopped on a net whose route reached one of its
-# two pins (RSZ-0074), which ended the stage. A stop is logged and the stage
-# goes on with the cells changed so far.
-if {[catch {repair_design_helper} message]} {
-  utl::warn FLW 903 "final slew and capacitance repair stopped: $message"
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
-estimate_parasitics -global_routing
-utl::info FLW 945 "after the final repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+# The stage's repairs are these alone: the flow's own repair in the stage is
+# skipped (SKIP_INCREMENTAL_REPAIR = 1), and no final slew and capacitance
+# repair follows, since each legalization after a large repair lost most of
+# what it gained. Run main34's stage lost 3.2 ns at the legalization after
+# the flow's setup repair and 4.1 ns at the one after the final slew and
+# capacitance repair, and ended at -9.510 ns; from the same tree, run x36,
+# with one setup repair here and unchanged cells held, ended at -2.630 ns
+# with 5 slew and 6 capacitance violations, which the repair rounds on the
+# detailed route take (flow/pre_fillcell.tcl).
+#
+# Setup is repaired in two rounds on these routes, each followed by a
+# legalization that holds unchanged cells and a reroute of the changed nets.
+# A new cell that the legalization sends far (121.7 um in run x36, -2.051
+# to -2.630 ns) is then repaired by the second round.
+proc ::grt_setup_round {round} {
+  global_route -start_incremental
+  if {[catch {repair_timing -setup -verbose -max_passes $::env(PLACE_GRT_REPAIR_PASSES) -setup_margin 0 -repair_tns 100 \
+        -skip_buffer_removal} message]} {
+    utl::warn FLW 904 "setup repair, round $round, stopped: $message"
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair_$round.rpt
+  estimate_parasitics -global_routing
+  utl::info FLW 905 "after setup repair round $round: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+::grt_setup_round 1
+::grt_setup_round 2
 
-# Setup repair once more on these routes. The stage's own setup repair is
-# followed by legalization, rerouting and the removal above, and nothing
-# repaired setup after them: run main33 read -4.736 ns at the end of that
-# repair and -8.066 ns here. The changes are small, so the legalization
-# after it moves few cells.
+# Hold is repaired last, at the failing load pins first
+# (flow/hold_loads.tcl), then by the flow's hold repair, which keeps setup
+# slack.
+source [file join [file dirname [info script]] hold_loads.tcl]
 global_route -start_incremental
-if {[catch {repair_timing -setup -verbose -max_passes $::env(PLACE_GRT_REPAIR_PASSES) -setup_margin 0 -repair_tns 100 \
-      -skip_buffer_removal} message]} {
-  utl::warn FLW 904 "setup repair after the final repair stopped: $message"
+utl::info FLW 908 "hold at loads: [hold_at_loads $::env(HOLD_SLACK_MARGIN)] delay cells"
+if {[catch {repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+      -max_iterations $::env(GRT_REPAIR_ITERATIONS)} message]} {
+  utl::warn FLW 909 "hold repair stopped: $message"
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
 estimate_parasitics -global_routing
-utl::info FLW 905 "after the last setup repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+utl::info FLW 910 "after the hold repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+ hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns,\
  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"

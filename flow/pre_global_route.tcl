@@ -65,7 +65,9 @@ utl::info FLW 939 "clock balance: [clock_balance 0.98 0.45 0.1 3] delay cells"
 set ::clock_tree_built 1
 source $::env(LSU_SDC)
 
-# Hold misses are mended at their load pins before the flow's own repair,
+# With SKIP_INCREMENTAL_REPAIR = 0 (the flow's own repair in this stage;
+# flow/config.mk skips it), hold misses are mended at their load pins before
+# that repair,
 # and runs of single-load rebuffer cells (flow/buffer_runs.tcl) that the
 # repairs so far left are taken out first, on this stage's own routes
 source [file join [file dirname [info script]] hold_loads.tcl]
