@@ -18,18 +18,66 @@ if {[info commands ::orfs_detailed_placement] eq ""} {
   rename ::detailed_placement ::orfs_detailed_placement
 }
 proc ::detailed_placement {args} {
+  set block [ord::get_db_block]
   set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set changed {}
+  foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
     if {[dict exists $::placement_snapshot $name] &&
         [dict get $::placement_snapshot $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } else {
+      lappend changed [$inst getLocation]
     }
   }
   utl::info FLW 907 "legalization with [llength $held] unchanged cells held"
   set status [catch {::orfs_detailed_placement {*}$args} message]
+  # Where the held cells leave a new cell no room (DPL-0036 at run rd29's
+  # hold repair, 844 delay cells at revision B's density), the held cells
+  # within 10 um across and two rows up or down of a changed cell are freed
+  # and the legalization runs again; if that fails too, with every cell free.
+  if {$status} {
+    set dbu [$block getDbUnitsPerMicron]
+    set dx [expr {10 * $dbu}]
+    set dy [expr {int(2 * 3.78 * $dbu)}]
+    set bin [expr {20 * $dbu}]
+    set bins [dict create]
+    foreach location $changed {
+      lassign $location x y
+      dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $location
+    }
+    set still {}
+    foreach inst $held {
+      lassign [$inst getLocation] hx hy
+      set bx [expr {$hx / $bin}]
+      set by [expr {$hy / $bin}]
+      set free 0
+      foreach i {-1 0 1} {
+        foreach j {-1 0 1} {
+          set key "[expr {$bx + $i}],[expr {$by + $j}]"
+          if {![dict exists $bins $key]} continue
+          foreach location [dict get $bins $key] {
+            lassign $location x y
+            if {abs($hx - $x) <= $dx && abs($hy - $y) <= $dy} { set free 1; break }
+          }
+          if {$free} break
+        }
+        if {$free} break
+      }
+      if {$free} { $inst setPlacementStatus PLACED } else { lappend still $inst }
+    }
+    utl::warn FLW 914 "legalization failed ($message); again with [expr {[llength $held] - [llength $still]}] held cells near the changed ones freed"
+    set held $still
+    set status [catch {::orfs_detailed_placement {*}$args} message]
+    if {$status} {
+      foreach inst $held { $inst setPlacementStatus PLACED }
+      set held {}
+      utl::warn FLW 915 "legalization failed again ($message); again with every cell free"
+      set status [catch {::orfs_detailed_placement {*}$args} message]
+    }
+  }
   foreach inst $held { $inst setPlacementStatus PLACED }
   ::placement_snapshot
   if {$status} { error $message }
