@@ -738,14 +738,21 @@ every legalization therefore holds the cells that have not changed since
 the one before. In run main34, which legalized all 45,550 cells after the
 stage's setup repair, that legalization (with the reroute after it) cost
 3.2 ns, and the final slew and capacitance repair with its legalization
-4.1 ns. With the cells held (run x34) the same two steps cost 0.3 ns and
-gained 3.2 ns. Held cells leave the new ones fewer places, though: after
-the stage's last setup repair run x34 moved a new cell 177 um and fell
-from -1.55 to -7.08 ns, which is still better than run main34's -9.51 ns
-at the end of the stage. Run x36, with the cells held and only that last
-setup repair (``SKIP_INCREMENTAL_REPAIR=1``, no final slew and
-capacitance repair), ended the stage at -2.63 ns, and is the next run's
-setting to try from synthesis.
+4.1 ns; the stage ended at -9.51 ns. The stage now skips the flow's own
+repair (``SKIP_INCREMENTAL_REPAIR=1``) and has no final slew and
+capacitance repair: after its last route it repairs setup in two rounds
+and then hold, each followed by a held legalization
+(``flow/post_global_route.tcl``). Held cells leave the new ones fewer
+places, so a new cell can still land far from where its repair put it:
+in run main35 (main34's tree) the first round reached -2.05 ns and its
+legalization moved a cell 121.7 um, to -2.63 ns, and the second round
+ended the stage at -2.61 ns. At revision B's density the same moves
+reached 322 um (run rd29, -3.26 to -5.55 ns). Sending such a cell back
+and freeing the held cells near it for a second legalization is not in
+the flow: on revision B (run rd30) the first clock balance then read
+registers up to 6.74 ns (run rd29: 5.01 ns), 4,664 stayed beyond 0.5 ns
+of the mean after three passes, and the run was stopped with the cause
+not read.
 
 Floorplan
 ---------
