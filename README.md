@@ -24,80 +24,74 @@ by 841 um2 and the outline stays. `make signoff` runs from synthesis to
 GDS and the full sign-off.
 
 No layout of the frozen RTL has been signed off, and no ECO or metal
-change was made for it: both revisions are new runs from synthesis
-(`runs/main34.rst`). Run main34 (revision A)
-placed at -0.23 ns on the placement estimate and -1.130 ns on a global
-route, and its clock balance left one register beyond 0.5 ns of the
-mean, but its global-route stage ended at -9.510 ns, because the
-legalizations after the stage's repairs moved cells far from where the
-repairs had timed them. Run rd28 (revision B) overflowed 716 times at its
-first global route and ended the stage at -10.947 ns. Neither was routed.
-Holding the unchanged cells at each legalization of that stage (run x34
-on run main34's tree) read -2.423 ns after the stage's final repair
-where run main34 read -10.500 ns, and ended the stage at -7.078 ns; the
-flow does so since commit 9f468f0. With the cells held and only one setup
-repair in the stage (run x36) the stage ended at -2.630 ns. No run from
-synthesis has either yet.
+change was made for it: both revisions are new runs from synthesis, taken
+up at the global-route stage from the trees of runs main34 and rd28
+(`runs/main34.rst`, `runs/main35.rst`). The stage now skips the flow's
+own repair and repairs setup in two rounds and hold once after its last
+route, each legalization holding the cells that did not change (commits
+f203324 and 7e82e24). Run main35 (revision A) ended the stage at -2.613
+ns, where run main34 with the flow's repairs had ended at -9.510 ns, and
+its detailed route ended its nine rounds at 283 violations.
 
-The layouts of the previous freeze stay on record. Run main32a (revision
-A from synthesis, detailed route of 1,114 router violations taken to the
-final database without the fill step's repair rounds, `runs/main32.rst`)
-was signed off on commit 9c49f42: SIGNOFF FAIL, 22 checks passed, failed
-routing (1,100 markers), DRC (93), LVS (41 shorts) and record, open slack
-(setup -3.772 ns slow and -0.077 ns typical in func, hold -0.123 ns fast
-and -0.042 ns typical in both modes), clocks (clk port skew 0.574 ns
-slow), electrical (10 slew and 3 capacitance pins at the slow corner) and
-antenna (236 nets), with recovery and removal met at every corner in both
-modes (least +2.576 and +0.136 ns). Run main33a (the placement's repair
-on a global route, `runs/main33.rst`) was no better: setup -4.623 ns
-slow, hold -1.148 ns slow, clk port skew 1.071 ns, 1,120 routing markers,
-29 LVS shorts, 234 antenna nets (SIGNOFF FAIL, 22 passed; 91 DRC markers).
-The repair rounds, which exist for the routing, DRC, LVS, hold and
-antenna misses, have not run on either.
+Run main35a, that route taken to the final database without the fill
+step's repair rounds, was signed off on commit 7e82e24: SIGNOFF FAIL, 22
+checks passed; failed routing (280 markers, 258 of them Metal4 and
+Metal5 shorts, 97 of those against a supply net), DRC (6, M2.b), LVS (7
+shorts, one of VDD with VSS), slack (setup -1.524 ns slow in func; hold
+-0.184 ns slow, -0.151 ns typical and -0.123 ns fast in both modes, on 6
+to 13 scan links into tag capture registers), electrical (2 slew and 6
+capacitance pins at the slow corner) and record; antenna (191 nets) open.
+The clk port skew is met at every corner (0.399 ns slow), and gatesim
+passes on the freeze's synthesized and final netlists (24 of 24). The
+repair rounds, which exist for the routing, DRC, LVS, hold and antenna
+misses, have not yet run to a signed-off database.
+
+Revision B has no routed layout of the freeze: run rd29 stopped in the
+global-route stage at the legalization after its hold repair (DPL-0036,
+844 delay cells with the other cells held), after the stage's setup
+rounds had reached -4.638 ns; the legalization that failed now runs again
+with the held cells near the new ones freed (commit 7e82e24).
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
-run main32a (`setup/func/slow_1p08V_125C`, `port_skew/func/slow_1p08V_125C/clk`
-and so on), one row each with its figure, so that any other miss shows in
-the verdict. No layout of the freeze of commit 44d8d72 has reached
-sign-off yet, so the rows still carry run main32a's figures, the latest
-signed-off layout of the netlist before it.
+run main35a, one row each with its figure, so that any other miss shows
+in the verdict. The layouts of the previous freeze (runs main32a and
+main33a, `runs/main32.rst`, `runs/main33.rst`) stay on record.
 
 The recorded sign-off in `runs/signoff.csv` is still run main29
 (`runs/main30.rst`), a layout of the earlier freeze built step by step
-with the flow of commit fcddaae and recorded on commit 14fcf81. Its
-verdict was SIGNOFF OPEN with 25 checks passed, under pending rows that
-each waived a whole check (antenna, slack, clocks, electrical), so it did
-not show every miss of those checks, and its record has no recovery or
-removal figure. It does not stand for the frozen RTL.
+with the flow of commit fcddaae and recorded on commit 14fcf81, so the
+record check fails on the freeze's layouts (setup, hold, cell area and
+wire length outside 2% of it). It does not stand for the frozen RTL.
 
 Each run has its record in `runs/` (`runs/runs.csv` lists them with their
 stage and figures).
 
 ### Targets
 
-The layout figures are those of the recorded run main29 on the earlier
-freeze, unless a run of the frozen RTL is named.
+The layout figures are those of run main35a (revision A of the frozen RTL,
+its detailed route without the repair rounds, not signed off), unless
+another run is named.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.23 ns, TNS -0.38 ns on the placement estimate (run main34, frozen RTL of commit 44d8d72, flow of commit 0c58159); -1.130 ns on a global route of it | met on the estimate |
-| global route of the designed floorplan | no overflow in the channels | none at the first global route after the tree (run main29); 70 on the frozen RTL (run main34; 29 in run main33 on the previous freeze) | met on an earlier freeze, open on the frozen RTL |
-| setup, routed | no negative slack | func -0.886 ns slow (282 endpoints, `u_tag_array.capture_w01[5]` into `u_bg_check.wb_data[0]`), +1.013 typical, +1.882 fast; shift met | open |
-| hold, routed | no negative slack | met at every corner in both modes (least +0.012 ns, shift, fast) | met on the earlier freeze |
-| recovery and removal | no negative slack | met at every corner in both modes on run main32a (frozen RTL, least +2.576 ns recovery and +0.136 ns removal); not shown by the recorded run main29 | met on run main32a |
-| slew, capacitance and fanout pins | none over at any corner | 1 slew pin at every corner (a tied SRAM input 264 um from its tie cell, 2.394 ns slow) and 1 capacitance pin at the slow corner (`fanout26044/X`, 314.1 fF against 300) | open |
-| DRC, LVS, antennas | clean | the kit's DRC deck, the routing check and LVS clean; 1 antenna net (Metal4, 735.7) | antenna open |
-| static IR drop | 3% per rail | 0.51% on VDD and 0.69% on VSS | met on the earlier freeze |
+| global route of the designed floorplan | no overflow in the channels | 77 at the first global route after the tree (run main35; none in run main29 on an earlier freeze) | open on the frozen RTL |
+| setup, routed | no negative slack | func -1.524 ns slow (343 endpoints, `u_data_array.g_capture[6].word_q[15]` into `u_pipe.rsp_check[4]`), +0.721 typical, +1.694 fast; shift met | open |
+| hold, routed | no negative slack | -0.184 ns slow, -0.151 typical, -0.123 fast in both modes, 6 to 13 scan links into tag capture registers (`u_tag_array.din_q[10]` into `u_tag_array.capture_w01[10]`); the repair rounds, which repair hold, have not run on it | open |
+| recovery and removal | no negative slack | met at every corner in both modes (least +2.220 ns recovery and +0.070 ns removal) | met |
+| slew, capacitance and fanout pins | none over at any corner | 2 slew pins at the slow corner (`place21944/A`, 3.41 ns against 2.507) and 6 capacitance pins (`place21945/X`, 857 fF against 600), 2 at typical and 1 at fast | open |
+| DRC, LVS, antennas | clean | 280 routing markers, 6 of the kit's DRC deck (M2.b), 7 LVS shorts (one of VDD with VSS), 191 antenna nets | open |
+| static IR drop | 3% per rail | 0.75% on VDD and 0.61% on VSS | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, drawn for 562,295 um2 (run main32); the frozen netlist's 561,454 um2 (run main34) fills 46.97% | met |
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.28 ns on the estimate, 716 overflows at the first global route after the tree, global-route stage ended at -10.947 ns (run rd28, frozen RTL of commit 44d8d72) | open: not routed or signed off (`runs/revb.rst`, `runs/main34.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | `scripts/check_floorplan.tcl` passes on the routed database of run main29 | met on the earlier freeze |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles on the RTL of commit 44d8d72 (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.599 ns slow (`u_data_array.row_q[4]`, padded by the repair round's useful skew), 0.428 typical, 0.334 fast; pclk 0.065 ns; clock-pin slew 76 ps | open |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.399 ns slow, 0.286 typical, 0.225 fast; pclk 0.099 ns; clock-pin slew 77 ps | met |
 | SRAM clock lead | at least 1.18 ns at the slow corner (Clock plan) | 1.594 ns slow, 1.072 typical, 0.778 fast on the routed layout (clock group report) | met on the earlier freeze |
-| constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass (run main29) | met |
-| testbench | every run passes | 12 of 12 runs on the frozen RTL of commit 44d8d72 with the testbench's own SRAM models and the TCM pin registers' inputs 0.3 ns late; on the previous freeze's synthesized netlist (run main32) from four starts, 48 of 48; not yet on a netlist of this freeze | met on the RTL |
+| constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass | met |
+| testbench | every run passes | 12 of 12 runs on the frozen RTL of commit 44d8d72 with the testbench's own SRAM models and the TCM pin registers' inputs 0.3 ns late; gatesim 24 of 24 on the freeze's synthesized and final netlists | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (commit 44d8d72) | met |
 | coverage | 90% of lines and of branches | 99.39% of lines, 99.11% of branches (commit 44d8d72) | met |
 
@@ -186,7 +180,8 @@ sign-off.
   8 um, the west band gives up 36 um, the east band keeps 132 um, the tag
   rows move 48 um east, and channel 2 takes height from channels 1 and 3
   and is held to 40%. Its first global route after the tree overflows 716
-  times on the frozen RTL (run rd28; 50 in run rd27 and 118 in run rd26
+  times on the frozen RTL (run rd28; 496 in run rd29, whose legalizations
+  hold unchanged cells; 50 in run rd27 and 118 in run rd26
   on the previous freeze), and it has not been routed or signed off. All 117 `pclk` registers lie in its east band.
 - The repair round after the detailed route can only size setup on the
   extracted route (buffering fails there, `RSZ-0075`): -1.35 to -1.34 ns
@@ -253,21 +248,19 @@ sign-off.
   main34 and rd28 left one register beyond after three passes (from 862
   and 254 beyond, at means of 4.418 and 5.128 ns); on the previous freeze
   runs main33 and rd27 left 78 and 38.
-- The global-route stage loses most of what its repairs gain at the
-  legalizations after them. Run main34's stage read -3.198 ns at the end
-  of the flow's setup repair, -6.410 ns after the legalization of 45,550
-  cells that follows it (2.2 um each on average, up to 193 um), the
-  reroute and the removal of rebuffer runs, and -10.500 ns after the final
-  slew and capacitance repair and its legalization (up to 151 um); it
-  ended at -9.510 ns. Holding unchanged cells at each legalization (run
-  x34, since commit 9f468f0 in the flow) read -5.637 and -2.423 ns at the
-  same two points (`runs/main34.rst`), but then a cell that the last
-  setup repair added moved 177 um and the stage ended at -7.078 ns; the
-  flow's own setup repair, which optimizes total slack, ended 2.8 ns
-  worse than it started in run x34. With the cells held, no flow repair in
-  the stage and no final slew and capacitance repair (run x36) the stage
-  ended at -2.630 ns. None of these has run from synthesis. Revision B's run rd28 overflowed 716
-  times at its first route and its legalization moved cells up to 490 um.
+- The global-route stage's legalizations hold the cells that did not
+  change, so that the repairs' gains stand (run main34, which legalized
+  all 45,550 cells, ended the stage at -9.510 ns; run main35 at -2.613
+  ns). Held cells leave new ones fewer places: run main35's first setup
+  round moved a new cell 121.7 um (-2.051 to -2.630 ns), and at revision
+  B's density run rd29 moved cells up to 322 um (-3.255 to -5.546 ns), and
+  its legalization after the hold repair failed (DPL-0036). A failed held
+  legalization now runs again with the held cells near the new ones freed;
+  no bound keeps a new cell near where its repair put it, and sending far
+  moved cells back (run rd30) left the clock balance with 4,664 registers
+  beyond 0.5 ns of the mean, for a cause not read (`runs/main35.rst`).
+  Run main35 left 90 hold endpoints under the stage's 0.05 ns margin, 38
+  of them without the setup slack for a delay cell.
 - The incremental global route stops with a usage of 65535 on one edge
   (`GRT-0228`, `GRT-0229`, `GRT-0232`) during or after a setup repair on
   the route at the end of placement, at some thread counts. The repair
