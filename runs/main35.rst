@@ -128,5 +128,62 @@ passed.
 
 Cell area 766,914 um2, 80.0% of the core less the macros; 45,867 placed
 cells; 79.4 mW on the bench's workload; IR drop 0.75%. The layout
-picture is ``runs/main35a_layout.png``. The pending rows now carry run
-main35a's figures, each keyed by the item that misses.
+picture is ``runs/main35a_layout.png``.
+
+Run main35b: the route after the fill step's first repair round
+----------------------------------------------------------------
+
+``make flow-eco`` on run main35 (eight threads) wrote the route after the
+step's first repair round as ``5_3_eco1.odb``, 2 h 5 min after it began.
+That database, copied as the detailed route of run main35b, was taken
+through the fill step without repair rounds, the final report and the
+GDS, and signed off on commit e76553c under run main35a's pending rows:
+SIGNOFF FAIL, 21 checks passed. The round's extraction read -1.13 ns at
+the end of its setup repair; it put 57 hold cells at load pins, padded
+163 registers with 164 useful-skew cells, and routed 774 nets again
+(route 5,722 to 128 violations); its antenna steps left 188, 13 and 3
+nets over the ratio.
+
+.. list-table:: run main35b against run main35a
+   :header-rows: 1
+
+   * - item
+     - run main35a
+     - run main35b
+   * - setup, func, slow corner
+     - -1.524 ns, 343 endpoints
+     - -1.714 ns, 305 endpoints (m_req_addr[14] into u_data_array.row_q[22]); typical -0.078 ns, 1 endpoint
+   * - hold
+     - -0.184 ns (slow)
+     - met (+0.0002 ns)
+   * - clk port skew, slow corner
+     - 0.399 ns
+     - 0.377 ns
+   * - clock-pin slew, typical corner
+     - 77 ps
+     - 197.76 ps at u_bg_check.wb_data[2]/CLK, 2 pins over 150 ps
+   * - slew and capacitance pins, slow corner
+     - 2 and 6
+     - 1 and 4
+   * - antenna nets
+     - 191
+     - 1 (u_store_buffer.pass_words_q[0], Metal4, 243.94)
+   * - routing markers
+     - 280
+     - 84 (Metal4 shorts 68, all against a supply net; Metal5 shorts 16); 2 signal nets open
+   * - kit's DRC markers
+     - 6
+     - 0
+   * - LVS
+     - 7 shorts
+     - 1 short (VDD with VSS at _26663_, also in run main35a), 2 opens
+   * - parasitics
+     - passed
+     - 2 nets with partial parasitics (the 2 open nets)
+
+The two open nets are ``clock_pad_net31584`` and ``clock_pad_net31658``,
+each between two of the round's useful-skew cells, open on Metal1 at the
+second cell's input; the router's markers do not name them. Cell area
+773,709 um2; 80.4 mW; IR drop 0.75%. The pending rows now carry run
+main35b's figures, each keyed by the item that misses. The fill step's
+second round (run main35) was still running when this was recorded.

@@ -35,16 +35,20 @@ its detailed route ended its nine rounds at 283 violations.
 
 Run main35a, that route taken to the final database without the fill
 step's repair rounds, was signed off on commit 7e82e24: SIGNOFF FAIL, 22
-checks passed; failed routing (280 markers, 258 of them Metal4 and
-Metal5 shorts, 97 of those against a supply net), DRC (6, M2.b), LVS (7
-shorts, one of VDD with VSS), slack (setup -1.524 ns slow in func; hold
--0.184 ns slow, -0.151 ns typical and -0.123 ns fast in both modes, on 6
-to 13 scan links into tag capture registers), electrical (2 slew and 6
-capacitance pins at the slow corner) and record; antenna (191 nets) open.
-The clk port skew is met at every corner (0.399 ns slow), and gatesim
-passes on the freeze's synthesized and final netlists (24 of 24). The
-repair rounds, which exist for the routing, DRC, LVS, hold and antenna
-misses, have not yet run to a signed-off database.
+checks passed (setup -1.524 ns slow, hold -0.184 ns, 280 routing
+markers, 6 DRC markers, 7 LVS shorts, 191 antenna nets; clk port skew
+met). Run main35b, the route after the fill step's first repair round
+taken to the final database, was signed off on commit e76553c: SIGNOFF
+FAIL, 21 checks passed. Hold, the kit's DRC deck, IR drop and port skew
+are met; failed routing (84 markers, 68 of them Metal4 shorts against a
+supply net, and 2 clock pad nets that the round added left open on
+Metal1), LVS (1 short of VDD with VSS at `_26663_`, 2 opens), parasitics
+(the 2 open nets), slack (setup -1.714 ns slow and -0.078 ns typical in
+func, `m_req_addr[14]` into `u_data_array.row_q[22]`), clocks (2 clock
+pins at 197.76 ps typical), electrical (1 slew and 4 capacitance pins)
+and record; antenna (1 net) open. Gatesim passes on the freeze's
+synthesized and final netlists (24 of 24). The fill step's second round
+(run main35) has not yet been signed off.
 
 Revision B has no routed layout of the freeze: run rd29 stopped in the
 global-route stage at the legalization after its hold repair (DPL-0036,
@@ -53,7 +57,7 @@ rounds had reached -4.638 ns; the legalization that failed now runs again
 with the held cells near the new ones freed (commit 7e82e24).
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
-run main35a, one row each with its figure, so that any other miss shows
+run main35b, one row each with its figure, so that any other miss shows
 in the verdict. The layouts of the previous freeze (runs main32a and
 main33a, `runs/main32.rst`, `runs/main33.rst`) stay on record.
 
@@ -68,27 +72,27 @@ stage and figures).
 
 ### Targets
 
-The layout figures are those of run main35a (revision A of the frozen RTL,
-its detailed route without the repair rounds, not signed off), unless
-another run is named.
+The layout figures are those of run main35b (revision A of the frozen RTL,
+its route after the fill step's first repair round, not signed off),
+unless another run is named.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.23 ns, TNS -0.38 ns on the placement estimate (run main34, frozen RTL of commit 44d8d72, flow of commit 0c58159); -1.130 ns on a global route of it | met on the estimate |
 | global route of the designed floorplan | no overflow in the channels | 77 at the first global route after the tree (run main35; none in run main29 on an earlier freeze) | open on the frozen RTL |
-| setup, routed | no negative slack | func -1.524 ns slow (343 endpoints, `u_data_array.g_capture[6].word_q[15]` into `u_pipe.rsp_check[4]`), +0.721 typical, +1.694 fast; shift met | open |
-| hold, routed | no negative slack | -0.184 ns slow, -0.151 typical, -0.123 fast in both modes, 6 to 13 scan links into tag capture registers (`u_tag_array.din_q[10]` into `u_tag_array.capture_w01[10]`); the repair rounds, which repair hold, have not run on it | open |
-| recovery and removal | no negative slack | met at every corner in both modes (least +2.220 ns recovery and +0.070 ns removal) | met |
-| slew, capacitance and fanout pins | none over at any corner | 2 slew pins at the slow corner (`place21944/A`, 3.41 ns against 2.507) and 6 capacitance pins (`place21945/X`, 857 fF against 600), 2 at typical and 1 at fast | open |
-| DRC, LVS, antennas | clean | 280 routing markers, 6 of the kit's DRC deck (M2.b), 7 LVS shorts (one of VDD with VSS), 191 antenna nets | open |
-| static IR drop | 3% per rail | 0.75% on VDD and 0.61% on VSS | met |
+| setup, routed | no negative slack | func -1.714 ns slow (305 endpoints, `m_req_addr[14]` into `u_data_array.row_q[22]`), -0.078 typical (1 endpoint); shift met | open |
+| hold, routed | no negative slack | met at every corner in both modes (least +0.0002 ns) | met |
+| recovery and removal | no negative slack | met at every corner in both modes (least +2.218 ns recovery and +0.091 ns removal) | met |
+| slew, capacitance and fanout pins | none over at any corner | 1 slew pin at the slow corner (`u_data_array.row_q[22]/D`, 2.767 ns against 2.507) and 4 capacitance pins (`rebuffer28717/X`, 361.5 fF against 300), 1 at typical | open |
+| DRC, LVS, antennas | clean | the kit's DRC deck clean; 84 routing markers and 2 open nets; LVS 1 short (VDD with VSS at `_26663_`) and 2 opens; 1 antenna net (Metal4, 243.94) | open |
+| static IR drop | 3% per rail | 0.75% on VDD and 0.62% on VSS | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, drawn for 562,295 um2 (run main32); the frozen netlist's 561,454 um2 (run main34) fills 46.97% | met |
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.28 ns on the estimate, 716 overflows at the first global route after the tree, global-route stage ended at -10.947 ns (run rd28, frozen RTL of commit 44d8d72) | open: not routed or signed off (`runs/revb.rst`, `runs/main34.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | `scripts/check_floorplan.tcl` passes on the routed database of run main29 | met on the earlier freeze |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles on the RTL of commit 44d8d72 (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk 0.399 ns slow, 0.286 typical, 0.225 fast; pclk 0.099 ns; clock-pin slew 77 ps | met |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk port skew 0.377 ns slow; clock-pin slew 197.76 ps typical at 2 pins behind the round's useful-skew cells (77 ps on run main35a) | open |
 | SRAM clock lead | at least 1.18 ns at the slow corner (Clock plan) | 1.594 ns slow, 1.072 typical, 0.778 fast on the routed layout (clock group report) | met on the earlier freeze |
 | constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass | met |
 | testbench | every run passes | 12 of 12 runs on the frozen RTL of commit 44d8d72 with the testbench's own SRAM models and the TCM pin registers' inputs 0.3 ns late; gatesim 24 of 24 on the freeze's synthesized and final netlists | met |
