@@ -126,9 +126,9 @@ passed.
      - passed
      - passed
 
-Cell area 766,914 um2, 80.0% of the core less the macros; 45,867 placed
+Cell area 766,914 um2 (with the macros, 80.0% of the core); 45,867 placed
 cells; 79.4 mW on the bench's workload; IR drop 0.75%. The layout
-picture is ``runs/main35a_layout.png``.
+picture is that of run main35, at the end of this record.
 
 Run main35b: the route after the fill step's first repair round
 ----------------------------------------------------------------
@@ -184,6 +184,57 @@ nets over the ratio.
 The two open nets are ``clock_pad_net31584`` and ``clock_pad_net31658``,
 each between two of the round's useful-skew cells, open on Metal1 at the
 second cell's input; the router's markers do not name them. Cell area
-773,709 um2; 80.4 mW; IR drop 0.75%. The pending rows now carry run
-main35b's figures, each keyed by the item that misses. The fill step's
-second round (run main35) was still running when this was recorded.
+773,709 um2; 80.4 mW; IR drop 0.75%. 
+Run main35: the fill step's two repair rounds, and sign-off
+-----------------------------------------------------------
+
+The fill step of ``make flow-eco`` took 2 h 54 min on eight threads. Its
+second round put 6 hold cells at load pins, padded 24 registers with 18
+useful-skew cells, routed 185 nets again (40 of them in router markers),
+and its antenna step left no net over the ratio; 41 signal nets stayed in
+router markers. The final report and the GDS followed (``orfs-do-finish``,
+``orfs-do-gds``), and ``signoff run signoff/lsu.toml -D run=main35`` on
+commit 5504c70, under run main35b's pending rows: SIGNOFF FAIL, 21
+checks passed; antenna and drc failed only on pending rows under which
+nothing failed any more.
+
+.. list-table:: run main35 against run main35b
+   :header-rows: 1
+
+   * - item
+     - run main35b (first round)
+     - run main35 (both rounds)
+   * - setup, func, slow corner
+     - -1.714 ns, 305 endpoints
+     - -1.910 ns, 405 endpoints (u_tag_array.capture_w23[5] into u_bg_check.wb_data[3]); typical -0.109 ns, 1 endpoint
+   * - hold
+     - +0.0002 ns
+     - +0.040 ns
+   * - clk port skew, slow corner
+     - 0.377 ns
+     - 0.388 ns
+   * - clock-pin slew, typical corner
+     - 197.76 ps, 2 pins
+     - 197.54 ps, the same 2 pins
+   * - slew and capacitance pins, slow corner
+     - 1 and 4
+     - 1 and 4
+   * - antenna nets
+     - 1
+     - 0
+   * - routing markers
+     - 84; 2 nets open
+     - 78 (Metal4 shorts 59, all against a supply net; Metal5 shorts 19); the same 2 nets open
+   * - kit's DRC markers
+     - 0
+     - 0
+   * - LVS
+     - 1 short, 2 opens
+     - the same short and opens
+   * - recovery and removal
+     - met (least +2.218 and +0.091 ns)
+     - met (least +2.211 and +0.091 ns)
+
+Cell area 774,616 um2; 4.227 m of wire; 80.5 mW; IR drop 0.75%. The
+layout picture is ``runs/main35_layout.png``. The pending rows now carry
+run main35's figures, each keyed by the item that misses.

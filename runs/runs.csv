@@ -195,7 +195,7 @@ rd28,flow of commit 5a80f9d from synthesis at revision B's core width on the fro
 x34,global-route stage of main34 from its tree with unchanged cells held at every legalization (four threads),global route stage (-7.078 ns at its end; -2.423 ns after its final repair; -5.637 ns after its last incremental route),,-7.078,,,77,,,47.0,main34.rst
 x35,as x34 without the final slew and capacitance repair (four threads),global route stage (-3.255 ns at its end; -5.637 ns before its last setup repair),,-3.255,,,77,,,47.0,main34.rst
 x36,as x35 and without the flow's own repair in the stage (four threads),global route stage (-2.630 ns at its end; -3.698 ns before its one setup repair),,-2.630,,,77,,,47.0,main34.rst
-main35,tree of main34; global-route stage of the flow of commit f203324 (setup in two rounds and hold after the stage's last route; eight threads); detailed route (nine rounds; eight threads),detailed route (283 violations; -2.613 ns and -0.133 ns of hold at the end of the global-route stage),,-2.613,,-0.133,77,283,,47.0,main35.rst
+main35,tree of main34; global-route stage of the flow of commit f203324 (setup in two rounds and hold after the stage's last route; eight threads); detailed route (nine rounds; 283 violations); fill step with both repair rounds (eight threads),sign-off (not recorded: SIGNOFF FAIL on routing 78 markers and 2 open nets; LVS 1 short and 2 opens; parasitics; clock-pin slew 197.54 ps typical; -2.613 ns at the end of the global-route stage),25540,-1.910,-368.9,0.0405,77,0,774616,47.0,main35.rst
 main35a,detailed route of main35 to the final database without the fill step's repair rounds (four threads),sign-off (not recorded: SIGNOFF FAIL on routing 280 markers; DRC 6; LVS 7 shorts; antenna 191 nets; clk port skew met at 0.399 ns),25540,-1.524,-177.1,-0.184,,6,766914,47.0,main35.rst
 rd29,tree of rd28; global-route stage of the flow of commit f203324 (seven threads),global route stage (stopped: DPL-0036 in the legalization after the hold repair; -4.638 ns after its setup rounds; 496 overflows at its first route),,-4.638,,,496,,,54.0,main35.rst
 rd30,tree of rd28; as rd29 with a cell moved more than 20 um sent back and the held cells near it freed (own hook; four threads),global route stage (stopped in the clock balance: 4664 registers beyond 0.5 ns of the mean),,,,,,,,54.0,main35.rst

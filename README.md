@@ -33,22 +33,21 @@ f203324 and 7e82e24). Run main35 (revision A) ended the stage at -2.613
 ns, where run main34 with the flow's repairs had ended at -9.510 ns, and
 its detailed route ended its nine rounds at 283 violations.
 
-Run main35a, that route taken to the final database without the fill
-step's repair rounds, was signed off on commit 7e82e24: SIGNOFF FAIL, 22
-checks passed (setup -1.524 ns slow, hold -0.184 ns, 280 routing
-markers, 6 DRC markers, 7 LVS shorts, 191 antenna nets; clk port skew
-met). Run main35b, the route after the fill step's first repair round
-taken to the final database, was signed off on commit e76553c: SIGNOFF
-FAIL, 21 checks passed. Hold, the kit's DRC deck, IR drop and port skew
-are met; failed routing (84 markers, 68 of them Metal4 shorts against a
-supply net, and 2 clock pad nets that the round added left open on
-Metal1), LVS (1 short of VDD with VSS at `_26663_`, 2 opens), parasitics
-(the 2 open nets), slack (setup -1.714 ns slow and -0.078 ns typical in
-func, `m_req_addr[14]` into `u_data_array.row_q[22]`), clocks (2 clock
-pins at 197.76 ps typical), electrical (1 slew and 4 capacitance pins)
-and record; antenna (1 net) open. Gatesim passes on the freeze's
-synthesized and final netlists (24 of 24). The fill step's second round
-(run main35) has not yet been signed off.
+Run main35, that route through the fill step's two repair rounds to
+GDS, was signed off on commit 5504c70: SIGNOFF FAIL, 21 checks passed.
+Hold (least +0.040 ns), recovery and removal, the kit's DRC deck,
+antennas, IR drop and port skew (clk 0.388 ns) are met, and gatesim
+passes on the freeze's synthesized and final netlists (24 of 24). It
+fails routing (78 markers, 59 of them Metal4 shorts against a supply net,
+and 2 clock pad nets that the first round added, left open on Metal1),
+LVS (1 short of VDD with VSS at `_26663_`, 2 opens), parasitics (the 2
+open nets), slack (setup -1.910 ns slow and -0.109 ns typical in func),
+clocks (2 clock pins at 197.54 ps typical, behind the rounds' useful-skew
+cells), electrical (1 slew and 4 capacitance pins at the slow corner) and
+record. The same route without the repair rounds (run main35a) read
+-1.524 ns of setup, -0.184 ns of hold, 280 routing markers, 6 DRC
+markers, 7 LVS shorts and 191 antenna nets; after the first round alone
+(run main35b) -1.714 ns, hold met, 84 markers and 1 antenna net.
 
 Revision B has no routed layout of the freeze: run rd29 stopped in the
 global-route stage at the legalization after its hold repair (DPL-0036,
@@ -57,7 +56,7 @@ rounds had reached -4.638 ns; the legalization that failed now runs again
 with the held cells near the new ones freed (commit 7e82e24).
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
-run main35b, one row each with its figure, so that any other miss shows
+run main35, one row each with its figure, so that any other miss shows
 in the verdict. The layouts of the previous freeze (runs main32a and
 main33a, `runs/main32.rst`, `runs/main33.rst`) stay on record.
 
@@ -72,19 +71,19 @@ stage and figures).
 
 ### Targets
 
-The layout figures are those of run main35b (revision A of the frozen RTL,
-its route after the fill step's first repair round, not signed off),
-unless another run is named.
+The layout figures are those of run main35 (revision A of the frozen RTL,
+through the flow's two repair rounds to GDS, not signed off), unless
+another run is named.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.23 ns, TNS -0.38 ns on the placement estimate (run main34, frozen RTL of commit 44d8d72, flow of commit 0c58159); -1.130 ns on a global route of it | met on the estimate |
 | global route of the designed floorplan | no overflow in the channels | 77 at the first global route after the tree (run main35; none in run main29 on an earlier freeze) | open on the frozen RTL |
-| setup, routed | no negative slack | func -1.714 ns slow (305 endpoints, `m_req_addr[14]` into `u_data_array.row_q[22]`), -0.078 typical (1 endpoint); shift met | open |
-| hold, routed | no negative slack | met at every corner in both modes (least +0.0002 ns) | met |
-| recovery and removal | no negative slack | met at every corner in both modes (least +2.218 ns recovery and +0.091 ns removal) | met |
-| slew, capacitance and fanout pins | none over at any corner | 1 slew pin at the slow corner (`u_data_array.row_q[22]/D`, 2.767 ns against 2.507) and 4 capacitance pins (`rebuffer28717/X`, 361.5 fF against 300), 1 at typical | open |
-| DRC, LVS, antennas | clean | the kit's DRC deck clean; 84 routing markers and 2 open nets; LVS 1 short (VDD with VSS at `_26663_`) and 2 opens; 1 antenna net (Metal4, 243.94) | open |
+| setup, routed | no negative slack | func -1.910 ns slow (405 endpoints, `u_tag_array.capture_w23[5]` into `u_bg_check.wb_data[3]`), -0.109 typical (1 endpoint, `m_req_addr[14]` into `u_data_array.row_q[22]`); shift met | open |
+| hold, routed | no negative slack | met at every corner in both modes (least +0.040 ns) | met |
+| recovery and removal | no negative slack | met at every corner in both modes (least +2.211 ns recovery and +0.091 ns removal) | met |
+| slew, capacitance and fanout pins | none over at any corner | 1 slew pin at the slow corner (`u_data_array.row_q[22]/D`, 2.796 ns against 2.507) and 4 capacitance pins (`place18810/X`, 645.5 fF against 600; `rebuffer28717/X`, 342.1 fF against 300), 1 at typical | open |
+| DRC, LVS, antennas | clean | the kit's DRC deck clean and no antenna net; 78 routing markers and 2 open nets; LVS 1 short (VDD with VSS at `_26663_`) and 2 opens | DRC and antennas met; routing and LVS open |
 | static IR drop | 3% per rail | 0.75% on VDD and 0.62% on VSS | met |
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12) | `STORE_ENTRIES = 12`, nearest 30,000 |
@@ -92,7 +91,7 @@ unless another run is named.
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.28 ns on the estimate, 716 overflows at the first global route after the tree, global-route stage ended at -10.947 ns (run rd28, frozen RTL of commit 44d8d72) | open: not routed or signed off (`runs/revb.rst`, `runs/main34.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | `scripts/check_floorplan.tcl` passes on the routed database of run main29 | met on the earlier freeze |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles on the RTL of commit 44d8d72 (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk port skew 0.377 ns slow; clock-pin slew 197.76 ps typical at 2 pins behind the round's useful-skew cells (77 ps on run main35a) | open |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk port skew 0.388 ns slow; clock-pin slew 197.54 ps typical at 2 pins behind the repair rounds' useful-skew cells (77 ps without the rounds, run main35a) | open |
 | SRAM clock lead | at least 1.18 ns at the slow corner (Clock plan) | 1.594 ns slow, 1.072 typical, 0.778 fast on the routed layout (clock group report) | met on the earlier freeze |
 | constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass | met |
 | testbench | every run passes | 12 of 12 runs on the frozen RTL of commit 44d8d72 with the testbench's own SRAM models and the TCM pin registers' inputs 0.3 ns late; gatesim 24 of 24 on the freeze's synthesized and final netlists | met |
@@ -276,6 +275,13 @@ sign-off.
   global-route stage, the final repairs of run rd28 stopped on a net
   routed to one of its two pins (`RSZ-0074`, logged as `FLW-0903` and
   `FLW-0904`).
+- The repair round's useful-skew cells can be left open: in run main35
+  two nets between such cells (`clock_pad_net31584`, `clock_pad_net31658`)
+  end on Metal1 short of the second cell's input, the router's markers do
+  not name them, and routing, LVS and parasitics fail on them. Two clock
+  pins behind those cells read 197.54 ps of slew at the typical corner
+  (77 ps on the same route without the rounds, run main35a). The second
+  round took setup from -1.714 ns (run main35b) to -1.910 ns at sign-off.
 - The repair round on the route legalizes the cells it sizes without a
   bound on their displacement. In run main22 it moved 4 capture flops
   beyond 50 um of their SRAM pins (up to 62.7 um), and the floorplan check
