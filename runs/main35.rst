@@ -55,6 +55,23 @@ Commit 7e82e24 makes a failed held legalization run again with the held
 cells within 10 um across and two rows of a changed cell freed, and then
 with every cell free. Run rd31 takes revision B's stage again with it.
 
+Run rd31: revision B's stage with the legalization's fallback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's tree again (seven threads, flow of commit 7e82e24). Up to
+the hold repair it repeated run rd29 step for step (-4.638 ns after the
+setup rounds). The hold repair put 844 delay cells at load pins (389
+endpoints left without the setup slack for one) and the flow's hold
+repair 34 hold buffers (490 endpoints under the margin before it); the held legalization failed (DPL-0036), and the
+second one, with 11,255 held cells near the changed ones freed, moved
+cells up to 180.2 um. The stage ended at -7.437 ns of setup, -0.625 ns
+of hold, 56 slew and 18 capacitance pins, in 2 h 2 min. Its detailed
+route began with 74,533 violations after the first round, 52,708 after
+the second and 50,943 after the third (run main35 at those rounds:
+43,379, 23,901 and 23,103), and had not ended its fourth round 2 h after
+it started, when this was recorded. No final database of revision B
+exists.
+
 Run rd30 (stopped)
 ~~~~~~~~~~~~~~~~~~
 

@@ -49,11 +49,16 @@ record. The same route without the repair rounds (run main35a) read
 markers, 7 LVS shorts and 191 antenna nets; after the first round alone
 (run main35b) -1.714 ns, hold met, 84 markers and 1 antenna net.
 
-Revision B has no routed layout of the freeze: run rd29 stopped in the
+Revision B has no final database of the freeze. Run rd29 stopped in the
 global-route stage at the legalization after its hold repair (DPL-0036,
 844 delay cells with the other cells held), after the stage's setup
-rounds had reached -4.638 ns; the legalization that failed now runs again
-with the held cells near the new ones freed (commit 7e82e24).
+rounds had reached -4.638 ns. Run rd31 (commit 7e82e24: a failed held
+legalization runs again with the held cells near the new ones freed)
+ended the stage at -7.437 ns of setup and -0.625 ns of hold, since that
+second legalization moved cells up to 180 um; its detailed route stood
+at 50,943 violations after three rounds (run main35: 23,103) and had not
+ended when recorded (`runs/main35.rst`). Revision B's frozen comparison
+against revision A's final database has not run.
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
 run main35, one row each with its figure, so that any other miss shows
@@ -88,7 +93,7 @@ another run is named.
 | load-hit throughput | at least 1.06 GB/s | 1.0667 GB/s back to back, 0.8002 GB/s mixed, the same at 6 and 12 entries (`make sweep`) | met |
 | cells | about 30,000 at first synthesis | 27,212 logic cells at `STORE_ENTRIES = 12` (run syn12) | `STORE_ENTRIES = 12`, nearest 30,000 |
 | outline | about 1.6:1, 47% utilization at RTL freeze; die at most 2,220,000 um2 (goal `die_area_um2`) | 1850.88 x 1160.46 um core (1.595:1), die 1871.04 x 1183.14 um, 2,213,700 um2, drawn for 562,295 um2 (run main32); the frozen netlist's 561,454 um2 (run main34) fills 46.97% | met |
-| revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.28 ns on the estimate, 716 overflows at the first global route after the tree, global-route stage ended at -10.947 ns (run rd28, frozen RTL of commit 44d8d72) | open: not routed or signed off (`runs/revb.rst`, `runs/main34.rst`) |
+| revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.28 ns on the estimate (run rd28); 496 overflows at the first global route after the tree, global-route stage ended at -7.437 ns and -0.625 ns of hold, detailed route at 50,943 violations after three rounds (run rd31, frozen RTL of commit 44d8d72) | open: not routed to a final database or signed off (`runs/revb.rst`, `runs/main35.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | `scripts/check_floorplan.tcl` passes on the routed database of run main29 | met on the earlier freeze |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles on the RTL of commit 44d8d72 (`make reset-sim`) | met |
 | clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk port skew 0.388 ns slow; clock-pin slew 197.54 ps typical at 2 pins behind the repair rounds' useful-skew cells (77 ps without the rounds, run main35a) | open |
@@ -185,7 +190,7 @@ sign-off.
   and is held to 40%. Its first global route after the tree overflows 716
   times on the frozen RTL (run rd28; 496 in run rd29, whose legalizations
   hold unchanged cells; 50 in run rd27 and 118 in run rd26
-  on the previous freeze), and it has not been routed or signed off. All 117 `pclk` registers lie in its east band.
+  on the previous freeze), and it has no final route or sign-off. All 117 `pclk` registers lie in its east band.
 - The repair round after the detailed route can only size setup on the
   extracted route (buffering fails there, `RSZ-0075`): -1.35 to -1.34 ns
   in run main21, -2.56 to -1.07 ns in run main20. Its reroute of the
