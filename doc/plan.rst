@@ -747,7 +747,11 @@ places, so a new cell can still land far from where its repair put it:
 in run main35 (main34's tree) the first round reached -2.05 ns and its
 legalization moved a cell 121.7 um, to -2.63 ns, and the second round
 ended the stage at -2.61 ns. At revision B's density the same moves
-reached 322 um (run rd29, -3.26 to -5.55 ns). Sending such a cell back
+reached 322 um (run rd29, -3.26 to -5.55 ns). A held legalization that fails
+runs again with the held cells within 10 um and two rows of the changed
+ones freed, then with every cell free; on revision B the legalization
+after the hold repair failed so, and the second one freed 11,255 cells,
+moved cells up to 180 um and left the stage at -7.44 ns (run rd31). Sending such a cell back
 and freeing the held cells near it for a second legalization is not in
 the flow: on revision B (run rd30) the first clock balance then read
 registers up to 6.74 ns (run rd29: 5.01 ns), 4,664 stayed beyond 0.5 ns
