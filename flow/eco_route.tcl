@@ -83,7 +83,7 @@ proc eco_repair {route_args hold_margin spef} {
   # The constraints are read again first, since the register that the port
   # budgets follow may be one of them (run main22's final route: -0.86 ns
   # on the padded reference, -0.73 ns on a new one).
-  if {[useful_skew 0.3 0.3]} {
+  if {[useful_skew 0.3 0.3 0.1]} {
     set ::clock_tree_built 1
     source $::env(LSU_SDC)
     set_propagated_clock [all_clocks]
@@ -138,4 +138,70 @@ proc eco_repair {route_args hold_margin spef} {
     if {$count >= $previous} break
   }
   utl::info FLW 953 "after the repairs: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
+}
+
+# A last, small round on the second round's extracted route. The rounds
+# time their new pads and delay cells without wires, and their reroutes,
+# antenna diodes on clock nets among them, move clock arrivals after the
+# last timing: a pad that the estimate held within its bound or above the
+# hold margin can lie beyond it once routed. Here hold misses get delay
+# cells at their load pins where setup allows, then pads are taken back
+# where the extraction shows a port register 0.1 ns beyond its bound or a
+# data input still under the hold margin (flow/useful_skew.tcl), and only
+# the nets that these touched are routed again. No setup repair and no new
+# pad.
+proc eco_last_round {route_args hold_margin spef} {
+  set block [ord::get_db_block]
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  report_worst_slack -min
+  report_worst_slack -max
+
+  set places {}
+  foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set inserted [hold_at_loads $hold_margin]
+  set joined [useful_skew_take_back 0.3 $hold_margin]
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+    if {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  if {$inserted} { detailed_placement }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set touched {}
+  foreach name $joined {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  utl::info FLW 959 "last round on the route: $inserted hold cells, [dict size $touched] nets to route again"
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {[dict size $touched]} { detailed_route {*}$route_args }
+
+  set count [check_antennas]
+  for {set round 0} {$round < 3 && $count} {incr round} {
+    eco_antennas $route_args
+    set previous $count
+    set count [check_antennas]
+    utl::info FLW 964 "last round, antenna round $round: $count nets over the antenna ratio"
+    if {$count >= $previous} break
+  }
+  utl::info FLW 969 "after the last round: [llength [eco_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }

@@ -1,4 +1,5 @@
-# Repairs on the detailed route, ahead of the fill: two rounds
+# Repairs on the detailed route, ahead of the fill: two rounds and a last,
+# small one
 #
 # The rounds run on the detailed route loaded afresh in this step, each
 # with the parasitics of an extraction in a session of its own
@@ -49,5 +50,11 @@ eco_repair $route_args 0.04 $::env(RESULTS_DIR)/5_2_route.spef
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco1.odb
 eco_extract 5_3_eco1.odb $::env(RESULTS_DIR)/5_3_eco1.spef 5_3_eco_extract1.log
 eco_repair $route_args 0.04 $::env(RESULTS_DIR)/5_3_eco1.spef
+
+# The last round, on the second round's route extracted again: pads taken
+# back and hold only (flow/eco_route.tcl, eco_last_round).
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco2.odb
+eco_extract 5_3_eco2.odb $::env(RESULTS_DIR)/5_3_eco2.spef 5_3_eco_extract2.log
+eco_last_round $route_args 0.04 $::env(RESULTS_DIR)/5_3_eco2.spef
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 global_connect
