@@ -1,0 +1,119 @@
+Run main36: make signoff from a clean checkout, and the fill step's pad checks
+==============================================================================
+
+``make signoff`` on a clean checkout of commit 9ac391e (run ``main`` from
+synthesis to GDS, then the sign-off command) ended SIGNOFF FAIL on items
+that ``signoff/pending`` did not cover. Its verdict lines, as that run
+printed them (the run was not made on this machine, and its report was
+not read here beyond these lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - ``slack:hold/func/slow_1p08V_125C``
+     - -0.178 ns, 1 of 10,994 endpoints, ``u_data_array.g_decode[0].open[3]`` into ``u_pipe.rsp_check[4]``
+   * - ``slack:hold/func/typ_1p20V_25C``
+     - -0.104 ns, the same path
+   * - ``slack:hold/func/fast_1p32V_m40C``
+     - -0.096 ns, 6 endpoints, ``u_data_array.g_decode[0].open[2]`` into ``u_pipe.rsp_check[4]``
+   * - three more ``slack`` items
+     - not named in the lines given
+   * - ``clocks:port_skew/func/slow_1p08V_125C/clk``
+     - 0.551 ns against 0.5, ``u_data_array.read_q[0]`` at 6.936 ns, port-register mean 6.385 ns, 1 of 2,182
+   * - ``record`` (cell area, hold, power)
+     - 781,840 um2, -0.178 ns, 82.38 mW against run main29's 743,860 um2, +0.012 ns, 78.48 mW
+
+Run main35, whose figures the pending rows carried, is not what ``make
+signoff`` builds: its tree was run main34's (flow of commit 0c58159), it
+took up only the global-route stage with the newer flow, and its detailed
+route ran on eight threads, where the flow's route and fill step run on
+``ROUTE_THREADS`` (14).
+
+Cause, by reading the flow (not yet confirmed on a layout)
+-----------------------------------------------------------
+
+Both misses lie at registers that the fill step's useful skew pads
+(``flow/useful_skew.tcl``). ``u_pipe.rsp_check[4]`` was the worst setup
+endpoint of the freeze's route before the repair rounds (run main35a), so
+it is among the first registers padded. A pad makes the clock later and
+takes hold slack from every path into the register; the hold step after
+it puts a delay cell at the failing load pin only where that pin has the
+setup slack for one (``flow/hold_loads.tcl``), which a register that
+misses setup does not have. Nothing bounded the pad by the register's
+hold slack. The pads are also timed before they are placed or routed, and
+after the second round's route nothing times the clock arrivals again, so
+a pad can end beyond the bound that its estimate kept.
+
+``port_register_names`` (``flow/port_registers.tcl``) was suspected of
+missing registers that reach an output off the worst path. On the
+floorplan database of this run it found 2,260 port registers, and every
+one of the 307 registers in the outputs' fan-in (``get_fanin
+-startpoints_only``, each timed to an output) was among them, so that is
+not the cause.
+
+Change (commit 521828e)
+-----------------------
+
+- Each group of useful-skew pads is timed once it is in, and loses its
+  last cell while a register of it has less than 0.1 ns of hold slack at
+  its data input (or, where it had less before, less than before), as it
+  already did while a register lay beyond its arrival bound.
+- A last round after the second one, on its route extracted again
+  (``5_3_eco2.odb``, ``eco_last_round`` in ``flow/eco_route.tcl``): delay
+  cells at failing load pins where setup allows, then the pad in front of
+  a register is taken out, one cell at a time, while its data input stays
+  under the 0.04 ns hold margin or a port register lies more than 0.1 ns
+  beyond its bound; only the nets whose pins changed are routed again. It
+  adds no setup repair and no pad.
+
+Both procedures were run on this run's tree database (``4_cts.odb``,
+placement parasitics, one thread) to see them work: the pads went in on 73
+of 97 registers that missed setup (9 cells taken out again, none for
+hold); the take-back found no port register beyond its bound, 5 data
+inputs under the margin without a pad, and removed nothing. With the
+bound lowered by 0.2 ns to make it act, it found 78 port registers beyond
+it, removed 22 pad cells and returned the 22 joined nets, all present in
+the database. Neither run says anything of the routed layout.
+
+Run main36
+----------
+
+A clean checkout of commit 9ac391e, ``make signoff`` (eight threads,
+cores 0 to 13, ``ROUTE_THREADS`` 14), with the three fill-step files of
+commit 521828e put in place before the run reached the fill step; no
+file that an earlier stage reads changed. It is therefore the run that
+``make signoff`` on commit 521828e makes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run main36
+     - run main34 or main35
+   * - synthesis
+     - 44 s; design area 1,439,837 um2 at the floorplan
+     - the same area (run main34)
+   * - placement on a global route, before and after its repair
+     - -4.472 ns, -1.123 ns
+     - -4.472 ns, -1.130 ns (run main34)
+   * - first global route after the tree
+     - 46 overflows (42 on Metal4)
+     - 77 (run main35)
+   * - clock balance
+     - 4,901 registers at 3.466 ns (2.895 to 6.935), 634 beyond 0.5 ns of the mean; after three passes and 307 cells 6.566 ns (3.947 to 7.318), 202 beyond
+     - not recorded for run main35
+   * - after the stage's last incremental route
+     - -4.549 ns, 24 slew and 10 capacitance pins
+     - -3.698 ns, 14 and 7 (run main35)
+   * - setup rounds 1 and 2
+     - -3.028 ns, -2.993 ns
+     - -2.630 ns, -2.613 ns (run main35)
+
+The tree stage ended 1 h 4 min after the start, and the global-route
+stage's setup rounds 2 h 10 min later. Its hold step at load pins then
+put in 1,049 delay cells in its first pass, 36 minutes long (1,072
+endpoints under 0.05 ns, 23 left for want of setup slack; run main35:
+551 cells in all). The run was still in that step when this was written,
+so no detailed route, fill step or sign-off of the change exists yet.

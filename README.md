@@ -23,6 +23,22 @@ structure, and the bench's `reset` run the behavior). The netlist shrank
 by 841 um2 and the outline stays. `make signoff` runs from synthesis to
 GDS and the full sign-off.
 
+`make signoff` on a clean checkout of commit 9ac391e failed on items that
+the pending rows did not cover: hold in func at every corner (-0.178 ns
+slow, -0.104 typical, -0.096 fast, into `u_pipe.rsp_check[4]`), three
+more slack items that its verdict lines did not name, clk port skew
+(0.551 ns slow at `u_data_array.read_q[0]`) and record (cell area, hold,
+power). Run main35, whose figures the rows carried, is not what `make
+signoff` builds (see below). Commit 521828e bounds the fill step's
+useful-skew pads by the hold slack at their register's data input and
+adds a last round that takes pads back where the extracted route shows a
+hold miss or a port register beyond its bound (`runs/main36.rst`). No
+run of it has reached sign-off: run main36, `make signoff` of that flow
+from synthesis, had not left the global-route stage when this was
+written. Until one does, these items stand in `signoff/pending` with the
+figures of commit 9ac391e's run; the three unnamed slack items are not
+covered.
+
 No layout of the frozen RTL has been signed off, and no ECO or metal
 change was made for it: both revisions are new runs from synthesis, taken
 up at the global-route stage from the trees of runs main34 and rd28
@@ -61,15 +77,21 @@ ended when recorded (`runs/main35.rst`). Revision B's frozen comparison
 against revision A's final database has not run.
 
 The pending rows in `signoff/pending` are keyed by the items that miss on
-run main35, one row each with its figure, so that any other miss shows
-in the verdict. The layouts of the previous freeze (runs main32a and
+run main35, one row each with its figure, and by the items above from
+`make signoff` of commit 9ac391e, so that any other miss shows in the
+verdict. Run main35 took up run main34's tree and routed on eight
+threads, so its rows stand for that layout, not for what `make signoff`
+builds. The layouts of the previous freeze (runs main32a and
 main33a, `runs/main32.rst`, `runs/main33.rst`) stay on record.
 
 The recorded sign-off in `runs/signoff.csv` is still run main29
 (`runs/main30.rst`), a layout of the earlier freeze built step by step
 with the flow of commit fcddaae and recorded on commit 14fcf81, so the
 record check fails on the freeze's layouts (setup, hold, cell area and
-wire length outside 2% of it). It does not stand for the frozen RTL.
+wire length outside 2% of it). It does not stand for the frozen RTL. It
+is renewed (`--record`) only from a sign-off of `make signoff`'s own
+run, which has not been made; the three record items that `make signoff`
+of commit 9ac391e failed stand in `signoff/pending` until then.
 
 Each run has its record in `runs/` (`runs/runs.csv` lists them with their
 stage and figures).
@@ -85,7 +107,7 @@ another run is named.
 | `clk` setup at placement, slow corner, func, 5% OCV, 0.2 ns uncertainty | WNS no worse than -0.375 ns | -0.23 ns, TNS -0.38 ns on the placement estimate (run main34, frozen RTL of commit 44d8d72, flow of commit 0c58159); -1.130 ns on a global route of it | met on the estimate |
 | global route of the designed floorplan | no overflow in the channels | 77 at the first global route after the tree (run main35; none in run main29 on an earlier freeze) | open on the frozen RTL |
 | setup, routed | no negative slack | func -1.910 ns slow (405 endpoints, `u_tag_array.capture_w23[5]` into `u_bg_check.wb_data[3]`), -0.109 typical (1 endpoint, `m_req_addr[14]` into `u_data_array.row_q[22]`); shift met | open |
-| hold, routed | no negative slack | met at every corner in both modes (least +0.040 ns) | met |
+| hold, routed | no negative slack | met at every corner in both modes (least +0.040 ns, run main35); -0.178 ns slow, -0.104 typical, -0.096 fast in func on `make signoff` of commit 9ac391e | open: commit 521828e not yet signed off |
 | recovery and removal | no negative slack | met at every corner in both modes (least +2.211 ns recovery and +0.091 ns removal) | met |
 | slew, capacitance and fanout pins | none over at any corner | 1 slew pin at the slow corner (`u_data_array.row_q[22]/D`, 2.796 ns against 2.507) and 4 capacitance pins (`place18810/X`, 645.5 fF against 600; `rebuffer28717/X`, 342.1 fF against 300), 1 at typical | open |
 | DRC, LVS, antennas | clean | the kit's DRC deck clean and no antenna net; 78 routing markers and 2 open nets; LVS 1 short (VDD with VSS at `_26663_`) and 2 opens | DRC and antennas met; routing and LVS open |
@@ -96,7 +118,7 @@ another run is named.
 | revision B | same netlist at 54% | 1716.96 um core, 54.0%, own floorplan (`doc/plan.rst`, Floorplan, Revision B); placed at -0.28 ns on the estimate (run rd28); 496 overflows at the first global route after the tree, global-route stage ended at -7.437 ns and -0.625 ns of hold, detailed route at 50,943 violations after three rounds (run rd31, frozen RTL of commit 44d8d72) | open: not routed to a final database or signed off (`runs/revb.rst`, `runs/main35.rst`) |
 | pin sides, SRAM rows and orientations, keep-outs, routing layers, scan flops and chains | as the floorplan plan | `scripts/check_floorplan.tcl` passes on the routed database of run main29 | met on the earlier freeze |
 | scan shift and reset | every chain shifts, no control output unknown after reset | all eight chains of run main29's routed netlist (`make scan-sim`); 17 controls known over 400 cycles on the RTL of commit 44d8d72 (`make reset-sim`) | met |
-| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk port skew 0.388 ns slow; clock-pin slew 197.54 ps typical at 2 pins behind the repair rounds' useful-skew cells (77 ps without the rounds, run main35a) | open |
+| clock skew and slew | port skew at most 0.5 ns (clk), 0.6 ns (pclk); clock-pin slew at most 150 ps | clk port skew 0.388 ns slow (0.551 ns on `make signoff` of commit 9ac391e); clock-pin slew 197.54 ps typical at 2 pins behind the repair rounds' useful-skew cells (77 ps without the rounds, run main35a) | open |
 | SRAM clock lead | at least 1.18 ns at the slow corner (Clock plan) | 1.594 ns slow, 1.072 typical, 0.778 fast on the routed layout (clock group report) | met on the earlier freeze |
 | constraints | the specification's port budgets, crossings bounded | sdc, constrained, exceptions and crossings pass | met |
 | testbench | every run passes | 12 of 12 runs on the frozen RTL of commit 44d8d72 with the testbench's own SRAM models and the TCM pin registers' inputs 0.3 ns late; gatesim 24 of 24 on the freeze's synthesized and final netlists | met |
@@ -309,6 +331,12 @@ sign-off.
   after each repair of the tree stage, which then repairs again (at most
   three times; 146, 79 and 11 buffers in run rd25), and before the
   global-route stage's repair.
+- The fill step's pad checks (commit 521828e) have run only on a tree
+  database with placement parasitics, not on a routed layout. The last
+  round takes a pad back where a port register lies beyond its bound or a
+  data input misses hold, which costs that register's setup; a late port
+  register or a hold miss with no pad in front of it is only counted
+  (`FLW-0958`), not mended. Its own reroute is not timed again.
 - The repair round's reroute leaves router markers where the detailed
   route left them: 43 of the detailed route's 52 markers in run main21 lay
   on Metal2 in one dense cluster of `sg13g2_a22oi_1` cells of the west
