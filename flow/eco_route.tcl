@@ -41,6 +41,80 @@ proc eco_capture_flops {} {
   return [lmap pair [capture_flop_pins] { [lindex $pair 1] getInst }]
 }
 
+# Cell places and masters before a round's edits, by instance name
+proc eco_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+  return $places
+}
+
+# The start of a round: the extraction read for each corner of the
+# session, the worst slacks printed, the cells' places taken and the global
+# route opened for incremental changes. Returns the places.
+proc eco_start {spef} {
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  report_worst_slack -min
+  report_worst_slack -max
+  set places [eco_places]
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  return $places
+}
+
+# Legalization in which only new and resized cells move
+proc eco_legalize {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+    if {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Signal nets of every cell that is new, moved or resized since the places
+# were taken, added to the dict touched (net name to net)
+proc eco_changed_nets {places touched} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  return $touched
+}
+
+# The touched nets' wires destroyed and routed again, after the global
+# route's incremental end
+proc eco_reroute {touched route_args} {
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {[dict size $touched]} { detailed_route {*}$route_args }
+}
+
+# Diodes and their route again while nets are over the antenna ratio and
+# the count falls, three rounds at most: one round left 7 of 225 nets in
+# run main22, and the route after the round above left 8 in run eft1.
+# Takes the count of nets over the ratio and returns the count left.
+proc eco_antenna_rounds {route_args count id label} {
+  for {set round 0} {$round < 3 && $count} {incr round} {
+    eco_antennas $route_args
+    set previous $count
+    set count [check_antennas]
+    utl::info FLW $id "${label}antenna round $round: $count nets over the antenna ratio"
+    if {$count >= $previous} break
+  }
+  return $count
+}
+
 # One round on the extracted route (SPEF, written by another session):
 # hold misses get delay cells at their load pins, setup misses are sized,
 # only new and resized cells move in legalization, and every net whose pins
@@ -52,14 +126,7 @@ proc eco_repair {route_args hold_margin spef} {
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
 
   # One extraction, read for each corner of the session
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-  report_worst_slack -min
-  report_worst_slack -max
-
-  set places {}
-  foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
+  set places [eco_start $spef]
   # Capture flops are held against sizing, not against delay cells at
   # their scan inputs (insert_buffer fails on a held load, RSZ-3017)
   set capture [eco_capture_flops]
@@ -90,26 +157,8 @@ proc eco_repair {route_args hold_margin spef} {
     incr inserted [hold_at_loads $hold_margin]
   }
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-    if {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-  }
+  eco_legalize $places
+  set touched [eco_changed_nets $places {}]
   set markers 0
   foreach name [eco_marker_nets $report] {
     set net [$block findNet $name]
@@ -118,25 +167,11 @@ proc eco_repair {route_args hold_margin spef} {
     incr markers
   }
   utl::info FLW 955 "repair on the route: $inserted hold cells, [dict size $touched] nets to route again, $markers of them in router markers"
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental -allow_congestion
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  if {[dict size $touched]} { detailed_route {*}$route_args }
+  eco_reroute $touched $route_args
 
-  # Diodes and their route again while nets are over the antenna ratio and
-  # the count falls, three rounds at most: one round left 7 of 225 nets in
-  # run main22, and the route after the round above left 8 in run eft1.
   set count [check_antennas]
   utl::info FLW 950 "after the repair round: $count nets over the antenna ratio"
-  for {set round 0} {$round < 3 && $count} {incr round} {
-    eco_antennas $route_args
-    set previous $count
-    set count [check_antennas]
-    utl::info FLW 957 "antenna round $round: $count nets over the antenna ratio"
-    if {$count >= $previous} break
-  }
+  eco_antenna_rounds $route_args $count 957 ""
   utl::info FLW 953 "after the repairs: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }
 
@@ -152,56 +187,20 @@ proc eco_repair {route_args hold_margin spef} {
 # pad.
 proc eco_last_round {route_args hold_margin spef} {
   set block [ord::get_db_block]
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-  report_worst_slack -min
-  report_worst_slack -max
-
-  set places {}
-  foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
+  set places [eco_start $spef]
   set inserted [hold_at_loads $hold_margin]
   set joined [useful_skew_take_back 0.3 $hold_margin]
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-    if {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  if {$inserted} { detailed_placement }
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$inserted} { eco_legalize $places }
 
   set touched {}
   foreach name $joined {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
   }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-  }
+  set touched [eco_changed_nets $places $touched]
   utl::info FLW 959 "last round on the route: $inserted hold cells, [dict size $touched] nets to route again"
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental -allow_congestion
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  if {[dict size $touched]} { detailed_route {*}$route_args }
+  eco_reroute $touched $route_args
 
-  set count [check_antennas]
-  for {set round 0} {$round < 3 && $count} {incr round} {
-    eco_antennas $route_args
-    set previous $count
-    set count [check_antennas]
-    utl::info FLW 964 "last round, antenna round $round: $count nets over the antenna ratio"
-    if {$count >= $previous} break
-  }
+  eco_antenna_rounds $route_args [check_antennas] 964 "last round, "
   utl::info FLW 969 "after the last round: [llength [eco_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }
