@@ -81,10 +81,11 @@ Run main36
 ----------
 
 A clean checkout of commit 9ac391e, ``make signoff`` (eight threads,
-cores 0 to 13, ``ROUTE_THREADS`` 14), with the three fill-step files of
-commit 521828e put in place before the run reached the fill step; no
-file that an earlier stage reads changed. It is therefore the run that
-``make signoff`` on commit 521828e makes.
+cores 0 to 13, ``ROUTE_THREADS`` 14), brought to commit fa437d8 (the
+change of commit 521828e, with the rounds' shared steps made procedures
+of their own) before the run reached the fill step; no file that an
+earlier stage reads changed. It is therefore the run that ``make
+signoff`` on commit fa437d8 makes.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,14 @@ file that an earlier stage reads changed. It is therefore the run that
      - -2.630 ns, -2.613 ns (run main35)
 
 The tree stage ended 1 h 4 min after the start, and the global-route
-stage's setup rounds 2 h 10 min later. Its hold step at load pins then
-put in 1,049 delay cells in its first pass, 36 minutes long (1,072
-endpoints under 0.05 ns, 23 left for want of setup slack; run main35:
-551 cells in all). The run was still in that step when this was written,
-so no detailed route, fill step or sign-off of the change exists yet.
+stage's setup rounds 2 h 10 min later. The hold step at load pins then
+put in 1,219 delay cells over six passes in 43 minutes (1,072 endpoints
+under 0.05 ns at the first pass; the same 23 endpoints left for want of
+setup slack at every pass; run main35: 551 cells), and the flow's hold
+repair found 23 endpoints. The stage ended at -2.989 ns of setup and
++0.017 ns of hold (flow estimate, global-route parasitics), with 9 slew
+and 4 capacitance pins over, 2 h 53 min after it began (run main35:
+-2.613 ns, -0.133 ns, 1 h 32 min). Its detailed route (fourteen threads)
+began with 42,809 violations (run main35: 43,379) and was in its second
+round when this was written; no fill step or sign-off of the change
+exists yet.
