@@ -121,6 +121,11 @@ repair found 23 endpoints. The stage ended at -2.989 ns of setup and
 +0.017 ns of hold (flow estimate, global-route parasitics), with 9 slew
 and 4 capacitance pins over, 2 h 53 min after it began (run main35:
 -2.613 ns, -0.133 ns, 1 h 32 min). Its detailed route (fourteen threads)
-began with 42,809 violations (run main35: 43,379) and was in its second
-round when this was written; no fill step or sign-off of the change
-exists yet.
+ran its nine rounds in 1 h 7 min: 42,809, 23,837, 22,461, 3,786, 918,
+451, 331, 251 and 230 violations (run main35, eight threads: 43,379 to
+283), 4.221 m of wire. The fill step, with the change of commit 521828e,
+then read -1.79 ns of setup and -0.45 ns of hold on the route's
+extraction before its first round, whose hold step put 193 delay cells
+at load pins in its first passes. The run was in that first round when
+this was written; no result of the change's pad trimming or last round,
+and no sign-off, exists yet.
