@@ -126,6 +126,8 @@ ran its nine rounds in 1 h 7 min: 42,809, 23,837, 22,461, 3,786, 918,
 283), 4.221 m of wire. The fill step, with the change of commit 521828e,
 then read -1.79 ns of setup and -0.45 ns of hold on the route's
 extraction before its first round, whose hold step put 193 delay cells
-at load pins in its first passes. The run was in that first round when
-this was written; no result of the change's pad trimming or last round,
-and no sign-off, exists yet.
+at load pins in its first passes. The run was stopped in that first
+round, 15 minutes into the fill step, since its fill step and sign-off
+needed about three hours more than this session had; no result of the
+change's pad trimming or last round on a routed layout, and no sign-off,
+exists yet.

@@ -36,8 +36,8 @@ hold miss or a port register beyond its bound (`runs/main36.rst`). No
 run of it has reached sign-off: run main36, `make signoff` of that flow
 (commit fa437d8) from synthesis, ended its global-route stage at -2.989
 ns of setup and +0.017 ns of hold on the flow's estimate, and its
-detailed route at 230 violations; it was in the fill step's first round
-when this was written. Until one does, these items stand in `signoff/pending` with the
+detailed route at 230 violations; it was stopped in the fill step's
+first round, for want of time. Until one does, these items stand in `signoff/pending` with the
 figures of commit 9ac391e's run; the three unnamed slack items are not
 covered.
 
