@@ -740,13 +740,14 @@ stage's setup repair, that legalization (with the reroute after it) cost
 3.2 ns, and the final slew and capacitance repair with its legalization
 4.1 ns; the stage ended at -9.51 ns. The stage now skips the flow's own
 repair (``SKIP_INCREMENTAL_REPAIR=1``) and has no final slew and
-capacitance repair: after its last route it repairs setup in two rounds
-and then hold, each followed by a held legalization
+capacitance repair: after its last route it repairs setup once and then
+hold, each followed by a held legalization
 (``flow/post_global_route.tcl``). Held cells leave the new ones fewer
 places, so a new cell can still land far from where its repair put it:
-in run main35 (main34's tree) the first round reached -2.05 ns and its
-legalization moved a cell 121.7 um, to -2.63 ns, and the second round
-ended the stage at -2.61 ns. At revision B's density the same moves
+in run main35 (main34's tree) the setup repair reached -2.05 ns and its
+legalization moved a cell 121.7 um, to -2.63 ns. A second setup round,
+which the stage no longer runs, gained 0.017 ns there and 0.035 ns in run
+main36. At revision B's density the same moves
 reached 322 um (run rd29, -3.26 to -5.55 ns). A held legalization that fails
 runs again with the held cells within 10 um and two rows of the changed
 ones freed, then with every cell free; on revision B the legalization

@@ -175,18 +175,21 @@ proc eco_repair {route_args hold_margin spef} {
   utl::info FLW 953 "after the repairs: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }
 
-# A last, small round on the second round's extracted route. The rounds
-# time their new pads and delay cells without wires, and their reroutes,
+# A last, small round on the first round's extracted route. The round
+# times its new pads and delay cells without wires, and its reroutes,
 # antenna diodes on clock nets among them, move clock arrivals after the
 # last timing: a pad that the estimate held within its bound or above the
 # hold margin can lie beyond it once routed. Here hold misses get delay
 # cells at their load pins where setup allows, then pads are taken back
 # where the extraction shows a port register 0.1 ns beyond its bound or a
-# data input still under the hold margin (flow/useful_skew.tcl), and only
-# the nets that these touched are routed again. No setup repair and no new
-# pad.
+# data input still under the hold margin (flow/useful_skew.tcl), and the
+# nets that these touched are routed again, together with the nets in
+# router markers (in run main29 a second round's reroute of the first
+# round's marker nets left a clean routing check and LVS). No setup repair
+# and no new pad.
 proc eco_last_round {route_args hold_margin spef} {
   set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/5_route_drc.rpt
   set places [eco_start $spef]
   set inserted [hold_at_loads $hold_margin]
   set joined [useful_skew_take_back 0.3 $hold_margin]
@@ -198,9 +201,16 @@ proc eco_last_round {route_args hold_margin spef} {
     if {$net ne "NULL"} { dict set touched $name $net }
   }
   set touched [eco_changed_nets $places $touched]
-  utl::info FLW 959 "last round on the route: $inserted hold cells, [dict size $touched] nets to route again"
+  set markers 0
+  foreach name [eco_marker_nets $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    dict set touched $name $net
+    incr markers
+  }
+  utl::info FLW 959 "last round on the route: $inserted hold cells, [dict size $touched] nets to route again, $markers of them in router markers"
   eco_reroute $touched $route_args
 
   eco_antenna_rounds $route_args [check_antennas] 964 "last round, "
-  utl::info FLW 969 "after the last round: [llength [eco_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
+  utl::info FLW 969 "after the last round: [llength [eco_marker_nets $report]] signal nets in router markers, [check_antennas] nets over the antenna ratio"
 }

@@ -27,10 +27,14 @@ proc hold_at_loads {margin} {
       lappend ends [list $pin [expr {$margin - [get_property $path slack]}]]
     }
 
-    # Paths are stale once the setup search runs or a cell goes in
-    foreach end $ends {
+    # Paths are stale once the setup search runs or a cell goes in. The
+    # setup slack of every failing pin is therefore read once, before the
+    # first cell of the pass goes in, so that the pass times setup once
+    # rather than once a cell: a delay cell at one load pin lies on no path
+    # to another, and changes only the load on its driver's net.
+    set setups [lmap end $ends { get_property [lindex $end 0] slack_max }]
+    foreach end $ends setup $setups {
       lassign $end pin need
-      set setup [get_property $pin slack_max]
       foreach step $steps {
         lassign $step up_to cell setup_cost
         if {$need <= $up_to} break

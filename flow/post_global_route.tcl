@@ -20,10 +20,12 @@ utl::info FLW 944 "after the last incremental route: setup [format %.3f [sta::ti
 # with 5 slew and 6 capacitance violations, which the repair rounds on the
 # detailed route take (flow/pre_fillcell.tcl).
 #
-# Setup is repaired in two rounds on these routes, each followed by a
+# Setup is repaired in one round on these routes, followed by a
 # legalization that holds unchanged cells and a reroute of the changed nets.
 # A new cell that the legalization sends far (121.7 um in run x36, -2.051
-# to -2.630 ns) is then repaired by the second round.
+# to -2.630 ns) stays where it lands: a second such round took the stage
+# only from -2.630 to -2.613 ns (run main35) and from -3.028 to -2.993 ns
+# (run main36), and is not run.
 proc ::grt_setup_round {round} {
   global_route -start_incremental
   if {[catch {repair_timing -setup -verbose -max_passes $::env(PLACE_GRT_REPAIR_PASSES) -setup_margin 0 -repair_tns 100 \
@@ -37,7 +39,6 @@ proc ::grt_setup_round {round} {
  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 ::grt_setup_round 1
-::grt_setup_round 2
 
 # Hold is repaired last, at the failing load pins first
 # (flow/hold_loads.tcl), then by the flow's hold repair, which keeps setup

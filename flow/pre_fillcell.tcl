@@ -1,4 +1,4 @@
-# Repairs on the detailed route, ahead of the fill: two rounds and a last,
+# Repairs on the detailed route, ahead of the fill: a round and a last,
 # small one
 #
 # The rounds run on the detailed route loaded afresh in this step, each
@@ -41,20 +41,18 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # sign-off's fast corner (run main22).
 eco_repair $route_args 0.04 $::env(RESULTS_DIR)/5_2_route.spef
 
-# A second round on the first one's route, extracted again. The first
-# round's antenna diodes reroute whole nets, clock nets among them: in run
-# main25 a diode took one tree net across the SRAM rows from 0.344 to
-# 0.414 pF, the data way 1 capture flops below it arrived later, and
-# sign-off read -1.96 ns of setup and -0.106 ns of hold at the fast corner
-# on the scan links into them, which the round had not seen.
+# The last round, on the first round's route extracted again: hold, pads
+# taken back and the nets in router markers routed again (flow/eco_route.tcl,
+# eco_last_round). The first round's antenna diodes reroute whole nets,
+# clock nets among them: in run main25 a diode took one tree net across the
+# SRAM rows from 0.344 to 0.414 pF, the data way 1 capture flops below it
+# arrived later, and sign-off read -0.106 ns of hold at the fast corner on
+# the scan links into them, which the round had not seen. A second full
+# round here (setup, pads and hold) took run main35's sign-off from -1.714
+# to -1.910 ns of setup, +0.0002 to +0.040 ns of hold, 84 to 78 routing
+# markers and 1 to 0 antenna nets (runs main35b and main35), and is not run.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco1.odb
 eco_extract 5_3_eco1.odb $::env(RESULTS_DIR)/5_3_eco1.spef 5_3_eco_extract1.log
-eco_repair $route_args 0.04 $::env(RESULTS_DIR)/5_3_eco1.spef
-
-# The last round, on the second round's route extracted again: pads taken
-# back and hold only (flow/eco_route.tcl, eco_last_round).
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco2.odb
-eco_extract 5_3_eco2.odb $::env(RESULTS_DIR)/5_3_eco2.spef 5_3_eco_extract2.log
-eco_last_round $route_args 0.04 $::env(RESULTS_DIR)/5_3_eco2.spef
+eco_last_round $route_args 0.04 $::env(RESULTS_DIR)/5_3_eco1.spef
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 global_connect

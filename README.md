@@ -44,10 +44,11 @@ covered.
 No layout of the frozen RTL has been signed off, and no ECO or metal
 change was made for it: both revisions are new runs from synthesis, taken
 up at the global-route stage from the trees of runs main34 and rd28
-(`runs/main34.rst`, `runs/main35.rst`). The stage now skips the flow's
-own repair and repairs setup in two rounds and hold once after its last
-route, each legalization holding the cells that did not change (commits
-f203324 and 7e82e24). Run main35 (revision A) ended the stage at -2.613
+(`runs/main34.rst`, `runs/main35.rst`). The stage skips the flow's own
+repair and repairs setup and then hold after its last route, each
+legalization holding the cells that did not change (commits f203324 and
+7e82e24); runs main35 and main36 repaired setup in two rounds there, the
+flow now in one. Run main35 (revision A) ended the stage at -2.613
 ns, where run main34 with the flow's repairs had ended at -9.510 ns, and
 its detailed route ended its nine rounds at 283 violations.
 
@@ -147,7 +148,7 @@ sign-off.
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `make sweep` | the workload at 6 and 12 held-store entries, comparing load throughput |
 | `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-final` | the flow to each stage, in `build/flow/main` (`FLOW_RUN` names another folder) |
-| `make flow-eco` | the repair round on the detailed route again (in the fill step, on the route loaded afresh, with the parasitics of an extraction in a session of its own), then the fill, from the saved detailed route |
+| `make flow-eco` | the repair round and the last round on the detailed route again (in the fill step, on the route loaded afresh, with the parasitics of an extraction in a session of its own), then the fill, from the saved detailed route |
 | `make clock-groups`, `make clock-cases` | insertion delay, spread and SRAM lead of the clock groups at every corner in both modes, and the same on two bad inputs |
 | `make signoff` | rebuilds `build/flow/main` from synthesis to GDS, then runs `signoff run signoff/lsu.toml` in full, the clock group report and its bad inputs, the floorplan check on the final database, both simulations, and the views with their check and its bad input; fails if any fails |
 | `make signoff-revb` | the same for revision B at the 1716.96 um core, in `build/flow/revb`, with `signoff/lsu_revb.toml`, whose frozen comparison starts from the final database of `make signoff`, and the strip check |
@@ -238,8 +239,9 @@ sign-off.
 - The round's antenna diodes reroute whole nets, tree nets among them,
   after the round's timing repair: in run main25 one tree net across the
   SRAM rows grew from 0.344 to 0.414 pF and set both its setup and its
-  hold misses. The second round on a new extraction sees that route, but
-  its own antenna step can reroute again what it does not time after.
+  hold misses. The last round on a new extraction sees that route, but
+  it mends only hold and pads, and its own reroute and antenna step are
+  not timed after.
 - The useful skew of the round pads a register's clock pin with cells
   whose delays run over their nominal values: with a window of 0.35 ns
   above the register mean a padded register came out 0.47 ns above it at
@@ -309,8 +311,9 @@ sign-off.
   end on Metal1 short of the second cell's input, the router's markers do
   not name them, and routing, LVS and parasitics fail on them. Two clock
   pins behind those cells read 197.54 ps of slew at the typical corner
-  (77 ps on the same route without the rounds, run main35a). The second
-  round took setup from -1.714 ns (run main35b) to -1.910 ns at sign-off.
+  (77 ps on the same route without the rounds, run main35a). A second
+  full round, which the fill step no longer runs, took setup from -1.714
+  ns (run main35b) to -1.910 ns at sign-off.
 - The repair round on the route legalizes the cells it sizes without a
   bound on their displacement. In run main22 it moved 4 capture flops
   beyond 50 um of their SRAM pins (up to 62.7 um), and the floorplan check
@@ -344,9 +347,10 @@ sign-off.
   on Metal2 in one dense cluster of `sg13g2_a22oi_1` cells of the west
   band (264 to 276 um, 404 to 420 um), and the round ended with 68 markers
   on 34 nets, of which the routing check of the sign-off reads 7. In run
-  main29 the second round's reroute of the first round's marker nets
+  main29 a second round's reroute of the first round's marker nets
   left a clean routing check and LVS, and the DRC deck's two Metal2
-  markers after the first round (run main29a) were gone.
+  markers after the first round (run main29a) were gone; the last round
+  now routes the round's marker nets again.
 - The first global route meets its target by long detours as well as
   through the channels. In run main7, 169 nets are routed more than twice
   their pins' half perimeter plus 200 um, 200 mm of wire beyond it in all
