@@ -180,19 +180,39 @@ proc eco_repair {route_args hold_margin spef} {
 # antenna diodes on clock nets among them, move clock arrivals after the
 # last timing: a pad that the estimate held within its bound or above the
 # hold margin can lie beyond it once routed. Here hold misses get delay
-# cells at their load pins where setup allows, then pads are taken back
+# cells at their load pins where setup allows, after pads are taken back
 # where the extraction shows a port register 0.1 ns beyond its bound or a
 # data input still under the hold margin (flow/useful_skew.tcl), and the
 # nets that these touched are routed again, together with the nets in
 # router markers (in run main29 a second round's reroute of the first
 # round's marker nets left a clean routing check and LVS). No setup repair
 # and no new pad.
+#
+# Pads are taken back before the global route is opened for incremental
+# changes: a removed pad joins two routed nets, and an incremental global
+# route open at that point stops on the joined net (GRT-0703, run main37).
 proc eco_last_round {route_args hold_margin spef} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
-  set places [eco_start $spef]
-  set inserted [hold_at_loads $hold_margin]
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  report_worst_slack -min
+  report_worst_slack -max
+  set places [eco_places]
   set joined [useful_skew_take_back 0.3 $hold_margin]
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  # The incremental route routes the nets whose pins change while it is
+  # open: each joined net's pins are disconnected and connected again, so
+  # that it is routed anew
+  foreach name $joined {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set inserted [hold_at_loads $hold_margin]
   if {$inserted} { eco_legalize $places }
 
   set touched {}

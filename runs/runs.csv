@@ -202,3 +202,4 @@ rd30,tree of rd28; as rd29 with a cell moved more than 20 um sent back and the h
 main35b,route of main35 after the fill step's first repair round (5_3_eco1.odb) to the final database (four threads),sign-off (not recorded: SIGNOFF FAIL on routing 84 markers and 2 open nets; LVS 1 short and 2 opens; parasitics; antenna 1 net; clock-pin slew 197.76 ps typical),25540,-1.714,-89.37,0.000167,,0,773709,47.0,main35.rst
 rd31,tree of rd28; global-route stage of the flow of commit 7e82e24 (seven threads); detailed route (seven threads),detailed route (not ended when recorded: 50943 violations after its third round; -7.437 ns and -0.625 ns of hold at the end of the global-route stage; 496 overflows at its first route),,-7.437,,-0.625,496,,,54.0,main35.rst
 main36,lsu (frozen RTL of commit 44d8d72),fill step (make signoff from a clean checkout of the flow of commit fa437d8; eight threads to the end of the global-route stage and fourteen after; stopped in the first repair round: detailed route ended at 230 violations; -1.79 ns setup and -0.45 ns hold on its extraction; global-route stage ended at -2.989 ns and +0.017 ns hold; 46 overflows at its first global route),,-2.989,,0.017,46,230,,47.0,main36.rst
+main37,lsu (frozen RTL of commit 44d8d72),fill step (make signoff from a clean checkout of commit b7cafd5; eight threads to the end of the global-route stage and fourteen after; stopped in the last round's pad take-back with GRT-0703: detailed route ended at 182 violations; -1.92 ns setup and -0.46 ns hold on its extraction; -3.14 ns and -0.48 ns after the full round; global-route stage ended at -3.024 ns and +0.012 ns hold; 46 overflows at its first global route),,-3.024,,0.012,46,182,,47.0,main37.rst

@@ -20,26 +20,39 @@ at the `clk` edge instead of asynchronously, so a `rst_n` assertion just
 before the edge that loads a TCM drain either lets the whole drain in or
 none of it, and never writes another word (`make tcm-resets` checks the
 structure, and the bench's `reset` run the behavior). The netlist shrank
-by 841 um2 and the outline stays. `make signoff` runs from synthesis to
-GDS and the full sign-off.
+by 841 um2 and the outline stays. `make signoff` runs the flow from
+synthesis to GDS, then the full sign-off and the project's own checks.
 
-`make signoff` on a clean checkout of commit 9ac391e failed on items that
-the pending rows did not cover: hold in func at every corner (-0.178 ns
-slow, -0.104 typical, -0.096 fast, into `u_pipe.rsp_check[4]`), three
-more slack items that its verdict lines did not name, clk port skew
-(0.551 ns slow at `u_data_array.read_q[0]`) and record (cell area, hold,
-power). Run main35, whose figures the rows carried, is not what `make
-signoff` builds (see below). Commit 521828e bounds the fill step's
-useful-skew pads by the hold slack at their register's data input and
-adds a last round that takes pads back where the extracted route shows a
-hold miss or a port register beyond its bound (`runs/main36.rst`). No
-run of it has reached sign-off: run main36, `make signoff` of that flow
-(commit fa437d8) from synthesis, ended its global-route stage at -2.989
-ns of setup and +0.017 ns of hold on the flow's estimate, and its
-detailed route at 230 violations; it was stopped in the fill step's
-first round, for want of time. Until one does, these items stand in `signoff/pending` with the
-figures of commit 9ac391e's run; the three unnamed slack items are not
-covered.
+`make signoff` has not reached a sign-off of the current flow. On a
+clean checkout of commit 9ac391e it failed on items that the pending
+rows did not cover: hold in func at every corner (-0.178 ns slow, -0.104
+typical, -0.096 fast, into `u_pipe.rsp_check[4]`), three more slack
+items that its verdict lines did not name, clk port skew (0.551 ns slow
+at `u_data_array.read_q[0]`) and record (cell area, hold, power). These
+items stand in `signoff/pending` with that run's figures; the three
+unnamed slack items are not covered.
+
+The fill step bounds each useful-skew pad by the hold slack at its
+register's data input, and ends with a last round on the extracted
+route: pads taken back where a port register lies more than 0.1 ns
+beyond its bound or a data input misses hold, hold cells at load pins,
+and a reroute of the nets that changed and of those in router markers.
+The global-route stage repairs setup in one round, and the fill step runs
+one full round before the last (commit b7cafd5). Run main37, `make
+signoff` of commit b7cafd5 from a clean checkout (`runs/main37.rst`),
+reached the fill step's last round 5 h 50 min after its start (run
+main36, with two rounds in each place, had needed about 5 h to reach the
+fill step), and stopped there with `GRT-0703`, since taking a routed pad
+back joined two nets under an open incremental global route. `make
+signoff` on commit b7cafd5 therefore ends in the fill step without a
+sign-off. The last round now takes pads back before that route opens;
+on run main37's saved route, in a session of its own, it passed that
+point and went on, but no `make signoff` of it has run. On that route,
+before the last round, the extraction read -3.14 ns of setup (-1.92 ns
+on the detailed route, before the full round) and -0.48 ns of hold, and
+12 port registers lay more than 0.1 ns beyond their bound with 32
+registers past their bound or under the hold margin and no pad left to
+take back: the hold and port-skew items are not met on that layout.
 
 No layout of the frozen RTL has been signed off, and no ECO or metal
 change was made for it: both revisions are new runs from synthesis, taken
@@ -336,12 +349,24 @@ sign-off.
   after each repair of the tree stage, which then repairs again (at most
   three times; 146, 79 and 11 buffers in run rd25), and before the
   global-route stage's repair.
-- The fill step's pad checks (commit 521828e) have run only on a tree
-  database with placement parasitics, not on a routed layout. The last
-  round takes a pad back where a port register lies beyond its bound or a
-  data input misses hold, which costs that register's setup; a late port
-  register or a hold miss with no pad in front of it is only counted
-  (`FLW-0958`), not mended. Its own reroute is not timed again.
+- The fill step's pad take-back has run on a routed layout only in a
+  scratch session on run main37's saved route (`runs/main37.rst`), not
+  inside a `make signoff`. It removes a pad while no incremental global
+  route is open, then disconnects and connects again each pin of the
+  joined net once the route is open, so that the route takes the net as
+  changed; whether the detailed route then joins every pin of such a net
+  has not been checked (in run main35 two nets between pad cells were
+  left open). A late port register or a hold miss with no pad in front
+  of it is only counted (`FLW-0958`), not mended: 12 and 23 of them on
+  run main37's route, 32 registers in all. The last round's own reroute
+  is not timed again.
+- The fill step's full round left run main37's setup 1.2 ns worse than it
+  found it (-1.92 ns on the detailed route's extraction, -3.14 ns on the
+  round's), after 272 cells sized, 259 useful-skew cells on 208 registers
+  and 201 hold cells; the cause has not been read.
+- The clock balance of the global-route stage keeps its last pass, not
+  its best: in runs main36 and main37 its second pass left 2 registers
+  beyond 0.5 ns of the mean and its third 202.
 - The repair round's reroute leaves router markers where the detailed
   route left them: 43 of the detailed route's 52 markers in run main21 lay
   on Metal2 in one dense cluster of `sg13g2_a22oi_1` cells of the west
