@@ -89,6 +89,20 @@ proc eco_changed_nets {places touched} {
   return $touched
 }
 
+# The nets of the given names that the block has, added to the dict touched
+# (net name to net); returns the dict and how many were found
+proc eco_named_nets {touched names} {
+  set block [ord::get_db_block]
+  set found 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    dict set touched $name $net
+    incr found
+  }
+  return [list $touched $found]
+}
+
 # The touched nets' wires destroyed and routed again, after the global
 # route's incremental end
 proc eco_reroute {touched route_args} {
@@ -158,14 +172,7 @@ proc eco_repair {route_args hold_margin spef} {
   }
 
   eco_legalize $places
-  set touched [eco_changed_nets $places {}]
-  set markers 0
-  foreach name [eco_marker_nets $report] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    dict set touched $name $net
-    incr markers
-  }
+  lassign [eco_named_nets [eco_changed_nets $places {}] [eco_marker_nets $report]] touched markers
   utl::info FLW 955 "repair on the route: $inserted hold cells, [dict size $touched] nets to route again, $markers of them in router markers"
   eco_reroute $touched $route_args
 
@@ -215,19 +222,8 @@ proc eco_last_round {route_args hold_margin spef} {
   set inserted [hold_at_loads $hold_margin]
   if {$inserted} { eco_legalize $places }
 
-  set touched {}
-  foreach name $joined {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set touched $name $net }
-  }
-  set touched [eco_changed_nets $places $touched]
-  set markers 0
-  foreach name [eco_marker_nets $report] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    dict set touched $name $net
-    incr markers
-  }
+  set touched [eco_changed_nets $places [lindex [eco_named_nets {} $joined] 0]]
+  lassign [eco_named_nets $touched [eco_marker_nets $report]] touched markers
   utl::info FLW 959 "last round on the route: $inserted hold cells, [dict size $touched] nets to route again, $markers of them in router markers"
   eco_reroute $touched $route_args
 
