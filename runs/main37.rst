@@ -108,3 +108,20 @@ route opened and closed, as the step's round leaves it:
   pad left in front of them. The session read -3.08 ns of setup and
   -0.48 ns of hold before it, then put 43 hold cells at load pins and
   routed 115 nets again, 30 of them in router markers.
+
+That session then ended the last round (40 minutes on fourteen threads,
+sharing cores with a CI run): the reroute of 115 nets went from 1,510 to
+13 violations in sixteen passes, its antenna round left 2 nets and then
+0 over the ratio, and 12 signal nets stayed in router markers. Its
+database was extracted again (``flow/eco_extract.tcl``) and timed with
+the flow's two corners in one session: -3.16 ns of setup
+(``u_tcm.write_q[2]``, then ``u_tcm.enable_q[2]`` and
+``u_apb_regs.inject_response``) and -0.47 ns of hold, at SRAM data inputs
+(``u_data_array.u_data_w1_odd.u_macro/A_DIN[21]``, then ``A_DIN[16]`` and
+``A_DIN[4]`` of way 0's odd macro), which the hold step at load pins
+leaves to the flow's own hold repair, since it puts cells only at
+register inputs. On run main35 the same kind of estimate had read -0.45
+ns of hold and sign-off, one corner at a time, read hold met; whether
+that holds here is not known, since this database was neither finished
+nor signed off. Whether the joined net of the removed pad was routed to
+every pin was not checked.

@@ -53,6 +53,10 @@ on the detailed route, before the full round) and -0.48 ns of hold, and
 12 port registers lay more than 0.1 ns beyond their bound with 32
 registers past their bound or under the hold margin and no pad left to
 take back: the hold and port-skew items are not met on that layout.
+After the last round that session's extraction read -3.16 ns of setup and
+-0.47 ns of hold on the flow's two-corner estimate, the hold at SRAM data
+inputs, where the hold step at load pins puts no cell; that database was
+not finished or signed off.
 
 No layout of the frozen RTL has been signed off, and no ECO or metal
 change was made for it: both revisions are new runs from synthesis, taken
